@@ -44,9 +44,9 @@ The minimum lengths cover four cycles of the slowest clock that must see each re
 
 A reset of one domain alone has these outcomes.
 
-- ``core_rst_n`` alone: the filter state, coefficients, windows and all registers return to their reset values and acquisition stops (``RUN`` = 0). The FIFO is emptied. ``link_valid`` is low from at most three ``link_clk`` cycles after ``core_rst_n`` falls until a new cluster is written. An APB access whose bridge handshake is under way, or that starts while the APB domain sees the core reset, ends with ``apb_pslverr`` = 1. Whether a write that ends this way reached its register before the reset does not matter, because the reset restores the register.
+- ``core_rst_n`` alone: the filter state, coefficients, windows and all registers return to their reset values and acquisition stops (``RUN`` = 0). The FIFO is emptied, and then holds only the restart word. ``link_valid`` is low from at most three ``link_clk`` cycles after ``core_rst_n`` falls until the restart word, written in the second ``core_clk`` cycle after the write side leaves reset, has crossed to the link side. An APB access whose bridge handshake is under way, or that starts while the APB domain sees the core reset, ends with ``apb_pslverr`` = 1. Whether a write that ends this way reached its register before the reset does not matter, because the reset restores the register.
 - ``apb_rst_n`` alone: the APB transfer in progress is abandoned. The core side finishes an access that it has already started, so an interrupted write takes effect exactly once or not at all, and an access is never repeated. No core-domain register changes.
-- ``link_rst_n`` alone: ``link_valid`` falls within one ``link_clk`` cycle of the pin and stays low. Both FIFO pointers are cleared, and the write side is held in reset until the core domain has seen the link reset and the link side has left it. Every open cluster is dropped and counted once in its channel's drop counter. The packer sees the hold from the third or fourth ``core_clk`` edge after the write side enters reset until three edges after it leaves, and admits no cluster in that time. The FIFO's contents are discarded, and complete clusters that were still in it are not counted. Words of an open cluster that left before the reset cannot be recalled, so a receiver discards an unfinished cluster when its link is reset. Apart from this, the stream never carries a partial cluster.
+- ``link_rst_n`` alone: ``link_valid`` falls within one ``link_clk`` cycle of the pin and stays low. Both FIFO pointers are cleared, and the write side is held in reset until the core domain has seen the link reset and the link side has left it. Every open cluster is dropped and counted once in its channel's drop counter. The packer sees the hold from the third or fourth ``core_clk`` edge after the write side enters reset until three edges after it leaves, and admits no cluster in that time. The FIFO's contents are discarded, and complete clusters that were still in it are not counted. Words of an open cluster that left before the reset cannot be recalled. The restart word that follows tells the receiver to discard the unfinished cluster, as after a core reset. Apart from these resets, the stream never carries a partial cluster.
 
 No port accepts a transfer while the logic behind it is in reset. ``adc_valid`` is ignored while the core domain is in reset. ``link_ready`` is ignored while ``link_valid`` is low. APB accesses during the APB reset are not answered (``apb_pready`` = 0), and during a core reset they end with ``apb_pslverr``.
 
@@ -86,10 +86,10 @@ Top-level ports
      - in
      - 
      - 0 in mission mode
-   * - ``scan_in[27:0]``, ``scan_out[27:0]``
+   * - ``scan_in[38:0]``, ``scan_out[38:0]``
      - in, out
      - 
-     - scan chains (chains 6p to 6p+5 belong to partition p, 24 and 25 to the top's core domain, 26 to the APB domain, 27 to the link domain)
+     - scan chains (chains 8p to 8p+7 belong to partition p, 32 to 36 to the top's core domain, 37 to the APB domain, 38 to the link domain)
 
 Partition ports
 ---------------
@@ -115,11 +115,11 @@ Partition ports
    * - ``cfg_ack``, ``cfg_err``, ``cfg_rdata[31:0]``
      - out
      - register response
-   * - ``scan_mode``, ``scan_en``, ``scan_in[5:0]``, ``scan_out[5:0]``
+   * - ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
      - scan
 
-The ``cfg_`` bus carries one access at a time. The top raises ``cfg_req`` for one cycle with ``cfg_write``, ``cfg_addr`` (byte address, bits 1:0 zero) and ``cfg_wdata``, and holds those three until the answer. The partition answers with ``cfg_ack`` high for exactly one cycle, at least one cycle after the request, with ``cfg_err`` and, for a read, ``cfg_rdata`` valid in that cycle. A register access is answered in the fourth cycle after ``cfg_req``. A snapshot access is answered after the macro access has completed. A write takes effect at the clock edge that ends the cycle after ``cfg_req``.
+The ``cfg_`` bus carries one access at a time. The top raises ``cfg_req`` for one cycle with ``cfg_write``, ``cfg_addr`` (byte address, bits 1:0 zero) and ``cfg_wdata``, and holds those three until the answer. The partition answers with ``cfg_ack`` high for exactly one cycle, at least one cycle after the request, with ``cfg_err`` and, for a read, ``cfg_rdata`` valid in that cycle. A register access is answered in the fourth cycle after ``cfg_req``. A snapshot access is answered after the macro access has completed. A write takes effect at the clock edge that ends the second cycle after ``cfg_req``.
 
 Acquisition and frames
 ----------------------
@@ -167,7 +167,9 @@ The detector of channel c works on x1 and the threshold ``DET_THRESH`` (signed 1
 - A rising edge inside an open window closes it. The same edge opens a new window if it meets the rule above.
 - After frame m+239 is written, channel c's field is frozen. It is not written again until the banks swap, and the channel's window is valid.
 
-A window is therefore valid only when all 256 of its samples were written after its bank became the write bank. Data from an earlier window or from power-up is never replayed.
+When acquisition starts (a write to ``RUN`` that sets it from 0 to 1), the write bank is treated as newly assigned: every open window is closed, no channel is frozen, and the bank count and the frames counted toward ``SWAP_TIMEOUT`` restart at zero. The replay bank keeps its valid flags and start addresses. A window therefore never joins samples from before and after a stop, and a frozen window is never kept across a stop, in which a snapshot write can have changed it.
+
+A window is therefore valid only when all 256 of its samples were written after its bank became the write bank and after acquisition last started. Data from an earlier window, from before a stop or from power-up is never replayed.
 
 The banks swap roles after a frame has been written when no recalibration is in progress and either every channel is frozen or the write bank has been the write bank for ``SWAP_TIMEOUT`` frames (0 disables the timeout). At the swap the write bank becomes the replay bank with its valid flags and start addresses. The other bank becomes the write bank with no channel frozen and a bank count of zero. If ``ADAPT_EN`` = 1 and at least one channel's window is valid, a recalibration starts.
 
@@ -334,7 +336,7 @@ Zero suppression and clusters
 
 The top numbers its channels 8p + c. For each processed frame f it compares each channel's filtered sample s(f) with that channel's ``ZS_THRESH`` (signed 16 bits). The sample is above when ``ZS_ENABLE`` = 1 and s(f) > ``ZS_THRESH``.
 
-A cluster is a header word followed by 1 to 16 sample words of one channel, the last of which has the last flag set.
+A cluster is a header word followed by 1 to 16 sample words of one channel, the last of which has the last flag set. A restart word marks every clear of the FIFO.
 
 .. list-table::
    :header-rows: 1
@@ -357,6 +359,14 @@ A cluster is a header word followed by 1 to 16 sample words of one channel, the 
      - last
      - 0
      - filtered sample, signed
+   * - restart
+     - 1
+     - 0
+     - 1
+     - 0
+     - 0
+
+After every clear of the FIFO (the core reset, the link reset, or both), the first word that the write side writes after it leaves reset is the restart word, 0x8200_0000, before any cluster. It is counted in ``FIFO_LEVEL`` until it leaves, like any other word. On a restart word the receiver discards every cluster whose last word it has not received, because the rest of such a cluster was lost with the FIFO's contents.
 
 The frame number counts processed frames from the core reset, and ``FRAME_COUNT`` gives it.
 
@@ -372,7 +382,7 @@ The write side enters reset as soon as ``link_rst_n`` or ``core_rst_n`` falls, b
 
 The zero suppression and the packer's column logic leave the core reset two cycles after the rest of the core domain, all columns at the same edge. No frame reaches them earlier, because acquisition restarts only after a write to ``RUN``, and the link hold is set throughout that time.
 
-An admitted cluster reserves 17 words, which it gives back as its words are written and at its end. An admitted cluster therefore always completes, and the stream never carries a partial cluster. A refused cluster costs one cycle of the window, and a dropped cluster's later samples are not sent. The continuation of a cluster that ended at 16 words is a new cluster and is admitted by the same rule.
+An admitted cluster reserves 17 words, which it gives back as its words are written and at its end. An admitted cluster therefore always completes, and outside a reset the stream never carries a partial cluster. The window rule also bounds the load of later frames. Each open cluster writes one sample word a frame, and new clusters are admitted only in the cycles left after those words, each taking at least two of them, so at most 28 clusters are open at the end of a frame and every open cluster has its slot in the next frame's window. A refused cluster costs one cycle of the window, and a dropped cluster's later samples are not sent. The continuation of a cluster that ended at 16 words is a new cluster and is admitted by the same rule.
 
 The FIFO holds 512 words. The link moves one word every 12.5 ns, 16.3 words per 28-cycle frame. A load that averages at most 14 words a frame over any 64 frames and needs at most 28 words in any frame streams without loss while ``link_ready`` stays high. An example is all 32 channels each sending one cluster of 12 samples (13 words) every 30 frames.
 

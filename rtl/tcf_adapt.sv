@@ -10,6 +10,7 @@ module tcf_adapt
   input  logic                            frame_valid,
   input  logic [7:0]                      frame_number,
   input  logic [CHANNELS*SAMPLE_BITS-1:0] frame_samples,
+  input  logic                            acquisition_start,
 
   input  logic                            adapt_enable,
   input  logic [10:0]                     det_threshold,
@@ -76,6 +77,7 @@ module tcf_adapt
     .frame_valid(frame_valid),
     .frame_number(frame_number),
     .frame_samples(frame_samples),
+    .acquisition_start(acquisition_start),
     .adapt_enable(adapt_enable),
     .det_threshold(det_threshold),
     .swap_timeout(swap_timeout),

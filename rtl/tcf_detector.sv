@@ -6,7 +6,7 @@ module tcf_detector
   input  logic                scan_mode,
 
   input  logic                frame_step,
-  input  logic                swap,
+  input  logic                bank_clear,
   input  logic [PED_BITS-1:0] sample,
   input  logic [PED_BITS-1:0] threshold,
   input  logic [7:0]          frame_number,
@@ -32,7 +32,7 @@ module tcf_detector
 
   tcf_clock_gate u_gate (
     .clk(clk),
-    .enable(frame_step || swap),
+    .enable(frame_step || bank_clear),
     .test_enable(scan_mode),
     .gated_clk(gated_clk)
   );
@@ -67,7 +67,7 @@ module tcf_detector
       progress <= '0;
       frozen <= 1'b0;
       start_address <= '0;
-    end else if (swap) begin
+    end else if (bank_clear) begin
       window_open <= 1'b0;
       frozen <= 1'b0;
     end else if (frame_step && !frozen) begin

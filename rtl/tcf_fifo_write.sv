@@ -18,10 +18,31 @@ module tcf_fifo_write
   output logic [9:0]  level
 );
 
+  localparam logic [31:0] RESTART_WORD = 32'h8200_0000;
+
+  logic       started;
+  logic       restart_write;
+  logic       write_enable;
   logic [9:0] write_pointer;
   logic [9:0] sent_gray_sync;
   logic [9:0] sent_decoded;
   logic [9:0] sent_binary;
+
+  // restart word
+  // It is written on the second edge after this side leaves reset. The packer
+  // sees the release three edges after it happens, so its first word is written
+  // three cycles after the restart word at the earliest.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+      restart_write <= 1'b0;
+    end else begin
+      started <= 1'b1;
+      restart_write <= !started;
+    end
+  end
+
+  assign write_enable = word_valid || restart_write;
 
   // pointer and gray copy move on the edge that writes the macro
   tcf_gray_counter #(
@@ -30,15 +51,15 @@ module tcf_fifo_write
     .clk(clk),
     .rst_n(rst_n),
     .scan_mode(scan_mode),
-    .increment(word_valid),
+    .increment(write_enable),
     .binary(write_pointer),
     .gray(write_gray)
   );
 
-  assign ram_write_lo = word_valid && !write_pointer[8];
-  assign ram_write_hi = word_valid && write_pointer[8];
+  assign ram_write_lo = write_enable && !write_pointer[8];
+  assign ram_write_hi = write_enable && write_pointer[8];
   assign ram_address = write_pointer[7:0];
-  assign ram_data = word;
+  assign ram_data = restart_write ? RESTART_WORD : word;
 
   // words sent on the link, back from the read side
   tcf_sync #(
@@ -66,9 +87,10 @@ module tcf_fifo_write
 
   assign level = write_pointer - sent_binary;
 
-  // admission leaves room for every admitted word
+  // admission leaves room for every admitted word, and the restart word has its cycle alone
   always_ff @(posedge clk) begin
-    assert (!(rst_n && word_valid && (level >= 10'(FIFO_DEPTH))));
+    assert (!(rst_n && write_enable && (level >= 10'(FIFO_DEPTH))));
+    assert (!(rst_n && restart_write && word_valid));
   end
 
 endmodule

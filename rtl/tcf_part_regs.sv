@@ -14,6 +14,7 @@ module tcf_part_regs
   output logic [31:0]                  cfg_rdata,
 
   output logic                         run,
+  output logic                         acquisition_start,
   output logic                         adapt_enable,
   output logic                         auto_load,
   output logic [10:0]                  det_threshold,
@@ -272,6 +273,15 @@ module tcf_part_regs
       run <= request_data[0];
       adapt_enable <= request_data[1];
       auto_load <= request_data[2];
+    end
+  end
+
+  // start pulse in the first cycle with run set
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acquisition_start <= 1'b0;
+    end else begin
+      acquisition_start <= ctrl_load && request_data[0] && !run;
     end
   end
 

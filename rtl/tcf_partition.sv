@@ -33,6 +33,7 @@ module tcf_partition
   logic                                     adapt_clock_enable;
 
   logic                                     run;
+  logic                                     acquisition_start;
   logic                                     adapt_enable;
   logic                                     auto_load;
   logic [10:0]                              det_threshold;
@@ -217,6 +218,7 @@ module tcf_partition
     .cfg_err(cfg_err),
     .cfg_rdata(cfg_rdata),
     .run(run),
+    .acquisition_start(acquisition_start),
     .adapt_enable(adapt_enable),
     .auto_load(auto_load),
     .det_threshold(det_threshold),
@@ -260,6 +262,7 @@ module tcf_partition
     .frame_valid(samples_valid),
     .frame_number(frame_number),
     .frame_samples(samples),
+    .acquisition_start(acquisition_start),
     .adapt_enable(adapt_enable),
     .det_threshold(det_threshold),
     .swap_timeout(swap_timeout),

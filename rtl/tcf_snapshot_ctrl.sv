@@ -10,6 +10,7 @@ module tcf_snapshot_ctrl
   input  logic                                  frame_valid,
   input  logic [7:0]                            frame_number,
   input  logic [CHANNELS*SAMPLE_BITS-1:0]       frame_samples,
+  input  logic                                  acquisition_start,
 
   input  logic                                  adapt_enable,
   input  logic [PED_BITS-1:0]                   det_threshold,
@@ -48,6 +49,7 @@ module tcf_snapshot_ctrl
   logic       frame_step;
   logic       swap_check;
   logic       swap;
+  logic       bank_clear;
   logic [7:0] frame_number_q;
   logic       frame_gated_clk;
 
@@ -114,10 +116,14 @@ module tcf_snapshot_ctrl
     end
   end
 
+  // A start of acquisition renews the write bank as a swap does. The adaptation clock is open
+  // for it, because run is already set in the cycle of the pulse.
+  assign bank_clear = swap || acquisition_start;
+
   // bank age in frames, saturating
   tcf_clock_gate u_gate_age (
     .clk(clk),
-    .enable(frame_step || swap),
+    .enable(frame_step || bank_clear),
     .test_enable(scan_mode),
     .gated_clk(age_gated_clk)
   );
@@ -125,7 +131,7 @@ module tcf_snapshot_ctrl
   always_ff @(posedge age_gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_age <= '0;
-    end else if (swap) begin
+    end else if (bank_clear) begin
       bank_age <= '0;
     end else if (bank_age != 16'hffff) begin
       bank_age <= bank_age + 16'd1;
@@ -142,7 +148,7 @@ module tcf_snapshot_ctrl
       .rst_n(rst_n),
       .scan_mode(scan_mode),
       .frame_step(frame_step),
-      .swap(swap),
+      .bank_clear(bank_clear),
       .sample(group_write_data[c / GROUP_CHANNELS][SAMPLE_BITS * (c % GROUP_CHANNELS) +: PED_BITS]),
       .threshold(det_threshold),
       .frame_number(frame_number_q),
