@@ -30,23 +30,45 @@ partition-placed: kit
 	$(PARTITION_FLOW) 2_1_floorplan
 	$(PARTITION_FLOW) $(PARTITION_RESULTS)/3_place.odb $(PARTITION_RESULTS)/3_place.sdc
 
+# the partition to GDS
+.PHONY: partition-final top-final
+partition-final: kit
+	$(PARTITION_FLOW) 2_1_floorplan
+	$(PARTITION_FLOW) finish
+
 # one corner a session, or every view gets the slow clock-to-output
 SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist
 VIEW_LIBS_slow = $(KIT_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib
 VIEW_LIBS_fast = $(KIT_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB)_fast_1p32V_m55C.lib
 VIEW_LIBS_typ = $(KIT_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIB)_typ_1p20V_25C.lib
 
-abstract: partition-placed
-	$(MAKE) $(PARTITION_VIEWS)
+# the views come from the routed partition, or from an earlier stage named on the command
+# line (PARTITION_VIEW_STAGE=4_1_cts), with the tree built
+PARTITION_VIEW_STAGE ?= 6_final
+PARTITION_VIEW_DB = $(PARTITION_RESULTS)/$(PARTITION_VIEW_STAGE).odb
+PARTITION_VIEW_SPEF = $(if $(filter 6_final,$(PARTITION_VIEW_STAGE)),VIEW_SPEF=$(PARTITION_RESULTS)/6_final.spef)
 
-$(PARTITION_VIEWS) &: $(PARTITION_RESULTS)/3_place.odb constraints/tcf_partition.sdc flow/tcf_partition/abstract.tcl
-	$(foreach corner,slow fast typ,VIEW_LIBS="$(VIEW_LIBS_$(corner))" VIEW_DB=$(PARTITION_RESULTS)/3_place.odb \
-	  VIEW_SDC=constraints/tcf_partition.sdc VIEW_LIB=$(PARTITION_RESULTS)/tcf_partition_$(corner).lib \
-	  VIEW_LEF=$(PARTITION_RESULTS)/tcf_partition.lef $(OPENROAD) flow/tcf_partition/abstract.tcl &&) true
+abstract: $(PARTITION_VIEWS)
+
+# The LEF is replaced only when its content changes, since the top's flow starts again from
+# synthesis whenever the LEF is newer than its results.
+$(PARTITION_VIEWS) &: $(PARTITION_VIEW_DB) constraints/tcf_partition.sdc flow/tcf_partition/abstract.tcl
+	$(foreach corner,slow fast typ,VIEW_LIBS="$(VIEW_LIBS_$(corner))" VIEW_DB=$(PARTITION_VIEW_DB) VIEW_CLOCK_TREE=1 \
+	  $(PARTITION_VIEW_SPEF) VIEW_SDC=constraints/tcf_partition.sdc VIEW_LIB=$(PARTITION_RESULTS)/tcf_partition_$(corner).lib \
+	  VIEW_LEF=$(PARTITION_RESULTS)/tcf_partition.lef.new $(OPENROAD) flow/tcf_partition/abstract.tcl &&) true
+	if cmp -s $(PARTITION_RESULTS)/tcf_partition.lef.new $(PARTITION_RESULTS)/tcf_partition.lef; then \
+	  rm $(PARTITION_RESULTS)/tcf_partition.lef.new; \
+	else \
+	  mv $(PARTITION_RESULTS)/tcf_partition.lef.new $(PARTITION_RESULTS)/tcf_partition.lef; \
+	fi
 
 place-top: abstract
 	$(TOP_FLOW) 2_1_floorplan
 	$(TOP_FLOW) $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc
+
+top-final: abstract
+	$(TOP_FLOW) 2_1_floorplan
+	$(TOP_FLOW) finish
 
 # the top's synthesis alone, with the partitions as black boxes; it needs no
 # partition views, so sign-off's early run can judge the top's constraints
@@ -95,6 +117,63 @@ top-image:
 	IMAGE_DB=$(TOP_RESULTS)/3_place.odb IMAGE_FILE=$(FLOW_WORK)/top_placed.png IMAGE_PIXELS=700 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/common/layout_image.tcl
 
+# scan chains traced on a database, and the check seen failing on a copy with one chain cut
+SCAN_CHECK_DB ?= $(PARTITION_RESULTS)/3_3_place_gp.odb
+.PHONY: scan-check scan-check-case scan-shift scan-shift-top
+scan-check:
+	SCAN_DB=$(SCAN_CHECK_DB) $(OPENROAD) scripts/scan_chains.tcl
+
+scan-check-case:
+	mkdir -p $(FLOW_WORK)/cases
+	SCAN_DB=$(SCAN_CHECK_DB) BAD_DB=$(FLOW_WORK)/cases/scan_chain_broken.odb $(OPENROAD) tests/cases/scan_chain_broken.tcl
+	if SCAN_DB=$(FLOW_WORK)/cases/scan_chain_broken.odb $(OPENROAD) scripts/scan_chains.tcl; then \
+	  echo "scan chain check passed a broken chain"; exit 1; \
+	fi
+
+# shift simulation through every chain of the routed partition, and of the whole chip
+scan-shift:
+	scripts/scan_shift.sh $(PARTITION_RESULTS)/6_final.odb $(BUILD)/scan_shift/tcf_partition
+
+scan-shift-top:
+	SCAN_MACRO_DBS=$(PARTITION_RESULTS)/6_final.odb scripts/scan_shift.sh $(TOP_RESULTS)/6_final.odb $(BUILD)/scan_shift/adare_tcf
+
+# four-state simulation: no control output unknown after reset, and the check failing on
+# a copy of the capture stage with one reset removed
+.PHONY: reset-xcheck reset-xcheck-case
+reset-xcheck:
+	scripts/reset_xcheck.sh tcf_partition --out $(BUILD)/reset_xcheck/tcf_partition
+	scripts/reset_xcheck.sh adare_tcf --out $(BUILD)/reset_xcheck/adare_tcf
+
+reset-xcheck-case:
+	status=0; scripts/reset_xcheck.sh tcf_partition --case tests/cases/xcheck_spacing_reset \
+	  --out $(BUILD)/reset_xcheck/case || status=$$?; test $$status -eq 1
+
+# idle standard-cell power against full load, from two sign-off power runs
+IDLE_FULL_REPORT ?= $(BUILD)/signoff/adare_tcf/report.json
+IDLE_REPORT ?= $(BUILD)/signoff/adare_tcf_idle/report.json
+.PHONY: idle-power idle-power-case
+idle-power:
+	scripts/idle_power.py $(IDLE_FULL_REPORT) $(IDLE_REPORT)
+
+idle-power-case:
+	scripts/idle_power.py tests/cases/power_full.json tests/cases/power_idle_pass.json
+	status=0; scripts/idle_power.py tests/cases/power_full.json tests/cases/power_idle_over.json || status=$$?; test $$status -eq 1
+	status=0; scripts/idle_power.py tests/cases/power_full.json tests/cases/power_idle_missing.json || status=$$?; test $$status -eq 2
+
+# flat timing across both levels from sign-off's final netlists and parasitics, one corner a session
+SIGNOFF_PARTITION = $(BUILD)/signoff/tcf_partition
+SIGNOFF_TOP = $(BUILD)/signoff/adare_tcf
+.PHONY: flat-timing flat-timing-case
+flat-timing:
+	$(foreach corner,slow fast,FLAT_TOP_NETLIST=$(SIGNOFF_TOP)/layout/final.v \
+	  FLAT_TOP_SPEF=$(firstword $(wildcard $(SIGNOFF_TOP)/parasitics/*$(corner)*.spef) missing.spef) \
+	  FLAT_PARTITION_NETLIST=$(SIGNOFF_PARTITION)/layout/final.v \
+	  FLAT_PARTITION_SPEF=$(firstword $(wildcard $(SIGNOFF_PARTITION)/parasitics/*$(corner)*.spef) missing.spef) \
+	  FLAT_CORNER=$(corner) KIT_DIR=$(KIT_DIR) sta -no_init -threads $(NUM_CORES) -exit scripts/flat_timing.tcl &&) true
+
+flat-timing-case:
+	status=0; FLAT_TOP_NETLIST=$(BUILD)/missing.v sta -no_init -exit scripts/flat_timing.tcl || status=$$?; test $$status -eq 2
+
 # approved cell list, cut from the installed kit
 KIT_STAMP = $(KIT_DIR)/approved.txt
 
@@ -119,7 +198,7 @@ census: census-selftest
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 PARTITION_RTL = $(shell python3 -c "import json;print(' '.join(json.load(open('designs/tcf_partition.json'))['files']))")
-LANES8_RUNS = workload stop_march windows bound reset recal rounding limits
+LANES8_RUNS = workload stop_march windows bound reset recal rounding limits restart_windows
 
 .PHONY: bench-lanes8
 bench-lanes8:

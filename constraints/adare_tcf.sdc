@@ -87,26 +87,31 @@ if {$mode eq "func"} {
     set_output_delay {*}$link_outside -min 0.0 $link_outputs
 }
 
-# scan chains, 10 ns on the clock of their domain in both modes
-# In mission mode scan_en is held low, so these paths end on scan flops' unselected inputs and
-# leave from the last flop of each chain; the 10 ns budgets keep them timed without an exception.
-# chain 26 is the top's APB chain and chain 27 its link chain, every other chain is core
+# scan chains, on the clock of their domain
+# Scan flops keep their setup check on the scan input with scan_en held low, so in mission
+# mode the chain ports get budgets within the core period, as static pins.
+if {$mode eq "func"} {
+    set scan_budget 2.0
+} else {
+    set scan_budget 10.0
+}
+# chain 37 is the top's APB chain and chain 38 its link chain, every other chain is core
 set scan_inputs {core {} apb {} link {}}
 set scan_outputs {core {} apb {} link {}}
 foreach port [get_ports {scan_in[*] scan_out[*]}] {
     regexp {^scan_(in|out)\[([0-9]+)\]$} [get_full_name $port] -> direction chain
     switch $chain {
-        26 { set domain apb }
-        27 { set domain link }
+        37 { set domain apb }
+        38 { set domain link }
         default { set domain core }
     }
     dict lappend scan_${direction}puts $domain $port
 }
 foreach domain {core apb link} {
     set outside [set ${domain}_outside]
-    set_input_delay {*}$outside -max 10.0 [dict get $scan_inputs $domain]
+    set_input_delay {*}$outside -max $scan_budget [dict get $scan_inputs $domain]
     set_input_delay {*}$outside -min 0.0 [dict get $scan_inputs $domain]
-    set_output_delay {*}$outside -max 10.0 [dict get $scan_outputs $domain]
+    set_output_delay {*}$outside -max $scan_budget [dict get $scan_outputs $domain]
     set_output_delay {*}$outside -min 0.0 [dict get $scan_outputs $domain]
 }
 

@@ -85,10 +85,15 @@ if {$mode eq "func"} {
     set_output_delay {*}$outside -min 0.0 [concat $cfg_outputs $filt_outputs]
 }
 
-# scan chains, 10 ns in both modes
-# In mission mode scan_en is held low, so these paths end on scan flops' unselected inputs and
-# leave from the last flop of each chain; the 10 ns budgets keep them timed without an exception.
-set_input_delay {*}$outside -max 10.0 $scan_inputs
+# scan chains
+# Scan flops keep their setup check on the scan input with scan_en held low, so in mission
+# mode the chain ports get budgets within the core period, as static pins of the top.
+if {$mode eq "func"} {
+    set scan_budget 3.0
+} else {
+    set scan_budget 10.0
+}
+set_input_delay {*}$outside -max $scan_budget $scan_inputs
 set_input_delay {*}$outside -min 0.0 $scan_inputs
-set_output_delay {*}$outside -max 10.0 $scan_outputs
+set_output_delay {*}$outside -max $scan_budget $scan_outputs
 set_output_delay {*}$outside -min 0.0 $scan_outputs

@@ -197,3 +197,46 @@ Findings of the first synthesis and placement
      - The top register file spread along the 4.7 mm strip is read in one cycle, and the placed top misses by 7.8 ns.
      - The register file is split into a group above each partition, read in registered steps and merged in a final register. Resets and the link hold get a stage per column.
      - top bench ``test=registers``; placed timing in ``runs/table.rst``
+   * - P5
+     - serious
+     - After the clock tree the partition's insertion delay is 3.1 to 3.9 ns, and the datapath gate at the clock pin is clocked 2.7 ns before the registers that drive its enable. The engine's busy flag, an OR over its token register, then reaches the root gates and every register-write clock gate through the register slave's refusal logic, and misses by up to 1.9 ns.
+     - The engine registers its busy flag from the token's next value, so every gate enable starts at a flop and the busy flag keeps its timing. The tree's buffer distance is raised to 200 um to cut the repeater levels.
+     - partition bench (every run); timing after the tree in ``runs/table.rst``
+   * - P6
+     - serious
+     - The first synthesis counts 7,208 flops in a partition, which six chains of at most 1,000 cannot hold, and about 4,100 core flops at the top against two core chains.
+     - Eight chains a partition and five core chains at the top, so ``N`` = 39.
+     - ``scripts/scan_chains.tcl`` on the stitched databases; scan shift simulation
+
+Cases from a second review
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - A test pulse opens clusters on all 32 channels in one frame. If every cluster were admitted, the first frame would need 64 words and each later frame 32, against 28 write cycles a frame, and samples of admitted clusters would have no storage.
+     - Already held by the admission rule. Open clusters write first and a new cluster needs its frame's words in the cycles left, so at most 28 clusters are open and each has its slot in the next frame. The rule and its bound are stated in the interface specification.
+     - top bench ``test=burst32``
+   * - R2
+     - serious
+     - Windows frozen before a stop stay valid. A memory test over the register bus then overwrites them, and after the restart the lanes replay the test patterns. A window filling when acquisition stops joins samples from both sides of the gap.
+     - Starting acquisition treats the write bank as newly assigned: windows close, freezes clear, and the bank count and swap timeout restart. Snapshot access stays refused for a whole recalibration, including between its passes.
+     - partition bench ``test=restart_windows`` and ``test=recal_access``
+   * - R3
+     - serious
+     - A core reset alone clears the FIFO while a cluster is partly sent. The receiver, which is not reset, cannot tell the truncated cluster from a short one, and a cluster lost whole in the FIFO is not counted.
+     - After every clear of the FIFO the write side first writes a restart word, on which the receiver discards every cluster whose last word has not arrived.
+     - top bench ``test=core_reset_cluster``
+   * - R4
+     - serious
+     - The ADC data may change 0 ns after the clock at the block port, but reach capture flops only after the top's tree and the partition's. Hold repair inside the partition would see only its own tree, and the top would have no room for hold buffers.
+     - Already held by the port budgets. Both levels count input delays from the mean clock arrival at their registers, so the partition repairs ADC hold against its own registers' arrival, and the top's tree reaches each partition's clock pin at the insertion delay that its timing view gives.
+     - flat timing across both levels at the fast corner (``scripts/flat_timing.tcl``)

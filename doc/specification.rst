@@ -160,7 +160,7 @@ When acquisition stops, the datapath gate closes once the last frame has left th
 Scan
 ----
 
-Scan chains hold at most 1,000 flops and never mix clock domains, because no lockup latch is on the approved cell list. A partition has six chains and the top four of its own: two in the core domain, one in the APB domain and one in the link domain, so ``N`` = 28 at the top. In ``shift`` mode ``scan_mode`` and ``scan_en`` are 1, the clock gates are held open through their test enable, the reset synchronizers pass the reset pins through, and the SRAM enables are held at 0.
+Scan chains hold at most 1,000 flops and never mix clock domains, because no lockup latch is on the approved cell list. The first synthesis counted 7,208 flops in a partition and 4,343 in the top outside the partitions, about 4,100 of them in the core domain. A partition therefore has eight chains and the top seven of its own: five in the core domain, one in the APB domain and one in the link domain, so ``N`` = 39 at the top. The plan's estimate of five to seven chains a partition rested on about 4,000 flops and cannot hold the counted flops at 1,000 a chain. In ``shift`` mode ``scan_mode`` and ``scan_en`` are 1, the clock gates are held open through their test enable, the reset synchronizers pass the reset pins through, and the SRAM enables are held at 0.
 
 Floorplan
 ---------
@@ -185,28 +185,28 @@ The first cut of 960 x 1,300 um came from the estimate of 19,000 cells. The firs
      - 10 um
      - at the short ends and on the long sides that face no channel, set in the floorplan script
    * - placed standard cells
-     - 748,046 um2
-     - six-lane partition after placement, before scan and the clock tree
+     - 841,640 um2
+     - partition-20 after global placement, with its 7,210 scan flops, before the clock tree
    * - free core area
-     - 1,438,550 um2
-     - 748,046 / 0.52
+     - 1,618,538 um2
+     - 841,640 / 0.52
    * - core area
-     - 1,844,780 um2
-     - free area plus 406,230 um2 of macros and halos
-   * - width
-     - 1,284 um
-     - 1,134.24 um for the die's 2.5:1 at the first derivation, plus 149.76 um for north-south routing past the macro band
+     - 2,029,366 um2
+     - free area plus 410,828 um2 of macros, halos and the cut margin rows, as partition-20 measured them
    * - height
      - 1,455 um
-     - 1,844,780 / (1,284 − 9.6) + 7.56
+     - kept from the first derivation, the macro band and the south band
+   * - width
+     - 1,412.16 um
+     - 2,029,366 / (1,455 − 7.56) + 9.6, on the site grid
    * - side margins
-     - about 295 um each
+     - about 359 um each
      - beside the macro band; 40 of every 100 sites of their rows are left empty, so that less logic competes with the wires that pass there
    * - south band
      - about 640 um
      - capture, pedestal, cascade, engine, detectors, lanes, output alignment
 
-The placed partition of run partition-16 holds 726,889 um2 of cells over 1,433,952 um2, 50.7% utilization as the floorplan check measures it: the standard-cell area without fill and decap over the core area less the macros and their halos. The outline is measured again at RTL freeze.
+The first derivation (1,284 x 1,455 um) rested on the placed area before scan. With the chains inserted, partition-20 held 841,640 um2 of cells over 1,433,952 um2 of free core, 58.7% utilization as the floorplan check measures it (the standard-cell area without fill and decap over the core area less the macros and their halos), so the partition was widened. The outline is measured again at RTL freeze.
 
 Top
 ~~~
@@ -218,19 +218,19 @@ Top
      - Size (um)
      - Derivation
    * - partitions
-     - 4 x 1,284 + 3 x 40 = 5,256
+     - 4 x 1,412.16 + 3 x 40 = 5,768.64
      - in a row along the south edge in channel order
    * - die width
-     - 5,296.32
+     - 5,808.96
      - partitions and 20 um margins, on the site grid
    * - die height
-     - 2,118.53
+     - 2,323.58
      - width / 2.5
    * - strip
-     - about 637
+     - about 842
      - above the partitions, top logic and the derandomizer
 
-The strip's height follows from the 2.5:1 rule and the width of four partitions, not from the top's logic, which fills 11.7% of it (run top-3). The two derandomizer macros (702.83 x 136.97 um each) sit in the centre of the strip against the north edge with their pins facing south, and the stream pins stand beside them on the north edge. The APB slave and the register bridge sit at the west end of the strip. Zero suppression for partition p sits above partition p. ADC pins lie on the south edge above each partition's own ADC pins, channel 0 at the west end.
+The strip's height follows from the 2.5:1 rule and the width of four partitions, not from the top's logic, which filled 11.7% of the earlier, lower strip (run top-3). The two derandomizer macros (702.83 x 136.97 um each) sit in the centre of the strip against the north edge with their pins facing south, and the stream pins stand beside them on the north edge. The APB slave and the register bridge sit at the west end of the strip. Zero suppression for partition p sits above partition p. ADC pins lie on the south edge above each partition's own ADC pins, channel 0 at the west end.
 
 Power grid
 ----------
@@ -299,8 +299,8 @@ The estimates use the slow-corner Liberty with the 5% derate: a scan flop's cloc
      - 3.3
      - 0.6 (input buffer, the partition's own reset synchronizer at the clock pin, recovery)
    * - ``scan_*``
-     - 10 / 0
-     - the tester, as at the top, in both modes
+     - 3.0 / 0 (``func``), 10 / 0 (``shift``)
+     - the top's scan pins, static in ``func`` mode; the tester in ``shift`` mode
      -
      -
    * - every port in ``shift``
@@ -309,4 +309,4 @@ The estimates use the slow-corner Liberty with the 5% derate: a scan flop's cloc
      -
      -
 
-The register bus and the reset cross most of the die from the strip's west end, so the partition keeps the smaller share of their cycle. The filtered samples travel a few hundred micrometres and their cycle is split about evenly. Minimum delays are 0, so hold at a port is checked from the mean arrival at both levels. In ``func`` mode the scan ports keep their 10 ns budgets and need no exception, because ``scan_en`` is held low and the chains' paths are timed like any other.
+The register bus and the reset cross most of the die from the strip's west end, so the partition keeps the smaller share of their cycle. The filtered samples travel a few hundred micrometres and their cycle is split about evenly. Minimum delays are 0, so hold at a port is checked from the mean arrival at both levels. A scan flop keeps its setup check on the scan input while ``scan_en`` is held low, so in ``func`` mode the chain ports are budgeted within the core period as static pins (3.0 ns at a partition, 2.0 ns at the top) and need no exception. The 10 ns budgets hold in ``shift`` mode.

@@ -40,11 +40,14 @@ module tcf_engine
   endfunction
 
   // one token walks through the select positions, then the write positions
+  // busy is the OR of the next token, registered, so that the clock gates' enables start at a flop
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       token <= '0;
+      busy <= 1'b0;
     end else begin
       token <= {token[TOKENS-2:0], start};
+      busy <= start || |token[TOKENS-2:0];
     end
   end
 
@@ -128,7 +131,6 @@ module tcf_engine
     assign history[s*HIST_BITS +: HIST_BITS] = term;
   end
 
-  assign busy = |token;
 
   // a section add must never read a slot whose term is still in flight
   always_ff @(posedge clk) begin

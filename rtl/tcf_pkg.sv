@@ -23,8 +23,8 @@ package tcf_pkg;
   localparam int QUIET_SAMPLES = 32;
 
   // scan
-  localparam int PART_SCAN_CHAINS = 6;
-  localparam int TOP_SCAN_CHAINS = 4;
+  localparam int PART_SCAN_CHAINS = 8;
+  localparam int TOP_SCAN_CHAINS = 7;
   localparam int SCAN_CHAINS = 4 * PART_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // derandomizer and clusters

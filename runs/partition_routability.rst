@@ -234,3 +234,30 @@ The remaining overflow is in the rows where every north-south net must pass the 
 On partition-15, 131 units lie in the margins, 60 in the channels and 315 at the macros' south ends. The rest is spread through the south band, 266 units of it on horizontal edges, because the same logic now sits in a shorter band. Wire length after global route rose from 5.60 to 6.05 m, and the worst setup slack after global route from -2.683 to -3.682 ns (TNS -77.5 to -223.5 ns). After detailed placement, with placement parasitics, partition-15 reaches -0.506 ns (TNS -3.49 ns, hold -0.512 ns) against -0.654 ns (TNS -5.07 ns) on partition-14. The wider outline is taken into the flow, and the top's strip grows to keep the die at 2.5:1 (see the placed-outline record).
 
 Not checked: detailed routing, and a fence for the ADC capture registers that the placer accepts.
+
+The band at the macros' south ends
+----------------------------------
+
+Partition-16 was placed again on the current netlist and routed globally with ``make partition-congestion``. It repeats the figure exactly (2,028), and 1,707 of the units are on vertical edges between y = 640 and 750 um, a band across the whole width just north of the macros' south ends (about y = 655 um). Every net between the south band and the macro band turns north there, and only the two channels and the side margins have vertical tracks. The nets named in that band are mostly the snapshot controller's read data and write data, the engine and the lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Experiment on the placed partition-16
+     - Horizontal
+     - Vertical
+     - Total overflow
+   * - flow settings (Metal4 and Metal5 adjusted by 0.15)
+     - 321
+     - 1,707
+     - 2,028
+   * - TopMetal1 open to signals from 120 um below to 160 um above the macros' south ends
+     - 105
+     - 69
+     - 174
+   * - Metal4 adjusted by 0.0
+     - 115
+     - 85
+     - 200
+
+The TopMetal1 band removes most of the overflow, but the specification keeps the partition's signals on Metal5 and below, so it was not taken. The second experiment shows that the overflow on Metal4 lies within its 15% reserve. Metal4 and Metal5 carry no cell pins, so the flow now reserves 5% of Metal4 and 10% of Metal5 for the detailed router, and keeps 65% of Metal2 and 50% of Metal3.

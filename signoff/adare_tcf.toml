@@ -30,8 +30,8 @@ sdc = ["constraints/adare_tcf.sdc"]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 
 [[inserted]]
 hold = { scan_mode = 0, scan_en = 0 }
@@ -43,3 +43,43 @@ reason = "scan chains are stitched after placement; the RTL declares the ports a
 [[mutants.keep]]
 module = "tcf_partition"
 reason = "the hardened partition, whose own bench and mutants are judged at its level"
+
+# clock-domain crossings, as the interface specification's register bridge, FIFO and reset rules give them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.u_apb_slave.request", "u_bridge.acknowledge"]
+reason = "four-phase handshake levels of the register bridge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo_write.u_write_pointer.gray", "u_fifo_write.u_write_pointer.binary[9]", "u_fifo_read.u_sent_pointer.gray", "u_fifo_read.u_sent_pointer.binary[9]"]
+reason = "FIFO pointers in Gray code; synthesis merges the binary count's top bit with the Gray code's"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stage2"]
+to = ["u_bridge.u_apb_slave.u_core_sync.stage1"]
+reason = "the APB side sees the core reset as a level, so that accesses during it end with an error"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.u_apb_slave.request_address", "u_bridge.u_apb_slave.request_data", "u_bridge.u_apb_slave.request_write"]
+reason = "the command is held on the APB side while the request level is up, and the core side takes it after the request's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.response_data", "u_bridge.response_error"]
+reason = "the answer is held on the core side while the acknowledge level is up, and the APB side takes it after the acknowledge's synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "apb_rst_n", "link_rst_n"]
+reason = "reset pins, asserted asynchronously and released through a reset synchronizer in each domain that sees them"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_link_reset_sync.stage2"]
+to = ["u_write_reset_sync.stage1", "u_write_reset_sync.stage2"]
+reason = "the stream reset of the link domain holds the FIFO's write side through the core domain's own reset synchronizer"

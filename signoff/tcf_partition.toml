@@ -47,8 +47,8 @@ input_ns = [0.0, 4.0]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = "*"

@@ -38,11 +38,17 @@ export LIB_FILES = $(KIT_SLOW_LIB) $(ADDITIONAL_LIBS) $(SRAM_DIR)/lib/$(SNAPSHOT
 export CORNERS ?= slow fast
 
 # floorplan, 2.5:1
-export DIE_AREA = 0 0 5296.32 2118.53
-export CORE_AREA = 4.8 3.78 5291.52 2114.75
+export DIE_AREA = 0 0 5808.96 2323.58
+export CORE_AREA = 4.8 3.78 5804.16 2319.80
 export MAKE_TRACKS = $(FLOW_DIR)/../common/tracks.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# scan: flops swapped before the power grid, chains stitched by location after the first
+# placement and ordered again on the final global placement
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/../common/scan_replace.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/../common/scan_stitch.tcl
+export SCAN_CHAINS = core_clk:32-36 apb_clk:37 link_clk:38
 
 # placement
 export PLACE_DENSITY ?= 0.60
@@ -53,18 +59,34 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export HOLD_SLACK_MARGIN ?= 0.03
 
+# clock trees; the tree builder takes each partition's clock pin at the insertion delay
+# that its timing view gives, so the partitions' registers and the top's act as one tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 50
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/../common/post_cts.tcl
+export PROJECT_SDC = $(SDC_FILE)
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna_diodes.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export USE_FILL = 1
+
 # findings of the post-placement check_setup that are expected by design
 # The reset pins are asynchronous and carry set_max_delay in the SDC in
 # place of an input delay.
 export CHECK_EXEMPT_INPUT_DELAY = apb_rst_n core_rst_n link_rst_n
-# Scan is inserted after placement and the chains are not stitched yet, so
-# scan_out is tied low inside the partitions and its views have no arc.
-export CHECK_EXEMPT_ENDPOINTS = scan_out
 
 # inputs that the flow's own rules do not list
 $(STAGE_RESULTS)/1_1_yosys_canonicalize.rtlil: $(KIT_DONT_USE) $(SYNTH_CANONICALIZE_TCL)
 # the outline and the other settings here take effect from the floorplan on
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/config.mk $(MAKE_TRACKS)
 $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/../common/pin_rows.tcl
-$(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/../common/checks.tcl
+$(STAGE_RESULTS)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL)
+$(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
+$(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/../common/checks.tcl $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
 $(STAGE_RESULTS)/3_4_place_resized.odb: $(PRE_RESIZE_TCL)
+$(STAGE_RESULTS)/4_1_cts.odb: $(POST_CTS_TCL) $(SDC_FILE)
+$(STAGE_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL)

@@ -45,11 +45,13 @@ for {set index 0} {$index < 4} {incr index} {
   $partition($index) setPlacementStatus FIRM
 }
 
-# the channels carry only top-level routing
+# the channels carry top-level routing; their blockages are soft, so that the global
+# placer keeps logic out while repair can still put repeaters on the nets that run there
 for {set index 1} {$index < 4} {incr index} {
   set left [[$partition([expr {$index - 1}]) getBBox] xMax]
   set right [[$partition($index) getBBox] xMin]
-  odb::dbBlockage_create $block $left [[$partition($index) getBBox] yMin] $right [[$partition($index) getBBox] yMax]
+  set channel [odb::dbBlockage_create $block $left [[$partition($index) getBBox] yMin] $right [[$partition($index) getBBox] yMax]]
+  $channel setSoft
 }
 
 # derandomizer macros side by side in the strip's centre against the north

@@ -26,13 +26,19 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export CORNERS ?= slow fast
 
 # floorplan
-export DIE_AREA = 0 0 1284 1455
-export CORE_AREA = 4.8 3.78 1279.2 1451.22
+export DIE_AREA = 0 0 1412.16 1455
+export CORE_AREA = 4.8 3.78 1407.36 1451.22
 export MAKE_TRACKS = $(FLOW_DIR)/../common/tracks.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
+
+# scan: flops swapped before the power grid, chains stitched by location after the first
+# placement and ordered again on the final global placement
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/../common/scan_replace.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/../common/scan_stitch.tcl
+export SCAN_CHAINS = core_clk:0-7
 
 # placement
 # the cut margin rows raise the placer's utilization to about 0.72
@@ -45,6 +51,21 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export HOLD_SLACK_MARGIN ?= 0.03
 
+# clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 50
+export CTS_BUF_DISTANCE = 200
+# the port budgets follow the tree, so timing repair waits for the SDC to be read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/../common/post_cts.tcl
+export PROJECT_SDC = $(SDC_FILE)
+
+# routing
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export USE_FILL = 1
+
 # improve_placement takes the rotated snapshot macros at their unrotated
 # outline and stops with "bad optional access"; the legalizer alone gives a
 # clean check_placement
@@ -53,8 +74,11 @@ export ENABLE_DPO = 0
 # inputs that the flow's own rules do not list
 $(STAGE_RESULTS)/1_1_yosys_canonicalize.rtlil: $(KIT_DONT_USE)
 # the outline and the other settings here take effect from the floorplan on
-$(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/config.mk $(MAKE_TRACKS) $(FLOW_DIR)/plan.tcl $(FLOW_DIR)/../common/pin_rows.tcl
+$(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/config.mk $(MAKE_TRACKS) $(FLOW_DIR)/plan.tcl $(FLOW_DIR)/../common/pin_rows.tcl $(FASTROUTE_TCL)
 $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_DIR)/plan.tcl $(MACRO_PLACEMENT_TCL)
 $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
-$(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/../common/checks.tcl
+$(STAGE_RESULTS)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL)
+$(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
+$(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/../common/checks.tcl $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
 $(STAGE_RESULTS)/3_4_place_resized.odb: $(PRE_RESIZE_TCL)
+$(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(SDC_FILE)

@@ -1,0 +1,114 @@
+`timescale 1ns / 1ps
+
+module scan_shift_tb;
+
+  localparam int CHAINS = `SCAN_CHAINS;
+  localparam int MARGIN = 32;
+  localparam int RESET_CYCLES = 4;
+  localparam real PERIOD_NS = 40.0;
+
+  logic clock;
+  logic reset_n;
+  logic [CHAINS-1:0] scan_in;
+  logic [CHAINS-1:0] scan_out;
+  int lengths [CHAINS];
+  int longest;
+  int errors;
+
+  `SCAN_TOP dut (
+    .core_clk(clock),
+    .core_rst_n(reset_n),
+`ifdef SCAN_TOP_LEVEL
+    .apb_clk(clock),
+    .apb_rst_n(reset_n),
+    .link_clk(clock),
+    .link_rst_n(reset_n),
+`endif
+    .scan_mode(1'b1),
+    .scan_en(1'b1),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  initial begin
+    clock = 1'b0;
+    forever begin
+      #(PERIOD_NS / 2) clock = ~clock;
+    end
+  end
+
+  // pattern bit of a chain in a cycle, from an integer hash
+  function automatic logic pattern(int chain, int cycle);
+    logic [31:0] value;
+    value = 32'(chain) * 32'h9E37_79B9 + 32'(cycle) * 32'h85EB_CA6B + 32'h2545_F491;
+    value = value ^ (value >> 15);
+    value = value * 32'h2C1B_3C6D;
+    value = value ^ (value >> 12);
+    return value[7];
+  endfunction
+
+  // lengths of the chains, as the chain check traced them
+  task automatic read_lengths();
+    string name;
+    int file;
+    int chain;
+    int length;
+    if (!$value$plusargs("lengths=%s", name)) begin
+      $fatal(1, "scan_shift_tb: no +lengths=FILE");
+    end
+    file = $fopen(name, "r");
+    if (file == 0) begin
+      $fatal(1, "scan_shift_tb: cannot read %s", name);
+    end
+    for (int k = 0; k < CHAINS; k++) begin
+      lengths[k] = -1;
+    end
+    while ($fscanf(file, "%d %d", chain, length) == 2) begin
+      lengths[chain] = length;
+    end
+    $fclose(file);
+    longest = 0;
+    for (int k = 0; k < CHAINS; k++) begin
+      if (lengths[k] < 1) begin
+        $fatal(1, "scan_shift_tb: %s gives chain %0d no length", name, k);
+      end
+      longest = lengths[k] > longest ? lengths[k] : longest;
+    end
+  endtask
+
+  initial begin
+    read_lengths();
+    scan_in = '0;
+    reset_n = 1'b0;
+    errors = 0;
+    repeat (RESET_CYCLES) @(negedge clock);
+    reset_n = 1'b1;
+    @(negedge clock);
+
+    // shift
+    // Before rising edge t the chain's input gets pattern bit t, and its
+    // output must show bit t - length, or the reset value before that.
+    for (int cycle = 0; cycle < longest + MARGIN; cycle++) begin
+      for (int k = 0; k < CHAINS; k++) begin
+        logic expected;
+        expected = cycle < lengths[k] ? 1'b0 : pattern(k, cycle - lengths[k]);
+        if (scan_out[k] !== expected) begin
+          if (errors < 10) begin
+            $display("scan_shift_tb: chain %0d cycle %0d: scan_out %b, expected %b", k, cycle, scan_out[k], expected);
+          end
+          errors++;
+        end
+        scan_in[k] = pattern(k, cycle);
+      end
+      @(negedge clock);
+    end
+
+    if (errors > 0) begin
+      $display("SCAN SHIFT FAIL: %0d mismatches in %0d chains over %0d cycles", errors, CHAINS, longest + MARGIN);
+      $fatal(1);
+    end
+    $display("SCAN SHIFT PASS: %0d chains, longest %0d flops, %0d cycles", CHAINS, longest, longest + MARGIN);
+    $finish;
+  end
+
+endmodule
