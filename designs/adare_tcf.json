@@ -90,7 +90,8 @@
       "+test=apb_reset",
       "+test=min_reset",
       "+test=drop_saturation",
-      "+test=registers"
+      "+test=registers",
+      "+test=burst32,core_reset_cluster"
     ]
   },
   "spec": "doc/interface.rst",

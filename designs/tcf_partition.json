@@ -53,10 +53,11 @@
       "+test=fullscale",
       "+test=memory",
       "+test=errors",
-      "+test=reset",
+      "+test=reset,idle",
       "+test=recal",
       "+test=rounding",
-      "+test=limits"
+      "+test=limits",
+      "+test=restart_windows,recal_access"
     ]
   },
   "spec": "doc/interface.rst",

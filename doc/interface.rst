@@ -161,13 +161,13 @@ For each accepted frame m, x1(m) of channel c is written at address m mod 256 of
 
 The detector of channel c works on x1 and the threshold ``DET_THRESH`` (signed 11 bits):
 
-- A rising edge at frame m is x1(m) > ``DET_THRESH`` with x1(m−1) ≤ ``DET_THRESH``. The quiet count is the number of frames since the channel's previous rising edge, saturating at 255 (0 after reset).
+- A rising edge at frame m is x1(m) > ``DET_THRESH`` with x1(m−1) ≤ ``DET_THRESH``. The quiet count is the number of frames since the channel's previous rising edge, saturating at 255 (0 after reset). Both the previous sample and the quiet count are kept across a stop and count accepted frames only.
 - The bank count is the number of frames written to the write bank since it became the write bank, this frame included, saturating at 256.
 - A rising edge opens a window when the quiet count is at least 32 and the bank count is at least 17. The window is the 256 samples from frame m−16 to frame m+239, and its start address is (m−16) mod 256.
 - A rising edge inside an open window closes it. The same edge opens a new window if it meets the rule above.
 - After frame m+239 is written, channel c's field is frozen. It is not written again until the banks swap, and the channel's window is valid.
 
-When acquisition starts (a write to ``RUN`` that sets it from 0 to 1), the write bank is treated as newly assigned: every open window is closed, no channel is frozen, and the bank count and the frames counted toward ``SWAP_TIMEOUT`` restart at zero. The replay bank keeps its valid flags and start addresses. A window therefore never joins samples from before and after a stop, and a frozen window is never kept across a stop, in which a snapshot write can have changed it.
+Acquisition is started only with ``FRAME_BUSY`` = 0. When acquisition starts (a write to ``RUN`` that sets it from 0 to 1), the write bank is treated as newly assigned: every open window is closed, no channel is frozen, and the bank count and the frames counted toward ``SWAP_TIMEOUT`` restart at zero. The replay bank keeps its valid flags and start addresses. A window therefore never joins samples from before and after a stop, and a frozen window is never kept across a stop, in which a snapshot write can have changed it.
 
 A window is therefore valid only when all 256 of its samples were written after its bank became the write bank and after acquisition last started. Data from an earlier window, from before a stop or from power-up is never replayed.
 
@@ -370,7 +370,7 @@ After every clear of the FIFO (the core reset, the link reset, or both), the fir
 
 The frame number counts processed frames from the core reset, and ``FRAME_COUNT`` gives it.
 
-A channel opens a cluster at the first frame f at which its sample is above. The cluster begins with up to two pre-samples, s(f−2) and s(f−1), leaving out any frame that was already part of an earlier cluster of the channel, sent or dropped, and any frame before the core reset. Every following sample belongs to the cluster while it is above, and two post-samples follow the last sample that is above. A sample above during the post-samples continues the cluster. A cluster ends at its last post-sample or at its 16th sample word, whichever comes first. If a cluster ends at 16 words while the channel would continue, a new cluster with its own header and no pre-samples starts at the next frame.
+A channel opens a cluster at the first frame f at which its sample is above. The cluster begins with up to two pre-samples, s(f−2) and s(f−1), leaving out any frame that was already part of an earlier cluster of the channel, sent or dropped, and any frame before the core reset. Every following sample belongs to the cluster while it is above, and two post-samples follow the last sample that is above. A sample above during the post-samples continues the cluster. A cluster ends at its last post-sample or at its 16th sample word, whichever comes first. If a cluster ends at its 16th sample word while the channel would continue, a new cluster with its own header and no pre-samples starts at the next frame.
 
 Clusters of different channels run at the same time, so their words interleave. The write side moves one word a cycle into the FIFO, in a window of 28 cycles that begins in the second cycle after the frame's ``filt_valid``. In each frame it writes first one sample word for every open cluster, in channel order, and then the new clusters, in channel order. A new cluster is admitted when its turn comes only if all of these hold, and is otherwise dropped whole and counted in its channel's ``DROP`` counter:
 
@@ -382,7 +382,7 @@ The write side enters reset as soon as ``link_rst_n`` or ``core_rst_n`` falls, b
 
 The zero suppression and the packer's column logic leave the core reset two cycles after the rest of the core domain, all columns at the same edge. No frame reaches them earlier, because acquisition restarts only after a write to ``RUN``, and the link hold is set throughout that time.
 
-An admitted cluster reserves 17 words, which it gives back as its words are written and at its end. An admitted cluster therefore always completes, and outside a reset the stream never carries a partial cluster. The window rule also bounds the load of later frames. Each open cluster writes one sample word a frame, and new clusters are admitted only in the cycles left after those words, each taking at least two of them, so at most 28 clusters are open at the end of a frame and every open cluster has its slot in the next frame's window. A refused cluster costs one cycle of the window, and a dropped cluster's later samples are not sent. The continuation of a cluster that ended at 16 words is a new cluster and is admitted by the same rule.
+An admitted cluster reserves 17 words, which it gives back as its words are written and at its end. An admitted cluster therefore always completes, and outside a reset the stream never carries a partial cluster. The window rule also bounds the load of later frames. Each open cluster writes one sample word a frame, and new clusters are admitted only in the cycles left after those words, each taking at least two of them, so at most 28 clusters are open at the end of a frame and every open cluster has its slot in the next frame's window. A refused cluster costs one cycle of the window, or nothing when no cycle is left, and a dropped cluster's later samples are not sent. A dropped cluster still runs through the cluster rules, so its frames are not used as pre-samples, and if it reaches its 16th sample its continuation is a new cluster. The continuation of a cluster that ended at its 16th sample word is a new cluster and is admitted by the same rule.
 
 The FIFO holds 512 words. The link moves one word every 12.5 ns, 16.3 words per 28-cycle frame. A load that averages at most 14 words a frame over any 64 frames and needs at most 28 words in any frame streams without loss while ``link_ready`` stays high. An example is all 32 channels each sending one cluster of 12 samples (13 words) every 30 frames.
 

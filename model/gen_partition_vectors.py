@@ -33,6 +33,7 @@ OP_RACE = 0x09
 OP_READ_RACE = 0x0A
 OP_MEMTEST = 0x0B
 OP_FIGURES = 0x0C
+OP_SNAP_SWEEP = 0x0D
 OP_END = 0xFF
 
 FRAME_ACCEPTED = 1
@@ -44,6 +45,7 @@ MEMTEST_UNIQUE = 2
 MEMTEST_WALK = 4
 MEMTEST_MASK = 8
 MEMTEST_CHECKER = 16
+MEMTEST_FILL = 32
 
 CFG_CYCLES_MIN = 2
 CFG_CYCLES_MAX = 32
@@ -54,6 +56,17 @@ OUTPUT_DIR = os.path.join("tests", "cases", "partition")
 
 def coef_word(p, z):
     return (p & 0xFFFF) | (z & 0xFFFF) << 16
+
+
+def unique_word(macro, address):
+    """The address-unique word of the bench's memory test."""
+    a = address & 0xFF
+    fields = [(~a & 0xFF, 8), (macro & 0x3F, 6), (1, 2), (a, 8), ((macro * 37 + 11) & 0xFF, 8), (a ^ 0x5A, 8),
+              (~a & 0xFF ^ 0x3C, 8), (a * 3 & 0xFF, 8), (a, 8)]
+    word = 0
+    for value, bits in fields:
+        word = word << bits | value
+    return word
 
 
 class Script:
@@ -153,14 +166,42 @@ class Script:
         self.model.collapse()
         self.blocked = True
 
-    def memtest(self, tests):
-        assert tests & MEMTEST_MARCH, "the memory test must end with the march to leave zeros"
-        self._op(OP_MEMTEST, arg=tests)
+    def memtest(self, tests, macros=0xF):
+        """The bench's memory tests on the macros set in macros, ending with the march, which
+        leaves zeros, or with address-unique words when MEMTEST_FILL is set."""
+        assert tests & MEMTEST_MARCH, "the memory test must end with a known content"
+        self._op(OP_MEMTEST, arg=tests, arg2=0 if macros == 0xF else macros)
         assert self.model.recal_state() == "idle" and not self.model.ctrl & RUN
-        self.model.fill_memory(0)
+        selected = [m for m in range(4) if macros >> m & 1]
+        for macro in selected:
+            for address in range(tcf.DEPTH):
+                word = unique_word(macro, address) if tests & MEMTEST_FILL else 0
+                self.model.memory[macro][address] = [word >> (16 * f) & 0xFFFF for f in range(4)]
+
+        # the bench ends by reading word 0 of the first macro and clearing the address and data
+        first = self.model.memory[selected[0]][0]
+        self.model.snap_rdata = (sum(first[f] << (16 * f) for f in range(4)), 0xFFFFFFFFFFFFFFFF)
+        self.model.snap_addr = 0
+        self.model.snap_wdata = 0
         self.model.advance(MEMTEST_CYCLES_MIN)
         self.model.collapse()
         self.blocked = True
+
+    def snap_sweep(self, start, stop):
+        """SNAP_CMD writes back to back from start to stop cycles after the last frame's
+        adc_valid, alternately a write of all fields and a read; every one must be refused."""
+        model = self.model
+        assert not model.ctrl & RUN and start >= 40
+        model.time_lo = max(model.time_lo, model.last_frame_lo + start)
+        model.time_hi = max(model.time_hi, model.last_frame_hi + start)
+        model.settle()
+        assert model.certain_recal_state("snapshot sweep") == "busy"
+        self._op(OP_SNAP_SWEEP, 1, arg=start, arg2=stop)
+        model.time_lo = max(model.time_lo, model.last_frame_lo + stop)
+        model.time_hi = max(model.time_hi, model.last_frame_hi + stop + CFG_CYCLES_MAX)
+        model.settle()
+        assert model.certain_recal_state("snapshot sweep") == "busy"
+        self.cfg_since_frame += 1
 
     def figures(self):
         self._op(OP_FIGURES)
@@ -178,6 +219,17 @@ class Script:
         self.model.active[slot] = (0, 0)
         self._cfg_time()
         return coef_word(*old)
+
+    def phase_read(self, addr, offset, adc, gap=tcf.FRAME_CYCLES):
+        """A register read offset cycles from the next frame's adc_valid, which is sent on time
+        while the read is under way. Only for reads whose value cannot change around the frame."""
+        value, mask, err = self.model.read(addr)
+        assert not err and -gap < offset <= 0, (self.name, hex(addr), offset)
+        self._op(OP_RACE, 1, arg=offset & 0xFFFF, low=addr << 96 | (value & mask) << 32 | mask)
+        self.frame(adc, gap)
+        after, after_mask, _ = self.model.read(addr)
+        assert (after, after_mask) == (value, mask), (self.name, hex(addr), offset)
+        return value, mask
 
     def read_race(self, slot, old_word, new_word):
         self._op(OP_READ_RACE, low=(ACTIVE + 4 * slot) << 96 | old_word << 64 | new_word << 32)
@@ -1414,6 +1466,229 @@ def gen_limits(rng, lanes):
     print("limits: BOUND %02x after the second recalibration" % script.model.bound)
     return script
 
+def gen_restart_windows(rng, lanes):
+    """Acquisition stops with channels 0 to 6 frozen in bank A and the window of channel 7 still
+    filling, a march rewrites bank A, and acquisition starts again. No window from before the stop
+    may survive it, so the timeout swap replays channel 7's new window alone."""
+    script = Script("restart_windows", lanes)
+    model = script.model
+    pedestal = [80 + 6 * c for c in range(CHANNELS)]
+    threshold = 64
+    timeout = 290
+    signal = Signal(rng, pedestal)
+    for c in range(CHANNELS - 1):
+        signal.pulse(c, 40 + 2 * c, 400 + 20 * c)
+
+    # the window of channel 7 would freeze at the tenth frame after the restart if it survived
+    old_edge = 100
+    stop = old_edge + tcf.WINDOW_POST - 9
+
+    # after the restart channel 6 rises before the bank count allows a window, and channel 7
+    # opens the window that the timeout swap hands over
+    signal.pulse(7, old_edge, 450)
+    signal.pulse(6, stop + 8, 380)
+    new_edge = stop + 40
+    signal.pulse(7, new_edge, 420)
+    codes = signal.build(stop + timeout + 8, threshold)
+    markers = [[(1000 + 100 * c + k, 2000 + 100 * c + k) for k in range(SECTIONS)] for c in range(CHANNELS - 1)]
+
+    setup(script, pedestal, INITIAL_COEFS, RUN | ADAPT_EN | AUTO_LOAD, step=9, threshold=threshold)
+    script.poll(True)
+    f = 0
+    while f < stop:
+        script.frame(codes[f], sustained=script.ready)
+        f += 1
+        if f in (200, stop - 4):
+            script.read(STATUS)
+    assert model.frozen == [True] * (CHANNELS - 1) + [False], model.frozen
+    assert model.window_end[7] == old_edge + tcf.WINDOW_POST, model.window_end
+
+    # stop, march over bank A with address-unique words left behind, restart
+    script.write(CTRL, ADAPT_EN | AUTO_LOAD, expect_err=False)
+    script.idle(60)
+    script.read(STATUS)
+    script.memtest(MEMTEST_MARCH | MEMTEST_FILL, macros=0x3)
+    for c in range(CHANNELS - 1):
+        script.set_coefs(c, markers[c])
+    script.write(SWAP_TIMEOUT, timeout, expect_err=False)
+    script.write(CTRL, RUN | ADAPT_EN | AUTO_LOAD, expect_err=False)
+
+    # FROZEN reads 0 after the restart, also past the frame at which the old window would freeze
+    checks = (stop + 1, stop + 12, stop + 30, stop + 285)
+    while model.stats["swaps"] == 0:
+        script.frame(codes[f], sustained=script.ready)
+        f += 1
+        if f in checks:
+            script.read(STATUS)
+    assert f == stop + timeout, (f, stop + timeout)
+    assert model.replay_valid == [False] * (CHANNELS - 1) + [True], model.replay_valid
+    assert model.replay_start[7] == (new_edge - tcf.WINDOW_PRE) % tcf.DEPTH, model.replay_start
+    for _ in range(4):
+        script.frame(codes[f], sustained=True)
+        f += 1
+
+    # channel 7 alone is replayed and stored, the markers of channels 0 to 6 stay
+    script.wait_pass()
+    script.pass_check()
+    results = model.recal_results
+    assert sorted(results) == [7] and not results[7][1], results
+    assert results[7][0] != [tuple(pair) for pair in INITIAL_COEFS[7]], results
+    for addr in (STATUS, PASS_COUNT, BOUND, SWAP_REQ):
+        script.read(addr)
+    read_pending_all(script)
+    script.frame(codes[f], gap=28)
+    for s in range(SLOTS):
+        script.read(ACTIVE + 4 * s)
+    for c in range(CHANNELS - 1):
+        assert sections_of(model, c, pending=True) == markers[c]
+        assert sections_of(model, c) == list(INITIAL_COEFS[c])
+    script.poll(False)
+    script.idle(40)
+    return script
+
+
+def gen_recal_access(rng, lanes):
+    """Snapshot commands during pass 0, across the hand-over to pass 1 and during pass 1, with
+    acquisition stopped, so that PASS_BUSY alone refuses them. Commands on the bus are four cycles
+    apart, so four recalibrations start the sweep over the hand-over at each phase of that step."""
+    assert lanes < CHANNELS, "the hand-over exists only with two passes"
+    script = Script("recal_access", lanes)
+    model = script.model
+    pedestal = [120 + 4 * c for c in range(CHANNELS)]
+    threshold = 64
+    rounds = 4
+    period = 300
+    signal = Signal(rng, pedestal)
+    for r in range(rounds):
+        for c in range(CHANNELS):
+            signal.pulse(c, r * period + 40 + 2 * c, 380 + 15 * c)
+    codes = signal.build(rounds * period, threshold)
+
+    # pass 0 ends from REPLAY_CYCLES to PASS_CYCLES_MAX after the swap frame's adc_valid
+    sweep_start = tcf.REPLAY_CYCLES - tcf.PASS_OVERHEAD_MAX
+    sweep_stop = tcf.PASS_CYCLES_MAX + tcf.PASS_OVERHEAD_MAX
+
+    setup(script, pedestal, INITIAL_COEFS, RUN | ADAPT_EN, step=9, threshold=threshold)
+    script.poll(True)
+    f = 0
+    for r in range(rounds):
+        if r > 0:
+            script.write(CTRL, RUN | ADAPT_EN, expect_err=False)
+        while model.stats["swaps"] == r:
+            script.frame(codes[f], sustained=script.ready)
+            f += 1
+        assert all(model.replay_valid), model.replay_valid
+        replay = 1 - model.write_bank
+        script.write(CTRL, ADAPT_EN, expect_err=False)
+        script.idle(60)
+        targets = []
+
+        def aim(macro, address):
+            script.write(SNAP_ADDR, macro << 8 | address, expect_err=False)
+            script.write(SNAP_WDATA_LO, rng.getrandbits(32), expect_err=False)
+            script.write(SNAP_WDATA_HI, rng.getrandbits(32), expect_err=False)
+            targets.append((macro, address))
+
+        # during pass 0
+        aim(2 * replay + r % 2, rng.randrange(tcf.DEPTH))
+        script.write(SNAP_CMD, 0xF1, expect_err=True)
+        script.write(SNAP_CMD, 0x00, expect_err=True)
+        script.read(SNAP_RDATA_LO)
+        script.read(SNAP_RDATA_HI)
+        script.read(STATUS)
+
+        # across the hand-over
+        aim(2 * replay + 1 - r % 2, rng.randrange(tcf.DEPTH))
+        script.snap_sweep(sweep_start + r, sweep_stop)
+        script.read(STATUS)
+        assert model.passes[0].index == 1
+
+        # during pass 1, on the write bank once frames have written it
+        macro = 2 * (1 - replay) + r % 2 if r > 0 else 2 * replay + r % 2
+        aim(macro, rng.randrange(tcf.DEPTH))
+        script.write(SNAP_CMD, 0x51, expect_err=True)
+        script.write(SNAP_CMD, 0x00, expect_err=True)
+        script.read(SNAP_RDATA_LO)
+        script.read(SNAP_RDATA_HI)
+        script.read(STATUS)
+
+        script.wait_pass()
+        script.pass_check()
+        results = model.recal_results
+        assert sorted(results) == list(range(CHANNELS)), results
+        for addr in (STATUS, PASS_COUNT, BOUND):
+            script.read(addr)
+        read_pending_all(script)
+
+        # the refused commands left every aimed word as the frames wrote it
+        for macro, address in targets:
+            word = model.memory[macro][address]
+            assert all(field is not None for field in word), (macro, address)
+            script.write(SNAP_ADDR, macro << 8 | address, expect_err=False)
+            script.write(SNAP_CMD, 0, expect_err=False)
+            script.read(SNAP_RDATA_LO)
+            script.read(SNAP_RDATA_HI)
+    script.poll(False)
+    script.idle(40)
+    return script
+
+IDLE_FRAMES = 900
+
+
+def gen_idle(rng, lanes):
+    """Acquisition stopped for longer than the workload run, with the workload's configuration and
+    the ADC still sending a frame every 28 cycles, for the idle power of the partition."""
+    script = Script("idle", lanes)
+    model = script.model
+    pedestal = [40 + 13 * c for c in range(CHANNELS)]
+    threshold = 64
+    running = 8
+    restart = 6
+    sweep = tcf.FRAME_CYCLES
+    frames = running + IDLE_FRAMES + sweep + restart
+    signal = Signal(rng, pedestal, noise=6)
+    for c in range(CHANNELS):
+        signal.pulse(c, 1 + c % 3, 420 + 40 * c, fast=0.55 + 0.02 * c, slow=0.95 + 0.003 * c)
+        for start in range(running + 60 + 7 * c, running + IDLE_FRAMES, 150):
+            signal.pulse(c, start, 300 + 25 * c)
+    codes = signal.build(frames, threshold)
+    setup(script, pedestal, INITIAL_COEFS, RUN | ADAPT_EN, step=9, threshold=threshold)
+    f = 0
+    for _ in range(running):
+        script.frame(codes[f], sustained=script.ready)
+        f += 1
+    assert any(y != 0 for channel in model.y_state for y in channel)
+
+    # stop, then a quiet bus while the ADC goes on sending frames
+    script.write(CTRL, ADAPT_EN, expect_err=False)
+    kept = [list(channel) for channel in model.y_state]
+    for _ in range(IDLE_FRAMES):
+        accepted, _ = script.frame(codes[f])
+        assert not accepted
+        f += 1
+
+    # STATUS read at every phase of the frame period: FRAME_BUSY and PASS_BUSY stay 0
+    for offset in range(1 - sweep, 1):
+        value, mask = script.phase_read(STATUS, offset, codes[f])
+        assert mask & 0x3 == 0x3 and value & 0x3 == 0, (offset, hex(value), hex(mask))
+        f += 1
+    for addr in (STATUS, OVERRUN, PASS_COUNT, BOUND, SWAP_REQ):
+        script.read(addr)
+    assert model.overrun == 0 and model.pass_count == 0 and model.stats["swaps"] == 0
+    assert model.y_state == kept
+
+    # the restarted filter continues from the state kept across the stop
+    script.write(CTRL, RUN | ADAPT_EN, expect_err=False)
+    for _ in range(restart):
+        accepted, _ = script.frame(codes[f], sustained=script.ready)
+        assert accepted
+        f += 1
+    script.write(CTRL, ADAPT_EN, expect_err=False)
+    script.idle(40)
+    script.read(STATUS)
+    return script
+
+
 GENERATORS = [
     ("workload", gen_workload, 1000),
     ("stop_march", gen_stop_march, 1001),
@@ -1426,10 +1701,13 @@ GENERATORS = [
     ("recal", gen_recal, 1009),
     ("rounding", gen_rounding, 1010),
     ("limits", gen_limits, 1011),
+    ("restart_windows", gen_restart_windows, 1012),
+    ("recal_access", gen_recal_access, 1013),
+    ("idle", gen_idle, 1014),
 ]
 
 # the runs whose outcome depends on the lane count, repeated at eight lanes for tb/tcf_partition_lanes8_tb.sv
-LANES8_RUNS = ["workload", "stop_march", "windows", "bound", "reset", "recal", "rounding", "limits"]
+LANES8_RUNS = ["workload", "stop_march", "windows", "bound", "reset", "recal", "rounding", "limits", "restart_windows"]
 
 
 def main():

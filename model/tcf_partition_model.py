@@ -449,6 +449,16 @@ class PartitionModel:
                 self._swap_banks()
         return outputs
 
+    def _restart_write_bank(self):
+        # the detector's edge and quiet history is kept, because the rule names only the
+        # windows, the frozen flags and the two frame counts
+        if self.last_accept is not None and self.time_lo - self.last_accept[0] < 40:
+            raise ModelUncertain("acquisition start while the last frame may be inside the partition")
+        self.frozen = [False] * CHANNELS
+        self.window_end = [None] * CHANNELS
+        self.bank_count = 0
+        self.bank_frames = 0
+
     def _swap_banks(self):
         self.stats["swaps"] += 1
         self.replay_valid = list(self.frozen)
@@ -538,6 +548,8 @@ class PartitionModel:
         if addr == CTRL:
             if data & AUTO_LOAD != self.ctrl & AUTO_LOAD:
                 self.certain_results("change of AUTO_LOAD")
+            if data & RUN and not self.ctrl & RUN:
+                self._restart_write_bank()
             self.ctrl = data & 7
         elif addr == BOUND:
             self.certain_results("BOUND clear")

@@ -1,6 +1,7 @@
 """Zero suppression and cluster packing of the Adare-TCF top level.
 
-Words and their order in the stream are bit exact. When words move, the FIFO
+Words and their order in the stream are bit exact, including the admission of new
+clusters against the cycles left in a frame's window. When words move, the FIFO
 level and the admission of clusters against free space are not modelled, because
 they depend on link_ready and on three asynchronous clocks.
 """
@@ -16,6 +17,8 @@ POST_SAMPLES = 2
 CLUSTER_MAX_SAMPLES = 16
 WINDOW_WORDS = 28
 TIME_STAMP_MASK = 0xFFFF
+RESTART_WORD = 0x8200_0000
+DROP_LIMIT = 255
 
 # register map
 BROADCAST_BASE = 0x800
@@ -94,6 +97,7 @@ class Cluster:
         self.time_stamp = time_stamp
         self.samples = []
         self.closed = False
+        self.admitted = True
 
     def words(self):
         result = [header_word(self.channel, self.time_stamp)]
@@ -160,43 +164,74 @@ class ChannelSuppressor:
     def is_open(self):
         return self.cluster is not None
 
+    def is_admitted_open(self):
+        return self.cluster is not None and self.cluster.admitted
+
 
 class SegmentResult:
-    """Stream of one run of frames from a core reset on."""
+    """Stream of one run of frames from a core reset on, which begins with the restart word.
+
+    words, frame_words and open_masks follow the window rule, so a new cluster that finds
+    too few cycles left in its frame's window is dropped and counted in drops. all_words
+    holds every cluster as if none were dropped, with all_word_end its count after each frame.
+    """
 
     def __init__(self):
-        self.words = []
+        self.words = [RESTART_WORD]
+        self.all_words = [RESTART_WORD]
         self.frame_word_end = []
+        self.all_word_end = []
         self.open_masks = []
         self.frame_words = []
+        self.drops = [0] * CHANNELS
         self.clusters = []
 
 
 def suppress(filtered_frames, zs_thresh, zs_enable=True):
-    """Zero suppression of all channels over frames numbered from 0 (the first
-    processed frame after the core reset)."""
+    """Zero suppression and window admission of all channels over frames numbered
+    from 0 (the first processed frame after the core reset)."""
     channels = [ChannelSuppressor(channel) for channel in range(CHANNELS)]
     result = SegmentResult()
     for frame, samples in enumerate(filtered_frames):
         open_words = []
-        new_words = []
+        all_open_words = []
+        new_clusters = []
         for channel in range(CHANNELS):
             sample = samples[channel]
             above = zs_enable and sample > to_signed(zs_thresh[channel], 16)
+            admitted = channels[channel].is_admitted_open()
             step = channels[channel].step(frame, sample, above)
             if step is None:
                 continue
             if step[0] == 'open':
-                open_words += step[1]
+                all_open_words += step[1]
+                if admitted:
+                    open_words += step[1]
             else:
-                new_words += step[1]
-        frame_words = open_words + new_words
+                new_clusters.append((channels[channel].clusters[-1], step[1]))
+
+        # open clusters first, then new ones in channel order while the window lasts
+        cycles = WINDOW_WORDS - len(open_words)
+        assert cycles >= 0, 'open clusters overrun the window'
+        frame_words = list(open_words)
+        for cluster, words in new_clusters:
+            if len(words) <= cycles:
+                frame_words += words
+                cycles -= len(words)
+            else:
+                cluster.admitted = False
+                result.drops[cluster.channel] += 1
+                cycles = max(0, cycles - 1)
         result.words += frame_words
         result.frame_words.append(len(frame_words))
         result.frame_word_end.append(len(result.words))
+        result.all_words += all_open_words
+        for _, words in new_clusters:
+            result.all_words += words
+        result.all_word_end.append(len(result.all_words))
         mask = 0
         for channel in range(CHANNELS):
-            if channels[channel].is_open():
+            if channels[channel].is_admitted_open():
                 mask |= 1 << channel
         result.open_masks.append(mask)
     for channel in channels:

@@ -20,6 +20,9 @@ module adare_tcf_tb;
   localparam real LINK_RESET_NS = 50.0;
   localparam int APB_TIMEOUT_CYCLES = 64;
   localparam int DROP_LIMIT = 255;
+  localparam logic [31:0] RESTART_WORD = 32'h8200_0000;
+  localparam int WINDOW_WORDS = 28;
+  localparam int LEVEL_READ_DELAY = 3 * FRAME_CYCLES;
 
   // top registers
   localparam logic [11:0] TOP_ID = 12'hC00;
@@ -61,6 +64,8 @@ module adare_tcf_tb;
   localparam int END_DRAIN = 0;
   localparam int END_CORE_RESET = 1;
   localparam int END_ALL_RESETS = 2;
+  localparam int END_RESET_TRIGGERED = 3;
+  localparam int END_DRAIN_CORE_RESET = 4;
 
   localparam int EVENT_READY = 1;
   localparam int EVENT_LINK_RESET_PAUSED = 2;
@@ -69,6 +74,10 @@ module adare_tcf_tb;
   localparam int EVENT_DROP_CHECK = 5;
   localparam int EVENT_LINK_HOLD = 6;
   localparam int EVENT_ALL_DROPPED = 7;
+  localparam int EVENT_CORE_RESET_IN_CLUSTER = 8;
+  localparam int EVENT_LINK_RESET_IN_CLUSTER = 9;
+  localparam int EVENT_FRAME_PERIOD = 10;
+  localparam int EVENT_LEVEL_TRACE = 11;
 
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
@@ -187,6 +196,7 @@ module adare_tcf_tb;
   logic [ADC_WIDTH-1:0] adc_table [MAX_FRAMES];
   logic [63:0] frame_table [MAX_FRAMES];
   logic [31:0] word_table [MAX_WORDS];
+  logic [255:0] drop_table [MAX_SEGMENTS + 1];
   int config_count;
   int segment_count;
   int event_count;
@@ -204,9 +214,14 @@ module adare_tcf_tb;
     $readmemh({prefix, "_adc.mem"}, adc_table);
     $readmemh({prefix, "_frames.mem"}, frame_table);
     $readmemh({prefix, "_words.mem"}, word_table);
+    $readmemh({prefix, "_drops.mem"}, drop_table);
     config_count = int'(config_table[0]);
     segment_count = int'(segment_table[0]);
     event_count = int'(event_table[0]);
+    if (int'(drop_table[0]) != segment_count) begin
+      fail($sformatf("drops of %s do not match its segments", test_name));
+      finish_run();
+    end
     if (config_count > MAX_CONFIG || segment_count > MAX_SEGMENTS || event_count > MAX_EVENTS) begin
       fail($sformatf("vectors of %s do not fit the bench", test_name));
       finish_run();
@@ -346,10 +361,44 @@ module adare_tcf_tb;
 
   // adc frames
   logic hold_adc_data = 1'b1;
+  longint core_cycle = 0;
+  int frame_period = FRAME_CYCLES;
+  logic level_trace = 1'b0;
+  int level_previous;
+  int level_frames;
+  int level_step_max;
+
+  always @(posedge core_clk) core_cycle <= core_cycle + 1;
+
+  // With link_ready low nothing leaves the FIFO, so the rise of FIFO_LEVEL from one frame to
+  // the next counts the words written in that frame's window. The read starts after the window
+  // has ended and must end before the next frame, so the frame period is made long enough.
+  task automatic trace_level(longint valid_cycle);
+    logic [31:0] data;
+    int level;
+    while (core_cycle < valid_cycle + LEVEL_READ_DELAY)
+      @(posedge core_clk);
+    read_value(TOP_STATUS, data);
+    if (core_cycle >= valid_cycle + frame_period - 1)
+      fail("the FIFO_LEVEL read of a frame ran into the next frame");
+    level = int'(data[25:16]);
+    if (level_previous >= 0) begin
+      if (level < level_previous)
+        fail($sformatf("FIFO_LEVEL fell from %0d to %0d with link_ready low", level_previous, level));
+      if (level - level_previous > WINDOW_WORDS)
+        fail($sformatf("%0d words written in one frame, more than the %0d of its window", level - level_previous, WINDOW_WORDS));
+      if (level - level_previous > level_step_max)
+        level_step_max = level - level_previous;
+      level_frames++;
+    end
+    level_previous = level;
+  endtask
 
   task automatic drive_frame(int index);
+    longint valid_cycle;
     @(posedge core_clk);
     #(DRIVE_SKEW_NS);
+    valid_cycle = core_cycle;
     adc_data = adc_table[index];
     adc_valid = 4'hF;
     @(posedge core_clk);
@@ -358,7 +407,12 @@ module adare_tcf_tb;
     if (!hold_adc_data)
       for (int part = 0; part < ADC_WIDTH / 32; part++)
         adc_data[32 * part +: 32] = random_word();
-    repeat (FRAME_CYCLES - 2) @(posedge core_clk);
+    if (level_trace)
+      trace_level(valid_cycle);
+    while (core_cycle < valid_cycle + frame_period - 1) begin
+      @(posedge core_clk);
+      #(DRIVE_SKEW_NS);
+    end
   endtask
 
   // link_ready
@@ -393,11 +447,17 @@ module adare_tcf_tb;
   int received_words;
   int full_clusters;
 
+  // the restart word that opens every segment's words is checked by the monitor, after each
+  // clear of the FIFO, and is left out of the expected clusters
   task automatic load_segment(int segment);
     int base;
+    int words;
     int channel;
     base = segment_word_base[segment];
-    expected_count = int'(segment_table[1 + segment][63:32]);
+    words = int'(segment_table[1 + segment][63:32]);
+    if (words == 0 || word_table[base] !== RESTART_WORD)
+      fail($sformatf("the words of segment %0d do not begin with the restart word", segment));
+    expected_count = 0;
     for (int index = 0; index < TOP_CHANNELS; index++) begin
       channel_count[index] = 0;
       channel_pointer[index] = 0;
@@ -406,8 +466,11 @@ module adare_tcf_tb;
       skipped[index] = 0;
       cut[index] = 0;
     end
-    for (int index = 0; index < expected_count; index++) begin
-      expected_words[index] = word_table[base + index];
+    for (int index = 0; index < words; index++) begin
+      if (word_table[base + index] == RESTART_WORD)
+        continue;
+      expected_words[expected_count] = word_table[base + index];
+      expected_count++;
       channel = int'(word_table[base + index][30:26]);
       if (channel_count[channel] >= MAX_CHANNEL_WORDS) begin
         fail("expected words do not fit the bench");
@@ -425,6 +488,73 @@ module adare_tcf_tb;
     segment_loaded = 1'b1;
   endtask
 
+  // A receiver that follows the interface specification alone: it keeps a cluster once its
+  // last word has arrived and discards every unfinished cluster at a restart word.
+  logic receiver_open [TOP_CHANNELS];
+  int receiver_length [TOP_CHANNELS];
+  int receiver_headers;
+  int receiver_complete;
+  int receiver_discarded;
+  int receiver_discarded_words;
+  logic restart_check = 1'b0;
+  logic restart_pending = 1'b0;
+  int restarts_received = 0;
+
+  // a reset that waits for a given number of words of one channel's cluster
+  logic trigger_armed = 1'b0;
+  logic trigger_fired = 1'b0;
+  logic trigger_done = 1'b0;
+  int trigger_channel;
+  int trigger_words;
+  int trigger_count;
+  event trigger_reached;
+
+  function automatic void receiver_clear();
+    for (int channel = 0; channel < TOP_CHANNELS; channel++) begin
+      receiver_open[channel] = 1'b0;
+      receiver_length[channel] = 0;
+    end
+    receiver_headers = 0;
+    receiver_complete = 0;
+    receiver_discarded = 0;
+    receiver_discarded_words = 0;
+  endfunction
+
+  function automatic void receiver_word(logic [31:0] word);
+    int channel;
+    channel = int'(word[30:26]);
+    if (word == RESTART_WORD) begin
+      for (int index = 0; index < TOP_CHANNELS; index++) begin
+        if (receiver_open[index]) begin
+          receiver_discarded++;
+          receiver_discarded_words += receiver_length[index];
+          $display("receiver: restart word discards channel %0d's cluster after %0d words", index, receiver_length[index]);
+        end
+        receiver_open[index] = 1'b0;
+      end
+      return;
+    end
+    if (word[31]) begin
+      if (receiver_open[channel])
+        fail($sformatf("receiver: header %08h while channel %0d's cluster has no last word and no restart word came", word, channel));
+      receiver_open[channel] = 1'b1;
+      receiver_length[channel] = 1;
+      receiver_headers++;
+      return;
+    end
+    if (!receiver_open[channel]) begin
+      fail($sformatf("receiver: sample word %08h outside a cluster", word));
+      return;
+    end
+    receiver_length[channel]++;
+    if (receiver_length[channel] > 1 + CLUSTER_MAX_SAMPLES)
+      fail($sformatf("receiver: channel %0d's cluster is longer than %0d samples", channel, CLUSTER_MAX_SAMPLES));
+    if (word[25]) begin
+      receiver_open[channel] = 1'b0;
+      receiver_complete++;
+    end
+  endfunction
+
   function automatic int headers_between(int channel, int first, int last);
     int count = 0;
     for (int index = first; index < last; index++)
@@ -436,8 +566,19 @@ module adare_tcf_tb;
   function automatic void receive_word(logic [31:0] word);
     int channel;
     int found;
+    receiver_word(word);
+    if (word == RESTART_WORD) begin
+      if (!restart_pending)
+        fail("restart word without a clear of the FIFO before it");
+      restart_pending = 1'b0;
+      restarts_received++;
+      return;
+    end
+    restart_pending = 1'b0;
     channel = int'(word[30:26]);
     received_words++;
+    if (trigger_armed && channel == trigger_channel)
+      trigger_count = word[31] ? 1 : trigger_count + 1;
     if (!segment_loaded) begin
       if (!unexpected_reported)
         fail($sformatf("word %08h sent while no cluster can have been written", word));
@@ -556,6 +697,11 @@ module adare_tcf_tb;
     if (!core_rst_n && core_reset_edges > 3 && sampled_valid)
       fail("link_valid high more than three link_clk cycles into the core reset");
 
+    if (restart_check && sampled_valid) begin
+      if (sampled_data !== RESTART_WORD)
+        fail($sformatf("the first word after a clear of the FIFO is %08h, not the restart word", sampled_data));
+      restart_check = 1'b0;
+    end
     if (sampled_valid && link_ready)
       receive_word(sampled_data);
 
@@ -563,11 +709,19 @@ module adare_tcf_tb;
       cut_clusters();
       segment_link_reset = 1'b1;
       link_reset_edges = -1;
+      restart_check = 1'b1;
+      restart_pending = 1'b1;
     end
     if (core_reset_edges >= 3) begin
       cut_clusters();
       segment_loaded = 1'b0;
       core_reset_edges = -1;
+      restart_check = 1'b1;
+      restart_pending = 1'b1;
+    end
+    if (trigger_armed && trigger_count >= trigger_words) begin
+      trigger_armed = 1'b0;
+      -> trigger_reached;
     end
 
     previous_valid = sampled_valid;
@@ -694,8 +848,8 @@ module adare_tcf_tb;
     read_value(TOP_STATUS, data);
     wait_link_hold_clear();
     read_value(TOP_STATUS, data);
-    if (data[25:16] != 0)
-      fail($sformatf("FIFO_LEVEL %0d after the link reset, expected an empty FIFO", data[25:16]));
+    if (data[25:16] > 1)
+      fail($sformatf("FIFO_LEVEL %0d after the link reset, expected at most the restart word", data[25:16]));
     read_drops();
     for (int channel = 0; channel < TOP_CHANNELS; channel++) begin
       if (exact && drops[channel] != drops_before[channel] + open_mask[channel])
@@ -747,7 +901,7 @@ module adare_tcf_tb;
     word_end = frame > segment_frame_base[current_segment] ? int'(frame_table[frame - 1][31:0]) : 0;
     for (int index = 0; index < word_end; index++) begin
       word = word_table[segment_word_base[current_segment] + index];
-      if (word[31])
+      if (word[31] && word != RESTART_WORD)
         clusters[int'(word[30:26])]++;
     end
     read_drops();
@@ -779,6 +933,29 @@ module adare_tcf_tb;
       fail($sformatf("FIFO_LEVEL %0d below %0d, the FIFO did not fill", level, minimum));
   endtask
 
+  // the reset falls in the link_clk cycle in which the receiver takes the given word
+  task automatic reset_in_cluster(logic core, int argument);
+    trigger_channel = argument & 8'h1F;
+    trigger_words = argument >> 8;
+    trigger_count = 0;
+    trigger_fired = 1'b0;
+    trigger_done = 1'b0;
+    trigger_armed = 1'b1;
+    fork
+      begin
+        @(trigger_reached);
+        trigger_fired = 1'b1;
+        $display("%s reset alone after %0d words of channel %0d's cluster were taken", core ? "core" : "link",
+                 trigger_count, trigger_channel);
+        if (core)
+          pulse_core_reset(CORE_RESET_NS);
+        else
+          pulse_link_reset(2.0 * LINK_RESET_NS);
+        trigger_done = 1'b1;
+      end
+    join_none
+  endtask
+
   task automatic handle_events(int frame);
     for (int index = 1; index <= event_count; index++) begin
       if (int'(event_table[index][63:32]) != frame)
@@ -790,6 +967,13 @@ module adare_tcf_tb;
         EVENT_LEVEL_CHECK: level_check(int'(event_table[index][15:0]));
         EVENT_LINK_HOLD: link_hold(event_table[index][0]);
         EVENT_ALL_DROPPED: all_dropped_check(frame);
+        EVENT_CORE_RESET_IN_CLUSTER: reset_in_cluster(1'b1, int'(event_table[index][15:0]));
+        EVENT_LINK_RESET_IN_CLUSTER: reset_in_cluster(1'b0, int'(event_table[index][15:0]));
+        EVENT_FRAME_PERIOD: frame_period = int'(event_table[index][15:0]);
+        EVENT_LEVEL_TRACE: begin
+          level_trace = event_table[index][0];
+          level_previous = -1;
+        end
         EVENT_DROP_CHECK: begin
           read_drops();
           if (drop_total() < int'(event_table[index][15:0]))
@@ -832,18 +1016,18 @@ module adare_tcf_tb;
     for (int channel = 0; channel < TOP_CHANNELS; channel++) begin
       if (in_cluster[channel])
         fail($sformatf("channel %0d ends with a partial cluster", channel));
+      if (receiver_open[channel])
+        fail($sformatf("receiver: channel %0d's cluster has no last word after the stream drained", channel));
+
+      // an exact segment's words leave out the clusters that the window rule drops
       trailing = headers_between(channel, channel_pointer[channel], channel_count[channel]);
-      missing = skipped[channel] + cut[channel] + trailing;
+      missing = skipped[channel] + cut[channel] + trailing + int'(drop_table[1 + segment][8 * channel +: 8]);
       expected_drops = missing > DROP_LIMIT ? DROP_LIMIT : missing;
       if (segment_link_reset ? expected_drops < int'(drops[channel]) : expected_drops != int'(drops[channel]))
         fail($sformatf("channel %0d: %0d clusters not received, DROP reads %0d", channel, missing, drops[channel]));
     end
-    if (segment_table[1 + segment][0] && !segment_link_reset) begin
-      if (global_pointer != expected_count)
-        fail($sformatf("%0d of %0d stream words received", global_pointer, expected_count));
-      if (drop_total() != 0)
-        fail($sformatf("%0d clusters dropped at a load that streams without loss", drop_total()));
-    end
+    if (segment_table[1 + segment][0] && !segment_link_reset && global_pointer != expected_count)
+      fail($sformatf("%0d of %0d stream words received", global_pointer, expected_count));
     read_expect(FRAME_COUNT, run ? 32'(frames) : 32'h0, "FRAME_COUNT");
     read_expect(MISALIGN, 32'h0, "MISALIGN");
     for (int partition = 0; partition < 4; partition++)
@@ -882,6 +1066,22 @@ module adare_tcf_tb;
     load_end_ns = $realtime;
     case (end_action)
       END_DRAIN: drain_segment(segment, frames);
+      END_DRAIN_CORE_RESET: begin
+        drain_segment(segment, frames);
+        pulse_core_reset(CORE_RESET_NS);
+        wait (!segment_loaded);
+        wait_domains();
+      end
+      END_RESET_TRIGGERED: begin
+        if (!trigger_fired) begin
+          fail("the core reset inside the cluster was never triggered");
+          trigger_armed = 1'b0;
+          -> trigger_reached;
+        end
+        wait (trigger_done);
+        wait (!segment_loaded);
+        wait_domains();
+      end
       END_CORE_RESET: begin
         repeat (random_below(2 * FRAME_CYCLES)) @(posedge core_clk);
         #(random_below(7));
@@ -901,9 +1101,22 @@ module adare_tcf_tb;
     endcase
   endtask
 
-  task automatic run_segments();
+  // The segments run in a process of their own, which every test starts, so that the
+  // simulator builds the frame, event and scoreboard code once and not for each caller.
+  event segments_requested;
+  logic segments_running = 1'b0;
+
+  initial forever begin
+    @(segments_requested);
     for (int segment = 0; segment < segment_count; segment++)
       run_segment(segment);
+    segments_running = 1'b0;
+  end
+
+  task automatic run_segments();
+    segments_running = 1'b1;
+    -> segments_requested;
+    wait (!segments_running);
   endtask
 
   // register lists
@@ -1041,6 +1254,52 @@ module adare_tcf_tb;
     run_segments();
     if (full_clusters == 0)
       fail("no cluster of 16 samples was received");
+  endtask
+
+  task automatic test_burst32();
+    hold_adc_data = 1'b0;
+    reset_all();
+    receiver_clear();
+    level_frames = 0;
+    level_step_max = 0;
+    run_segments();
+
+    // every admitted cluster ended with its last word, and the window was never overrun
+    if (receiver_discarded != 0 || receiver_complete != receiver_headers)
+      fail($sformatf("receiver: %0d clusters complete of %0d headers, %0d discarded", receiver_complete,
+                     receiver_headers, receiver_discarded));
+    if (level_frames == 0)
+      fail("no frame's words were counted from FIFO_LEVEL");
+    else if (level_step_max != WINDOW_WORDS)
+      fail($sformatf("the fullest frame wrote %0d words, expected a full window of %0d", level_step_max, WINDOW_WORDS));
+    $display("burst32: %0d complete clusters, at most %0d words in one frame over %0d frames with link_ready low",
+             receiver_complete, level_step_max, level_frames);
+  endtask
+
+  task automatic test_core_reset_cluster();
+    hold_adc_data = 1'b0;
+    reset_all();
+    receiver_clear();
+    restarts_received = 0;
+    run_segments();
+    if (!trigger_fired)
+      fail("the link reset inside the cluster was never triggered");
+
+    // both cut clusters are the header and five samples that were taken before each reset
+    if (receiver_discarded != 2 || receiver_discarded_words != 12)
+      fail($sformatf("receiver: %0d clusters of %0d words discarded, expected two of six words each",
+                     receiver_discarded, receiver_discarded_words));
+    if (receiver_complete + receiver_discarded != receiver_headers)
+      fail($sformatf("receiver: %0d complete and %0d discarded clusters of %0d headers", receiver_complete,
+                     receiver_discarded, receiver_headers));
+    if (restarts_received < 2)
+      fail($sformatf("%0d restart words received after two resets", restarts_received));
+    for (int channel = 0; channel < TOP_CHANNELS; channel++)
+      if (int'(drops[channel]) != (channel == trigger_channel ? 1 : 0))
+        fail($sformatf("channel %0d DROP reads %0d after the link reset cut one cluster of channel %0d", channel,
+                       drops[channel], trigger_channel));
+    $display("core_reset_cluster: %0d complete clusters kept, %0d discarded at restart words", receiver_complete,
+             receiver_discarded);
   endtask
 
   task automatic test_drop_saturation();
@@ -1461,40 +1720,68 @@ module adare_tcf_tb;
     read_expect(partition_address(3, SNAP_RDATA_LO), 32'h0, "SNAP_RDATA_LO after the core reset");
   endtask
 
+  // a run lists one test or several separated by commas, each from its own power-up reset
   initial begin
     logic [31:0] seed;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    string test_list;
+    string names [$];
+    int first;
+    int errors_before;
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
     seed = 32'h0;
-    for (int index = 0; index < test_name.len(); index++)
-      seed = seed * 31 + 32'(test_name[index]);
+    for (int index = 0; index < test_list.len(); index++)
+      seed = seed * 31 + 32'(test_list[index]);
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("errors=%d", printed_errors));
     random_state = seed | 32'h1;
     apb_offset_ns = real'(random_below(50000)) / 1000.0;
     link_offset_ns = real'(random_below(12500)) / 1000.0;
 
-    case (test_name)
-      "workload", "stream_reset", "min_reset", "drop_saturation": watchdog_ns = 400.0e3;
-      "registers": watchdog_ns = 450.0e3;
-      default: watchdog_ns = 250.0e3;
-    endcase
+    first = 0;
+    for (int index = 0; index <= test_list.len(); index++) begin
+      if (index == test_list.len() || test_list[index] == ",") begin
+        names.push_back(test_list.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+    watchdog_ns = 0.0;
+    foreach (names[index]) begin
+      case (names[index])
+        "workload", "stream_reset", "min_reset", "drop_saturation", "burst32": watchdog_ns += 400.0e3;
+        "registers": watchdog_ns += 450.0e3;
+        default: watchdog_ns += 250.0e3;
+      endcase
+    end
 
-    load_vectors();
-    $display("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, core_period_ns);
+    foreach (names[index]) begin
+      test_name = names[index];
+      errors_before = errors;
+      frame_period = FRAME_CYCLES;
+      level_trace = 1'b0;
+      trigger_armed = 1'b0;
+      trigger_fired = 1'b0;
+      receiver_clear();
+      load_vectors();
+      $display("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, core_period_ns);
 
-    case (test_name)
-      "workload": test_workload();
-      "idle": test_idle();
-      "overlap": test_overlap();
-      "backpressure": test_backpressure();
-      "stream_reset": test_stream_reset();
-      "drop_saturation": test_drop_saturation();
-      "apb_reset": test_apb_reset();
-      "min_reset": test_min_reset();
-      "registers": test_registers();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+      case (test_name)
+        "workload": test_workload();
+        "idle": test_idle();
+        "overlap": test_overlap();
+        "backpressure": test_backpressure();
+        "stream_reset": test_stream_reset();
+        "drop_saturation": test_drop_saturation();
+        "apb_reset": test_apb_reset();
+        "min_reset": test_min_reset();
+        "registers": test_registers();
+        "burst32": test_burst32();
+        "core_reset_cluster": test_core_reset_cluster();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      $display("test %s: %0d errors", test_name, errors - errors_before);
+    end
+    test_name = test_list;
     finish_run();
   end
 

@@ -25,6 +25,7 @@ localparam logic [7:0] OP_RACE = 8'h09;
 localparam logic [7:0] OP_READ_RACE = 8'h0A;
 localparam logic [7:0] OP_MEMTEST = 8'h0B;
 localparam logic [7:0] OP_FIGURES = 8'h0C;
+localparam logic [7:0] OP_SNAP_SWEEP = 8'h0D;
 localparam logic [7:0] OP_END = 8'hFF;
 
 localparam logic [8:0] REG_STATUS = 9'h004;
@@ -60,6 +61,8 @@ logic [255:0] ops [OPS_MAX];
 longint cycle = 0;
 event tick;
 int errors = 0;
+int test_errors_base = 0;
+logic test_aborted = 1'b0;
 
 // frame driver
 logic frame_armed = 1'b0;
@@ -106,12 +109,16 @@ logic race_pending = 1'b0;
 int race_offset = 0;
 logic [8:0] race_addr = '0;
 logic [31:0] race_data = '0;
+logic race_read = 1'b0;
+logic [31:0] race_expect = '0;
+logic [31:0] race_mask = '0;
 longint race_req = 0;
 longint race_ack = 0;
 longint race_sent = 0;
 
 // snapshot shadow for the memory tests
 logic [63:0] shadow [4][256];
+logic [3:0] memtest_macros = 4'hF;
 logic [9:0] snap_addr_now = '0;
 logic [31:0] snap_lo_now = '0;
 logic [31:0] snap_hi_now = '0;
@@ -119,11 +126,10 @@ logic snap_cached = 1'b0;
 
 task automatic fail(input string message);
   errors++;
-  $display("ERROR cycle %0d: %s", cycle, message);
-  if (errors >= ERRORS_MAX) begin
-    $display("too many errors, stopping");
-    $display("BENCH FAIL");
-    $finish;
+  if (errors - test_errors_base <= ERRORS_MAX) $display("ERROR cycle %0d: %s", cycle, message);
+  if (errors - test_errors_base == ERRORS_MAX) begin
+    $display("too many errors, the rest of test %s is left out", test_name);
+    test_aborted = 1'b1;
   end
 endtask
 
@@ -345,16 +351,30 @@ endfunction
 
 task automatic memtest_unique();
   for (int m = 0; m < 4; m++) begin
+    if (!memtest_macros[m]) continue;
     for (int a = 0; a < 256; a++) snap_write(m, a, unique_word(m, a), 4'hF);
   end
   for (int m = 0; m < 4; m++) begin
+    if (!memtest_macros[m]) continue;
     for (int a = 0; a < 256; a++) snap_check(m, a, "address-unique");
+  end
+endtask
+
+// address-unique words left behind for a later replay, written and read back
+task automatic memtest_fill();
+  for (int m = 0; m < 4; m++) begin
+    if (!memtest_macros[m]) continue;
+    for (int a = 0; a < 256; a++) begin
+      snap_write(m, a, unique_word(m, a), 4'hF);
+      snap_check(m, a, "fill");
+    end
   end
 endtask
 
 task automatic memtest_walk();
   int addresses [2] = '{0, 255};
   for (int m = 0; m < 4; m++) begin
+    if (!memtest_macros[m]) continue;
     foreach (addresses[i]) begin
       for (int b = 0; b < 64; b++) begin
         snap_write(m, addresses[i], 64'h1 << b, 4'hF);
@@ -369,6 +389,7 @@ endtask
 task automatic memtest_mask();
   int addresses [3] = '{3, 128, 252};
   for (int m = 0; m < 4; m++) begin
+    if (!memtest_macros[m]) continue;
     foreach (addresses[i]) begin
       for (int fields = 0; fields < 16; fields++) begin
         snap_write(m, addresses[i], 64'h0123_4567_89AB_CDEF, 4'hF);
@@ -382,11 +403,13 @@ endtask
 task automatic memtest_checker();
   for (int pass = 0; pass < 2; pass++) begin
     for (int m = 0; m < 4; m++) begin
+      if (!memtest_macros[m]) continue;
       for (int a = 0; a < 256; a++) begin
         snap_write(m, a, ((a + pass) % 2 == 0) ? 64'h5555_5555_5555_5555 : 64'hAAAA_AAAA_AAAA_AAAA, 4'hF);
       end
     end
     for (int m = 0; m < 4; m++) begin
+      if (!memtest_macros[m]) continue;
       for (int a = 0; a < 256; a++) snap_check(m, a, "checkerboard");
     end
   end
@@ -400,6 +423,7 @@ task automatic memtest_march();
   zero = 64'h0;
   one = ~64'h0;
   for (int m = 0; m < 4; m++) begin
+    if (!memtest_macros[m]) continue;
     for (a = 0; a < 256; a++) snap_write(m, a, zero, 4'hF);
     for (a = 0; a < 256; a++) begin
       snap_check(m, a, "march element 1");
@@ -421,25 +445,55 @@ task automatic memtest_march();
   end
 endtask
 
-task automatic memtest(input logic [15:0] tests);
+task automatic memtest(input logic [15:0] tests, input logic [3:0] macros);
   longint start;
   int accesses;
+  int first;
   start = cycle;
   accesses = cfg_accesses;
   snap_cached = 1'b0;
+  memtest_macros = (macros == 4'h0) ? 4'hF : macros;
+  first = 0;
+  while (!memtest_macros[first]) first++;
   if (tests[1]) memtest_unique();
   if (tests[2]) memtest_walk();
   if (tests[3]) memtest_mask();
   if (tests[4]) memtest_checker();
   if (tests[0]) memtest_march();
+  if (tests[5]) memtest_fill();
 
   // leave the snapshot registers as the model expects them
   cfg_write_checked(REG_SNAP_WDATA_LO, 32'h0, 1'b0);
   cfg_write_checked(REG_SNAP_WDATA_HI, 32'h0, 1'b0);
   snap_cached = 1'b0;
-  snap_check(0, 0, "final word");
+  snap_check(first, 0, "final word");
   cfg_write_checked(REG_SNAP_ADDR, 32'h0, 1'b0);
-  $display("memory tests %b: %0d accesses in %0d cycles", tests[4:0], cfg_accesses - accesses, cycle - start);
+  $display("memory tests %b on macros %b: %0d accesses in %0d cycles", tests[5:0], memtest_macros,
+           cfg_accesses - accesses, cycle - start);
+endtask
+
+// back-to-back SNAP_CMD writes over a span of cycles after the last frame, alternately a write
+// of all fields and a read, each answered with the expected cfg_err
+task automatic snap_sweep(input logic [255:0] op);
+  longint first;
+  longint last;
+  int attempts;
+  logic [31:0] rdata;
+  logic err;
+  longint rq;
+  longint ak;
+  first = last_sent + longint'(op[239:224]);
+  last = last_sent + longint'(op[223:208]);
+  if (cycle > first) fail($sformatf("snapshot sweep due at cycle %0d could start only at %0d", first, cycle));
+  while (cycle < first) @(tick);
+  attempts = 0;
+  while (cycle < last) begin
+    cfg_access(1'b1, REG_SNAP_CMD, (attempts % 2 == 0) ? 32'hF1 : 32'h0, rdata, err, rq, ak);
+    if (err !== op[240]) fail($sformatf("SNAP_CMD write of the sweep at cycle %0d: cfg_err %b, expected %b", rq, err, op[240]));
+    attempts++;
+  end
+  $display("snapshot sweep: %0d SNAP_CMD writes from cycle %0d to %0d (%0d to %0d after the frame)", attempts, first,
+           cycle, first - last_sent, cycle - last_sent);
 endtask
 
 // the sequencer
@@ -459,8 +513,18 @@ task automatic run_frame(input logic [255:0] op);
     target = frame_due + race_offset;
     if (cycle >= target) fail("racing write could not be placed before its frame");
     while (cycle < target) @(tick);
-    cfg_access(1'b1, race_addr, race_data, rdata, err, race_req, race_ack);
-    if (err) fail($sformatf("racing PENDING write 0x%03h answered with cfg_err", race_addr));
+    if (race_read) begin
+      cfg_access(1'b0, race_addr, 32'h0, rdata, err, race_req, race_ack);
+      if (err !== 1'b0) fail($sformatf("read of 0x%03h at %0d cycles from a frame answered with cfg_err", race_addr,
+                                       race_offset));
+      if ((rdata & race_mask) !== (race_expect & race_mask)) begin
+        fail($sformatf("read of 0x%03h at %0d cycles from a frame: %h, model %h under mask %h", race_addr, race_offset,
+                       rdata, race_expect, race_mask));
+      end
+    end else begin
+      cfg_access(1'b1, race_addr, race_data, rdata, err, race_req, race_ack);
+      if (err) fail($sformatf("racing PENDING write 0x%03h answered with cfg_err", race_addr));
+    end
   end
   while (frames_sent == count) begin
     if (poll_enabled && frame_due - cycle > 2) poll_status();
@@ -571,40 +635,30 @@ task automatic wait_pass();
   end
 endtask
 
-task automatic finish_run();
+// a run lists one test or several separated by commas, each from its own power-up reset
+task automatic end_test(input int errors_before, input int frames_before, input int outputs_before);
   repeat (LATENCY + 4) @(tick);
   if (expect_q.size() != 0) fail($sformatf("%0d frames without filt_valid at the end", expect_q.size()));
-  $display("%s: %0d frames sent, %0d outputs checked, %0d register accesses, %0d cycles", test_name,
-           frames_sent, outputs_checked, cfg_accesses, cycle);
-  if (errors == 0 && outputs_checked > 0) begin
+  expect_q.delete();
+  $display("%s: %0d frames sent, %0d outputs checked, %0d errors, cycle %0d", test_name, frames_sent - frames_before,
+           outputs_checked - outputs_before, errors - errors_before, cycle);
+  if (outputs_checked == outputs_before) fail($sformatf("%s checked no output", test_name));
+endtask
+
+task automatic finish_run();
+  $display("%0d register accesses, %0d cycles", cfg_accesses, cycle);
+  if (errors == 0) begin
     $display("BENCH PASS");
   end else begin
-    if (outputs_checked == 0) $display("no output was checked");
     $display("BENCH FAIL");
   end
   $finish;
 endtask
 
-initial begin
-  string path;
-  logic [255:0] op;
-  int index;
-  for (int i = 0; i < OPS_MAX; i++) ops[i] = {OP_END, 248'h0};
-  void'($value$plusargs("test=%s", test_name));
-  verbose = $test$plusargs("verbose");
-  path = {VECTOR_DIR, test_name, ".hex"};
-  $readmemh(path, ops);
-  if (ops[0][255:248] == OP_END) begin
-    $display("ERROR: no vectors in %s", path);
-    $display("BENCH FAIL");
-    $finish;
-  end
-  $display("%s: vectors from %s, clock period %0.3f ns", test_name, path, period_ns);
-
-  // power-on reset at its minimum length. A first pulse brings the partition's reset synchronizer
-  // high wherever the simulator started it at 0, so that the second pulse gives the falling edge
-  // that registers behind a closed clock gate need.
-  #0.5;
+// power-on reset at its minimum length. A first pulse brings the partition's reset synchronizer
+// high wherever the simulator started it at 0, so that the second pulse gives the falling edge
+// that registers behind a closed clock gate need.
+task automatic power_up_reset();
   core_rst_n = 1'b0;
   @(tick);
   core_rst_n = 1'b1;
@@ -614,48 +668,115 @@ initial begin
   @(tick);
   core_rst_n = 1'b1;
   repeat (RESET_RELEASE) @(tick);
+endtask
 
-  index = 0;
-  forever begin
-    op = ops[index];
-    index++;
-    // a register access never starts on the accepting edge of a frame, where its order is free
-    if (op[255:248] inside {OP_WRITE, OP_READ, OP_PASS_CHECK, OP_READ_RACE, OP_MEMTEST} && cycle == last_sent) @(tick);
+task automatic start_test();
+  last_sent = -1;
+  frame_armed = 1'b0;
+  chatter = 1'b0;
+  poll_enabled = 1'b0;
+  in_busy = 1'b0;
+  busy_measured = 1'b0;
+  idle_req = -1;
+  index1_seen = 1'b0;
+  race_pending = 1'b0;
+  race_read = 1'b0;
+  snap_cached = 1'b0;
+  power_up_reset();
+endtask
 
-    // the snapshot write, the freeze and the bank swap fall somewhere in the frame period, so
-    // STATUS is read only once they are certainly done
-    if (op[255:248] == OP_READ && op[104:96] == REG_STATUS) begin
-      while (last_sent >= 0 && cycle < last_sent + STATUS_SETTLE) @(tick);
+initial begin
+  string path;
+  string test_list;
+  string names [$];
+  logic [255:0] op;
+  int index;
+  int first;
+  logic running;
+  int errors_before;
+  int frames_before;
+  int outputs_before;
+  test_list = DEFAULT_TEST;
+  void'($value$plusargs("test=%s", test_list));
+  verbose = $test$plusargs("verbose");
+  first = 0;
+  for (int i = 0; i <= test_list.len(); i++) begin
+    if (i == test_list.len() || test_list[i] == ",") begin
+      names.push_back(test_list.substr(first, i - 1));
+      first = i + 1;
     end
-    case (op[255:248])
-      OP_FRAME: run_frame(op);
-      OP_WRITE: cfg_write_checked(op[104:96], op[95:64], op[240]);
-      OP_READ: cfg_read_checked(op[104:96], op[63:32], op[31:0], op[240]);
-      OP_IDLE: repeat (int'(op[239:224])) @(tick);
-      OP_POLL: poll_enabled = op[224];
-      OP_WAIT_PASS: wait_pass();
-      OP_PASS_CHECK: check_pass(op);
-      OP_RESET: run_reset(op);
-      OP_RACE: begin
-        race_pending = 1'b1;
-        race_offset = int'($signed(op[239:224]));
-        race_addr = op[104:96];
-        race_data = op[95:64];
-      end
-      OP_READ_RACE: check_race(op);
-      OP_MEMTEST: memtest(op[239:224]);
-      OP_FIGURES: begin
-        if (sustained_frames == 0) fail("no sustained frames for the frame figure");
-        $display("FIGURE frame_cycles %0d", spacing_max);
-        $display("FIGURE latency_min_cycles %0d", latency_min);
-        $display("FIGURE latency_max_cycles %0d", latency_max);
-      end
-      OP_END: finish_run();
-      default: begin
-        $display("ERROR: unknown operation %h at %0d", op[255:248], index - 1);
-        $display("BENCH FAIL");
-        $finish;
-      end
-    endcase
   end
+  #0.5;
+
+  foreach (names[t]) begin
+    test_name = names[t];
+    for (int i = 0; i < OPS_MAX; i++) ops[i] = {OP_END, 248'h0};
+    path = {VECTOR_DIR, test_name, ".hex"};
+    $readmemh(path, ops);
+    if (ops[0][255:248] == OP_END) begin
+      $display("ERROR: no vectors in %s", path);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $display("%s: vectors from %s, clock period %0.3f ns", test_name, path, period_ns);
+    start_test();
+    errors_before = errors;
+    test_errors_base = errors;
+    test_aborted = 1'b0;
+    frames_before = frames_sent;
+    outputs_before = outputs_checked;
+
+    index = 0;
+    running = 1'b1;
+    while (running) begin
+      op = test_aborted ? {OP_END, 248'h0} : ops[index];
+      index++;
+      // a register access never starts on the accepting edge of a frame, where its order is free
+      if (op[255:248] inside {OP_WRITE, OP_READ, OP_PASS_CHECK, OP_READ_RACE, OP_MEMTEST, OP_SNAP_SWEEP} && cycle == last_sent) @(tick);
+
+      // the snapshot write, the freeze and the bank swap fall somewhere in the frame period, so
+      // STATUS is read only once they are certainly done
+      if (op[255:248] == OP_READ && op[104:96] == REG_STATUS) begin
+        while (last_sent >= 0 && cycle < last_sent + STATUS_SETTLE) @(tick);
+      end
+      case (op[255:248])
+        OP_FRAME: run_frame(op);
+        OP_WRITE: cfg_write_checked(op[104:96], op[95:64], op[240]);
+        OP_READ: cfg_read_checked(op[104:96], op[63:32], op[31:0], op[240]);
+        OP_IDLE: repeat (int'(op[239:224])) @(tick);
+        OP_POLL: poll_enabled = op[224];
+        OP_WAIT_PASS: wait_pass();
+        OP_PASS_CHECK: check_pass(op);
+        OP_RESET: run_reset(op);
+        OP_RACE: begin
+          race_pending = 1'b1;
+          race_offset = int'($signed(op[239:224]));
+          race_addr = op[104:96];
+          race_data = op[95:64];
+          race_read = op[240];
+          race_expect = op[63:32];
+          race_mask = op[31:0];
+        end
+        OP_READ_RACE: check_race(op);
+        OP_MEMTEST: memtest(op[239:224], op[211:208]);
+        OP_SNAP_SWEEP: snap_sweep(op);
+        OP_FIGURES: begin
+          if (sustained_frames == 0) fail("no sustained frames for the frame figure");
+          $display("FIGURE frame_cycles %0d", spacing_max);
+          $display("FIGURE latency_min_cycles %0d", latency_min);
+          $display("FIGURE latency_max_cycles %0d", latency_max);
+        end
+        OP_END: begin
+          end_test(errors_before, frames_before, outputs_before);
+          running = 1'b0;
+        end
+        default: begin
+          $display("ERROR: unknown operation %h at %0d", op[255:248], index - 1);
+          $display("BENCH FAIL");
+          $finish;
+        end
+      endcase
+    end
+  end
+  finish_run();
 end
