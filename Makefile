@@ -233,6 +233,10 @@ ci-function: kit
 	touch $(CI)/top_function.pass
 	$(MAKE) bench-lanes8
 	touch $(CI)/bench_lanes8.pass
+	$(MAKE) reset-xcheck reset-xcheck-case
+	touch $(CI)/reset_xcheck.pass
+	$(MAKE) idle-power-case flat-timing-case
+	touch $(CI)/own_check_cases.pass
 
 ci-flow: kit
 	mkdir -p $(CI)
@@ -242,6 +246,8 @@ ci-flow: kit
 	touch $(CI)/place_partition.pass
 	$(MAKE) check-floorplan check-floorplan-case
 	touch $(CI)/check_floorplan.pass
+	$(MAKE) scan-check scan-check-case
+	touch $(CI)/scan_check.pass
 	$(MAKE) top-synth
 	touch $(CI)/top_synth.pass
 

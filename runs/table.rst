@@ -195,3 +195,84 @@ Timing is at the slow corner with ideal clocks. Overflow is the total from the g
      - --
      - 376,682
      - placed_outline.rst
+   * - partition-17
+     - tree, stopped for the busy-flag fix (no scan)
+     - -1.885
+     - --
+     - -0.025
+     - --
+     - --
+     - --
+     - partition_clock_tree.rst
+   * - partition-18
+     - tree, stopped for scan (no scan)
+     - 0.000
+     - 0.000
+     - --
+     - --
+     - --
+     - --
+     - partition_clock_tree.rst
+   * - partition-19
+     - tree with scan, stopped (scan budgets)
+     - -4.894
+     - --
+     - --
+     - --
+     - --
+     - --
+     - partition_clock_tree.rst
+   * - partition-20
+     - tree, 1,284 x 1,455 um, stopped (58.7% utilization)
+     - -1.605
+     - --
+     - -0.054
+     - --
+     - --
+     - --
+     - partition_clock_tree.rst
+   * - partition-21
+     - tree, 1,412.16 x 1,455 um; global route stopped by mistake
+     - -0.072
+     - -0.084
+     - 0.030
+     - --
+     - --
+     - 838,578 (placed)
+     - partition_clock_tree.rst
+   * - partition-22
+     - global route, stopped after six rounds of GRT-0273
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - partition_routing.rst
+   * - top-4
+     - global route, stopped (hook variable)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - top_routing.rst
+   * - top-5
+     - global route, stopped (DPL-0036)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - top_routing.rst
+   * - top-6
+     - global route, stopped (scan pins)
+     - --
+     - --
+     - --
+     - 1,012
+     - --
+     - --
+     - top_routing.rst

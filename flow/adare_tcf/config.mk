@@ -24,7 +24,7 @@ export REMOVE_ABC_BUFFERS = 1
 
 # derandomizer macros and the partition
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(DERAND_MACRO).lef $(PARTITION_VIEWS)/tcf_partition.lef
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(DERAND_MACRO).gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(DERAND_MACRO).gds $(PARTITION_VIEWS)/6_final.gds
 export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(DERAND_MACRO)_slow_1p08V_125C.lib
 export SLOW_LIB_FILES = $(KIT_SLOW_LIB) $(SRAM_DIR)/lib/$(DERAND_MACRO)_slow_1p08V_125C.lib \
   $(PARTITION_VIEWS)/tcf_partition_slow.lib

@@ -24,10 +24,12 @@ set stream_left [expr {[[[lindex $derand_insts end] getBBox] xMax] / double($dbu
 set stream [concat link_clk link_rst_n link_ready link_valid [bus_bits $block link_data]]
 place_pin_row $stream Metal4 north $stream_left [expr {$stream_left + 1.2 * [llength $stream]}] 0.48
 
-# west: APB beside the strip, scan below it
+# west: scan in the strip's lower half, APB above it; beside the partitions only a 15 um
+# margin is left, too narrow for the scan wires
 set strip_bottom [expr {$row_bottom + $partition_height}]
+set strip_middle [expr {($strip_bottom + $core_top) / 2}]
+set scan [concat scan_mode scan_en [bus_bits $block scan_in] [bus_bits $block scan_out]]
+place_pin_row $scan Metal3 west [expr {$strip_bottom + 20.0}] $strip_middle 0.42
 set apb [concat apb_clk apb_rst_n apb_psel apb_penable apb_pwrite [bus_bits $block apb_paddr] \
   [bus_bits $block apb_pwdata] [bus_bits $block apb_prdata] apb_pready apb_pslverr]
-place_pin_row $apb Metal3 west $strip_bottom $core_top 0.42
-set scan [concat scan_mode scan_en [bus_bits $block scan_in] [bus_bits $block scan_out]]
-place_pin_row $scan Metal3 west [expr {$strip_bottom - 400.0}] $strip_bottom 0.42
+place_pin_row $apb Metal3 west $strip_middle $core_top 0.42
