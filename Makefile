@@ -109,12 +109,13 @@ partition-congestion:
 	CONGESTION_IMAGE=$(FLOW_WORK)/partition_congestion.png IMAGE_PIXELS=700 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/common/route_estimate.tcl
 
+IMAGE_STAGE ?= 6_final
 partition-image:
-	IMAGE_DB=$(PARTITION_RESULTS)/3_place.odb IMAGE_FILE=$(FLOW_WORK)/partition_placed.png IMAGE_PIXELS=700 \
+	IMAGE_DB=$(PARTITION_RESULTS)/$(IMAGE_STAGE).odb IMAGE_FILE=$(FLOW_WORK)/partition_$(IMAGE_STAGE).png IMAGE_PIXELS=700 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/common/layout_image.tcl
 
 top-image:
-	IMAGE_DB=$(TOP_RESULTS)/3_place.odb IMAGE_FILE=$(FLOW_WORK)/top_placed.png IMAGE_PIXELS=700 \
+	IMAGE_DB=$(TOP_RESULTS)/$(IMAGE_STAGE).odb IMAGE_FILE=$(FLOW_WORK)/top_$(IMAGE_STAGE).png IMAGE_PIXELS=700 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/common/layout_image.tcl
 
 # scan chains traced on a database, and the check seen failing on a copy with one chain cut

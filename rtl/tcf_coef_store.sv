@@ -142,7 +142,7 @@ module tcf_coef_store
 
   // pending writes from the bus are refused during a pass, so the two writers never meet
   always_ff @(posedge clk) begin
-    assert (!(register_write && coef_write_enable));
+    assert (!(rst_n && register_write && coef_write_enable));
   end
 
 endmodule

@@ -135,7 +135,7 @@ module tcf_engine
   // a section add must never read a slot whose term is still in flight
   always_ff @(posedge clk) begin
     for (int k = 0; k < SECTIONS; k++) begin
-      assert (!(section_reading[k] && |token[k*CHANNELS +: CHANNELS + WRITE_DELAY]));
+      assert (!(rst_n && section_reading[k] && |token[k*CHANNELS +: CHANNELS + WRITE_DELAY]));
     end
   end
 

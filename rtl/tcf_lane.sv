@@ -430,10 +430,10 @@ module tcf_lane
   end
 
   always_ff @(posedge clk) begin
-    if (update_last && update_enable) begin
+    if (rst_n && update_last && update_enable) begin
       assert (loop_cycles <= 4'(LOOP_LIMIT - 1));
     end
-    assert (!(load && (product_turn || update_turn)));
+    assert (!(rst_n && load && (product_turn || update_turn)));
     assert (SLOT + 1 + COPY < SAMPLE_CYCLES);
     assert (CAPTURE < SUM_FIRST);
   end

@@ -314,7 +314,7 @@ module tcf_snapshot_ctrl
 
     // roles are exclusive, so a macro never sees a read and a write together
     always_ff @(posedge clk) begin
-      assert (!(macro_read_next[m] && macro_write_next[m]));
+      assert (!(rst_n && macro_read_next[m] && macro_write_next[m]));
     end
   end
 

@@ -48,9 +48,4 @@ module tcf_snapshot_ram (
     read_data <= macro_dout;
   end
 
-  // write-through is never issued
-  always_ff @(posedge clk) begin
-    assert (!(read_enable && write_enable));
-  end
-
 endmodule

@@ -219,6 +219,18 @@ if {$stitched > 0} {
       if {[[$driver getMTerm] getName] eq "Q"} {
         break
       }
+
+      # A buffer that also feeds logic is no part of the chain's tail: the connector
+      # stays below it, or the move to the new last flop would rewire that logic.
+      set loads [llength [$net getBTerms]]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads > 1} {
+        break
+      }
       set input [scan_single_input [$driver getInst]]
       if {$input eq "NULL"} {
         error "scan_stitch: scan_out\[$k\] is driven by [[$driver getInst] getName], which is no buffer"

@@ -63,6 +63,10 @@ export PROJECT_SDC = $(SDC_FILE)
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+# With overflow left, each incremental global route after repair took longer than the
+# first route (over 20 minutes), so slew and timing repair after global route wait for the
+# routed database's ECO
+export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export USE_FILL = 1

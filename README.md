@@ -4,37 +4,40 @@ Adare-TCF is the 32-channel adaptive tail-cancellation filter bank of the GEM-TP
 
 ![Top level after detailed placement](runs/top_placed.png)
 
-**This design is not signed off.** The RTL, benches and flow reach detailed placement at both levels. Routing, scan insertion, clock trees, GDS and the full sign-off are the next work.
+**This design is not signed off.** Both levels now run the whole flow: scan insertion, clock trees, global and detailed routing, fill and GDS. The first full pass is under way; its misses are recorded in `runs/` and the table below.
 
 ## Targets and results
 
-Figures come from commit `8a74ee1` (RTL) and `c64e99c` (flow): the sign-off runs of `make ci` and the placed runs partition-16 and top-3 recorded in `runs/`. Timing is at the slow corner with ideal clocks after detailed placement, before scan, the clock tree and repair.
+Figures name their run in `runs/table.rst`. Timing is at the slow corner. Partition figures come from partition-21 after its clock tree (placement parasitics), top figures from sign-off's run on top-7, which was routed on partition views written from the partition's tree database, so they are estimates.
 
 | Target | Specification | Measured | Status |
 | --- | --- | --- | --- |
-| core clock | 137.5 MHz (7.272 ns), 5% OCV, 220 ps setup uncertainty | partition WNS -0.238 ns, all in reset recovery (every register path meets, worst +0.206 ns); top WNS +0.740 ns | placement target of -0.36 ns met; not yet routed |
-| hold | 50 ps uncertainty, slow and fast corners | partition -0.572 ns, top -0.362 ns, at the SRAM data inputs before repair | open |
+| core clock | 137.5 MHz (7.272 ns), 5% OCV, 220 ps setup uncertainty | partition after the tree WNS -0.072 ns (reset recovery), TNS -0.084 ns; top after routing -1.057 ns (register bus to partition 3, 41 endpoints) | open |
+| hold | 50 ps uncertainty, slow and fast corners | partition after the tree +0.030 ns (922 hold buffers); top after routing -0.163 ns (16 endpoints) | open at the top |
 | frame | 28 cycles | 28 (both benches) | met |
 | filtered latency | at most 31 cycles, equal for all channels | 7 minimum, 7 maximum | met |
 | LMS loop | at most 8 cycles | 8 (assertion in every lane) | met |
 | adaptation pass | 6,144 cycles | 6,144 replay cycles a pass, two passes at six lanes | met |
-| cells | about 19,000 a partition, 13,000 at the top | 47,140 and 21,777 after the flow's synthesis (`runs/cells.rst`) | over the estimate, within the planned sizes |
-| utilization | 52% in the partitions | 50.7% | met at placement |
-| die | about 2.5:1, channels at most 40 um | 5,296 x 2,119 um, 2.50:1, 40 um channels | met at placement |
-| routing layers | partition Metal1 to Metal5, top to TopMetal1 | enforced in the flow; global route of the partition overflows by 2,028 | open |
+| utilization | 52% in the partitions | 51.8% after global placement with scan (partition-21, 1,412.16 x 1,455 um) | met at placement |
+| die | about 2.5:1, channels at most 40 um | 5,808.96 x 2,323.58 um, 2.50:1, 40 um channels | met at placement |
+| routing | partition Metal2 to Metal5, top to TopMetal1, no overflow | top routed with no overflow and no router violation (top-7); partition global route overflows by 1,513 (partition-23) | open in the partition |
+| scan | chains of at most 1,000 flops, never mixing domains | 8 chains of 901 or 902 a partition, 5 core chains of 824 or 825, 95 APB and 129 link flops at the top; chain check passes | met; shift simulation of the routed partition not yet run |
+| equivalence | final netlist equal to the synthesized one | top-7 failed: the scan hook rewired logic behind a shared buffer (`runs/top_signoff.rst`); hook fixed, both levels running again | open |
 | IR drop | 2.0% partition, 1.0% top | not run | open |
 | idle power | at most 15% of full load | not run | open |
-| scan | chains of at most 1,000 flops | ports declared, chains not inserted | open |
-| sign-off | SIGNOFF PASS at every level | lock, design, bench, coverage and mutants pass at both levels (partition mutants 29 of 30 and 19 of 20, top 28 of 30 and 20 of 20); early runs pass; the other checks not run | not signed off |
+| sign-off | SIGNOFF PASS at every level | top-7: 17 checks pass, equiv, rtl, gatesim, slack, electrical and clocks fail, the rest not reached; function checks pass at both levels | not signed off |
 
 ## Use
 
 | Command | What it does |
 | --- | --- |
 | `bash .ci/run` | the test command: installs what it uses and runs `make ci` |
-| `make ci` | sign-off's lock, design, bench, coverage and mutant checks on both levels, the eight-lane partition bench, the partition flow through global placement with its checks, the floorplan check and its failing case, the top's synthesis, sign-off's early run on both levels, and the census |
+| `make ci` | sign-off's lock, design, bench, coverage and mutant checks on both levels, the eight-lane partition bench, the four-state reset simulation and the own checks' failing cases, the partition flow through global placement with the floorplan and scan chain checks and their failing cases, the top's synthesis, sign-off's early run on both levels, and the census |
 | `make kit` | cuts the approved cell subset from the installed kit into `build/kit` |
-| `make place-partition`, `make partition-placed`, `make abstract`, `make place-top` | the flow by stage; each stage's database is kept under `build/flow` |
+| `make partition-final`, `make abstract`, `make top-final` | the partition to GDS, its views (one corner a session), and the top to GDS; each stage's database is kept under `build/flow` |
+| `make place-partition`, `make partition-placed`, `make place-top` | the flow up to placement |
+| `make scan-check`, `make scan-shift`, `make scan-shift-top` | the chains traced on a database, and shifted through in simulation |
+| `make reset-xcheck`, `make flat-timing`, `make idle-power` | the four-state reset simulation, flat timing across both levels, and the idle power share |
 | `make census` | checks every netlist against the approved cell list |
 
 Required tools: `signoff` (the project's sign-off command; only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout, Tcl with tcllib, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
