@@ -33,3 +33,15 @@ One round of 30 iterations took 9 minutes and ended with 1,513 units of overflow
 Repair after global route then fixed 122 slew and 119 capacitance violations with 248 buffers. The incremental global route that follows repair had not ended after more than 20 minutes, longer than the first route, and the run was stopped. Partition-24 skips the repairs after global route (``SKIP_INCREMENTAL_REPAIR``), and leaves slew, capacitance and timing repair to an ECO on the routed database.
 
 The overflow is less than the 2,028 of partition-16 on the narrower outline, but it is not zero, so detailed routing starts against the plan's rule. Metal4 still carries most of it. Not checked: where the remaining overflow lies on the widened outline.
+
+Partition-24 and partition-25
+-----------------------------
+
+With the repairs skipped, partition-24 still ran the flow's incremental global route around power recovery, and that route does not allow overflow:
+
+.. code-block:: text
+
+   global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The partition's global-route hook now makes every global route of that step allow the overflow that the first route left. Partition-25 ran from synthesis again (the RTL assertions had changed) and was in global or detailed route when the session ended, so the partition has no routed database, GDS or sign-off run yet.

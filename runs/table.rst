@@ -276,3 +276,48 @@ Timing is at the slow corner with ideal clocks. Overflow is the total from the g
      - --
      - --
      - top_routing.rst
+   * - top-7
+     - routed, 0 router violations; GDS merge stopped (no partition GDS)
+     - -1.057
+     - --
+     - -0.163
+     - 0
+     - 0
+     - 543,040
+     - top_signoff.rst
+   * - partition-23
+     - global route, overflow 1,513; incremental route stopped
+     - --
+     - --
+     - --
+     - 1,513
+     - --
+     - --
+     - partition_routing.rst
+   * - partition-24
+     - global route, stopped (GRT-0116 in the incremental route)
+     - --
+     - --
+     - --
+     - 1,513
+     - --
+     - --
+     - partition_routing.rst
+   * - top-8
+     - routed, 0 router violations; sign-off FAIL (21 checks pass)
+     - -0.691
+     - -13.27
+     - -0.207
+     - 0
+     - 0
+     - 550,150
+     - top_signoff.rst
+   * - partition-25
+     - global route and detailed route, running at the end of the session
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - partition_routing.rst

@@ -53,3 +53,35 @@ Gate-level simulation
 ---------------------
 
 Sign-off simulates netlists from random register states, and several RTL assertions were evaluated at clock edges before the first reset had acted. Each assertion on sequential state now holds only out of reset, and the snapshot wrapper's check of its own enables, which repeated the controller's check of the same enables one cycle earlier, was removed. Synthesis ignores assertions, so the netlists do not change.
+
+Top-8: after the fixes
+----------------------
+
+Top-8 ran the whole flow again with the corrected scan hook, on the same partition views. ``signoff run signoff/adare_tcf.toml`` ended with SIGNOFF FAIL: 21 checks pass (lock, design, size, structure, crossings, equiv, rtl, bench, coverage, mutants, placement, macros, grid, antenna, routing, parasitics, corners, constrained, exceptions, sdc, goals), and equiv and rtl now pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - What failed
+   * - gatesim
+     - fail
+     - ``tcf_engine.sv:138`` still fires at time 0: the guard reads the partition's own synchronized reset, which is random before the first reset too
+   * - slack
+     - fail
+     - setup -0.691 ns (``u_bridge/command_address[6]`` to ``u_partition3/cfg_addr[6]``, 48 endpoints, -13.27 ns in all); hold -0.207 ns at the slow corner (``u_partition1/filt_data[3]`` into zero suppression, 57 endpoints), -0.118 ns at the fast corner (52 endpoints)
+   * - clocks
+     - fail
+     - port skew 0.863 ns at ``u_bridge/response_data[12]`` (0.5 ns allowed); clock slew 186 ps at six bridge registers at the typical corner (150 ps allowed)
+   * - electrical
+     - fail
+     - 22 slew misses (derandomizer ``A_DIN[21]`` at 3.43 ns against 0.60 ns), 3 capacitance misses (``place8906`` 378.7 fF), fanout 16 at ``clkbuf_0_u_packer/gen_group[2].head_clk`` and ``clkbuf_0_u_packer/sequence_clk``
+   * - power, ir, drc, lvs, levels
+     - error
+     - the routed partition's GDS did not exist yet, so the top's GDS was not merged
+   * - record
+     - error
+     - ``runs/signoff.csv`` had no row for the top
+
+The open items stand in ``signoff/pending``. The derandomizer data inputs are driven by one net per bit for both macros, placed 360 um apart, and repair after global route did not buffer them. The bridge's register bus crosses the 5.8 mm strip to partition 3 in one cycle.

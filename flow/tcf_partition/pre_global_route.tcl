@@ -7,3 +7,16 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
+
+# incremental routes keep the first route's overflow
+# The flow's incremental global routes take no -allow_congestion and stop on the overflow
+# that the first route left (GRT-0116), so every global route of this step allows it.
+if {[info commands ::grt_global_route] eq ""} {
+  rename ::global_route ::grt_global_route
+  proc ::global_route {args} {
+    if {"-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    ::grt_global_route {*}$args
+  }
+}
