@@ -239,4 +239,4 @@ Cases from a second review
      - serious
      - The ADC data may change 0 ns after the clock at the block port, but reach capture flops only after the top's tree and the partition's. Hold repair inside the partition would see only its own tree, and the top would have no room for hold buffers.
      - Already held by the port budgets. Both levels count input delays from the mean clock arrival at their registers, so the partition repairs ADC hold against its own registers' arrival, and the top's tree reaches each partition's clock pin at the insertion delay that its timing view gives.
-     - flat timing across both levels at the fast corner (``scripts/flat_timing.tcl``)
+     - flat timing across both levels at the fast corner (``scripts/flat_timing.tcl``), not yet run because the partition has no routed netlist
