@@ -175,6 +175,8 @@ flat-timing:
 flat-timing-case:
 	status=0; FLAT_TOP_NETLIST=$(BUILD)/missing.v sta -no_init -exit scripts/flat_timing.tcl || status=$$?; test $$status -eq 2
 
+include formal/prove.mk
+
 # approved cell list, cut from the installed kit
 KIT_STAMP = $(KIT_DIR)/approved.txt
 
@@ -238,6 +240,8 @@ ci-function: kit
 	touch $(CI)/reset_xcheck.pass
 	$(MAKE) idle-power-case flat-timing-case
 	touch $(CI)/own_check_cases.pass
+	$(MAKE) prove-bus prove-bus-case
+	touch $(CI)/prove_bus.pass
 
 ci-flow: kit
 	mkdir -p $(CI)
@@ -259,3 +263,43 @@ ci-early:
 	touch $(CI)/top_early.pass
 	$(MAKE) census
 	touch $(CI)/census.pass
+
+# hand-off views of each level: GDS, LEF, Liberty, netlist, SPEF and SDC, with the census of
+# the final netlists
+HANDOFF = $(BUILD)/handoff
+.PHONY: handoff
+handoff:
+	mkdir -p $(HANDOFF)/tcf_partition $(HANDOFF)/adare_tcf
+	cp $(PARTITION_RESULTS)/6_final.gds $(PARTITION_RESULTS)/6_final.v $(PARTITION_RESULTS)/6_final.spef \
+	  $(PARTITION_RESULTS)/6_final.sdc $(PARTITION_VIEWS) $(HANDOFF)/tcf_partition/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
+	  $(TOP_RESULTS)/6_final.sdc $(HANDOFF)/adare_tcf/
+	$(MAKE) census CENSUS_NETLISTS="$(PARTITION_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.v $(PARTITION_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v"
+
+# the whole sign-off: both levels rebuilt to GDS, the command on each level and mode, and the
+# project's own scripts; every step runs, and the target fails if any of them failed
+SIGNOFF_STEPS = signoff-partition signoff-partition-idle signoff-top signoff-top-idle \
+  scan-check-routed scan-shift scan-shift-top reset-xcheck flat-timing idle-power prove-bus handoff
+.PHONY: signoff $(SIGNOFF_STEPS)
+signoff:
+	$(MAKE) partition-final
+	$(MAKE) abstract
+	$(MAKE) top-final
+	status=0; for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) $$step || { echo "sign-off step failed: $$step"; status=1; }; \
+	done; exit $$status
+
+signoff-partition:
+	signoff run signoff/tcf_partition.toml -j $(NUM_CORES) --record
+
+signoff-partition-idle:
+	signoff run signoff/tcf_partition_idle.toml -j $(NUM_CORES) --only power
+
+signoff-top:
+	signoff run signoff/adare_tcf.toml -j $(NUM_CORES) --record
+
+signoff-top-idle:
+	signoff run signoff/adare_tcf_idle.toml -j $(NUM_CORES) --only power
+
+scan-check-routed:
+	$(MAKE) scan-check SCAN_CHECK_DB=$(PARTITION_RESULTS)/6_final.odb

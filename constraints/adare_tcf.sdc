@@ -138,3 +138,16 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_clk]
 set_false_path -hold -from [get_clocks link_clk] -to [get_clocks core_clk]
+
+# register bus
+# The bridge loads its command registers (address, write data, write flag) only when it is
+# idle, and raises a partition's request at least three core cycles later, after its two
+# checking cycles; the registers then hold until every partition has answered and the bridge
+# is idle again. A partition uses its copy of the bus only from the cycle after its request,
+# so the bus to the four partitions, up to 5.8 mm long, is timed over two cycles, with the
+# hold check kept at the launching edge. The proof is formal/bridge_bus_hold.sv
+# (make prove-bus). In shift mode the partitions' bus registers take their scan inputs, so
+# nothing captures the bus there.
+set bus_pins [get_pins {u_partition*/cfg_addr[*] u_partition*/cfg_wdata[*] u_partition*/cfg_write}]
+set_multicycle_path -setup 2 -to $bus_pins
+set_multicycle_path -hold 1 -to $bus_pins

@@ -147,7 +147,11 @@ module adare_tcf_tb;
   endtask
 
   // clocks
+  // The design's assertions hold from the first reset on: before it every register, the
+  // partitions' reset synchronizers included, starts from the simulator's random state. They
+  // are switched off here, ahead of the first clock edge, and on again in reset_all.
   initial begin
+    $assertoff;
     void'($value$plusargs("period_ns=%f", core_period_ns));
     forever begin
       core_clk = 1'b1;
@@ -769,6 +773,7 @@ module adare_tcf_tb;
     apb_rst_n = 1'b0;
     link_rst_n = 1'b0;
     #(300.0);
+    $asserton;
     core_rst_n = 1'b1;
     apb_rst_n = 1'b1;
     link_rst_n = 1'b1;

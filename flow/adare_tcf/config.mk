@@ -54,7 +54,7 @@ export SCAN_CHAINS = core_clk:32-36 apb_clk:37 link_clk:38
 export PLACE_DENSITY ?= 0.60
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/../common/post_global_place.tcl
-export PRE_RESIZE_TCL = $(FLOW_DIR)/../common/pre_resize.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/pre_resize.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export HOLD_SLACK_MARGIN ?= 0.03
@@ -65,7 +65,7 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/../common/post_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export PROJECT_SDC = $(SDC_FILE)
 
 # routing
@@ -83,10 +83,12 @@ export CHECK_EXEMPT_INPUT_DELAY = apb_rst_n core_rst_n link_rst_n
 $(STAGE_RESULTS)/1_1_yosys_canonicalize.rtlil: $(KIT_DONT_USE) $(SYNTH_CANONICALIZE_TCL)
 # the outline and the other settings here take effect from the floorplan on
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/config.mk $(MAKE_TRACKS)
+# the partition's timing views steer every repair from the floorplan on
+$(STAGE_RESULTS)/2_1_floorplan.odb: $(addprefix $(PARTITION_VIEWS)/tcf_partition_,slow.lib fast.lib typ.lib)
 $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/../common/pin_rows.tcl
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL)
 $(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/../common/checks.tcl $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
-$(STAGE_RESULTS)/3_4_place_resized.odb: $(PRE_RESIZE_TCL)
-$(STAGE_RESULTS)/4_1_cts.odb: $(POST_CTS_TCL) $(SDC_FILE)
+$(STAGE_RESULTS)/3_4_place_resized.odb: $(PRE_RESIZE_TCL) $(FLOW_DIR)/../common/pre_resize.tcl
+$(STAGE_RESULTS)/4_1_cts.odb: $(POST_CTS_TCL) $(FLOW_DIR)/../common/post_cts.tcl $(SDC_FILE)
 $(STAGE_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL)

@@ -68,6 +68,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 # routed database's ECO
 export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
+# The global route leaves overflow (partition-25: 1,811 units, at most 10 on one edge), so the
+# detailed router's search is bounded; what is left stands in the route's DRC report
+export DETAILED_ROUTE_END_ITERATION = 30
+# Antenna repair at global route reroutes every net that its diodes touch with the
+# overflow still in place, and partition-25 and partition-26 spent over half an hour there
+# (GlobalRouter::updateDirtyRoutes). The repair after detailed routing stays on.
+export SKIP_ANTENNA_REPAIR = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export USE_FILL = 1
 

@@ -1,3 +1,10 @@
+# lower layers' reserve at global route
+# The placer keeps the stock reserve of fastroute.tcl. For routing, Metal2 keeps 50% and
+# Metal3 60% of their tracks: on partition-25's tree database the global route then overflows
+# by 492 units against 1,811, with 7.33 m of wire against 7.89 m.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.4
+
 # clock nets on the default rule
 # With the tree's double-spacing rule the router spent round after round of 30 congestion
 # iterations taking the rule off one clock net at a time (GRT-0273). The rule is taken off

@@ -1,0 +1,36 @@
+source [file join [file dirname [info script]] .. common pre_resize.tcl]
+
+# derandomizer inputs
+# Each write-data bit drives both derandomizer macros, about 740 um apart, and repair_design
+# leaves such a net alone (top-8: 3.4 ns of slew at A_DIN against the macro's 0.60 ns). Every
+# macro input on a net with other loads gets a buffer of its own beside the macro edge, so
+# that the repair below sees standard-cell loads only.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set derand_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK" || ![string match RM_IHPSG13_2P_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set macro_bottom [[$inst getBBox] yMin]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] <= 2} {
+      continue
+    }
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set y [expr {$macro_bottom / double($dbu) - 6.0}]
+    # named here, since the tool's own naming crashes inside a hierarchical netlist
+    incr derand_buffers
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_pins $pin_name]] \
+      -load_pins [get_pins $pin_name] -location [list $x $y] \
+      -buffer_name derand_input$derand_buffers -net_name derand_input_net$derand_buffers
+  }
+}
+puts "derandomizer input buffers: $derand_buffers"
+detailed_placement

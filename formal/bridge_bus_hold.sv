@@ -1,0 +1,150 @@
+module bridge_bus_hold (
+  input  logic                global_clock,
+  input  logic                apb_clk,
+  input  logic                apb_rst_n,
+  input  logic                core_rst_n,
+  input  logic                scan_mode,
+
+  input  logic                apb_psel,
+  input  logic                apb_penable,
+  input  logic                apb_pwrite,
+  input  logic [11:0]         apb_paddr,
+  input  logic [31:0]         apb_pwdata,
+
+  input  logic [3:0]          cfg_ack,
+  input  logic [3:0]          cfg_err,
+  input  logic [3:0][31:0]    cfg_rdata,
+  input  logic                top_ack,
+  input  logic                top_err,
+  input  logic [31:0]         top_rdata
+);
+
+  localparam int REQUEST_DELAY = 3;
+  localparam int AGE_LIMIT = 15;
+
+  // bridge state encoding
+  localparam logic [2:0] CORE_IDLE = 3'd0;
+  localparam logic [2:0] CORE_WAIT = 3'd3;
+
+  logic        core_clk;
+  logic        first_step = 1'b1;
+
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic [3:0]  cfg_req;
+  logic        cfg_write;
+  logic [8:0]  cfg_addr;
+  logic [31:0] cfg_wdata;
+  logic        top_req;
+  logic [7:0]  top_addr;
+
+  logic [11:0] address_before;
+  logic [31:0] wdata_before;
+  logic        write_before;
+  logic [3:0]  age_before;
+  logic        open_before;
+  logic        requested;
+  logic        command_changed;
+  logic        request_open;
+  logic [3:0]  age;
+
+  // The .sby turns the flops on global_clock into flops on the solver's step, so the core
+  // clock toggles at every step while apb_clk is free.
+  always_ff @(posedge global_clock) begin
+    core_clk <= !core_clk;
+    first_step <= 1'b0;
+  end
+
+  tcf_bridge u_bridge (
+    .apb_clk(apb_clk),
+    .apb_rst_n(apb_rst_n),
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .scan_mode(scan_mode),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .cfg_req(cfg_req),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_err(cfg_err),
+    .cfg_rdata(cfg_rdata),
+    .top_req(top_req),
+    .top_addr(top_addr),
+    .top_ack(top_ack),
+    .top_err(top_err),
+    .top_rdata(top_rdata)
+  );
+
+  // environment
+  // Mission mode only, since scan_mode opens every clock gate. Both resets are asserted in
+  // the first step and free afterwards.
+  always_comb begin
+    assume (!scan_mode);
+    if (first_step) begin
+      assume (!core_rst_n);
+      assume (!apb_rst_n);
+    end
+  end
+
+  // age of the command, in core cycles since its registers last changed
+  assign command_changed = {u_bridge.command_address, cfg_wdata, cfg_write} != {address_before, wdata_before, write_before};
+  assign request_open = (u_bridge.state != CORE_IDLE) || (u_bridge.pending != '0) || u_bridge.top_pending;
+
+  always_comb begin
+    if (!core_rst_n || command_changed) begin
+      age = '0;
+    end else if (age_before == AGE_LIMIT) begin
+      age = age_before;
+    end else begin
+      age = age_before + 1'b1;
+    end
+  end
+
+  // A core reset clears the command and abandons any request, in the partitions too, so the
+  // reference values restart with it.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      address_before <= '0;
+      wdata_before <= '0;
+      write_before <= 1'b0;
+      age_before <= '0;
+      open_before <= 1'b0;
+      requested <= 1'b0;
+    end else begin
+      address_before <= u_bridge.command_address;
+      wdata_before <= cfg_wdata;
+      write_before <= cfg_write;
+      age_before <= age;
+      open_before <= request_open;
+      requested <= requested || (cfg_req != '0);
+    end
+  end
+
+  // bus properties
+  always_comb begin
+    request_age: assert ((cfg_req == '0) || (age >= REQUEST_DELAY));
+    held_while_open: assert (!(command_changed && open_before));
+  end
+
+  // Induction needs the rule that answers are awaited only in CORE_WAIT. The request's age
+  // needs no such help, since the three cycles before a request lie within the induction depth.
+  always_comb begin
+    answers_awaited: assert (((u_bridge.pending == '0) && !u_bridge.top_pending) || (u_bridge.state == CORE_WAIT));
+  end
+
+  // reachability
+  always_comb begin
+    request_at_delay: cover ((cfg_req != '0) && (age == REQUEST_DELAY));
+    command_after_answer: cover (requested && command_changed);
+  end
+
+endmodule
