@@ -138,6 +138,22 @@ scan-shift:
 scan-shift-top:
 	SCAN_MACRO_DBS=$(PARTITION_RESULTS)/6_final.odb scripts/scan_shift.sh $(TOP_RESULTS)/6_final.odb $(BUILD)/scan_shift/adare_tcf
 
+# shift simulation seen failing on copies of the routed partition, each shifted against the
+# good database's lengths: one chain cut, two chains' scan inputs swapped, one clock gate
+# held closed (which the chain check passes)
+SCAN_SHIFT_DB ?= $(PARTITION_RESULTS)/6_final.odb
+SCAN_SHIFT_CASES = scan_chain_broken scan_shift_swapped scan_shift_gate_closed
+.PHONY: scan-shift-case
+scan-shift-case:
+	mkdir -p $(BUILD)/scan_shift/case
+	SCAN_DB=$(SCAN_SHIFT_DB) SCAN_LENGTHS=$(BUILD)/scan_shift/case/lengths.txt $(OPENROAD) scripts/scan_chains.tcl
+	for case in $(SCAN_SHIFT_CASES); do \
+	  SCAN_DB=$(SCAN_SHIFT_DB) BAD_DB=$(BUILD)/scan_shift/case/$$case.odb $(OPENROAD) tests/cases/$$case.tcl || exit 1; \
+	  status=0; scripts/scan_shift.sh $(BUILD)/scan_shift/case/$$case.odb $(BUILD)/scan_shift/case/$$case \
+	    $(BUILD)/scan_shift/case/lengths.txt || status=$$?; \
+	  test $$status -eq 1 || { echo "scan shift did not fail on $$case"; exit 1; }; \
+	done
+
 # four-state simulation: no control output unknown after reset, and the check failing on
 # a copy of the capture stage with one reset removed
 .PHONY: reset-xcheck reset-xcheck-case
@@ -279,7 +295,7 @@ handoff:
 # the whole sign-off: both levels rebuilt to GDS, the command on each level and mode, and the
 # project's own scripts; every step runs, and the target fails if any of them failed
 SIGNOFF_STEPS = signoff-partition signoff-partition-idle signoff-top signoff-top-idle \
-  scan-check-routed scan-shift scan-shift-top reset-xcheck flat-timing idle-power prove-bus handoff
+  scan-check-routed scan-shift scan-shift-case scan-shift-top reset-xcheck flat-timing idle-power prove-bus handoff
 .PHONY: signoff $(SIGNOFF_STEPS)
 signoff:
 	$(MAKE) partition-final

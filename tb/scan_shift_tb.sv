@@ -13,7 +13,10 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_out;
   int lengths [CHAINS];
   int longest;
+  int flops;
+  int cycles;
   int errors;
+  logic [CHAINS-1:0] failed;
 
   `SCAN_TOP dut (
     .core_clk(clock),
@@ -64,39 +67,46 @@ module scan_shift_tb;
       lengths[k] = -1;
     end
     while ($fscanf(file, "%d %d", chain, length) == 2) begin
+      if (chain < 0 || chain >= CHAINS || lengths[chain] != -1) begin
+        $fatal(1, "scan_shift_tb: %s gives chain %0d out of range or twice", name, chain);
+      end
       lengths[chain] = length;
     end
     $fclose(file);
     longest = 0;
+    flops = 0;
     for (int k = 0; k < CHAINS; k++) begin
       if (lengths[k] < 1) begin
         $fatal(1, "scan_shift_tb: %s gives chain %0d no length", name, k);
       end
       longest = lengths[k] > longest ? lengths[k] : longest;
+      flops += lengths[k];
     end
   endtask
 
   initial begin
     read_lengths();
+    cycles = 2 * longest + MARGIN;
     scan_in = '0;
     reset_n = 1'b0;
     errors = 0;
+    failed = '0;
     repeat (RESET_CYCLES) @(negedge clock);
     reset_n = 1'b1;
     @(negedge clock);
 
     // shift
-    // Before rising edge t the chain's input gets pattern bit t, and its
-    // output must show bit t - length, or the reset value before that.
-    for (int cycle = 0; cycle < longest + MARGIN; cycle++) begin
+    // Before rising edge t a chain's input gets pattern bit t, and its output must show
+    // bit t - length. The flops start unknown, so a chain's first length bits go unchecked.
+    for (int cycle = 0; cycle < cycles; cycle++) begin
       for (int k = 0; k < CHAINS; k++) begin
-        logic expected;
-        expected = cycle < lengths[k] ? 1'b0 : pattern(k, cycle - lengths[k]);
-        if (scan_out[k] !== expected) begin
+        if (cycle >= lengths[k] && scan_out[k] !== pattern(k, cycle - lengths[k])) begin
           if (errors < 10) begin
-            $display("scan_shift_tb: chain %0d cycle %0d: scan_out %b, expected %b", k, cycle, scan_out[k], expected);
+            $display("scan_shift_tb: chain %0d cycle %0d: scan_out %b, expected %b", k, cycle, scan_out[k],
+                     pattern(k, cycle - lengths[k]));
           end
           errors++;
+          failed[k] = 1'b1;
         end
         scan_in[k] = pattern(k, cycle);
       end
@@ -104,10 +114,11 @@ module scan_shift_tb;
     end
 
     if (errors > 0) begin
-      $display("SCAN SHIFT FAIL: %0d mismatches in %0d chains over %0d cycles", errors, CHAINS, longest + MARGIN);
+      $display("SCAN SHIFT FAIL: %0d mismatches in %0d of %0d chains, %0d flops, %0d cycles", errors, $countones(failed),
+               CHAINS, flops, cycles);
       $fatal(1);
     end
-    $display("SCAN SHIFT PASS: %0d chains, longest %0d flops, %0d cycles", CHAINS, longest, longest + MARGIN);
+    $display("SCAN SHIFT PASS: %0d chains, %0d flops, longest %0d, %0d cycles", CHAINS, flops, longest, cycles);
     $finish;
   end
 
