@@ -36,6 +36,19 @@ partition-final: kit
 	$(PARTITION_FLOW) 2_1_floorplan
 	$(PARTITION_FLOW) finish
 
+# ECO on a routed database: repair on the flow's own extraction, incremental global and
+# detailed route, fill; written as 6_1_fill of the variant eco, for the flow's final report
+# and GDS
+.PHONY: partition-eco top-eco
+partition-eco:
+	$(PARTITION_FLOW) FLOW_VARIANT=eco ECO_BASE_RESULTS=$(PARTITION_RESULTS) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl run
+	$(PARTITION_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+
+top-eco:
+	$(TOP_FLOW) FLOW_VARIANT=eco PARTITION_VIEWS=$(PARTITION_RESULTS) ECO_BASE_RESULTS=$(TOP_RESULTS) \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl run
+	$(TOP_FLOW) FLOW_VARIANT=eco PARTITION_VIEWS=$(PARTITION_RESULTS) do-6_report do-gds
+
 # one corner a session, or every view gets the slow clock-to-output
 SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist
 VIEW_LIBS_slow = $(KIT_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib

@@ -44,4 +44,62 @@ With the repairs skipped, partition-24 still ran the flow's incremental global r
    global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 
-The partition's global-route hook now makes every global route of that step allow the overflow that the first route left. Partition-25 ran from synthesis again (the RTL assertions had changed) and was in global or detailed route when the session ended, so the partition has no routed database, GDS or sign-off run yet.
+The partition's global-route hook now makes every global route of that step allow the overflow that the first route left. Partition-25 ran from synthesis again (the RTL assertions had changed). Its first global route ended with 1,811 units of overflow (Metal4 865, Metal5 719), and it was still in global route when the session ended.
+
+Partition-26 and partition-27: antenna repair in a congested route
+-----------------------------------------------------------------
+
+Partition-26 restarted partition-25's global route from the same tree database. After the first route, antenna repair found 306 violations and inserted 322 diodes, and the step then made no visible progress:
+
+.. code-block:: text
+
+   [INFO GRT-0012] Found 306 antenna violations.
+   [INFO GRT-0302] Inserted 33 jumpers for 32 nets.
+   [INFO GRT-0012] Found 275 antenna violations.
+   [INFO GRT-0015] Inserted 322 diodes.
+
+A stack sample of the running process showed where the time went:
+
+.. code-block:: text
+
+   grt::FastRouteCore::mazeRouteMSMD(...)
+   grt::FastRouteCore::run()
+   grt::GlobalRouter::findRouting(...)
+   grt::GlobalRouter::updateDirtyRoutes(bool)
+   grt::GlobalRouter::repairAntennas(...)
+
+Each repair iteration routes the nets that the diodes touch again, and with the overflow still in place the router repeats its congestion iterations each time. Partition-25 had spent more than 35 minutes at the same line. The flow now skips antenna repair at global route (``SKIP_ANTENNA_REPAIR``) and keeps the repair after detailed routing, which works on the detailed router's own wires. Partition-27 started with that setting and was stopped once the experiment below had read its result.
+
+Partition-28: more of Metal2 and Metal3 for the global route
+------------------------------------------------------------
+
+The congestion report of partition-26's first route places the overflow in two areas. Of the 1,008 units on vertical edges, 690 lie in the gcell rows from y = 600 to 800 um, the band just north of the macros' south ends, across the whole width. Of the 803 units on horizontal edges, 604 lie in the south band at x = 300 to 500 um, where the coefficient store's ``active_set`` bus and the engine meet.
+
+Metal2 is vertical and Metal3 horizontal, and both kept a reserve of 65% and 50% for the detailed router. The same tree database was routed globally with 50% and 40% in a separate session (``flow/common/route_estimate.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global-route reserve on Metal2 / Metal3
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+     - Total overflow
+     - Wire length (m)
+   * - 0.65 / 0.5 (partition-25)
+     - 124
+     - 103
+     - 865
+     - 719
+     - 1,811
+     - 7.89
+   * - 0.5 / 0.4
+     - 5
+     - 21
+     - 219
+     - 247
+     - 492
+     - 7.33
+
+The placer keeps the stock reserve of ``fastroute.tcl``, since the floorplan stage stores it, and the partition's global-route hook sets 0.5 and 0.4 for routing only. Partition-28 routes the same tree database with these settings, with antenna repair after detailed routing only and with the detailed router bounded to 30 iterations (``DETAILED_ROUTE_END_ITERATION``), since the global route still leaves overflow.

@@ -68,9 +68,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 # routed database's ECO
 export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
-# The global route leaves overflow (partition-25: 1,811 units, at most 10 on one edge), so the
-# detailed router's search is bounded; what is left stands in the route's DRC report
-export DETAILED_ROUTE_END_ITERATION = 30
+# The global route leaves overflow (partition-28: 470 units), so the detailed router's search
+# is bounded; what is left stands in the route's DRC report. Antenna repair after detailed
+# routing would run the bounded search again for each of its rounds (partition-28 still had
+# 929 violations at iteration 10, about 2.5 minutes an iteration), so antennas are left to
+# the ECO on the routed database.
+export DETAILED_ROUTE_END_ITERATION = 20
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Antenna repair at global route reroutes every net that its diodes touch with the
 # overflow still in place, and partition-25 and partition-26 spent over half an hour there
 # (GlobalRouter::updateDirtyRoutes). The repair after detailed routing stays on.
