@@ -89,9 +89,11 @@ if {$mode eq "func"} {
 
 # scan chains, on the clock of their domain
 # Scan flops keep their setup check on the scan input with scan_en held low, so in mission
-# mode the chain ports get budgets within the core period, as static pins.
+# mode the chain ports get budgets within the core period, as static pins. The budget is
+# 0.5 ns, since the chains of partition 3 cross up to 4.5 mm of the strip from the west edge
+# (top-8 missed by 0.51 ns at u_partition3/scan_in[1] with 2.0 ns).
 if {$mode eq "func"} {
-    set scan_budget 2.0
+    set scan_budget 0.5
 } else {
     set scan_budget 10.0
 }

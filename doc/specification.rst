@@ -309,4 +309,4 @@ The estimates use the slow-corner Liberty with the 5% derate: a scan flop's cloc
      -
      -
 
-The register bus and the reset cross most of the die from the strip's west end, so the partition keeps the smaller share of their cycle. The bridge loads the bus's address, write data and write flag at least three core cycles before it raises a request, and holds them until every addressed partition has answered, so the top times the paths into ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` over two cycles (a formal proof on the bridge shows the bound). ``cfg_req`` keeps its single cycle. The filtered samples travel a few hundred micrometres and their cycle is split about evenly. Minimum delays are 0, so hold at a port is checked from the mean arrival at both levels. A scan flop keeps its setup check on the scan input while ``scan_en`` is held low, so in ``func`` mode the chain ports are budgeted within the core period as static pins (3.0 ns at a partition, 2.0 ns at the top) and need no exception. The 10 ns budgets hold in ``shift`` mode.
+The register bus and the reset cross most of the die from the strip's west end, so the partition keeps the smaller share of their cycle. The bridge loads the bus's address, write data and write flag at least three core cycles before it raises a request, and holds them until every addressed partition has answered, so the top times the paths into ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` over two cycles (a formal proof on the bridge shows the bound). ``cfg_req`` keeps its single cycle. The filtered samples travel a few hundred micrometres and their cycle is split about evenly. Minimum delays are 0, so hold at a port is checked from the mean arrival at both levels. A scan flop keeps its setup check on the scan input while ``scan_en`` is held low, so in ``func`` mode the chain ports are budgeted within the core period as static pins (3.0 ns at a partition, 0.5 ns at the top, where the chains of partition 3 cross up to 4.5 mm of the strip) and need no exception. The 10 ns budgets hold in ``shift`` mode.

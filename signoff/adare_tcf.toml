@@ -30,8 +30,8 @@ sdc = ["constraints/adare_tcf.sdc"]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
 
 [[inserted]]
 hold = { scan_mode = 0, scan_en = 0 }
