@@ -167,6 +167,20 @@ scan-shift-case:
 	  test $$status -eq 1 || { echo "scan shift did not fail on $$case"; exit 1; }; \
 	done
 
+# insertion delay and skew per clock branch and at the port registers, on each level's
+# routed database and extraction, and the report failing on a missing database
+.PHONY: clock-report clock-report-case
+clock-report:
+	REPORT_LIBS="$(VIEW_LIBS_slow)" REPORT_DB=$(PARTITION_RESULTS)/6_final.odb REPORT_SDC=constraints/tcf_partition.sdc \
+	  REPORT_SPEF=$(PARTITION_RESULTS)/6_final.spef $(OPENROAD) scripts/clock_report.tcl
+	REPORT_LIBS="$(KIT_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(DERAND_LIB)_slow_1p08V_125C.lib $(PARTITION_RESULTS)/tcf_partition_slow.lib" \
+	  REPORT_DB=$(TOP_RESULTS)/6_final.odb REPORT_SDC=constraints/adare_tcf.sdc \
+	  REPORT_SPEF=$(TOP_RESULTS)/6_final.spef $(OPENROAD) scripts/clock_report.tcl
+
+clock-report-case:
+	status=0; REPORT_LIBS="$(VIEW_LIBS_slow)" REPORT_DB=$(BUILD)/missing.odb REPORT_SDC=constraints/tcf_partition.sdc \
+	  $(OPENROAD) scripts/clock_report.tcl || status=$$?; test $$status -eq 2
+
 # four-state simulation: no control output unknown after reset, and the check failing on
 # a copy of the capture stage with one reset removed
 .PHONY: reset-xcheck reset-xcheck-case
@@ -267,7 +281,7 @@ ci-function: kit
 	touch $(CI)/bench_lanes8.pass
 	$(MAKE) reset-xcheck reset-xcheck-case
 	touch $(CI)/reset_xcheck.pass
-	$(MAKE) idle-power-case flat-timing-case
+	$(MAKE) idle-power-case flat-timing-case clock-report-case
 	touch $(CI)/own_check_cases.pass
 	$(MAKE) prove-bus prove-bus-case
 	touch $(CI)/prove_bus.pass
@@ -308,7 +322,7 @@ handoff:
 # the whole sign-off: both levels rebuilt to GDS, the command on each level and mode, and the
 # project's own scripts; every step runs, and the target fails if any of them failed
 SIGNOFF_STEPS = signoff-partition signoff-partition-idle signoff-top signoff-top-idle \
-  scan-check-routed scan-shift scan-shift-case scan-shift-top reset-xcheck flat-timing idle-power prove-bus handoff
+  scan-check-routed scan-shift scan-shift-case scan-shift-top clock-report reset-xcheck flat-timing idle-power prove-bus handoff
 .PHONY: signoff $(SIGNOFF_STEPS)
 signoff:
 	$(MAKE) partition-final

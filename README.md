@@ -36,11 +36,16 @@ Figures come from commit `e23010a` and later, and name their run in `runs/table.
 | `make kit` | cuts the approved cell subset from the installed kit into `build/kit` |
 | `make partition-final`, `make abstract`, `make top-final` | the partition to GDS, its views (one corner a session), and the top to GDS; each stage's database is kept under `build/flow` |
 | `make place-partition`, `make partition-placed`, `make place-top` | the flow up to placement |
-| `make scan-check`, `make scan-shift`, `make scan-shift-top` | the chains traced on a database, and shifted through in simulation |
+| `make signoff` | the whole sign-off: both levels rebuilt to GDS, `signoff run` on each level (recorded in `runs/signoff.csv`) and in the idle workload, and every script below; it fails if any step fails |
+| `make partition-eco`, `make top-eco` | repair on a routed database with its extraction, routed again and filled as the flow variant `eco` |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level under `build/handoff`, and the census of every netlist |
+| `make scan-check`, `make scan-shift`, `make scan-shift-top`, `make scan-shift-case` | the chains traced on a database, shifted through in simulation, and the simulation failing on three broken copies |
+| `make clock-report` | insertion delay and skew per clock branch and at the port registers, on each level's routed database |
+| `make prove-bus` | the formal proof behind the register bus's two-cycle paths at the top, and `make prove-bus-case` its failure on a bridge without the second checking cycle |
 | `make reset-xcheck`, `make flat-timing`, `make idle-power` | the four-state reset simulation, flat timing across both levels, and the idle power share |
 | `make census` | checks every netlist against the approved cell list |
 
-Required tools: `signoff` (the project's sign-off command; only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout, Tcl with tcllib, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
+Required tools: `signoff` (the project's sign-off command; only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), SymbiYosys with Yices, Verilator, Icarus Verilog, KLayout, Tcl with tcllib, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 
 ## Contents
 
@@ -53,6 +58,7 @@ Required tools: `signoff` (the project's sign-off command; only its SIGNOFF PASS
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `model/`, `tests/cases/` | benches, the bit-exact reference model and the vectors it generates |
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
+| `formal/` | the register bus proof and its make targets |
 | `flow/`, `scripts/` | flow configuration and hooks, the cell cut, census and floorplan check |
 | `signoff/` | sign-off configuration of both levels with the locked limits |
 | `runs/` | run table, run records, pictures |
