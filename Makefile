@@ -209,11 +209,12 @@ SIGNOFF_PARTITION = $(BUILD)/signoff/tcf_partition
 SIGNOFF_TOP = $(BUILD)/signoff/adare_tcf
 .PHONY: flat-timing flat-timing-case
 flat-timing:
-	$(foreach corner,slow fast,FLAT_TOP_NETLIST=$(SIGNOFF_TOP)/layout/final.v \
+	status=0; $(foreach corner,slow fast,FLAT_TOP_NETLIST=$(SIGNOFF_TOP)/layout/final.v \
 	  FLAT_TOP_SPEF=$(firstword $(wildcard $(SIGNOFF_TOP)/parasitics/*$(corner)*.spef) missing.spef) \
 	  FLAT_PARTITION_NETLIST=$(SIGNOFF_PARTITION)/layout/final.v \
 	  FLAT_PARTITION_SPEF=$(firstword $(wildcard $(SIGNOFF_PARTITION)/parasitics/*$(corner)*.spef) missing.spef) \
-	  FLAT_CORNER=$(corner) KIT_DIR=$(KIT_DIR) sta -no_init -threads $(NUM_CORES) -exit scripts/flat_timing.tcl &&) true
+	  FLAT_CORNER=$(corner) KIT_DIR=$(KIT_DIR) sta -no_init -threads $(NUM_CORES) -exit scripts/flat_timing.tcl || status=1;) \
+	exit $$status
 
 flat-timing-case:
 	status=0; FLAT_TOP_NETLIST=$(BUILD)/missing.v sta -no_init -exit scripts/flat_timing.tcl || status=$$?; test $$status -eq 2

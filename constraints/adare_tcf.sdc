@@ -149,7 +149,8 @@ set_false_path -hold -from [get_clocks link_clk] -to [get_clocks core_clk]
 # so the bus to the four partitions, up to 5.8 mm long, is timed over two cycles, with the
 # hold check kept at the launching edge. The proof is formal/bridge_bus_hold.sv
 # (make prove-bus). In shift mode the partitions' bus registers take their scan inputs, so
-# nothing captures the bus there.
+# nothing captures the bus there. The paths are named through the pins, which are a macro's
+# pins here and a module's pins in flat timing across both levels.
 set bus_pins [get_pins {u_partition*/cfg_addr[*] u_partition*/cfg_wdata[*] u_partition*/cfg_write}]
-set_multicycle_path -setup 2 -to $bus_pins
-set_multicycle_path -hold 1 -to $bus_pins
+set_multicycle_path -setup 2 -through $bus_pins
+set_multicycle_path -hold 1 -through $bus_pins

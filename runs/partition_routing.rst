@@ -103,3 +103,43 @@ Metal2 is vertical and Metal3 horizontal, and both kept a reserve of 65% and 50%
      - 7.33
 
 The placer keeps the stock reserve of ``fastroute.tcl``, since the floorplan stage stores it, and the partition's global-route hook sets 0.5 and 0.4 for routing only. Partition-28 routes the same tree database with these settings, with antenna repair after detailed routing only and with the detailed router bounded to 30 iterations (``DETAILED_ROUTE_END_ITERATION``), since the global route still leaves overflow.
+
+Partition-29: detailed route to GDS
+-----------------------------------
+
+Partition-28's detailed route stood at 929 violations after ten iterations, at about 2.5 minutes an iteration. With 30 iterations and the flow's five rounds of antenna repair, each of which runs the bounded search again while violations remain, the step could have taken several hours, so partition-28 was stopped. Partition-29 routes the same global route with 20 iterations and no antenna repair after routing, and went on to fill, the final report and GDS (``make partition-final``).
+
+.. code-block:: text
+
+   Number of violations: 38368 13882 12272 1886 1313 1199 1162 1148 1116 991 929 550 333 187 63 26 25 24 18 12 11
+   [INFO DRT-0267] cpu time = 05:32:42, elapsed time = 01:16:50, memory = 3714.93 (MB), peak = 5684.43 (MB)
+   [INFO ANT-0002] Found 313 net violations.
+   [INFO ANT-0001] Found 329 pin violations.
+
+Eleven violations are left, seven shorts and four spacing violations, all on Metal5. The 313 antenna violations were not repaired. The flow's final report on the routed database (its own extraction, slow corner) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition-29
+   * - setup WNS / TNS (ns)
+     - -7.128 / -772.3
+   * - hold WNS (ns)
+     - -2.260
+   * - slew / capacitance misses
+     - 652 / 290
+   * - standard-cell area (um2)
+     - 926,396 (56.1% of the core, fill excluded)
+   * - macro area (um2)
+     - 372,722
+
+The worst setup path shows the cause. With repair after global route skipped, nets that the router took around the congestion kept their small drivers:
+
+.. code-block:: text
+
+        5    0.82    5.15    3.50   10.16 ^ u_engine/_3343_/Y (sg13g2_inv_1)
+        1    0.52    6.73    4.76   15.90 ^ u_engine/_3588_/Y (sg13g2_a21oi_1)
+        2    0.40    2.52    1.73    3.36 ^ u_datapath_gate/u_cell/GCLK (sg13g2_slgcp_1)
+
+An inverter of the smallest size drives 0.82 pF, and the root clock gate of the datapath drives 0.40 pF before the tree's first buffer. Global route had 470 units of overflow, down from 1,811, so the repairs after global route that partition-23 had to skip can run again in the next partition run. The routed database was repaired by the ECO script meanwhile (see the ECO record).

@@ -79,16 +79,38 @@ read_sdc constraints/adare_tcf.sdc
 read_parasitics $top_spef $partition_spef $partitions
 set_propagated_clock [all_clocks]
 
-# every driver annotated, or the slack is not the layout's
+# every driver of a loaded net annotated, or the slack is not the layout's
+# Outputs that drive no net, such as the tree's dummy loads and unused SRAM outputs, have
+# nothing to annotate and are counted apart.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-puts $annotation
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     cannot_judge "cannot read the parasitic annotation report"
 }
-if {$unannotated > 0} {
-    cannot_judge "$unannotated drivers have no parasitics"
+set unloaded 0
+set missing {}
+foreach line [split $annotation "\n"] {
+    if {![regexp {^ (\S+)$} $line -> name]} {
+        continue
+    }
+    set pin [get_pins -quiet [string map {\\ {}} $name]]
+    if {$pin eq ""} {
+        cannot_judge "cannot find the unannotated driver $name"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] < 2} {
+        incr unloaded
+    } else {
+        lappend missing [get_full_name $pin]
+    }
+}
+if {$unloaded + [llength $missing] != $unannotated} {
+    cannot_judge "read [expr {$unloaded + [llength $missing]}] of $unannotated unannotated drivers"
+}
+puts "unannotated drivers: $unannotated, of which $unloaded drive no load"
+if {[llength $missing] > 0} {
+    cannot_judge "[llength $missing] loaded drivers have no parasitics, first [lrange $missing 0 4]"
 }
 
 # recovery and removal count with setup and hold
