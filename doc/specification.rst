@@ -310,3 +310,31 @@ The estimates use the slow-corner Liberty with the 5% derate: a scan flop's cloc
      -
 
 The register bus and the reset cross most of the die from the strip's west end, so the partition keeps the smaller share of their cycle. The bridge loads the bus's address, write data and write flag at least three core cycles before it raises a request, and holds them until every addressed partition has answered, so the top times the paths into ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` over two cycles (a formal proof on the bridge shows the bound). ``cfg_req`` keeps its single cycle. The filtered samples travel a few hundred micrometres and their cycle is split about evenly. Minimum delays are 0, so hold at a port is checked from the mean arrival at both levels. A scan flop keeps its setup check on the scan input while ``scan_en`` is held low, so in ``func`` mode the chain ports are budgeted within the core period as static pins (3.0 ns at a partition, 0.5 ns at the top, where the chains of partition 3 cross up to 4.5 mm of the strip) and need no exception. The 10 ns budgets hold in ``shift`` mode.
+
+RTL freeze
+----------
+
+The RTL is frozen at the content of ``rtl/`` in commit ``e23010a``. The first full pass through layout and sign-off of both levels (partition-29 and top-9) called for no change to it: its misses lie in the layout and the flow, and the register bus's single-cycle miss at the top was settled in the constraints with a proof. Any later change to ``rtl/`` needs a reason from a report, a review or a failing test, and is recorded with it.
+
+The die-area goal follows from the partition's utilization as defined under Targets, standard cells over the core less macros and halos:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Standard-cell area (um2)
+     - Source
+   * - partition, after global placement
+     - 839,320 over 1,619,010, 51.8%
+     - partition-29's placement, ``make check-floorplan``
+   * - partition, routed
+     - 926,396
+     - partition-29, sign-off's ``cell_area_um2``, routed without repair after global route
+   * - top, after detailed placement
+     - 451,264
+     - top-9, the flow's design area less the macros
+   * - top, routed
+     - 543,950
+     - top-9, the flow's final report
+
+At 52% after global placement the partition's outline is 1,412.16 x 1,455 um, and the die is 5,808.96 x 2,323.58 um (13.50 mm2, 2.5:1, 40 um channels).

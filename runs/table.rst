@@ -1,7 +1,7 @@
 Runs
 ====
 
-Timing is at the slow corner with ideal clocks. Overflow is the total from the global route before the clock tree. Cell area is the standard-cell area at the stage reached, without macros. A dash marks a figure that the stage does not give.
+Timing is at the slow corner, with ideal clocks up to placement, with the tree from the clock tree on, and from sign-off for routed runs that it judged. Overflow is the total from the global route before the clock tree, and from the flow's own global route from partition-23 on. Cell area is the standard-cell area at the stage reached, without macros. A dash marks a figure that the stage does not give.
 
 .. list-table::
    :header-rows: 1
@@ -313,7 +313,25 @@ Timing is at the slow corner with ideal clocks. Overflow is the total from the g
      - 550,150
      - top_signoff.rst
    * - partition-25
-     - global route and detailed route, running at the end of the session
+     - global route (overflow 1,811), stopped in antenna repair
+     - --
+     - --
+     - --
+     - 1,811
+     - --
+     - --
+     - partition_routing.rst
+   * - partition-26
+     - global route again, stopped in antenna repair (updateDirtyRoutes)
+     - --
+     - --
+     - --
+     - 1,811
+     - --
+     - --
+     - partition_routing.rst
+   * - partition-27
+     - global route without antenna repair, stopped for partition-28
      - --
      - --
      - --
@@ -321,3 +339,57 @@ Timing is at the slow corner with ideal clocks. Overflow is the total from the g
      - --
      - --
      - partition_routing.rst
+   * - partition-28
+     - detailed route, stopped at iteration 10 (929 violations)
+     - --
+     - --
+     - --
+     - 470
+     - 929
+     - --
+     - partition_routing.rst
+   * - partition-29
+     - routed to GDS (20 iterations, no antenna repair); sign-off FAIL, 22 checks pass
+     - -8.557
+     - -990.1
+     - -2.599
+     - 470
+     - 11
+     - 926,396
+     - partition_routing.rst
+   * - partition-29 ECO
+     - repair steps, stopped in legalization (DPL-0036, 556 cells)
+     - -3.587
+     - -188.0
+     - -0.031
+     - --
+     - --
+     - --
+     - partition_eco.rst
+   * - top-8 ECO trial
+     - routed again after repair, 0 router violations
+     - -0.507
+     - --
+     - +0.020
+     - 0
+     - 0
+     - --
+     - top_eco_trial.rst
+   * - top trial
+     - global route on partition-21's tree views
+     - +0.003
+     - 0
+     - -0.110
+     - 0
+     - --
+     - --
+     - top_signoff.rst
+   * - top-9
+     - routed to GDS on partition-29's tree views; sign-off, see its record
+     - -0.599
+     - -10.35
+     - -1.415
+     - 0
+     - 0
+     - 543,950
+     - top_signoff.rst

@@ -85,3 +85,61 @@ Top-8 ran the whole flow again with the corrected scan hook, on the same partiti
      - ``runs/signoff.csv`` had no row for the top
 
 The open items stand in ``signoff/pending``. The derandomizer data inputs are driven by one net per bit for both macros, placed 360 um apart, and repair after global route did not buffer them. The bridge's register bus crosses the 5.8 mm strip to partition 3 in one cycle.
+
+Top-9: first pass with the routed partition
+-------------------------------------------
+
+Top-9 is the top's flow from synthesis with the changes that top-8's sign-off called for:
+
+- The bus into the partitions' ``cfg_addr``, ``cfg_wdata`` and ``cfg_write`` pins is timed over two core cycles. A k-induction proof on the bridge (``make prove-bus``) shows that its command registers last change at least three cycles before a request and hold until every answer is in.
+- The bench switches assertions off until every reset is low for the first time.
+- Each derandomizer input on a net with other loads gets a buffer of its own (60 buffers), and clock nets with more than eight sinks are split after the tree (4 buffers).
+- The scan ports' mission-mode budget at the top is 0.5 ns.
+
+Top-9 was placed and routed on timing views written from partition-29's tree database, because the routed partition was not ready when the top started. Its GDS merges the routed partition's GDS, and sign-off times it with views written from the routed partition, one corner a session. The flow's global route had no overflow, and detailed route ended with 0 violations and 0 antenna violations.
+
+.. code-block:: text
+
+   OPEN  slack        31 of 39 items passed
+         fail setup/func/slow_1p08V_125C: -0.59895 ns (at least 0), u_packer/gen_group[3].group_ready$_DFF_PN0_/Q to u_packer/select[3]$_DFF_PN0_/D; 47 of 9408 endpoints miss
+         fail output_setup/func/slow_1p08V_125C: -1.4726 ns (at least 0), u_partition1/scan_out[0] to scan_out[8]; 15 of 106 endpoints miss
+         fail hold/func/slow_1p08V_125C: -1.415 ns (at least 0), adc_data[136] to u_partition1/adc_data[56]; 349 of 9337 endpoints miss
+   OPEN  clocks       21 of 22 items passed
+         fail port_skew/func/slow_1p08V_125C/core_clk: 0.55997 ns (at most 0.5), gen_suppress[2].gen_channel[4].u_zero_suppress/current_free$_DFF_PN0_/CLK
+   OPEN  electrical   13 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 60 pins over; worst antenna_partition_1698/A 3.629 ns (at most 2.507)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-8
+     - top-9
+   * - gatesim
+     - fail (assertions before the first reset)
+     - pass
+   * - setup (ns)
+     - -0.691 (register bus to partition 3)
+     - -0.599 (packer), output -1.473 (partition 1's scan_out)
+   * - hold, slow corner (ns)
+     - -0.207
+     - -1.415 (ADC inputs into the partitions)
+   * - port skew (ns)
+     - 0.863
+     - 0.560
+   * - clock slew at typical (ps)
+     - 186
+     - within 150
+   * - slew misses
+     - 22 (derandomizer inputs)
+     - 60 (antenna diodes at the partitions' inputs)
+   * - power, ir
+     - error (no partition GDS)
+     - pass
+   * - lvs, levels
+     - error
+     - open: the partition's own sign-off does not pass
+
+When this record was written, the run had passed or opened every check except drc, levels, goals and record: its DRC decks had run for over 80 minutes. Power and ir passed every item of the layout and failed only on their rows in the pending list, which were left from top-8 and are now removed.
+
+The hold misses at the ADC inputs are the case that the design review raised for the hardened levels: the partition's view, written from the routed partition with its 4 to 7 ns of insertion delay, asks for more hold at ``adc_data`` than the top's 3.6 ns input delay and its input buffer give. The top's tree was built to the insertion delay of the partition's tree-stage views, which the routed partition exceeds by up to 3 ns. The setup miss in the packer and the output miss at partition 1's ``scan_out`` come from the same shift of the partition's clock. No ECO has run on top-9.

@@ -2,30 +2,32 @@
 
 Adare-TCF is the 32-channel adaptive tail-cancellation filter bank of the GEM-TPC front-end ASIC, on IHP SG13G2 at 137.5 MHz. It takes 32 ADC channels at 10 bits and 4.9 MS/s, subtracts pedestals, cancels the detector's pulse tails with three pole-zero sections per channel, adapts the poles and zeros by sign-error LMS on frozen pulse windows, suppresses baseline samples and streams time-stamped clusters on a 32-bit valid/ready link. It is built in two levels: the top `adare_tcf` and four copies of the hardened partition `tcf_partition`, with 18 SRAM macros, on the approved subset of the kit's standard cells.
 
-![Top level after detailed routing, run top-8](runs/top_routed.png)
+![Top level after detailed routing, run top-9](runs/top_routed.png)
 
-**This design is not signed off.** Both levels now run the whole flow, with scan insertion, clock trees, routing, fill and GDS. The top is routed with no overflow and no router violation and has had a full sign-off run (SIGNOFF FAIL, 21 checks passing). The partition's global route still overflows, and its routed database, GDS and sign-off run are the next work. Open items stand in `signoff/pending`.
+**This design is not signed off.** Both levels have run the whole flow to GDS, with scan insertion, clock trees, routing and fill, and each has been through `signoff run` on every group and mode. The partition (partition-29) ends in SIGNOFF FAIL with 22 checks passing: it was routed without repair after global route, and its timing, electrical rules, antennas and eleven Metal5 router violations are open. The top (top-9) has no overflow and no router violation; its timing, port skew and slew are open, its LVS and level checks wait for a clean partition, and its sign-off run was still in DRC when this landed. The RTL is frozen (see the specification's RTL freeze section). Open items stand in `signoff/pending`, and the figures of both runs in `runs/signoff.csv`.
+
+![Partition after detailed routing, run partition-29](runs/partition_routed.png)
 
 ## Targets and results
 
-Figures come from commit `e23010a` and later, and name their run in `runs/table.rst`. Timing is at the slow corner. Partition figures come from partition-21 after its clock tree (placement parasitics). Top figures come from sign-off's run on top-8, which was routed on partition views written from the partition's tree database, so they are estimates.
+Figures come from partition-29 and top-9, both built from the flow inputs of commit `a50eb53`, and judged by `signoff run` on both levels. Timing is sign-off's, on the layout's own extraction. The top was placed and routed on views of partition-29's tree database and is timed on views of the routed partition. `runs/table.rst` lists every run.
 
 | Target | Specification | Measured | Status |
 | --- | --- | --- | --- |
-| core clock | 137.5 MHz (7.272 ns), 5% OCV, 220 ps setup uncertainty | partition after the tree WNS -0.072 ns (reset recovery), TNS -0.084 ns; top routed -0.691 ns (register bus to partition 3, 48 endpoints) | open |
-| hold | 50 ps uncertainty, slow and fast corners | partition after the tree +0.030 ns (922 hold buffers); top routed -0.207 ns slow, -0.118 ns fast | open at the top |
+| core clock | 137.5 MHz (7.272 ns), 5% OCV, 220 ps setup uncertainty | partition -8.557 ns (722 endpoints, no repair after global route); top -0.599 ns in the packer, -1.473 ns at partition 1's `scan_out` | open |
+| hold | 50 ps uncertainty, slow and fast corners | partition -2.599 ns slow, -1.308 ns fast; top -1.415 ns slow at the ADC inputs into the partitions | open |
 | frame | 28 cycles | 28 (both benches) | met |
 | filtered latency | at most 31 cycles, equal for all channels | 7 minimum, 7 maximum | met |
 | LMS loop | at most 8 cycles | 8 (assertion in every lane) | met |
 | adaptation pass | 6,144 cycles | 6,144 replay cycles a pass, two passes at six lanes | met |
-| utilization | 52% in the partitions | 51.8% after global placement with scan (partition-21, 1,412.16 x 1,455 um) | met at placement |
+| utilization | 52% in the partitions | 51.8% after global placement (839,320 um2 of cells); 56.1% of the core routed (926,396 um2) | met at placement |
 | die | about 2.5:1, channels at most 40 um | 5,808.96 x 2,323.58 um, 2.50:1, 40 um channels | met |
-| routing | partition Metal2 to Metal5, top to TopMetal1, no overflow | top routed with no overflow and no router violation (top-8); partition global route overflows by 1,513 (partition-23) | open in the partition |
-| scan | chains of at most 1,000 flops, never mixing domains | 8 chains of 901 or 902 a partition, 5 core chains of 824 or 825, 95 APB and 129 link flops at the top; chain check passes | met; shift simulation of the routed levels not yet run |
-| equivalence | final netlist equal to the synthesized one and to the RTL | top-8: equiv and rtl pass | met at the top |
-| IR drop | 2.0% partition, 1.0% top | not run (needs the partition's GDS) | open |
-| idle power | at most 15% of full load | not run (needs the partition's GDS) | open |
-| sign-off | SIGNOFF PASS at every level | top-8 SIGNOFF FAIL: gatesim, slack, clocks and electrical fail, power, ir, drc, lvs and levels wait for the partition; partition: function checks only | not signed off |
+| routing | partition Metal2 to Metal5, top to TopMetal1, no overflow | top: no overflow, 0 router violations; partition: global-route overflow 470, 11 router violations on Metal5, 313 antenna violations | open in the partition |
+| scan | chains of at most 1,000 flops, never mixing domains | 8 chains of 901 or 902 a partition, 39 at the top; shift simulation passes on both routed levels (33,185 flops) | met |
+| equivalence | final netlist equal to the synthesized one and to the RTL | equiv and rtl pass at both levels | met |
+| IR drop | 2.0% partition, 1.0% top | partition 0.143%; top passes its ir check | met |
+| idle power | at most 15% of full load | not judged: the top's full sign-off run had not written its report when this landed (idle run: power check passes) | open |
+| sign-off | SIGNOFF PASS at every level | partition SIGNOFF FAIL (routing, antenna, drc, lvs, slack, clocks, electrical); top-9: 21 checks pass, power and ir pass every item of the layout (they failed only on rows left in the pending list from top-8, since removed), slack, clocks, electrical and lvs are open, and its DRC decks were still running when this landed | not signed off |
 
 ## Use
 
