@@ -233,6 +233,15 @@ reset-xcheck-case:
 	status=0; scripts/reset_xcheck.sh tcf_partition --case tests/cases/xcheck_spacing_reset \
 	  --out $(BUILD)/reset_xcheck/case || status=$$?; test $$status -eq 1
 
+# each reset alone and together in traffic, at its minimum length from a random state, and swept
+# over the bridge handshake and a FIFO pointer crossing cycle by cycle, with their failing cases
+.PHONY: reset-tests reset-tests-case
+reset-tests:
+	scripts/reset_tests.sh $(BUILD)/reset_tests
+
+reset-tests-case:
+	tests/cases/reset/run_cases.sh $(BUILD)/reset_tests/case
+
 # Metal1 pin shapes on the 5 nm grid in the top's GDS, outside the kit's SRAMs
 # The kit's DRC deck reads the partitions' GDS flat at the top, so the SRAMs inside them are
 # checked there, and their own pin shapes lie off the grid. This check stands in for the
@@ -352,6 +361,8 @@ ci-function: kit
 	touch $(CI)/bench_lanes8.pass
 	$(MAKE) reset-xcheck reset-xcheck-case
 	touch $(CI)/reset_xcheck.pass
+	$(MAKE) reset-tests reset-tests-case
+	touch $(CI)/reset_tests.pass
 	$(MAKE) idle-check idle-check-case
 	touch $(CI)/idle_check.pass
 	$(MAKE) idle-power-case flat-timing-case clock-report-case offgrid-case

@@ -53,8 +53,8 @@
       "+test=bound",
       "+test=fullscale",
       "+test=memory",
-      "+test=errors",
-      "+test=reset,idle",
+      "+test=errors,reset",
+      "+test=idle",
       "+test=recal",
       "+test=rounding",
       "+test=limits",

@@ -57,12 +57,12 @@ Limits, errors and mode changes
      - serious
      - With a toggle handshake and both toggles at 1, a core reset alone clears the acknowledge and the APB side completes a write that never executes. An APB reset alone makes the core execute a phantom access.
      - Four-phase level handshake. The core reset is synchronized into the APB domain, and every bridge access during a core reset ends with ``apb_pslverr``.
-     - top bench ``test=apb_reset``
+     - top bench ``test=apb_reset``; ``test=bridge_sweep`` of ``scripts/reset_tests.sh`` (each reset falling in each ``core_clk`` cycle of the handshake)
    * - L2
      - serious
      - A link reset alone with write pointer 300 and read pointer 290 resends entries 0 to 289. At 700 and 690 the writer sees 700 words and overwrites. A write-side reset drops six Gray bits at once into the link synchronizer.
      - A reset of either side clears both pointers. Each reset is synchronized into the other domain, and the other side is held until both have seen it. Open clusters are dropped and counted.
-     - top bench ``test=stream_reset``
+     - top bench ``test=stream_reset``; ``test=fifo_sweep`` and ``test=reset_first_cycle`` of ``scripts/reset_tests.sh``
    * - L3
      - serious
      - Same case as O2.
@@ -83,6 +83,11 @@ Limits, errors and mode changes
      - With y = 32767, x = -32768 and p = z = 0.99, the history term is 64,880. Stored saturated at section width it turns y(n+1) = 32,112 into -1.
      - History terms are 18 bits and never saturated. Only the section sum saturates, and the model does the same.
      - partition bench ``test=fullscale``
+   * - L7
+     - serious
+     - A core reset that falls in the ``apb_clk`` cycle before the APB side takes a read's response clears the response to 0, while the acknowledge and the core's state are still in the APB side's two-flop synchronizer. Checked one cycle later, the read completed without an error and returned 0 (7 of 84 steps of the bridge reset sweep).
+     - The APB side checks for three cycles after taking the response that the acknowledge is still seen and the core is out of reset, which covers the synchronizer's latency with a late first stage, and ends the access with ``apb_pslverr`` otherwise.
+     - ``test=bridge_sweep +reset=core`` of ``scripts/reset_tests.sh``, which failed before the fix
 
 Budgets
 -------
@@ -191,7 +196,7 @@ Findings of the first synthesis and placement
      - serious
      - The ``core_rst_n`` input of a partition fans out to about 6,700 flops within a 4.0 ns port budget, and recovery fails by 2.2 ns after placement.
      - The partition re-times its reset through its own synchronizer at the clock pin and leaves reset two cycles after the pin rises.
-     - partition bench ``test=reset``; placed timing in ``runs/table.rst``
+     - partition bench ``test=reset`` (requests and ``adc_valid`` at the first three edges after the release); placed timing in ``runs/table.rst``
    * - P4
      - serious
      - The top register file spread along the 4.7 mm strip is read in one cycle, and the placed top misses by 7.8 ns.
@@ -234,7 +239,7 @@ Cases from a second review
      - serious
      - A core reset alone clears the FIFO while a cluster is partly sent. The receiver, which is not reset, cannot tell the truncated cluster from a short one, and a cluster lost whole in the FIFO is not counted.
      - After every clear of the FIFO the write side first writes a restart word, on which the receiver discards every cluster whose last word has not arrived.
-     - top bench ``test=core_reset_cluster``
+     - top bench ``test=core_reset_cluster``; ``test=fifo_sweep`` of ``scripts/reset_tests.sh``
    * - R4
      - serious
      - The ADC data may change 0 ns after the clock at the block port, but reach capture flops only after the top's tree and the partition's. Hold repair inside the partition would see only its own tree, and the top would have no room for hold buffers.

@@ -44,9 +44,9 @@ The minimum lengths cover four cycles of the slowest clock that must see each re
 
 A reset of one domain alone has these outcomes.
 
-- ``core_rst_n`` alone: the filter state, coefficients, windows and all registers return to their reset values and acquisition stops (``RUN`` = 0). The FIFO is emptied, and then holds only the restart word. ``link_valid`` is low from at most three ``link_clk`` cycles after ``core_rst_n`` falls until the restart word, written in the second ``core_clk`` cycle after the write side leaves reset, has crossed to the link side. An APB access whose bridge handshake is under way, or that starts while the APB domain sees the core reset, ends with ``apb_pslverr`` = 1. Whether a write that ends this way reached its register before the reset does not matter, because the reset restores the register.
-- ``apb_rst_n`` alone: the APB transfer in progress is abandoned. The core side finishes an access that it has already started, so an interrupted write takes effect exactly once or not at all, and an access is never repeated. No core-domain register changes.
-- ``link_rst_n`` alone: ``link_valid`` falls within one ``link_clk`` cycle of the pin and stays low. Both FIFO pointers are cleared, and the write side is held in reset until the core domain has seen the link reset and the link side has left it. Every open cluster is dropped and counted once in its channel's drop counter. The packer sees the hold from the third or fourth ``core_clk`` edge after the write side enters reset until three edges after it leaves, and admits no cluster in that time. The FIFO's contents are discarded, and complete clusters that were still in it are not counted. Words of an open cluster that left before the reset cannot be recalled. The restart word that follows tells the receiver to discard the unfinished cluster, as after a core reset. Apart from these resets, the stream never carries a partial cluster.
+- ``core_rst_n`` alone: the filter state, coefficients, windows and all registers return to their reset values and acquisition stops (``RUN`` = 0). The FIFO is emptied, and then holds only the restart word. ``link_valid`` is low from at most three ``link_clk`` cycles after ``core_rst_n`` falls until the restart word, written in the second ``core_clk`` cycle after the write side leaves reset, has crossed to the link side. A word that ``link_valid`` presents before it falls can still move at the pins and then counts as sent. The APB side sees the core reset two ``apb_clk`` edges after the pin falls. An APB access whose bridge handshake is under way when ``core_rst_n`` falls ends with ``apb_pslverr`` = 1, unless ``apb_pready`` rises within two ``apb_clk`` cycles of the fall, and an access that starts while the APB side sees the core reset ends the same way. A read that completes without an error returns the register's value from before the reset. Whether a write that ends with an error reached its register before the reset does not matter, because the reset restores the register. Frames that arrive in the cycles after ``core_rst_n`` rises are ignored, because ``RUN`` is 0.
+- ``apb_rst_n`` alone: the APB transfer in progress is abandoned. The core side finishes an access that it has already started, so an interrupted write takes effect exactly once or not at all, and an access is never repeated. No other core-domain register changes, and frames and the stream go on. An access set up in the first ``apb_clk`` cycle after ``apb_rst_n`` rises, or later, completes normally. Its ``apb_pready`` waits until the APB side has left reset and the core side has dropped the acknowledge of an interrupted access.
+- ``link_rst_n`` alone: ``link_valid`` falls within one ``link_clk`` cycle of the pin and stays low. Both FIFO pointers are cleared, and the write side is held in reset until the core domain has seen the link reset and the link side has left it. Every open cluster is dropped and counted once in its channel's drop counter. The packer sees the hold from the third or fourth ``core_clk`` edge after the write side enters reset until three edges after it leaves, and admits no cluster in that time. The FIFO's contents are discarded, and complete clusters that were still in it are not counted. Words of an open cluster that left before the reset cannot be recalled. The restart word that follows tells the receiver to discard the unfinished cluster, as after a core reset. Apart from these resets, the stream never carries a partial cluster. The register bridge does not see the link reset, so an APB access in progress completes normally, and frames go on. A frame in the first cycle after ``link_rst_n`` rises is processed, and its new clusters are admitted only once the packer no longer sees the hold.
 
 No port accepts a transfer while the logic behind it is in reset. ``adc_valid`` is ignored while the core domain is in reset. ``link_ready`` is ignored while ``link_valid`` is low. APB accesses during the APB reset are not answered (``apb_pready`` = 0), and during a core reset they end with ``apb_pslverr``.
 
@@ -396,7 +396,7 @@ The FIFO's write pointer advances one entry per written word and crosses into th
 Register bridge
 ---------------
 
-The APB slave takes each access, holds it in a register and passes it to the core domain by a four-phase level handshake: the APB side raises a request, the core side performs the access and raises an acknowledge, the APB side completes the transfer and drops the request, and the core side drops the acknowledge. ``apb_pready`` rises when the acknowledge has been seen. The next access waits until the acknowledge has fallen. The extra confirm cycle ensures that a core reset arriving during the response ends the access with an error instead of returning corrupted data.
+The APB slave takes each access, holds it in a register and passes it to the core domain by a four-phase level handshake: the APB side raises a request, the core side performs the access and raises an acknowledge, the APB side completes the transfer and drops the request, and the core side drops the acknowledge. ``apb_pready`` rises when the acknowledge has been seen. The next access waits until the acknowledge has fallen. After the response is taken, the APB side checks for three more ``apb_clk`` cycles that the acknowledge is still seen and the core is not in reset, so that a core reset which cleared the response just before it was taken ends the access with an error instead of returning corrupted data. The three cycles cover the core reset's two-flop synchronizer, including a first stage that resolves one cycle late.
 
 The command and the answers are registered on their way along the top-level strip. The top registers answer in the fourth cycle after their request, and a partition's answer is registered once before the bridge uses it. The core side therefore raises the acknowledge 9 cycles after the cycle in which it takes the command for a top register, and 10 cycles after for a partition register. A register access takes 7 or 8 ``apb_clk`` cycles including the setup phase, depending on the phase of the two clocks, and a snapshot access up to 9.
 
@@ -464,6 +464,66 @@ A write to a read-only register ends with an error. Where a clearing write and a
      - RO, a write clears the word
      - 0
      - channel 4w + j in bits 8j+7 to 8j, dropped clusters, saturating at 255
+
+Requests that meet
+------------------
+
+The table lists the places where two requests can meet on one register, memory, FIFO entry or port in the same cycle, with the outcome. Where the order is free, either order can occur and no third result. A register read that meets an event changing that register in the same cycle returns the value from before or after the event, and the order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - ``PENDING`` or ``SWAP_REQ`` write and the edge that accepts a frame
+     - The write is part of the replacement only if its ``cfg_req`` is at least two cycles before the cycle in which ``adc_valid`` is high (see Coefficient sets).
+   * - ``SWAP_REQ`` write and the replacement of the same channel at one edge
+     - The bit stays set for the next frame.
+   * - ``SWAP_REQ`` write and a store that sets the same bit with ``AUTO_LOAD`` = 1
+     - The bit is set. The order is free.
+   * - ``PENDING`` write and a recalibration
+     - The write is refused with an error while ``PASS_BUSY`` = 1, so it never meets the store.
+   * - ``PENDING`` read and the store of its channel's pass
+     - Each 16-bit field is read from before or after the store. The order is free. A read after ``PASS_INDEX`` has changed, or after ``PASS_BUSY`` has fallen, returns the stored results.
+   * - ``CTRL`` write and a recalibration in progress
+     - Clearing ``RUN``, ``ADAPT_EN`` or ``AUTO_LOAD`` does not stop a recalibration that has started. Both passes run and store. ``AUTO_LOAD`` is read when each pass stores, so a pass sets ``SWAP_REQ`` bits only if ``AUTO_LOAD`` = 1 at its store.
+   * - ``CTRL`` write and the bank swap of a frame
+     - A write that takes effect while the frame that causes the swap is inside the partition (``FRAME_BUSY`` = 1) meets the swap and the start of a recalibration. Whether a changed ``ADAPT_EN`` acts before them is free.
+   * - ``CTRL`` write that sets ``RUN`` and a frame inside the partition
+     - Acquisition is started only with ``FRAME_BUSY`` = 0. A start with ``FRAME_BUSY`` = 1 meets the frame's snapshot write, and whether that frame counts toward the newly assigned write bank is free.
+   * - ``LMS_STEP`` write and a recalibration in progress
+     - The recalibration uses the old or the new step from any sample of either pass on. The order is free, so the step is changed while ``PASS_BUSY`` = 0.
+   * - Writes of ``PEDESTAL``, ``DET_THRESH``, ``SWAP_TIMEOUT``, ``ZS_THRESH`` or ``ZS_CTRL`` and a frame in progress
+     - The frame uses the old or the new value. The order is free.
+   * - ``SNAP_CMD`` write and the frame writer, a bank swap or the lanes
+     - The access is refused with an error unless ``RUN`` = 0, ``FRAME_BUSY`` = 0 and ``PASS_BUSY`` = 0, so it never meets them on a bank.
+   * - Snapshot access and any other register access
+     - They cannot meet. The ``cfg_`` bus carries one access at a time, and a snapshot access is answered after the macro access.
+   * - Clearing write of ``BOUND`` or ``OVERRUN`` and a new event
+     - The event wins.
+   * - Clearing write of ``MISALIGN`` or ``DROP`` and a new event
+     - The event is counted after the clear.
+   * - New cluster and a FIFO whose free space less the reserved words is below 17
+     - The cluster is dropped whole and counted in ``DROP``.
+   * - New cluster and a reset of one FIFO side
+     - Refused and counted from the cycle after the third or fourth ``core_clk`` edge after the write side enters reset until three edges after it leaves. An admitted cluster that has not completed when the packer sees the hold is dropped and counted once. One that completed earlier is not counted, whether its words left or were lost with the FIFO.
+   * - FIFO write and FIFO read of one entry
+     - They cannot meet. An entry is read only after the write pointer that covers it has crossed.
+   * - ``core_rst_n`` and an APB access in its handshake
+     - The access ends with ``apb_pslverr`` = 1, unless ``apb_pready`` rises within two ``apb_clk`` cycles of the fall. A read that completes returns the value from before the reset.
+   * - ``core_rst_n`` and a FIFO word in flight
+     - The word moves at the pins if ``link_valid`` presented it before falling, and is otherwise lost. The restart word follows, and the receiver discards the unfinished cluster.
+   * - ``core_rst_n`` and a ``cfg_`` access at a partition
+     - An access that the partition has not answered when ``core_rst_n`` falls is never answered. At the top the same pin resets the bridge, so no access is pending when the partition leaves reset.
+   * - ``apb_rst_n`` and an APB access
+     - The access is abandoned. A write takes effect once or not at all and is never repeated. The next access completes normally.
+   * - ``apb_rst_n`` and a FIFO word or frame in flight
+     - Neither is affected.
+   * - ``link_rst_n`` and an APB access
+     - The access completes normally.
+   * - ``link_rst_n`` and a FIFO word in flight
+     - The word moves at the pins if it was presented before ``link_valid`` fell, and is otherwise lost. Its cluster is dropped and counted under the rule for new clusters above.
 
 Idle behaviour
 --------------

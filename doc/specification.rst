@@ -354,7 +354,7 @@ RTL freeze
 
 The RTL is frozen at the content of ``rtl/`` in commit ``e23010a``. The first full pass through layout and sign-off of both levels (partition-29 and top-9) called for no change to it: its misses lie in the layout and the flow, and the register bus's single-cycle miss at the top was settled in the constraints with a proof. Any later change to ``rtl/`` needs a reason from a report, a review or a failing test, and is recorded with it.
 
-The revision after the first full pass changes the RTL in three places, each with its reason from a report of that pass:
+The revision after the first full pass changes the RTL in four places, each with its reason from a report or a failing test:
 
 .. list-table::
    :header-rows: 1
@@ -367,6 +367,8 @@ The revision after the first full pass changes the RTL in three places, each wit
      - partition-30's clock tree (insertion delay 4.0 to 7.2 ns after routing, branches 2.5 ns apart, small gated groups balanced with ``buf_8`` chains) and the idle share of 36.7% from ``make idle-power`` on top-9, ``runs/partition_clock_tree.rst`` and ``runs/top_signoff.rst``
    * - the top's zero suppression, packer and FIFO write side gated in the same scheme
      - the same idle share, in which the top's ungated core flops are about half of the idle power
+   * - the APB slave checks for three cycles after taking a response, not one, that the acknowledge is still seen and the core is out of reset
+     - the bridge reset sweep of the top bench (``make reset-tests``): with ``core_rst_n`` falling in the ``apb_clk`` cycle before the response was taken, 7 of 84 reads completed without an error and returned 0
 
 The die-area goal follows from the partition's utilization as defined under Targets, standard cells over the core less macros and halos:
 

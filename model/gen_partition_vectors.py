@@ -48,6 +48,7 @@ MEMTEST_CHECKER = 16
 MEMTEST_FILL = 32
 
 CFG_CYCLES_MIN = 2
+CFG_ANSWER_CYCLES = 4
 CFG_CYCLES_MAX = 32
 MEMTEST_CYCLES_MIN = 10000
 
@@ -158,11 +159,27 @@ class Script:
         self._op(OP_PASS_CHECK, int(figure), arg=self.model.passes_per_recal, low=value << 64)
         self._cfg_time()
 
-    def reset(self, low_ps, delay_cycles=0, chatter=False, phase_ps=0):
-        """core_rst_n falls delay_cycles after the last frame and rises at a falling clock edge."""
-        self._op(OP_RESET, int(chatter), arg=low_ps // 100, arg2=delay_cycles, low=phase_ps & 0xFFFFFFFF)
+    def reset(self, low_ps, delay_cycles=0, chatter=False, phase_ps=0, first=None):
+        """core_rst_n falls delay_cycles after the last frame and rises at a falling clock edge.
+        With first given as (write, address, data), adc_valid is high at the first three edges
+        after the release and that access is requested at the third, the first that is taken."""
+        flags = int(chatter)
+        low = phase_ps & 0xFFFFFFFF
         self.model.reset()
         self.model.advance(delay_cycles + low_ps // 7272 + 1)
+        if first is not None:
+            write, addr, data = first
+            flags |= 2 | (4 if write else 0)
+            if write:
+                err = self.model.write(addr, data)
+                expect = 0
+            else:
+                expect, mask, err = self.model.read(addr)
+                assert mask == 0xFFFFFFFF, (self.name, hex(addr))
+            assert not err, (self.name, hex(addr))
+            low |= addr << 96 | (data & 0xFFFFFFFF) << 64 | (expect & 0xFFFFFFFF) << 32
+            self.model.advance(2 * CFG_ANSWER_CYCLES + 4)
+        self._op(OP_RESET, flags, arg=low_ps // 100, arg2=delay_cycles, low=low)
         self.model.collapse()
         self.blocked = True
 
@@ -834,7 +851,7 @@ def gen_reset(rng, lanes):
 
     # reset in mid-traffic with a frame inside the partition, then an access in the first cycle
     random_state()
-    script.reset(minimum_ps, delay_cycles=3, chatter=True, phase_ps=1500)
+    script.reset(minimum_ps, delay_cycles=3, chatter=True, phase_ps=1500, first=(False, DET_THRESH, 0))
     script.read(SWAP_TIMEOUT, expect=4096)
     reset_values()
     script.write(CTRL, RUN, expect_err=False)
@@ -853,7 +870,7 @@ def gen_reset(rng, lanes):
 
     # reset between frames from another random state, a write in the first cycle and a frame at once
     random_state()
-    script.reset(minimum_ps, delay_cycles=15, chatter=False, phase_ps=2900)
+    script.reset(minimum_ps, delay_cycles=15, chatter=False, phase_ps=2900, first=(True, SNAP_WDATA_LO, 0x1234_5678))
     script.write(CTRL, RUN, expect_err=False)
     script.frame([rng.randrange(1024) for _ in range(CHANNELS)], gap=0)
     for _ in range(4):
@@ -877,7 +894,7 @@ def gen_reset(rng, lanes):
         script.frame(codes[f], sustained=True)
         f += 1
     script.read(STATUS)
-    script.reset(minimum_ps, delay_cycles=20, phase_ps=700)
+    script.reset(minimum_ps, delay_cycles=20, phase_ps=700, first=(False, PASS_COUNT, 0))
     script.read(STATUS, expect=0)
     script.idle(100)
     script.read(STATUS, expect=0)
@@ -1635,6 +1652,52 @@ def gen_recal_access(rng, lanes):
 IDLE_FRAMES = 900
 
 
+def gen_pass_order(rng, lanes):
+    """Register writes that meet a running recalibration: acquisition stops, ADAPT_EN and
+    AUTO_LOAD clear during pass 0, and both passes still run and store. AUTO_LOAD is read at each
+    pass's store, so no SWAP_REQ bit is set, and a second recalibration with AUTO_LOAD set again
+    during pass 0 sets them all."""
+    script = Script("pass_order", lanes)
+    model = script.model
+    pedestal = [110 + 5 * c for c in range(CHANNELS)]
+    threshold = 64
+    period = 300
+    signal = Signal(rng, pedestal)
+    for r in range(2):
+        for c in range(CHANNELS):
+            signal.pulse(c, r * period + 40 + 2 * c, 360 + 20 * c)
+    codes = signal.build(2 * period, threshold)
+    setup(script, pedestal, INITIAL_COEFS, RUN | ADAPT_EN | AUTO_LOAD, step=9, threshold=threshold)
+    script.poll(True)
+    f = 0
+    for r, during in enumerate((0, ADAPT_EN | AUTO_LOAD)):
+        if r > 0:
+            script.write(CTRL, RUN | ADAPT_EN, expect_err=False)
+        while model.stats["swaps"] == r:
+            script.frame(codes[f], sustained=script.ready)
+            f += 1
+        script.idle(60)
+        script.write(CTRL, during, expect_err=False)
+        script.read(SWAP_REQ, expect=0)
+        script.wait_pass()
+        script.pass_check()
+        assert sorted(model.recal_results) == list(range(CHANNELS)), model.recal_results
+        for addr in (STATUS, PASS_COUNT, BOUND, SWAP_REQ):
+            script.read(addr)
+        read_pending_all(script)
+        assert model.swap_req == (0 if r == 0 else 0xFF & ~model.bound), (r, model.swap_req, model.bound)
+        script.write(SWAP_REQ, 0xFF, expect_err=False)
+        script.write(CTRL, RUN, expect_err=False)
+        script.frame(codes[f], gap=40)
+        f += 1
+        for s in range(SLOTS):
+            script.read(ACTIVE + 4 * s)
+    script.poll(False)
+    script.write(CTRL, 0, expect_err=False)
+    script.idle(40)
+    return script
+
+
 def gen_idle(rng, lanes):
     """Acquisition stopped for longer than the workload run, with the workload's configuration and
     the ADC still sending a frame every 28 cycles, for the idle power of the partition."""
@@ -1704,10 +1767,21 @@ GENERATORS = [
     ("restart_windows", gen_restart_windows, 1012),
     ("recal_access", gen_recal_access, 1013),
     ("idle", gen_idle, 1014),
+    ("pass_order", gen_pass_order, 1015),
 ]
 
 # the runs whose outcome depends on the lane count, repeated at eight lanes for tb/tcf_partition_lanes8_tb.sv
 LANES8_RUNS = ["workload", "stop_march", "windows", "bound", "reset", "recal", "rounding", "limits", "restart_windows"]
+
+
+def write_reset_case(directory):
+    """The reset run with a wrong model value for the first read after the first reset; the
+    partition bench must fail on it."""
+    script = gen_reset(random.Random(dict((name, seed) for name, _, seed in GENERATORS)["reset"]), tcf.ADAPT_LANES)
+    index = next(i for i, word in enumerate(script.ops) if word >> 248 == OP_RESET and word >> 241 & 1)
+    script.ops[index] ^= 1 << 32
+    script.name = "partition_reset_wrong"
+    return script.save(directory)
 
 
 def main():
@@ -1715,6 +1789,8 @@ def main():
     parser.add_argument("--out", default=OUTPUT_DIR)
     parser.add_argument("--only", nargs="*")
     args = parser.parse_args()
+    if not args.only or "reset" in args.only:
+        print("failing case -> %s" % write_reset_case(os.path.join("tests", "cases", "reset")))
     sets = [(tcf.ADAPT_LANES, args.out, [name for name, _, _ in GENERATORS]),
             (CHANNELS, os.path.join(args.out, "lanes8"), LANES8_RUNS)]
     for lanes, directory, names in sets:

@@ -399,6 +399,11 @@ def registers_case():
     return Case('registers', [], [])
 
 
+def reset_cases():
+    """The reset tests drive their own frames, so their cases are empty."""
+    return [Case(name, [], []) for name in ('reset_first_cycle', 'random_reset', 'bridge_sweep', 'fifo_sweep')]
+
+
 def burst32_case():
     """Every channel crosses its threshold in one frame and stays above for 20 frames, so
     that clusters reach 16 samples and continue. The first segment starts with an empty FIFO
@@ -525,7 +530,7 @@ def main():
     os.makedirs(directory, exist_ok=True)
     cases = [workload_case(), idle_case(), overlap_case(), backpressure_case(),
              stream_reset_case(), apb_reset_case(), min_reset_case(), drop_saturation_case(),
-             registers_case(), burst32_case(), core_reset_cluster_case()]
+             registers_case(), burst32_case(), core_reset_cluster_case()] + reset_cases()
     for case in cases:
         write_case(case, directory)
         describe(case)

@@ -36,6 +36,8 @@ module tcf_apb_slave (
   logic       core_alive;
   logic       acknowledge_seen;
   logic [1:0] settle;
+  logic [1:0] confirm;
+  logic       lost;
   logic       start;
   logic       capture;
   logic       error_hold;
@@ -108,8 +110,11 @@ module tcf_apb_slave (
   );
 
   // A core reset can clear the response while the acknowledge is still in the
-  // synchronizer, so the acknowledge must still be seen, and the core alive, one
-  // cycle after the response was taken.
+  // synchronizer, so the acknowledge must still be seen, and the core alive, in each of
+  // the three cycles after the response was taken. A reset that fell before the taking
+  // edge reaches the synchronizer's output by the third, even when its first stage
+  // resolves late. One cycle was not enough: a read during a core reset completed
+  // without an error and returned 0 (the bridge reset sweep of the top bench).
   always_ff @(posedge free_running_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= APB_SETTLE;
@@ -118,6 +123,8 @@ module tcf_apb_slave (
       pready <= 1'b0;
       pslverr <= 1'b0;
       error_hold <= 1'b0;
+      confirm <= '0;
+      lost <= 1'b0;
     end else begin
       case (state)
         APB_SETTLE: begin
@@ -144,14 +151,20 @@ module tcf_apb_slave (
             state <= APB_RESPOND;
           end else if (capture) begin
             error_hold <= response_error;
+            confirm <= '0;
+            lost <= 1'b0;
             state <= APB_CONFIRM;
           end
         end
         APB_CONFIRM: begin
-          request <= 1'b0;
-          pready <= 1'b1;
-          pslverr <= error_hold || !(acknowledge_seen && core_alive);
-          state <= APB_RESPOND;
+          confirm <= {confirm[0], 1'b1};
+          lost <= lost || !(acknowledge_seen && core_alive);
+          if (confirm[1]) begin
+            request <= 1'b0;
+            pready <= 1'b1;
+            pslverr <= error_hold || lost || !(acknowledge_seen && core_alive);
+            state <= APB_RESPOND;
+          end
         end
         APB_RESPOND: begin
           pready <= 1'b0;

@@ -3,4 +3,4 @@ include = "signoff/tcf_partition.toml"
 name = "tcf_partition_idle"
 
 [power]
-workload = "test=reset,idle"
+workload = "test=idle"

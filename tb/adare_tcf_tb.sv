@@ -132,6 +132,16 @@ module adare_tcf_tb;
   initial force `IDLE_FORCE_OPEN = 1'b1;
 `endif
 
+  // failing cases of the reset tests: the nets that the build names, forced when a run asks for it
+`ifdef RESET_CASES
+  initial begin
+    if ($test$plusargs("case_hold_ignored"))
+      force `RESET_CASE_HOLD = 1'b1;
+    if ($test$plusargs("case_restart_lost"))
+      force `RESET_CASE_RESTART = 1'b0;
+  end
+`endif
+
   // run control
   string test_name;
   int errors = 0;
@@ -268,15 +278,18 @@ module adare_tcf_tb;
   real apb_setup_ns;
   real apb_done_ns;
 
+  // With immediate set, the setup phase starts at once instead of after the next apb_clk edge.
   task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output int status);
+                            output logic [31:0] rdata, output int status, input logic immediate = 1'b0);
     int waits;
     wait (!apb_lock);
     apb_lock = 1'b1;
     rdata = '0;
     status = APB_HUNG;
-    @(posedge apb_clk);
-    #(DRIVE_SKEW_NS);
+    if (!immediate) begin
+      @(posedge apb_clk);
+      #(DRIVE_SKEW_NS);
+    end
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
@@ -313,13 +326,15 @@ module adare_tcf_tb;
     apb_lock = 1'b0;
   endtask
 
-  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, output int status);
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, output int status,
+                           input logic immediate = 1'b0);
     logic [31:0] unused;
-    apb_access(1'b1, address, data, unused, status);
+    apb_access(1'b1, address, data, unused, status, immediate);
   endtask
 
-  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output int status);
-    apb_access(1'b0, address, '0, data, status);
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output int status,
+                          input logic immediate = 1'b0);
+    apb_access(1'b0, address, '0, data, status, immediate);
   endtask
 
   task automatic write_ok(input logic [11:0] address, input logic [31:0] data);
@@ -602,10 +617,19 @@ module adare_tcf_tb;
     void'(reserve_expected.pop_front());
   endfunction
 
+  // the reset tests' own record of the stream, and a mode with the receiver's checks alone
+  logic free_stream = 1'b0;
+  logic record_words = 1'b0;
+  logic [31:0] recorded_words [$];
+  real last_word_ns = 0.0;
+
   function automatic void receive_word(logic [31:0] word);
     int channel;
     int found;
     receiver_word(word);
+    last_word_ns = $realtime;
+    if (record_words)
+      recorded_words.push_back(word);
     if (word == RESTART_WORD) begin
       if (!restart_pending)
         fail("restart word without a clear of the FIFO before it");
@@ -614,6 +638,10 @@ module adare_tcf_tb;
       return;
     end
     restart_pending = 1'b0;
+    if (free_stream) begin
+      received_words++;
+      return;
+    end
     if (reserve_active) begin
       reserve_receive(word);
       return;
@@ -1942,6 +1970,817 @@ module adare_tcf_tb;
     read_expect(partition_address(3, SNAP_RDATA_LO), 32'h0, "SNAP_RDATA_LO after the core reset");
   endtask
 
+  // Sparse traffic for the reset tests: the reset coefficients and pedestals pass each ADC code
+  // through unchanged, and a channel pulses above its threshold for one frame at most once in
+  // SPARSE_SPACING frames, so that every cluster is a header, up to two pre-samples, the pulse
+  // and two post-samples, and the bench knows each cluster's words.
+  localparam int SPARSE_THRESHOLD = 400;
+  localparam int SPARSE_SPACING = 6;
+  localparam int SPARSE_BASELINE = 100;
+  localparam int SPARSE_LANES = 8;
+  localparam int RESET_CORE = 0;
+  localparam int RESET_APB = 1;
+  localparam int RESET_LINK = 2;
+  localparam int RESET_ALL = 3;
+  localparam int RESTART_WAIT_CYCLES = 400;
+
+  logic sparse_running = 1'b0;
+  logic sparse_pause = 1'b0;
+  logic sparse_quiet = 1'b0;
+  logic sparse_counted = 1'b0;
+  logic sparse_random = 1'b0;
+  int sparse_frame = 0;
+  int frames_counted = 0;
+  int sparse_last_pulse [TOP_CHANNELS];
+  logic [31:0] sparse_salt = 32'h0;
+  longint sparse_valid_cycle = 0;
+  event sparse_sent;
+
+  function automatic int sparse_channel(int lane);
+    return 4 * lane + (lane % 4);
+  endfunction
+
+  function automatic int sparse_code(int channel, int frame);
+    logic [31:0] hash;
+    hash = sparse_salt ^ (32'(channel) * 32'h9E37_79B9) ^ (32'(frame) * 32'h85EB_CA6B);
+    hash ^= hash >> 15;
+    hash *= 32'h2C1B_3C6D;
+    hash ^= hash >> 12;
+    return SPARSE_BASELINE - 6 + int'(hash % 13);
+  endfunction
+
+  function automatic void expect_word(int channel, logic [31:0] word);
+    if (channel_count[channel] >= MAX_CHANNEL_WORDS) begin
+      fail("expected words do not fit the bench");
+      return;
+    end
+    channel_words[channel][channel_count[channel]] = word;
+    channel_count[channel]++;
+    expected_count++;
+  endfunction
+
+  function automatic void sparse_expect(int channel, int frame, int code);
+    int first;
+    first = frame >= 2 ? frame - 2 : 0;
+    expect_word(channel, {1'b1, 5'(channel), 10'h0, 16'(first)});
+    for (int index = first; index <= frame + 2; index++)
+      expect_word(channel, {1'b0, 5'(channel), index == frame + 2, 9'h0, 16'(index == frame ? code : sparse_code(channel, index))});
+  endfunction
+
+  task automatic scoreboard_clear();
+    for (int channel = 0; channel < TOP_CHANNELS; channel++) begin
+      channel_count[channel] = 0;
+      channel_pointer[channel] = 0;
+      in_cluster[channel] = 1'b0;
+      lost_sync[channel] = 1'b0;
+      skipped[channel] = 0;
+      cut[channel] = 0;
+    end
+    expected_count = 0;
+    global_pointer = 0;
+    global_exact = 1'b0;
+    segment_link_reset = 1'b0;
+    unexpected_reported = 1'b0;
+    received_words = 0;
+    segment_loaded = 1'b1;
+  endtask
+
+  // one frame, with adc_valid set now when immediate, else after the next rising edge
+  task automatic sparse_drive(logic immediate);
+    int pulse_channel;
+    int pulse_code;
+    int channel;
+    if (!immediate) begin
+      @(posedge core_clk);
+      #(DRIVE_SKEW_NS);
+    end
+    sparse_valid_cycle = core_cycle;
+    pulse_channel = -1;
+    pulse_code = 0;
+    if (sparse_counted && !sparse_quiet && !sparse_random && random_below(2) == 0) begin
+      channel = sparse_channel(random_below(SPARSE_LANES));
+      if (sparse_frame - sparse_last_pulse[channel] >= SPARSE_SPACING) begin
+        pulse_channel = channel;
+        pulse_code = 600 + random_below(400);
+      end
+    end
+    for (int index = 0; index < TOP_CHANNELS; index++) begin
+      if (sparse_random)
+        adc_data[ADC_BITS * index +: ADC_BITS] = ADC_BITS'(random_word());
+      else
+        adc_data[ADC_BITS * index +: ADC_BITS] = ADC_BITS'(index == pulse_channel ? pulse_code : sparse_code(index, sparse_frame));
+    end
+    adc_valid = 4'hF;
+    @(posedge core_clk);
+    #(DRIVE_SKEW_NS);
+    adc_valid = 4'h0;
+    if (pulse_channel >= 0) begin
+      sparse_expect(pulse_channel, sparse_frame, wrong_expectation == "cluster" ? pulse_code + 1 : pulse_code);
+      sparse_last_pulse[pulse_channel] = sparse_frame;
+    end
+    if (sparse_counted) begin
+      sparse_frame++;
+      frames_counted++;
+    end
+    -> sparse_sent;
+  endtask
+
+  initial forever begin
+    wait (sparse_running && !sparse_pause);
+    sparse_drive(1'b0);
+    while (core_cycle < sparse_valid_cycle + FRAME_CYCLES - 1) begin
+      @(posedge core_clk);
+      #(DRIVE_SKEW_NS);
+    end
+  end
+
+  task automatic sparse_frames(int count);
+    repeat (count) @(sparse_sent);
+  endtask
+
+  // acquisition from the reset state: thresholds on the pulsing channels, suppression and RUN on
+  task automatic sparse_start();
+    for (int lane = 0; lane < SPARSE_LANES; lane++)
+      write_ok(ZS_THRESH + 12'(4 * sparse_channel(lane)), SPARSE_THRESHOLD);
+    write_ok(ZS_CTRL, 32'h1);
+    write_ok(BROADCAST | 12'(CTRL), 32'h1);
+    sparse_frame = 0;
+    frames_counted = 0;
+    for (int channel = 0; channel < TOP_CHANNELS; channel++)
+      sparse_last_pulse[channel] = -100;
+    sparse_counted = 1'b1;
+    sparse_quiet = 1'b0;
+    sparse_random = 1'b0;
+    free_stream = 1'b0;
+    scoreboard_clear();
+    sparse_pause = 1'b0;
+    sparse_running = 1'b1;
+  endtask
+
+  // the last clusters close, the frames stop and the FIFO drains
+  task automatic sparse_stop();
+    logic [31:0] data;
+    sparse_quiet = 1'b1;
+    sparse_frames(4);
+    sparse_running = 1'b0;
+    repeat (FRAME_CYCLES + 12) @(posedge core_clk);
+    ready_mode = READY_HIGH;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      read_value(TOP_STATUS, data);
+      if (data[25:16] == 0)
+        break;
+    end
+    if (data[25:16] != 0)
+      fail($sformatf("FIFO does not drain, FIFO_LEVEL %0d", data[25:16]));
+    repeat (16) @(posedge link_clk);
+    sparse_quiet = 1'b0;
+  endtask
+
+  task automatic wait_restart_word(string when);
+    for (int attempt = 0; attempt < RESTART_WAIT_CYCLES && restart_pending; attempt++)
+      @(posedge link_clk);
+    if (restart_pending)
+      fail($sformatf("no restart word after %s", when));
+  endtask
+
+  // every expected cluster arrived whole; with lossy set, a cluster may be missing or cut, and
+  // DROP counts at most the missing ones
+  task automatic sparse_check(string when, logic lossy);
+    int trailing;
+    int missing;
+    int missing_total;
+    read_drops();
+    missing_total = 0;
+    for (int channel = 0; channel < TOP_CHANNELS; channel++) begin
+      if (in_cluster[channel])
+        fail($sformatf("%s: channel %0d ends with a partial cluster", when, channel));
+      if (receiver_open[channel])
+        fail($sformatf("%s: receiver: channel %0d's cluster has no last word", when, channel));
+      trailing = headers_between(channel, channel_pointer[channel], channel_count[channel]);
+      missing = skipped[channel] + cut[channel] + trailing;
+      missing_total += missing;
+      if (!lossy && (missing != 0 || drops[channel] != 0))
+        fail($sformatf("%s: channel %0d lost %0d clusters, DROP reads %0d", when, channel, missing, drops[channel]));
+      if (lossy && int'(drops[channel]) > missing)
+        fail($sformatf("%s: channel %0d DROP reads %0d with %0d clusters missing", when, channel, drops[channel], missing));
+    end
+    $display("%s: %0d words received, %0d clusters missing, %0d counted in DROP", when, received_words, missing_total,
+             drop_total());
+  endtask
+
+  task automatic frame_count_check(string when);
+    read_expect(FRAME_COUNT, 32'((frames_counted + (wrong_expectation == "frame_count" ? 1 : 0)) % 65536), when);
+  endtask
+
+  task automatic pulse_reset(int kind);
+    case (kind)
+      RESET_CORE: pulse_core_reset(CORE_RESET_NS);
+      RESET_APB: pulse_apb_reset(APB_RESET_NS);
+      RESET_LINK: pulse_link_reset(LINK_RESET_NS);
+      default: pulse_all_resets();
+    endcase
+  endtask
+
+  function automatic string reset_name(int kind);
+    case (kind)
+      RESET_CORE: return "core_rst_n";
+      RESET_APB: return "apb_rst_n";
+      RESET_LINK: return "link_rst_n";
+      RESET_ALL: return "all resets";
+      default: return "no reset";
+    endcase
+  endfunction
+
+  // the core domain's state after a core reset, as far as it was written before
+  task automatic core_reset_state(string when);
+    logic [31:0] data;
+    for (int lane = 0; lane < SPARSE_LANES; lane++)
+      read_expect(ZS_THRESH + 12'(4 * sparse_channel(lane)), 32'h7FFF, when);
+    read_expect(ZS_CTRL, 32'h0, when);
+    read_expect(FRAME_COUNT, 32'h0, when);
+    read_expect(MISALIGN, 32'h0, when);
+    read_drops();
+    if (drop_total() != 0)
+      fail($sformatf("%s: DROP counts %0d clusters", when, drop_total()));
+    for (int partition = 0; partition < 4; partition++) begin
+      read_expect(partition_address(partition, CTRL), 32'h0, when);
+      read_expect(partition_address(partition, STATUS), 32'h0, when);
+      read_expect(partition_address(partition, OVERRUN), 32'h0, when);
+    end
+    read_expect(TOP_STATUS, 32'h0, when);
+  endtask
+
+  // The reset falls while frames stream and words are in flight, at its minimum length, and in
+  // the first cycle after the pin rises a frame is sent, an APB access is set up and link_ready
+  // is high.
+  task automatic reset_in_traffic(int kind, logic [11:0] first_address, output int first_status);
+    int delay;
+    int minimum;
+    logic [31:0] unused;
+    minimum = kind == RESET_LINK ? 22 : 1;
+    delay = minimum + random_below(27 - minimum);
+    @(sparse_sent);
+    sparse_pause = 1'b1;
+    ready_mode = READY_HIGH;
+    repeat (delay) @(posedge core_clk);
+    #(random_below(7000) / 1000.0);
+    $display("%s falls %0d cycles after a frame, with %0d words received", reset_name(kind), delay, received_words);
+    if (kind == RESET_CORE || kind == RESET_ALL)
+      sparse_counted = 1'b0;
+    pulse_reset(kind);
+    fork
+      sparse_drive(1'b1);
+      apb_access(1'b1, first_address, 32'(first_address) ^ 32'h2A5, unused, first_status, 1'b1);
+    join
+    sparse_pause = 1'b0;
+    ready_mode = READY_RANDOM;
+  endtask
+
+  task automatic first_access_check(int kind, logic [11:0] address, int status, logic [31:0] reset_value,
+                                    logic [31:0] mask);
+    logic [31:0] data;
+    logic [31:0] written;
+    written = (32'(address) ^ 32'h2A5 ^ (wrong_expectation == "first_access" ? 32'h1 : 32'h0)) & mask;
+    read_retry(address, data);
+    if (status == APB_OK && data != written)
+      fail($sformatf("access in the first cycle after %s completed, but %03h reads %08h", reset_name(kind), address, data));
+    if (status == APB_ERROR && kind != RESET_CORE)
+      fail($sformatf("access in the first cycle after %s ended with an error", reset_name(kind)));
+    if (status == APB_ERROR && data != reset_value)
+      fail($sformatf("access in the first cycle after %s ended with an error, but %03h reads %08h", reset_name(kind), address, data));
+    if (status != APB_OK && status != APB_ERROR)
+      fail($sformatf("access in the first cycle after %s ended with status %0d", reset_name(kind), status));
+    $display("access in the first cycle after %s: status %0d, %03h reads %08h", reset_name(kind), status, address, data);
+  endtask
+
+  // each reset alone in mid-traffic, and an access at every port in the first cycle after it
+  task automatic test_reset_first_cycle();
+    logic [11:0] address;
+    int status;
+    int kind;
+    hold_adc_data = 1'b1;
+    reset_all();
+    receiver_clear();
+    sparse_salt = random_word();
+    address = partition_address(1, DET_THRESH);
+    sparse_start();
+    for (int round = 0; round < 6; round++) begin
+      kind = round % 3;
+      ready_mode = READY_RANDOM;
+      sparse_frames(8 + random_below(12));
+      reset_in_traffic(kind, address, status);
+      first_access_check(kind, address, status, 32'd64, 32'h7FF);
+
+      // after the core reset the frame in the first cycle is ignored, and only the restart word leaves
+      if (kind == RESET_CORE) begin
+        sparse_running = 1'b0;
+        wait (!segment_loaded);
+        wait_restart_word("the core reset");
+        repeat (3 * FRAME_CYCLES) @(posedge core_clk);
+        core_reset_state("after the core reset");
+        sparse_start();
+        continue;
+      end
+
+      // after the other resets the frames go on, and the frame in the first cycle is counted
+      if (kind == RESET_LINK) begin
+        wait_restart_word("the link reset");
+        wait_link_hold_clear();
+      end
+      sparse_frames(6);
+      sparse_stop();
+      sparse_check($sformatf("round %0d after %s", round, reset_name(kind)), kind == RESET_LINK);
+      frame_count_check($sformatf("FRAME_COUNT after %s", reset_name(kind)));
+      for (int word = 0; word < TOP_CHANNELS / 4; word++)
+        write_ok(DROP + 12'(4 * word), 32'h0);
+      scoreboard_clear();
+      sparse_running = 1'b1;
+    end
+    sparse_running = 1'b0;
+  endtask
+
+  // Random start states: random register contents and random frames, then one reset at its
+  // minimum length at a random point. The stream is held to the receiver's rules only until
+  // the reset; after a core reset the bench's own clusters must come exactly.
+  localparam int RANDOM_ROUNDS = 8;
+
+  task automatic random_state_writes(int count);
+    int index;
+    int status;
+    logic [31:0] value;
+    for (int step = 0; step < count; step++) begin
+      index = random_below(RW_COUNT);
+      value = random_word();
+      for (int attempt = 0; attempt < 4; attempt++) begin
+        apb_write(rw_address(index), value, status);
+        if (status == APB_OK)
+          break;
+      end
+      if (status == APB_OK) begin
+        shadow[index] = value & rw_mask(index);
+        touched[index] = 1'b1;
+      end
+      else if (rw_address(index)[8:0] < PENDING || rw_address(index)[11])
+        fail($sformatf("random write of %08h to %03h ended with status %0d", value, rw_address(index), status));
+      else
+        touched[index] = 1'b0;
+    end
+  endtask
+
+  task automatic test_random_reset();
+    int kinds [RANDOM_ROUNDS];
+    int swap;
+    int other;
+    int delay;
+    logic [31:0] data;
+    logic [31:0] control;
+    hold_adc_data = 1'b1;
+    reset_all();
+    receiver_clear();
+    shadow_reset();
+    sparse_salt = random_word();
+    for (int round = 0; round < RANDOM_ROUNDS; round++)
+      kinds[round] = round % 4;
+    for (int round = RANDOM_ROUNDS - 1; round > 0; round--) begin
+      other = random_below(round + 1);
+      swap = kinds[round];
+      kinds[round] = kinds[other];
+      kinds[other] = swap;
+    end
+
+    for (int round = 0; round < RANDOM_ROUNDS; round++) begin
+      // random registers, then random frames with the receiver's checks
+      free_stream = 1'b1;
+      segment_loaded = 1'b1;
+      random_state_writes(12 + random_below(12));
+      control = 32'h1 | (random_word() & 32'h4);
+      write_ok(BROADCAST | 12'(CTRL), control);
+      write_ok(ZS_CTRL, 32'h1);
+      for (int index = 0; index < RW_COUNT; index++) begin
+        if (rw_address(index) == ZS_CTRL)
+          shadow[index] = 32'h1;
+        if (rw_address(index)[11:9] != 3'b110 && rw_address(index)[8:0] == CTRL) begin
+          shadow[index] = control;
+          touched[index] = 1'b1;
+        end
+      end
+      read_value(FRAME_COUNT, data);
+      frames_counted = int'(data[15:0]);
+      sparse_random = 1'b1;
+      sparse_counted = 1'b1;
+      sparse_pause = 1'b0;
+      ready_mode = READY_RANDOM;
+      sparse_running = 1'b1;
+      sparse_frames(10 + random_below(20));
+
+      // the reset, with frames going on
+      delay = random_below(FRAME_CYCLES);
+      repeat (delay) @(posedge core_clk);
+      #(random_below(7000) / 1000.0);
+      $display("round %0d: %s at its minimum length from a random state, %0d frames and %0d words so far", round,
+               reset_name(kinds[round]), frames_counted, received_words);
+      fork
+        pulse_reset(kinds[round]);
+        if (kinds[round] == RESET_CORE || kinds[round] == RESET_ALL) begin
+          wait (!segment_loaded);
+          free_stream = 1'b0;
+        end
+      join
+      sparse_frames(4);
+      sparse_running = 1'b0;
+
+      if (kinds[round] == RESET_CORE || kinds[round] == RESET_ALL) begin
+        wait (!segment_loaded);
+        wait_domains();
+        wait_restart_word("the core reset");
+        check_reset_values($sformatf("register after %s from a random state", reset_name(kinds[round])));
+        for (int partition = 0; partition < 4; partition++) begin
+          read_expect(partition_address(partition, STATUS), 32'h0, "STATUS after the core reset");
+          read_expect(partition_address(partition, OVERRUN), 32'h0, "OVERRUN after the core reset");
+          read_expect(partition_address(partition, BOUND), 32'h0, "BOUND after the core reset");
+          read_expect(partition_address(partition, SWAP_REQ), 32'h0, "SWAP_REQ after the core reset");
+          read_expect(partition_address(partition, PASS_COUNT), 32'h0, "PASS_COUNT after the core reset");
+        end
+        read_expect(TOP_STATUS, 32'h0, "TOP_STATUS after the core reset");
+        shadow_reset();
+
+        // the bench's own clusters from the reset state
+        sparse_start();
+        ready_mode = READY_RANDOM;
+        sparse_frames(16);
+        sparse_stop();
+        sparse_check($sformatf("round %0d: frames after %s", round, reset_name(kinds[round])), 1'b0);
+        frame_count_check("FRAME_COUNT of the frames after the core reset");
+        sparse_running = 1'b0;
+        free_stream = 1'b1;
+      end
+      else begin
+        if (kinds[round] == RESET_LINK) begin
+          wait_restart_word("the link reset");
+          wait_link_hold_clear();
+        end
+        repeat (2 * FRAME_CYCLES) @(posedge core_clk);
+        check_touched($sformatf("register after %s from a random state", reset_name(kinds[round])));
+        frame_count_check($sformatf("FRAME_COUNT after %s", reset_name(kinds[round])));
+        ready_mode = READY_HIGH;
+        for (int attempt = 0; attempt < 40; attempt++) begin
+          read_value(TOP_STATUS, data);
+          if (data[25:16] == 0)
+            break;
+        end
+        if (data[25:16] != 0)
+          fail($sformatf("FIFO does not drain after %s, FIFO_LEVEL %0d", reset_name(kinds[round]), data[25:16]));
+      end
+    end
+    free_stream = 1'b0;
+  endtask
+
+  // Resets swept over the register bridge's handshake: the access is set up at an apb_clk edge,
+  // and the reset falls step core_clk cycles later (earlier for a negative step), so that every
+  // cycle of both sides, from the request to the acknowledge's fall, meets each reset.
+  localparam int BRIDGE_FIRST_STEP = -3;
+  localparam int BRIDGE_LAST_STEP = 80;
+  localparam real APB_SEES_RESET_NS = 2.0 * APB_PERIOD_NS;
+
+  string sweep_resets = "core,apb,link";
+
+  // failing cases of the reset tests: one expectation made wrong on purpose
+  string wrong_expectation = "";
+  logic [31:0] bridge_value [2];
+  int bridge_ok;
+  int bridge_error;
+  int bridge_abandoned;
+  real bridge_last_ok_ns;
+
+  function automatic logic sweep_selected(string name);
+    for (int index = 0; index + name.len() <= sweep_resets.len(); index++)
+      if (sweep_resets.substr(index, index + name.len() - 1) == name)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic logic [11:0] bridge_address(int target);
+    return target == 0 ? ZS_THRESH + 12'(4 * 7) : partition_address(2, PEDESTAL + 9'(4 * 3));
+  endfunction
+
+  function automatic logic [31:0] bridge_mask(int target);
+    return target == 0 ? 32'hFFFF : 32'h3FF;
+  endfunction
+
+  function automatic logic [31:0] bridge_reset_value(int target);
+    return target == 0 ? 32'h7FFF : 32'h0;
+  endfunction
+
+  task automatic bridge_step(int kind, int step, logic write, int target, real phase_ns);
+    logic [11:0] address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] last_value;
+    logic [31:0] data;
+    int status;
+    int next_status;
+    real setup_ns;
+    real fall_ns;
+    real ready_ns;
+    address = bridge_address(target);
+    if (kind == RESET_CORE) begin
+      bridge_value[0] = random_word() & bridge_mask(0);
+      bridge_value[1] = random_word() & bridge_mask(1);
+      write_ok(bridge_address(0), bridge_value[0]);
+      write_ok(bridge_address(1), bridge_value[1]);
+    end
+    old_value = bridge_value[target];
+    new_value = (old_value ^ 32'h5A5) & bridge_mask(target);
+    if (wrong_expectation == "bridge_read")
+      old_value ^= 32'h1;
+    repeat (2) @(posedge apb_clk);
+    fork
+      apb_access(write, address, new_value, data, status);
+      begin
+        @(posedge apb_clk);
+        setup_ns = $realtime + APB_PERIOD_NS;
+        #(APB_PERIOD_NS + step * core_period_ns + phase_ns);
+        fall_ns = $realtime;
+        pulse_reset(kind);
+      end
+    join
+    ready_ns = apb_done_ns - APB_PERIOD_NS / 2.0;
+    case (status)
+      APB_OK: begin
+        bridge_ok++;
+        if (ready_ns > fall_ns && ready_ns - fall_ns > bridge_last_ok_ns)
+          bridge_last_ok_ns = ready_ns - fall_ns;
+      end
+      APB_ERROR: bridge_error++;
+      APB_ABANDONED: bridge_abandoned++;
+      default: fail($sformatf("%s at step %0d: access to %03h hung", reset_name(kind), step, address));
+    endcase
+
+    case (kind)
+      RESET_CORE: begin
+        if (status == APB_OK && ready_ns > fall_ns + APB_SEES_RESET_NS)
+          fail($sformatf("core_rst_n at step %0d: %s of %03h completed without an error, apb_pready %0.1f ns after the reset fell",
+                         step, write ? "write" : "read", address, ready_ns - fall_ns));
+        if (status == APB_OK && !write && data != old_value)
+          fail($sformatf("core_rst_n at step %0d: read of %03h completed with %08h, the register held %08h (reset %0.1f ns after the setup edge, apb_pready %0.1f ns after the reset)",
+                         step, address, data, old_value, fall_ns - setup_ns, ready_ns - fall_ns));
+        if (status == APB_ABANDONED)
+          fail($sformatf("core_rst_n at step %0d: access to %03h abandoned", step, address));
+
+        // the first access after the reset takes effect once or ends with an error
+        last_value = (new_value ^ 32'h0F0) & bridge_mask(target);
+        apb_write(address, last_value, next_status);
+        read_retry(address, data);
+        if (next_status == APB_OK && data != last_value)
+          fail($sformatf("core_rst_n at step %0d: write after the reset completed, but %03h reads %08h", step, address, data));
+        if (next_status == APB_ERROR && data != bridge_reset_value(target))
+          fail($sformatf("core_rst_n at step %0d: write after the reset ended with an error, but %03h reads %08h",
+                         step, address, data));
+        if (next_status != APB_OK && next_status != APB_ERROR)
+          fail($sformatf("core_rst_n at step %0d: write after the reset ended with status %0d", step, next_status));
+      end
+      RESET_APB: begin
+        if (status == APB_ERROR)
+          fail($sformatf("apb_rst_n at step %0d: %s of %03h ended with an error", step, write ? "write" : "read", address));
+        if (status == APB_OK && !write && data != old_value)
+          fail($sformatf("apb_rst_n at step %0d: read of %03h completed with %08h, the register held %08h",
+                         step, address, data, old_value));
+
+        // the first access after the reset, then a later write that must not be undone
+        apb_read(address, data, next_status, 1'b1);
+        if (next_status != APB_OK)
+          fail($sformatf("apb_rst_n at step %0d: read of %03h after the reset ended with status %0d", step, address, next_status));
+        if (write && status == APB_OK && data != new_value)
+          fail($sformatf("apb_rst_n at step %0d: write completed before the reset, but %03h reads %08h", step, address, data));
+        if (write && data != old_value && data != new_value)
+          fail($sformatf("apb_rst_n at step %0d: interrupted write left %03h at %08h, neither %08h nor %08h", step, address,
+                         data, old_value, new_value));
+        if (!write && data != old_value)
+          fail($sformatf("apb_rst_n at step %0d: interrupted read changed %03h to %08h", step, address, data));
+        last_value = (new_value ^ 32'h0F0) & bridge_mask(target);
+        write_ok(address, last_value);
+        repeat (8) @(posedge apb_clk);
+        read_expect(address, last_value, $sformatf("apb_rst_n at step %0d: register written after the reset", step));
+        bridge_value[target] = last_value;
+        read_expect(bridge_address(1 - target), bridge_value[1 - target],
+                    $sformatf("apb_rst_n at step %0d: register that the access did not address", step));
+      end
+      default: begin
+        if (status != APB_OK)
+          fail($sformatf("link_rst_n at step %0d: %s of %03h ended with status %0d", step, write ? "write" : "read",
+                         address, status));
+        if (status == APB_OK && !write && data != old_value)
+          fail($sformatf("link_rst_n at step %0d: read of %03h gave %08h, the register holds %08h", step, address, data, old_value));
+        if (write)
+          bridge_value[target] = new_value;
+        read_expect(address, bridge_value[target], $sformatf("link_rst_n at step %0d: register after the access", step));
+      end
+    endcase
+  endtask
+
+  task automatic test_bridge_sweep();
+    real phase_ns;
+    hold_adc_data = 1'b1;
+    reset_all();
+    phase_ns = random_below(int'(core_period_ns * 1000.0)) / 1000.0;
+    $display("bridge sweep: %s, steps %0d to %0d of %0.3f ns from the setup edge, phase %0.3f ns", sweep_resets,
+             BRIDGE_FIRST_STEP, BRIDGE_LAST_STEP, core_period_ns, phase_ns);
+    foreach (bridge_value[target]) begin
+      bridge_value[target] = random_word() & bridge_mask(target);
+      write_ok(bridge_address(target), bridge_value[target]);
+    end
+    for (int kind = RESET_CORE; kind <= RESET_LINK; kind++) begin
+      if (!sweep_selected(kind == RESET_CORE ? "core" : kind == RESET_APB ? "apb" : "link"))
+        continue;
+      bridge_ok = 0;
+      bridge_error = 0;
+      bridge_abandoned = 0;
+      bridge_last_ok_ns = -1.0e9;
+      for (int step = BRIDGE_FIRST_STEP; step <= BRIDGE_LAST_STEP; step++) begin
+        bridge_step(kind, step, 1'b1, (step + 100) % 2, phase_ns);
+        bridge_step(kind, step, 1'b0, (step + 101) % 2, phase_ns);
+      end
+      if (kind == RESET_LINK)
+        wait_link_hold_clear();
+      $display("bridge sweep %s: %0d accesses completed, %0d ended with an error, %0d abandoned", reset_name(kind), bridge_ok,
+               bridge_error, bridge_abandoned);
+      if (kind == RESET_CORE)
+        $display("bridge sweep %s: the latest apb_pready without an error rose %0.1f ns after the fall", reset_name(kind),
+                 bridge_last_ok_ns);
+      if (kind == RESET_CORE && (bridge_ok == 0 || bridge_error == 0))
+        fail("the core reset sweep did not reach both outcomes");
+      if (kind == RESET_APB && (bridge_ok == 0 || bridge_abandoned == 0))
+        fail("the apb reset sweep did not reach both outcomes");
+    end
+  endtask
+
+  // Resets swept over one FIFO word's crossing: the last word of a lone cluster is written in the
+  // first cycle of frame 2's window, crosses to the link side, leaves, and its count crosses
+  // back. The reset falls step core_clk cycles after FIFO_SWEEP_EARLY cycles ahead of the write.
+  localparam int FIFO_WINDOW_START = 9;
+  localparam int FIFO_SWEEP_EARLY = 8;
+  localparam int FIFO_SWEEP_TAIL = 6;
+
+  int fifo_channel;
+  logic [31:0] fifo_cluster [4];
+  longint fifo_frame2_cycle;
+  real fifo_window_ns;
+  int fifo_outcomes [3];
+
+  task automatic fifo_prepare(int lane);
+    pulse_core_reset(CORE_RESET_NS);
+    wait (!segment_loaded);
+    wait_domains();
+    wait_restart_word("the core reset of the FIFO sweep");
+    fifo_channel = sparse_channel(lane);
+    write_ok(ZS_THRESH + 12'(4 * fifo_channel), SPARSE_THRESHOLD);
+    write_ok(ZS_CTRL, 32'h1);
+    write_ok(BROADCAST | 12'(CTRL), 32'h1);
+    fifo_cluster[0] = {1'b1, 5'(fifo_channel), 10'h0, 16'h0};
+    ready_mode = READY_HIGH;
+    recorded_words.delete();
+    record_words = 1'b1;
+    free_stream = 1'b1;
+    segment_loaded = 1'b1;
+    receiver_clear();
+  endtask
+
+  // frame 0 pulses, frames 1 to 4 stay at the baseline
+  task automatic fifo_frames();
+    for (int frame = 0; frame < 5; frame++) begin
+      @(posedge core_clk);
+      #(DRIVE_SKEW_NS);
+      if (frame == 2) begin
+        fifo_frame2_cycle = core_cycle;
+        fifo_window_ns = $realtime - DRIVE_SKEW_NS + FIFO_WINDOW_START * core_period_ns;
+      end
+      for (int index = 0; index < TOP_CHANNELS; index++)
+        adc_data[ADC_BITS * index +: ADC_BITS] = ADC_BITS'(index == fifo_channel && frame == 0 ? 777 : sparse_code(index, frame));
+      if (frame == 0)
+        fifo_cluster[1] = {1'b0, 5'(fifo_channel), 10'h0, wrong_expectation == "fifo_words" ? 16'd778 : 16'd777};
+      else if (frame <= 2)
+        fifo_cluster[1 + frame] = {1'b0, 5'(fifo_channel), frame == 2, 9'h0, 16'(sparse_code(fifo_channel, frame))};
+      adc_valid = 4'hF;
+      @(posedge core_clk);
+      #(DRIVE_SKEW_NS);
+      adc_valid = 4'h0;
+      repeat (FRAME_CYCLES - 2) @(posedge core_clk);
+    end
+  endtask
+
+  task automatic fifo_step(int kind, int step, real phase_ns);
+    int received;
+    int restarts;
+    int cluster_words;
+    logic [31:0] data;
+    logic complete;
+    int drop_count;
+    real fall_ns;
+    int hold_edge;
+    int write_edge;
+    fifo_frame2_cycle = 0;
+    fall_ns = 0.0;
+    fifo_prepare((step + 64) % SPARSE_LANES);
+    fork
+      fifo_frames();
+      if (kind >= 0) begin
+        wait (fifo_frame2_cycle != 0);
+        while (core_cycle < fifo_frame2_cycle + FIFO_WINDOW_START - FIFO_SWEEP_EARLY + step)
+          @(posedge core_clk);
+        #(phase_ns);
+        fall_ns = $realtime;
+        pulse_reset(kind);
+      end
+    join
+    fifo_frame2_cycle = 0;
+    repeat (2 * FRAME_CYCLES) @(posedge core_clk);
+    if (kind == RESET_CORE || kind == RESET_LINK)
+      wait_restart_word($sformatf("%s at step %0d", reset_name(kind), step));
+    repeat (8) @(posedge link_clk);
+    record_words = 1'b0;
+
+    // the cluster's words in order up to the restart word, and nothing after it
+    received = 0;
+    restarts = 0;
+    cluster_words = 0;
+    foreach (recorded_words[index]) begin
+      if (recorded_words[index] == RESTART_WORD) begin
+        restarts++;
+        continue;
+      end
+      if (restarts > 0)
+        fail($sformatf("%s at step %0d: word %08h after the restart word", reset_name(kind), step, recorded_words[index]));
+      else if (cluster_words >= 4 || recorded_words[index] !== fifo_cluster[cluster_words])
+        fail($sformatf("%s at step %0d: word %0d is %08h, expected %08h", reset_name(kind), step, cluster_words,
+                       recorded_words[index], cluster_words < 4 ? fifo_cluster[cluster_words] : 32'hx));
+      cluster_words++;
+    end
+    complete = cluster_words == 4;
+    if ((kind == RESET_CORE || kind == RESET_LINK) && restarts != 1)
+      fail($sformatf("%s at step %0d: %0d restart words", reset_name(kind), step, restarts));
+    if ((kind == RESET_APB || kind < 0) && (restarts != 0 || !complete))
+      fail($sformatf("%s at step %0d: %0d of 4 words and %0d restart words", reset_name(kind), step,
+                     cluster_words, restarts));
+
+    // the FIFO is empty on both sides, and the cluster is counted in DROP only if it was cut
+    read_value(TOP_STATUS, data);
+    if (data != 32'h0)
+      fail($sformatf("%s at step %0d: TOP_STATUS %08h once the stream is quiet", reset_name(kind), step, data));
+    read_value(DROP + 12'(4 * (fifo_channel / 4)), data);
+    drop_count = int'(data[8 * (fifo_channel % 4) +: 8]);
+    if (kind == RESET_LINK && drop_count > (complete ? 0 : 1))
+      fail($sformatf("link_rst_n at step %0d: DROP %0d with %0d of 4 words received", step, drop_count, cluster_words));
+    if (kind == RESET_LINK && drop_count == 1 && cluster_words != 3)
+      fail($sformatf("link_rst_n at step %0d: the cluster was counted in DROP after %0d of its words", step, cluster_words));
+
+    // The packer sees the link hold from the cycle after the third or fourth rising edge after
+    // the fall, and the last word is written at the edge that ends the window's first cycle.
+    hold_edge = int'($floor(fall_ns / core_period_ns)) + (wrong_expectation == "hold_edge" ? 6 : 3);
+    write_edge = int'(fifo_window_ns / core_period_ns + 0.5) + 1;
+    if (kind == RESET_LINK && hold_edge + 1 < write_edge && drop_count != 1)
+      fail($sformatf("link_rst_n at step %0d: the hold was seen before the last word, but DROP reads %0d", step, drop_count));
+    if (kind == RESET_LINK && hold_edge >= write_edge && drop_count != 0)
+      fail($sformatf("link_rst_n at step %0d: the last word was written before the hold, but DROP reads %0d", step, drop_count));
+    if (kind != RESET_LINK && drop_count != 0)
+      fail($sformatf("%s at step %0d: DROP %0d", reset_name(kind), step, drop_count));
+    if (kind >= 0)
+      fifo_outcomes[complete ? 0 : drop_count != 0 ? 2 : 1]++;
+    if (kind >= 0)
+      $display("%s at step %0d (%0.1f ns after frame 2's window opened): %0d of 4 words, DROP %0d", reset_name(kind), step,
+               fall_ns - fifo_window_ns, cluster_words, drop_count);
+    free_stream = 1'b0;
+  endtask
+
+  task automatic test_fifo_sweep();
+    real phase_ns;
+    int last_step;
+    hold_adc_data = 1'b1;
+    reset_all();
+    receiver_clear();
+    sparse_salt = random_word();
+    phase_ns = random_below(int'(core_period_ns * 1000.0)) / 1000.0;
+
+    // the word's whole round trip from a run without a reset
+    fifo_frame2_cycle = 0;
+    fifo_step(-1, 0, phase_ns);
+    last_step = FIFO_SWEEP_EARLY + FIFO_SWEEP_TAIL;
+    $display("fifo sweep: %s, frame 2's last word leaves %0.1f ns after its window opens, phase %0.3f ns", sweep_resets,
+             last_word_ns - fifo_window_ns, phase_ns);
+    last_step += int'((last_word_ns - fifo_window_ns) / core_period_ns) + 1;
+    for (int kind = RESET_CORE; kind <= RESET_LINK; kind++) begin
+      if (!sweep_selected(kind == RESET_CORE ? "core" : kind == RESET_APB ? "apb" : "link"))
+        continue;
+      fifo_outcomes = '{0, 0, 0};
+      for (int step = 0; step <= last_step; step++)
+        fifo_step(kind, step, phase_ns);
+      $display("fifo sweep %s over %0d steps: %0d clusters whole, %0d cut and not counted, %0d cut and counted in DROP",
+               reset_name(kind), last_step + 1, fifo_outcomes[0], fifo_outcomes[1], fifo_outcomes[2]);
+      if (kind != RESET_APB && (fifo_outcomes[0] == 0 || fifo_outcomes[1] + fifo_outcomes[2] == 0))
+        fail($sformatf("the %s sweep did not reach both a whole and a cut cluster", reset_name(kind)));
+    end
+    fifo_step(-1, 0, phase_ns);
+  endtask
+
   // a run lists one test or several separated by commas, each from its own power-up reset
   initial begin
     logic [31:0] seed;
@@ -1958,6 +2797,8 @@ module adare_tcf_tb;
       seed = seed * 31 + 32'(test_list[index]);
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("errors=%d", printed_errors));
+    void'($value$plusargs("reset=%s", sweep_resets));
+    void'($value$plusargs("wrong=%s", wrong_expectation));
     random_state = seed | 32'h1;
     apb_offset_ns = real'(random_below(50000)) / 1000.0;
     link_offset_ns = real'(random_below(12500)) / 1000.0;
@@ -1974,6 +2815,8 @@ module adare_tcf_tb;
       case (names[index])
         "workload", "stream_reset", "min_reset", "drop_saturation", "burst32": watchdog_ns += 400.0e3;
         "registers": watchdog_ns += 450.0e3;
+        "reset_first_cycle", "random_reset": watchdog_ns += 600.0e3;
+        "bridge_sweep", "fifo_sweep": watchdog_ns += 1500.0e3;
         default: watchdog_ns += 250.0e3;
       endcase
     end
@@ -2003,6 +2846,10 @@ module adare_tcf_tb;
         "registers": test_registers();
         "burst32": test_burst32();
         "core_reset_cluster": test_core_reset_cluster();
+        "reset_first_cycle": test_reset_first_cycle();
+        "random_reset": test_random_reset();
+        "bridge_sweep": test_bridge_sweep();
+        "fifo_sweep": test_fifo_sweep();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 

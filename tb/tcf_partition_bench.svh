@@ -82,6 +82,7 @@ longint last_sent = -1;
 int frames_sent = 0;
 int outputs_checked = 0;
 logic chatter = 1'b0;
+int valid_burst = 0;
 longint spacing_max = 0;
 int sustained_frames = 0;
 longint latency_min = 1000;
@@ -241,6 +242,9 @@ task automatic drive_frame();
   adc_data = {$urandom, $urandom, $urandom};
   if (chatter && cycle % 3 == 0) begin
     adc_valid = 1'b1;
+  end else if (valid_burst > 0) begin
+    adc_valid = 1'b1;
+    valid_burst--;
   end else if (frame_armed && cycle >= frame_due) begin
     if (frame_flags[1] && cycle != frame_due) begin
       fail($sformatf("frame %0d sent %0d cycles late, the register access before it was too slow",
@@ -593,6 +597,11 @@ task automatic run_reset(input logic [255:0] op);
   realtime low_time;
   realtime phase;
   int dropped;
+  logic [31:0] rdata;
+  logic err;
+  longint first_req;
+  longint first_ack;
+  realtime low_ns;
   low_time = real'(op[239:224]) * 0.1;
   phase = real'(op[31:0]) / 1000.0;
   while (last_sent >= 0 && cycle < last_sent + longint'(op[223:208])) @(tick);
@@ -608,6 +617,14 @@ task automatic run_reset(input logic [255:0] op);
   chatter = 1'b0;
   core_rst_n = 1'b1;
   reset_release = cycle;
+  low_ns = $realtime - start;
+
+  // adc_valid at the first three edges after the release, which acquisition stopped by the reset
+  // ignores; check_outputs fails on a filt_valid that the model does not expect
+  if (op[241]) begin
+    adc_valid = 1'b1;
+    valid_burst = 2;
+  end
 
   // a request at the second edge after the release finds the partition still in reset, so it must
   // go unanswered; check_outputs fails on a cfg_ack without an outstanding request
@@ -616,11 +633,21 @@ task automatic run_reset(input logic [255:0] op);
   cfg_write = 1'b0;
   cfg_addr = REG_STATUS;
   @(tick);
+
+  // the same request held to the third edge is the first that the partition takes
+  if (op[241]) begin
+    cfg_access(op[242], op[104:96], op[95:64], rdata, err, first_req, first_ack);
+    if (err !== 1'b0) fail($sformatf("access to 0x%03h at the third edge after the reset ended with cfg_err", op[104:96]));
+    if (!op[242] && rdata !== op[63:32]) fail($sformatf("read of 0x%03h at the third edge after the reset: %h, model %h",
+                                                       op[104:96], rdata, op[63:32]));
+    $display("access to 0x%03h at the third edge after the reset answered %0d cycles after its request", op[104:96],
+             first_ack - first_req);
+  end
   cfg_req = 1'b0;
   repeat (CFG_ANSWER + 1) @(tick);
   in_busy = 1'b0;
   idle_req = -1;
-  $display("core_rst_n low for %0.1f ns, %0d frames inside the partition dropped", $realtime - start, dropped);
+  $display("core_rst_n low for %0.1f ns, %0d frames inside the partition dropped", low_ns, dropped);
 endtask
 
 task automatic check_race(input logic [255:0] op);
