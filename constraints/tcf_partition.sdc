@@ -22,10 +22,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # test pins
 if {![info exists ::env(SIGNOFF_MODE)]} {
-    # The flow leaves scan_mode and scan_en free, so that repair buffers their nets. Held
-    # constant, they were skipped, and the clock gate clones' test enables were left on one
-    # buf_1 a hundred loads (8.26 ns of slew in partition-33's final report).
-    unset_case_analysis [get_ports {scan_mode scan_en}]
+    # The flow leaves scan_en free, so that repair buffers its net and mends hold on the
+    # shift paths. It holds scan_mode low as mission mode does: free, it selected core_rst_n
+    # straight into every reset pin through the reset synchronizer's test bypass, and repair
+    # spent itself on those recovery paths (partition-35 at global route: -1.025 ns, 4,558
+    # endpoints, against -0.924 ns in mission mode). The scan_mode net, which the clock gate
+    # clones load, is buffered after the tree with the case analysis lifted for that repair.
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 0 [get_ports scan_mode]
 } elseif {$mode eq "func"} {
     # Mission mode ties scan_mode and scan_en low, so the scan muxes and the root clock
     # gates' test enables are timed on their functional inputs.

@@ -175,7 +175,7 @@ Inside a partition the clock runs from the pin on a buffered trunk to the middle
    * - held high
      - registers that need a free-running clock: the register slave's control, the gate enables' registers and the reset synchronizer
 
-A register group that loads through its own gate takes the root enable into that gate's enable rather than sitting below a second gate. After placement, the flow clones each gate once for every cluster of about 32 registers, placed at the cluster's centre and sharing the gate's enable, so that every gate drives the same small load of one to four leaf buffers and never a ``buf_8`` or register pins directly. A gate's delay at the slow corner is 0.18 ns into one ``buf_4`` and 0.53 ns into eight ``buf_8`` over 150 um, so equal loads keep the branches within the skew target. A partition has about 350 gates.
+A register group that loads through its own gate takes the root enable into that gate's enable rather than sitting below a second gate. After placement, the flow clones each gate once for every cluster of at most 32 registers within 400 um (half perimeter), sharing the gate's enable. Each gate stands at its cluster's centre and drives one to four leaf buffers of at most eight registers beside it, never a ``buf_8`` or register pins directly. A gate's delay at the slow corner is 0.18 ns into one ``buf_4`` and 0.53 ns into eight ``buf_8`` over 150 um, so equal loads keep the branches within the skew target. The clones of a gate get their enable through buffers of their own, one for each group of at most six clones within 400 um. A partition has about 690 gates (partition-36: 217 RTL gates and 472 clones). Below a gate the clock toggles only while the gate is open, so the number of gates sets the idle power of the tree: in partition-33, with clusters of 24 registers within 300 um and 840 gates, the gates and the 312 buffers above them took 6.0 of its 7.6 mW at idle. Clusters within 800 um with a region buffer at each gate (partition-37, a trial) gave 420 gates and 164 buffers above them, but a spread of 0.391 ns and 286 ps of clock pin slew after the tree, and were not taken further.
 
 .. list-table::
    :header-rows: 1

@@ -447,3 +447,30 @@ Timing is at the slow corner, with ideal clocks up to placement, with the tree f
      - --
      - --
      - partition_signoff.rst
+   * - partition-35
+     - clock tree to global route from partition-33's placement: clusters of 32 registers within 400 um, enable buffers for gate clones; test pins free in the flow, so repair chased recovery paths through the reset synchronizer's test bypass
+     - -1.025
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - partition_closure.rst
+   * - partition-36
+     - routed to GDS from partition-33's placement, scan_mode held low in the flow and the test-enable net buffered after the tree; 0 router violations, 5 antenna nets; sign-off: setup, antenna, clock slew and electrical open, hold and the rest pass (flow report -0.43 ns)
+     - -0.927
+     - -35.34
+     - +0.032
+     - 0
+     - 0
+     - 824,270
+     - partition_closure.rst
+   * - partition-37
+     - trial of the clock tree only: clusters within 800 um with a region buffer at each gate (420 gates); spread 0.391 ns and clock pin slew 286 ps after the tree, not routed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - partition_closure.rst

@@ -57,6 +57,18 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 estimate_parasitics -placement
 
+# test enable nets
+# The flow's SDC holds scan_mode low, and repair_design skips a constant net, but the clock
+# gate clones added with the tree load the scan_mode net that placement buffered for the
+# root gates alone (partition-33: one buf_1 driving about a hundred SCE pins, 8.99 ns of
+# slew). The case analysis is lifted for one repair of the design and set again by the SDC.
+foreach port [get_ports -quiet {scan_mode scan_en}] {
+  unset_case_analysis $port
+}
+repair_design_helper
+read_sdc $::env(PROJECT_SDC)
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -3,7 +3,9 @@
 # full ones, and a tap with one gate sooner than a tap with eight. The
 # tap and leaf buffers of the early branches are made smaller, one size at a time, as long as
 # none of their registers is clocked later than the latest register of the tree and their
-# clock pin slew stays within the limit. Delay cells are never used.
+# clock pin slew stays within the limit. Delay cells are never used, and the smallest size is
+# buf_2: partition-33's buf_1 leaves were within the limit on placement wires and up to 186 ps
+# at typical on routed ones.
 set block [ord::get_db_block]
 
 # The tree builder propagates the clock only when it builds a net, and here it builds none.
@@ -99,19 +101,19 @@ dict for {leaf pins} $leaf_pins {
 }
 
 set masters {}
-foreach name {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1} {
+foreach name {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
   lappend masters [[ord::get_db] findMaster $name]
 }
 set taps_resized 0
 dict for {tap pins} $tap_pins {
-  incr taps_resized [balance_size $tap [lrange $masters 0 3] $pins [dict get $tap_gate_pins $tap] $latest]
+  incr taps_resized [balance_size $tap [lrange $masters 0 2] $pins [dict get $tap_gate_pins $tap] $latest]
 }
 
 # leaves twice, since each one changes its gate's load and so its siblings
 foreach round {1 2} {
   set leaves_resized 0
   dict for {leaf pins} $leaf_pins {
-    incr leaves_resized [balance_size $leaf [lrange $masters 1 3] $pins $pins $latest]
+    incr leaves_resized [balance_size $leaf [lrange $masters 1 2] $pins $pins $latest]
   }
 }
 

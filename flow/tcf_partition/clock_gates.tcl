@@ -1,16 +1,18 @@
 # gate clones and leaf buffers
-# A gate's loads are split into regions of at most 24 clock pins within the region span, one
+# A gate's loads are split into regions of at most 32 clock pins within the region span, one
 # clone per region on the gate's own enable, test enable and clock nets, and each region into
-# leaf buffers of at most six pins, so that the heaviest branch stays close to the lightest.
+# leaf buffers of at most eight pins (the library's fanout limit), so that a gate drives one to
+# four leaf buffers. Partition-33 split regions at 24 pins and 300 um and got 840 gates, whose
+# tree above the gates took 4.2 mW of the 11.3 mW idle power.
 # The leaf buffers stand beside their gate at the region's centre, since the gate's delay
 # grows fast with the wire it drives and a buffer's does not.
 # A macro clock pin gets a gate of its own with no leaf buffer, so that the macro can be
 # tapped higher in the tree once it is built.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set region_loads 24
-set leaf_loads 6
-set region_span [expr {300.0 * $dbu}]
+set region_loads 32
+set leaf_loads 8
+set region_span [expr {400.0 * $dbu}]
 set merge_reach [expr {250.0 * $dbu}]
 set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
 
@@ -134,6 +136,40 @@ foreach inst [$block getInsts] {
 }
 set gates [lsort -integer -decreasing -index 0 $gates]
 
+# enable buffers of cloned gates
+# The clones of a gate share its enable net. Partition-33 left that net to repair, which
+# strung buf_1 fanout buffers across the core (1.9 ns of slew, setup -1.08 ns at the clones'
+# enables). The enable pins are grouped by location, at most six within 400 um, and each
+# group gets its own buffer at its centre, which repair may then size.
+set enable_master [[ord::get_db] findMaster sg13g2_buf_4]
+set enable_count 0
+proc buffer_enables {block gate_pins master} {
+  upvar enable_count enable_count
+  set enable_net [[lindex $gate_pins 0] getNet]
+  set driver [$enable_net getFirstOutput]
+  if {$driver eq "NULL" || [string match *tie* [[[$driver getInst] getMaster] getName]]} {
+    return
+  }
+  set loads {}
+  foreach iterm $gate_pins {
+    lappend loads [concat [pin_centre $iterm] $iterm]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  foreach group [split_loads $loads 6 [expr {400.0 * $dbu}]] {
+    incr enable_count
+    set buffer [odb::dbInst_create $block $master "clock_enable_buffer$enable_count"]
+    set net [odb::dbNet_create $block "clock_enable_net$enable_count"]
+    [$buffer findITerm A] connect $enable_net
+    [$buffer findITerm X] connect $net
+    foreach load $group {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    place_at $buffer [centre $group]
+  }
+}
+
 set clone_count 0
 set leaf_count 0
 set gates_done 0
@@ -170,6 +206,7 @@ foreach entry $gates {
   incr gates_done
 
   set first 1
+  set gate_pins [list [$gate findITerm GATE]]
   foreach region $regions {
     if {$first} {
       set region_gate $gate
@@ -184,6 +221,7 @@ foreach entry $gates {
       set region_net [odb::dbNet_create $block "clock_gate_clone_net$clone_count"]
       $region_net setSigType CLOCK
       [$region_gate findITerm GCLK] connect $region_net
+      lappend gate_pins [$region_gate findITerm GATE]
     }
 
     set first_iterm [lindex $region 0 2]
@@ -211,5 +249,8 @@ foreach entry $gates {
     }
     place_at $region_gate $region_point
   }
+  if {[llength $gate_pins] > 1} {
+    buffer_enables $block $gate_pins $enable_master
+  }
 }
-puts "clock gates: $gates_done, clones: $clone_count, leaf buffers: $leaf_count"
+puts "clock gates: $gates_done, clones: $clone_count, leaf buffers: $leaf_count, enable buffers: $enable_count"

@@ -1,0 +1,42 @@
+Partition closure after partition-33
+====================================
+
+Partition-35 to partition-37 rebuild the tree, routing and fill from partition-33's placement (the same netlist and placement; the partition's netlist from the current RTL is byte-identical, since the RTL changes since then lie in top-only modules). Each run changed what the reading of the one before it named. Timing is at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Reading
+   * - partition-35
+     - gate clusters of at most 32 registers within 400 um and leaves of eight (685 gates against 840), an own buffer for each group of at most six clones of a gate on its enable, leaves and taps no smaller than ``buf_2``
+     - global route after repair: -1.025 ns and 4,558 failing endpoints in the flow, all recovery paths from ``core_rst_n`` into the reset pins through the reset synchronizer's test bypass, which the flow selected because it left ``scan_mode`` free; in mission mode (``SIGNOFF_MODE=func``) the same database read -0.924 ns at the coefficient store's pending-gate enables, behind a ``nand2_1`` driving 0.296 pF across six enable buffers
+   * - partition-36
+     - the flow holds ``scan_mode`` low as mission mode does, leaves ``scan_en`` free, and repairs the design once after the tree with the case analysis lifted, so that the clones' test-enable net is buffered
+     - global route after repair: +0.009 ns, no overflow; routed with 0 router violations, 5 antenna nets after two repair rounds; flow report -0.43 ns (85 endpoints), hold met, 26 slew, 31 fanout and 6 capacitance misses; sign-off below
+   * - partition-37 (trial)
+     - gate clusters within 800 um with one ``buf_4`` region buffer at each gate and the leaves at the centres of their own registers (420 gates, 164 buffers above them against 300)
+     - after the tree: spread 0.391 ns and clock pin slew 286 ps at typical against 0.270 ns and 179 ps for partition-36, latest register 2.547 ns; the balance step made every tap and leaf smaller to meet the one late branch and found 273 gates more than 0.25 ns early. Not routed; the committed flow is partition-36's.
+
+Partition-36 sign-off
+---------------------
+
+``signoff run signoff/tcf_partition.toml`` on partition-36's routed database (before the ECO stage):
+
+.. code-block:: text
+
+   OPEN  antenna      5 nets; worst u_adapt/u_snapshot_ctrl/g_write_data[0].data[26] on Metal3 (ratio 459.65, at most 200)
+   OPEN  electrical   slew/func/slow: 75 pins over, worst clock_enable_buffer157/A 3.104 ns (at most 2.507)
+                      capacitance/func/slow: 7 pins over, worst input975/X 389.6 fF (at most 300)
+   OPEN  slack        setup/func/slow: -0.92722 ns, u_adapt/u_snapshot_ctrl/write_bank$_DFFE_PN0P_/Q to
+                      u_adapt/g_pair[2].u_pair/g_lane[1].u_lane/section_input[6]$_DFF_PN0_/D; 152 of 15019 endpoints miss
+   OPEN  clocks       slew/func/typ: 190.01 ps (at most 150), u_coef_store/g_pending[11].value[14]$_DFF_PN0_/CLK; 46 of 6895 pins over
+
+Hold, port skew, routing, LVS, IR drop, equivalence, crossings, gate-level simulation and power pass.
+
+The worst setup path runs from ``write_bank`` (``sdfrbpq_1`` driving 234 fF, 1.20 ns of slew) through an ``inv_1`` driving 161 fF, three ``buf_1`` fanout buffers and an ``a21oi_1`` driving 178 fF at 2.28 ns of slew. Each is within the library's limits, so repair leaves it, and sign-off's slow corner, extracted with its maximum RC, reads it about 0.5 ns worse than the flow's report (-0.43 ns). The ECO stage therefore repairs to 0.3 ns of setup slack and 40% under the slew limit (``ECO_MARGINS`` in the Makefile).
+
+The 64 clock pins over 150 ps at typical (sign-off counts 46 register pins) lie behind leaf and tap buffers whose routed nets are longer than placement estimated. On partition-36's routed nets the slow corner's clock pin slew is 1.51 times the typical one, so the ECO stage makes each clock buffer whose loads see more than 0.21 ns at the slow corner one size larger (23 buffers).
+
+``make clock-report`` on partition-36 (routed, slow corner): insertion 2.189 to 2.580 ns (mean 2.374 ns), register spread 0.391 ns, macro leads 0.383 to 0.458 ns, 689 gates (217 RTL gates, 472 clones), 300 buffers above the gates, no delay cells on clock nets below the gates, worst clock pin slew 191 ps at typical. The insertion bound of 2.5 ns, the spread of 0.3 ns and the slew of 150 ps are missed.

@@ -6,7 +6,7 @@ Adare-TCF is the 32-channel adaptive tail-cancellation filter bank of the GEM-TP
 
 **This design is not signed off.** After the first full pass the design was revised: each pair of adaptation lanes shares one multiplier, every register and macro lies below exactly one clock gate at one level of the tree, the snapshot macros stand along the partition's west and east edges, and the die shrinks to the 10 mm2 goal (see the specification's RTL freeze and Floorplan sections). The revised partition (partition-33) has been routed to GDS and through `signoff run`: routing, DRC and LVS pass, hold and port skew pass, and setup (-1.080 ns at clock-gate enables), 8 antenna nets, clock slew and electrical rules are open. The top has not been rebuilt on the revised partition: its placement on the narrower die passes the floorplan check but overflows at global route, and its last routed state is top-9 of the first pass, on the first pass's partition. Open items stand in `signoff/pending`, the figures of the latest sign-off run of each level in `runs/signoff.csv`, and every run in `runs/table.rst`.
 
-![Partition after detailed routing, run partition-33](runs/partition_routed.png)
+![Partition after detailed routing, run partition-36](runs/partition_routed.png)
 
 ## Targets and results
 
