@@ -10,11 +10,13 @@ FLOW_WORK := $(BUILD)/flow
 # under make -j it can run synthesis twice at once on the same files.
 ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) KIT_DIR=$(KIT_DIR)
 PARTITION_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/tcf_partition/config.mk
-TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/adare_tcf/config.mk
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/adare_tcf/config.mk PARTITION_VIEWS=$(FLOW_WORK)/results/ihp-sg13g2/tcf_partition/eco
 PARTITION_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tcf_partition/base
 TOP_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/adare_tcf/base
-PARTITION_VIEWS = $(PARTITION_RESULTS)/tcf_partition.lef \
-  $(addprefix $(PARTITION_RESULTS)/tcf_partition_,slow.lib fast.lib typ.lib)
+# the partition as signed off: the routed database after the ECO stage, with its views
+PARTITION_FINAL = $(FLOW_WORK)/results/ihp-sg13g2/tcf_partition/eco
+PARTITION_VIEWS = $(PARTITION_FINAL)/tcf_partition.lef \
+  $(addprefix $(PARTITION_FINAL)/tcf_partition_,slow.lib fast.lib typ.lib)
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
 .PHONY: kit place-partition partition-placed abstract place-top top-synth
@@ -42,14 +44,20 @@ partition-final: kit
 # detailed route, fill; written as 6_1_fill of the variant eco, for the flow's final report
 # and GDS
 .PHONY: partition-eco top-eco
+# Sign-off extracts the slow corner with its maximum RC, and on weakly driven paths reads about
+# 0.5 ns worse than the flow's own extraction (partition-36: -0.927 ns against -0.43 ns in the
+# flow's report, with a21oi_1 driving 178 fF at 2.28 ns of slew), so the ECO repairs to 0.4 ns of
+# setup slack, 60% under the slew limit and 30% under the capacitance limit. At 40% and 20% the
+# ECO left an inv_1 driving 229 fF at 1.49 ns and sign-off read -0.773 ns.
+ECO_MARGINS = SETUP_SLACK_MARGIN=0.4 SLEW_MARGIN=60 CAP_MARGIN=30
 partition-eco:
-	$(PARTITION_FLOW) FLOW_VARIANT=eco ECO_BASE_RESULTS=$(PARTITION_RESULTS) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl run
-	$(PARTITION_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	$(PARTITION_FLOW) FLOW_VARIANT=eco ECO_BASE_RESULTS=$(PARTITION_RESULTS) $(ECO_MARGINS) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl run
+	$(PARTITION_FLOW) FLOW_VARIANT=eco $(ECO_MARGINS) do-6_report do-gds
 
 top-eco:
-	$(TOP_FLOW) FLOW_VARIANT=eco PARTITION_VIEWS=$(PARTITION_RESULTS) ECO_BASE_RESULTS=$(TOP_RESULTS) \
+	$(TOP_FLOW) FLOW_VARIANT=eco ECO_BASE_RESULTS=$(TOP_RESULTS) \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl run
-	$(TOP_FLOW) FLOW_VARIANT=eco PARTITION_VIEWS=$(PARTITION_RESULTS) do-6_report do-gds
+	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
 # one corner a session, or every view gets the slow clock-to-output
 SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -60,8 +68,8 @@ VIEW_LIBS_typ = $(KIT_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIB)_typ_1p20
 # the views come from the routed partition, or from an earlier stage named on the command
 # line (PARTITION_VIEW_STAGE=4_1_cts), with the tree built
 PARTITION_VIEW_STAGE ?= 6_final
-PARTITION_VIEW_DB = $(PARTITION_RESULTS)/$(PARTITION_VIEW_STAGE).odb
-PARTITION_VIEW_SPEF = $(if $(filter 6_final,$(PARTITION_VIEW_STAGE)),VIEW_SPEF=$(PARTITION_RESULTS)/6_final.spef)
+PARTITION_VIEW_DB = $(if $(filter 6_final,$(PARTITION_VIEW_STAGE)),$(PARTITION_FINAL),$(PARTITION_RESULTS))/$(PARTITION_VIEW_STAGE).odb
+PARTITION_VIEW_SPEF = $(if $(filter 6_final,$(PARTITION_VIEW_STAGE)),VIEW_SPEF=$(PARTITION_FINAL)/6_final.spef)
 
 abstract: $(PARTITION_VIEWS)
 
@@ -69,12 +77,12 @@ abstract: $(PARTITION_VIEWS)
 # synthesis whenever the LEF is newer than its results.
 $(PARTITION_VIEWS) &: $(PARTITION_VIEW_DB) constraints/tcf_partition.sdc flow/tcf_partition/abstract.tcl
 	$(foreach corner,slow fast typ,VIEW_LIBS="$(VIEW_LIBS_$(corner))" VIEW_DB=$(PARTITION_VIEW_DB) VIEW_CLOCK_TREE=1 \
-	  $(PARTITION_VIEW_SPEF) VIEW_SDC=constraints/tcf_partition.sdc VIEW_LIB=$(PARTITION_RESULTS)/tcf_partition_$(corner).lib \
-	  VIEW_LEF=$(PARTITION_RESULTS)/tcf_partition.lef.new $(OPENROAD) flow/tcf_partition/abstract.tcl &&) true
-	if cmp -s $(PARTITION_RESULTS)/tcf_partition.lef.new $(PARTITION_RESULTS)/tcf_partition.lef; then \
-	  rm $(PARTITION_RESULTS)/tcf_partition.lef.new; \
+	  $(PARTITION_VIEW_SPEF) VIEW_SDC=constraints/tcf_partition.sdc VIEW_LIB=$(PARTITION_FINAL)/tcf_partition_$(corner).lib \
+	  VIEW_LEF=$(PARTITION_FINAL)/tcf_partition.lef.new $(OPENROAD) flow/tcf_partition/abstract.tcl &&) true
+	if cmp -s $(PARTITION_FINAL)/tcf_partition.lef.new $(PARTITION_FINAL)/tcf_partition.lef; then \
+	  rm $(PARTITION_FINAL)/tcf_partition.lef.new; \
 	else \
-	  mv $(PARTITION_RESULTS)/tcf_partition.lef.new $(PARTITION_RESULTS)/tcf_partition.lef; \
+	  mv $(PARTITION_FINAL)/tcf_partition.lef.new $(PARTITION_FINAL)/tcf_partition.lef; \
 	fi
 
 place-top: abstract
@@ -108,7 +116,8 @@ check-floorplan-case:
 
 # the top's check must fail on copies of the placed top, each breaking one of its rules
 TOP_FLOORPLAN_CASES = floorplan_top_tall_strip floorplan_top_suppress_moved floorplan_top_adc_shifted \
-  floorplan_top_scan_low floorplan_top_stream_far floorplan_top_logic_in_channel
+  floorplan_top_scan_low floorplan_top_stream_far floorplan_top_logic_in_channel floorplan_top_group_moved \
+  floorplan_top_register_column_moved floorplan_top_fifo_write_moved floorplan_top_macros_centred
 .PHONY: check-floorplan-top-case
 check-floorplan-top-case:
 	mkdir -p $(FLOW_WORK)/cases
@@ -128,7 +137,7 @@ partition-timing:
 # slow-corner timing of the placed top on the partition's slow view, with ideal clocks
 DERAND_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
 top-timing:
-	SUMMARY_LIBS="$(KIT_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(DERAND_LIB)_slow_1p08V_125C.lib $(PARTITION_RESULTS)/tcf_partition_slow.lib" \
+	SUMMARY_LIBS="$(KIT_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(DERAND_LIB)_slow_1p08V_125C.lib $(PARTITION_FINAL)/tcf_partition_slow.lib" \
 	SUMMARY_DB=$(TOP_RESULTS)/3_place.odb SUMMARY_SDC=$(TOP_RESULTS)/3_place.sdc $(OPENROAD) flow/common/timing_summary.tcl
 
 # global route of the placed partition, before the clock tree
@@ -162,15 +171,15 @@ scan-check-case:
 
 # shift simulation through every chain of the routed partition, and of the whole chip
 scan-shift:
-	scripts/scan_shift.sh $(PARTITION_RESULTS)/6_final.odb $(BUILD)/scan_shift/tcf_partition
+	scripts/scan_shift.sh $(PARTITION_FINAL)/6_final.odb $(BUILD)/scan_shift/tcf_partition
 
 scan-shift-top:
-	SCAN_MACRO_DBS=$(PARTITION_RESULTS)/6_final.odb scripts/scan_shift.sh $(TOP_RESULTS)/6_final.odb $(BUILD)/scan_shift/adare_tcf
+	SCAN_MACRO_DBS=$(PARTITION_FINAL)/6_final.odb scripts/scan_shift.sh $(TOP_RESULTS)/6_final.odb $(BUILD)/scan_shift/adare_tcf
 
 # shift simulation seen failing on copies of the routed partition, each shifted against the
 # good database's lengths: one chain cut, two chains' scan inputs swapped, one clock gate
 # held closed (which the chain check passes)
-SCAN_SHIFT_DB ?= $(PARTITION_RESULTS)/6_final.odb
+SCAN_SHIFT_DB ?= $(PARTITION_FINAL)/6_final.odb
 SCAN_SHIFT_CASES = scan_chain_broken scan_shift_swapped scan_shift_gate_closed
 .PHONY: scan-shift-case
 scan-shift-case:
@@ -187,10 +196,10 @@ scan-shift-case:
 # routed database and extraction, and the report failing on a missing database
 .PHONY: clock-report clock-report-cts clock-report-case clock-report-tree-case
 clock-report:
-	REPORT_LIBS="$(VIEW_LIBS_slow)" REPORT_TYP_LIBS="$(VIEW_LIBS_typ)" REPORT_DB=$(PARTITION_RESULTS)/6_final.odb \
-	  REPORT_SDC=constraints/tcf_partition.sdc REPORT_SPEF=$(PARTITION_RESULTS)/6_final.spef $(OPENROAD) scripts/clock_report.tcl
-	REPORT_LIBS="$(KIT_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(DERAND_LIB)_slow_1p08V_125C.lib $(PARTITION_RESULTS)/tcf_partition_slow.lib" \
-	  REPORT_TYP_LIBS="$(KIT_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(DERAND_LIB)_typ_1p20V_25C.lib $(PARTITION_RESULTS)/tcf_partition_typ.lib" \
+	REPORT_LIBS="$(VIEW_LIBS_slow)" REPORT_TYP_LIBS="$(VIEW_LIBS_typ)" REPORT_DB=$(PARTITION_FINAL)/6_final.odb \
+	  REPORT_SDC=constraints/tcf_partition.sdc REPORT_SPEF=$(PARTITION_FINAL)/6_final.spef $(OPENROAD) scripts/clock_report.tcl
+	REPORT_LIBS="$(KIT_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(DERAND_LIB)_slow_1p08V_125C.lib $(PARTITION_FINAL)/tcf_partition_slow.lib" \
+	  REPORT_TYP_LIBS="$(KIT_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(DERAND_LIB)_typ_1p20V_25C.lib $(PARTITION_FINAL)/tcf_partition_typ.lib" \
 	  REPORT_CLOCKS=core_clk REPORT_DB=$(TOP_RESULTS)/6_final.odb REPORT_SDC=constraints/adare_tcf.sdc \
 	  REPORT_SPEF=$(TOP_RESULTS)/6_final.spef $(OPENROAD) scripts/clock_report.tcl
 
@@ -397,11 +406,11 @@ HANDOFF = $(BUILD)/handoff
 .PHONY: handoff
 handoff:
 	mkdir -p $(HANDOFF)/tcf_partition $(HANDOFF)/adare_tcf
-	cp $(PARTITION_RESULTS)/6_final.gds $(PARTITION_RESULTS)/6_final.v $(PARTITION_RESULTS)/6_final.spef \
-	  $(PARTITION_RESULTS)/6_final.sdc $(PARTITION_VIEWS) $(HANDOFF)/tcf_partition/
+	cp $(PARTITION_FINAL)/6_final.gds $(PARTITION_FINAL)/6_final.v $(PARTITION_FINAL)/6_final.spef \
+	  $(PARTITION_FINAL)/6_final.sdc $(PARTITION_VIEWS) $(HANDOFF)/tcf_partition/
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
 	  $(TOP_RESULTS)/6_final.sdc $(HANDOFF)/adare_tcf/
-	$(MAKE) census CENSUS_NETLISTS="$(PARTITION_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.v $(PARTITION_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v"
+	$(MAKE) census CENSUS_NETLISTS="$(PARTITION_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.v $(PARTITION_FINAL)/6_final.v $(TOP_RESULTS)/6_final.v"
 
 # the whole sign-off: both levels rebuilt to GDS, the command on each level and mode, and the
 # project's own scripts; every step runs, and the target fails if any of them failed
@@ -410,6 +419,7 @@ SIGNOFF_STEPS = signoff-partition signoff-partition-idle signoff-top signoff-top
 .PHONY: signoff $(SIGNOFF_STEPS)
 signoff:
 	$(MAKE) partition-final
+	$(MAKE) partition-eco
 	$(MAKE) abstract
 	$(MAKE) top-final
 	status=0; for step in $(SIGNOFF_STEPS); do \
@@ -429,4 +439,4 @@ signoff-top-idle:
 	signoff run signoff/adare_tcf_idle.toml -j $(NUM_CORES) --only power
 
 scan-check-routed:
-	$(MAKE) scan-check SCAN_CHECK_DB=$(PARTITION_RESULTS)/6_final.odb
+	$(MAKE) scan-check SCAN_CHECK_DB=$(PARTITION_FINAL)/6_final.odb

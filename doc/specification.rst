@@ -195,6 +195,28 @@ A register group that loads through its own gate takes the root enable into that
 
 The trunk to the far corner alone is about 1.2 ns, which sets the 2.5 ns bound. Each snapshot macro has its own gate on ``A_CLK``, tapped higher in the tree, so it is clocked ahead of the registers that feed it. The macro's input hold time (0.85 to 0.94 ns at the slow corner) is then met with few delay cells, its input setup time is negative and absorbs the lead, and its read path gains it. The top's FIFO port A is clocked early in the same way.
 
+The top's core clock tree is built by the flow's own scripts before the tree builder runs, which then builds only the APB and link trees. A root buffer at the ``core_clk`` pin feeds two branches. The first is a tree of equal paths along the strip's bottom rows to the four partition clock pins, with ``buf_8`` repeaters at most 400 um apart. The second starts with a chain of ``buf_2`` cells, followed by a tree to the top's gates that halves its regions at every level, and the top's gates are cloned and drive leaf buffers as in the partition. The chain is sized so that the top's registers reach the mean arrival at the partition clock pins plus the partition's own mean insertion delay (2.374 ns at the slow corner, partition-36 routed), so the delay that makes the five trees act as one is inserted once, at the root of the top's branch, and never at its leaves. Buffers rather than delay cells form the chain, so that it follows the partitions' buffered trees across corners. The FIFO's port A gates are tapped from the top's tree so that each macro's ``A_CLK`` leads the registers at its A pins by about 0.3 to 0.5 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top clock (slow corner)
+     - Target
+     - top-20 after the tree
+     - top-20 routed
+   * - partition clock pins
+     - equal arrival
+     - 1.153 ns
+     - 1.524 to 1.545 ns
+   * - top registers, mean (spread)
+     - pins plus 2.374 ns
+     - 3.453 ns against 3.527 (0.269 ns)
+     - 3.980 ns against 3.909 (0.468 ns)
+   * - FIFO ``A_CLK`` lead, low and high macro
+     - 0.3 to 0.5 ns
+     - 0.307 and 0.399 ns
+     - 0.246 and 0.328 ns
+
 When acquisition stops, the datapath gates close once the last frame has left the partition (at most 31 cycles), and the snapshot and adaptation gates close once no pass, swap or APB snapshot access is pending. The top's zero suppression, frame counter, packer, FIFO write side and FIFO port A use the same one-level scheme under the stream enable, which is high while the bridge's copy of any partition's run bit is set, while any partition presents ``filt_valid``, and while a frame, a cluster or a FIFO word is still inside the top (a word counts until it has left at the link pins). The bridge's copy changes two cycles before the partitions' own run bits, so the gates are open before the first frame after a start. The bridge, the top registers and every reset synchronizer sit below gates held open. Only the trunks, the trees above the gates and the few free-running registers then toggle, at both levels, which keeps the idle standard-cell power under 15% of full load. The part of the tree that partition and top registers do not share (about 3 ns) costs about 0.3 ns of setup and 0.1 ns of hold on every path between the levels at 5% OCV, and the port budgets reserve it.
 
 Scan
@@ -262,13 +284,15 @@ Top
      - 4,752.48
      - partitions and 20.16 um margins
    * - strip
-     - 257.04 (68 rows)
-     - the top's east-west wiring past the derandomizer macros, which only the strip's Metal3 and Metal5 can carry above the partitions; the top's cells fill about 41% of it
+     - 321.3 (85 rows)
+     - the top's east-west wiring, which only the strip's Metal3 and Metal5 can carry above the partitions, and each partition's column of top logic below the derandomizer macros
    * - die height
-     - 1,954.26
-     - partitions, five rows of ADC buffers below them, and the strip; 2.43:1, 9.29 mm2
+     - 2,018.52
+     - partitions, five rows of ADC buffers below them, and the strip; 2.35:1, 9.59 mm2
 
-The two derandomizer macros (702.83 x 136.97 um each) sit in the centre of the strip against the north edge with their pins facing south, and the stream pins stand beside them on the north edge. The APB slave and the register bridge sit at the west end of the strip, and the APB and scan pins on the west edge beside it. Zero suppression for partition p sits in a band along partition p's north edge. The rows in the channels between partitions and in the side margins are removed, so that top logic stays in the strip. ADC pins lie on the south edge below each partition's own ADC pins, channel 0 at the west end. The first pass's die (5,808.96 x 2,323.58 um) had a strip 868 um tall that its logic filled to 11.7%, because the wide partition fixed the die's height.
+The two derandomizer macros (702.83 x 136.97 um each) stand side by side at the east end of the strip against the north edge, with their pins facing south, and the stream pins stand west of them on the north edge. The packer's central part and the FIFO's write side fill a full-height fence directly west of the macros. Each partition has a column in the strip along its north edge that holds its zero suppression, its packer group, its register column and its frame-strobe copies, so that only the group's head and the register traffic leave the column. The columns above partitions 1 and 2 take the strip's full height, and those above partitions 0 and 3 the rows below the bridge and below the macros. The APB slave, the register bridge and the top registers' central part sit at the west end of the strip, and the APB and scan pins on the west edge beside it. ``core_clk`` and ``core_rst_n`` enter at the north centre. The rows in the channels between partitions and in the side margins are removed, so that top logic stays in the strip. ADC pins lie on the south edge below each partition's own ADC pins, channel 0 at the west end. The global router's layer adjustments apply at global routing only, so that the placer does not inflate the strip's cells.
+
+The Adare-TCF architecture (section "Floorplan") puts the macros at the centre of the strip. There, only the rows below them carry the east-west wiring between the west and east halves: on a strip of 68 rows 520 to 780 nets crossed the macros' span against about 610 tracks and global routing overflowed by 58,694, and on 85 rows with the columns fenced 630 to 690 nets crossed against about 850 tracks and it overflowed by 19,310. At the east end only 210 to 460 nets pass under the macros, where the traffic from the west-end bridge and the packer groups is lightest, and the busiest cuts keep the strip's full height; global routing then overflowed by 35 (measured on the partition's provisional views). The requirements ask only that the stream pins lie on the north edge. The first pass's die (5,808.96 x 2,323.58 um) had a strip 868 um tall that its logic filled to 11.7%, because the wide partition fixed the die's height.
 
 Power grid
 ----------

@@ -40,3 +40,45 @@ Global placement counts every placement blockage into each fence's own area and 
 The overflow lies over the partitions and at the derandomizer macros' west and east edges. At the top only Metal3 and Metal5 run east to west, the partitions block both, and the macros fill the middle of the strip, so every east-west wire passes the macros inside the strip. About 580 to 850 nets cross the macros' span against about 510 tracks at 58 rows and 640 at 68: the packer's 150 to 250 nets (its cells land east of the macros), about 150 register-bus nets from the bridge at the west end, and the top registers', FIFO's and macro pins' nets. Register-bus and packer timing at global route (cfg_addr and cfg_wdata -2.09 ns into partition 3, packer -28.49 ns) is made of detours over the partitions and is not a valid reading.
 
 A strip that carries this traffic needs a decision at plan level: the packer's place against the macros, the bridge's place, a strip taller than about 260 um, or macros that do not stand side by side in the centre. The committed top flow is top-14's. The top was not built further.
+
+East arrangement
+----------------
+
+Top-16 to top-19 measured the nets that cross vertical cuts through the derandomizer macros' span on the placed top, by the unit that drives them, against the east-west tracks left at each cut (Metal3 below the macros, Metal5 across the strip less the macro grid's straps, each less its global-route reserve). Global route was run on ``3_place.odb`` before the clock tree, on the provisional partition views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Floorplan
+     - Floorplan check
+     - Overflow
+   * - top-16
+     - a column fence for each partition (zero suppression, packer group, register column, strobe copies), a centre fence under the macros for the packer's central part and the FIFO write side, 80 rows, layer reserves hidden from the placer
+     - passes at global placement, 5 packer-group cells in the channels after legalization
+     - 38,066
+   * - top-17
+     - 85 rows (321.3 um), the macro grid's Metal5 straps 30.24 um apart, columns to the middle of the channels
+     - passes
+     - 19,310
+   * - top-18 (trial)
+     - macros flush with the core's east edge, centre fence under their west end
+     - fails only the rule that centred the macros
+     - 11,996
+   * - top-19 (trial)
+     - as top-18, with the centre fence of full height directly west of the macros, and the columns above partitions 1 and 2 of full height
+     - fails only the rules written for centred macros
+     - 35
+
+On top-14, 520 to 780 nets crossed under the macros against 612 tracks: the packer gave 170 to 270 of them, the register bus and its read-back 80 to 150, the top registers 75 to 155, and about 360 nets were detoured over the partitions, where the top has no track. On top-17, 630 to 690 nets still crossed against about 850 tracks, since each column's packer group needs its own wiring under the macros. On top-19 only 210 to 460 nets pass under the macros, and the busiest cuts keep the strip's full height. The east arrangement was adopted and written into the specification's Floorplan section.
+
+Top-20
+------
+
+Top-20 is the east arrangement in the committed scripts, on partition-36's views (LEF, Liberty at three corners and GDS, ``make abstract`` on partition-36 before its ECO), with the top's own core clock tree (specification, Clocks and resets) and the ``scan_out`` gates, built through ``finish``.
+
+- Placement: the floorplan check passes at ``3_3_place_gp`` and ``3_place`` (strip 321.3 um, 35.8% used); ``make check-floorplan-top-case`` fails the check on all ten broken copies.
+- Global route: overflow 20 at placement with a Metal3 reserve of 0.5, all in one gcell column beside a TopMetal1 strap at the packer's central fence; 0 with the partition's reserves (Metal3 0.4, Metal4 0.05, Metal5 0.1). Mission-mode timing at global route: setup -0.577 ns (packer), register bus into the partitions +4.313 ns, from them +2.769 ns, ADC inputs +1.601 ns, partition outputs +0.810 ns, hold +0.011 ns at the fast corner.
+- Detailed route: 15 min 47 s, 0 violations, 0 antenna violations.
+- Clock, routed: partition clock pins 1.524 to 1.545 ns, top registers 3.698 to 4.166 ns (mean 3.980 ns against a target of 3.909 ns, spread 0.468 ns), FIFO ``A_CLK`` leads 0.246 and 0.328 ns, clock pin slew 104 ps at typical; 222 gates (120 RTL gates, 102 clones), a chain of 12 ``buf_2`` at the root of the top's branch.
+- ``signoff run`` with the checks of layout and timing only (not drc, lvs, bench, mutants, gatesim or power): routing, antenna, clocks, grid, structure, crossings, constrained, exceptions and sdc pass. Setup -2.028 ns (158 of 9,525 endpoints, 85 ns in all) from ``u_packer/gen_group[1].mask_new[7]`` to ``u_packer/select[3]``, on nets of 730 to 1,245 um driven by small cells, which repair at global route did not buffer. Electrical: the ``ram_write_data`` nets (one gate driving both macros' inputs about 1,245 um apart, up to 3.97 ns of slew), capacitance at packer group registers (329.9 fF), and 39 ``scan_out`` ports without a buffer after their gate, which ``flow/common/scan_out_gate.tcl`` now adds. Not rebuilt since.

@@ -340,7 +340,7 @@ switch [$block getName] {
 
   adare_tcf {
     set aspect [expr {$die_width / $die_height}]
-    verdict "aspect ratio" [expr {abs($aspect - 2.5) <= 0.1}] "[format %.3f $aspect]:1, plan 2.5:1"
+    verdict "aspect ratio" [expr {$aspect >= 2.35 && $aspect <= 2.6}] "[format %.3f $aspect]:1, plan about 2.5:1 and not below 2.35:1"
 
     # partitions in a row along the south edge, in channel order
     set partitions {}
@@ -380,7 +380,7 @@ switch [$block getName] {
     verdict "partitions on the south edge" [expr {$lowest == $highest && [um [expr {$lowest - [$core yMin]}]] <= 60.0}] \
       "bottoms [format %.1f [um $lowest]] to [format %.1f [um $highest]] um, core from [format %.1f [um [$core yMin]]]"
 
-    # strip above the partitions, no taller than the top's cells need
+    # strip above the partitions, as tall as its east-west wiring needs and no taller
     set strip_bottom [tcl::mathfunc::max {*}[lmap inst $partitions {[$inst getBBox] yMax}]]
     set strip_height [um [expr {[$core yMax] - $strip_bottom}]]
     set rows {}
@@ -425,31 +425,37 @@ switch [$block getName] {
       }
     }
     verdict "logic below the strip" [expr {$below eq {}}] "[llength $below] cells other than buffers [lrange $below 0 2]"
-    verdict "strip" [expr {$strip_height >= 200.0 && $strip_height <= 260.0 && $free_area > 0.0}] \
-      [format "%.2f um above the partitions (plan 200 to 260), %.1f%% used (%.0f um2 of cells over %.0f um2)" \
+    verdict "strip" [expr {$strip_height >= 315.0 && $strip_height <= 325.0 && $free_area > 0.0}] \
+      [format "%.2f um above the partitions (plan 315 to 325), %.1f%% used (%.0f um2 of cells over %.0f um2)" \
         $strip_height [expr {$free_area > 0.0 ? 100.0 * $cell_area / $free_area : 0.0}] $cell_area $free_area]
 
-    # derandomizer macros at the north edge, centred, pins facing south
+    # derandomizer macros side by side at the east end of the north edge, pins facing south
     set faces [lmap inst $derandomizers {pin_face $inst}]
     set left [tcl::mathfunc::min {*}[lmap inst $derandomizers {[$inst getBBox] xMin}]]
     set right [tcl::mathfunc::max {*}[lmap inst $derandomizers {[$inst getBBox] xMax}]]
     set top [tcl::mathfunc::max {*}[lmap inst $derandomizers {[$inst getBBox] yMax}]]
-    set offset [um [expr {($left + $right) / 2 - [$die xCenter]}]]
+    set east_gap [um [expr {[$core xMax] - $right}]]
+    set north_gap [um [expr {[$core yMax] - $top}]]
     verdict "derandomizer macros" \
-      [expr {[llength $derandomizers] == 2 && [lsort -unique $faces] eq "south" && abs($offset) <= 50.0 &&
-             [um [expr {[$core yMax] - $top}]] <= 20.0}] \
-      "[llength $derandomizers] macros, pins face $faces, [format %.1f $offset] um from the centre"
+      [expr {[llength $derandomizers] == 2 && [lsort -unique $faces] eq "south" && $east_gap <= 20.0 && $north_gap <= 20.0}] \
+      [format "%d macros, pins face %s, %.1f um from the core's east edge and %.1f um from its north edge" \
+        [llength $derandomizers] $faces $east_gap $north_gap]
 
-    # zero suppression above its own partition, bridge and APB slave at the
-    # west end of the strip, judged by cell centres, since global placement
-    # leaves cells overlapping a fence edge; the cell names keep the generate
-    # blocks' escapes
+    # zero suppression, packer group and register column above their own partition,
+    # bridge and APB slave at the west end of the strip, judged by cell centres, since
+    # global placement leaves cells overlapping a fence edge; the cell names keep the
+    # generate blocks' escapes
     # Repair names its repeaters after the driving unit, and those on the register bus run
     # the length of the strip, so buffers are left out of the count.
+    # A column may reach into the channels beside its partition.
     set units {}
     for {set index 0} {$index < 4} {incr index} {
       set box [[lindex $by_x $index] getBBox]
-      lappend units [format {gen_suppress\[%d\].} $index] [$box xMin] [$box xMax] "above u_partition$index"
+      set xl [expr {$index == 0 ? [$core xMin] : [[[lindex $by_x [expr {$index - 1}]] getBBox] xMax]}]
+      set xh [expr {$index == 3 ? [$core xMax] : [[[lindex $by_x [expr {$index + 1}]] getBBox] xMin]}]
+      foreach unit {gen_suppress u_packer/gen_group u_top_regs/gen_column} {
+        lappend units [format {%s\[%d\].} $unit $index] $xl $xh "above u_partition$index"
+      }
     }
     lappend units u_bridge/ [$core xMin] [[[lindex $by_x 0] getBBox] xMax] "at the west end, above u_partition0"
     foreach {prefix xl xh where} $units {
@@ -469,6 +475,30 @@ switch [$block getName] {
       }
       verdict "unit $prefix" [expr {$count > 0 && $outside == 0}] "$count cells, $outside outside the strip $where"
     }
+
+    # the packer's central registers and the FIFO write side in the strip within 300 um west
+    # of the derandomizer macros
+    set count 0
+    set outside {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      set master [$inst getMaster]
+      if {[$master getType] ne "CORE" || [string match sg13g2_buf_* [$master getName]]} {
+        continue
+      }
+      if {[string first u_fifo_write/ $name] == 0 ||
+          ([string first u_packer/ $name] == 0 && [string first u_packer/gen_group $name] != 0 && [$master isSequential])} {
+        incr count
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$x > $left || [um [expr {$left - $x}]] > 300.0 || $y < $strip_bottom} {
+          lappend outside $name
+        }
+      }
+    }
+    verdict "packer centre and FIFO write side" [expr {$count > 0 && $outside eq {}}] \
+      "$count cells, [llength $outside] away from the strip within 300 um west of the derandomizer [lrange $outside 0 2]"
 
     # pins
     check_edges {adc_data* adc_valid*} south

@@ -29,6 +29,19 @@ proc pass_through {inst} {
   return [expr {$inputs == 1 && $outputs == 1}]
 }
 
+# the AND that holds a top scan_out low in mission mode: its other input comes from scan_mode
+proc mode_gate {inst iterm} {
+  if {![string match sg13g2_and2_* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach other [$inst getITerms] {
+    if {[$other isInputSignal] && $other ne $iterm} {
+      return [expr {[$other getNet] ne "NULL" && [source_port [$other getNet]] eq "scan_mode"}]
+    }
+  }
+  return 0
+}
+
 proc inverts {inst} {
   return [string match *inv* [[$inst getMaster] getName]]
 }
@@ -104,7 +117,7 @@ proc scan_loads {net} {
         lappend found [list flop $inst $inverted]
       } elseif {[[$inst getMaster] getType] eq "BLOCK" && [string match scan_in* $pin]} {
         lappend found [list macro $iterm $inverted]
-      } elseif {[pass_through $inst]} {
+      } elseif {[pass_through $inst] || [mode_gate $inst $iterm]} {
         set output [output_of $inst]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
           lappend work [list [$output getNet] [expr {$inverted ^ [inverts $inst]}]]

@@ -9,6 +9,7 @@ module scan_shift_tb;
 
   logic clock;
   logic reset_n;
+  logic test_mode;
   logic [CHAINS-1:0] scan_in;
   logic [CHAINS-1:0] scan_out;
   int lengths [CHAINS];
@@ -27,7 +28,7 @@ module scan_shift_tb;
     .link_clk(clock),
     .link_rst_n(reset_n),
 `endif
-    .scan_mode(1'b1),
+    .scan_mode(test_mode),
     .scan_en(1'b1),
     .scan_in(scan_in),
     .scan_out(scan_out)
@@ -86,6 +87,7 @@ module scan_shift_tb;
 
   initial begin
     read_lengths();
+    test_mode = 1'b1;
     cycles = 2 * longest + MARGIN;
     scan_in = '0;
     reset_n = 1'b0;
@@ -112,6 +114,28 @@ module scan_shift_tb;
       end
       @(negedge clock);
     end
+
+`ifdef SCAN_TOP_LEVEL
+    // mission mode
+    // With scan_mode low the top holds every scan_out low, so that the ports are static in
+    // mission mode, while the chains under free-running gates go on shifting.
+    test_mode = 1'b0;
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      for (int k = 0; k < CHAINS; k++) begin
+        scan_in[k] = pattern(k, cycle + cycles);
+      end
+      @(negedge clock);
+      for (int k = 0; k < CHAINS; k++) begin
+        if (scan_out[k] !== 1'b0) begin
+          if (errors < 10) begin
+            $display("scan_shift_tb: chain %0d mission cycle %0d: scan_out %b with scan_mode low", k, cycle, scan_out[k]);
+          end
+          errors++;
+          failed[k] = 1'b1;
+        end
+      end
+    end
+`endif
 
     if (errors > 0) begin
       $display("SCAN SHIFT FAIL: %0d mismatches in %0d of %0d chains, %0d flops, %0d cycles", errors, $countones(failed),

@@ -37,17 +37,18 @@ export TYP_LIB_FILES = $(KIT_TYP_LIB) $(SRAM_DIR)/lib/$(DERAND_MACRO)_typ_1p20V_
 export LIB_FILES = $(KIT_SLOW_LIB) $(ADDITIONAL_LIBS) $(SRAM_DIR)/lib/$(SNAPSHOT_MACRO)_slow_1p08V_125C.lib
 export CORNERS ?= slow fast
 
-# floorplan, 2.5:1
+# floorplan, about 2.5:1
 # Four partitions of 1,148.16 um with three channels of 83 sites (39.84 um) and margins of
 # 42 sites (20.16 um) make the die 4,752.48 um wide. Above the partitions and the five rows
-# of ADC buffers under them lies a strip of 68 rows (257.04 um), which sets the die's height
-# to 1,954.26 um (2.43:1, 9.29 mm2). The strip's cells alone would fit 58 rows at 52%, but
-# only Metal3 and Metal5 run east to west at the top, and the partitions block both, so all
-# of the top's east-west wiring passes the derandomizer macros in the strip. With 58 rows
-# about 650 nets crossed the macros' span against about 510 tracks there, and ten more rows
-# add about 120.
-export DIE_AREA = 0 0 4752.48 1954.26
-export CORE_AREA = 4.8 3.78 4747.68 1950.48
+# of ADC buffers under them lies a strip of 85 rows (321.3 um), which sets the die's height
+# to 2,018.52 um (2.35:1, 9.59 mm2). Only Metal3 and Metal5 run east to west there, and
+# the partitions block both, so the strip alone carries the top's east-west wiring. The
+# derandomizer macros stand at the strip's east end, and the packer's central part and the
+# FIFO write side in a fence of the strip's full height west of them, so that no wire has to
+# pass the macros. With the macros in the centre, 630 to 690 nets crossed under them
+# against about 850 tracks.
+export DIE_AREA = 0 0 4752.48 2018.52
+export CORE_AREA = 4.8 3.78 4747.68 2014.74
 export MAKE_TRACKS = $(FLOW_DIR)/../common/tracks.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
@@ -64,7 +65,6 @@ export SCAN_CHAINS = core_clk:32-36 apb_clk:37 link_clk:38
 # the column reset nets (RSZ-2008), so timing repair waits for the resize step.
 export PLACE_DENSITY ?= 0.60
 export GPL_TIMING_DRIVEN = 0
-export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/../common/post_global_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/pre_resize.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -77,8 +77,16 @@ export HOLD_SLACK_MARGIN ?= 0.03
 export SLEW_MARGIN = 50
 export CAP_MARGIN = 20
 
-# clock trees; the tree builder takes each partition's clock pin at the insertion delay
-# that its timing view gives, so the partitions' registers and the top's act as one tree
+# clock trees
+# The core clock's tree is built before the tree builder runs: gate clones and leaf buffers as
+# in the partition, equal paths to the four partition clock pins, and a delay chain at the root
+# of the top's own branch that brings the top's registers to the partitions' mean register
+# arrival. The tree builder's own answer honours the views' insertion delay with chains at the
+# leaves (top-9: top registers at 6 ns). PARTITION_CLOCK_INSERTION is the routed partition's
+# mean insertion delay at the slow corner (partition-36). The builder makes the APB and link
+# trees.
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export PARTITION_CLOCK_INSERTION = 2.374
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE = 100
@@ -87,7 +95,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/../common/post_cts.tcl
 export PROJECT_SDC = $(SDC_FILE)
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna_diodes.tcl
+# The layer adjustments are set before global routing only. Set at the floorplan, they
+# also reach the placer's routability passes, which then inflate the strip's cells.
+export ROUTING_LAYER_ADJUSTMENT = 0
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export USE_FILL = 1
@@ -107,6 +118,8 @@ $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/../co
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL)
 $(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/../common/checks.tcl $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
-$(STAGE_RESULTS)/3_4_place_resized.odb: $(PRE_RESIZE_TCL) $(FLOW_DIR)/../common/pre_resize.tcl
-$(STAGE_RESULTS)/4_1_cts.odb: $(POST_CTS_TCL) $(SDC_FILE)
-$(STAGE_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL)
+$(STAGE_RESULTS)/3_4_place_resized.odb: $(PRE_RESIZE_TCL) $(FLOW_DIR)/../common/pre_resize.tcl \
+  $(FLOW_DIR)/../common/scan_out_gate.tcl
+$(STAGE_RESULTS)/4_1_cts.odb: $(POST_CTS_TCL) $(SDC_FILE) $(PRE_CTS_TCL) $(wildcard $(FLOW_DIR)/clock_*.tcl) \
+  $(FLOW_DIR)/../tcf_partition/clock_gates.tcl
+$(STAGE_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(FLOW_DIR)/fastroute.tcl $(FLOW_DIR)/antenna_diodes.tcl

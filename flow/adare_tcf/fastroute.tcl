@@ -1,8 +1,16 @@
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
 # reserve room for the detailed router on the crowded lower layers
+# Metal3 keeps 0.4 rather than 0.5, as in the partition's global route. The strip's cells
+# fill about a third of it, and at 0.5 the packer's wiring into its central fence overflowed
+# by one or two tracks where the supply vias under each TopMetal1 strap take Metal3 and
+# Metal5 tracks (overflow 20 on the placed top, none at 0.4).
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal3 0.4
+
+# Metal4 and Metal5 carry no cell pins, so they keep the partition's smaller reserve
+# After the tree, with 0.15 on both, the same strap column still overflowed by one track
+# in 14 places, 12 of them on Metal5.
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.1
 set_global_routing_layer_adjustment TopMetal1 0.15

@@ -62,9 +62,10 @@ foreach row [$block getRows] {
   }
 }
 
-# derandomizer macros side by side in the strip's centre against the north
-# edge of the core, pins facing south, with a gap between them for the clock
-# and reset, entries 0 to 255 on the west
+# derandomizer macros side by side at the strip's east end against the north
+# edge of the core, pins facing south, entries 0 to 255 on the west
+# With the macros in the strip's centre, 630 to 690 nets crossed under them against
+# about 850 tracks, and global route overflowed by 19,310.
 set derand_insts {}
 foreach pattern {*derand_lo* *derand_hi*} {
   set found {}
@@ -79,7 +80,7 @@ foreach pattern {*derand_lo* *derand_hi*} {
   lappend derand_insts [lindex $found 0]
 }
 set derand_bottom [expr {$core_top - $derand_height}]
-set derand_left [expr {$site_width * round(($die_centre - $derand_gap / 2 - $derand_width) / $site_width)}]
+set derand_left [expr {$site_width * floor(($core_right - $derand_gap - 2 * $derand_width) / $site_width)}]
 foreach inst $derand_insts {
   $inst setOrient R0
   $inst setLocation [expr {round($derand_left * $dbu)}] [expr {round($derand_bottom * $dbu)}]

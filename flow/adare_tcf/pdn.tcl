@@ -19,9 +19,10 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 define_pdn_grid -name partitions -macro -cells tcf_partition
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
-# the derandomizer macros keep their supplies upright on Metal4, so Metal5
-# straps cross them and climb to the TopMetal1 straps
+# The derandomizer macros keep their supplies upright on Metal4, so Metal5 straps
+# cross them and climb to the TopMetal1 straps. The straps stand 30.24 um apart,
+# because each one takes Metal5 tracks from the strip's east-west wiring past the macros.
 define_pdn_grid -name derandomizer -macro -cells RM_IHPSG13_2P_256x32_c2_bm_bist
-add_pdn_stripe -grid derandomizer -layer Metal5 -width 1.2 -pitch 15.12 -offset 5.0
+add_pdn_stripe -grid derandomizer -layer Metal5 -width 1.2 -pitch 30.24 -offset 5.0
 add_pdn_connect -grid derandomizer -layers {Metal4 Metal5}
 add_pdn_connect -grid derandomizer -layers {Metal5 TopMetal1}

@@ -17,11 +17,11 @@ foreach name $adc_bits {
   place_pin -pin_name $name -layer Metal4 -location [list $x 0] -pin_size {0.2 0.8} -force_to_die_boundary
 }
 
-# north: clock and reset over the gap between the derandomizer macros,
-# the stream beside the macros on the read side
+# north: clock and reset at the die's centre, the stream just west of the
+# derandomizer macros
 place_pin_row {core_clk core_rst_n} Metal4 north [expr {$die_centre - 2.4}] [expr {$die_centre + 2.4}] 0.48
-set stream_left [expr {[[[lindex $derand_insts end] getBBox] xMax] / double($dbu) + $derand_halo}]
 set stream [concat link_clk link_rst_n link_ready link_valid [bus_bits $block link_data]]
+set stream_left [expr {[[[lindex $derand_insts 0] getBBox] xMin] / double($dbu) - $derand_halo - 1.2 * [llength $stream]}]
 place_pin_row $stream Metal4 north $stream_left [expr {$stream_left + 1.2 * [llength $stream]}] 0.48
 
 # west: scan in the strip's lower half, APB above it; beside the partitions only a 15 um

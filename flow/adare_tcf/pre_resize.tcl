@@ -52,4 +52,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "derandomizer input buffers: $derand_buffers"
+
+# scan outputs held low in mission mode
+source [file join [file dirname [info script]] .. common scan_out_gate.tcl]
 detailed_placement

@@ -5,19 +5,6 @@ set site_width [expr {round(0.48 * $dbu)}]
 set row_height [expr {round(3.78 * $dbu)}]
 set derand_halo [expr {round(10.0 * $dbu)}]
 
-proc instances_under {block prefix} {
-  set found {}
-  foreach inst [$block getInsts] {
-    if {[string first $prefix [$inst getName]] == 0 && [[$inst getMaster] getType] eq "CORE"} {
-      lappend found $inst
-    }
-  }
-  if {$found eq {}} {
-    error "no cells under $prefix"
-  }
-  return $found
-}
-
 proc cell_area {insts} {
   set area 0
   foreach inst $insts {
@@ -27,6 +14,9 @@ proc cell_area {insts} {
 }
 
 proc fence {block name box members} {
+  if {$members eq {}} {
+    error "no cells for the fence $name"
+  }
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region {*}$box
   $region setRegionType EXCLUSIVE
@@ -40,6 +30,54 @@ proc fence {block name box members} {
     [expr {($xh - $xl) / double([$block getDbUnitsPerMicron])}] [expr {($yh - $yl) / double([$block getDbUnitsPerMicron])}]]
 }
 
+# column of a cell by its name, empty where the name does not give one; the
+# names keep the escaped brackets of the generate blocks
+proc named_column {name} {
+  if {[regexp {^(gen_suppress|u_packer/gen_group|u_top_regs/gen_column|u_frame_counter/gen_column|gen_column_reset)\\?\[([0-9])\\?\]\.} \
+      $name -> unit column]} {
+    return $column
+  }
+  return {}
+}
+
+# Synthesis names the packer's and the top registers' gates by number, so their
+# column is found from what they drive: the set of columns, or central, that
+# their combinational fanout reaches. Hook scripts run inside a procedure, so
+# the table is global.
+proc driven_columns {inst} {
+  if {[info exists ::column_fanout($inst)]} {
+    return $::column_fanout($inst)
+  }
+  set ::column_fanout($inst) {}
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      lappend found central
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set other [$load getInst]
+      set master [$other getMaster]
+      set column [named_column [$other getName]]
+      if {$column ne {}} {
+        lappend found $column
+      } elseif {[$master getType] ne "CORE" || [$master isSequential]} {
+        lappend found central
+      } else {
+        lappend found {*}[driven_columns $other]
+      }
+    }
+  }
+  set ::column_fanout($inst) [lsort -unique $found]
+  return $::column_fanout($inst)
+}
+
 set partition_master [[ord::get_db] findMaster tcf_partition]
 foreach inst [$block getInsts] {
   if {[$inst getMaster] eq $partition_master && [regexp {u_partition([0-3])$} [$inst getName] -> index]} {
@@ -51,14 +89,37 @@ if {[array size partition] != 4} {
 }
 set strip_bottom [[$partition(0) getBBox] yMax]
 set derand_bottom [$core yMax]
-set derand_left [$core xMax]
-set derand_right [$core xMin]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_256x32_c2_bm_bist"} {
-    set box [$inst getBBox]
-    set derand_bottom [expr {min($derand_bottom, [$box yMin])}]
-    set derand_left [expr {min($derand_left, [$box xMin])}]
-    set derand_right [expr {max($derand_right, [$box xMax])}]
+    set derand_bottom [expr {min($derand_bottom, [[$inst getBBox] yMin])}]
+  }
+}
+
+# strip cells by place: a column above each partition, the packer's central part
+# and the FIFO write side under the derandomizer, the bridge and the top
+# registers' central part at the west end
+foreach name {column0 column1 column2 column3 centre west} {
+  set members($name) {}
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set name [$inst getName]
+  set column [named_column $name]
+  if {$column eq {} && [regexp {^(u_packer|u_top_regs|u_frame_counter)/} $name] &&
+      ![[$inst getMaster] isSequential]} {
+    set reached [driven_columns $inst]
+    if {[llength $reached] == 1 && $reached ne "central"} {
+      set column $reached
+    }
+  }
+  if {$column ne {}} {
+    lappend members(column$column) $inst
+  } elseif {[regexp {^(u_packer|u_fifo_write|u_frame_counter|u_hold_sync|u_write_reset_sync)/} $name]} {
+    lappend members(centre) $inst
+  } elseif {[regexp {^(u_bridge|u_top_regs)/} $name]} {
+    lappend members(west) $inst
   }
 }
 
@@ -67,19 +128,50 @@ foreach inst [$block getInsts] {
 # then diverges, so the fences stand without blockages, and the derandomizer halos are
 # drawn after global placement.
 
-# zero suppression in a band along each partition's north edge, up to the
-# derandomizer halo, so that its filtered inputs stay short; the cell names
-# keep the escaped brackets of the generate blocks
+# the columns fill the strip under the derandomizer halo along each partition's north
+# edge, so that zero suppression's filtered inputs stay short and each packer group
+# and register column sits beside the channels that it serves
 set band_top [expr {$strip_bottom + ($derand_bottom - $derand_halo - $strip_bottom) / $row_height * $row_height}]
+set band_height [expr {$band_top - $strip_bottom}]
+
+# the packer's central part and the FIFO write side in the strip's full height directly
+# west of the derandomizer macros, wide enough for half use
+set span_left [$core xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_256x32_c2_bm_bist"} {
+    set span_left [expr {min($span_left, [[$inst getBBox] xMin])}]
+  }
+}
+set centre_sites [expr {int(ceil([cell_area $members(centre)] / 0.5 / ([$core yMax] - $strip_bottom) / $site_width))}]
+set centre_right [expr {$span_left - $derand_halo}]
+set centre_left [expr {$centre_right - $centre_sites * $site_width}]
+fence $block centre [list $centre_left $strip_bottom $centre_right [$core yMax]] $members(centre)
+
+# register bridge, APB slave and the top registers' central part at the west end of
+# the strip above the columns, beside the APB pins, wide enough for half use
+set west_sites [expr {int(ceil([cell_area $members(west)] / 0.5 / ([$core yMax] - $band_top) / $site_width))}]
+set west_right [expr {[$core xMin] + $west_sites * $site_width}]
+fence $block bridge [list [$core xMin] $band_top $west_right [$core yMax]] $members(west)
+set core_xmin_west $west_right
+
+# a column reaches to the middle of the channels beside its partition, or to the core's
+# edge, and stops at the centre fence; it takes the strip's full height where neither the
+# macros nor the bridge stand above it
+set channel_middle [list [$core xMin]]
+for {set index 1} {$index < 4} {incr index} {
+  set west [expr {[[$partition([expr {$index - 1}]) getBBox] xMax]}]
+  set east [expr {[[$partition($index) getBBox] xMin]}]
+  lappend channel_middle [expr {($west + $east) / 2 / $site_width * $site_width}]
+}
+lappend channel_middle [$core xMax]
 for {set index 0} {$index < 4} {incr index} {
-  set box [$partition($index) getBBox]
-  fence $block zero_suppress_$index [list [$box xMin] $strip_bottom [$box xMax] $band_top] \
-    [instances_under $block [format {gen_suppress\[%d\].} $index]]
+  set left [lindex $channel_middle $index]
+  set right [lindex $channel_middle [expr {$index + 1}]]
+  if {$left >= $centre_left && $left < $centre_right} { set left $centre_right }
+  if {$right > $centre_left && $right <= $centre_right} { set right $centre_left }
+  if {$centre_left > $left && $centre_left < $right} { set right $centre_left }
+  set top $band_top
+  if {$right <= $span_left - $derand_halo && $left >= $core_xmin_west} { set top [$core yMax] }
+  fence $block column$index [list $left $strip_bottom $right $top] $members(column$index)
 }
 
-# register bridge and APB slave at the west end of the strip above the band,
-# beside the APB pins, wide enough for half use
-set bridge [instances_under $block u_bridge/]
-set bridge_sites [expr {int(ceil([cell_area $bridge] / 0.5 / ([$core yMax] - $band_top) / $site_width))}]
-set bridge_right [expr {[$core xMin] + $bridge_sites * $site_width}]
-fence $block bridge [list [$core xMin] $band_top $bridge_right [$core yMax]] $bridge

@@ -17,18 +17,95 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout
 
-# cells before the repair
+# metal fill off
+# The base's metal fill stays in the database, and the router does not see it as an obstacle:
+# partition-36's second ECO routed 140 wires through it (shorts in sign-off's routing check).
+# The fill is taken off here and drawn again once the routing is done.
 set block [ord::get_db_block]
+set fills [$block getFills]
+puts "eco: [llength $fills] metal fill shapes removed"
+foreach fill $fills {
+  odb::dbFill_destroy $fill
+}
+
+# cells before the repair
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# clock pin slew
+# Sign-off bounds clock pin slew at 150 ps at the typical corner, and repair leaves clock nets
+# alone. On partition-36's routed clock nets the slow corner's slew was 1.51 times the typical
+# one, so a clock buffer whose loads see more than 0.21 ns at the slow corner is made one size
+# larger (partition-36: 64 clock pins over 150 ps at typical, up to 191 ps).
+set clock_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_resized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set size [lsearch $clock_sizes [[$inst getMaster] getName]]
+  if {$size < 0 || $size == [llength $clock_sizes] - 1} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  if {$worst > 0.21} {
+    $inst swapMaster [[ord::get_db] findMaster [lindex $clock_sizes [expr {$size + 1}]]]
+    incr clock_resized
+  }
+}
+puts "eco: $clock_resized clock buffers made one size larger"
+
+# fixed registers keep their cells
+# The capture registers stand fixed at the snapshot macros' output pins. Resized, three of them
+# left their rows, and legalization stopped (DPL-0004 in partition-36's third ECO).
+set fixed 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && [[$inst getMaster] getType] eq "CORE"} {
+    set_dont_touch [get_cells [$inst getName]]
+    incr fixed
+  }
+}
+puts "eco: $fixed fixed cells kept"
+
+# global routes for every net
+# With only the base's extraction read, repair timed the nets that it created on no wire at
+# all: the ECO on partition-36 reached +0.194 ns that way, and -1.33 ns once routed, behind new
+# buf_1 fanout buffers driving 0.29 pF. The design is routed globally again, and every net, old
+# or new, is timed on its global route while repair edits it.
 remove_fillers
+foreach hook {FASTROUTE_TCL PRE_GLOBAL_ROUTE_TCL} {
+  if {[env_var_exists_and_non_empty $hook]} {
+    source $::env($hook)
+  }
+}
+global_route -congestion_iterations 30 -allow_congestion
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
 global_route -start_incremental
 
-# repair on extracted parasitics
+# repair on global routes
+# The base's SDC holds scan_mode low, and repair_design skips a constant net, so the case
+# analysis is lifted for this repair, as after the tree (partition-36's ECO left 33 test-enable
+# pins of gate clones at 2.63 ns of slew).
+foreach port [get_ports -quiet {scan_mode scan_en}] {
+  unset_case_analysis $port
+}
 repair_design_helper
+read_sdc $base/6_final.sdc
+set_propagated_clock [all_clocks]
 repair_timing_helper -setup
 repair_timing_helper -hold
 
@@ -82,6 +159,9 @@ if {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] && [repair_anten
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
+if {$::env(USE_FILL)} {
+  density_fill -rules $::env(FILL_CONFIG)
+}
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

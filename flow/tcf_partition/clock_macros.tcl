@@ -30,8 +30,10 @@ proc is_buffer {master} {
   return [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
 }
 
+# Only a macro's port A counts: the top's FIFO macros take port B on the link clock, and the
+# partitions, which the top sees as blocks too, have no A_CLK.
 foreach macro [$block getInsts] {
-  if {[[$macro getMaster] getType] ne "BLOCK"} {
+  if {[[$macro getMaster] getType] ne "BLOCK" || [$macro findITerm A_CLK] eq "NULL"} {
     continue
   }
   set clock_pin [$macro findITerm A_CLK]
@@ -45,7 +47,8 @@ foreach macro [$block getInsts] {
   set registers [dict create]
   set nets {}
   foreach iterm [$macro getITerms] {
-    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL" && $iterm ne $clock_pin} {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL" && $iterm ne $clock_pin &&
+        [string match A_* [[$iterm getMTerm] getName]]} {
       lappend nets [list [$iterm getNet] [$iterm isOutputSignal]]
     }
   }

@@ -1,10 +1,10 @@
-# the stream pins moved to the east end of the north edge, far from the
+# the stream pins moved to the west end of the north edge, far from the
 # derandomizer macros; the floorplan check must fail on this copy
 read_db $::env(FLOORPLAN_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set x [expr {[$die xMax] / double($dbu) - 200.0}]
+set x [expr {[$die xMin] / double($dbu) + 200.0}]
 foreach bterm [$block getBTerms] {
   if {![string match link_* [$bterm getName]]} {
     continue
