@@ -40,3 +40,30 @@ The worst setup path runs from ``write_bank`` (``sdfrbpq_1`` driving 234 fF, 1.2
 The 64 clock pins over 150 ps at typical (sign-off counts 46 register pins) lie behind leaf and tap buffers whose routed nets are longer than placement estimated. On partition-36's routed nets the slow corner's clock pin slew is 1.51 times the typical one, so the ECO stage makes each clock buffer whose loads see more than 0.21 ns at the slow corner one size larger (23 buffers).
 
 ``make clock-report`` on partition-36 (routed, slow corner): insertion 2.189 to 2.580 ns (mean 2.374 ns), register spread 0.391 ns, macro leads 0.383 to 0.458 ns, 689 gates (217 RTL gates, 472 clones), 300 buffers above the gates, no delay cells on clock nets below the gates, worst clock pin slew 191 ps at typical. The insertion bound of 2.5 ns, the spread of 0.3 ns and the slew of 150 ps are missed.
+
+ECO stage on partition-36
+-------------------------
+
+``make partition-eco`` repairs partition-36's routed database, routes what changed again and fills, as the flow variant ``eco``; sign-off, the views and the project's scripts read its result. Each attempt changed ``flow/common/eco.tcl`` or its margins at the cause the one before showed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Change
+     - Result
+   * - 1
+     - repair on the base's extraction, 0.3 ns setup margin, 40% slew margin
+     - stopped during routing when the next cause was found; the repaired nets had no parasitics of their own
+   * - 2
+     - every net timed on a fresh global route, 23 clock buffers over 0.21 ns of slow-corner slew one size larger
+     - flow report -0.26 ns (42 endpoints), no slew or capacitance miss; sign-off: clocks pass, setup -0.773 ns (38 endpoints, ``u_engine/token[14]`` through an ``inv_1`` driving 229 fF), 1 antenna net, 33 test-enable slews at 2.63 ns, and 140 shorts of new wires through the base's metal fill
+   * - 3
+     - metal fill taken off before routing and drawn again after it, test-enable nets repaired with the case analysis lifted, margins 60% on slew and 30% on capacitance
+     - legalization stopped: three resized capture registers, fixed at the macros' output pins, left their rows (DPL-0004)
+   * - 4
+     - fixed cells marked dont_touch
+     - repair stopped on a net at such a cell (RSZ-3006)
+   * - 5
+     - fixed cells get their own cells back after the repair (45 of them)
+     - 626 new or resized cells, 1,346 nets routed again, 0 router violations after the antenna round; flow report: setup met, 1 hold endpoint, no slew or capacitance miss, 2 fanout misses

@@ -474,3 +474,30 @@ Timing is at the slow corner, with ideal clocks up to placement, with the tree f
      - --
      - --
      - partition_closure.rst
+   * - top-16 to top-19
+     - top placement on the revised die with column and centre fences, strip of 80 and 85 rows, and trials with the derandomizer macros at the strip's east end; global route before the tree on provisional partition views
+     - --
+     - --
+     - --
+     - 38,066; 19,310; 11,996; 35
+     - --
+     - --
+     - top_floorplan.rst
+   * - top-20
+     - routed to GDS on the east arrangement with the top's own core clock tree, on partition-36's views; 0 router violations, 0 antenna violations; sign-off's checks of layout and timing only: routing, antenna, clocks, IR and sdc pass, setup and electrical open
+     - -2.028
+     - -85
+     - +0.004
+     - 0
+     - 0
+     - 497,401
+     - top_floorplan.rst
+   * - top-20 ECO
+     - repair on fresh global routes and routed again: the global routes read +0.001 ns where the top's extraction read -1.412 ns, so repair did little; flow report -1.46 ns, 42 slew misses; not signed off
+     - -1.46
+     - -31.60
+     - 8 misses
+     - --
+     - 0
+     - --
+     - top_floorplan.rst

@@ -82,3 +82,5 @@ Top-20 is the east arrangement in the committed scripts, on partition-36's views
 - Detailed route: 15 min 47 s, 0 violations, 0 antenna violations.
 - Clock, routed: partition clock pins 1.524 to 1.545 ns, top registers 3.698 to 4.166 ns (mean 3.980 ns against a target of 3.909 ns, spread 0.468 ns), FIFO ``A_CLK`` leads 0.246 and 0.328 ns, clock pin slew 104 ps at typical; 222 gates (120 RTL gates, 102 clones), a chain of 12 ``buf_2`` at the root of the top's branch.
 - ``signoff run`` with the checks of layout and timing only (not drc, lvs, bench, mutants, gatesim or power): routing, antenna, clocks, grid, structure, crossings, constrained, exceptions and sdc pass. Setup -2.028 ns (158 of 9,525 endpoints, 85 ns in all) from ``u_packer/gen_group[1].mask_new[7]`` to ``u_packer/select[3]``, on nets of 730 to 1,245 um driven by small cells, which repair at global route did not buffer. Electrical: the ``ram_write_data`` nets (one gate driving both macros' inputs about 1,245 um apart, up to 3.97 ns of slew), capacitance at packer group registers (329.9 fF), and 39 ``scan_out`` ports without a buffer after their gate, which ``flow/common/scan_out_gate.tcl`` now adds. Not rebuilt since.
+
+``make top-eco`` on top-20 (the partition ECO stage's script, with the top's layer reserves and without its antenna-diode hook) read +0.001 ns of setup on a fresh global route against -1.412 ns on the top's own extraction, so its repair touched 111 cells; routed again, the flow's report gave -1.46 ns, 42 slew and 5 capacitance misses and 8 hold endpoints. At the top the global routes underestimate the long strip nets, so the top's ECO needs the extraction for the nets it keeps. Not signed off.

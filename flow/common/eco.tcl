@@ -68,18 +68,6 @@ foreach net [$block getNets] {
 }
 puts "eco: $clock_resized clock buffers made one size larger"
 
-# fixed registers keep their cells
-# The capture registers stand fixed at the snapshot macros' output pins. Resized, three of them
-# left their rows, and legalization stopped (DPL-0004 in partition-36's third ECO).
-set fixed 0
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && [[$inst getMaster] getType] eq "CORE"} {
-    set_dont_touch [get_cells [$inst getName]]
-    incr fixed
-  }
-}
-puts "eco: $fixed fixed cells kept"
-
 # global routes for every net
 # With only the base's extraction read, repair timed the nets that it created on no wire at
 # all: the ECO on partition-36 reached +0.194 ns that way, and -1.33 ns once routed, behind new
@@ -108,6 +96,23 @@ read_sdc $base/6_final.sdc
 set_propagated_clock [all_clocks]
 repair_timing_helper -setup
 repair_timing_helper -hold
+
+# fixed registers keep their cells
+# The capture registers stand fixed at the snapshot macros' output pins. Resized, three of them
+# left their rows and legalization stopped (DPL-0004); marked dont_touch, they stopped repair
+# on their nets (RSZ-3006). They get their own cells back after the repair.
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && [dict exists $before $name]} {
+    set master [lindex [dict get $before $name] 0]
+    if {[[$inst getMaster] getName] ne $master} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr restored
+    }
+  }
+}
+puts "eco: $restored fixed cells given their own cells back"
 
 # only new and resized cells move in legalization
 set changed {}
@@ -165,3 +170,5 @@ if {$::env(USE_FILL)} {
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# the final report writes no SDC of its own here, and a second round and the hand-off read it
+orfs_write_sdc $::env(RESULTS_DIR)/6_final.sdc
