@@ -10,12 +10,11 @@ FLOW_WORK := $(BUILD)/flow
 # under make -j it can run synthesis twice at once on the same files.
 ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) KIT_DIR=$(KIT_DIR)
 PARTITION_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/tcf_partition/config.mk
-TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/adare_tcf/config.mk PARTITION_VIEWS=$(FLOW_WORK)/results/ihp-sg13g2/tcf_partition/eco2
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/adare_tcf/config.mk PARTITION_VIEWS=$(FLOW_WORK)/results/ihp-sg13g2/tcf_partition/eco
 PARTITION_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tcf_partition/base
 TOP_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/adare_tcf/base
 # the partition as signed off: the routed database after the ECO stage, with its views
-PARTITION_ECO1 = $(FLOW_WORK)/results/ihp-sg13g2/tcf_partition/eco
-PARTITION_FINAL = $(FLOW_WORK)/results/ihp-sg13g2/tcf_partition/eco2
+PARTITION_FINAL = $(FLOW_WORK)/results/ihp-sg13g2/tcf_partition/eco
 PARTITION_VIEWS = $(PARTITION_FINAL)/tcf_partition.lef \
   $(addprefix $(PARTITION_FINAL)/tcf_partition_,slow.lib fast.lib typ.lib)
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
@@ -51,13 +50,9 @@ partition-final: kit
 # setup slack, 60% under the slew limit and 30% under the capacitance limit. At 40% and 20% the
 # ECO left an inv_1 driving 229 fF at 1.49 ns and sign-off read -0.773 ns.
 ECO_MARGINS = SETUP_SLACK_MARGIN=0.4 SLEW_MARGIN=60 CAP_MARGIN=30
-# Two rounds: partition-36's first round left 7 endpoints at up to -0.232 ns and 2 antenna nets
-# in sign-off, on the cells and wires that the round itself had added.
 partition-eco:
 	$(PARTITION_FLOW) FLOW_VARIANT=eco ECO_BASE_RESULTS=$(PARTITION_RESULTS) $(ECO_MARGINS) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl run
 	$(PARTITION_FLOW) FLOW_VARIANT=eco $(ECO_MARGINS) do-6_report do-gds
-	$(PARTITION_FLOW) FLOW_VARIANT=eco2 ECO_BASE_RESULTS=$(PARTITION_ECO1) $(ECO_MARGINS) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl run
-	$(PARTITION_FLOW) FLOW_VARIANT=eco2 $(ECO_MARGINS) do-6_report do-gds
 
 # the top's global-route hook also places the partitions' antenna diodes, which the routed
 # database has already, so its ECO takes the layer reserves alone

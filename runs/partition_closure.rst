@@ -67,3 +67,23 @@ ECO stage on partition-36
    * - 5
      - fixed cells get their own cells back after the repair (45 of them)
      - 626 new or resized cells, 1,346 nets routed again, 0 router violations after the antenna round; flow report: setup met, 1 hold endpoint, no slew or capacitance miss, 2 fanout misses
+   * - 6 (a second round on attempt 5)
+     - the same script on attempt 5's result
+     - stopped when timing the fresh global routes: no tree could be built for one net (RSZ-0074)
+   * - 7 (a second round on attempt 5)
+     - the second round times on attempt 5's extraction, as attempt 1 did
+     - 317 new or resized cells, 820 nets routed again, 0 router violations; flow report -0.25 ns (6 endpoints), 3 slew and 1 capacitance misses, worse than the first round, whose new wires it timed without parasitics. Not taken: the ECO stage stays one round, and attempt 5 is the partition's final database
+
+Sign-off of attempt 5 (``signoff run signoff/tcf_partition.toml`` on the first round's database): DRC, LVS, routing, clocks (clock pin slew and port skew), electrical, hold, IR drop, equivalence, crossings, gate-level simulation, power and mutants pass. Open: setup -0.23222 ns (7 of 15,019 endpoints, 0.6773 ns in all), ``u_engine/busy`` to ``u_adapt/u_lane_control/u_gate_data/u_cell/GATE``, and 2 antenna nets (worst ratio 281.95 on ``net154`` into ``u_snapshot_a1``'s ``A_BIST_ADDR[3]``). The run failed also on the then stale pending rows for clocks and electrical, since removed, and on its record against partition-33's figures.
+
+``make signoff-partition`` on attempt 5's database, recorded in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   OPEN  antenna      2 nets over the antenna ratio, worst 281.95 (net154 on Metal4 into u_snapshot_a1/u_macro/A_BIST_ADDR[3])
+   OPEN  slack        setup/func/slow_1p08V_125C: -0.23222 ns, u_engine/busy$_DFF_PN0_/Q to
+                      u_adapt/u_lane_control/u_gate_data/u_cell/GATE; 7 of 15019 endpoints miss
+   PASS  drc, lvs, routing, clocks, electrical, corners, parasitics, crossings, equiv, rtl, gatesim, power, ir, mutants, goals
+   SIGNOFF OPEN tcf_partition (not signed off): 27 passed; open: antenna, slack
+
+Cell area 830,020 um2, power 24.147 mW at full load.

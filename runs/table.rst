@@ -501,3 +501,12 @@ Timing is at the slow corner, with ideal clocks up to placement, with the tree f
      - 0
      - --
      - top_floorplan.rst
+   * - partition-36 ECO
+     - partition-36 after one round of the ECO stage (attempt 5 of runs/partition_closure.rst); sign-off SIGNOFF OPEN: DRC, LVS, routing, clocks, electrical pass, 2 antenna nets and 7 setup endpoints open; a second round was tried and not taken
+     - -0.232
+     - -0.68
+     - met
+     - --
+     - 0
+     - 830,020
+     - partition_closure.rst

@@ -13,9 +13,9 @@ extra_rules = false
 
 [[macro]]
 name = "tcf_partition"
-lef = "build/flow/results/ihp-sg13g2/tcf_partition/eco2/tcf_partition.lef"
-gds = "build/flow/results/ihp-sg13g2/tcf_partition/eco2/6_final.gds"
-lib = { slow = "build/flow/results/ihp-sg13g2/tcf_partition/eco2/tcf_partition_slow.lib", typical = "build/flow/results/ihp-sg13g2/tcf_partition/eco2/tcf_partition_typ.lib", fast = "build/flow/results/ihp-sg13g2/tcf_partition/eco2/tcf_partition_fast.lib" }
+lef = "build/flow/results/ihp-sg13g2/tcf_partition/eco/tcf_partition.lef"
+gds = "build/flow/results/ihp-sg13g2/tcf_partition/eco/6_final.gds"
+lib = { slow = "build/flow/results/ihp-sg13g2/tcf_partition/eco/tcf_partition_slow.lib", typical = "build/flow/results/ihp-sg13g2/tcf_partition/eco/tcf_partition_typ.lib", fast = "build/flow/results/ihp-sg13g2/tcf_partition/eco/tcf_partition_fast.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
