@@ -359,11 +359,14 @@ ci:
 # Sign-off's mutant proofs stop at a time limit, and the top's score sits at its bound with
 # one mutant proved equivalent only when its proof ends in time (about 8 s of its 15 s under
 # no other load, cut off beside the flow's placement), so these runs have the machine alone.
+# The proofs are limited in CPU time, which grows when they share cores with each other: with
+# every core in use the top's score fell to 83.3% on a clean clone of commit 1bb6610 with the
+# machine otherwise idle, and passed on commit bb2f02c. The top's run uses four cores.
 ci-signoff-function: kit
 	mkdir -p $(CI)
 	signoff run signoff/tcf_partition.toml --only lock,design,bench,coverage,mutants --out $(CI)/partition
 	touch $(CI)/partition_function.pass
-	signoff run signoff/adare_tcf.toml --only lock,design,bench,coverage,mutants --out $(CI)/top
+	signoff run signoff/adare_tcf.toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI)/top
 	touch $(CI)/top_function.pass
 
 ci-function: kit
