@@ -10,11 +10,12 @@ FLOW_WORK := $(BUILD)/flow
 # under make -j it can run synthesis twice at once on the same files.
 ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) KIT_DIR=$(KIT_DIR)
 PARTITION_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/tcf_partition/config.mk
-TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/adare_tcf/config.mk PARTITION_VIEWS=$(FLOW_WORK)/results/ihp-sg13g2/tcf_partition/eco
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/adare_tcf/config.mk PARTITION_VIEWS=$(PARTITION_FINAL)
 PARTITION_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tcf_partition/base
 TOP_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/adare_tcf/base
+TOP_FINAL = $(FLOW_WORK)/results/ihp-sg13g2/adare_tcf/eco
 # the partition as signed off: the routed database after the ECO stage, with its views
-PARTITION_FINAL = $(FLOW_WORK)/results/ihp-sg13g2/tcf_partition/eco
+PARTITION_FINAL = $(FLOW_WORK)/results/ihp-sg13g2/tcf_partition/sized
 PARTITION_VIEWS = $(PARTITION_FINAL)/tcf_partition.lef \
   $(addprefix $(PARTITION_FINAL)/tcf_partition_,slow.lib fast.lib typ.lib)
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
@@ -54,12 +55,32 @@ partition-eco:
 	$(PARTITION_FLOW) FLOW_VARIANT=eco ECO_BASE_RESULTS=$(PARTITION_RESULTS) $(ECO_MARGINS) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl run
 	$(PARTITION_FLOW) FLOW_VARIANT=eco $(ECO_MARGINS) do-6_report do-gds
 
-# the top's global-route hook also places the partitions' antenna diodes, which the routed
-# database has already, so its ECO takes the layer reserves alone
-top-eco:
-	$(TOP_FLOW) FLOW_VARIANT=eco ECO_BASE_RESULTS=$(TOP_RESULTS) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/adare_tcf/fastroute.tcl $(ECO_MARGINS) \
+# A sizing round on sign-off's own extraction of the ECO result: cells are swapped, never added,
+# so that every net keeps its extracted wire. Written as the variant sized, which sign-off,
+# the views and the hand-off read.
+PARTITION_ECO_PARASITICS = $(BUILD)/signoff/tcf_partition_eco_parasitics
+.PHONY: partition-sizing
+partition-sizing:
+	signoff run signoff/tcf_partition.toml -j $(NUM_CORES) -D partition_result=eco --only parasitics \
+	  --out $(PARTITION_ECO_PARASITICS)
+	$(PARTITION_FLOW) FLOW_VARIANT=sized ECO_BASE_RESULTS=$(FLOW_WORK)/results/ihp-sg13g2/tcf_partition/eco \
+	  ECO_SPEF_DIR=$(PARTITION_ECO_PARASITICS)/parasitics ECO_SIZING_ONLY=1 SETUP_SLACK_MARGIN=0.05 MAX_REPAIR_ANTENNAS_ITER_DRT=4 \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl run
-	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	$(PARTITION_FLOW) FLOW_VARIANT=sized do-6_report do-gds
+
+# The top's ECO reads sign-off's extraction of the routed top over global-route estimates:
+# the flow's estimates read top-20 at -0.02 ns where sign-off read -2.03 ns, since the strip's
+# long nets route about a quarter longer than estimated. The top's global-route hook also
+# places the partitions' antenna diodes, which the routed database has already, so the ECO
+# takes the layer reserves alone.
+TOP_BASE_PARASITICS = $(BUILD)/signoff/adare_tcf_base_parasitics
+TOP_ECO_MARGINS = SETUP_SLACK_MARGIN=0.1 SLEW_MARGIN=30 CAP_MARGIN=20
+top-eco:
+	signoff run signoff/adare_tcf.toml -j $(NUM_CORES) -D top_result=base --only parasitics --out $(TOP_BASE_PARASITICS)
+	$(TOP_FLOW) FLOW_VARIANT=eco ECO_BASE_RESULTS=$(TOP_RESULTS) ECO_SPEF_DIR=$(TOP_BASE_PARASITICS)/parasitics \
+	  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/adare_tcf/fastroute.tcl $(TOP_ECO_MARGINS) MAX_REPAIR_ANTENNAS_ITER_DRT=4 \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl run
+	$(TOP_FLOW) FLOW_VARIANT=eco $(TOP_ECO_MARGINS) do-6_report do-gds
 
 # one corner a session, or every view gets the slow clock-to-output
 SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -176,7 +197,7 @@ scan-shift:
 	scripts/scan_shift.sh $(PARTITION_FINAL)/6_final.odb $(BUILD)/scan_shift/tcf_partition
 
 scan-shift-top:
-	SCAN_MACRO_DBS=$(PARTITION_FINAL)/6_final.odb scripts/scan_shift.sh $(TOP_RESULTS)/6_final.odb $(BUILD)/scan_shift/adare_tcf
+	SCAN_MACRO_DBS=$(PARTITION_FINAL)/6_final.odb scripts/scan_shift.sh $(TOP_FINAL)/6_final.odb $(BUILD)/scan_shift/adare_tcf
 
 # shift simulation seen failing on copies of the routed partition, each shifted against the
 # good database's lengths: one chain cut, two chains' scan inputs swapped, one clock gate
@@ -202,8 +223,8 @@ clock-report:
 	  REPORT_SDC=constraints/tcf_partition.sdc REPORT_SPEF=$(PARTITION_FINAL)/6_final.spef $(OPENROAD) scripts/clock_report.tcl
 	REPORT_LIBS="$(KIT_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(DERAND_LIB)_slow_1p08V_125C.lib $(PARTITION_FINAL)/tcf_partition_slow.lib" \
 	  REPORT_TYP_LIBS="$(KIT_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(DERAND_LIB)_typ_1p20V_25C.lib $(PARTITION_FINAL)/tcf_partition_typ.lib" \
-	  REPORT_CLOCKS=core_clk REPORT_DB=$(TOP_RESULTS)/6_final.odb REPORT_SDC=constraints/adare_tcf.sdc \
-	  REPORT_SPEF=$(TOP_RESULTS)/6_final.spef $(OPENROAD) scripts/clock_report.tcl
+	  REPORT_CLOCKS=core_clk REPORT_DB=$(TOP_FINAL)/6_final.odb REPORT_SDC=constraints/adare_tcf.sdc \
+	  REPORT_SPEF=$(TOP_FINAL)/6_final.spef $(OPENROAD) scripts/clock_report.tcl
 
 # the partition's tree as built, before routing
 clock-report-cts:
@@ -224,14 +245,17 @@ clock-report-tree-case:
 	  REPORT_DB=$(FLOW_WORK)/cases/clock_register_ungated.odb REPORT_SDC=constraints/tcf_partition.sdc \
 	  $(OPENROAD) scripts/clock_report.tcl || status=$$?; test $$status -eq 1
 
-# gated clocks quiet while acquisition is stopped, in every bench run, and the check failing with
-# the partition's adaptation enable held high
+# gated clocks quiet while acquisition is stopped and the top's watched registers at their reset
+# values while a reset is asserted, with the packer's write window as the frames set it, in every
+# bench run; the checks failing with the partition's adaptation enable held high, and with each
+# net of tests/cases/mutants/cases.txt held
 .PHONY: idle-check idle-check-case
 idle-check:
 	tb/idle_check.sh $(BUILD)/idle_check
 
 idle-check-case:
 	tests/cases/idle_gate_open.sh $(BUILD)/idle_check/case
+	tests/cases/mutants/run_cases.sh $(BUILD)/idle_check/mutants
 
 # four-state simulation: no control output unknown after reset, and the check failing on
 # a copy of the capture stage with one reset removed
@@ -259,7 +283,7 @@ reset-tests-case:
 # deck's metal1_pin_Offgrid rule on the project's own shapes.
 .PHONY: offgrid-check offgrid-case
 offgrid-check:
-	klayout -b -r scripts/check_offgrid_macros.py -rd gds=$(TOP_RESULTS)/6_final.gds -rd top=adare_tcf
+	klayout -b -r scripts/check_offgrid_macros.py -rd gds=$(TOP_FINAL)/6_final.gds -rd top=adare_tcf
 
 offgrid-case:
 	klayout -b -r tests/cases/offgrid_case.py -rd out=$(BUILD)/cases/offgrid
@@ -413,9 +437,9 @@ handoff:
 	mkdir -p $(HANDOFF)/tcf_partition $(HANDOFF)/adare_tcf
 	cp $(PARTITION_FINAL)/6_final.gds $(PARTITION_FINAL)/6_final.v $(PARTITION_FINAL)/6_final.spef \
 	  $(PARTITION_FINAL)/6_final.sdc $(PARTITION_VIEWS) $(HANDOFF)/tcf_partition/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
-	  $(TOP_RESULTS)/6_final.sdc $(HANDOFF)/adare_tcf/
-	$(MAKE) census CENSUS_NETLISTS="$(PARTITION_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.v $(PARTITION_FINAL)/6_final.v $(TOP_RESULTS)/6_final.v"
+	cp $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef \
+	  $(TOP_FINAL)/6_final.sdc $(HANDOFF)/adare_tcf/
+	$(MAKE) census CENSUS_NETLISTS="$(PARTITION_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.v $(PARTITION_FINAL)/6_final.v $(TOP_FINAL)/6_final.v"
 
 # the whole sign-off: both levels rebuilt to GDS, the command on each level and mode, and the
 # project's own scripts; every step runs, and the target fails if any of them failed
@@ -425,8 +449,10 @@ SIGNOFF_STEPS = signoff-partition signoff-partition-idle signoff-top signoff-top
 signoff:
 	$(MAKE) partition-final
 	$(MAKE) partition-eco
+	$(MAKE) partition-sizing
 	$(MAKE) abstract
 	$(MAKE) top-final
+	$(MAKE) top-eco
 	status=0; for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) $$step || { echo "sign-off step failed: $$step"; status=1; }; \
 	done; exit $$status

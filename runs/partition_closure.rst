@@ -87,3 +87,20 @@ Sign-off of attempt 5 (``signoff run signoff/tcf_partition.toml`` on the first r
    SIGNOFF OPEN tcf_partition (not signed off): 27 passed; open: antenna, slack
 
 Cell area 830,020 um2, power 24.147 mW at full load.
+
+Sizing round on sign-off's extraction
+-------------------------------------
+
+``make partition-sizing`` runs ``signoff run signoff/tcf_partition.toml -D partition_result=eco --only parasitics`` on the ECO stage's result, and then ``flow/common/eco.tcl`` with ``ECO_SPEF_DIR`` and ``ECO_SIZING_ONLY=1`` as the flow variant ``sized``. The round reads sign-off's own extraction, one file a corner, and only swaps cells, so that every net keeps the wire that sign-off extracted and repair times what sign-off times. The flow's extraction had read the ECO result at +0.07 ns where sign-off read -0.232 ns.
+
+The open path ran through ``buf_1`` fanout buffers and an ``inv_1`` driving 147 to 182 fF (0.90 to 0.93 ns each). In the round's session, which reads the flow's SDC, the base read -0.321 ns setup and -0.018 ns hold. Repair, limited to larger cells with 0.05 ns of setup margin, found 88 endpoints and resized 19 cells to +0.060 ns. The clock-slew step made 15 clock buffers one size larger. 34 cells changed, 79 nets were routed again, and the antenna loop, which now repeats check, diodes and routing until no net is over the ratio, found 3 nets in its first pass and none after it. The flow's final report reads +0.24 ns setup.
+
+``make signoff-partition`` on the sizing round's result, recorded in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  antenna, slack (setup +0.21557 ns slow, hold +0.025963 ns)
+   PASS  drc, lvs, routing, clocks, electrical, corners, parasitics, crossings, equiv, rtl, gatesim, power, ir, mutants, goals
+   SIGNOFF PASS tcf_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Cell area 830,210 um2, power 24.157 mW at full load, 43,102 timed endpoints.

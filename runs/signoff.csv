@@ -20,16 +20,16 @@ tcf_partition,bench_adapt_pass_cycles,6144
 tcf_partition,bench_frame_cycles,28
 tcf_partition,bench_latency_max_cycles,7
 tcf_partition,bench_latency_min_cycles,7
-tcf_partition,cell_area_um2,830023
+tcf_partition,cell_area_um2,830206
 tcf_partition,core_area_um2,1.89365e+06
 tcf_partition,die_area_um2,1.9183e+06
 tcf_partition,excepted_endpoints,0
 tcf_partition,exceptions,4
-tcf_partition,hold_slack_ns,0.027053
+tcf_partition,hold_slack_ns,0.025963
 tcf_partition,latency_spread_cycles,0
 tcf_partition,period_ns,7.272
-tcf_partition,power_mw,24.1471
-tcf_partition,setup_slack_ns,-0.232222
+tcf_partition,power_mw,24.1569
+tcf_partition,setup_slack_ns,0.215567
 tcf_partition,synth_cells,41586
 tcf_partition,timed_endpoints,43102
-tcf_partition,wire_length_um,4.40843e+06
+tcf_partition,wire_length_um,4.4085e+06

@@ -1,10 +1,16 @@
 include = "signoff/adare_tcf.limits.toml"
 design = "designs/adare_tcf.json"
 
+# the top's closure ends in an ECO on sign-off's extraction of the routed top, read from the
+# flow's result with -D top_result=base
+[vars]
+partition_result = "sized"
+top_result = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/adare_tcf/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/adare_tcf/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/adare_tcf/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/adare_tcf/$top_result/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/adare_tcf/$top_result/6_final.gds"
 
 # The kit's extra DRC rules are left out, as a release run leaves them out above 10,000 cells:
 # on top-9 they ran for over 100 minutes without ending, against about 75 for the main rules.
@@ -13,9 +19,9 @@ extra_rules = false
 
 [[macro]]
 name = "tcf_partition"
-lef = "build/flow/results/ihp-sg13g2/tcf_partition/eco/tcf_partition.lef"
-gds = "build/flow/results/ihp-sg13g2/tcf_partition/eco/6_final.gds"
-lib = { slow = "build/flow/results/ihp-sg13g2/tcf_partition/eco/tcf_partition_slow.lib", typical = "build/flow/results/ihp-sg13g2/tcf_partition/eco/tcf_partition_typ.lib", fast = "build/flow/results/ihp-sg13g2/tcf_partition/eco/tcf_partition_fast.lib" }
+lef = "build/flow/results/ihp-sg13g2/tcf_partition/$partition_result/tcf_partition.lef"
+gds = "build/flow/results/ihp-sg13g2/tcf_partition/$partition_result/6_final.gds"
+lib = { slow = "build/flow/results/ihp-sg13g2/tcf_partition/$partition_result/tcf_partition_slow.lib", typical = "build/flow/results/ihp-sg13g2/tcf_partition/$partition_result/tcf_partition_typ.lib", fast = "build/flow/results/ihp-sg13g2/tcf_partition/$partition_result/tcf_partition_fast.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

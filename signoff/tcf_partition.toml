@@ -1,10 +1,15 @@
 include = "signoff/tcf_partition.limits.toml"
 design = "designs/tcf_partition.json"
 
+# the partition's closure ends in a sizing round on sign-off's extraction of its ECO result;
+# that extraction is read from the ECO result with -D partition_result=eco
+[vars]
+partition_result = "sized"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/tcf_partition/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/tcf_partition/eco/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/tcf_partition/eco/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/tcf_partition/$partition_result/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/tcf_partition/$partition_result/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -7,8 +7,27 @@ read_db $base/6_final.odb
 read_sdc $base/6_final.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $base/6_final.spef
+
+# extraction
+# A round on sign-off's own extraction of the base reads it one file a corner, since the
+# flow's extraction read partition-36's ECO result at +0.07 ns where sign-off read -0.232 ns,
+# and top-20 at -1.41 ns where sign-off read -2.03 ns.
+set extracted [env_var_exists_and_non_empty ECO_SPEF_DIR]
+set sizing [env_var_equals ECO_SIZING_ONLY 1]
+proc read_extraction {} {
+  foreach corner $::env(CORNERS) {
+    set spef [lindex [glob $::env(ECO_SPEF_DIR)/${corner}_*.spef] 0]
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    read_spef -corner $corner $spef
+    sta::set_path_divider /
+  }
+}
+if {$extracted} {
+  read_extraction
+} else {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $base/6_final.spef
+  }
 }
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -71,31 +90,47 @@ puts "eco: $clock_resized clock buffers made one size larger"
 # global routes for every net
 # With only the base's extraction read, repair timed the nets that it created on no wire at
 # all: the ECO on partition-36 reached +0.194 ns that way, and -1.33 ns once routed, behind new
-# buf_1 fanout buffers driving 0.29 pF. The design is routed globally again, and every net, old
-# or new, is timed on its global route while repair edits it.
+# buf_1 fanout buffers driving 0.29 pF. The design is routed globally again, and every net
+# is timed on its global route while repair edits it. A round on sign-off's extraction then
+# reads that extraction over the estimate, so that only the nets that repair makes or changes
+# are timed on their global routes (top-20: -2.145 ns read, +0.003 ns after repair, with new
+# nets of 17 to 245 fF). A sizing round makes no net and routes nothing globally.
 remove_fillers
 foreach hook {FASTROUTE_TCL PRE_GLOBAL_ROUTE_TCL} {
   if {[env_var_exists_and_non_empty $hook]} {
     source $::env($hook)
   }
 }
-global_route -congestion_iterations 30 -allow_congestion
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
+if {!$sizing} {
+  global_route -congestion_iterations 30 -allow_congestion
+  estimate_parasitics -global_routing
+  if {$extracted} {
+    read_extraction
+  }
+  report_worst_slack -max -digits 3
+}
 global_route -start_incremental
 
-# repair on global routes
+# repair
 # The base's SDC holds scan_mode low, and repair_design skips a constant net, so the case
 # analysis is lifted for this repair, as after the tree (partition-36's ECO left 33 test-enable
-# pins of gate clones at 2.63 ns of slew).
-foreach port [get_ports -quiet {scan_mode scan_en}] {
-  unset_case_analysis $port
+# pins of gate clones at 2.63 ns of slew). A sizing round only swaps cells, so that every net
+# keeps its extracted wire and repair times what sign-off times.
+if {$sizing} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering -skip_gate_cloning \
+    -skip_pin_swap -skip_buffer_removal -skip_last_gasp -verbose
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+} else {
+  foreach port [get_ports -quiet {scan_mode scan_en}] {
+    unset_case_analysis $port
+  }
+  repair_design_helper
+  read_sdc $base/6_final.sdc
+  set_propagated_clock [all_clocks]
+  repair_timing_helper -setup
+  repair_timing_helper -hold
 }
-repair_design_helper
-read_sdc $base/6_final.sdc
-set_propagated_clock [all_clocks]
-repair_timing_helper -setup
-repair_timing_helper -hold
 
 # fixed registers keep their cells
 # The capture registers stand fixed at the snapshot macros' output pins. Resized, three of them
@@ -156,8 +191,19 @@ set droute_args {}
 append_env_var droute_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -verbose 1 {*}$droute_args
-if {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] && [repair_antennas]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 {*}$droute_args
+
+# antenna repair
+# Rerouted nets can break the antenna rule again after a round of diodes: partition-36's ECO
+# ended with 2 nets over it after one round, so repair and routing repeat until none is left.
+if {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+  for {set round 1} {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
+    if {![check_antennas]} {
+      break
+    }
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 {*}$droute_args
+  }
+  check_antennas
 }
 
 # fill and supplies
