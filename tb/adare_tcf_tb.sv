@@ -132,6 +132,23 @@ module adare_tcf_tb;
   initial force `IDLE_FORCE_OPEN = 1'b1;
 `endif
 
+  // failing cases of the idle check's gate and register state checks: the nets that the build
+  // names, forced when a run asks for it
+`ifdef IDLE_CASES
+  initial begin
+    if ($test$plusargs("case_stream_open"))
+      force `IDLE_CASE_STREAM = 1'b1;
+    if ($test$plusargs("case_test_enable_high"))
+      force `IDLE_CASE_TEST_ENABLE = 1'b1;
+    if ($test$plusargs("case_hold_kept"))
+      force `IDLE_CASE_HOLD = 1'b1;
+    if ($test$plusargs("case_group_kept"))
+      force `IDLE_CASE_GROUP = 1'b1;
+    if ($test$plusargs("case_window_open"))
+      force `IDLE_CASE_WINDOW = 1'b1;
+  end
+`endif
+
   // failing cases of the reset tests: the nets that the build names, forced when a run asks for it
 `ifdef RESET_CASES
   initial begin
@@ -862,7 +879,9 @@ module adare_tcf_tb;
   // power-up reset
   // The first pulse brings every reset synchronizer's output high, so that the second pulse
   // gives a falling edge even where the simulator started the synchronizer at 0; registers
-  // behind a closed clock gate see their asynchronous reset only on that edge.
+  // behind a closed clock gate see their asynchronous reset only on that edge. The second pulse
+  // then finds the link hold released and the packer's groups loaded, so the register state
+  // checks of the idle check start before it.
   task automatic reset_all();
     #(DRIVE_SKEW_NS);
     core_rst_n = 1'b0;
@@ -874,6 +893,7 @@ module adare_tcf_tb;
     apb_rst_n = 1'b1;
     link_rst_n = 1'b1;
     wait_domains();
+    tcf_idle_pkg::state_tracking = 1'b1;
     core_rst_n = 1'b0;
     apb_rst_n = 1'b0;
     link_rst_n = 1'b0;
@@ -2789,6 +2809,7 @@ module adare_tcf_tb;
     int first;
     int errors_before;
     int violations_before;
+    int state_violations_before;
     longint quiet_before;
     if (!$value$plusargs("test=%s", test_list))
       test_list = "workload";
@@ -2825,6 +2846,7 @@ module adare_tcf_tb;
       test_name = names[index];
       errors_before = errors;
       violations_before = tcf_idle_pkg::violations;
+      state_violations_before = tcf_idle_pkg::state_violations;
       quiet_before = tcf_idle_pkg::quiet_cycles;
       frame_period = FRAME_CYCLES;
       level_trace = 1'b0;
@@ -2862,6 +2884,13 @@ module adare_tcf_tb;
         fail($sformatf("%0d clock-gate pulses while the design was idle", tcf_idle_pkg::violations - violations_before));
       if (tcf_idle_pkg::gates == 0 || tcf_idle_pkg::closing_gates == 0)
         fail("the idle clock check has no closing gate to watch");
+      $display("test %s: register state check on %0d register groups, %0d states out of rule", test_name,
+               tcf_idle_pkg::state_monitors, tcf_idle_pkg::state_violations - state_violations_before);
+      if (tcf_idle_pkg::state_violations != state_violations_before)
+        fail($sformatf("%0d register states out of the reset or write window rules",
+                       tcf_idle_pkg::state_violations - state_violations_before));
+      if (tcf_idle_pkg::state_monitors == 0)
+        fail("the register state check has no register group to watch");
 `endif
       $display("test %s: %0d errors", test_name, errors - errors_before);
     end

@@ -119,3 +119,154 @@ bind sg13g2_slgcp_1 tcf_idle_monitor u_idle_monitor (
   .GCLK(GCLK)
 );
 
+// Every reset acts asynchronously, so a register group that a monitor watches holds its reset
+// value, which is zero for all of them, at every clock edge while its reset is asserted. An edge
+// is judged only when the reset was already low at the falling edge before it, because a reset
+// that falls in the same time step as the edge may be seen before the registers take it.
+module tcf_reset_monitor (
+  input wire         clk,
+  input wire         reset_n,
+  input wire [511:0] state
+);
+
+  localparam int REPORT_MAX = 10;
+
+  string path;
+  bit reset_seen = 1'b0;
+
+  initial begin
+    path = $sformatf("%m");
+    tcf_idle_pkg::state_monitors++;
+  end
+
+  always @(negedge clk) begin
+    reset_seen = reset_n === 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (tcf_idle_pkg::state_tracking && reset_seen && reset_n === 1'b0 && state !== '0) begin
+      tcf_idle_pkg::state_violations++;
+      if (tcf_idle_pkg::state_reported < REPORT_MAX) begin
+        tcf_idle_pkg::state_reported++;
+        $display("reset check: %s holds %0h at %0.1f ns while its reset is asserted", path, state, $realtime);
+      end
+    end
+  end
+
+endmodule
+
+// The packer's write window is open at the edges of exactly SLOTS cycles after a plan, counted
+// again from each plan, and closed at every other edge.
+module tcf_window_monitor #(
+  parameter int SLOTS = 28
+) (
+  input wire clk,
+  input wire reset_n,
+  input wire plan,
+  input wire window
+);
+
+  localparam int REPORT_MAX = 10;
+
+  string path;
+  int slots_left = 0;
+
+  initial begin
+    path = $sformatf("%m");
+    tcf_idle_pkg::state_monitors++;
+  end
+
+  always @(posedge clk) begin
+    if (!tcf_idle_pkg::state_tracking || reset_n !== 1'b1) begin
+      slots_left = 0;
+    end else begin
+      if (window !== (slots_left != 0)) begin
+        tcf_idle_pkg::state_violations++;
+        if (tcf_idle_pkg::state_reported < REPORT_MAX) begin
+          tcf_idle_pkg::state_reported++;
+          $display("window check: %s is %b at %0.1f ns with %0d of %0d slots left after the last plan", path, window,
+                   $realtime, slots_left, SLOTS);
+        end
+      end
+      slots_left = plan ? SLOTS : (slots_left > 0 ? slots_left - 1 : 0);
+    end
+  end
+
+endmodule
+
+// synchronizers
+bind tcf_reset_sync tcf_reset_monitor u_reset_monitor (
+  .clk(clk),
+  .reset_n(async_rst_n),
+  .state({stage1, stage2})
+);
+
+bind tcf_sync tcf_reset_monitor u_reset_monitor (
+  .clk(clk),
+  .reset_n(rst_n),
+  .state({stage1, sync_out})
+);
+
+// frame counter and FIFO write side
+bind tcf_frame_counter tcf_reset_monitor u_reset_monitor (
+  .clk(clk),
+  .reset_n(rst_n),
+  .state({valid, frame_number})
+);
+
+`define TCF_FRAME_COLUMN_MONITOR(column) \
+  bind tcf_frame_counter tcf_reset_monitor u_column``column``_reset_monitor ( \
+    .clk(clk), \
+    .reset_n(column_rst_n[column]), \
+    .state({column_strobe[column], head_strobe[column]}) \
+  );
+
+`TCF_FRAME_COLUMN_MONITOR(0)
+`TCF_FRAME_COLUMN_MONITOR(1)
+`TCF_FRAME_COLUMN_MONITOR(2)
+`TCF_FRAME_COLUMN_MONITOR(3)
+
+bind tcf_fifo_write tcf_reset_monitor u_reset_monitor (
+  .clk(clk),
+  .reset_n(rst_n),
+  .state({started, restart_write, sent_binary})
+);
+
+bind tcf_gray_counter tcf_reset_monitor u_reset_monitor (
+  .clk(clk),
+  .reset_n(rst_n),
+  .state({binary, gray})
+);
+
+// packer: the central registers, each group's under its column reset, and the write window
+bind tcf_packer tcf_reset_monitor u_reset_monitor (
+  .clk(clk),
+  .reset_n(rst_n),
+  .state({window_active, slots_left, ready_q, hold_seen, time_stamp, select, word, word_valid, sequence_count,
+          sequence_word, sequence_channel, sequence_last, sequence_release, reserved, admit_pending, release_pending,
+          headroom_ok, drop_event})
+);
+
+`define TCF_PACKER_GROUP_MONITOR(group) \
+  bind tcf_packer tcf_reset_monitor u_group``group``_reset_monitor ( \
+    .clk(clk), \
+    .reset_n(column_rst_n[group]), \
+    .state({gen_group[group].group_ready, gen_group[group].mask_open, gen_group[group].mask_new, \
+            gen_group[group].valid_q, gen_group[group].new_q, gen_group[group].select_q, gen_group[group].index_q, \
+            gen_group[group].sample_q, gen_group[group].history1_q, gen_group[group].history2_q, \
+            gen_group[group].last_q, gen_group[group].pre_count_q, gen_group[group].release_q}) \
+  );
+
+`TCF_PACKER_GROUP_MONITOR(0)
+`TCF_PACKER_GROUP_MONITOR(1)
+`TCF_PACKER_GROUP_MONITOR(2)
+`TCF_PACKER_GROUP_MONITOR(3)
+
+bind tcf_packer tcf_window_monitor #(
+  .SLOTS(FRAME_CYCLES)
+) u_window_monitor (
+  .clk(clk),
+  .reset_n(rst_n),
+  .plan(plan_strobe),
+  .window(window_active)
+);
