@@ -13,7 +13,7 @@ PARTITION_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/tcf_partition/config.mk
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/adare_tcf/config.mk PARTITION_VIEWS=$(PARTITION_FINAL)
 PARTITION_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tcf_partition/base
 TOP_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/adare_tcf/base
-TOP_FINAL = $(FLOW_WORK)/results/ihp-sg13g2/adare_tcf/eco
+TOP_FINAL = $(FLOW_WORK)/results/ihp-sg13g2/adare_tcf/final
 # the partition as signed off: the routed database after the ECO stage, with its views
 PARTITION_FINAL = $(FLOW_WORK)/results/ihp-sg13g2/tcf_partition/sized
 PARTITION_VIEWS = $(PARTITION_FINAL)/tcf_partition.lef \
@@ -73,14 +73,34 @@ partition-sizing:
 # long nets route about a quarter longer than estimated. The top's global-route hook also
 # places the partitions' antenna diodes, which the routed database has already, so the ECO
 # takes the layer reserves alone.
-TOP_BASE_PARASITICS = $(BUILD)/signoff/adare_tcf_base_parasitics
 TOP_ECO_MARGINS = SETUP_SLACK_MARGIN=0.1 SLEW_MARGIN=30 CAP_MARGIN=20
+
+# one round on the top: sign-off's extraction of the variant $(1), the ECO script with the
+# variables $(3), written as the variant $(2)
+define top_round
+	signoff run signoff/adare_tcf.toml -j $(NUM_CORES) -D top_result=$(1) --only parasitics --out $(BUILD)/signoff/adare_tcf_$(1)_parasitics
+	$(TOP_FLOW) FLOW_VARIANT=$(2) ECO_BASE_RESULTS=$(FLOW_WORK)/results/ihp-sg13g2/adare_tcf/$(1) \
+	  ECO_SPEF_DIR=$(BUILD)/signoff/adare_tcf_$(1)_parasitics/parasitics MAX_REPAIR_ANTENNAS_ITER_DRT=4 \
+	  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/adare_tcf/fastroute.tcl $(3) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl run
+	$(TOP_FLOW) FLOW_VARIANT=$(2) $(3) do-6_report do-gds
+endef
+
+.PHONY: top-sizing top-eco-final
 top-eco:
-	signoff run signoff/adare_tcf.toml -j $(NUM_CORES) -D top_result=base --only parasitics --out $(TOP_BASE_PARASITICS)
-	$(TOP_FLOW) FLOW_VARIANT=eco ECO_BASE_RESULTS=$(TOP_RESULTS) ECO_SPEF_DIR=$(TOP_BASE_PARASITICS)/parasitics \
-	  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/adare_tcf/fastroute.tcl $(TOP_ECO_MARGINS) MAX_REPAIR_ANTENNAS_ITER_DRT=4 \
-	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl run
-	$(TOP_FLOW) FLOW_VARIANT=eco $(TOP_ECO_MARGINS) do-6_report do-gds
+	$(call top_round,base,eco,$(TOP_ECO_MARGINS))
+
+# Resizing a cell puts its nets back on global-route estimates, so the ECO's repair read
+# top-21 at +0.092 ns where sign-off then read -0.726 ns. A sizing round on sign-off's
+# extraction of the ECO result follows, as in the partition; it left one endpoint at
+# -0.056 ns behind an a21oi_2 and a nand2_2 driving 210 to 252 fF, which only buffers mend.
+top-sizing:
+	$(call top_round,eco,sized,ECO_SIZING_ONLY=1 SETUP_SLACK_MARGIN=0.05)
+
+# A last round sizes again and buffers the slow stages of paths within 0.15 ns (a round with
+# buffers from repair_timing stopped in global routing, RSZ-0074, as the partition's second
+# round had).
+top-eco-final:
+	$(call top_round,sized,final,ECO_SIZING_ONLY=1 SETUP_SLACK_MARGIN=0.15 ECO_SLOW_STAGE_NS=0.8)
 
 # one corner a session, or every view gets the slow clock-to-output
 SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -170,13 +190,14 @@ partition-congestion:
 	CONGESTION_IMAGE=$(FLOW_WORK)/partition_congestion.png IMAGE_PIXELS=700 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/common/route_estimate.tcl
 
+# the final stage is read from each level's last closure round
 IMAGE_STAGE ?= 6_final
 partition-image:
-	IMAGE_DB=$(PARTITION_RESULTS)/$(IMAGE_STAGE).odb IMAGE_FILE=$(FLOW_WORK)/partition_$(IMAGE_STAGE).png IMAGE_PIXELS=700 \
+	IMAGE_DB=$(if $(filter 6_final,$(IMAGE_STAGE)),$(PARTITION_FINAL),$(PARTITION_RESULTS))/$(IMAGE_STAGE).odb IMAGE_FILE=$(FLOW_WORK)/partition_$(IMAGE_STAGE).png IMAGE_PIXELS=700 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/common/layout_image.tcl
 
 top-image:
-	IMAGE_DB=$(TOP_RESULTS)/$(IMAGE_STAGE).odb IMAGE_FILE=$(FLOW_WORK)/top_$(IMAGE_STAGE).png IMAGE_PIXELS=700 \
+	IMAGE_DB=$(if $(filter 6_final,$(IMAGE_STAGE)),$(TOP_FINAL),$(TOP_RESULTS))/$(IMAGE_STAGE).odb IMAGE_FILE=$(FLOW_WORK)/top_$(IMAGE_STAGE).png IMAGE_PIXELS=700 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/common/layout_image.tcl
 
 # scan chains traced on a database, and the check seen failing on a copy with one chain cut
@@ -453,6 +474,8 @@ signoff:
 	$(MAKE) abstract
 	$(MAKE) top-final
 	$(MAKE) top-eco
+	$(MAKE) top-sizing
+	$(MAKE) top-eco-final
 	status=0; for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) $$step || { echo "sign-off step failed: $$step"; status=1; }; \
 	done; exit $$status

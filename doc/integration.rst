@@ -38,4 +38,4 @@ The block has one supply pair, ``VDD`` and ``VSS``. The top's grid uses TopMetal
 Views
 -----
 
-The hand-off views of each level are GDS, LEF, Liberty for the slow, typical and fast corners (each written in a session of its own), the netlist, SPEF and the SDC of each mode, with the census of every netlist. In the current state the flow reaches detailed placement at both levels, and only the partition's placed abstract (``make abstract``: LEF and the three Liberty views) is built. The routed views follow with the first full run, and the README states what is open.
+The hand-off views of each level are GDS, LEF, Liberty for the slow, typical and fast corners (each written in a session of its own), the netlist, SPEF and the SDC of each mode, with the census of every netlist (``make handoff``, into ``build/handoff``). Both levels are routed and pass sign-off. The partition's views come from its final database; ``make handoff`` copies the top's GDS, netlist, SPEF and SDC from its last closure round, and writes no LEF or Liberty view of the top. The README states what is open against the specification.

@@ -104,3 +104,5 @@ The open path ran through ``buf_1`` fanout buffers and an ``inv_1`` driving 147 
    SIGNOFF PASS tcf_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Cell area 830,210 um2, power 24.157 mW at full load, 43,102 timed endpoints.
+
+Own checks on the sizing round's database: ``make scan-check-routed`` and ``make scan-shift`` pass (8 chains, 6,895 flops, longest 862). ``make clock-report``: registers at 2.185 to 2.542 ns (mean 2.368 ns), spread 0.357 ns (branch means 0.334 ns) against 2.5 ns and 0.3 ns, macro leads 0.386 to 0.438 ns, clock pin slew 128 ps at typical, 689 gates and 300 buffers above them. ``make signoff-partition-idle``: 7.268 mW with acquisition stopped, 30.2% of the full-load run.

@@ -1,21 +1,21 @@
 name,figure,value
 adare_tcf,bench_frame_cycles,28
-adare_tcf,bench_load_end_ns,154509
-adare_tcf,bench_load_start_ns,32339
-adare_tcf,cell_area_um2,543950
-adare_tcf,core_area_um2,1.3416e+07
-adare_tcf,die_area_um2,1.34976e+07
-adare_tcf,excepted_endpoints,9816
+adare_tcf,bench_load_end_ns,161403
+adare_tcf,bench_load_start_ns,39239
+adare_tcf,cell_area_um2,501273
+adare_tcf,core_area_um2,9.53774e+06
+adare_tcf,die_area_um2,9.59298e+06
+adare_tcf,excepted_endpoints,9824
 adare_tcf,exceptions,16
-adare_tcf,hold_slack_ns,-1.41504
+adare_tcf,hold_slack_ns,0.053488
 adare_tcf,max_delays_ns,47.272
 adare_tcf,multicycles,3
 adare_tcf,period_ns,7.272
-adare_tcf,power_mw,156.986
-adare_tcf,setup_slack_ns,-1.47264
-adare_tcf,synth_cells,21789
-adare_tcf,timed_endpoints,27638
-adare_tcf,wire_length_um,2.96159e+06
+adare_tcf,power_mw,105.801
+adare_tcf,setup_slack_ns,0.255055
+adare_tcf,synth_cells,20935
+adare_tcf,timed_endpoints,27842
+adare_tcf,wire_length_um,3.32607e+06
 tcf_partition,bench_adapt_pass_cycles,6144
 tcf_partition,bench_frame_cycles,28
 tcf_partition,bench_latency_max_cycles,7

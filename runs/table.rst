@@ -510,3 +510,48 @@ Timing is at the slow corner, with ideal clocks up to placement, with the tree f
      - 0
      - 830,020
      - partition_closure.rst
+   * - partition-36 sized
+     - sizing round on sign-off's extraction of the ECO result (``make partition-sizing``); SIGNOFF PASS, 29 checks
+     - +0.216
+     - 0
+     - +0.026
+     - --
+     - 0
+     - 830,206
+     - partition_closure.rst
+   * - top-21
+     - detailed route on the signed-off partition's views, derandomizer trunk and read-data buffers; flow report
+     - -1.69
+     - -45.31
+     - --
+     - 0
+     - --
+     - --
+     - top_floorplan.rst
+   * - top-21 eco
+     - ``make top-eco`` on sign-off's extraction over global-route estimates; sign-off's slack, electrical and clocks checks
+     - -0.726
+     - -11.5
+     - +0.054
+     - --
+     - --
+     - --
+     - top_floorplan.rst
+   * - top-21 sized
+     - ``make top-sizing``; sign-off's slack, electrical and clocks checks
+     - -0.056
+     - -0.056
+     - +0.054
+     - --
+     - --
+     - --
+     - top_floorplan.rst
+   * - top-21 final
+     - ``make top-eco-final`` (larger cells, four slow stages buffered); SIGNOFF PASS, 30 checks
+     - +0.255
+     - 0
+     - +0.053
+     - --
+     - 0
+     - 501,273
+     - top_floorplan.rst

@@ -84,3 +84,28 @@ Top-20 is the east arrangement in the committed scripts, on partition-36's views
 - ``signoff run`` with the checks of layout and timing only (not drc, lvs, bench, mutants, gatesim or power): routing, antenna, clocks, grid, structure, crossings, constrained, exceptions and sdc pass. Setup -2.028 ns (158 of 9,525 endpoints, 85 ns in all) from ``u_packer/gen_group[1].mask_new[7]`` to ``u_packer/select[3]``, on nets of 730 to 1,245 um driven by small cells, which repair at global route did not buffer. Electrical: the ``ram_write_data`` nets (one gate driving both macros' inputs about 1,245 um apart, up to 3.97 ns of slew), capacitance at packer group registers (329.9 fF), and 39 ``scan_out`` ports without a buffer after their gate, which ``flow/common/scan_out_gate.tcl`` now adds. Not rebuilt since.
 
 ``make top-eco`` on top-20 (the partition ECO stage's script, with the top's layer reserves and without its antenna-diode hook) read +0.001 ns of setup on a fresh global route against -1.412 ns on the top's own extraction, so its repair touched 111 cells; routed again, the flow's report gave -1.46 ns, 42 slew and 5 capacitance misses and 8 hold endpoints. At the top the global routes underestimate the long strip nets, so the top's ECO needs the extraction for the nets it keeps. Not signed off.
+
+Top-21 and its closure rounds
+-----------------------------
+
+Top-21 is top-20's arrangement on the partition's signed-off views (``make abstract`` on the partition's sizing round), with three changes in ``flow/adare_tcf/pre_resize.tcl``: a ``buf_4`` beside the driver of every net into more than one derandomizer input buffer (52 nets; synthesis leaves some write-data bits constant, and repair_design skips a constant net), a ``buf_4`` at each derandomizer read-data pin (64), and the ``scan_out`` gates with their buffers (39).
+
+- ``make top-final``: global-route overflow 0, detailed route 23 min 27 s with 0 violations; the flow's final report reads setup -1.69 ns.
+- ``make top-eco`` (sign-off's extraction of top-21 over fresh global-route estimates): the session read -2.439 ns setup and -0.006 ns hold; repair_design mended 24 slew and 37 capacitance misses, repair_timing reached +0.092 ns with 94 buffers and 168 larger cells, hold repair added 41 buffers at the ADC inputs; 314 cells changed, 639 nets routed again, the antenna loop ended with 0 nets. Sign-off's slack, electrical and clocks checks then read setup -0.726 ns (45 endpoints), hold +0.054 ns, no electrical miss, clocks pass: the cells that repair resized had their nets timed on global-route estimates again.
+- ``make top-sizing`` (sign-off's extraction of the ECO result, larger cells only): -0.838 ns read in the session, 85 cells larger, -0.096 ns left; 83 cells changed, 211 nets routed again. Sign-off: setup -0.056 ns at one endpoint (``gen_suppress[1].u_zero_suppress/gen_channel[7].above`` to ``u_packer/gen_group[1].history1_q[3]``, behind an ``a21oi_2`` driving 252 fF and a ``nand2_2`` driving 210 fF), hold +0.054 ns, electrical and clocks pass.
+- A round with repair_timing's buffers on the sizing result stopped in the global-route estimate (RSZ-0074, "found route to 3 pins, expected 4"), as the partition's second round had. ``make top-eco-final`` therefore sizes again and puts a ``buf_8`` beside each driver whose stage takes over 0.8 ns on a path within 0.15 ns (``flow/common/slow_stages.tcl``).
+- ``make top-eco-final`` on the sizing result: -0.171 ns read in the session (whose SDC is the flow's), 54 cells larger, then four stages of over 0.8 ns buffered (``_1529_`` of ``gen_suppress[1].u_zero_suppress`` at 1.212 ns, ``u_packer/_07673_`` at 1.518 ns, ``u_packer/_09774_`` and ``u_packer/_09950_`` at 1.14 to 1.15 ns); 57 cells changed, 127 nets routed again, 0 router violations, 0 antenna nets. Sign-off's slack, electrical and clocks checks: setup +0.25505 ns, hold +0.053488 ns, no electrical miss, clocks pass.
+
+``make signoff-top`` on top-21's final round, recorded in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  lock, design, size, placement, structure, grid, antenna, crossings, parasitics, electrical,
+         slack (setup +0.25505 ns slow, hold +0.053488 ns), corners, clocks, constrained, exceptions,
+         sdc, equiv, bench, routing, coverage, rtl, macros, lvs, gatesim, power, ir, mutants, drc,
+         levels, goals
+   SIGNOFF PASS adare_tcf: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Die 9.593 mm2, standard-cell area 501,273 um2, power 105.8 mW at full load (each partition counted with its own 24.16 mW run), 27,842 timed endpoints. With the partition signed off, the top's DRC and LVS take it as a black box. The mutant check caught 26 of 30 (survivors 5, 9, 10 and 20; mutant 18 proved equivalent).
+
+Own checks on the same databases: ``make flat-timing`` passes at both corners (slow: setup +0.088 ns, hold +0.114 ns; fast: setup +2.746 ns, hold +0.012 ns, ADC inputs +0.021 ns, filtered samples +0.059 ns); ``make scan-shift-top`` passes (39 chains, 31,932 flops, longest 862); ``make offgrid-check`` passes. ``make idle-power`` fails: 34.11 mW idle against 104.6 mW at full load in standard cells, 32.6% against 15%. ``make clock-report`` misses the partition's insertion (2.542 ns against 2.5 ns) and spread (0.357 ns against 0.3 ns); the top's registers arrive at 3.695 to 4.145 ns (mean 3.965 ns).

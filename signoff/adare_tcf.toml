@@ -1,11 +1,16 @@
 include = "signoff/adare_tcf.limits.toml"
 design = "designs/adare_tcf.json"
 
-# the top's closure ends in an ECO on sign-off's extraction of the routed top, read from the
-# flow's result with -D top_result=base
+# The mutant proof that replaces a packer group's flag without its reset ended in time on one
+# clean clone and not on two others (86.7% against 83.3%); sign-off's time-outs are made four
+# times as long on this netlist of about 21,000 cells and four hardened blocks.
+patience = 4
+
+# the top's closure ends in an ECO, a sizing round and a last ECO, each on sign-off's extraction of the
+# result before it, read with -D top_result=base, eco and sized
 [vars]
 partition_result = "sized"
-top_result = "eco"
+top_result = "final"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/adare_tcf/base/1_2_yosys.v"

@@ -121,6 +121,9 @@ if {$sizing} {
     -skip_pin_swap -skip_buffer_removal -skip_last_gasp -verbose
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
+  if {[env_var_exists_and_non_empty ECO_SLOW_STAGE_NS]} {
+    source [file join [file dirname [info script]] slow_stages.tcl]
+  }
 } else {
   foreach port [get_ports -quiet {scan_mode scan_en}] {
     unset_case_analysis $port
