@@ -266,6 +266,27 @@ clock-report-tree-case:
 	  REPORT_DB=$(FLOW_WORK)/cases/clock_register_ungated.odb REPORT_SDC=constraints/tcf_partition.sdc \
 	  $(OPENROAD) scripts/clock_report.tcl || status=$$?; test $$status -eq 1
 
+# insertion delay from each clock port at the slow, typical and fast corners, on both final
+# databases with sign-off's extraction of each corner, one corner a session; first seen failing
+# on an extraction without the clock nets. Sign-off's folder holds whichever run came last, so its
+# copy of each layout must match the final database.
+.PHONY: clock-insertion
+clock-insertion:
+	cmp -s $(SIGNOFF_PARTITION)/layout/final.odb $(PARTITION_FINAL)/6_final.odb
+	cmp -s $(SIGNOFF_TOP)/layout/final.odb $(TOP_FINAL)/6_final.odb
+	status=0; INSERTION_CORNER=typ INSERTION_LIBS="$(VIEW_LIBS_typ)" INSERTION_DB=$(PARTITION_FINAL)/6_final.odb \
+	  INSERTION_SDC=constraints/tcf_partition.sdc INSERTION_SPEF=tests/cases/clock_insertion_bare.spef \
+	  $(OPENROAD) scripts/clock_insertion.tcl || status=$$?; test $$status -eq 2
+	$(foreach corner,slow typ fast,INSERTION_CORNER=$(corner) INSERTION_LIBS="$(VIEW_LIBS_$(corner))" \
+	  INSERTION_DB=$(PARTITION_FINAL)/6_final.odb INSERTION_SDC=constraints/tcf_partition.sdc \
+	  INSERTION_SPEF=$(firstword $(wildcard $(SIGNOFF_PARTITION)/parasitics/$(corner)_*.spef) missing.spef) \
+	  $(OPENROAD) scripts/clock_insertion.tcl &&) true
+	$(foreach corner,slow typ fast,INSERTION_CORNER=$(corner) \
+	  INSERTION_LIBS="$(subst $(SRAM_LIB),$(DERAND_LIB),$(VIEW_LIBS_$(corner))) $(PARTITION_FINAL)/tcf_partition_$(corner).lib" \
+	  INSERTION_DB=$(TOP_FINAL)/6_final.odb INSERTION_SDC=constraints/adare_tcf.sdc \
+	  INSERTION_SPEF=$(firstword $(wildcard $(SIGNOFF_TOP)/parasitics/$(corner)_*.spef) missing.spef) \
+	  $(OPENROAD) scripts/clock_insertion.tcl &&) true
+
 # gated clocks quiet while acquisition is stopped and the top's watched registers at their reset
 # values while a reset is asserted, with the packer's write window as the frames set it, in every
 # bench run; the checks failing with the partition's adaptation enable held high, and with each
@@ -450,17 +471,80 @@ ci-early:
 	$(MAKE) census
 	touch $(CI)/census.pass
 
-# hand-off views of each level: GDS, LEF, Liberty, netlist, SPEF and SDC, with the census of
-# the final netlists
+# hand-off views of each level: GDS, final netlist, LEF, Liberty and SPEF at the slow, fast and
+# typical corners, and the SDC of each mode, with the census of every netlist
 HANDOFF = $(BUILD)/handoff
+HANDOFF_CORNERS = slow fast typ
+HANDOFF_MODES = func shift
+
+# the top's views, one corner a session, on the partition's views
+TOP_VIEW_LIBS_slow = $(KIT_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(DERAND_LIB)_slow_1p08V_125C.lib \
+  $(PARTITION_FINAL)/tcf_partition_slow.lib
+TOP_VIEW_LIBS_fast = $(KIT_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(DERAND_LIB)_fast_1p32V_m55C.lib \
+  $(PARTITION_FINAL)/tcf_partition_fast.lib
+TOP_VIEW_LIBS_typ = $(KIT_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(DERAND_LIB)_typ_1p20V_25C.lib \
+  $(PARTITION_FINAL)/tcf_partition_typ.lib
+
+# The SPEF of each corner is sign-off's own extraction, which scales the capacitance per corner
+# and is what sign-off timed. It is taken only when sign-off's copy of the layout matches the
+# final database, since sign-off's folder holds whichever run came last.
+SIGNOFF_CORNER_slow = slow_1p08V_125C
+SIGNOFF_CORNER_fast = fast_1p32V_m40C
+SIGNOFF_CORNER_typ = typ_1p20V_25C
+PARTITION_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_PARTITION)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef)
+TOP_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_TOP)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef)
+
+# every netlist of each level: synthesis, the routed base, each ECO round and the final one
+# No stage writes a netlist between synthesis and routing: scan flops are swapped in and the
+# chains stitched inside the database, so the routed base's netlist is the first with them.
+HANDOFF_NETLISTS = $(PARTITION_RESULTS)/1_2_yosys.v $(PARTITION_RESULTS)/6_final.v \
+  $(FLOW_WORK)/results/ihp-sg13g2/tcf_partition/eco/6_final.v $(PARTITION_FINAL)/6_final.v \
+  $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/6_final.v $(FLOW_WORK)/results/ihp-sg13g2/adare_tcf/eco/6_final.v \
+  $(FLOW_WORK)/results/ihp-sg13g2/adare_tcf/sized/6_final.v $(TOP_FINAL)/6_final.v
+
+HANDOFF_INPUTS = $(addprefix $(PARTITION_FINAL)/6_final.,odb gds v) $(PARTITION_VIEWS) $(PARTITION_SPEFS) \
+  $(addprefix $(TOP_FINAL)/6_final.,odb gds v) $(TOP_SPEFS) $(HANDOFF_NETLISTS) \
+  $(SIGNOFF_PARTITION)/layout/final.odb $(SIGNOFF_TOP)/layout/final.odb \
+  $(foreach corner,$(HANDOFF_CORNERS),$(VIEW_LIBS_$(corner)) $(TOP_VIEW_LIBS_$(corner)))
+
+# the SDC of each mode of level $(1) on database $(2), with the libraries $(3)_CORNER, as sign-off
+# reads it in that mode
+define mode_constraints
+	$(foreach mode,$(HANDOFF_MODES),SIGNOFF_MODE=$(mode) MODE_CORNERS="$(HANDOFF_CORNERS)" \
+	  $(foreach corner,$(HANDOFF_CORNERS),MODE_LIBS_$(corner)="$($(3)_$(corner))" \
+	  MODE_SPEF_$(corner)=$(HANDOFF)/$(1)/$(1)_$(corner).spef) MODE_DB=$(2) MODE_SDC=constraints/$(1).sdc \
+	  MODE_OUTPUT=$(HANDOFF)/$(1)/$(1)_$(mode).sdc $(OPENROAD) flow/common/mode_constraints.tcl &&) true
+endef
+
 .PHONY: handoff
 handoff:
+	status=0; for file in $(sort $(HANDOFF_INPUTS)); do \
+	  test -s $$file || { echo "handoff: missing $$file"; status=1; }; \
+	done; exit $$status
+	cmp -s $(SIGNOFF_PARTITION)/layout/final.odb $(PARTITION_FINAL)/6_final.odb || \
+	  { echo "handoff: sign-off's extraction in $(SIGNOFF_PARTITION) is not of $(PARTITION_FINAL)"; exit 1; }
+	cmp -s $(SIGNOFF_TOP)/layout/final.odb $(TOP_FINAL)/6_final.odb || \
+	  { echo "handoff: sign-off's extraction in $(SIGNOFF_TOP) is not of $(TOP_FINAL)"; exit 1; }
+	rm -rf $(HANDOFF)/tcf_partition $(HANDOFF)/adare_tcf $(HANDOFF)/census.log
 	mkdir -p $(HANDOFF)/tcf_partition $(HANDOFF)/adare_tcf
-	cp $(PARTITION_FINAL)/6_final.gds $(PARTITION_FINAL)/6_final.v $(PARTITION_FINAL)/6_final.spef \
-	  $(PARTITION_FINAL)/6_final.sdc $(PARTITION_VIEWS) $(HANDOFF)/tcf_partition/
-	cp $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef \
-	  $(TOP_FINAL)/6_final.sdc $(HANDOFF)/adare_tcf/
-	$(MAKE) census CENSUS_NETLISTS="$(PARTITION_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.v $(PARTITION_FINAL)/6_final.v $(TOP_FINAL)/6_final.v"
+	$(MAKE) census CENSUS_NETLISTS="$(HANDOFF_NETLISTS)" > $(HANDOFF)/census.log 2>&1 || \
+	  { grep 'CENSUS\|census:' $(HANDOFF)/census.log; exit 1; }
+	grep 'CENSUS' $(HANDOFF)/census.log
+	cp $(PARTITION_FINAL)/6_final.gds $(HANDOFF)/tcf_partition/tcf_partition.gds
+	cp $(PARTITION_FINAL)/6_final.v $(HANDOFF)/tcf_partition/tcf_partition.v
+	cp $(PARTITION_VIEWS) $(HANDOFF)/tcf_partition/
+	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/adare_tcf/adare_tcf.gds
+	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/adare_tcf/adare_tcf.v
+	$(foreach corner,$(HANDOFF_CORNERS), \
+	  cp $(SIGNOFF_PARTITION)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef $(HANDOFF)/tcf_partition/tcf_partition_$(corner).spef && \
+	  cp $(SIGNOFF_TOP)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef $(HANDOFF)/adare_tcf/adare_tcf_$(corner).spef &&) true
+	$(foreach corner,$(HANDOFF_CORNERS),VIEW_LIBS="$(TOP_VIEW_LIBS_$(corner))" VIEW_DB=$(TOP_FINAL)/6_final.odb \
+	  VIEW_SPEF=$(HANDOFF)/adare_tcf/adare_tcf_$(corner).spef VIEW_SDC=constraints/adare_tcf.sdc \
+	  VIEW_LIB=$(HANDOFF)/adare_tcf/adare_tcf_$(corner).lib VIEW_LEF=$(HANDOFF)/adare_tcf/adare_tcf.lef \
+	  $(OPENROAD) flow/adare_tcf/abstract.tcl &&) true
+	$(call mode_constraints,tcf_partition,$(PARTITION_FINAL)/6_final.odb,VIEW_LIBS)
+	$(call mode_constraints,adare_tcf,$(TOP_FINAL)/6_final.odb,TOP_VIEW_LIBS)
+	ls -l $(HANDOFF)/tcf_partition $(HANDOFF)/adare_tcf
 
 # the whole sign-off: both levels rebuilt to GDS, the command on each level and mode, and the
 # project's own scripts; every step runs, and the target fails if any of them failed

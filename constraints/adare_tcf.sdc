@@ -38,7 +38,13 @@ if {$mode eq "func"} {
 }
 
 # electrical
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# A timing view would count the clock ports' driver into every arc, so the session that
+# writes the top's views sets ::timing_view to 1 and the clock ports go undriven.
+if {[info exists ::timing_view] && $::timing_view} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+} else {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
 

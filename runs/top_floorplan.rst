@@ -109,3 +109,5 @@ Top-21 is top-20's arrangement on the partition's signed-off views (``make abstr
 Die 9.593 mm2, standard-cell area 501,273 um2, power 105.8 mW at full load (each partition counted with its own 24.16 mW run), 27,842 timed endpoints. With the partition signed off, the top's DRC and LVS take it as a black box. The mutant check caught 26 of 30 (survivors 5, 9, 10 and 20; mutant 18 proved equivalent).
 
 Own checks on the same databases: ``make flat-timing`` passes at both corners (slow: setup +0.088 ns, hold +0.114 ns; fast: setup +2.746 ns, hold +0.012 ns, ADC inputs +0.021 ns, filtered samples +0.059 ns); ``make scan-shift-top`` passes (39 chains, 31,932 flops, longest 862); ``make offgrid-check`` passes. ``make idle-power`` fails: 34.11 mW idle against 104.6 mW at full load in standard cells, 32.6% against 15%. ``make clock-report`` misses the partition's insertion (2.542 ns against 2.5 ns) and spread (0.357 ns against 0.3 ns); the top's registers arrive at 3.695 to 4.145 ns (mean 3.965 ns).
+
+After the recorded run, ``constraints/adare_tcf.sdc`` gained a switch that leaves the clock ports undriven in the session that writes the top's timing views (``::timing_view``, as in the partition's SDC). Sign-off does not set it: its sdc, slack, constrained, exceptions and clocks checks on the same database read the same figures again (setup +0.25505 ns, hold +0.053488 ns, 27,842 timed endpoints).

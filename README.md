@@ -4,7 +4,7 @@ Adare-TCF is the 32-channel adaptive tail-cancellation filter bank of the GEM-TP
 
 ![Top level after detailed routing and its closure rounds, run top-21](runs/top_routed.png)
 
-**Both levels are signed off (SIGNOFF PASS), and the design is not yet complete against its specification.** After the first full pass the design was revised: each pair of adaptation lanes shares one multiplier, every register and macro lies below exactly one clock gate at one level of the tree, the snapshot macros stand along the partition's west and east edges, the derandomizer macros stand at the east end of the top strip, and the die shrinks to the 10 mm2 goal (see the specification's RTL freeze, Clocks and resets, and Floorplan sections). The partition (partition-36 with its ECO stage and a sizing round) and the top (top-21 with three closure rounds) pass `signoff run` in full at every check. Open against the specification, and listed in `signoff/pending`: the idle power (32.6% of full load against 15%) and the clock tree's insertion and spread as the project's own clock report measures them. The figures of each level's sign-off run stand in `runs/signoff.csv`, and every run in `runs/table.rst`.
+**Both levels are signed off (SIGNOFF PASS), and the design is not yet complete against its specification.** After the first full pass the design was revised: each pair of adaptation lanes shares one multiplier, every register and macro lies below exactly one clock gate at one level of the tree, the snapshot macros stand along the partition's west and east edges, the derandomizer macros stand at the east end of the top strip, and the die shrinks to the 10 mm2 goal (see the specification's RTL freeze, Clocks and resets, and Floorplan sections). The partition (partition-36 with its ECO stage and a sizing round) and the top (top-21 with three closure rounds) pass `signoff run` in full at every check. Open against the specification, and listed in `signoff/pending`: the idle power (32.6% of full load against 15%) and the clock tree's insertion and spread as the project's own clock report measures them. Sign-off times the standard cells with the flow scripts' copy of the kit's Liberty (revision 0.1.3), while the flow and the hand-off views use the kit's own (0.1.4); with the latter the partition's fast-corner hold reads -0.007 ns (see the integration notes, Views). The figures of each level's sign-off run stand in `runs/signoff.csv`, and every run in `runs/table.rst`.
 
 ![Partition after detailed routing and its sizing round, run partition-36](runs/partition_routed.png)
 
@@ -44,9 +44,10 @@ Partition figures come from partition-36 after its ECO stage and sizing round (`
 | `make signoff` | the whole sign-off: both levels rebuilt to GDS, `signoff run` on each level (recorded in `runs/signoff.csv`) and in the idle workload, and every script below; it fails if any step fails |
 | `make partition-eco`, `make partition-sizing` | the partition's closure: repair timed on fresh global routes (variant `eco`), then larger cells only on sign-off's own extraction of that result (variant `sized`, which sign-off, the views and the hand-off read) |
 | `make top-eco`, `make top-sizing`, `make top-eco-final` | the top's closure: repair on sign-off's extraction over global-route estimates (`eco`), larger cells on the next extraction (`sized`), then larger cells and a buffer at each stage over 0.8 ns on paths within 0.15 ns (`final`, which sign-off reads) |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level under `build/handoff`, and the census of every netlist |
+| `make handoff` | the hand-off views of each level under `build/handoff` (listed under Contents) from its final database, and the census of every netlist of both levels. It stops on a missing input and on a sign-off extraction of another database |
 | `make scan-check`, `make scan-shift`, `make scan-shift-top`, `make scan-shift-case` | the chains traced on a database, shifted through in simulation, and the simulation failing on three broken copies |
 | `make clock-report`, `make clock-report-cts` | insertion delay and spread per gate branch, macro leads, gate loads and clock slew against the specification's clock tree targets, on each level's routed database, or on the partition's tree before routing |
+| `make clock-insertion` | insertion delay from each clock port to the registers at the slow, typical and fast corners on both final databases, with sign-off's extraction of each corner, and the script failing on an extraction without the clock nets |
 | `make idle-check`, `make idle-check-case` | every bench run with a monitor on each clock gate: gates that the specification closes stay quiet while acquisition is stopped; the top's synchronizers, frame counters, FIFO write side and packer hold their reset values while a reset is asserted, and the packer's write window lasts exactly 28 cycles after a plan; the checks failing with the adaptation enable held high and with each net of `tests/cases/mutants/cases.txt` held |
 | `make prove-bus` | the formal proof behind the register bus's two-cycle paths at the top, and `make prove-bus-case` its failure on a bridge without the second checking cycle |
 | `make reset-tests`, `make reset-tests-case` | each reset alone in traffic with an access in the first cycle after it, each at its minimum length from a random state, and each swept cycle by cycle over the bridge handshake and a FIFO pointer crossing, on both benches; and the same runs failing on wrong expectations and forced faults |
@@ -75,3 +76,10 @@ Required tools: `signoff` (the project's sign-off command; only its SIGNOFF PASS
 | `flow/`, `scripts/` | flow configuration and hooks, the cell cut, census and floorplan check |
 | `signoff/` | sign-off configuration of both levels with the locked limits |
 | `runs/` | run table, run records, pictures |
+| `build/handoff/tcf_partition/tcf_partition.gds`, `build/handoff/adare_tcf/adare_tcf.gds` | GDS of each level, copied from its final database by `make handoff`. The top's holds the four partitions as placed |
+| `build/handoff/tcf_partition/tcf_partition.v`, `build/handoff/adare_tcf/adare_tcf.v` | final netlist of each level, copied by `make handoff`. The top's instantiates the partition four times |
+| `build/handoff/tcf_partition/tcf_partition.lef`, `build/handoff/adare_tcf/adare_tcf.lef` | LEF abstract of each level. The partition's is written by `make abstract` and copied by `make handoff`, and the top's is written by `make handoff` |
+| `build/handoff/tcf_partition/tcf_partition_{slow,fast,typ}.lib`, `build/handoff/adare_tcf/adare_tcf_{slow,fast,typ}.lib` | Liberty of each level at the slow, fast and typical corners, each written with one corner loaded and the clock ports undriven. The partition's are written by `make abstract` and copied by `make handoff`, and the top's are written by `make handoff` on the partition's views |
+| `build/handoff/tcf_partition/tcf_partition_{slow,fast,typ}.spef`, `build/handoff/adare_tcf/adare_tcf_{slow,fast,typ}.spef` | sign-off's extraction of each level at each corner, copied by `make handoff` |
+| `build/handoff/tcf_partition/tcf_partition_{func,shift}.sdc`, `build/handoff/adare_tcf/adare_tcf_{func,shift}.sdc` | constraints of each level in modes `func` and `shift` as sign-off reads them on the built trees, with every port budget counted from a named register, written by `make handoff` |
+| `build/handoff/census.log` | census of the synthesized, routed, ECO and final netlists of both levels, written by `make handoff` |
