@@ -106,3 +106,8 @@ The open path ran through ``buf_1`` fanout buffers and an ``inv_1`` driving 147 
 Cell area 830,210 um2, power 24.157 mW at full load, 43,102 timed endpoints.
 
 Own checks on the sizing round's database: ``make scan-check-routed`` and ``make scan-shift`` pass (8 chains, 6,895 flops, longest 862). ``make clock-report``: registers at 2.185 to 2.542 ns (mean 2.368 ns), spread 0.357 ns (branch means 0.334 ns) against 2.5 ns and 0.3 ns, macro leads 0.386 to 0.438 ns, clock pin slew 128 ps at typical, 689 gates and 300 buffers above them. ``make signoff-partition-idle``: 7.268 mW with acquisition stopped, 30.2% of the full-load run.
+
+Clean rebuild
+-------------
+
+``make partition-placed`` on a clean clone of the commit that records the top's sign-off (8 threads, as every partition run) gives the same synthesized netlist and floorplan as partition-33, and a different placement: global placement buffers 134 inputs against partition-33's 133 (``scan_en``, ``scan_in[0]`` and not ``core_rst_n``, ``scan_in[2]``). The flow's SDC has left ``scan_en`` free since partition-36, and ``buffer_ports`` skips inputs under case analysis; the cause of the other two differences was not traced. Partition-36 kept partition-33's placement, so the signed-off partition is not what ``make signoff`` builds from a clean checkout; that run places, routes and closes a new partition with the same scripts, and its result is not known yet.
