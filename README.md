@@ -4,7 +4,7 @@ Adare-TCF is the 32-channel adaptive tail-cancellation filter bank of the GEM-TP
 
 ![Top level after detailed routing and its closure rounds, run top-21](runs/top_routed.png)
 
-**Both levels are signed off (SIGNOFF PASS), and the design is not yet complete against its specification.** After the first full pass the design was revised: each pair of adaptation lanes shares one multiplier, every register and macro lies below exactly one clock gate at one level of the tree, the snapshot macros stand along the partition's west and east edges, the derandomizer macros stand at the east end of the top strip, and the die shrinks to the 10 mm2 goal (see the specification's RTL freeze, Clocks and resets, and Floorplan sections). The partition (partition-36 with its ECO stage and a sizing round) and the top (top-21 with three closure rounds) pass `signoff run` in full at every check. Open against the specification, and listed in `signoff/pending`: the idle power (32.6% of full load against 15%) and the clock tree's insertion and spread as the project's own clock report measures them. Sign-off times the standard cells with the flow scripts' copy of the kit's Liberty (revision 0.1.3), while the flow and the hand-off views use the kit's own (0.1.4); with the latter the partition's fast-corner hold reads -0.007 ns (see the integration notes, Views). The figures of each level's sign-off run stand in `runs/signoff.csv`, and every run in `runs/table.rst`.
+**Both levels are signed off (SIGNOFF PASS), and the design is not yet complete against its specification.** After the first full pass the design was revised: each pair of adaptation lanes shares one multiplier, every register and macro lies below exactly one clock gate at one level of the tree, the snapshot macros stand along the partition's west and east edges, the derandomizer macros stand at the east end of the top strip, and the die shrinks to the 10 mm2 goal (see the specification's RTL freeze, Clocks and resets, and Floorplan sections). The partition (partition-36 with its ECO stage and a sizing round) and the top (top-21 with three closure rounds) pass `signoff run` in full at every check. The signed-off partition kept partition-33's placement: a clean checkout places it differently, and that placement overflows global route (overflow 23,361; `runs/partition_closure.rst`, Clean rebuild), so `make signoff` from a clean checkout does not yet rebuild the signed-off partition. Open against the specification, and listed in `signoff/pending`: the idle power (32.6% of full load against 15%) and the clock tree's insertion and spread as the project's own clock report measures them. Sign-off times the standard cells with the flow scripts' copy of the kit's Liberty (revision 0.1.3), while the flow and the hand-off views use the kit's own (0.1.4); with the latter the partition's fast-corner hold reads -0.007 ns (see the integration notes, Views). The figures of each level's sign-off run stand in `runs/signoff.csv`, and every run in `runs/table.rst`.
 
 ![Partition after detailed routing and its sizing round, run partition-36](runs/partition_routed.png)
 
