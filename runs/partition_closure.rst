@@ -112,7 +112,7 @@ Clean rebuild
 
 ``make partition-placed`` on a clean clone of the commit that records the top's sign-off (8 threads, as every partition run) gives the same synthesized netlist and floorplan as partition-33, and a different placement: global placement buffers 134 inputs against partition-33's 133 (``scan_en``, ``scan_in[0]`` and not ``core_rst_n``, ``scan_in[2]``). The flow's SDC has left ``scan_en`` free since partition-36, and ``buffer_ports`` skips inputs under case analysis; the cause of the other two differences was not traced. Partition-36 kept partition-33's placement, so the signed-off partition is not what ``make signoff`` builds from a clean checkout. A trial of ``make signoff`` on that clone was stopped at global route: its placement grew the cells by 6.08% for routability where partition-33's had grown them by 73.51% (global placement ended at iteration 726 against 1,015, HPWL after detailed placement 4,109,027 um against 3,604,221 um), and global routing used 59.4% of the resources with an overflow of 23,361 against partition-33's 44.6% and 0. The routability-driven placer's result turns on small changes of its input, so the committed scripts do not yet give a routable partition by themselves; the release run needs a placement that routes without depending on that trajectory.
 
-Two trials on the same clone, each through global route after the tree with cell padding in global placement only (``CELL_PAD_IN_SITES_GLOBAL_PLACEMENT``, 7 threads each, flow variants in the clone's own build folder, not committed):
+Four trials on the same clone, each through global route after the tree with cell padding in global placement only (``CELL_PAD_IN_SITES_GLOBAL_PLACEMENT``, 7 threads each, flow variants in the clone's own build folder, not committed):
 
 .. list-table::
    :header-rows: 1
@@ -137,10 +137,20 @@ Two trials on the same clone, each through global route after the tree with cell
      - 4,152,600
      - 57.6%
      - 5,246
+   * - 3
+     - +3.87%
+     - 4,255,664
+     - 59.3%
+     - 9,778
+   * - 2, and 1 in detailed placement
+     - +4.09%
+     - 4,196,546
+     - 58.5%
+     - 6,074
    * - partition-33 (kept by partition-36)
      - +73.51%
      - 3,604,221
      - 44.6%
      - 0
 
-Padding lowers the overflow but does not reach partition-33's placement, whose routability loop inflated twice where these inflated once. The committed configuration is unchanged.
+Padding lowers the overflow by up to a factor of four, not steadily, and no trial comes near partition-33's placement, whose routability loop inflated twice where these inflated once and whose wire length is 13 to 17% shorter. Padding alone is not the remedy; the cause lies in the placement itself and was not found. The committed configuration is unchanged.
