@@ -618,3 +618,12 @@ Timing is at the slow corner, with ideal clocks up to placement, with the tree f
      - 0
      - 505,486
      - release.rst
+   * - top-23
+     - top-22's routed base, the three rounds again with the rebuffers in series removed after the first round's setup repair; sign-off timing only (8 checks pass); flat timing passes at both corners (slow +0.024 ns)
+     - +0.252
+     - 0
+     - +0.043
+     - --
+     - --
+     - --
+     - flat_timing.rst

@@ -135,6 +135,7 @@ if {$sizing} {
   read_sdc $base/6_final.sdc
   set_propagated_clock [all_clocks]
   repair_timing_helper -setup
+  source [file join [file dirname [info script]] rebuffer_chains.tcl]
   repair_timing_helper -hold
 }
 
