@@ -83,10 +83,11 @@ export CAP_MARGIN = 20
 # of the top's own branch that brings the top's registers to the partitions' mean register
 # arrival. The tree builder's own answer honours the views' insertion delay with chains at the
 # leaves (top-9: top registers at 6 ns). PARTITION_CLOCK_INSERTION is the routed partition's
-# mean insertion delay at the slow corner (partition-36). The builder makes the APB and link
-# trees.
+# mean insertion delay at the slow corner (partition-40, the first routed with the tree above
+# its gates on double spacing, before its closure rounds; partition-36 without it gave 2.374 ns).
+# The builder makes the APB and link trees.
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
-export PARTITION_CLOCK_INSERTION = 2.374
+export PARTITION_CLOCK_INSERTION = 2.029
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE = 100
