@@ -252,16 +252,28 @@ scan-shift-case:
 
 # insertion delay and skew per clock branch and at the port registers, on each level's
 # routed database and extraction, and the report failing on a missing database
-.PHONY: clock-report clock-report-cts clock-report-case clock-report-tree-case
+.PHONY: clock-report clock-report-cts clock-report-case clock-report-tree-case clock-report-top-case
+# The top's half holds its registers to the partitions' registers, whose mean insertion delay it
+# takes from the partition's half.
+CLOCK_REPORT_PARTITION = $(BUILD)/clock_report_partition.txt
+CLOCK_REPORT_TOP = REPORT_LIBS="$(KIT_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(DERAND_LIB)_slow_1p08V_125C.lib $(PARTITION_FINAL)/tcf_partition_slow.lib" \
+	  REPORT_TYP_LIBS="$(KIT_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(DERAND_LIB)_typ_1p20V_25C.lib $(PARTITION_FINAL)/tcf_partition_typ.lib" \
+	  REPORT_CLOCKS=core_clk REPORT_DB=$(TOP_FINAL)/6_final.odb REPORT_SDC=constraints/adare_tcf.sdc \
+	  REPORT_SPEF=$(TOP_FINAL)/6_final.spef $(OPENROAD) scripts/clock_report.tcl
 clock-report:
 	status=0; REPORT_LIBS="$(VIEW_LIBS_slow)" REPORT_TYP_LIBS="$(VIEW_LIBS_typ)" REPORT_DB=$(PARTITION_FINAL)/6_final.odb \
 	  REPORT_SDC=constraints/tcf_partition.sdc REPORT_SPEF=$(PARTITION_FINAL)/6_final.spef $(OPENROAD) scripts/clock_report.tcl \
-	  || status=1; \
-	REPORT_LIBS="$(KIT_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(DERAND_LIB)_slow_1p08V_125C.lib $(PARTITION_FINAL)/tcf_partition_slow.lib" \
-	  REPORT_TYP_LIBS="$(KIT_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(DERAND_LIB)_typ_1p20V_25C.lib $(PARTITION_FINAL)/tcf_partition_typ.lib" \
-	  REPORT_CLOCKS=core_clk REPORT_DB=$(TOP_FINAL)/6_final.odb REPORT_SDC=constraints/adare_tcf.sdc \
-	  REPORT_SPEF=$(TOP_FINAL)/6_final.spef $(OPENROAD) scripts/clock_report.tcl || status=1; \
+	  > $(CLOCK_REPORT_PARTITION) || status=1; \
+	cat $(CLOCK_REPORT_PARTITION); \
+	REPORT_BLOCK_INSERTION=$$(awk '/^all register clock pins/ {print $$7; exit}' $(CLOCK_REPORT_PARTITION)) \
+	  $(CLOCK_REPORT_TOP) || status=1; \
 	exit $$status
+
+# the top's half failing with the partitions' registers placed 1 ns later than measured (run in
+# sign-off, since it needs both routed levels)
+clock-report-top-case:
+	status=0; REPORT_BLOCK_INSERTION=$$(awk '/^all register clock pins/ {print $$7 + 1.0; exit}' $(CLOCK_REPORT_PARTITION)) \
+	  $(CLOCK_REPORT_TOP) || status=$$?; test $$status -eq 1
 
 # the partition's tree as built, before routing
 clock-report-cts:
@@ -578,7 +590,7 @@ SIGNOFF_EARLY_STEPS = reset-xcheck idle-check prove-bus
 SIGNOFF_PARTITION_STEPS = signoff-partition signoff-partition-idle scan-check-routed scan-shift \
   scan-shift-case clock-report-tree-case
 SIGNOFF_TOP_STEPS = signoff-top flat-timing handoff
-SIGNOFF_TOP_OTHER_STEPS = signoff-top-idle scan-shift-top clock-report offgrid-check
+SIGNOFF_TOP_OTHER_STEPS = signoff-top-idle scan-shift-top clock-report clock-report-top-case offgrid-check
 SIGNOFF_LAST_STEPS = idle-power
 SIGNOFF_STEPS = $(SIGNOFF_EARLY_STEPS) $(SIGNOFF_PARTITION_STEPS) $(SIGNOFF_TOP_STEPS) $(SIGNOFF_TOP_OTHER_STEPS) \
   $(SIGNOFF_LAST_STEPS)

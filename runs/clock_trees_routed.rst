@@ -25,3 +25,36 @@ Clock trees of the routed levels
 Within each gated branch the skew is small (a few picoseconds to 0.47 ns), but the branches sit 2.5 ns apart in the partition: the ungated registers at 4.0 to 4.5 ns and the gated branches at 6.1 to 7.2 ns. Partition-21 had 3.4 to 4.3 ns after the tree with placement parasitics. The root clock gates drive long nets before the tree's first buffer (0.40 pF at the datapath gate, 2.52 ns of slew), and no repair ran after global route. This skew drives the partition's 987 hold misses and the 7,770 hold buffers that the ECO asked for.
 
 At the top, the core clock's minimum of 1.144 ns and the link clock's maximum of 5.934 ns are two sinks each that the report places below the other clock's root, which fits the derandomizer macros, whose two ports are clocked by ``core_clk`` and ``link_clk``. Not checked: which register sets the top's ungated minimum of 2.017 ns, and how far the top's own registers lie from the routed partition's mean arrival.
+
+Partition-39 and partition-40: the tree above the gates as routed
+-----------------------------------------------------------------
+
+The release run's partition (partition-39) met the clock report's bounds on placement parasitics and missed them once routed. Each register's arrival at the slow corner splits into the tree from the clock pin to its gate's clock pin, the gate, the gate's output wire, the leaf buffer and the leaf wire (arrivals read by ``openroad`` from each database with the flow's extraction, or with the placement estimate on Metal4 and Metal5 that the tree is balanced on):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (ns, slow): min, mean, max, spread
+     - Partition-39 tree, estimate (``4_cts``)
+     - Partition-39 routed (base)
+     - Partition-40 routed (base)
+   * - registers
+     - 1.894, 2.080, 2.210, 0.317
+     - 2.216, 2.420, 2.722, 0.506
+     - 1.833, 2.029, 2.211, 0.378
+   * - tree above the gates
+     - 1.518, 1.627, 1.693, 0.174
+     - 1.784, 1.947, 2.146, 0.362
+     - 1.431, 1.563, 1.663, 0.232
+   * - gate
+     - 0.160, 0.215, 0.269, 0.109
+     - 0.168, 0.228, 0.315, 0.147
+     - 0.164, 0.221, 0.284, 0.120
+   * - leaf buffer
+     - 0.112, 0.233, 0.327, 0.215
+     - 0.113, 0.240, 0.360, 0.248
+     - 0.112, 0.240, 0.362, 0.251
+
+The gates and leaves came out as estimated; the tree above them did not. Along the path to the latest gate (``u_part_regs/u_read_gate`` clone 380) every stage from the trunk down was 15 to 40% slower routed than estimated, and the extracted wire capacitance of those nets was 1.3 to 2 times the estimate's (0.234 against 0.136 pF behind the last trunk buffer, 0.240 against 0.179 pF behind the first tree buffer). The clock nets already route on Metal4 and Metal5, the layers of the estimate; the difference is the neighbours on a Metal4 at 54% use, since the global-route hook took every non-default rule off before routing (an earlier tree's rule on all 1,853 clock nets had made the router spend its congestion iterations taking it off net by net, GRT-0273).
+
+``flow/tcf_partition/pre_global_route.tcl`` now gives the 169 nets from the clock pin to the gates (the trunk, the tree and the macro taps) a rule of twice the default spacing on every layer; gate outputs and leaf nets keep the default rule. Partition-40 is partition-39's tree database (``4_cts.odb`` of the release run) routed again with it, at 6 threads: global route without overflow (Metal4 55.2% against 54.4%), detailed route to 0 violations in 26 minutes and three antenna rounds. Before its closure rounds, ``make clock-report`` gives registers at 1.833 to 2.211 ns (within the 2.5 ns bound), a spread of 0.378 ns against 0.3, and a clock pin slew of 213 ps at typical against 150, which the closure rounds' clock-slew step then mends by sizing leaf buffers up. The worst setup slack before closure is -1.17 ns (partition-39: -0.96 ns), TNS -36.06 ns (-41.11 ns).

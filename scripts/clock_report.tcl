@@ -1,6 +1,7 @@
 # Exit status: 0 when every target is met, 1 when one is missed, 2 when a section cannot be
 # computed. Insertion delay and leads are read at the slow corner, clock pin slew at typical.
-# REPORT_CLOCKS narrows the report to some clocks, REPORT_INSERTION_LIMIT sets another limit.
+# REPORT_CLOCKS narrows the report to some clocks, REPORT_INSERTION_LIMIT sets another limit, and
+# REPORT_BLOCK_INSERTION gives the hardened blocks' mean insertion delay at a level that has them.
 proc cannot_compute {message} {
   puts "CLOCK REPORT FAIL: $message"
   exit 2
@@ -117,8 +118,9 @@ proc summary {label values} {
   return [format "%-58s %6d %8.3f %8.3f %8.3f %8.3f" $label $count $low $mean $high [expr {$high - $low}]]
 }
 
-# registers at a macro's signal pins, through any buffers and delay cells that repair put
-# between them; the count of those cells is kept per macro
+# registers at the signal pins of a macro's port A, which A_CLK clocks, through any buffers and
+# delay cells that repair put between them; the count of those cells is kept per macro. A
+# two-port macro's B pins belong to its other clock (the derandomizer's link side).
 proc macro_registers {macro} {
   global macro_cells
   set found [dict create]
@@ -126,7 +128,8 @@ proc macro_registers {macro} {
   set clock_pin [[$macro getMaster] findMTerm A_CLK]
   set nets {}
   foreach iterm [$macro getITerms] {
-    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL" && [$iterm getMTerm] ne $clock_pin} {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL" && [$iterm getMTerm] ne $clock_pin && \
+        [string match A_* [[$iterm getMTerm] getName]]} {
       lappend nets [list [$iterm getNet] [expr {[$iterm isOutputSignal] ? "out" : "in"}]]
     }
   }
@@ -297,7 +300,31 @@ foreach clock $report_clocks {
   set first [tcl::mathfunc::min {*}$register_arrivals]
   set last [tcl::mathfunc::max {*}$register_arrivals]
   set mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-  if {$last > $insertion_limit} {
+  if {[dict size $block_arrivals] > 0} {
+    # At a level with hardened blocks the trees act as one: each block's registers lie the
+    # block's own insertion delay below its clock pin, so this level's registers are held to
+    # the blocks' registers' mean arrival, within half the spread bound so that both sets can
+    # share one window, and to the latest block pin plus the block's insertion bound.
+    # REPORT_BLOCK_INSERTION is the block's mean insertion delay, measured by this report on
+    # the block's own database.
+    if {![info exists ::env(REPORT_BLOCK_INSERTION)] || ![string is double -strict $::env(REPORT_BLOCK_INSERTION)]} {
+      cannot_compute "clock $clock_name reaches hardened blocks, and REPORT_BLOCK_INSERTION is not a number"
+    }
+    set pins [dict values $block_arrivals]
+    set pin_mean [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
+    set block_mean [expr {$pin_mean + $::env(REPORT_BLOCK_INSERTION)}]
+    set block_limit [expr {[tcl::mathfunc::max {*}$pins] + $insertion_limit}]
+    puts [format "%-58s %6d %8s %8.3f" "hardened blocks' registers (pin mean plus $::env(REPORT_BLOCK_INSERTION) ns)" \
+      [llength $pins] "" $block_mean]
+    if {abs($mean - $block_mean) > $spread_limit / 2} {
+      lappend missed [format "%s register mean %.3f ns, %.3f ns from the hardened blocks' registers' mean %.3f ns" \
+        $clock_name $mean [expr {$mean - $block_mean}] $block_mean]
+    }
+    if {$last > $block_limit} {
+      lappend missed [format "%s insertion delay %.3f ns above the latest block pin plus %.3f ns (%.3f ns)" \
+        $clock_name $last $insertion_limit $block_limit]
+    }
+  } elseif {$last > $insertion_limit} {
     lappend missed [format "%s insertion delay %.3f ns above %.3f ns" $clock_name $last $insertion_limit]
   }
   if {$last - $first > $spread_limit} {
