@@ -58,3 +58,38 @@ The release run's partition (partition-39) met the clock report's bounds on plac
 The gates and leaves came out as estimated; the tree above them did not. Along the path to the latest gate (``u_part_regs/u_read_gate`` clone 380) every stage from the trunk down was 15 to 40% slower routed than estimated, and the extracted wire capacitance of those nets was 1.3 to 2 times the estimate's (0.234 against 0.136 pF behind the last trunk buffer, 0.240 against 0.179 pF behind the first tree buffer). The clock nets already route on Metal4 and Metal5, the layers of the estimate; the difference is the neighbours on a Metal4 at 54% use, since the global-route hook took every non-default rule off before routing (an earlier tree's rule on all 1,853 clock nets had made the router spend its congestion iterations taking it off net by net, GRT-0273).
 
 ``flow/tcf_partition/pre_global_route.tcl`` now gives the 169 nets from the clock pin to the gates (the trunk, the tree and the macro taps) a rule of twice the default spacing on every layer; gate outputs and leaf nets keep the default rule. Partition-40 is partition-39's tree database (``4_cts.odb`` of the release run) routed again with it, at 6 threads: global route without overflow (Metal4 55.2% against 54.4%), detailed route to 0 violations in 26 minutes and three antenna rounds. Before its closure rounds, ``make clock-report`` gives registers at 1.833 to 2.211 ns (within the 2.5 ns bound), a spread of 0.378 ns against 0.3, and a clock pin slew of 213 ps at typical against 150, which the closure rounds' clock-slew step then mends by sizing leaf buffers up. The worst setup slack before closure is -1.17 ns (partition-39: -0.96 ns), TNS -36.06 ns (-41.11 ns).
+
+Top-24: the top's tree on Metal4 and Metal5 with the same spacing
+-----------------------------------------------------------------
+
+The top's core tree is estimated on Metal4 and Metal5 when it is built (``flow/adare_tcf/pre_cts.tcl``), but its global route left every layer from Metal2 to TopMetal1 open to clock nets, and its registers came out 0.464 ns apart after routing (top-22's routed base). ``flow/adare_tcf/fastroute.tcl`` now gives clock nets Metal4 and Metal5, and the top's global-route hook sources the same spacing rule as the partition's (``flow/common/clock_tree_spacing.tcl``, 152 nets at the top: the root, the branches to the four partition clock pins, the top's own tree, and the upper APB and link trees). Top-24 is top-22's tree database (the release run's ``adare_tcf/base/4_cts.odb``, on partition-39's views) routed again with both, at 6 threads; ``make clock-report``'s top half on each routed base, with partition-39's mean insertion of 2.406 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed base, slow corner
+     - Top-22 (release run)
+     - Top-24
+   * - global route
+     - no overflow, 3.93 m
+     - no overflow, 3.97 m (Metal4 12.6%, Metal5 39.0%)
+   * - top registers: min, mean, max (ns)
+     - 3.634, 3.913, 4.098
+     - 3.459, 3.655, 3.806
+   * - spread (ns)
+     - 0.464
+     - 0.347
+   * - partitions' registers, mean (ns)
+     - 3.939
+     - 3.715
+   * - latest register against the latest partition pin plus 2.5 ns
+     - 4.098 against 4.066 ns
+     - 3.806, within
+   * - derandomizer ``A_CLK`` lead (ns)
+     - not read on this database
+     - 0.309, 0.380
+   * - worst setup slack, TNS (flow's report, before the closure rounds)
+     - -1.72, -33.88 ns
+     - -1.15, -22.48 ns
+
+The spread is still over the 0.3 ns bound. Top-24 stopped at its routed base: its closure rounds and sign-off were not run, and the release run of commit ``472e72b`` predates the change, so its top is built without it.

@@ -1,4 +1,8 @@
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
+
+# Clock nets route on Metal4 and Metal5, the layers that the tree is estimated on (pre_cts.tcl),
+# as in the partition, whose tree sets them at the clock tree stage. The global-route hook sources
+# this file again, so the range holds from global routing on.
 
 # reserve room for the detailed router on the crowded lower layers
 # Metal3 keeps 0.4 rather than 0.5, as in the partition's global route. The strip's cells
