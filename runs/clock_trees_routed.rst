@@ -93,3 +93,21 @@ The top's core tree is estimated on Metal4 and Metal5 when it is built (``flow/a
      - -1.15, -22.48 ns
 
 The spread is still over the 0.3 ns bound. Top-24 stopped at its routed base: its closure rounds and sign-off were not run, and the release run of commit ``472e72b`` predates the change, so its top is built without it.
+
+Partition-39 split: leaf buffers split instead of ``buf_8``
+----------------------------------------------------------
+
+The closure rounds' clock-slew step makes a leaf buffer one size larger where its pins see more than 0.21 ns at the slow corner; partition-39 ended with 58 ``buf_8`` leaves below gates, which the plan rules out. ``flow/common/clock_leaf_split.tcl`` (sourced by ``flow/common/eco.tcl`` when ``ECO_LEAF_SPLIT = 1``) takes each ``buf_8`` below a gate that drives fewer than four leaf buffers back to ``buf_4`` and gives half of its clock pins, on one side of their median, to a new ``buf_4`` beside it. The trial ran one sizing round (as ``partition-sizing``, margin 0.05 ns) on partition-39 final with sign-off's extraction of it, at 6 threads, written as the variant ``split`` and read by ``make clock-report``'s partition half:
+
+.. code-block:: text
+
+   eco: 58 buf_8 leaf buffers split into two buf_4, 0 kept
+   all register clock pins                                      6897    1.955    2.158    2.361    0.406
+   leaf buffers                                               1137
+   buf_8 or stronger driven by a gate                            0
+   worst clock pin slew at typical (ns)                      0.158
+   CLOCK REPORT MISSED 2 targets
+     core_clk register spread 0.406 ns above 0.300 ns
+     core_clk clock pin slew 0.158 ns above 0.150 ns at typical
+
+No ``buf_8`` is left below a gate, but the worst clock pin is 8 ps over sign-off's 150 ps bound at typical, so the split halves are not strong enough where a leaf's pins lie far from it, and the step stays off in the rounds. The trial's round ran with the spacing rule of the tree above the gates in its global-route hook, and the detailed router respaced part of that tree (10,357 violations in its first passes, none at the end): the registers arrive 0.25 ns earlier than in partition-39 final, so this trial does not measure the split's effect on insertion or spread. Setup in the flow's report: +0.29 ns (partition-39 final: +0.32 ns).

@@ -86,6 +86,9 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $clock_resized clock buffers made one size larger"
+if {[env_var_equals ECO_LEAF_SPLIT 1]} {
+  source [file join [file dirname [info script]] clock_leaf_split.tcl]
+}
 
 # global routes for every net
 # With only the base's extraction read, repair timed the nets that it created on no wire at
