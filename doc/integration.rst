@@ -3,7 +3,7 @@ Integration notes
 
 Adare-TCF is delivered as the hard block ``adare_tcf``, which holds four copies of the hardened partition ``tcf_partition``. The chip integrates the top level only. Its ports, registers and reset outcomes are specified in the interface specification, and its architecture, floorplan and budgets in the specification.
 
-The figures in these notes come from the release run (``runs/release.rst``), which rebuilt both levels from a clean checkout: partition-39 final (``build/flow/results/ihp-sg13g2/tcf_partition/final``), the partition after its three closure rounds, and top-22 final (``build/flow/results/ihp-sg13g2/adare_tcf/final``), the top on partition-39's views after its three closure rounds. Both pass ``signoff run``. Where a table or sentence names partition-36 sized or top-21 final, the two databases signed off before the release run, its figure was not measured again; pins, outlines, supply grids, clock and reset ports and the scan chain map (8 chains a partition, 39 at the top, 862 flops at most) are built by the same scripts in both. Each table names the run or script that gave its figures.
+The figures in these notes come from the Release 1.0 run (``runs/release.rst``), which rebuilt both levels from a clean checkout: partition-39 final (``build/flow/results/ihp-sg13g2/tcf_partition/final``), the partition after its three closure rounds, and top-22 final (``build/flow/results/ihp-sg13g2/adare_tcf/final``), the top on partition-39's views after its three closure rounds. Both pass ``signoff run``. Where a table or sentence names partition-36 sized or top-21 final, the two databases signed off before the release run, its figure was not measured again; pins, outlines, supply grids, clock and reset ports and the scan chain map (8 chains a partition, 39 at the top, 862 flops at most) are built by the same scripts in both. Each table names the run or script that gave its figures. The Release 1.1 run (commit ``472e72b``: partition-41 and top-25, with the tree above the partition's gates on double spacing) was not measured again for these notes except where a table names it; its own figures stand in ``runs/release.rst``, and its clock insertion is 0.38 ns shorter inside the partition than partition-39's.
 
 Outline
 -------
@@ -165,7 +165,7 @@ Every port budget counts from the mean arrival of its clock at the top's own reg
 Partition clock latency as placed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's core clock tree brings its own registers to the mean arrival at the partition clock pins plus the partition's mean insertion delay, which the top's flow takes as 2.374 ns at the slow corner (``PARTITION_CLOCK_INSERTION`` in ``flow/adare_tcf/config.mk``, from ``make clock-report`` on partition-36 routed, before its ECO stage and sizing round). The release run's top was built on partition-39's views with this figure. The table compares it with partition-39 as signed off.
+The top's core clock tree brings its own registers to the mean arrival at the partition clock pins plus the partition's mean insertion delay, which the top's flow took as 2.374 ns at the slow corner for the Release 1.0 run (``PARTITION_CLOCK_INSERTION`` in ``flow/adare_tcf/config.mk``, from ``make clock-report`` on partition-36 routed, before its ECO stage and sizing round), and as 2.029 ns from partition-40 for the Release 1.1 run. The Release 1.0 run's top was built on partition-39's views with the first figure. The table compares it with partition-39 as signed off.
 
 .. list-table::
    :header-rows: 1

@@ -1,10 +1,93 @@
+Release runs
+============
+
+Release 1.1 run
+---------------
+
+``make signoff`` on a clean clone of commit ``472e72b``, with an empty build folder and the locked limits beside the clone, started 15:44 and ended 19:10 (3 h 26 min) on the 15-core machine: every flow run at 8 threads, the checks beside a flow run at 7; for its first 65 minutes an experiment at 6 threads shared the machine. The partition of this run is partition-41 and the top is top-25. Against the Release 1.0 run it adds the removal of rebuffer chains after each round's setup repair (``flow/common/rebuffer_chains.tcl``), the double-spacing rule on the partition's tree above the gates (``flow/tcf_partition/pre_global_route.tcl``) and the top's tree set for the faster partition (``PARTITION_CLOCK_INSERTION`` 2.029 ns). The command ends in failure, because two of the project's own steps fail (below); both levels pass ``signoff run`` in full, and flat timing now passes.
+
+.. code-block:: text
+
+   SIGNOFF PASS tcf_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS adare_tcf: 30 passed; not applicable: frozen, rebuilt, faults, record
+   sign-off steps failed:
+   clock-report
+   idle-power
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``runs/signoff.csv`` as this run wrote it)
+     - tcf_partition (partition-41)
+     - adare_tcf (top-25)
+   * - setup slack, slow corner (ns)
+     - +0.157
+     - +0.196
+   * - hold slack, fast corner (ns)
+     - +0.033
+     - +0.037
+   * - outline (um)
+     - 1,148.16 x 1,670.76
+     - 4,752.48 x 2,018.52 (9.593 mm2)
+   * - standard-cell area (um2)
+     - 822,780
+     - 506,236
+   * - wire length (m)
+     - 4.10
+     - 3.33
+   * - power at full load (mW)
+     - 22.58
+     - 99.49 (the four partitions by their views, and 18 macros)
+   * - timed endpoints
+     - 42,938
+     - 27,844
+   * - mutants
+     - 28 of 30 (all), 18 of 20 (control)
+     - 26 of 30 (survivors 5, 9, 10, 20)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Reading
+   * - partition placement
+     - HPWL 3,283,094 um after detailed placement (Release 1.0: 3,283,182)
+   * - partition global and detailed route
+     - no overflow, 41.7% of the resources (Metal4 55.2%); detailed route 1,488 s to 0 violations (Release 1.0: 742 s), then antenna rounds
+   * - partition rounds, on sign-off's extraction
+     - ``partition-sizing`` read -1.184 ns and sized to -0.078 ns; ``partition-eco-final`` read -0.177 ns, sized to +0.030 ns and buffered three capture registers over their capacitance limit; clock buffers made one size larger: 36, 29, 2
+   * - top rounds, on sign-off's extraction
+     - -2.264 ns after the base run; ``top-eco`` removed 1 rebuffer in series and reached +0.103 ns on its estimate; ``top-sizing`` read -0.801 ns and sized to +0.044 ns; ``top-eco-final`` read -0.017 ns, sized to +0.068 ns and buffered 3 slow stages; sign-off then read +0.196 ns (Release 1.0: +0.022 ns)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``reset-xcheck``, ``idle-check``, ``prove-bus``
+     - pass
+   * - ``scan-check-routed``, ``scan-shift``, ``scan-shift-case``, ``scan-shift-top``
+     - pass: 8 chains and 6,895 flops in the partition, 39 chains and 31,932 flops in the top, longest 862; the failing cases fail
+   * - ``clock-report-tree-case``, ``offgrid-check``
+     - pass
+   * - ``handoff``
+     - pass; the census passes on all ten netlists
+   * - ``flat-timing``
+     - pass. Slow corner: setup +0.004 ns (inside partition 2, from ``u_capture/frame_spacing[2]`` to the enable of a coefficient-store gate clone, with the top's tree driving the partition's clock pin), hold +0.103 ns, ADC inputs +1.629 / +0.265 ns, filtered samples +0.043 / +0.549 ns. Fast corner: setup +2.759 ns, hold +0.020 ns, ADC inputs hold +0.051 ns
+   * - ``clock-report``
+     - FAIL. Partition-41: registers 1.827 to 2.207 ns (bound 2.5 ns, met; partition-39: 2.201 to 2.591), spread 0.380 ns against 0.3, 61 ``buf_8`` leaf buffers below gates, clock pin slew 127 ps at typical, macro leads 0.373 to 0.425 ns. Top-25, with this commit's report: registers 3.212 to 3.744 ns, spread 0.532 ns, derandomizer leads -0.858 and -0.669 ns, and the partition's 2.5 ns bound applied to the top. The report as corrected after this run (commit ``688bf6d``: top's registers held to the partitions' registers, leads from port A alone), run by hand on the same databases with the partition's mean of 2.023 ns: top mean 3.514 ns against the partitions' registers' 3.590 ns (met), latest 3.744 ns against 4.090 ns (met), spread 0.532 ns (missed), derandomizer leads 0.383 and 0.572 ns (the second missed)
+   * - ``idle-power``
+     - FAIL: 27.92 mW idle against 98.28 mW at full load in standard cells, 28.4% against 15% (Release 1.0: 29.8%); the partition alone 5.717 of 22.44 mW (25.5%), the top's own cells 5.054 of 8.524 mW
+
+Top-25 was built without the top's own tree spacing (commit ``4db57f6``, after this run; ``runs/clock_trees_routed.rst``, top-24). Pictures of this run: ``partition_routed.png`` and ``top_routed.png`` (``make partition-image`` and ``make top-image`` with ``IMAGE_STAGE=6_final``).
+
 Release 1.0 run
-===============
+---------------
 
 ``make signoff`` on a clean clone of commit ``89fdf33``, with an empty build folder, started 10:12 and ended 12:54 (2 h 42 min) on the 15-core machine: every flow run at 8 threads, the checks beside a flow run at 7. The partition of this run is partition-39 and the top is top-22. The command ends in failure, because three of the project's own steps fail (below); both levels pass ``signoff run`` in full.
 
 Verdicts
---------
+~~~~~~~~
 
 .. code-block:: text
 
@@ -49,7 +132,7 @@ The partition's lock check is not applicable because its sign-off ran before the
      - 86.7% (26 of 30; survivors 5, 9, 10, 20)
 
 Stages
-------
+~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +151,7 @@ Stages
 The partition's placement is not bit-identical to partition-38's at the same thread count (HPWL 3,283,182 against 3,283,105 um after detailed placement, from the same netlist and routability loop), so each run of ``make signoff`` builds a slightly different partition; this run's closed by the same rounds.
 
 Own checks
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -91,7 +174,7 @@ Own checks
      - FAIL: the step ran before the top's full-load sign-off report existed (the two streams of the top's checks raced; fixed in the Makefile after this run). Run again by hand on the same reports: 29.85 mW idle against 100.1 mW at full load in standard cells, 29.8% against 15%; the partition alone 6.2 of 22.9 mW (27.1%)
 
 Pictures
---------
+~~~~~~~~
 
 Partition-39 after placement (``make partition-image IMAGE_STAGE=3_place``) and the global router's usage on that placement (``make partition-congestion``):
 
@@ -99,4 +182,4 @@ Partition-39 after placement (``make partition-image IMAGE_STAGE=3_place``) and 
 
 .. image:: partition39_congestion.png
 
-Both levels after routing and their closure rounds are in ``partition_routed.png`` and ``top_routed.png`` (``make partition-image`` and ``make top-image`` with ``IMAGE_STAGE=6_final``).
+Both levels of this run after routing and their closure rounds were drawn into ``partition_routed.png`` and ``top_routed.png``, which now hold the Release 1.1 run's (``make partition-image`` and ``make top-image`` with ``IMAGE_STAGE=6_final``).

@@ -2,34 +2,34 @@ name,figure,value
 adare_tcf,bench_frame_cycles,28
 adare_tcf,bench_load_end_ns,161403
 adare_tcf,bench_load_start_ns,39239
-adare_tcf,cell_area_um2,505486
+adare_tcf,cell_area_um2,506236
 adare_tcf,core_area_um2,9.53774e+06
 adare_tcf,die_area_um2,9.59298e+06
-adare_tcf,excepted_endpoints,9834
+adare_tcf,excepted_endpoints,9828
 adare_tcf,exceptions,16
-adare_tcf,hold_slack_ns,0.043059
+adare_tcf,hold_slack_ns,0.036924
 adare_tcf,max_delays_ns,47.272
 adare_tcf,multicycles,3
 adare_tcf,period_ns,7.272
-adare_tcf,power_mw,101.34
-adare_tcf,setup_slack_ns,0.022405
+adare_tcf,power_mw,99.4905
+adare_tcf,setup_slack_ns,0.195787
 adare_tcf,synth_cells,20935
-adare_tcf,timed_endpoints,27847
-adare_tcf,wire_length_um,3.32905e+06
+adare_tcf,timed_endpoints,27844
+adare_tcf,wire_length_um,3.32542e+06
 tcf_partition,bench_adapt_pass_cycles,6144
 tcf_partition,bench_frame_cycles,28
 tcf_partition,bench_latency_max_cycles,7
 tcf_partition,bench_latency_min_cycles,7
-tcf_partition,cell_area_um2,822484
+tcf_partition,cell_area_um2,822780
 tcf_partition,core_area_um2,1.89365e+06
 tcf_partition,die_area_um2,1.9183e+06
 tcf_partition,excepted_endpoints,0
 tcf_partition,exceptions,4
-tcf_partition,hold_slack_ns,0.034293
+tcf_partition,hold_slack_ns,0.0331
 tcf_partition,latency_spread_cycles,0
 tcf_partition,period_ns,7.272
-tcf_partition,power_mw,23.0455
-tcf_partition,setup_slack_ns,0.174945
+tcf_partition,power_mw,22.5801
+tcf_partition,setup_slack_ns,0.157125
 tcf_partition,synth_cells,41586
 tcf_partition,timed_endpoints,42938
-tcf_partition,wire_length_um,4.09491e+06
+tcf_partition,wire_length_um,4.10402e+06

@@ -627,3 +627,48 @@ Timing is at the slow corner, with ideal clocks up to placement, with the tree f
      - --
      - --
      - flat_timing.rst
+   * - partition-40
+     - partition-39's tree database routed again with the tree above the gates on double spacing, at 6 threads; flow's report before the closure rounds (stopped in its second round to free the machine for the release run)
+     - -1.17
+     - -36.06
+     - --
+     - 0
+     - 0
+     - --
+     - clock_trees_routed.rst
+   * - top-24
+     - top-22's tree database routed again with clock nets on Metal4 and Metal5 and the top's tree above the gates on double spacing, at 6 threads; flow's report, no closure rounds
+     - -1.15
+     - -22.48
+     - --
+     - 0
+     - 0
+     - --
+     - clock_trees_routed.rst
+   * - partition-39 split
+     - one sizing round on partition-39 final with the 58 ``buf_8`` leaves split into two ``buf_4``; flow's report; clock pin slew 158 ps at typical
+     - +0.29
+     - 0
+     - --
+     - --
+     - 0
+     - --
+     - clock_trees_routed.rst
+   * - partition-41 (Release 1.1 run)
+     - ``make signoff`` on a clean clone of ``472e72b``: the partition's flow and its three rounds; SIGNOFF PASS, 29 checks
+     - +0.157
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 822,780
+     - release.rst
+   * - top-25 (Release 1.1 run)
+     - the same run: the top on partition-41's views and its three rounds; SIGNOFF PASS, 30 checks; flat timing passes at both corners
+     - +0.196
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 506,236
+     - release.rst

@@ -2,39 +2,41 @@
 
 Adare-TCF is the 32-channel adaptive tail-cancellation filter bank of the GEM-TPC front-end ASIC, on IHP SG13G2 at 137.5 MHz. It takes 32 ADC channels at 10 bits and 4.9 MS/s, subtracts pedestals, cancels the detector's pulse tails with three pole-zero sections per channel, adapts the poles and zeros by sign-error LMS on frozen pulse windows, suppresses baseline samples and streams time-stamped clusters on a 32-bit valid/ready link. It is built in two levels: the top `adare_tcf` and four copies of the hardened partition `tcf_partition`, with 18 SRAM macros, on the approved subset of the kit's standard cells.
 
-![Top level of the release run, top-22, after detailed routing and its closure rounds](runs/top_routed.png)
+![Top level of the Release 1.1 run, top-25, after detailed routing and its closure rounds](runs/top_routed.png)
 
-**Both levels are signed off (SIGNOFF PASS) by one `make signoff` from a clean checkout (the release run, commit `89fdf33`), and the design is not yet complete against its specification.** After the first full pass the design was revised: each pair of adaptation lanes shares one multiplier, every register and macro lies below exactly one clock gate at one level of the tree, the snapshot macros stand along the partition's west and east edges, the derandomizer macros stand at the east end of the top strip, and the die shrinks to the 10 mm2 goal (see the specification's RTL freeze, Clocks and resets, and Floorplan sections). In the release run the partition (partition-39, its flow and three closure rounds) and the top (top-22, on partition-39's views, with three closure rounds) pass `signoff run` in full at every check. Three of the project's own steps fail in that run and stay open in `signoff/pending`: the idle power (29.8% of full load against 15%), the clock report (partition insertion up to 2.591 ns against 2.5 ns, spread 0.391 ns against 0.3 ns, 58 `buf_8` leaf buffers), and flat timing at the slow corner (-0.052 ns on a chain of repair buffers in the top's zero suppression, with the kit's Liberty). Sign-off times the standard cells with the flow scripts' copy of the kit's Liberty (revision 0.1.3), while the flow, flat timing and the hand-off views use the kit's own (0.1.4; see the integration notes, Views). The figures of each level's sign-off run stand in `runs/signoff.csv`, the release run in `runs/release.rst`, and every run in `runs/table.rst`.
+**Both levels are signed off (SIGNOFF PASS) by one `make signoff` from a clean checkout (the Release 1.1 run, commit `472e72b`), and the design is not yet complete against its specification.** After the first full pass the design was revised: each pair of adaptation lanes shares one multiplier, every register and macro lies below exactly one clock gate at one level of the tree, the snapshot macros stand along the partition's west and east edges, the derandomizer macros stand at the east end of the top strip, and the die shrinks to the 10 mm2 goal (see the specification's RTL freeze, Clocks and resets, and Floorplan sections). In the Release 1.1 run the partition (partition-41, its flow and three closure rounds) and the top (top-25, on partition-41's views, with three closure rounds) pass `signoff run` in full at every check, and flat timing across both levels passes at both corners. Two of the project's own steps fail in that run and stay open in `signoff/pending`: the idle power (28.4% of full load against 15%) and the clock report (partition spread 0.380 ns against 0.3 ns and 61 `buf_8` leaf buffers; top spread 0.532 ns). Since the Release 1.0 run, rebuffer chains that timing repair strung on one path are removed after each round (flat timing -0.052 to +0.004 ns, top setup +0.022 to +0.196 ns), and the partition's tree above its gates is routed on double spacing (insertion at most 2.591 to 2.207 ns). Commits after `472e72b` correct the clock report's top half, route the top's own clock on Metal4 and Metal5 with the same spacing (top-24 trial: spread 0.464 to 0.347 ns before the closure rounds), and add an optional leaf split that the rounds leave off; no release run has built them yet. Sign-off times the standard cells with the flow scripts' copy of the kit's Liberty (revision 0.1.3), while the flow, flat timing and the hand-off views use the kit's own (0.1.4; see the integration notes, Views). The figures of each level's sign-off run stand in `runs/signoff.csv`, the release runs in `runs/release.rst`, and every run in `runs/table.rst`.
 
-![Partition of the release run, partition-39, after detailed routing and its closure rounds](runs/partition_routed.png)
+![Partition of the Release 1.1 run, partition-41, after detailed routing and its closure rounds](runs/partition_routed.png)
 
 ## Targets and results
 
-All figures come from the release run (`runs/release.rst`): `make signoff` on a clean clone of commit `89fdf33`, partition-39 and top-22. Timing is sign-off's, on the layout's own extraction.
+All figures come from the Release 1.1 run (`runs/release.rst`): `make signoff` on a clean clone of commit `472e72b`, partition-41 and top-25, except where a row names another run. Timing is sign-off's, on the layout's own extraction.
 
 | Target | Specification | Measured | Status |
 | --- | --- | --- | --- |
-| core clock | 137.5 MHz (7.272 ns), 5% OCV, 220 ps setup uncertainty | partition +0.175 ns, top +0.022 ns (sign-off, slow corner); flat timing across both levels -0.052 ns at slow with the kit's Liberty | met at sign-off; flat timing open |
-| hold | 50 ps uncertainty, slow and fast corners | partition +0.034 ns, top +0.043 ns; flat timing +0.017 ns fast, ADC inputs +0.057 ns | met |
+| core clock | 137.5 MHz (7.272 ns), 5% OCV, 220 ps setup uncertainty | partition +0.157 ns, top +0.196 ns (sign-off, slow corner); flat timing across both levels +0.004 ns at slow with the kit's Liberty (`make flat-timing`) | met |
+| hold | 50 ps uncertainty, slow and fast corners | partition +0.033 ns, top +0.037 ns; flat timing +0.020 ns fast, ADC inputs +0.051 ns | met |
 | frame | 28 cycles | 28 (both benches) | met |
 | filtered latency | at most 31 cycles, equal for all channels | 7 minimum, 7 maximum | met |
 | LMS loop | at most 8 cycles | 8 (assertion in every lane) | met |
 | adaptation pass | 6,144 cycles | 6,144 (two lanes a multiplier, last product at replay cycle 6,133) | met |
 | cells | about 19,000 a partition | 41,586 after synthesis at six lanes (47,110 before the shared multipliers), `runs/cells.rst`; top 20,935 | over the estimate |
-| utilization | 52% in the partitions | 49.5% after global placement (`make check-floorplan`) | met |
+| utilization | 52% in the partitions | 49.5% after global placement (`make check-floorplan`, Release 1.0 run; not run in `make signoff`) | met |
 | die | about 2.5:1, channels at most 40 um, at most 10.0 mm2 | 4,752.48 x 2,018.52 um (2.35:1, 9.59 mm2, 39.84 um channels) | met |
 | routing | partition Metal2 to Metal5, top to TopMetal1, no overflow | no overflow at either level; 0 router violations; routing, DRC and LVS pass at both levels | met |
 | antenna | ratio at most 200 | sign-off's antenna check passes at both levels | met |
-| clock tree | insertion at most 2.5 ns, branches within 0.3 ns, clock slew at most 150 ps typical, no `buf_8` below a gate | partition 2.201 to 2.591 ns, spread 0.391 ns, slew 128 ps, 58 `buf_8` leaf buffers (`make clock-report`); top registers 3.631 to 4.106 ns, spread 0.475 ns; sign-off's clocks check passes at both levels | open (insertion, spread, leaf size) |
+| clock tree | insertion at most 2.5 ns, branches within 0.3 ns, clock slew at most 150 ps typical, no `buf_8` below a gate; the top's registers at the partitions' registers' mean | partition 1.827 to 2.207 ns, spread 0.380 ns, slew 127 ps, 61 `buf_8` leaf buffers (`make clock-report`); top registers 3.212 to 3.744 ns, mean 3.514 ns against the partitions' 3.590 ns, spread 0.532 ns (the report's corrected top half, by hand); sign-off's clocks check passes at both levels | open (spread, leaf size) |
 | scan | chains of at most 1,000 flops, never mixing domains | 8 chains a partition, 39 at the top, 862 flops at most; chains traced and shifted through in simulation on both routed levels (`make scan-check-routed`, `make scan-shift`, `make scan-shift-top`) | met |
 | equivalence | final netlist equal to the synthesized one and to the RTL | equiv and rtl pass at both levels | met |
 | IR drop | 2.0% partition, 1.0% top | sign-off's ir check passes at both levels | met |
-| idle power | at most 15% of full load | 29.8% (29.85 of 100.1 mW in standard cells, `make idle-power`); the partition alone 27.1% | open |
-| sign-off | SIGNOFF PASS at every level | tcf_partition: SIGNOFF PASS (28 checks); adare_tcf: SIGNOFF PASS (30 checks) | met |
+| idle power | at most 15% of full load | 28.4% (27.92 of 98.28 mW in standard cells, `make idle-power`); the partition alone 25.5% | open |
+| sign-off | SIGNOFF PASS at every level | tcf_partition: SIGNOFF PASS (29 checks, lock included); adare_tcf: SIGNOFF PASS (30 checks) | met |
 
-## Release 1.0
+## Releases
 
-The release run is `make signoff` on a clean clone of commit `89fdf33` (2 h 42 min): SIGNOFF PASS on `tcf_partition` and on `adare_tcf`, with the steps `clock-report`, `idle-power` and `flat-timing` failed and open as above. The `idle-power` step of that run read the top's report before it was written; the commit after the run orders it last, and its figure here comes from the same reports read again. The record is `runs/release.rst`.
+Release 1.1 is `make signoff` on a clean clone of commit `472e72b` (3 h 26 min): SIGNOFF PASS on `tcf_partition` and on `adare_tcf`, flat timing passing, and the steps `clock-report` and `idle-power` failed and open as above. Its record is `runs/release.rst`.
+
+Release 1.0 was `make signoff` on a clean clone of commit `89fdf33` (2 h 42 min): SIGNOFF PASS on both levels, with `clock-report`, `idle-power` and `flat-timing` failed (flat timing -0.052 ns at the slow corner through a chain of 49 rebuffer cells, the cause of the chain removal in 1.1). Its `idle-power` step read the top's report before it was written, and its figure came from the same reports read again. The record follows 1.1's in `runs/release.rst`.
 
 ## Use
 
@@ -50,7 +52,7 @@ The release run is `make signoff` on a clean clone of commit `89fdf33` (2 h 42 m
 | `make top-eco`, `make top-sizing`, `make top-eco-final` | the top's closure: repair on sign-off's extraction over global-route estimates (`eco`), larger cells on the next extraction (`sized`), then larger cells and a buffer at each stage over 0.8 ns on paths within 0.15 ns (`final`, which sign-off reads) |
 | `make handoff` | the hand-off views of each level under `build/handoff` (listed under Contents) from its final database, and the census of every netlist of both levels. It stops on a missing input and on a sign-off extraction of another database; `make handoff-case` (in CI) shows both stops on stand-in inputs |
 | `make scan-check`, `make scan-shift`, `make scan-shift-top`, `make scan-shift-case` | the chains traced on a database, shifted through in simulation, and the simulation failing on three broken copies |
-| `make clock-report`, `make clock-report-cts` | insertion delay and spread per gate branch, macro leads, gate loads and clock slew against the specification's clock tree targets, on each level's routed database, or on the partition's tree before routing |
+| `make clock-report`, `make clock-report-cts` | insertion delay and spread per gate branch, macro leads (from the registers at each macro's port A), gate loads and clock slew against the specification's clock tree targets, on each level's routed database, or on the partition's tree before routing; the top's registers are held to the partitions' registers' mean taken from the partition's half, and `make clock-report-top-case` (in `make signoff`) fails that half with the mean moved 1 ns |
 | `make clock-insertion` | insertion delay from each clock port to the registers at the slow, typical and fast corners on both final databases, with sign-off's extraction of each corner, and the script failing on an extraction without the clock nets |
 | `make idle-check`, `make idle-check-case` | every bench run with a monitor on each clock gate: gates that the specification closes stay quiet while acquisition is stopped; the top's synchronizers, frame counters, FIFO write side and packer hold their reset values while a reset is asserted, and the packer's write window lasts exactly 28 cycles after a plan; the checks failing with the adaptation enable held high and with each net of `tests/cases/mutants/cases.txt` held |
 | `make prove-bus` | the formal proof behind the register bus's two-cycle paths at the top, and `make prove-bus-case` its failure on a bridge without the second checking cycle |
