@@ -62,7 +62,7 @@ The gates and leaves came out as estimated; the tree above them did not. Along t
 Top-24: the top's tree on Metal4 and Metal5 with the same spacing
 -----------------------------------------------------------------
 
-The top's core tree is estimated on Metal4 and Metal5 when it is built (``flow/adare_tcf/pre_cts.tcl``), but its global route left every layer from Metal2 to TopMetal1 open to clock nets, and its registers came out 0.464 ns apart after routing (top-22's routed base). ``flow/adare_tcf/fastroute.tcl`` now gives clock nets Metal4 and Metal5, and the top's global-route hook sources the same spacing rule as the partition's (``flow/common/clock_tree_spacing.tcl``, 152 nets at the top: the root, the branches to the four partition clock pins, the top's own tree, and the upper APB and link trees). Top-24 is top-22's tree database (the release run's ``adare_tcf/base/4_cts.odb``, on partition-39's views) routed again with both, at 6 threads; ``make clock-report``'s top half on each routed base, with partition-39's mean insertion of 2.406 ns:
+The top's core tree is estimated on Metal4 and Metal5 when it is built (``flow/adare_tcf/pre_cts.tcl``), but its global route left every layer from Metal2 to TopMetal1 open to clock nets, and its registers came out 0.464 ns apart after routing (top-22's routed base). With ``TOP_CLOCK_SPACING = 1`` (off by default in ``flow/adare_tcf/config.mk``), ``flow/adare_tcf/fastroute.tcl`` gives clock nets Metal4 and Metal5, and the top's global-route hook sources the same spacing rule as the partition's (``flow/common/clock_tree_spacing.tcl``, 152 nets at the top: the root, the branches to the four partition clock pins, the top's own tree, and the upper APB and link trees). Top-24 is top-22's tree database (the release run's ``adare_tcf/base/4_cts.odb``, on partition-39's views) routed again with both, at 6 threads; ``make clock-report``'s top half on each routed base, with partition-39's mean insertion of 2.406 ns:
 
 .. list-table::
    :header-rows: 1

@@ -79,7 +79,7 @@ Release 1.1 run
    * - ``idle-power``
      - FAIL: 27.92 mW idle against 98.28 mW at full load in standard cells, 28.4% against 15% (Release 1.0: 29.8%); the partition alone 5.717 of 22.44 mW (25.5%), the top's own cells 5.054 of 8.524 mW
 
-Top-25 was built without the top's own tree spacing (commit ``4db57f6``, after this run; ``runs/clock_trees_routed.rst``, top-24). Pictures of this run: ``partition_routed.png`` and ``top_routed.png`` (``make partition-image`` and ``make top-image`` with ``IMAGE_STAGE=6_final``).
+Top-25 was built without the top's own tree spacing (commit ``4db57f6``, after this run, and off by default since; ``runs/clock_trees_routed.rst``, top-24). Pictures of this run: ``partition_routed.png`` and ``top_routed.png`` (``make partition-image`` and ``make top-image`` with ``IMAGE_STAGE=6_final``).
 
 Release 1.0 run
 ---------------

@@ -100,6 +100,9 @@ export PROJECT_SDC = $(SDC_FILE)
 # also reach the placer's routability passes, which then inflate the strip's cells.
 export ROUTING_LAYER_ADJUSTMENT = 0
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+# the top's clock on Metal4 and Metal5 with the tree above the gates on double spacing
+# (fastroute.tcl): tried on top-24's routed base only, so off by default
+export TOP_CLOCK_SPACING ?= 0
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export USE_FILL = 1

@@ -1,8 +1,13 @@
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
-
-# Clock nets route on Metal4 and Metal5, the layers that the tree is estimated on (pre_cts.tcl),
-# as in the partition, whose tree sets them at the clock tree stage. The global-route hook sources
-# this file again, so the range holds from global routing on.
+# With TOP_CLOCK_SPACING = 1, clock nets route on Metal4 and Metal5, the layers that the tree is
+# estimated on (pre_cts.tcl), as in the partition, whose tree sets them at the clock tree stage;
+# the global-route hook sources this file again, so the range holds from global routing on. It
+# is off until a release run has taken a top built so through its closure rounds and sign-off
+# (top-24 routed: register spread 0.464 to 0.347 ns, runs/clock_trees_routed.rst).
+if {[env_var_equals TOP_CLOCK_SPACING 1]} {
+  set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
+} else {
+  set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+}
 
 # reserve room for the detailed router on the crowded lower layers
 # Metal3 keeps 0.4 rather than 0.5, as in the partition's global route. The strip's cells

@@ -4,7 +4,7 @@ Adare-TCF is the 32-channel adaptive tail-cancellation filter bank of the GEM-TP
 
 ![Top level of the Release 1.1 run, top-25, after detailed routing and its closure rounds](runs/top_routed.png)
 
-**Both levels are signed off (SIGNOFF PASS) by one `make signoff` from a clean checkout (the Release 1.1 run, commit `472e72b`), and the design is not yet complete against its specification.** After the first full pass the design was revised: each pair of adaptation lanes shares one multiplier, every register and macro lies below exactly one clock gate at one level of the tree, the snapshot macros stand along the partition's west and east edges, the derandomizer macros stand at the east end of the top strip, and the die shrinks to the 10 mm2 goal (see the specification's RTL freeze, Clocks and resets, and Floorplan sections). In the Release 1.1 run the partition (partition-41, its flow and three closure rounds) and the top (top-25, on partition-41's views, with three closure rounds) pass `signoff run` in full at every check, and flat timing across both levels passes at both corners. Two of the project's own steps fail in that run and stay open in `signoff/pending`: the idle power (28.4% of full load against 15%) and the clock report (partition spread 0.380 ns against 0.3 ns and 61 `buf_8` leaf buffers; top spread 0.532 ns). Since the Release 1.0 run, rebuffer chains that timing repair strung on one path are removed after each round (flat timing -0.052 to +0.004 ns, top setup +0.022 to +0.196 ns), and the partition's tree above its gates is routed on double spacing (insertion at most 2.591 to 2.207 ns). Commits after `472e72b` correct the clock report's top half, route the top's own clock on Metal4 and Metal5 with the same spacing (top-24 trial: spread 0.464 to 0.347 ns before the closure rounds), and add an optional leaf split that the rounds leave off; no release run has built them yet. Sign-off times the standard cells with the flow scripts' copy of the kit's Liberty (revision 0.1.3), while the flow, flat timing and the hand-off views use the kit's own (0.1.4; see the integration notes, Views). The figures of each level's sign-off run stand in `runs/signoff.csv`, the release runs in `runs/release.rst`, and every run in `runs/table.rst`.
+**Both levels are signed off (SIGNOFF PASS) by one `make signoff` from a clean checkout (the Release 1.1 run, commit `472e72b`), and the design is not yet complete against its specification.** After the first full pass the design was revised: each pair of adaptation lanes shares one multiplier, every register and macro lies below exactly one clock gate at one level of the tree, the snapshot macros stand along the partition's west and east edges, the derandomizer macros stand at the east end of the top strip, and the die shrinks to the 10 mm2 goal (see the specification's RTL freeze, Clocks and resets, and Floorplan sections). In the Release 1.1 run the partition (partition-41, its flow and three closure rounds) and the top (top-25, on partition-41's views, with three closure rounds) pass `signoff run` in full at every check, and flat timing across both levels passes at both corners. Two of the project's own steps fail in that run and stay open in `signoff/pending`: the idle power (28.4% of full load against 15%) and the clock report (partition spread 0.380 ns against 0.3 ns and 61 `buf_8` leaf buffers; top spread 0.532 ns). Since the Release 1.0 run, rebuffer chains that timing repair strung on one path are removed after each round (flat timing -0.052 to +0.004 ns, top setup +0.022 to +0.196 ns), and the partition's tree above its gates is routed on double spacing (insertion at most 2.591 to 2.207 ns). Commits after `472e72b` correct the clock report's top half, add the top's own clock on Metal4 and Metal5 with the same spacing (`TOP_CLOCK_SPACING = 1`; top-24 trial: spread 0.464 to 0.347 ns before the closure rounds) and an optional leaf split (`ECO_LEAF_SPLIT = 1`), both off by default since no release run has built them; with them off, `make signoff` builds what the Release 1.1 run built. Sign-off times the standard cells with the flow scripts' copy of the kit's Liberty (revision 0.1.3), while the flow, flat timing and the hand-off views use the kit's own (0.1.4; see the integration notes, Views). The figures of each level's sign-off run stand in `runs/signoff.csv`, the release runs in `runs/release.rst`, and every run in `runs/table.rst`.
 
 ![Partition of the Release 1.1 run, partition-41, after detailed routing and its closure rounds](runs/partition_routed.png)
 
