@@ -30,9 +30,35 @@ lib = { slow = "build/flow/results/ihp-sg13g2/tcf_partition/$partition_result/tc
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+# Standard cells are timed on the approved cut of the kit's own Liberty, the same files that
+# synthesis, the flow and its closure rounds read.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+rc = "max"
+lib = "build/kit/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+rc = "nom"
+lib = "build/kit/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+rc = "min"
+lib = "build/kit/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
 [[mode]]
 name = "func"
