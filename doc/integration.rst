@@ -312,7 +312,7 @@ Views
 
 ``make handoff`` writes the hand-off views into ``build/handoff/tcf_partition`` and ``build/handoff/adare_tcf`` and checks every netlist of both levels (synthesis, the routed base, each closure round and the final one) against the approved cell list, with the result in ``build/handoff/census.log``. Each level gets its GDS, final netlist, LEF abstract, Liberty views for the slow, fast and typical corners (each written in a session with one corner loaded, from an SDC without a driving cell on the clock ports), SPEF for each corner, and one SDC for each mode (``func``, ``shift``) as sign-off reads it. The SPEF of each corner is sign-off's own extraction, which scales the capacitance by 1.12 at the slow and 0.88 at the fast corner; the target stops when sign-off's copy of a layout is not the final database. The partition's Liberty views come from ``make abstract`` and rest on the flow's nominal extraction at every corner, while the top's rest on sign-off's extraction of each corner. The top's GDS holds the four partitions as placed.
 
-Every step that times or maps cells reads the approved cut of the kit's own standard-cell Liberty (revision 0.1.4) in ``build/kit``: synthesis, the flow and its closure rounds, flat timing, the hand-off views and sign-off, whose three corners name the cut's files. The SRAM views come from the kit's ``sg13g2_sram`` folder at every step. The Release 1.0 and 1.1 runs were signed off on the flow scripts' older copy (0.1.3). On the Release 1.1 databases the cut reads the partition's setup at +0.004 ns and fast hold at +0.012 ns, and the top's at +0.089 and +0.023 ns, against +0.157, +0.033, +0.196 and +0.037 ns on the older copy (runs/library.rst).
+Every step that times or maps cells reads the approved cut of the kit's own standard-cell Liberty (revision 0.1.4) in ``build/kit``: synthesis, the flow and its closure rounds, flat timing, the hand-off views and sign-off, whose three corners name the cut's files. The SRAM views come from the kit's ``sg13g2_sram`` folder at every step. The Release 1.0 and 1.1 runs were signed off on the flow scripts' older copy (0.1.3). On the Release 1.1 databases the cut reads the partition's setup at +0.004 ns and fast hold at +0.012 ns, and the top's at +0.089 and +0.023 ns, against +0.157, +0.033, +0.196 and +0.037 ns on the older copy (run record "One library for sign-off").
 
 Abstract and typical views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
