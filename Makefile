@@ -372,6 +372,22 @@ idle-power:
 	scripts/idle_power.py $(IDLE_FULL_REPORT) $(IDLE_REPORT) \
 	  --partition $(IDLE_PARTITION_FULL_REPORT) $(IDLE_PARTITION_REPORT) 4
 
+# idle and full-load power of each level by clock-tree group, from sign-off's instance tables
+POWER_GROUPS_PARTITION = GROUPS_DB=$(PARTITION_FINAL)/6_final.odb GROUPS_CLOCKS=core_clk \
+  GROUPS_FULL=$(BUILD)/signoff/tcf_partition/power/instances.tsv GROUPS_IDLE=$(BUILD)/signoff/tcf_partition_idle/power/instances.tsv
+POWER_GROUPS_TOP = GROUPS_DB=$(TOP_FINAL)/6_final.odb GROUPS_CLOCKS="core_clk link_clk apb_clk" \
+  GROUPS_FULL=$(BUILD)/signoff/adare_tcf/power/instances.tsv GROUPS_IDLE=$(BUILD)/signoff/adare_tcf_idle/power/instances.tsv
+
+.PHONY: power-groups power-groups-case
+power-groups:
+	$(POWER_GROUPS_PARTITION) $(OPENROAD) scripts/power_groups.tcl
+	$(POWER_GROUPS_TOP) $(OPENROAD) scripts/power_groups.tcl
+
+power-groups-case:
+	status=0; GROUPS_DB=$(BUILD)/missing.odb GROUPS_CLOCKS=core_clk GROUPS_FULL=tests/cases/power_groups_header.tsv \
+	  GROUPS_IDLE=tests/cases/power_groups_header.tsv $(OPENROAD) scripts/power_groups.tcl > $(BUILD)/power_groups_case.log || status=$$?; \
+	  test $$status -eq 2 && grep -q "unexpected header" $(BUILD)/power_groups_case.log
+
 idle-power-case:
 	scripts/idle_power.py tests/cases/power_full.json tests/cases/power_idle_pass.json
 	status=0; scripts/idle_power.py tests/cases/power_full.json tests/cases/power_idle_over.json || status=$$?; test $$status -eq 1
@@ -473,7 +489,7 @@ ci-function: kit
 	touch $(CI)/reset_tests.pass
 	$(MAKE) idle-check idle-check-case
 	touch $(CI)/idle_check.pass
-	$(MAKE) idle-power-case flat-timing-case clock-report-case offgrid-case handoff-case
+	$(MAKE) idle-power-case power-groups-case flat-timing-case clock-report-case offgrid-case handoff-case
 	touch $(CI)/own_check_cases.pass
 	$(MAKE) prove-bus prove-bus-case
 	touch $(CI)/prove_bus.pass

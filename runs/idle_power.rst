@@ -1,0 +1,91 @@
+Idle power by clock-tree group
+==============================
+
+``make power-groups`` splits each level's standard-cell power into the groups of its clock structure, at full load and with acquisition stopped. ``scripts/power_groups.tcl`` walks each clock tree of the routed database from its port: a gate with no gate above it whose name marks it as a root gate is a root gate, buffers and registers below an always-on root gate form the always-on branch, buffers above the group gates form the trunk, and buffers below a group gate are leaf buffers. It then adds up sign-off's per-instance power tables (``power/instances.tsv``) of the full-load run and of the idle run on that database. Fill, tap and antenna cells are counted apart, and the macros are left out of the standard-cell total, as ``make idle-power`` leaves them out.
+
+Before the root gates
+---------------------
+
+The Release 1.1 databases (partition-41 and top-25, commit ``472e72b``) with that run's own sign-off power tables. The partition's full load is its workload run, and its idle figure the ``test=idle`` run. Power is at the typical corner.
+
+.. list-table:: Partition-41 (one partition)
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Full load (mW)
+     - Idle (mW)
+   * - root gates
+     - 0
+     - --
+     - --
+   * - always-on branches and their registers
+     - 0
+     - --
+     - --
+   * - trunk and tree above the gates
+     - 168
+     - 2.910
+     - 2.910
+   * - group gates
+     - 605
+     - 1.576
+     - 1.260
+   * - leaf buffers
+     - 1,079
+     - 2.332
+     - 0.248
+   * - flops
+     - 6,895
+     - 10.851
+     - 1.015
+   * - other cells
+     - 40,101
+     - 4.769
+     - 0.284
+   * - standard cells
+     - 48,848
+     - 22.439
+     - 5.717 (25.5%)
+
+.. list-table:: Top-25 (top's own cells)
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Full load (mW)
+     - Idle (mW)
+   * - root gates
+     - 0
+     - --
+     - --
+   * - always-on branches and their registers
+     - 0
+     - --
+     - --
+   * - trunk and tree above the gates
+     - 149
+     - 3.053
+     - 3.053
+   * - group gates
+     - 237
+     - 0.667
+     - 0.553
+   * - leaf buffers
+     - 596
+     - 0.955
+     - 0.367
+   * - flops
+     - 4,352
+     - 3.093
+     - 1.061
+   * - other cells
+     - 21,414
+     - 0.756
+     - 0.019
+   * - standard cells
+     - 26,748
+     - 8.524
+     - 5.054 (59.3%)
+
+With four partitions the block drew 27.92 mW idle against 98.28 mW at full load in standard cells, 28.4%. In each partition the trunk and the tree above the gates switch at every edge whether or not any gate is open, and the gates themselves still toggle on their clock pins, so 4.17 of the partition's 5.72 mW idle are spent above and in the gates. The top's trunk, which also carries the branches to the four partition clock pins, takes 3.05 mW of its 5.05 mW idle. A root gate at each partition's clock pin stops the partition's trunk and gates, while the top's branch to the partition pins stays.
