@@ -13,6 +13,7 @@
     "rtl/tcf_coef_store.sv",
     "rtl/tcf_output_align.sv",
     "rtl/tcf_part_regs.sv",
+    "rtl/tcf_root_enable.sv",
     "rtl/tcf_detector.sv",
     "rtl/tcf_lane.sv",
     "rtl/tcf_lane_pair.sv",

@@ -2,6 +2,7 @@ module tcf_part_regs
   import tcf_pkg::*;
 (
   input  logic                         clk,
+  input  logic                         always_on_clk,
   input  logic                         rst_n,
   input  logic                         scan_mode,
 
@@ -12,6 +13,7 @@ module tcf_part_regs
   output logic                         cfg_ack,
   output logic                         cfg_err,
   output logic [31:0]                  cfg_rdata,
+  output logic                         access_busy,
 
   output logic                         run,
   output logic                         acquisition_start,
@@ -132,6 +134,8 @@ module tcf_part_regs
   logic snap_rdata_load;
   logic [CHANNELS-1:0] pedestal_load;
 
+  logic request_clk;
+  logic decode_clk;
   logic free_running_clk;
   logic ctrl_clk;
   logic det_thresh_clk;
@@ -148,17 +152,18 @@ module tcf_part_regs
   logic read_clk;
   logic [CHANNELS-1:0] pedestal_clk;
 
-  // The bus registers, gate enables and answer flags need every edge. Their gate is held
-  // open, so that this branch has the same gate and leaf buffers as the gated ones.
-  tcf_clock_gate u_free_running_gate (
-    .clk(clk),
+  // The request capture stays on the always-on branch, so a request reaches a partition whose
+  // main gate is closed. Its gate is held open, so that the branch has the same gate and leaf
+  // buffers as the gated ones.
+  tcf_clock_gate u_request_gate (
+    .clk(always_on_clk),
     .enable(1'b1),
     .test_enable(scan_mode),
-    .gated_clk(free_running_clk)
+    .gated_clk(request_clk)
   );
 
   // request register at the bus pins, address and data are held by the top until the answer
-  always_ff @(posedge free_running_clk or negedge rst_n) begin
+  always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
       request <= 1'b0;
       request_write <= 1'b0;
@@ -172,12 +177,37 @@ module tcf_part_regs
     end
   end
 
-  // address decode, registered
-  assign word = request_address[8:2];
+  // gate enables, answer flags and the decode strobe need every edge of the main gate
+  tcf_clock_gate u_free_running_gate (
+    .clk(clk),
+    .enable(1'b1),
+    .test_enable(scan_mode),
+    .gated_clk(free_running_clk)
+  );
 
+  // decode strobe
   always_ff @(posedge free_running_clk or negedge rst_n) begin
     if (!rst_n) begin
       decoded <= 1'b0;
+    end else begin
+      decoded <= request;
+    end
+  end
+
+  // address decode, registered
+  // It loads only with a request, so that a command for another target, which changes the
+  // bus copy, changes no register below the main gate.
+  assign word = request_address[8:2];
+
+  tcf_clock_gate u_decode_gate (
+    .clk(clk),
+    .enable(request),
+    .test_enable(scan_mode),
+    .gated_clk(decode_clk)
+  );
+
+  always_ff @(posedge decode_clk or negedge rst_n) begin
+    if (!rst_n) begin
       aligned <= 1'b0;
       coef_slot <= '0;
       coef_pending <= 1'b0;
@@ -201,7 +231,6 @@ module tcf_part_regs
       hit_snap_rdata_lo <= 1'b0;
       hit_snap_rdata_hi <= 1'b0;
     end else begin
-      decoded <= request;
       aligned <= request_address[1:0] == 2'b00;
       for (int s = 0; s < SLOTS; s++) begin
         coef_slot[s] <= word[4:0] == 5'(s);
@@ -590,5 +619,10 @@ module tcf_part_regs
       cfg_err <= error_delayed;
     end
   end
+
+  // The main root gate stays open while any free-running register of the slave can still
+  // change, from the captured request until cfg_ack and cfg_err are low again.
+  assign access_busy = request || decoded || acquisition_start || snap_request || snap_pending || answer_delayed
+    || error_delayed || cfg_ack || cfg_err;
 
 endmodule

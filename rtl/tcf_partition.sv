@@ -26,7 +26,11 @@ module tcf_partition
   output logic [PART_SCAN_CHAINS-1:0] scan_out
 );
 
+  logic                                     always_on_clk;
+  logic                                     main_clk;
+  logic                                     main_enable;
   logic                                     core_reset_n;
+  logic                                     access_busy;
   logic                                     datapath_enable;
   logic                                     adapt_clock_enable;
 
@@ -90,24 +94,52 @@ module tcf_partition
   logic                                     snap_done;
   logic [63:0]                              snap_read_data;
 
+  // root gates at the clock pin
+  tcf_clock_gate u_always_on_gate (
+    .clk(core_clk),
+    .enable(1'b1),
+    .test_enable(scan_mode),
+    .gated_clk(always_on_clk)
+  );
+
+  tcf_clock_gate u_root_gate (
+    .clk(core_clk),
+    .enable(main_enable),
+    .test_enable(scan_mode),
+    .gated_clk(main_clk)
+  );
+
   // The reset is released again by a flop at the clock pin, so that the partition's reset tree
   // has a whole cycle for recovery. The partition leaves reset two cycles after core_rst_n rises.
   tcf_reset_sync u_reset_sync (
-    .clk(core_clk),
+    .clk(always_on_clk),
     .async_rst_n(core_rst_n),
     .scan_mode(scan_mode),
     .sync_rst_n(core_reset_n)
   );
 
-  // Root enables, taken into every gate of their group. A gate's latch samples its enable
-  // while core_clk is low, so an enable must settle before the rising edge it opens.
+  // main root enable, registered on the always-on branch
+  tcf_root_enable u_root_enable (
+    .clk(always_on_clk),
+    .rst_n(core_reset_n),
+    .scan_mode(scan_mode),
+    .cfg_req(cfg_req),
+    .run(run),
+    .frame_busy(frame_busy),
+    .adapt_active(adapt_active),
+    .access_busy(access_busy),
+    .main_enable(main_enable)
+  );
+
+  // Group enables, taken into every gate of their group. A gate's latch samples its enable
+  // while its clock is low, so an enable must settle before the rising edge it opens.
   assign frame_busy = capture_busy || samples_valid || cascade_busy || engine_busy || align_busy;
   assign datapath_enable = run || frame_busy;
   assign adapt_clock_enable = run || frame_busy || adapt_active || snap_request;
 
   // filter datapath
   tcf_capture u_capture (
-    .clk(core_clk),
+    .clk(main_clk),
     .clock_enable(datapath_enable),
     .rst_n(core_reset_n),
     .scan_mode(scan_mode),
@@ -121,7 +153,7 @@ module tcf_partition
   );
 
   tcf_pedestal u_pedestal (
-    .clk(core_clk),
+    .clk(main_clk),
     .clock_enable(datapath_enable),
     .rst_n(core_reset_n),
     .scan_mode(scan_mode),
@@ -134,7 +166,7 @@ module tcf_partition
   );
 
   tcf_cascade u_cascade (
-    .clk(core_clk),
+    .clk(main_clk),
     .clock_enable(datapath_enable),
     .rst_n(core_reset_n),
     .scan_mode(scan_mode),
@@ -148,7 +180,7 @@ module tcf_partition
   );
 
   tcf_engine u_engine (
-    .clk(core_clk),
+    .clk(main_clk),
     .clock_enable(datapath_enable),
     .rst_n(core_reset_n),
     .scan_mode(scan_mode),
@@ -162,7 +194,7 @@ module tcf_partition
   );
 
   tcf_output_align u_output_align (
-    .clk(core_clk),
+    .clk(main_clk),
     .clock_enable(datapath_enable),
     .rst_n(core_reset_n),
     .scan_mode(scan_mode),
@@ -177,7 +209,7 @@ module tcf_partition
   assign swap_set = swap_write | ((pass_done && auto_load) ? stored_set : '0);
 
   tcf_coef_store u_coef_store (
-    .clk(core_clk),
+    .clk(main_clk),
     .rst_n(core_reset_n),
     .scan_mode(scan_mode),
     .frame_accept(frame_accept),
@@ -198,7 +230,8 @@ module tcf_partition
 
   // register slave
   tcf_part_regs u_part_regs (
-    .clk(core_clk),
+    .clk(main_clk),
+    .always_on_clk(always_on_clk),
     .rst_n(core_reset_n),
     .scan_mode(scan_mode),
     .cfg_req(cfg_req),
@@ -208,6 +241,7 @@ module tcf_partition
     .cfg_ack(cfg_ack),
     .cfg_err(cfg_err),
     .cfg_rdata(cfg_rdata),
+    .access_busy(access_busy),
     .run(run),
     .acquisition_start(acquisition_start),
     .adapt_enable(adapt_enable),
@@ -247,7 +281,7 @@ module tcf_partition
   tcf_adapt #(
     .ADAPT_LANES(ADAPT_LANES)
   ) u_adapt (
-    .clk(core_clk),
+    .clk(main_clk),
     .clock_enable(adapt_clock_enable),
     .rst_n(core_reset_n),
     .scan_mode(scan_mode),
@@ -286,5 +320,10 @@ module tcf_partition
 
   // scan chains are stitched after synthesis
   assign scan_out = '0;
+
+  // a closed main gate must never hide an edge that a register below it needs
+  always_ff @(posedge core_clk) begin
+    assert (!(core_reset_n && !scan_mode && !main_enable && (adapt_clock_enable || access_busy)));
+  end
 
 endmodule

@@ -13,10 +13,13 @@ module tcf_idle_monitor (
   localparam int GROUP_OTHER = 0;
   localparam int GROUP_DATAPATH = 1;
   localparam int GROUP_ADAPT = 2;
+  localparam int GROUP_ROOT = 3;
 
   // Units that the specification closes when acquisition stops: the partition's datapath, its
   // snapshot and adaptation logic, and the top's zero suppression, packer and FIFO write side.
-  // A gate that stands directly in the partition is one of its root gates.
+  // The partition's main root gate closes whenever the partition is quiet, whatever its enable
+  // did before, except at the edges that its reset holds open, and its always-on root gate
+  // never closes.
   localparam int DATAPATH_UNITS = 5;
   localparam string DATAPATH [DATAPATH_UNITS] = '{"u_capture", "u_pedestal", "u_cascade", "u_engine",
                                                  "u_output_align"};
@@ -24,6 +27,7 @@ module tcf_idle_monitor (
   localparam string TOP_CLOSING [TOP_UNITS] = '{"u_packer", "u_fifo_write", "gen_suppress"};
 
   string path;
+  string partition_path = "";
   int group = GROUP_OTHER;
   bit free_running = 1'b1;
 
@@ -76,6 +80,8 @@ module tcf_idle_monitor (
       end
     end
     if (in_partition) begin
+      if (unit == "u_root_gate") return GROUP_ROOT;
+      if (unit == "u_always_on_gate") return GROUP_OTHER;
       foreach (DATAPATH[index]) if (unit == DATAPATH[index]) return GROUP_DATAPATH;
       if (unit == "u_adapt" || parts <= 3) return GROUP_ADAPT;
     end else begin
@@ -89,8 +95,20 @@ module tcf_idle_monitor (
     tcf_idle_pkg::gates++;
   end
 
+  function automatic string strip_suffix(string text, string suffix);
+    if (text.len() > suffix.len() && text.substr(text.len() - suffix.len(), text.len() - 1) == suffix)
+      return text.substr(0, text.len() - suffix.len() - 1);
+    return "";
+  endfunction
+
+  function automatic bit root_held();
+    return partition_path != "" && tcf_idle_pkg::root_held.exists(partition_path) &&
+           tcf_idle_pkg::root_held[partition_path];
+  endfunction
+
   always @(posedge tcf_idle_pkg::tracking) begin
     group = classify(path, tcf_idle_pkg::partition_bench);
+    if (group == GROUP_ROOT) partition_path = strip_suffix(path, ".u_root_gate.u_cell.u_idle_monitor");
     free_running = 1'b1;
     if (group != GROUP_OTHER) tcf_idle_pkg::closing_gates++;
   end
@@ -102,7 +120,8 @@ module tcf_idle_monitor (
 
   always @(posedge GCLK) begin
     if ((group == GROUP_DATAPATH && tcf_idle_pkg::frame_window) || (group == GROUP_ADAPT && tcf_idle_pkg::adapt_window) ||
-        (group == GROUP_OTHER && !free_running && tcf_idle_pkg::quiet_window)) begin
+        (group == GROUP_OTHER && !free_running && tcf_idle_pkg::quiet_window) ||
+        (group == GROUP_ROOT && !root_held() && tcf_idle_pkg::quiet_window)) begin
       tcf_idle_pkg::violations++;
       if (tcf_idle_pkg::reported < REPORT_MAX) begin
         tcf_idle_pkg::reported++;
@@ -117,6 +136,49 @@ bind sg13g2_slgcp_1 tcf_idle_monitor u_idle_monitor (
   .CLK(CLK),
   .GATE(GATE),
   .GCLK(GCLK)
+);
+
+// Marks the edges at which a partition's reset, or the hold after it, keeps its main root gate
+// open. The mark follows the enable register and is published at the falling edge, or at once
+// when the reset asserts, so a gate monitor reads it at the next rising edge without a race.
+module tcf_root_hold_monitor (
+  input wire clk,
+  input wire rst_n,
+  input wire reset_hold
+);
+
+  string suffix = ".u_root_enable.u_hold_monitor";
+  string partition_path;
+  bit held = 1'b1;
+
+  initial begin
+    partition_path = $sformatf("%m");
+    partition_path = partition_path.substr(0, partition_path.len() - suffix.len() - 1);
+    tcf_idle_pkg::root_held[partition_path] = 1'b1;
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= 1'b1;
+    end else begin
+      held <= reset_hold;
+    end
+  end
+
+  always @(negedge rst_n) begin
+    tcf_idle_pkg::root_held[partition_path] = 1'b1;
+  end
+
+  always @(negedge clk) begin
+    tcf_idle_pkg::root_held[partition_path] = held || !rst_n;
+  end
+
+endmodule
+
+bind tcf_root_enable tcf_root_hold_monitor u_hold_monitor (
+  .clk(clk),
+  .rst_n(rst_n),
+  .reset_hold(reset_hold)
 );
 
 // Every reset acts asynchronously, so a register group that a monitor watches holds its reset

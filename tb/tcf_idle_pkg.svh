@@ -17,6 +17,9 @@ package tcf_idle_pkg;
   longint adapt_cycles = 0;
   longint quiet_cycles = 0;
 
+  // partitions whose main root gate is held open by their reset, keyed by the partition's path
+  bit root_held [string];
+
   int gates = 0;
   int closing_gates = 0;
   int violations = 0;
