@@ -119,7 +119,7 @@ Partition ports
      - in, out
      - scan
 
-The ``cfg_`` bus carries one access at a time. The top raises ``cfg_req`` for one cycle with ``cfg_write``, ``cfg_addr`` (byte address, bits 1:0 zero) and ``cfg_wdata``, and holds those three until the answer. The partition answers with ``cfg_ack`` high for exactly one cycle, at least one cycle after the request, with ``cfg_err`` and, for a read, ``cfg_rdata`` valid in that cycle. A register access is answered in the fourth cycle after ``cfg_req``. A snapshot access is answered after the macro access has completed. A write takes effect at the clock edge that ends the second cycle after ``cfg_req``.
+The ``cfg_`` bus carries one access at a time. The top raises ``cfg_req`` for one cycle with ``cfg_write``, ``cfg_addr`` (byte address, bits 1:0 zero) and ``cfg_wdata``, and holds those three until the answer. The partition answers with ``cfg_ack`` high for exactly one cycle, at least one cycle after the request, with ``cfg_err`` and, for a read, ``cfg_rdata`` valid in that cycle. A register access is answered in the fourth cycle after ``cfg_req``, also when the request finds the partition's clock stopped (see Idle behaviour). A snapshot access is answered after the macro access has completed. A write takes effect at the clock edge that ends the second cycle after ``cfg_req``.
 
 Acquisition and frames
 ----------------------
@@ -398,7 +398,7 @@ Register bridge
 
 The APB slave takes each access, holds it in a register and passes it to the core domain by a four-phase level handshake: the APB side raises a request, the core side performs the access and raises an acknowledge, the APB side completes the transfer and drops the request, and the core side drops the acknowledge. ``apb_pready`` rises when the acknowledge has been seen. The next access waits until the acknowledge has fallen. After the response is taken, the APB side checks for three more ``apb_clk`` cycles that the acknowledge is still seen and the core is not in reset, so that a core reset which cleared the response just before it was taken ends the access with an error instead of returning corrupted data. The three cycles cover the core reset's two-flop synchronizer, including a first stage that resolves one cycle late.
 
-The command and the answers are registered on their way along the top-level strip. The top registers answer in the fourth cycle after their request, and a partition's answer is registered once before the bridge uses it. The core side therefore raises the acknowledge 9 cycles after the cycle in which it takes the command for a top register, and 10 cycles after for a partition register. A register access takes 7 or 8 ``apb_clk`` cycles including the setup phase, depending on the phase of the two clocks, and a snapshot access up to 9.
+The command and the answers are registered on their way along the top-level strip. The top registers answer in the fourth cycle after their request, and a partition's answer is registered once before the bridge uses it. The core side therefore raises the acknowledge 9 cycles after the cycle in which it takes the command for a top register, and 10 cycles after for a partition register, whether the partition's clock was running or stopped. A register access takes 7 or 8 ``apb_clk`` cycles including the setup phase, depending on the phase of the two clocks, and a snapshot access up to 9.
 
 .. list-table::
    :header-rows: 1
@@ -528,4 +528,6 @@ The table lists the places where two requests can meet on one register, memory, 
 Idle behaviour
 --------------
 
-With ``RUN`` = 0 in every partition and no recalibration or snapshot access pending, the partitions' datapath and adaptation clock gates are closed, and only the register slaves, the detectors' idle state and the top's bridge stay clocked. The datapath gate closes once the last frame has left the partition, at most 31 cycles after ``RUN`` falls. The adaptation gate stays open while a recalibration runs and for a snapshot access plus ``SNAPSHOT_READ_LATENCY`` cycles after it.
+With ``RUN`` = 0 in every partition and no recalibration or snapshot access pending, the partitions' datapath and adaptation clock gates are closed, and the top's bridge stays clocked. The datapath gate closes once the last frame has left the partition, at most 31 cycles after ``RUN`` falls. The adaptation gate stays open while a recalibration runs and for a snapshot access plus ``SNAPSHOT_READ_LATENCY`` cycles after it. Once these gates are closed and no register access is in progress, a partition's main root gate closes one cycle later, and only its reset synchronizer, the register slave's request capture and the main gate's enable stay clocked.
+
+A register access wakes a sleeping partition without delay. The edge that takes ``cfg_req`` also opens the main gate for the next edge, at which the slave decodes the request, so the access is answered in the fourth cycle after ``cfg_req``, exactly as in a running partition. The gate stays open for the five edges after the one that takes ``cfg_req`` and then closes again, unless the access started other work (a write of ``RUN`` = 1 or a snapshot access). Nothing at the partition's ports shows whether its main gate was open or closed, and the APB side sees no additional wait state.

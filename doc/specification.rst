@@ -73,7 +73,7 @@ A partition takes eight channels. Frames arrive at least 28 cycles apart, each m
    * - register slave
      - the partition's registers on the ``cfg_`` bus
    * - clock gates
-     - one level of gates below the clock pin: the datapath enable, the snapshot and adaptation enable, the register groups' load enables, and gates held open for the free-running registers; register groups load through their own gates, because the kit has no enable flop
+     - a main and an always-on root gate at the clock pin, and one level of group gates below them: the datapath enable, the snapshot and adaptation enable, the register groups' load enables, and gates held open for the free-running registers; register groups load through their own gates, because the kit has no enable flop
 
 The cascade is computed in look-ahead form. The history term of sample n+1 depends only on sample n, so the engine computes it during frame n, and only the three section adds lie between an ADC sample and its filtered output. The multiplier is then in neither the sample-to-output latency nor the section-to-section dependency. The history term is kept at 18 bits and never saturated, and only the section sum saturates, so the result is bit-identical to the direct form.
 
@@ -155,7 +155,7 @@ The three clocks are asynchronous to one another. Every crossing goes through a 
 
 ``core_clk`` enters at the north centre of the die. The top's tree drives the four partition clock pins (at the north centre of each partition), the top's registers and the FIFO's port A. The five core trees act as one: the partitions' registers and the top's registers reach the same mean arrival, and the delay that this needs at the top is inserted once, high in the top's tree.
 
-Inside a partition the clock runs from the pin on a buffered trunk to the middle of the core. Every register and macro lies below exactly one clock gate (``sg13g2_slgcp_1``, test enable on ``scan_mode``), and every gate is clocked from the trunk, so all gates stand at one level. The RTL gives each gate once and names its enable:
+Inside a partition the clock pin drives two root gates side by side at the north centre, both ``sg13g2_slgcp_1`` with the test enable on ``scan_mode``. The main root gate (``u_root_gate``, clock ``main_clk``) feeds a buffered trunk to the middle of the core and, below it, every register and macro of the partition except the always-on set. The always-on root gate (``u_always_on_gate``, clock ``always_on_clk``) has its enable tied high and feeds a small branch beside the root gates to the few registers that decide whether the partition has work. Below the root gates every register and macro lies below exactly one group gate, so every register is exactly two gates below the clock pin. The RTL gives each group gate once and names its enable:
 
 .. list-table::
    :header-rows: 1
@@ -172,10 +172,14 @@ Inside a partition the clock runs from the pin on a buffered trunk to the middle
      - lane coefficient rings and other register groups of the adaptation logic that load through a gate
    * - a load enable alone
      - register slave fields and coefficient sets
-   * - held high
-     - registers that need a free-running clock: the register slave's control, the gate enables' registers and the reset synchronizer
+   * - a captured register request
+     - the register slave's address decode
+   * - held high, below the main root gate
+     - registers that need every edge while the partition has work: the register slave's decode strobe, handshake and answer flags, its bound flags and the coefficient swap requests
+   * - held high, below the always-on root gate
+     - the reset synchronizer, the register slave's request capture, and the main root enable with its reset hold
 
-A register group that loads through its own gate takes the root enable into that gate's enable rather than sitting below a second gate. After placement, the flow clones each gate once for every cluster of at most 32 registers within 400 um (half perimeter), sharing the gate's enable. Each gate stands at its cluster's centre and drives one to four leaf buffers of at most eight registers beside it, never a ``buf_8`` or register pins directly. A gate's delay at the slow corner is 0.18 ns into one ``buf_4`` and 0.53 ns into eight ``buf_8`` over 150 um, so equal loads keep the branches within the skew target. The clones of a gate get their enable through buffers of their own, one for each group of at most six clones within 400 um. A partition has about 690 gates (partition-36: 217 RTL gates and 472 clones). Below a gate the clock toggles only while the gate is open, so the number of gates sets the idle power of the tree: in partition-33, with clusters of 24 registers within 300 um and 840 gates, the gates and the 312 buffers above them took 6.0 of its 7.6 mW at idle. Clusters within 800 um with a region buffer at each gate (partition-37, a trial) gave 420 gates and 164 buffers above them, but a spread of 0.391 ns and 286 ps of clock pin slew after the tree, and were not taken further.
+A register group that loads through its own gate takes the group enable into that gate's enable rather than sitting below a third gate. After placement, the flow clones each gate once for every cluster of at most 32 registers within 400 um (half perimeter), sharing the gate's enable. Each gate stands at its cluster's centre and drives one to four leaf buffers of at most eight registers beside it, never a ``buf_8`` or register pins directly. A gate's delay at the slow corner is 0.18 ns into one ``buf_4`` and 0.53 ns into eight ``buf_8`` over 150 um, so equal loads keep the branches within the skew target. The clones of a gate get their enable through buffers of their own, one for each group of at most six clones within 400 um. A partition has about 690 gates (partition-36: 217 RTL gates and 472 clones). Below a gate the clock toggles only while the gate is open, so the number of gates sets the idle power of the tree: in partition-33, with clusters of 24 registers within 300 um and 840 gates, the gates and the 312 buffers above them took 6.0 of its 7.6 mW at idle. Clusters within 800 um with a region buffer at each gate (partition-37, a trial) gave 420 gates and 164 buffers above them, but a spread of 0.391 ns and 286 ps of clock pin slew after the tree, and were not taken further.
 
 .. list-table::
    :header-rows: 1
@@ -217,12 +221,52 @@ The top's core clock tree is built by the flow's own scripts before the tree bui
      - 0.307 and 0.399 ns
      - 0.246 and 0.328 ns
 
-When acquisition stops, the datapath gates close once the last frame has left the partition (at most 31 cycles), and the snapshot and adaptation gates close once no pass, swap or APB snapshot access is pending. The top's zero suppression, frame counter, packer, FIFO write side and FIFO port A use the same one-level scheme under the stream enable, which is high while the bridge's copy of any partition's run bit is set, while any partition presents ``filt_valid``, and while a frame, a cluster or a FIFO word is still inside the top (a word counts until it has left at the link pins). The bridge's copy changes two cycles before the partitions' own run bits, so the gates are open before the first frame after a start. The bridge, the top registers and every reset synchronizer sit below gates held open. Only the trunks, the trees above the gates and the few free-running registers then toggle, at both levels, which keeps the idle standard-cell power under 15% of full load. The part of the tree that partition and top registers do not share (about 3 ns) costs about 0.3 ns of setup and 0.1 ns of hold on every path between the levels at 5% OCV, and the port budgets reserve it.
+The main root enable is a register on the always-on branch (``u_root_enable``). It is set whenever a register below the main gate could change at the next edge, and it is formed from these terms, each as it stands before the edge that loads the enable:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Signals
+     - Covers
+   * - acquisition running
+     - ``RUN``
+     - every frame, since ``adc_valid`` is taken only with ``RUN`` = 1
+   * - a frame inside the partition
+     - the busy flags of capture, pedestal, cascade, engine and output alignment
+     - a frame until ``filt_valid`` has fallen, at most 31 cycles after its ADC sample, and the 28-cycle spacing count after an accepted frame
+   * - adaptation work
+     - the snapshot control's frame and swap steps, the recalibration start, the pass state and the snapshot read pipeline
+     - bank swaps, recalibration passes, the move of a pass's results into the pending set, and the macro access of a snapshot access
+   * - a register access
+     - ``cfg_req`` at the pin, and the slave's request, decode strobe, start pulse, snapshot request and pending flag, answer flags, ``cfg_ack`` and ``cfg_err``
+     - an access from ``cfg_req`` until ``cfg_ack`` and ``cfg_err`` are low again, and a snapshot access until it completes
+   * - reset hold
+     - the partition's reset and a 3-bit hold counter
+     - the partition's reset while asserted and the first 4 cycles after its release
+
+These are the union of the group gates' enables and the conditions under which the free-running registers below the main gate change. A pending coefficient swap needs no term of its own, because it replaces the active set only at an accepted frame, which needs ``RUN``. The enable resets to 1 and the hold counter to 4, so the main gate is open while the partition's reset is asserted. The partition leaves reset at the second edge after ``core_rst_n`` rises, the counter runs out at the sixth, and with no other term the gate is closed from the eighth edge on.
+
+The gate's latch samples the enable while ``core_clk`` is low, so an enable register that changes at edge k opens or closes the gate for edge k+1. With every term low no register below the main gate changes, whatever its inputs do, because ``adc_valid`` counts only with ``RUN`` = 1 and the slave's decode loads only with a captured request. A term below the main gate can therefore rise at an edge only if some term was already set before it, and the enable loaded at that edge is then 1, so the gate is open at every edge that a register below it needs. A request is taken at edge k into the always-on request register, and ``cfg_req`` at the pin sets the enable at the same edge. The first edge of ``main_clk`` is therefore edge k+1, at which the slave's decode stage takes the request, so an access to a sleeping partition keeps the latency of an access to a running one: its write takes effect at edge k+2 and ``cfg_ack`` is high in the fourth cycle after ``cfg_req``, and the APB side sees no additional wait state. With no other work the gate stays open through edge k+5 and is closed from edge k+6 on. A simulation assertion in the partition checks at every edge that the main gate is never closed while a group enable or the access term is set, and ``make prove-bus`` proves the access's part formally.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register on the always-on branch
+     - Flops
+   * - reset synchronizer (``u_reset_sync``)
+     - 2
+   * - register slave's request capture: ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - 43
+   * - main root enable and hold counter (``u_root_enable``)
+     - 4
+
+When acquisition stops, the datapath gates close once the last frame has left the partition (at most 31 cycles), and the snapshot and adaptation gates close once no pass, swap or APB snapshot access is pending. The main root gate closes one edge after the last of its terms ends, and the whole trunk, every group gate and every register below it then stop. The top's zero suppression, frame counter, packer, FIFO write side and FIFO port A use the same one-level scheme under the stream enable, which is high while the bridge's copy of any partition's run bit is set, while any partition presents ``filt_valid``, and while a frame, a cluster or a FIFO word is still inside the top (a word counts until it has left at the link pins). The bridge's copy changes two cycles before the partitions' own run bits, so the gates are open before the first frame after a start. The bridge, the top registers and every reset synchronizer sit below gates held open. In a quiet partition only the clock pin, the two root gates and the always-on branch with its 49 flops toggle. At the top the trunks, the trees above the gates and the few free-running registers toggle. The root gates are there to bring the idle standard-cell power under 15% of full load, which the Release 1.1 run missed (see RTL freeze). The part of the tree that partition and top registers do not share (about 3 ns) costs about 0.3 ns of setup and 0.1 ns of hold on every path between the levels at 5% OCV, and the port budgets reserve it.
 
 Scan
 ----
 
-Scan chains hold at most 1,000 flops and never mix clock domains, because no lockup latch is on the approved cell list. The first synthesis counted 7,208 flops in a partition and 4,343 in the top outside the partitions, about 4,100 of them in the core domain. A partition therefore has eight chains and the top seven of its own: five in the core domain, one in the APB domain and one in the link domain, so ``N`` = 39 at the top. The plan's estimate of five to seven chains a partition rested on about 4,000 flops and cannot hold the counted flops at 1,000 a chain. In ``shift`` mode ``scan_mode`` and ``scan_en`` are 1, the clock gates are held open through their test enable, the reset synchronizers pass the reset pins through, and the SRAM enables are held at 0.
+Scan chains hold at most 1,000 flops and never mix clock domains, because no lockup latch is on the approved cell list. The first synthesis counted 7,208 flops in a partition and 4,343 in the top outside the partitions, about 4,100 of them in the core domain. A partition therefore has eight chains and the top seven of its own: five in the core domain, one in the APB domain and one in the link domain, so ``N`` = 39 at the top. The plan's estimate of five to seven chains a partition rested on about 4,000 flops and cannot hold the counted flops at 1,000 a chain. In ``shift`` mode ``scan_mode`` and ``scan_en`` are 1, the clock gates, root gates included, are held open through their test enable, the reset synchronizers pass the reset pins through, and the SRAM enables are held at 0.
 
 Floorplan
 ---------
@@ -371,7 +415,7 @@ The estimates use the slow-corner Liberty with the 5% derate: a scan flop's cloc
      -
      -
 
-The register bus and the reset cross most of the die from the strip's west end, so the partition keeps the smaller share of their cycle. The bridge loads the bus's address, write data and write flag at least three core cycles before it raises a request, and holds them until every addressed partition has answered, so the top times the paths into ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` over two cycles (a formal proof on the bridge shows the bound). ``cfg_req`` keeps its single cycle. The filtered samples travel a few hundred micrometres and their cycle is split about evenly. Minimum delays are 0, so hold at a port is checked from the mean arrival at both levels. A scan flop keeps its setup check on the scan input while ``scan_en`` is held low, so in ``func`` mode the chain ports are budgeted within the core period as static pins (3.0 ns at a partition, 0.5 ns at the top, where the chains of partition 3 cross up to 4.5 mm of the strip) and need no exception. The 10 ns budgets hold in ``shift`` mode.
+The register bus and the reset cross most of the die from the strip's west end, so the partition keeps the smaller share of their cycle. The bridge loads the bus's address, write data and write flag at least three core cycles before it raises a request, and holds them until every addressed partition has answered, so the top times the paths into ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` over two cycles. A formal proof (``make prove-bus``) on the bridge and partition 0's register slave, root enable and root gates shows the bound: the slave's always-on copy of the bus is decoded exactly one cycle after its request, only after the bus has stood for at least two cycles, and always below an open main gate, also when the request wakes the partition. ``cfg_req`` keeps its single cycle. The filtered samples travel a few hundred micrometres and their cycle is split about evenly. Minimum delays are 0, so hold at a port is checked from the mean arrival at both levels. A scan flop keeps its setup check on the scan input while ``scan_en`` is held low, so in ``func`` mode the chain ports are budgeted within the core period as static pins (3.0 ns at a partition, 0.5 ns at the top, where the chains of partition 3 cross up to 4.5 mm of the strip) and need no exception. The 10 ns budgets hold in ``shift`` mode.
 
 RTL freeze
 ----------
@@ -393,6 +437,16 @@ The revision after the first full pass changes the RTL in four places, each with
      - the same idle share, in which the top's ungated core flops are about half of the idle power
    * - the APB slave checks for three cycles after taking a response, not one, that the acknowledge is still seen and the core is out of reset
      - the bridge reset sweep of the top bench (``make reset-tests``): with ``core_rst_n`` falling in the ``apb_clk`` cycle before the response was taken, 7 of 84 reads completed without an error and returned 0
+
+The revision after the release runs changes the partition's RTL once more, as an exception to the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - a main root gate and an always-on root gate at the partition's clock pin, with the main root enable as a register on the always-on branch (``tcf_root_enable``), the register slave's request capture moved to the always-on branch and its address decode loaded only with a captured request
+     - the idle standard-cell power of the Release 1.1 run, 28.4% of full load against 15% (27.92 mW against 98.28 mW from ``make idle-power`` on partition-41 and top-25, the ``idle_power`` row of ``signoff/pending``), with the partition alone at 5.717 of 22.44 mW (25.5%). Below a one-level tree the trunk, the tree down to the group gates and the gates switch at every edge whatever the gates' enables, and the Release 1.0 and 1.1 runs of that tree (29.8% and 28.4%) showed that no placement of the gates brings it near 15%
 
 The die-area goal follows from the partition's utilization as defined under Targets, standard cells over the core less macros and halos:
 
