@@ -181,46 +181,6 @@ Inside a partition the clock pin drives two root gates side by side at the north
 
 A register group that loads through its own gate takes the group enable into that gate's enable rather than sitting below a third gate. After placement, the flow clones each gate once for every cluster of at most 32 registers within 400 um (half perimeter), sharing the gate's enable. Each gate stands at its cluster's centre and drives one to four leaf buffers of at most eight registers beside it, never a ``buf_8`` or register pins directly. A gate's delay at the slow corner is 0.18 ns into one ``buf_4`` and 0.53 ns into eight ``buf_8`` over 150 um, so equal loads keep the branches within the skew target. The clones of a gate get their enable through buffers of their own, one for each group of at most six clones within 400 um. A partition has about 690 gates (partition-36: 217 RTL gates and 472 clones). Below a gate the clock toggles only while the gate is open, so the number of gates sets the idle power of the tree: in partition-33, with clusters of 24 registers within 300 um and 840 gates, the gates and the 312 buffers above them took 6.0 of its 7.6 mW at idle. Clusters within 800 um with a region buffer at each gate (partition-37, a trial) gave 420 gates and 164 buffers above them, but a spread of 0.391 ns and 286 ps of clock pin slew after the tree, and were not taken further.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Clock tree target (partition, slow corner, routed)
-     - Value
-   * - insertion delay, clock pin to any register clock pin
-     - at most 2.5 ns
-   * - spread between register branches
-     - at most 0.3 ns
-   * - snapshot macro ``A_CLK`` lead over its registers
-     - 0.3 to 0.5 ns
-   * - clock pin slew (typical corner)
-     - at most 150 ps
-   * - delay cells on clock nets below the gates
-     - none
-
-The trunk to the far corner alone is about 1.2 ns, which sets the 2.5 ns bound. The trunk and the tree down to the gates are routed on Metal4 and Metal5 with twice the default spacing, since with the default rule their neighbours on a Metal4 at 54% use gave them 1.3 to 2 times the wire capacitance of the estimate that the tree is balanced on (partition-39: registers 2.216 to 2.722 ns as routed against 1.894 to 2.210 ns estimated; partition-40 with the spacing: 1.833 to 2.211 ns). Each snapshot macro has its own gate on ``A_CLK``, tapped higher in the tree, so it is clocked ahead of the registers that feed it. The macro's input hold time (0.85 to 0.94 ns at the slow corner) is then met with few delay cells, its input setup time is negative and absorbs the lead, and its read path gains it. The top's FIFO port A is clocked early in the same way.
-
-The top's core clock tree is built by the flow's own scripts before the tree builder runs, which then builds only the APB and link trees. A root buffer at the ``core_clk`` pin feeds two branches. The first is a tree of equal paths along the strip's bottom rows to the four partition clock pins, with ``buf_8`` repeaters at most 400 um apart. The second starts with a chain of ``buf_2`` cells, followed by a tree to the top's gates that halves its regions at every level, and the top's gates are cloned and drive leaf buffers as in the partition. The chain is sized so that the top's registers reach the mean arrival at the partition clock pins plus the partition's own mean insertion delay (2.029 ns at the slow corner, partition-40 routed; 2.374 ns on partition-36, before the spacing rule), so the delay that makes the five trees act as one is inserted once, at the root of the top's branch, and never at its leaves. Buffers rather than delay cells form the chain, so that it follows the partitions' buffered trees across corners. With ``TOP_CLOCK_SPACING = 1`` the top's clock nets route on Metal4 and Metal5, and its tree above the gates, with the branches to the partition clock pins, on the partition's double spacing; this is off until a release run has signed off a top built so (top-24 trial). The FIFO's port A gates are tapped from the top's tree so that each macro's ``A_CLK`` leads the registers at its A pins by about 0.3 to 0.5 ns.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Top clock (slow corner)
-     - Target
-     - top-20 after the tree
-     - top-20 routed
-   * - partition clock pins
-     - equal arrival
-     - 1.153 ns
-     - 1.524 to 1.545 ns
-   * - top registers, mean (spread)
-     - pins plus the partition's mean insertion (2.374 ns then)
-     - 3.453 ns against 3.527 (0.269 ns)
-     - 3.980 ns against 3.909 (0.468 ns)
-   * - FIFO ``A_CLK`` lead, low and high macro
-     - 0.3 to 0.5 ns
-     - 0.307 and 0.399 ns
-     - 0.246 and 0.328 ns
-
 The main root enable is a register on the always-on branch (``u_root_enable``). It is set whenever a register below the main gate could change at the next edge, and it is formed from these terms, each as it stands before the edge that loads the enable:
 
 .. list-table::
@@ -260,6 +220,46 @@ The gate's latch samples the enable while ``core_clk`` is low, so an enable regi
      - 43
    * - main root enable and hold counter (``u_root_enable``)
      - 4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree target (partition, slow corner, routed)
+     - Value
+   * - insertion delay, clock pin to any register clock pin
+     - at most 2.5 ns
+   * - spread between register branches
+     - at most 0.3 ns
+   * - snapshot macro ``A_CLK`` lead over its registers
+     - 0.3 to 0.5 ns
+   * - clock pin slew (typical corner)
+     - at most 150 ps
+   * - delay cells on clock nets below the gates
+     - none
+
+The trunk to the far corner alone is about 1.2 ns, which sets the 2.5 ns bound. The trunk and the tree down to the gates are routed on Metal4 and Metal5 with twice the default spacing, since with the default rule their neighbours on a Metal4 at 54% use gave them 1.3 to 2 times the wire capacitance of the estimate that the tree is balanced on (partition-39: registers 2.216 to 2.722 ns as routed against 1.894 to 2.210 ns estimated; partition-40 with the spacing: 1.833 to 2.211 ns). Each snapshot macro has its own gate on ``A_CLK``, tapped higher in the tree, so it is clocked ahead of the registers that feed it. The macro's input hold time (0.85 to 0.94 ns at the slow corner) is then met with few delay cells, its input setup time is negative and absorbs the lead, and its read path gains it. The top's FIFO port A is clocked early in the same way.
+
+The top's core clock tree is built by the flow's own scripts before the tree builder runs, which then builds only the APB and link trees. A root buffer at the ``core_clk`` pin feeds two branches. The first is a tree of equal paths along the strip's bottom rows to the four partition clock pins, with ``buf_8`` repeaters at most 400 um apart. The second starts with a chain of ``buf_2`` cells, followed by a tree to the top's gates that halves its regions at every level, and the top's gates are cloned and drive leaf buffers as in the partition. The chain is sized so that the top's registers reach the mean arrival at the partition clock pins plus the partition's own mean insertion delay (2.029 ns at the slow corner, partition-40 routed; 2.374 ns on partition-36, before the spacing rule), so the delay that makes the five trees act as one is inserted once, at the root of the top's branch, and never at its leaves. Buffers rather than delay cells form the chain, so that it follows the partitions' buffered trees across corners. With ``TOP_CLOCK_SPACING = 1`` the top's clock nets route on Metal4 and Metal5, and its tree above the gates, with the branches to the partition clock pins, on the partition's double spacing; this is off until a release run has signed off a top built so (top-24 trial). The FIFO's port A gates are tapped from the top's tree so that each macro's ``A_CLK`` leads the registers at its A pins by about 0.3 to 0.5 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top clock (slow corner)
+     - Target
+     - top-20 after the tree
+     - top-20 routed
+   * - partition clock pins
+     - equal arrival
+     - 1.153 ns
+     - 1.524 to 1.545 ns
+   * - top registers, mean (spread)
+     - pins plus the partition's mean insertion (2.374 ns then)
+     - 3.453 ns against 3.527 (0.269 ns)
+     - 3.980 ns against 3.909 (0.468 ns)
+   * - FIFO ``A_CLK`` lead, low and high macro
+     - 0.3 to 0.5 ns
+     - 0.307 and 0.399 ns
+     - 0.246 and 0.328 ns
 
 When acquisition stops, the datapath gates close once the last frame has left the partition (at most 31 cycles), and the snapshot and adaptation gates close once no pass, swap or APB snapshot access is pending. The main root gate closes one edge after the last of its terms ends, and the whole trunk, every group gate and every register below it then stop. The top's zero suppression, frame counter, packer, FIFO write side and FIFO port A use the same one-level scheme under the stream enable, which is high while the bridge's copy of any partition's run bit is set, while any partition presents ``filt_valid``, and while a frame, a cluster or a FIFO word is still inside the top (a word counts until it has left at the link pins). The bridge's copy changes two cycles before the partitions' own run bits, so the gates are open before the first frame after a start. The bridge, the top registers and every reset synchronizer sit below gates held open. In a quiet partition only the clock pin, the two root gates and the always-on branch with its 49 flops toggle. At the top the trunks, the trees above the gates and the few free-running registers toggle. The root gates are there to bring the idle standard-cell power under 15% of full load, which the Release 1.1 run missed (see RTL freeze). The part of the tree that partition and top registers do not share (about 3 ns) costs about 0.3 ns of setup and 0.1 ns of hold on every path between the levels at 5% OCV, and the port budgets reserve it.
 
