@@ -317,8 +317,9 @@ clock-insertion:
 
 # gated clocks quiet while acquisition is stopped and the top's watched registers at their reset
 # values while a reset is asserted, with the packer's write window as the frames set it, in every
-# bench run; the checks failing with the partition's adaptation activity flag held high, with its
-# main root enable held high, and with each net of tests/cases/mutants/cases.txt held
+# bench run; the checks failing with the partition's adaptation gate enable, its adaptation
+# activity flag and its main root enable each held high, and with each net of
+# tests/cases/mutants/cases.txt held
 .PHONY: idle-check idle-check-case
 idle-check:
 	tb/idle_check.sh $(BUILD)/idle_check

@@ -1,7 +1,9 @@
 #!/bin/bash
 # usage: tests/cases/idle_gate_open.sh [OUT_DIR], from the project's root
-# the partition's adaptation activity flag held high, and then its main root enable held high: the
-# idle run of each bench must fail on gate pulses, the second on the main root gate's
+# Each net below held high must fail the idle run of each bench with its own message. The
+# adaptation gates' enable held high below a closed main root gate stops the run at the
+# partition's gate assertion, the adaptation activity flag held high opens both and is seen as
+# gate pulses, and the main root enable held high is seen as pulses of the main root gate.
 set -u
 out=${1:-build/idle_check/case}
 failures=0
@@ -17,16 +19,17 @@ expect() {
         failures=1
     fi
     for name in partition top; do
-        if ! grep -q "^idle check: $name .*idle.* FAILS with [1-9][0-9]* pulses reported" <<<"$output"; then
-            echo "idle_gate_open: the $name idle run with $net held did not fail on gate pulses"
+        if ! grep -q "^idle check: $name .*idle.* FAILS" <<<"$output"; then
+            echo "idle_gate_open: the $name idle run with $net held did not fail"
             failures=1
-        elif ! grep -q "$pattern" "$out/$net/$name"/*idle*.log; then
+        elif ! grep -qE "$pattern" "$out/$net/$name"/*idle*.log; then
             echo "idle_gate_open: the $name idle run with $net held did not report $pattern"
             failures=1
         fi
     done
 }
 
-expect adapt_active "idle check: .*pulsed"
+expect adapt_clock_enable "idle check: .*pulsed|tcf_partition.sv:[0-9]+: Assertion failed"
+expect adapt_active "idle check: .*u_adapt\..* pulsed"
 expect main_enable "idle check: .*u_root_gate\.u_cell\.u_idle_monitor pulsed"
 exit $failures

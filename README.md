@@ -54,7 +54,7 @@ Release 1.0 was `make signoff` on a clean clone of commit `89fdf33` (2 h 42 min)
 | `make scan-check`, `make scan-shift`, `make scan-shift-top`, `make scan-shift-case` | the chains traced on a database, shifted through in simulation, and the simulation failing on three broken copies |
 | `make clock-report`, `make clock-report-cts` | insertion delay and spread per gate branch, macro leads (from the registers at each macro's port A), gate loads and clock slew against the specification's clock tree targets, on each level's routed database, or on the partition's tree before routing; the top's registers are held to the partitions' registers' mean taken from the partition's half, and `make clock-report-top-case` (in `make signoff`) fails that half with the mean moved 1 ns |
 | `make clock-insertion` | insertion delay from each clock port to the registers at the slow, typical and fast corners on both final databases, with sign-off's extraction of each corner, and the script failing on an extraction without the clock nets |
-| `make idle-check`, `make idle-check-case` | every bench run with a monitor on each clock gate: gates that the specification closes stay quiet while acquisition is stopped; the top's synchronizers, frame counters, FIFO write side and packer hold their reset values while a reset is asserted, and the packer's write window lasts exactly 28 cycles after a plan; the partition's main root gate closed whenever the partition is quiet, apart from its reset hold; the checks failing with the partition's adaptation activity flag held high, with its main root enable held high, and with each net of `tests/cases/mutants/cases.txt` held |
+| `make idle-check`, `make idle-check-case` | every bench run with a monitor on each clock gate: gates that the specification closes stay quiet while acquisition is stopped; the top's synchronizers, frame counters, FIFO write side and packer hold their reset values while a reset is asserted, and the packer's write window lasts exactly 28 cycles after a plan; the partition's main root gate closed whenever the partition is quiet, apart from its reset hold; the checks failing with the partition's adaptation gate enable, its adaptation activity flag and its main root enable each held high, and with each net of `tests/cases/mutants/cases.txt` held |
 | `make prove-bus` | the formal proof behind the register bus's two-cycle paths at the top, with partition 0's slave waking from a stopped clock, and `make prove-bus-case` its failure on a bridge without the second checking cycle, on a root enable woken one edge late, on a slave that decodes one cycle early and on a slave whose bus copy sits below the main root gate |
 | `make reset-tests`, `make reset-tests-case` | each reset alone in traffic with an access in the first cycle after it, each at its minimum length from a random state, and each swept cycle by cycle over the bridge handshake and a FIFO pointer crossing, on both benches; and the same runs failing on wrong expectations and forced faults |
 | `make reset-xcheck`, `make flat-timing`, `make idle-power` | the four-state reset simulation, flat timing across both levels, and the idle power share with the four partitions' own cells |
