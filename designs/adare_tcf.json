@@ -21,6 +21,7 @@
     "rtl/tcf_partition.sv",
     "rtl/tcf_sync.sv",
     "rtl/tcf_reset_sync.sv",
+    "rtl/tcf_domain_enable.sv",
     "rtl/tcf_derand_ram.sv",
     "rtl/tcf_gray_counter.sv",
     "rtl/tcf_apb_slave.sv",

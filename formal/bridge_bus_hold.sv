@@ -38,6 +38,10 @@ module bridge_bus_hold (
   logic [31:0] cfg_wdata;
   logic        top_req;
   logic [7:0]  top_addr;
+  logic        top_busy;
+  logic        apb_root_enable;
+  logic        apb_main_clk;
+  logic        apb_always_on_clk;
 
   logic [11:0] address_before;
   logic [31:0] wdata_before;
@@ -56,8 +60,24 @@ module bridge_bus_hold (
     first_step <= 1'b0;
   end
 
+  // the APB side's root gates as the top has them, so a sleeping APB side is part of the proof
+  tcf_clock_gate u_apb_root_gate (
+    .clk(apb_clk),
+    .enable(apb_root_enable),
+    .test_enable(scan_mode),
+    .gated_clk(apb_main_clk)
+  );
+
+  tcf_clock_gate u_apb_always_on_gate (
+    .clk(apb_clk),
+    .enable(1'b1),
+    .test_enable(scan_mode),
+    .gated_clk(apb_always_on_clk)
+  );
+
   tcf_bridge u_bridge (
-    .apb_clk(apb_clk),
+    .apb_clk(apb_main_clk),
+    .apb_always_on_clk(apb_always_on_clk),
     .apb_rst_n(apb_rst_n),
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
@@ -81,7 +101,10 @@ module bridge_bus_hold (
     .top_addr(top_addr),
     .top_ack(top_ack),
     .top_err(top_err),
-    .top_rdata(top_rdata)
+    .top_rdata(top_rdata),
+    .acquisition_run(),
+    .top_busy(top_busy),
+    .apb_root_enable(apb_root_enable)
   );
 
   // environment

@@ -33,6 +33,22 @@ module adare_tcf
   localparam int PARTITIONS = 4;
   localparam int TOTAL = PARTITIONS * CHANNELS;
 
+  // core root gate, cycles open after the last core-domain reset and after RUN falls
+  localparam int CORE_HOLD_CYCLES = 4;
+  localparam int CORE_STOP_CYCLES = 34;
+
+  logic                                     core_main_clk;
+  logic                                     core_always_on_clk;
+  logic                                     link_main_clk;
+  logic                                     link_always_on_clk;
+  logic                                     apb_main_clk;
+  logic                                     apb_always_on_clk;
+  logic                                     core_root_enable;
+  logic                                     link_root_enable;
+  logic                                     apb_root_enable;
+  logic                                     core_domain_reset_n;
+  logic                                     top_busy;
+
   logic                                     core_reset_n;
   logic [PARTITIONS-1:0]                    column_reset_n;
   logic                                     apb_reset_n;
@@ -101,9 +117,52 @@ module adare_tcf
   logic [31:0]                              ram_data_lo;
   logic [31:0]                              ram_data_hi;
 
-  // resets
-  tcf_reset_sync u_core_reset_sync (
+  // root gates
+  tcf_clock_gate u_core_root_gate (
     .clk(core_clk),
+    .enable(core_root_enable),
+    .test_enable(scan_mode),
+    .gated_clk(core_main_clk)
+  );
+
+  tcf_clock_gate u_core_always_on_gate (
+    .clk(core_clk),
+    .enable(1'b1),
+    .test_enable(scan_mode),
+    .gated_clk(core_always_on_clk)
+  );
+
+  tcf_clock_gate u_link_root_gate (
+    .clk(link_clk),
+    .enable(link_root_enable),
+    .test_enable(scan_mode),
+    .gated_clk(link_main_clk)
+  );
+
+  tcf_clock_gate u_link_always_on_gate (
+    .clk(link_clk),
+    .enable(1'b1),
+    .test_enable(scan_mode),
+    .gated_clk(link_always_on_clk)
+  );
+
+  tcf_clock_gate u_apb_root_gate (
+    .clk(apb_clk),
+    .enable(apb_root_enable),
+    .test_enable(scan_mode),
+    .gated_clk(apb_main_clk)
+  );
+
+  tcf_clock_gate u_apb_always_on_gate (
+    .clk(apb_clk),
+    .enable(1'b1),
+    .test_enable(scan_mode),
+    .gated_clk(apb_always_on_clk)
+  );
+
+  // resets, all on the always-on branches
+  tcf_reset_sync u_core_reset_sync (
+    .clk(core_always_on_clk),
     .async_rst_n(core_rst_n),
     .scan_mode(scan_mode),
     .sync_rst_n(core_reset_n)
@@ -115,7 +174,7 @@ module adare_tcf
   // which is idle then because acquisition is stopped and the link hold is set.
   for (genvar column = 0; column < PARTITIONS; column++) begin : gen_column_reset
     tcf_reset_sync u_column_reset_sync (
-      .clk(core_clk),
+      .clk(core_always_on_clk),
       .async_rst_n(core_reset_n),
       .scan_mode(scan_mode),
       .sync_rst_n(column_reset_n[column])
@@ -123,7 +182,7 @@ module adare_tcf
   end
 
   tcf_reset_sync u_apb_reset_sync (
-    .clk(apb_clk),
+    .clk(apb_always_on_clk),
     .async_rst_n(apb_rst_n),
     .scan_mode(scan_mode),
     .sync_rst_n(apb_reset_n)
@@ -134,14 +193,14 @@ module adare_tcf
   assign stream_reset_request_n = link_rst_n && core_rst_n;
 
   tcf_reset_sync u_link_reset_sync (
-    .clk(link_clk),
+    .clk(link_always_on_clk),
     .async_rst_n(stream_reset_request_n),
     .scan_mode(scan_mode),
     .sync_rst_n(link_reset_n)
   );
 
   tcf_reset_sync u_write_reset_sync (
-    .clk(core_clk),
+    .clk(core_always_on_clk),
     .async_rst_n(link_reset_n),
     .scan_mode(scan_mode),
     .sync_rst_n(write_reset_n)
@@ -152,7 +211,7 @@ module adare_tcf
   tcf_sync #(
     .WIDTH(1)
   ) u_hold_sync (
-    .clk(core_clk),
+    .clk(core_always_on_clk),
     .clock_enable(1'b1),
     .rst_n(core_reset_n),
     .scan_mode(scan_mode),
@@ -250,9 +309,10 @@ module adare_tcf
   tcf_bridge #(
     .PARTITIONS(PARTITIONS)
   ) u_bridge (
-    .apb_clk(apb_clk),
+    .apb_clk(apb_main_clk),
+    .apb_always_on_clk(apb_always_on_clk),
     .apb_rst_n(apb_reset_n),
-    .core_clk(core_clk),
+    .core_clk(core_always_on_clk),
     .core_rst_n(core_reset_n),
     .scan_mode(scan_mode),
     .apb_psel(apb_psel),
@@ -275,13 +335,15 @@ module adare_tcf
     .top_ack(top_ack),
     .top_err(top_err),
     .top_rdata(top_rdata),
-    .acquisition_run(acquisition_run)
+    .acquisition_run(acquisition_run),
+    .top_busy(top_busy),
+    .apb_root_enable(apb_root_enable)
   );
 
   tcf_top_regs #(
     .TOTAL(TOTAL)
   ) u_top_regs (
-    .clk(core_clk),
+    .clk(core_main_clk),
     .rst_n(core_reset_n),
     .column_rst_n(column_reset_n),
     .scan_mode(scan_mode),
@@ -305,14 +367,33 @@ module adare_tcf
   // The zero suppression, packer and FIFO write side run while any partition's
   // RUN is set, and after a stop until the last frame has left the top. A frame
   // still in a partition after the stop opens the gates by its own filt_valid,
-  // in the cycle in which it arrives.
+  // in the cycle in which it arrives, below a core root gate that the stop count
+  // holds open until then.
   assign stream_enable = acquisition_run || (|filt_valid) || frame_busy || packer_busy || write_busy;
+
+  // core root enable
+  // Its reset combines the core-domain resets, so the gate is open while any of them is
+  // asserted and opens as soon as one asserts, without waiting for an edge.
+  assign core_domain_reset_n = core_reset_n && (&column_reset_n) && write_reset_n;
+
+  tcf_domain_enable #(
+    .HOLD_CYCLES(CORE_HOLD_CYCLES),
+    .LINGER_CYCLES(CORE_STOP_CYCLES)
+  ) u_core_enable (
+    .clk(core_always_on_clk),
+    .rst_n(core_domain_reset_n),
+    .scan_mode(scan_mode),
+    .released(1'b1),
+    .run(acquisition_run),
+    .work(stream_enable || top_busy),
+    .enable(core_root_enable)
+  );
 
   // frames
   tcf_frame_counter #(
     .GROUPS(PARTITIONS)
   ) u_frame_counter (
-    .clk(core_clk),
+    .clk(core_main_clk),
     .clock_enable(stream_enable),
     .rst_n(core_reset_n),
     .column_rst_n(column_reset_n),
@@ -331,7 +412,7 @@ module adare_tcf
     localparam int BASE = partition * CHANNELS;
 
     tcf_zero_suppress u_zero_suppress (
-      .clk(core_clk),
+      .clk(core_main_clk),
       .clock_enable(stream_enable),
       .rst_n(column_reset_n[partition]),
       .scan_mode(scan_mode),
@@ -360,7 +441,7 @@ module adare_tcf
   tcf_packer #(
     .GROUPS(PARTITIONS)
   ) u_packer (
-    .clk(core_clk),
+    .clk(core_main_clk),
     .clock_enable(stream_enable),
     .rst_n(core_reset_n),
     .column_rst_n(column_reset_n),
@@ -390,7 +471,7 @@ module adare_tcf
 
   // derandomizer
   tcf_fifo_write u_fifo_write (
-    .clk(core_clk),
+    .clk(core_main_clk),
     .clock_enable(stream_enable),
     .rst_n(write_reset_n),
     .scan_mode(scan_mode),
@@ -407,12 +488,12 @@ module adare_tcf
   );
 
   tcf_derand_ram u_derand_lo (
-    .write_clk(core_clk),
+    .write_clk(core_main_clk),
     .write_clock_enable(stream_enable),
     .write_enable(ram_write_lo),
     .write_address(ram_write_address),
     .write_data(ram_write_data),
-    .read_clk(link_clk),
+    .read_clk(link_main_clk),
     .read_enable(ram_read_lo),
     .read_address(ram_read_address),
     .read_data(ram_data_lo),
@@ -420,12 +501,12 @@ module adare_tcf
   );
 
   tcf_derand_ram u_derand_hi (
-    .write_clk(core_clk),
+    .write_clk(core_main_clk),
     .write_clock_enable(stream_enable),
     .write_enable(ram_write_hi),
     .write_address(ram_write_address),
     .write_data(ram_write_data),
-    .read_clk(link_clk),
+    .read_clk(link_main_clk),
     .read_enable(ram_read_hi),
     .read_address(ram_read_address),
     .read_data(ram_data_hi),
@@ -433,7 +514,8 @@ module adare_tcf
   );
 
   tcf_fifo_read u_fifo_read (
-    .clk(link_clk),
+    .clk(link_main_clk),
+    .always_on_clk(link_always_on_clk),
     .rst_n(link_reset_n),
     .scan_mode(scan_mode),
     .write_gray(write_gray),
@@ -445,7 +527,8 @@ module adare_tcf
     .ram_data_hi(ram_data_hi),
     .link_data(link_data),
     .link_valid(link_valid),
-    .link_ready(link_ready)
+    .link_ready(link_ready),
+    .root_enable(link_root_enable)
   );
 
 endmodule

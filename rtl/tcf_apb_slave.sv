@@ -1,5 +1,6 @@
 module tcf_apb_slave (
   input  logic        clk,
+  input  logic        always_on_clk,
   input  logic        rst_n,
   input  logic        scan_mode,
   input  logic        core_reset_n,
@@ -19,7 +20,9 @@ module tcf_apb_slave (
   output logic [31:0] request_data,
   input  logic        acknowledge,
   input  logic        response_error,
-  input  logic [31:0] response_data
+  input  logic [31:0] response_data,
+
+  output logic        root_enable
 );
 
   typedef enum logic [2:0] {
@@ -31,6 +34,8 @@ module tcf_apb_slave (
     APB_RELEASE
   } apb_state_t;
 
+  localparam int APB_HOLD_CYCLES = 2;
+
   logic       free_running_clk;
   apb_state_t state;
   logic       core_alive;
@@ -39,16 +44,20 @@ module tcf_apb_slave (
   logic [1:0] confirm;
   logic       lost;
   logic       start;
+  logic       withdraw;
   logic       capture;
+  logic       leaving;
+  logic       busy;
   logic       error_hold;
   logic       hold_clk;
+  logic       request_clk;
   logic       read_clk;
 
   // core reset and acknowledge, seen in this domain
   tcf_sync #(
     .WIDTH(2)
   ) u_core_sync (
-    .clk(clk),
+    .clk(always_on_clk),
     .clock_enable(1'b1),
     .rst_n(rst_n),
     .scan_mode(scan_mode),
@@ -56,14 +65,19 @@ module tcf_apb_slave (
     .sync_out({core_alive, acknowledge_seen})
   );
 
-  // A transfer is taken in its setup cycle, or in its access phase when the
-  // previous handshake was still closing.
-  assign start = (state == APB_IDLE) && psel && core_alive;
+  // A transfer is taken in its setup cycle, or in its access phase when the previous
+  // handshake was still closing. The request and the command are registered on the always-on
+  // branch, so a setup phase that finds this side asleep starts the handshake at the same edge
+  // as before. The access logic wakes at the next edge and takes over a request raised while
+  // it slept in its idle state.
+  assign start = (state == APB_IDLE) && !request && psel && core_alive;
+  assign withdraw = (request && !core_alive && ((state == APB_IDLE) || (state == APB_REQUEST)))
+                    || ((state == APB_CONFIRM) && confirm[1]);
   assign capture = (state == APB_REQUEST) && acknowledge_seen && core_alive;
 
   // request held stable for the core side while request is high
   tcf_clock_gate u_hold_gate (
-    .clk(clk),
+    .clk(always_on_clk),
     .enable(start),
     .test_enable(scan_mode),
     .gated_clk(hold_clk)
@@ -78,6 +92,22 @@ module tcf_apb_slave (
       request_write <= pwrite;
       request_address <= paddr;
       request_data <= pwdata;
+    end
+  end
+
+  // request level
+  tcf_clock_gate u_request_gate (
+    .clk(always_on_clk),
+    .enable(start || withdraw),
+    .test_enable(scan_mode),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+    end else begin
+      request <= start;
     end
   end
 
@@ -119,7 +149,6 @@ module tcf_apb_slave (
     if (!rst_n) begin
       state <= APB_SETTLE;
       settle <= '0;
-      request <= 1'b0;
       pready <= 1'b0;
       pslverr <= 1'b0;
       error_hold <= 1'b0;
@@ -134,18 +163,22 @@ module tcf_apb_slave (
           end
         end
         APB_IDLE: begin
-          if (psel && penable && !core_alive) begin
+          if (request && !core_alive) begin
+            pready <= 1'b1;
+            pslverr <= 1'b1;
+            state <= APB_RESPOND;
+          end else if (request) begin
+            state <= APB_REQUEST;
+          end else if (psel && penable && !core_alive) begin
             pready <= 1'b1;
             pslverr <= 1'b1;
             state <= APB_RESPOND;
           end else if (start) begin
-            request <= 1'b1;
             state <= APB_REQUEST;
           end
         end
         APB_REQUEST: begin
           if (!core_alive) begin
-            request <= 1'b0;
             pready <= 1'b1;
             pslverr <= 1'b1;
             state <= APB_RESPOND;
@@ -160,7 +193,6 @@ module tcf_apb_slave (
           confirm <= {confirm[0], 1'b1};
           lost <= lost || !(acknowledge_seen && core_alive);
           if (confirm[1]) begin
-            request <= 1'b0;
             pready <= 1'b1;
             pslverr <= error_hold || lost || !(acknowledge_seen && core_alive);
             state <= APB_RESPOND;
@@ -179,5 +211,23 @@ module tcf_apb_slave (
       endcase
     end
   end
+
+  // root enable
+  // The access logic needs edges while a transfer is selected and until the handshake has
+  // closed, and not at the edge after it returns to its idle state.
+  assign leaving = ((state == APB_RELEASE) || ((state == APB_SETTLE) && settle[1])) && !acknowledge_seen;
+  assign busy = (state != APB_IDLE) && !leaving;
+
+  tcf_domain_enable #(
+    .HOLD_CYCLES(APB_HOLD_CYCLES)
+  ) u_apb_enable (
+    .clk(always_on_clk),
+    .rst_n(rst_n),
+    .scan_mode(scan_mode),
+    .released(core_alive),
+    .run(1'b0),
+    .work(psel || busy),
+    .enable(root_enable)
+  );
 
 endmodule

@@ -2,6 +2,7 @@ module tcf_bridge #(
   parameter int PARTITIONS = 4
 ) (
   input  logic                       apb_clk,
+  input  logic                       apb_always_on_clk,
   input  logic                       apb_rst_n,
   input  logic                       core_clk,
   input  logic                       core_rst_n,
@@ -30,7 +31,9 @@ module tcf_bridge #(
   input  logic                       top_err,
   input  logic [31:0]                top_rdata,
 
-  output logic                       acquisition_run
+  output logic                       acquisition_run,
+  output logic                       top_busy,
+  output logic                       apb_root_enable
 );
 
   typedef enum logic [2:0] {
@@ -78,6 +81,7 @@ module tcf_bridge #(
   // APB side
   tcf_apb_slave u_apb_slave (
     .clk(apb_clk),
+    .always_on_clk(apb_always_on_clk),
     .rst_n(apb_rst_n),
     .scan_mode(scan_mode),
     .core_reset_n(core_rst_n),
@@ -95,7 +99,8 @@ module tcf_bridge #(
     .request_data(request_data),
     .acknowledge(acknowledge),
     .response_error(response_error),
-    .response_data(response_data)
+    .response_data(response_data),
+    .root_enable(apb_root_enable)
   );
 
   // core side
@@ -291,6 +296,10 @@ module tcf_bridge #(
   // write, two cycles ahead of the partition's own, so the top's stream gates are
   // open before the first frame of a restart.
   assign acquisition_run = |run_copy;
+
+  // The top registers lie below the top's core root gate, which must be open from the edge
+  // after the request is issued until the edge after the answer.
+  assign top_busy = ((state == CORE_ISSUE) && to_top) || top_pending;
 
   // read data of the one partition or the top registers; a broadcast write returns no data
   assign response_load = (state == CORE_ISSUE) || ((state == CORE_WAIT) && ((|answered) || (top_pending && top_ack)));

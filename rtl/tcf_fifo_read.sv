@@ -1,5 +1,6 @@
 module tcf_fifo_read (
   input  logic        clk,
+  input  logic        always_on_clk,
   input  logic        rst_n,
   input  logic        scan_mode,
 
@@ -14,8 +15,12 @@ module tcf_fifo_read (
 
   output logic [31:0] link_data,
   output logic        link_valid,
-  input  logic        link_ready
+  input  logic        link_ready,
+
+  output logic        root_enable
 );
+
+  localparam int LINK_HOLD_CYCLES = 2;
 
   logic [9:0]  write_gray_sync;
   logic [9:0]  write_decoded;
@@ -35,11 +40,12 @@ module tcf_fifo_read (
   logic        output_load;
   logic        skid_load;
   logic        free_running_clk;
+  logic        pointer_clk;
   logic        read_clk;
   logic        output_clk;
   logic        skid_clk;
 
-  // pointer copy and valid flags, below a gate held open
+  // valid flags, below a gate held open
   tcf_clock_gate u_free_running_gate (
     .clk(clk),
     .enable(1'b1),
@@ -47,11 +53,11 @@ module tcf_fifo_read (
     .gated_clk(free_running_clk)
   );
 
-  // write pointer from the core side
+  // write pointer from the core side, on the always-on branch
   tcf_sync #(
     .WIDTH(10)
   ) u_write_sync (
-    .clk(clk),
+    .clk(always_on_clk),
     .clock_enable(1'b1),
     .rst_n(rst_n),
     .scan_mode(scan_mode),
@@ -65,7 +71,14 @@ module tcf_fifo_read (
     end
   end
 
-  always_ff @(posedge free_running_clk or negedge rst_n) begin
+  tcf_clock_gate u_pointer_gate (
+    .clk(always_on_clk),
+    .enable(write_decoded != write_binary),
+    .test_enable(scan_mode),
+    .gated_clk(pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_binary <= '0;
     end else begin
@@ -180,6 +193,22 @@ module tcf_fifo_read (
     .increment(move),
     .binary(sent_binary),
     .gray(sent_gray)
+  );
+
+  // root enable
+  // The decoded pointer is compared before it is registered, so the gate is open at the edge
+  // after write_binary takes a new value, which is the first edge that can issue a read. A word
+  // anywhere between port B and the pins keeps the pointers apart until it has moved.
+  tcf_domain_enable #(
+    .HOLD_CYCLES(LINK_HOLD_CYCLES)
+  ) u_link_enable (
+    .clk(always_on_clk),
+    .rst_n(rst_n),
+    .scan_mode(scan_mode),
+    .released(1'b1),
+    .run(1'b0),
+    .work((write_decoded != sent_binary) || link_valid),
+    .enable(root_enable)
   );
 
 endmodule
