@@ -42,6 +42,8 @@ The three clocks are asynchronous to one another and run during reset. Each doma
 
 The minimum lengths cover four cycles of the slowest clock that must see each reset: the APB domain sees ``core_rst_n``, and the core domain sees ``link_rst_n``. SRAM contents are not reset.
 
+The top's logic in each domain lies below a root clock gate that stops it when the domain has no work (see Idle behaviour). Every reset synchronizer is clocked from a branch that no gate stops, and each root gate is open while its domain's reset, or a copy of another domain's reset that the domain sees, is asserted, and for five ``core_clk``, three ``link_clk`` or three ``apb_clk`` edges after the last of them is released. The outcomes and cycle counts below therefore hold whatever the gates were doing when a reset arrived.
+
 A reset of one domain alone has these outcomes.
 
 - ``core_rst_n`` alone: the filter state, coefficients, windows and all registers return to their reset values and acquisition stops (``RUN`` = 0). The FIFO is emptied, and then holds only the restart word. ``link_valid`` is low from at most three ``link_clk`` cycles after ``core_rst_n`` falls until the restart word, written in the second ``core_clk`` cycle after the write side leaves reset, has crossed to the link side. A word that ``link_valid`` presents before it falls can still move at the pins and then counts as sent. The APB side sees the core reset two ``apb_clk`` edges after the pin falls. An APB access whose bridge handshake is under way when ``core_rst_n`` falls ends with ``apb_pslverr`` = 1, unless ``apb_pready`` rises within two ``apb_clk`` cycles of the fall, and an access that starts while the APB side sees the core reset ends the same way. A read that completes without an error returns the register's value from before the reset. Whether a write that ends with an error reached its register before the reset does not matter, because the reset restores the register. Frames that arrive in the cycles after ``core_rst_n`` rises are ignored, because ``RUN`` is 0.
@@ -398,7 +400,7 @@ Register bridge
 
 The APB slave takes each access, holds it in a register and passes it to the core domain by a four-phase level handshake: the APB side raises a request, the core side performs the access and raises an acknowledge, the APB side completes the transfer and drops the request, and the core side drops the acknowledge. ``apb_pready`` rises when the acknowledge has been seen. The next access waits until the acknowledge has fallen. After the response is taken, the APB side checks for three more ``apb_clk`` cycles that the acknowledge is still seen and the core is not in reset, so that a core reset which cleared the response just before it was taken ends the access with an error instead of returning corrupted data. The three cycles cover the core reset's two-flop synchronizer, including a first stage that resolves one cycle late.
 
-The command and the answers are registered on their way along the top-level strip. The top registers answer in the fourth cycle after their request, and a partition's answer is registered once before the bridge uses it. The core side therefore raises the acknowledge 9 cycles after the cycle in which it takes the command for a top register, and 10 cycles after for a partition register. A register access takes 7 or 8 ``apb_clk`` cycles including the setup phase, depending on the phase of the two clocks, and a snapshot access up to 9.
+The command and the answers are registered on their way along the top-level strip. The top registers answer in the fourth cycle after their request, and a partition's answer is registered once before the bridge uses it. The core side therefore raises the acknowledge 9 cycles after the cycle in which it takes the command for a top register, and 10 cycles after for a partition register. A register access takes 7 or 8 ``apb_clk`` cycles including the setup phase, depending on the phase of the two clocks, and a snapshot access up to 9. The same holds for an access whose setup phase finds the APB side stopped, because the request is taken at the setup edge on a branch that no gate stops.
 
 .. list-table::
    :header-rows: 1
@@ -529,3 +531,7 @@ Idle behaviour
 --------------
 
 With ``RUN`` = 0 in every partition and no recalibration or snapshot access pending, the partitions' datapath and adaptation clock gates are closed, and only the register slaves, the detectors' idle state and the top's bridge stay clocked. The datapath gate closes once the last frame has left the partition, at most 31 cycles after ``RUN`` falls. The adaptation gate stays open while a recalibration runs and for a snapshot access plus ``SNAPSHOT_READ_LATENCY`` cycles after it.
+
+At the top, the zero suppression, frame counter, packer, FIFO write side and top registers stop once all of these hold: the bridge's copy of every partition's ``RUN`` bit has been 0 for 35 cycles, no frame, cluster or FIFO word is inside the top (a word counts until the write side has seen it move at the link pins), no top register access is in progress, and the core domain's resets have been released for five cycles. The FIFO read side and the stream output stop at the ``link_clk`` edge after the last written word has moved at the pins. The APB slave's access logic stops at the ``apb_clk`` edge at which a handshake returns to idle. The bridge's core side, the reset synchronizers, the hold synchronizer, the write-pointer synchronizer and the APB request capture stay clocked.
+
+Nothing at the ports depends on these gates. A start, a frame still inside a partition after a stop, a register access, an APB setup phase, a written word and every reset find the logic behind them clocked at the edge that needs it, so every figure in the other sections (the restart word, the link hold, ``apb_pready`` after 7 or 8 ``apb_clk`` cycles, ``link_valid``) is the same with the gates open or closed. Registers below a stopped gate keep their values, so a cluster open at a stop continues with the next processed frame after a restart, under the cluster rules above. A word that waits at the pins with ``link_ready`` low keeps the FIFO read side clocked, and through the write side's copy of the read pointer the core gate as well, until the receiver takes it.

@@ -217,7 +217,81 @@ The top's core clock tree is built by the flow's own scripts before the tree bui
      - 0.307 and 0.399 ns
      - 0.246 and 0.328 ns
 
-When acquisition stops, the datapath gates close once the last frame has left the partition (at most 31 cycles), and the snapshot and adaptation gates close once no pass, swap or APB snapshot access is pending. The top's zero suppression, frame counter, packer, FIFO write side and FIFO port A use the same one-level scheme under the stream enable, which is high while the bridge's copy of any partition's run bit is set, while any partition presents ``filt_valid``, and while a frame, a cluster or a FIFO word is still inside the top (a word counts until it has left at the link pins). The bridge's copy changes two cycles before the partitions' own run bits, so the gates are open before the first frame after a start. The bridge, the top registers and every reset synchronizer sit below gates held open. Only the trunks, the trees above the gates and the few free-running registers then toggle, at both levels, which keeps the idle standard-cell power under 15% of full load. The part of the tree that partition and top registers do not share (about 3 ns) costs about 0.3 ns of setup and 0.1 ns of hold on every path between the levels at 5% OCV, and the port budgets reserve it.
+When acquisition stops, the datapath gates close once the last frame has left the partition (at most 31 cycles), and the snapshot and adaptation gates close once no pass, swap or APB snapshot access is pending. The top's core, link and APB logic stop below their own root gates, described below. Only the trunks, the root gates, the always-on branches and the few registers on them then toggle, at both levels, which keeps the idle standard-cell power under 15% of full load. The part of the tree that partition and top registers do not share (about 3 ns) costs about 0.3 ns of setup and 0.1 ns of hold on every path between the levels at 5% OCV, and the port budgets reserve it.
+
+Top root gates
+~~~~~~~~~~~~~~
+
+The top has the same two gate levels as the partition, in each of its three domains. Each clock port drives a root gate and an always-on gate side by side, both ``tcf_clock_gate`` with the test enable on ``scan_mode``. The always-on gate's enable is held high. The group gates of the first revision stand below the two, so every top register is exactly two gates below its clock port. The four partition clock pins are driven from ``core_clk`` itself and never from below the top's gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Gate
+     - Gated clock
+     - Registers and macro pins below it
+   * - ``u_core_root_gate``
+     - ``core_main_clk``
+     - zero suppression, frame counter, packer, FIFO write side with the port A gates of both FIFO macros, top registers
+   * - ``u_core_always_on_gate``
+     - ``core_always_on_clk``
+     - the central, column and write-side reset synchronizers, the hold synchronizer, the bridge's core side, the core root enable
+   * - ``u_link_root_gate``
+     - ``link_main_clk``
+     - FIFO read side with the port B gates, sent pointer, skid and output registers
+   * - ``u_link_always_on_gate``
+     - ``link_always_on_clk``
+     - link reset synchronizer, write-pointer synchronizer and its decoded register, the link root enable
+   * - ``u_apb_root_gate``
+     - ``apb_main_clk``
+     - the APB slave's access logic: handshake state, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata``
+   * - ``u_apb_always_on_gate``
+     - ``apb_always_on_clk``
+     - APB reset synchronizer, the synchronizer of the core reset and the acknowledge, the request level and the held command, the APB root enable
+
+Each root enable is a register on its always-on branch (``tcf_domain_enable``). It resets to 1 and loads the OR of its terms at every edge, so the gate passes the edge after the one at which a term is first seen. Every term is therefore raised at least one cycle before the logic below the gate needs its first edge. A counter beside the register holds the gate open for a fixed number of edges after a reset is released and, in the core domain, after acquisition stops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Root enable
+     - Terms, any of which opens the gate
+   * - core (``u_core_enable``)
+     - the bridge's copy of any partition's ``RUN`` bit, and the 35 edges after it falls
+   * - 
+     - any ``filt_valid``, the frame counter's strobes, and the packer's plan, write window, word, drop or change of the link hold
+   * - 
+     - the FIFO write side's restart word or write, and a word that has not moved at the link pins as the write side sees it
+   * - 
+     - a request to the top registers, from the cycle before the bridge raises it until the bridge has taken the answer
+   * - 
+     - the central core reset, a column reset or the write side's reset asserted, and the first five edges after the last of them is released
+   * - link (``u_fifo_read.u_link_enable``)
+     - the synchronized write pointer, decoded and not yet registered, differs from the pointer of the last word moved at the pins
+   * - 
+     - ``link_valid``
+   * - 
+     - the link reset asserted (``link_rst_n`` and ``core_rst_n`` both assert it), and the first three edges after it is released
+   * - APB (``u_bridge.u_apb_slave.u_apb_enable``)
+     - ``apb_psel``
+   * - 
+     - the handshake state is not idle and does not return to idle at this edge
+   * - 
+     - the APB reset asserted or the core reset seen by the APB side, and the first three edges after the last of them is released
+
+The central, column and write-side resets, the link reset and the APB reset are the enable registers' own asynchronous resets, so a gate opens as soon as one of them asserts, without waiting for an edge. The APB side's copy of the core reset is the output of its synchronizer and acts at the next edge.
+
+The bridge's copy of ``RUN`` changes at the edge that issues the ``CTRL`` write, and a partition's own ``RUN`` at the third edge after it. A frame whose ``adc_valid`` is taken at that edge is still accepted and leaves its partition at most 31 cycles later, so the top takes its ``filt_valid`` at the 35th edge after the copy falls at the latest. From that edge on, the frame's own terms in the frame counter, the packer and the write side hold the gate until its last word has moved at the link pins. At a start the copy rises three edges before the partitions' ``RUN``, so the gate is open long before the first filtered frame. The stop count also covers a pulse that starts in the last accepted frame, which is sent or counted as after any other frame. The registers below the gate keep their values while it is closed, so a cluster that is open at a stop continues with the next processed frame after a restart, as the interface specification states, whatever the gate has done in between.
+
+A top register answers four cycles after its request. The bridge raises the core enable's term in the cycle before the request, and keeps it until it has taken the answer, so the whole access, a drop-counter clear while acquisition is stopped included, runs below an open gate.
+
+The link enable compares the write pointer before its decoded register, so the gate passes the edge after the one that loads a new pointer, which is the first edge that can issue a read. A word at port B, in the holding or skid register or in the output register has not moved at the pins, so the two pointers differ and the gate stays open until the edge that moves the last word. Nothing below the gate changes after that edge.
+
+The APB side takes a setup phase on its always-on branch. The request level and the held command load at the setup edge exactly as on an awake side, and ``apb_psel`` opens the gate for the next edge, at which the access logic takes over the request raised while it slept. The acknowledge crosses back through a two-flop synchronizer, so it is never seen at the edge at which the access logic wakes, and the access ends at the same edge as on an awake side. The gate closes at the edge at which the handshake returns to idle.
+
+Every reset synchronizer of the top, the copies of the other domains' resets included, is clocked on its domain's always-on branch, so no reset is released behind a closed gate. A root enable resets to 1, so the logic below it sees its reset and the first edges after the release. In the core domain the columns leave reset two edges after the central logic, and after a core reset the write side leaves it last, after the link domain. The packer then sees the write side's release at the third edge through the hold synchronizer, on the always-on branch, and one register in each column, below the gate, which the five edges cover. In ``shift`` mode every root gate is open through its test enable, and the core enable's reset then follows the ``core_rst_n`` and ``link_rst_n`` pins through the synchronizers' scan bypass.
 
 Scan
 ----
@@ -378,7 +452,7 @@ RTL freeze
 
 The RTL is frozen at the content of ``rtl/`` in commit ``e23010a``. The first full pass through layout and sign-off of both levels (partition-29 and top-9) called for no change to it: its misses lie in the layout and the flow, and the register bus's single-cycle miss at the top was settled in the constraints with a proof. Any later change to ``rtl/`` needs a reason from a report, a review or a failing test, and is recorded with it.
 
-The revision after the first full pass changes the RTL in four places, each with its reason from a report or a failing test:
+The revisions after the first full pass and after the release runs change the RTL in these places, each with its reason from a report or a failing test:
 
 .. list-table::
    :header-rows: 1
@@ -393,6 +467,8 @@ The revision after the first full pass changes the RTL in four places, each with
      - the same idle share, in which the top's ungated core flops are about half of the idle power
    * - the APB slave checks for three cycles after taking a response, not one, that the acknowledge is still seen and the core is out of reset
      - the bridge reset sweep of the top bench (``make reset-tests``): with ``core_rst_n`` falling in the ``apb_clk`` cycle before the response was taken, 7 of 84 reads completed without an error and returned 0
+   * - root gates above the top's core, link and APB logic, with always-on branches for the reset synchronizers, the bridge's core side, the APB request capture, the write-pointer synchronizer and the root enables
+     - the idle share of the Release 1.1 run (``make idle-power``, ``runs/release.rst``): 28.4% of full load against 15%, with the top's own cells at 5.054 of their 8.524 mW because the gates and the tree above them switched at every edge
 
 The die-area goal follows from the partition's utilization as defined under Targets, standard cells over the core less macros and halos:
 
