@@ -120,9 +120,10 @@ bind sg13g2_slgcp_1 tcf_idle_monitor u_idle_monitor (
 );
 
 // Every reset acts asynchronously, so a register group that a monitor watches holds its reset
-// value, which is zero for all of them, at every clock edge while its reset is asserted. An edge
-// is judged only when the reset was already low at the falling edge before it, because a reset
-// that falls in the same time step as the edge may be seen before the registers take it.
+// value at every clock edge while its reset is asserted. Each bind gives the state so that the
+// reset value reads as zero. An edge is judged only when the reset was already low at the
+// falling edge before it, because a reset that falls in the same time step as the edge may be
+// seen before the registers take it.
 module tcf_reset_monitor (
   input wire         clk,
   input wire         reset_n,
@@ -230,6 +231,20 @@ bind tcf_fifo_write tcf_reset_monitor u_reset_monitor (
   .clk(clk),
   .reset_n(rst_n),
   .state({started, restart_write, sent_binary})
+);
+
+// FIFO read side: the decoded write pointer on the link always-on branch
+bind tcf_fifo_read tcf_reset_monitor u_reset_monitor (
+  .clk(always_on_clk),
+  .reset_n(rst_n),
+  .state({write_binary})
+);
+
+// root enables, which reset to open with the full hold count
+bind tcf_domain_enable tcf_reset_monitor u_reset_monitor (
+  .clk(clk),
+  .reset_n(rst_n),
+  .state({!enable, count != COUNT_BITS'(HOLD_CYCLES)})
 );
 
 bind tcf_gray_counter tcf_reset_monitor u_reset_monitor (
