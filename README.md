@@ -54,7 +54,7 @@ Release 1.0 was `make signoff` on a clean clone of commit `89fdf33` (2 h 42 min)
 | `make scan-check`, `make scan-shift`, `make scan-shift-top`, `make scan-shift-case` | the chains traced on a database, shifted through in simulation, and the simulation failing on three broken copies |
 | `make clock-report`, `make clock-report-cts` | insertion delay and spread per gate branch, macro leads (from the registers at each macro's port A), gate loads and clock slew against the specification's clock tree targets, on each level's routed database, or on the partition's tree before routing; the top's registers are held to the partitions' registers' mean taken from the partition's half, and `make clock-report-top-case` (in `make signoff`) fails that half with the mean moved 1 ns |
 | `make clock-insertion` | insertion delay from each clock port to the registers at the slow, typical and fast corners on both final databases, with sign-off's extraction of each corner, and the script failing on an extraction without the clock nets |
-| `make idle-check`, `make idle-check-case` | every bench run with a monitor on each clock gate: gates that the specification closes stay quiet while acquisition is stopped; the top's synchronizers, frame counters, FIFO write side and packer hold their reset values while a reset is asserted, and the packer's write window lasts exactly 28 cycles after a plan; the checks failing with the adaptation enable held high and with each net of `tests/cases/mutants/cases.txt` held |
+| `make idle-check`, `make idle-check-case` | every bench run with a monitor on each clock gate: gates that the specification closes stay quiet while acquisition is stopped; the top's synchronizers, frame counters, FIFO write side, the link side's decoded write pointer, the root enables and the packer hold their reset values while a reset is asserted, and the packer's write window lasts exactly 28 cycles after a plan; the checks failing with the adaptation enable held high and with each net of `tests/cases/mutants/cases.txt` held |
 | `make prove-bus` | the formal proof behind the register bus's two-cycle paths at the top, and `make prove-bus-case` its failure on a bridge without the second checking cycle |
 | `make reset-tests`, `make reset-tests-case` | each reset alone in traffic with an access in the first cycle after it, each at its minimum length from a random state, and each swept cycle by cycle over the bridge handshake and a FIFO pointer crossing, on both benches; and the same runs failing on wrong expectations and forced faults |
 | `make reset-xcheck`, `make flat-timing`, `make idle-power` | the four-state reset simulation, flat timing across both levels, and the idle power share with the four partitions' own cells |
@@ -63,7 +63,7 @@ Release 1.0 was `make signoff` on a clean clone of commit `89fdf33` (2 h 42 min)
 
 The kit's extra DRC rules are left out at the top, as in a release run of over 10,000 cells. With the partition signed off, sign-off's top-level DRC and LVS take it as a black box. `make offgrid-check` checks that the project's own Metal1 pin shapes in the top's GDS lie on the 5 nm grid, since the kit's SRAM GDS has pin shapes 1 nm off it.
 
-The top's mutant score sits at its bound: four survivors (the stream and misalignment gate enables held open, the packer's write window held open, and the write-side hold synchronizer without its reset) change no value at the ports in the runs that the interface specification allows, while sign-off's proof, free of those rules, finds them not equivalent; the bench may not look inside the design. A fifth, a packer group's flag without its reset, is replaced only when sign-off's proof settles it in time: it survived on two clean clones (83.3%) and was proved equivalent on a third and in every run since `patience = 4` was set in `signoff/adare_tcf.toml`, the release run included (86.7%). The proofs' own command lines keep a CPU limit of 20 s, so whether the setting is what settles it is not shown. `make idle-check` catches all five from inside the design.
+The top's mutant score sits at its bound. With the root gates (sign-off's function checks on commit `dc3dc73`: 26 of 30, 86.7%, and 20 of 20 control mutants) four survivors change no value at the ports in the runs that the interface specification allows, while sign-off's proof, free of those rules, finds them not equivalent: the stream enable held open, the packer's write window held open, the write-side hold synchronizer without its reset, and the link side's decoded write pointer without its reset, which reloads from its synchronizer at the first edge of a reset. The bench may not look inside the design. In the Release 1.1 run the misalignment gate's test enable held high survived in place of the last one. That gate now stands below the core root gate and no longer pulses while the top is idle, so the idle check's case holds the root gate's test enable instead. A fifth, a packer group's flag without its reset, is replaced only when sign-off's proof settles it in time: it survived on two clean clones (83.3%) and was proved equivalent on a third and in every run since `patience = 4` was set in `signoff/adare_tcf.toml`, the release run included (86.7%). The proofs' own command lines keep a CPU limit of 20 s, so whether the setting is what settles it is not shown. `make idle-check` catches each of these from inside the design, with a forced net for each in `tests/cases/mutants/cases.txt`.
 
 Required tools: `signoff` (the project's sign-off command; only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), SymbiYosys with Yices, Verilator, Icarus Verilog, KLayout, Tcl with tcllib, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 
