@@ -70,19 +70,24 @@ set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
 if {$mode eq "func"} {
+    # The -min delays of these ports reserve 0.3 ns for hold, as the -max delays do for setup.
+    # The tree that the partition and the top do not share is about 3 ns on each side, and 5%
+    # OCV derates launch and capture in opposite directions, so a path between the levels loses
+    # about 0.3 ns of hold at the slow corner, as it does of setup.
+
     # ADC pins come straight from the top's pins
     set_input_delay {*}$outside -max 4.0 $adc_inputs
-    set_input_delay {*}$outside -min 0.0 $adc_inputs
+    set_input_delay {*}$outside -min -0.3 $adc_inputs
 
     # register bus, which crosses the top strip from its west end
     set_input_delay {*}$outside -max 4.5 $cfg_inputs
-    set_input_delay {*}$outside -min 0.0 $cfg_inputs
+    set_input_delay {*}$outside -min -0.3 $cfg_inputs
     set_output_delay {*}$outside -max 4.5 $cfg_outputs
-    set_output_delay {*}$outside -min 0.0 $cfg_outputs
+    set_output_delay {*}$outside -min -0.3 $cfg_outputs
 
     # filtered samples, registered again above the partition
     set_output_delay {*}$outside -max 3.5 $filt_outputs
-    set_output_delay {*}$outside -min 0.0 $filt_outputs
+    set_output_delay {*}$outside -min -0.3 $filt_outputs
 
     # reset, released by the top's synchronizer on core_clk
     set_input_delay {*}$outside -max 4.0 $reset_input

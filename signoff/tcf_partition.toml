@@ -46,6 +46,9 @@ name = "shift"
 sdc = ["constraints/tcf_partition.sdc"]
 
 # port budgets of the partition, derived in the specification's partition port budgets
+# The -min delays of the ADC, register-bus and filtered-sample ports reserve 0.3 ns for hold,
+# as the -max delays do for setup: 5% OCV on the unshared tree of about 3 ns on each side of the
+# boundary costs a path between the levels that much at the slow corner in either check.
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
@@ -54,18 +57,18 @@ load_ff = 20
 [[timing.port]]
 name = "adc_*"
 modes = ["func"]
-input_ns = [0.0, 4.0]
+input_ns = [-0.3, 4.0]
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.0, 4.5]
-output_ns = [0.0, 4.5]
+input_ns = [-0.3, 4.5]
+output_ns = [-0.3, 4.5]
 
 [[timing.port]]
 name = "filt_*"
 modes = ["func"]
-output_ns = [0.0, 3.5]
+output_ns = [-0.3, 3.5]
 
 [[timing.port]]
 name = "core_rst_n"
