@@ -580,17 +580,19 @@ handoff:
 handoff-case:
 	tests/cases/handoff_stops.sh $(BUILD)/cases/handoff
 
-# the whole sign-off: both levels rebuilt to GDS, the command on each level and mode, and the
-# project's own scripts; every step runs, and the target fails if any of them failed
+# the whole sign-off: both levels rebuilt to GDS, the floorplan check on each level's global
+# placement, the command on each level and mode, and the project's own scripts; every step
+# runs, and the target fails if any of them failed
 # Four streams run side by side: the checks that need no layout, the partition's layout and
 # then its checks beside the top's layout, and two streams of the top's checks; the idle power
 # comes last. A stream beside a flow run takes CHECK_CORES threads, so that the two never exceed
 # the machine's 15 cores.
 SIGNOFF_EARLY_STEPS = reset-xcheck idle-check prove-bus
-SIGNOFF_PARTITION_STEPS = signoff-partition signoff-partition-idle scan-check-routed scan-shift \
-  scan-shift-case clock-report-tree-case
+SIGNOFF_PARTITION_STEPS = check-floorplan check-floorplan-case signoff-partition signoff-partition-idle \
+  scan-check-routed scan-shift scan-shift-case clock-report-tree-case
 SIGNOFF_TOP_STEPS = signoff-top flat-timing handoff
-SIGNOFF_TOP_OTHER_STEPS = signoff-top-idle scan-shift-top clock-report clock-report-top-case offgrid-check
+SIGNOFF_TOP_OTHER_STEPS = check-floorplan-top check-floorplan-top-case signoff-top-idle scan-shift-top clock-report \
+  clock-report-top-case offgrid-check
 SIGNOFF_LAST_STEPS = idle-power
 SIGNOFF_STEPS = $(SIGNOFF_EARLY_STEPS) $(SIGNOFF_PARTITION_STEPS) $(SIGNOFF_TOP_STEPS) $(SIGNOFF_TOP_OTHER_STEPS) \
   $(SIGNOFF_LAST_STEPS)
