@@ -185,14 +185,15 @@ foreach clock $report_clocks {
     set source_arrival 0.0
   }
 
-  # walk the tree from the pin: gates, buffers and sinks
+  # walk the tree from the pin: gates, buffers and sinks, each sink with the gates above it
   set sinks {}
   set gates {}
   set delay_cells 0
   set buffers_above_gates 0
-  set stack [list [list [$bterm getNet] 0 "" 0]]
+  set branch_buffers [dict create]
+  set stack [list [list [$bterm getNet] {} 0]]
   while {$stack ne {}} {
-    lassign [lindex $stack end] net gate_count gate below
+    lassign [lindex $stack end] net above below
     set stack [lrange $stack 0 end-1]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
@@ -202,7 +203,7 @@ foreach clock $report_clocks {
       set master [$inst getMaster]
       set kind [cell_kind $master]
       if {$kind eq "sink" || [$master getType] eq "BLOCK"} {
-        lappend sinks [list $iterm $gate_count $gate $below [expr {[$master getType] eq "BLOCK"}]]
+        lappend sinks [list $iterm $above $below [expr {[$master getType] eq "BLOCK"}]]
         continue
       }
       if {[string match *dly* [$master getName]]} {
@@ -210,22 +211,24 @@ foreach clock $report_clocks {
       }
       if {$kind eq "gate"} {
         if {[$iterm getMTerm] ne [$master findMTerm CLK]} {
-          lappend sinks [list $iterm $gate_count $gate $below 0]
+          lappend sinks [list $iterm $above $below 0]
           continue
         }
         set output [[$inst findITerm GCLK] getNet]
-        lappend gates $inst
+        lappend gates [list $inst $above]
         if {$output ne "NULL"} {
-          lappend stack [list $output [expr {$gate_count + 1}] $inst 0]
+          lappend stack [list $output [concat $above [list $inst]] 0]
         }
         continue
       }
-      if {$gate_count == 0} {
+      if {$above eq {}} {
         incr buffers_above_gates
+      } elseif {[llength $above] == 1} {
+        dict incr branch_buffers [lindex $above 0]
       }
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend stack [list [$output getNet] $gate_count $gate [expr {$below + 1}]]
+          lappend stack [list [$output getNet] $above [expr {$below + 1}]]
         }
       }
     }
@@ -234,19 +237,37 @@ foreach clock $report_clocks {
     cannot_compute "clock $clock_name reaches no clock pin"
   }
 
+  # A root gate is a gate with other gates below it. Every register and macro clock pin must
+  # lie below a root gate and exactly one group gate.
+  set root_gates [dict create]
+  foreach entry $gates {
+    set above [lindex $entry 1]
+    if {$above ne {}} {
+      dict set root_gates [lindex $above 0] 1
+    }
+  }
+  set group_gates {}
+  foreach entry $gates {
+    lassign $entry inst above
+    if {![dict exists $root_gates $inst]} {
+      lappend group_gates $inst
+    }
+  }
+
   # arrival and slew at every clock pin
   set register_arrivals {}
-  set one_gate_arrivals {}
+  set two_gate_arrivals {}
   set by_branch [dict create]
   set by_gate [dict create]
+  set by_root [dict create]
   set macro_arrivals [dict create]
   set block_arrivals [dict create]
   set slews {}
-  set not_one_gate 0
+  set not_two_gates 0
   set chained 0
   set unread 0
   foreach sink $sinks {
-    lassign $sink iterm gate_count gate below is_macro
+    lassign $sink iterm above below is_macro
     set pin [pin_of $iterm]
     set arrival [expr {$pin eq "" ? "" : [get_property $pin arrival_max_rise]}]
     if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
@@ -259,23 +280,28 @@ foreach clock $report_clocks {
       continue
     }
     lappend slews [slew_at $pin $typical]
-    if {$gate_count != 1} {
-      incr not_one_gate
+    set two_gates [expr {[llength $above] == 2 && [dict exists $root_gates [lindex $above 0]] && \
+      ![dict exists $root_gates [lindex $above 1]]}]
+    if {!$two_gates} {
+      incr not_two_gates
     }
     if {$is_macro} {
       dict set macro_arrivals [[$iterm getInst] getName] [list [$iterm getInst] $arrival]
       continue
     }
-    if {$gate_count > 0 && $below > 1} {
+    if {$above ne {} && $below > 1} {
       incr chained
     }
     lappend register_arrivals $arrival
-    if {$gate_count == 1} {
-      lappend one_gate_arrivals $arrival
+    if {$two_gates} {
+      lappend two_gate_arrivals $arrival
     }
+    set gate [lindex $above end]
     set branch [expr {$gate eq "" ? "(no gate)" : [$gate getName]}]
     dict lappend by_branch $branch $arrival
     dict lappend by_gate [logical_gate $gate] $arrival
+    set root [expr {[llength $above] > 1 ? [[lindex $above 0] getName] : "(no root gate)"}]
+    dict lappend by_root $root $arrival
   }
   if {$unread > 0} {
     cannot_compute "clock $clock_name: no arrival at $unread clock pins"
@@ -291,8 +317,12 @@ foreach clock $report_clocks {
   dict for {branch values} $by_branch {
     lappend branch_means [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   }
-  puts [summary "register clock pins below exactly one gate" $one_gate_arrivals]
+  puts [summary "register clock pins below a root gate and one group gate" $two_gate_arrivals]
   puts [summary "branch means ([dict size $by_branch] gate branches)" $branch_means]
+  puts "\nbranches by root gate"
+  foreach name [lsort [dict keys $by_root]] {
+    puts [summary "  $name" [dict get $by_root $name]]
+  }
   puts "\nbranches by RTL gate (the gate and its clones)"
   foreach name [lsort [dict keys $by_gate]] {
     puts [summary "  $name" [dict get $by_gate $name]]
@@ -374,13 +404,34 @@ foreach clock $report_clocks {
     }
   }
 
-  # gates, clones and their loads
+  # root gates: each drives exactly one buffer, and none is cloned
+  set root_names [dict create]
+  dict for {root unused} $root_gates {
+    set loads {}
+    set net [[$root findITerm GCLK] getNet]
+    foreach iterm [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1 || [cell_kind [[lindex $loads 0] getMaster]] ne "buffer"} {
+      lappend missed "root gate [$root getName] drives [llength $loads] cells, not exactly one buffer"
+    }
+    dict lappend root_names [logical_gate $root] [$root getName]
+  }
+  dict for {name instances} $root_names {
+    if {[llength $instances] > 1} {
+      lappend missed "root gate $name has [llength $instances] instances"
+    }
+  }
+
+  # group gates, clones and their loads
   set load_counts [dict create]
   set direct_pins 0
   set strong_loads 0
   set wide_leaves 0
   set leaf_buffers 0
-  foreach gate $gates {
+  foreach gate $group_gates {
     set net [[$gate findITerm GCLK] getNet]
     set buffers 0
     set macro_load 0
@@ -421,13 +472,18 @@ foreach clock $report_clocks {
     }
   }
   set logical [dict create]
-  foreach gate $gates {
+  foreach gate $group_gates {
     dict set logical [logical_gate $gate] 1
   }
   puts "\nclock gates"
-  puts [format "  %-56s %6d" "gate instances" [llength $gates]]
-  puts [format "  %-56s %6d" "RTL gates" [dict size $logical]]
-  puts [format "  %-56s %6d" "clones" [expr {[llength $gates] - [dict size $logical]}]]
+  dict for {root unused} $root_gates {
+    puts [format "  %-56s %6d" "buffers from root gate [$root getName] to its group gates" \
+      [expr {[dict exists $branch_buffers $root] ? [dict get $branch_buffers $root] : 0}]]
+  }
+  puts [format "  %-56s %6d" "root gates" [dict size $root_gates]]
+  puts [format "  %-56s %6d" "group gate instances" [llength $group_gates]]
+  puts [format "  %-56s %6d" "RTL group gates" [dict size $logical]]
+  puts [format "  %-56s %6d" "clones" [expr {[llength $group_gates] - [dict size $logical]}]]
   puts [format "  %-56s %6d" "leaf buffers" $leaf_buffers]
   foreach key [lsort [dict keys $load_counts]] {
     puts [format "  %-56s %6d" "gates driving $key" [dict get $load_counts $key]]
@@ -435,15 +491,15 @@ foreach clock $report_clocks {
   puts [format "  %-56s %6d" "clock pins driven by a gate directly" $direct_pins]
   puts [format "  %-56s %6d" "buf_8 or stronger driven by a gate" $strong_loads]
   puts [format "  %-56s %6d" "leaf buffers over $leaf_loads_max loads" $wide_leaves]
-  puts [format "  %-56s %6d" "buffers above the gates (trunk and tree)" $buffers_above_gates]
+  puts [format "  %-56s %6d" "buffers between the clock pin and the root gates" $buffers_above_gates]
   puts [format "  %-56s %6d" "delay cells on clock nets" $delay_cells]
   puts [format "  %-56s %6d" "clock pins below more than one leaf buffer" $chained]
-  puts [format "  %-56s %6d" "clock pins not below exactly one gate" $not_one_gate]
+  puts [format "  %-56s %6d" "clock pins not below a root gate and one group gate" $not_two_gates]
   set slew [tcl::mathfunc::max {*}$slews]
   puts [format "  %-56s %6.3f" "worst clock pin slew at typical (ns)" $slew]
   foreach {count label} [list $direct_pins "clock pins driven by a gate directly" $strong_loads "strong buffers driven by a gate" \
       $wide_leaves "leaf buffers over $leaf_loads_max loads" $delay_cells "delay cells on clock nets" \
-      $chained "clock pins below a chain of leaf buffers" $not_one_gate "clock pins not below exactly one gate"] {
+      $chained "clock pins below a chain of leaf buffers" $not_two_gates "clock pins not below a root gate and one group gate"] {
     if {$count > 0} {
       lappend missed "$clock_name: $count $label"
     }
