@@ -56,10 +56,13 @@ foreach inst [$block getInsts] {
 # clock pin slew
 # Sign-off bounds clock pin slew at 150 ps at the typical corner, and repair leaves clock nets
 # alone. On partition-36's routed clock nets the slow corner's slew was 1.51 times the typical
-# one, so a clock buffer whose loads see more than 0.21 ns at the slow corner is made one size
-# larger (partition-36: 64 clock pins over 150 ps at typical, up to 191 ps).
+# one, so 0.21 ns at the slow corner stands for about 140 ps at typical. A clock buffer above
+# the gates whose loads see more than that is made one size larger. Leaf buffers below a gate
+# are sized for slew when the tree is built and are only counted here: made larger, they
+# change their gate's delay, and a buf_8 below a gate breaks the plan (partition-39: 58 of them).
 set clock_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_resized 0
+set slow_leaves 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -70,7 +73,7 @@ foreach net [$block getNets] {
   }
   set inst [$driver getInst]
   set size [lsearch $clock_sizes [[$inst getMaster] getName]]
-  if {$size < 0 || $size == [llength $clock_sizes] - 1} {
+  if {$size < 0} {
     continue
   }
   set worst 0.0
@@ -80,15 +83,18 @@ foreach net [$block getNets] {
       set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
   }
-  if {$worst > 0.21} {
+  if {$worst <= 0.21} {
+    continue
+  }
+  set above [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$above ne "NULL" && [[$above getMTerm] getName] eq "GCLK"} {
+    incr slow_leaves
+  } elseif {$size < [llength $clock_sizes] - 1} {
     $inst swapMaster [[ord::get_db] findMaster [lindex $clock_sizes [expr {$size + 1}]]]
     incr clock_resized
   }
 }
-puts "eco: $clock_resized clock buffers made one size larger"
-if {[env_var_equals ECO_LEAF_SPLIT 1]} {
-  source [file join [file dirname [info script]] clock_leaf_split.tcl]
-}
+puts "eco: $clock_resized clock buffers above the gates made one size larger, $slow_leaves leaf buffers over 0.21 ns left as built"
 
 # global routes for every net
 # With only the base's extraction read, repair timed the nets that it created on no wire at
