@@ -76,3 +76,67 @@ foreach group {0 1} upper {a0 a1} lower {b0 b1} {
     $group [llength $members] $area $fence_width \
     [expr {([[$upper_macro getBBox] yMax] - [[$lower_macro getBBox] yMin]) / double($dbu)}] [llength $captures]]
 }
+
+# always-on set at the clock pin
+# The root gates, the always-on branch's gates and its registers are fenced into a box below
+# the clock pin at the north centre, so that the branch stays short and the main root gate's
+# enable is launched beside the gate that captures it. The box holds them at about half
+# density, twice as wide as tall.
+proc is_gate {inst} {
+  return [expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}]
+}
+
+proc output_loads {inst} {
+  set net [[$inst getFirstOutput] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return $loads
+}
+
+set clock_net [[$block findBTerm core_clk] getNet]
+set root_gates {}
+set always_on_members {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || ![is_gate $inst]} {
+    continue
+  }
+  lappend root_gates $inst
+  set enable_driver [[[$inst findITerm GATE] getNet] getFirstOutput]
+  if {$enable_driver eq "NULL" || ![string match *tiehi* [[[$enable_driver getInst] getMaster] getName]]} {
+    continue
+  }
+  foreach load [output_loads $inst] {
+    lappend always_on_members $load
+    if {[is_gate $load]} {
+      set always_on_members [concat $always_on_members [output_loads $load]]
+    }
+  }
+}
+if {[llength $root_gates] != 2 || $always_on_members eq {}} {
+  error "expected a main and an always-on root gate on core_clk, found [llength $root_gates] root gates"
+}
+set members [concat $root_gates $always_on_members]
+set area 0.0
+foreach member $members {
+  set master [$member getMaster]
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set box_rows [expr {max(4, int(ceil(sqrt($area / 0.5 / 2.0) / $row_height)))}]
+set box_sites [expr {2 * int(ceil($area / 0.5 / ($box_rows * $row_height) / $site_width / 2.0))}]
+set box_left [expr {$core_left + $site_width * round(($die_centre - $core_left) / $site_width - $box_sites / 2)}]
+set box_bottom [expr {$core_bottom + $row_height * (round(($core_top - $core_bottom) / $row_height) - $box_rows)}]
+set region [odb::dbRegion_create $block always_on]
+odb::dbBox_create $region [expr {round($box_left * $dbu)}] [expr {round($box_bottom * $dbu)}] \
+  [expr {round(($box_left + $box_sites * $site_width) * $dbu)}] [$core yMax]
+$region setRegionType EXCLUSIVE
+set fence [odb::dbGroup_create $region always_on]
+foreach member $members {
+  $fence addInst $member
+}
+puts [format "always-on set: %d instances, %.0f um2 of cells in %.2f um by %.2f um at the clock pin" \
+  [llength $members] $area [expr {$box_sites * $site_width}] [expr {$box_rows * $row_height}]]
