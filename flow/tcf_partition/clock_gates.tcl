@@ -113,10 +113,34 @@ proc clock_input {inst} {
   return NULL
 }
 
+# root gates
+# The clock pin drives the main and the always-on root gate, and every other gate lies below
+# one of them. The root gates are neither cloned nor given leaf buffers, since each drives
+# exactly one buffer, which the trunk adds. The always-on gate is the one whose enable is tied
+# high.
+set clock_port [$block findBTerm [get_full_name [lindex [get_property [get_clocks core_clk] sources] 0]]]
+set root_gates {}
+set always_on_root ""
+foreach iterm [[$clock_port getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || ![is_clock_gate $inst]} {
+    continue
+  }
+  lappend root_gates $inst
+  set enable_driver [[[$inst findITerm GATE] getNet] getFirstOutput]
+  if {$enable_driver ne "NULL" && [string match *tiehi* [[[$enable_driver getInst] getMaster] getName]]} {
+    set always_on_root $inst
+  }
+}
+set main_root [lsearch -inline -not -exact $root_gates $always_on_root]
+if {[llength $root_gates] != 2 || $always_on_root eq "" || [llength [[$clock_port getNet] getITerms]] != 2} {
+  error "core_clk must drive exactly a main and an always-on root gate"
+}
+
 # a gate below another gate is split first, since its clones add loads to the gate above
 set gates {}
 foreach inst [$block getInsts] {
-  if {![is_clock_gate $inst]} {
+  if {![is_clock_gate $inst] || $inst in $root_gates} {
     continue
   }
   set depth 0

@@ -124,6 +124,6 @@ foreach path $paths {
 puts [format "clock tree: %d levels, %d buffers, %d taps, %d gates moved to a neighbouring tap" \
   $levels $tree_buffers $taps_used [llength $spilled]]
 
-# The tree is complete before the tree builder runs. It is given the pin's net, which drives
-# only the first trunk buffer, so it skips that net (CTS-0041) and adds no buffer to the tree.
-set ::env(CTS_ARGS) [list -clk_nets [$port_net getName]]
+# The tree is complete before the tree builder runs. It is given the main root gate's output,
+# which drives only the first trunk buffer, so it skips that net and adds no buffer.
+set ::env(CTS_ARGS) [list -clk_nets [[[$main_root findITerm GCLK] getNet] getName]]

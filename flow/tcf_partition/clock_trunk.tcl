@@ -1,23 +1,56 @@
-# trunk from the clock pin
-# The first buffer stands at the pin, so the port's driver sees only that buffer's input and a
-# few microns of wire. The others stand evenly on a straight line down to the centre of the
-# gates, where the last one drives the tree. Macro gates wait on the trunk's last net until the
-# tree is built.
+# root gates at the clock pin
+# The two root gates stand side by side in the top row below the clock pin, the main gate to
+# the west. Each drives exactly one buffer in the row below it, so that the gate's delay is
+# fixed: the main gate's buffer is the first of the trunk, the always-on gate's buffer the
+# first of the always-on branch.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set trunk_master [[ord::get_db] findMaster sg13g2_buf_8]
 set trunk_spacing [expr {$::env(CTS_BUF_DISTANCE) * $dbu}]
-
-set clock_port [$block findBTerm [get_full_name [lindex [get_property [get_clocks core_clk] sources] 0]]]
-set port_net [$clock_port getNet]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set pin_point [lrange [$clock_port getFirstPinLocation] 1 2]
+set top_row [expr {[$core yMax] - $row_height}]
+set pin_x [lindex $pin_point 0]
+
+set main_clock_net [[$main_root findITerm GCLK] getNet]
+set always_on_net [[$always_on_root findITerm GCLK] getNet]
+set gate_width [[$main_root getMaster] getWidth]
+$main_root setLocation [expr {$pin_x - $gate_width}] $top_row
+$always_on_root setLocation $pin_x $top_row
+foreach gate $root_gates {
+  $gate setPlacementStatus PLACED
+}
+
+proc root_buffer {block master name gate net_name} {
+  set buffer [odb::dbInst_create $block $master $name]
+  lassign [$gate getLocation] x y
+  $buffer setLocation $x [expr {$y - [$master getHeight]}]
+  $buffer setPlacementStatus PLACED
+  set output [$gate findITerm GCLK]
+  set loads [$output getNet]
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  $output disconnect
+  $output connect $net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $loads
+  return $buffer
+}
+
+# always-on branch
+# Its group gates and registers stand beside the clock pin, so the branch is short and far
+# ahead of the main branch. It is balanced once the tree is built, by buffers inserted behind
+# this one.
+set always_on_master [[ord::get_db] findMaster sg13g2_buf_4]
+set always_on_buffer [root_buffer $block $always_on_master clock_always_on_root $always_on_root clock_always_on_root_net]
 
 # gates of the tree and their extent
 set tree_gates {}
 set macro_gates {}
 set xs {}
 set ys {}
-foreach iterm [$port_net getITerms] {
+foreach iterm [$main_clock_net getITerms] {
   if {![$iterm isInputSignal]} {
     continue
   }
@@ -44,17 +77,23 @@ set tree_box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
 set root_point [list [expr {([lindex $tree_box 0] + [lindex $tree_box 2]) / 2}] \
   [expr {([lindex $tree_box 1] + [lindex $tree_box 3]) / 2}]]
 
-# buffers from the pin to the root, the first one inside the core's edge
-set core [$block getCoreArea]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set start [list [lindex $pin_point 0] \
-  [expr {min(max([lindex $pin_point 1], [$core yMin] + $row_height), [$core yMax] - $row_height)}]]
+# trunk from the main root gate to the centre of the gates
+# The first buffer is the main gate's only load. The others stand evenly on a straight line
+# down to the centre of the gates, where the last one drives the tree. The macro gates stand
+# at the core's west and east edges, and on the trunk's last net their wires made the whole
+# tree 0.13 ns slower while it was balanced than once they were tapped. They are left
+# unclocked until the macro taps are placed after the tree.
+set first_buffer [root_buffer $block $trunk_master clock_trunk0 $main_root clock_main_root_net]
+set net $main_clock_net
+foreach iterm [concat $tree_gates $macro_gates] {
+  $iterm disconnect
+}
+set start [$first_buffer getLocation]
 set dx [expr {[lindex $root_point 0] - [lindex $start 0]}]
 set dy [expr {[lindex $root_point 1] - [lindex $start 1]}]
 set length [expr {hypot($dx, $dy)}]
 set stages [expr {max(1, int(ceil($length / $trunk_spacing)))}]
-set net $port_net
-for {set stage 0} {$stage <= $stages} {incr stage} {
+for {set stage 1} {$stage <= $stages} {incr stage} {
   set x [expr {int([lindex $start 0] + $dx * $stage / $stages)}]
   set y [expr {int([lindex $start 1] + $dy * $stage / $stages)}]
   set buffer [odb::dbInst_create $block $trunk_master "clock_trunk$stage"]
@@ -66,10 +105,10 @@ for {set stage 0} {$stage <= $stages} {incr stage} {
   [$buffer findITerm X] connect $net
 }
 set trunk_net $net
-foreach iterm [concat $tree_gates $macro_gates] {
-  $iterm disconnect
+foreach iterm $tree_gates {
   $iterm connect $trunk_net
 }
+set ::clock_macro_net [$trunk_net getName]
 puts [format "clock trunk: %d buffers over %.0f um to (%.0f, %.0f), %d gates, %d macro gates" \
   [expr {$stages + 1}] [expr {$length / $dbu}] [expr {[lindex $root_point 0] / double($dbu)}] \
   [expr {[lindex $root_point 1] / double($dbu)}] [llength $tree_gates] [llength $macro_gates]]

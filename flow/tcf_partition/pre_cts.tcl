@@ -17,12 +17,13 @@ foreach region [$block getRegions] {
 set_routing_layers -clock Metal4-Metal5
 set_wire_rc -clock -layers {Metal4 Metal5}
 
-# gate clones, leaf buffers, trunk and tree
+# gate clones, leaf buffers, root gates, trunk, tree and the always-on branch
 set clock_dir [file dirname [info script]]
 source [file join $clock_dir clock_gates.tcl]
 source [file join $clock_dir clock_trunk.tcl]
 source [file join $clock_dir clock_tree.tcl]
 detailed_placement
 source [file join $clock_dir clock_balance.tcl]
+source [file join $clock_dir clock_always_on.tcl]
 detailed_placement
 check_placement -verbose
