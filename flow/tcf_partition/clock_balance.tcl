@@ -17,6 +17,7 @@ estimate_parasitics -placement
 # 0.22 ns at slow on placement wires, and after routing 165 register clock pins were over,
 # up to 186 ps at typical, so the limit leaves room for the routed wires.
 set ::balance_slew_limit 0.17
+set leaf_buffers_max 4
 set ::balance_scenes [sta::scenes]
 
 proc balance_latest {pins} {
@@ -58,7 +59,7 @@ proc balance_size {inst masters pins slew_pins limit} {
     set kept $master
   }
   $inst swapMaster $kept
-  return [expr {[$kept getName] ne [lindex $masters 0 0]}]
+  return [expr {$kept ne [lindex $masters 0]}]
 }
 
 proc net_loads {net} {
@@ -95,6 +96,60 @@ foreach path $paths {
     }
   }
 }
+# leaf buffers within the slew bound
+# Leaf buffers are built at their region's centre beside the gate, and a leaf whose clock pins
+# spread far drives a long net: partition-40's leaves reached 213 ps at typical once routed, and
+# the closure rounds then made 61 of them buf_8. A leaf whose pins see more than the limit on the
+# placement estimate is split in two by location, the new half beside it on the same gate,
+# where the gate drives fewer than four. Moving a leaf to its pins instead lengthened its gate's
+# net and made the whole tree wait for that gate, so a leaf still over the limit is only counted.
+# No leaf is ever larger than buf_4.
+proc leaf_iterms {leaf} {
+  return [net_loads [[$leaf findITerm X] getNet]]
+}
+
+set leaves_split 0
+dict for {leaf pins} $leaf_pins {
+  if {[balance_slew $pins] <= $::balance_slew_limit || [llength $pins] < 2} {
+    continue
+  }
+  set gate_net [[$leaf findITerm A] getNet]
+  if {[llength [net_loads $gate_net]] >= $leaf_buffers_max} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [leaf_iterms $leaf] {
+    lappend sinks [concat [pin_centre $iterm] $iterm]
+  }
+  set halves [split_loads $sinks [expr {([llength $sinks] + 1) / 2}] [expr {1 << 40}]]
+  incr leaf_count
+  set buffer [odb::dbInst_create $block [$leaf getMaster] "clock_leaf$leaf_count"]
+  set net [odb::dbNet_create $block "clock_leaf_net$leaf_count"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $gate_net
+  [$buffer findITerm X] connect $net
+  set moved {}
+  foreach sink [lindex $halves 1] {
+    set iterm [lindex $sink 2]
+    $iterm disconnect
+    $iterm connect $net
+    lappend moved [sta_pin $iterm]
+  }
+  $buffer setLocation {*}[$leaf getLocation]
+  $buffer setPlacementStatus PLACED
+  dict set leaf_pins $leaf [lmap sink [lindex $halves 0] {sta_pin [lindex $sink 2]}]
+  dict set leaf_pins $buffer $moved
+  incr leaves_split
+}
+estimate_parasitics -placement
+set leaves_over 0
+dict for {leaf pins} $leaf_pins {
+  if {[balance_slew $pins] > $::balance_slew_limit} {
+    incr leaves_over
+  }
+}
+puts "clock leaves: $leaves_split split, $leaves_over still over [format %.2f $::balance_slew_limit] ns"
+
 set latest 0.0
 dict for {leaf pins} $leaf_pins {
   set latest [expr {max($latest, [balance_latest $pins])}]

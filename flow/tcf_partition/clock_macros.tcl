@@ -93,12 +93,18 @@ foreach macro [$block getInsts] {
   }
   set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set target [expr {$register_mean - $macro_lead}]
+
+  # a gate that the partition's trunk left unclocked starts from the trunk's last net
+  set gate_clock [$gate findITerm CLK]
+  if {[$gate_clock getNet] eq "NULL" && [info exists ::clock_macro_net]} {
+    $gate_clock connect [$block findNet $::clock_macro_net]
+    estimate_parasitics -placement
+  }
   set gate_delay [expr {[clock_arrival $macro A_CLK] - [clock_arrival $gate CLK]}]
 
   # the tree's nets above the gates, reached from the pin's net through buffers alone; a net
   # at the fanout limit of 8 is left out, since post_cts would split a ninth load off behind a
   # buffer of its own
-  set gate_clock [$gate findITerm CLK]
   set tree_nets {}
   set nets [list [$gate_clock getNet]]
   while {$nets ne {}} {
