@@ -1,0 +1,115 @@
+#!/bin/bash
+# usage: scripts/wake_tests.sh [--only RUN] [--cases FILE] OUT_DIR, from the project's root
+# Builds the wake and gate benches and runs them three at a time. Without --cases every run must
+# pass; with --cases every listed run must fail and print its own message. Exit 1 when a run
+# gives the wrong verdict, 2 when the runs could not be made.
+set -uo pipefail
+
+only=""
+cases=""
+while [ $# -gt 1 ]; do
+    case $1 in
+        --only) only=$2; shift 2 ;;
+        --cases) cases=$2; shift 2 ;;
+        *) echo "wake tests: unknown option $1"; exit 2 ;;
+    esac
+done
+out=${1:-build/wake_tests}
+jobs=3
+
+# runs, one a line: the bench, its plusargs, and for a failing case " | " and the text it must print
+runs="partition +test=stop_sweep
+partition +test=wake_frame
+top +test=stop_pulse
+top +test=stopped_registers
+top +test=stream_drain
+top +test=idle_resets
+top +test=stop_restart"
+if [ -n "$cases" ]; then
+    [ -r "$cases" ] || { echo "wake tests: $cases not found"; exit 2; }
+    runs=$(grep -v '^#' "$cases" | grep -v '^ *$')
+fi
+if [ -n "$only" ]; then
+    runs=$(grep -F -- "$only" <<< "$runs")
+fi
+[ -n "$runs" ] || { echo "wake tests: no run selected"; exit 2; }
+
+cant_run() {
+    echo "wake tests: $1"
+    exit 2
+}
+
+[ -n "${PDK_ROOT:-}" ] || cant_run "PDK_ROOT is not set"
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+mkdir -p "$out" || cant_run "cannot create $out"
+
+# build BENCH TOP DESIGN MODELS
+build() {
+    local files
+    files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$3") \
+        || cant_run "no file list in $3"
+    if ! verilator --binary --timing -j $jobs -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module "$2" \
+        -Mdir "$out/$1" -o sim -Itb $files $4 $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v "tb/$2.sv" \
+        > "$out/$1_build.log" 2>&1; then
+        tail -n 20 "$out/$1_build.log"
+        cant_run "the $1 bench does not build, see $out/$1_build.log"
+    fi
+}
+
+snapshot_models="$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+fifo_models="$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+if grep -q "^partition " <<< "$runs"; then
+    build partition tcf_partition_wake_tb designs/tcf_partition.json "$snapshot_models"
+fi
+if grep -q "^top " <<< "$runs"; then
+    build top adare_tcf_gates_tb designs/adare_tcf.json "$snapshot_models $fifo_models"
+fi
+
+log_name() {
+    echo "$1" | tr -d '+' | tr ' =/.' '_-__'
+}
+
+index=0
+while IFS='|' read -r run pattern; do
+    read -r bench plusargs <<< "$run"
+    [ -x "$out/$bench/sim" ] || cant_run "no $bench bench for $plusargs"
+    index=$((index + 1))
+    start=$(date +%s.%N)
+    ( timeout 900 "$out/$bench/sim" $plusargs +period_ns=7.272 > "$out/$(log_name "$bench $plusargs").log" 2>&1
+      echo "$start $(date +%s.%N)" > "$out/$(log_name "$bench $plusargs").time" ) &
+    [ $((index % jobs)) -ne 0 ] || wait
+done <<< "$runs"
+wait
+
+# A run passes when it prints BENCH PASS and no failure. A case passes when its run fails and
+# prints its message.
+failures=0
+while IFS='|' read -r run pattern; do
+    read -r bench plusargs <<< "$run"
+    pattern=$(echo "$pattern" | xargs)
+    name=$(log_name "$bench $plusargs")
+    log=$out/$name.log
+    seconds=$(awk '{printf "%.0f", $2 - $1}' "$out/$name.time" 2>/dev/null)
+    if grep -qx "BENCH PASS" "$log" && ! grep -q "BENCH FAIL\|%Error" "$log"; then
+        verdict=pass
+    else
+        verdict=FAIL
+    fi
+    if [ -n "$cases" ]; then
+        if [ $verdict = pass ]; then
+            echo "wake cases: $bench $plusargs passed, expected a failure ($log)"
+            failures=$((failures + 1))
+        elif ! grep -qE -- "$pattern" "$log"; then
+            echo "wake cases: $bench $plusargs failed without \"$pattern\" ($log)"
+            failures=$((failures + 1))
+        else
+            echo "wake cases: $bench $plusargs fails as expected (${seconds:-?} s)"
+        fi
+    else
+        [ $verdict = pass ] || failures=$((failures + 1))
+        echo "wake tests: $bench $plusargs: $verdict (${seconds:-?} s, $log)"
+    fi
+done <<< "$runs"
+[ "$failures" -eq 0 ] || exit 1
+exit 0
