@@ -187,12 +187,15 @@ class SegmentResult:
         self.clusters = []
 
 
-def suppress(filtered_frames, zs_thresh, zs_enable=True):
+def suppress(filtered_frames, zs_thresh, zs_enable=True, settings=None):
     """Zero suppression and window admission of all channels over frames numbered
-    from 0 (the first processed frame after the core reset)."""
+    from 0 (the first processed frame after the core reset). settings, when given, maps a
+    frame number to the thresholds and enable written before that frame."""
     channels = [ChannelSuppressor(channel) for channel in range(CHANNELS)]
     result = SegmentResult()
     for frame, samples in enumerate(filtered_frames):
+        if settings and frame in settings:
+            zs_thresh, zs_enable = settings[frame]
         open_words = []
         all_open_words = []
         new_clusters = []
