@@ -223,7 +223,579 @@ def gen_wake_frame(rng):
     return script
 
 
+# top runs
+#
+# Each top run is three files: NAME_ops.mem, one 128-bit operation a line (opcode [127:120],
+# flags [119:112], argument [111:96], address or frame [95:64], data [63:32], mask [31:0]),
+# NAME_adc.mem, the adc_data of each frame, and NAME_words.mem, the expected stream words in
+# order, bit 32 marking the last word written in a frame.
+
+TOP_FRAME = 0x01
+TOP_WRITE = 0x02
+TOP_READ = 0x03
+TOP_IDLE = 0x04
+TOP_READY = 0x05
+TOP_EXPECT = 0x06
+TOP_WAIT_STREAM = 0x07
+TOP_RESET = 0x08
+TOP_STOP_SWEEP = 0x09
+TOP_PROBE = 0x0A
+TOP_STOP_MARK = 0x0B
+TOP_RESTART_MARK = 0x0C
+TOP_COVERAGE = 0x0D
+TOP_END = 0xFF
+
+FLAG_ERROR = 1
+FLAG_VARIANT = 2
+FLAG_VARIANT_A = 4
+FLAG_DROP_FREE = 8
+FLAG_FIRST_ACCESS = 1
+
+VARIANT_A = FLAG_VARIANT | FLAG_VARIANT_A
+VARIANT_B = FLAG_VARIANT
+
+READY_HIGH = 0
+READY_LOW = 1
+READY_RANDOM = 2
+READY_ALTERNATE = 3
+READY_TWO_ONE = 4
+READY_ONE_TWO = 5
+READY_FALL_AFTER_END = 6
+READY_LOW_AT_END = 7
+
+RESET_CORE = 0
+RESET_APB = 1
+RESET_LINK = 2
+RESET_ALL = 3
+
+TOP_ID = 0xC00
+TOP_STATUS = 0xC04
+FRAME_COUNT = 0xC08
+MISALIGN = 0xC0C
+ZS_CTRL = 0xC10
+ZS_THRESH = 0xC40
+DROP = 0xCC0
+BROADCAST = 0x800
+TOP_ID_VALUE = 0x54434601
+
+BASELINE = 100
+NOISE = 5
+LEVEL = 300
+
+
+def partition_address(partition, offset):
+    return partition << 9 | offset
+
+
+class TopScript:
+    def __init__(self, name):
+        self.name = name
+        self.ops = []
+        self.adc = []
+        self.words = []
+        self.expected = 0
+
+    def _op(self, opcode, flags=0, arg=0, address=0, data=0, mask=0):
+        self.ops.append(opcode << 120 | (flags & 0xFF) << 112 | (arg & 0xFFFF) << 96 | (address & 0xFFFFFFFF) << 64 |
+                        (data & 0xFFFFFFFF) << 32 | (mask & 0xFFFFFFFF))
+
+    def frame(self, codes, gap=0, valid=0xF):
+        """adc_valid gap cycles after the last frame's, or as soon as possible for 0."""
+        self.adc.append(codes)
+        self._op(TOP_FRAME, arg=gap, address=len(self.adc) - 1, data=valid)
+
+    def write(self, address, data, flags=0):
+        self._op(TOP_WRITE, flags, address=address, data=data)
+
+    def read(self, address, value, mask=0xFFFFFFFF, flags=0, free=0):
+        self._op(TOP_READ, flags | (FLAG_DROP_FREE if free else 0), arg=free, address=address, data=value, mask=mask)
+
+    def idle(self, cycles):
+        self._op(TOP_IDLE, arg=cycles)
+
+    def ready(self, mode):
+        self._op(TOP_READY, arg=mode)
+
+    def expect(self, words, ends=(), flags=0):
+        """Words the stream must carry next, in order; ends holds the indices that end a frame's writes."""
+        for index, word in enumerate(words):
+            self.words.append((1 << 32 if index in ends else 0) | word)
+        self._op(TOP_EXPECT, flags, arg=len(words))
+
+    def wait_stream(self):
+        self._op(TOP_WAIT_STREAM)
+
+    def reset(self, kind, access=None):
+        """A reset at its minimum length; access is (address, data, mask, reset value) of the write
+        set up in the first apb_clk cycle after it ends."""
+        if access is None:
+            self._op(TOP_RESET, arg=kind)
+        else:
+            address, data, mask, value = access
+            self._op(TOP_RESET, FLAG_FIRST_ACCESS, arg=kind, address=address, data=data & mask, mask=value)
+
+    def stop_sweep(self, codes, offset):
+        self.adc.append(codes)
+        self._op(TOP_STOP_SWEEP, arg=offset, address=len(self.adc) - 1)
+
+    def probe(self, frame, markers):
+        self._op(TOP_PROBE, arg=frame, data=markers[0] | markers[1] << 16, mask=markers[2] | markers[3] << 16)
+
+    def stop_mark(self, open_mask):
+        self._op(TOP_STOP_MARK, data=open_mask)
+
+    def restart_mark(self):
+        self._op(TOP_RESTART_MARK)
+
+    def coverage(self, sweep=False, drained=False):
+        """The sweep must have seen the last frame taken and not taken; every burst must have drained."""
+        self._op(TOP_COVERAGE, arg=int(sweep) | int(drained) << 1)
+
+    def save(self, directory, words=None):
+        self._op(TOP_END)
+        prefix = os.path.join(directory, self.name)
+        write_lines(prefix + "_ops.mem", ["%032x" % op for op in self.ops])
+        write_lines(prefix + "_adc.mem", [adc_line(codes) for codes in self.adc])
+        write_lines(prefix + "_words.mem", ["%09x" % word for word in (self.words if words is None else words)])
+        return prefix
+
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
+        handle.write(TOP_HEADER + "\n")
+        for line in lines:
+            handle.write(line + "\n")
+
+
+def adc_line(codes):
+    value = 0
+    for channel, code in enumerate(codes):
+        value |= (code & 0x3FF) << (10 * channel)
+    return "%080x" % value
+
+
+def quiet(rng, count):
+    return [[BASELINE + rng.randint(-NOISE, NOISE) for _ in range(top.CHANNELS)] for _ in range(count)]
+
+
+def above(frames, channel, first, length, level=LEVEL + 80):
+    for frame in range(first, min(first + length, len(frames))):
+        frames[frame][channel] = level
+
+
+def stream(frames, settings):
+    """Words of the processed frames from a core reset on, with the reset pedestals and
+    coefficients, so that each filtered sample is its ADC code."""
+    filtered = top.filter_frames(frames, [0] * top.CHANNELS)
+    first = settings[0]
+    return top.suppress(filtered, first[0], first[1], settings)
+
+
+def frame_ends(result, start=0):
+    """Indices, from the segment's first word on, of the words that end a frame's writes."""
+    ends = set()
+    previous = 0
+    for end in result.frame_word_end:
+        if end > previous:
+            ends.add(end - 1 - start)
+        previous = end
+    return ends
+
+
+def thresholds(values):
+    table = [top.ZS_THRESH_RESET] * top.CHANNELS
+    table[:len(values)] = values
+    return table
+
+
+def config_writes(script, table, enable=True):
+    for channel, value in enumerate(table):
+        if value != top.ZS_THRESH_RESET:
+            script.write(ZS_THRESH + 4 * channel, value)
+    script.write(ZS_CTRL, int(enable))
+    script.write(BROADCAST | CTRL, RUN)
+
+
+def drop_words(drops, base=None):
+    values = []
+    for word in range(top.CHANNELS // 4):
+        value = 0
+        for lane in range(4):
+            channel = 4 * word + lane
+            count = drops[channel] - (base[channel] if base else 0)
+            value |= min(count, top.DROP_LIMIT) << (8 * lane)
+        values.append(value)
+    return values
+
+
+def read_drops(script, drops, base=None, flags=0, free_channels=0):
+    for word, value in enumerate(drop_words(drops, base)):
+        free = free_channels >> (4 * word) & 0xF
+        script.read(DROP + 4 * word, value, flags=flags, free=free)
+
+
+# test: the stream drained to empty at every burst end
+
+DRAIN_MODES = [(READY_HIGH, 2), (READY_ALTERNATE, 4), (READY_TWO_ONE, 4), (READY_ONE_TWO, 4), (READY_RANDOM, 4),
+               (READY_FALL_AFTER_END, 4), (READY_LOW_AT_END, 4), (READY_HIGH, 2)]
+DRAIN_FRAMES = 32
+
+
+def drain_segment(rng, count):
+    """One long cluster that writes a single word a frame, short clusters beside it, and one frame
+    with three clusters opening together."""
+    frames = quiet(rng, count)
+    long_channel = rng.randrange(top.CHANNELS)
+    above(frames, long_channel, 2, 13)
+    others = [c for c in range(top.CHANNELS) if c != long_channel]
+    for start in (18, 22, 27):
+        above(frames, rng.choice(others), start, 1)
+    for channel in rng.sample(others, 3):
+        above(frames, channel, 24, 2)
+    return frames
+
+
+def gen_stream_drain(rng):
+    script = TopScript("stream_drain")
+    table = thresholds([LEVEL] * top.CHANNELS)
+    frames = []
+    for _ in DRAIN_MODES:
+        frames += drain_segment(rng, DRAIN_FRAMES)
+    result = stream(frames, {0: (table, True)})
+    assert sum(result.drops) == 0 and max(result.frame_words) <= 16
+    single = sum(1 for count in result.frame_words if count == 1)
+    config_writes(script, table)
+    script.expect(result.words[1:], frame_ends(result, 1))
+    for index, (mode, spacing) in enumerate(DRAIN_MODES):
+        script.ready(mode)
+        for f in range(DRAIN_FRAMES):
+            script.frame(frames[index * DRAIN_FRAMES + f], gap=spacing * top.WINDOW_WORDS)
+    script.idle(200)
+    script.ready(READY_HIGH)
+    script.wait_stream()
+    script.write(BROADCAST | CTRL, 0)
+    script.read(TOP_STATUS, 0)
+    script.read(FRAME_COUNT, len(frames))
+    read_drops(script, result.drops)
+    script.read(MISALIGN, 0)
+    script.coverage(drained=True)
+    print("stream_drain: %d frames, %d words, %d frames that write one word, %d that write none" %
+          (len(frames), len(result.words), single, result.frame_words.count(0)))
+    return script
+
+
+# test: each reset at its minimum length after every gate has closed
+
+IDLE_CYCLES = 3000
+RESET_NAMES = {RESET_CORE: "core", RESET_APB: "apb", RESET_LINK: "link", RESET_ALL: "all"}
+
+
+def gen_idle_resets(rng):
+    """Each reset alone and all together, at their minimum lengths, after every clock has run for
+    hundreds of cycles with acquisition stopped, first with an empty stream and then with complete
+    clusters held at the link pins by link_ready low. In the first cycle after the reset ends a
+    frame is sent, link_ready is high and an APB write is set up."""
+    script = TopScript("idle_resets")
+    table = thresholds([LEVEL] * top.CHANNELS)
+    threshold_address = ZS_THRESH + 4 * 5
+    detector_address = partition_address(2, DET_THRESH)
+    reset_values = {threshold_address: top.ZS_THRESH_RESET, detector_address: 64}
+    masks = {threshold_address: 0xFFFF, detector_address: 0x7FF}
+    values = {}
+
+    def configure():
+        config_writes(script, table)
+        script.write(BROADCAST | CTRL, 0)
+        script.write(detector_address, 77)
+        values.update({threshold_address: LEVEL, detector_address: 77})
+
+    def core_reset():
+        script.reset(RESET_CORE)
+        script.expect([top.RESTART_WORD])
+        script.wait_stream()
+        configure()
+
+    configure()
+    frame_number = 0
+    rounds = [(kind, held) for held in (False, True) for kind in (RESET_CORE, RESET_APB, RESET_LINK, RESET_ALL)]
+    for index, (kind, held) in enumerate(rounds):
+        words = []
+        if held:
+            if frame_number:
+                core_reset()
+            frames = quiet(rng, 12)
+            above(frames, 4 * index % top.CHANNELS, 3, 2)
+            above(frames, (4 * index + 9) % top.CHANNELS, 5, 1)
+            result = stream(frames, {0: (table, True)})
+            assert result.open_masks[-1] == 0
+            words = result.words[1:]
+            script.ready(READY_LOW)
+            script.write(BROADCAST | CTRL, RUN)
+            for codes in frames:
+                script.frame(codes, gap=top.WINDOW_WORDS)
+            script.write(BROADCAST | CTRL, 0)
+            script.idle(100)
+            script.read(TOP_STATUS, len(words) << 16, mask=0x3FF0001)
+            frame_number = len(frames)
+        script.idle(IDLE_CYCLES)
+        address = threshold_address if index % 2 == 0 else detector_address
+        other = detector_address if address == threshold_address else threshold_address
+        value = 0x200 + index
+        script.reset(kind, (address, value, masks[address], reset_values[address]))
+        script.expect(words if kind == RESET_APB else [top.RESTART_WORD])
+        script.wait_stream()
+        if kind in (RESET_CORE, RESET_ALL):
+            script.read(FRAME_COUNT, 0)
+            script.read(partition_address(1, CTRL), 0)
+            script.read(ZS_CTRL, 0)
+            script.read(other, reset_values[other])
+        else:
+            script.read(FRAME_COUNT, frame_number)
+            script.read(ZS_CTRL, 1)
+            script.read(other, values[other])
+            values[address] = value & masks[address]
+        script.read(TOP_STATUS, 0)
+        read_drops(script, [0] * top.CHANNELS)
+        script.read(TOP_ID, TOP_ID_VALUE)
+        if kind in (RESET_CORE, RESET_ALL):
+            frame_number = 0
+            configure()
+    print("idle_resets: %d resets" % len(rounds))
+    return script
+
+
+# test: a stop with pulses in the last frames, swept against the stop
+
+STOP_FRAMES = 8
+STOP_OFFSETS = range(0, 25)
+STOP_LEVEL = 300
+
+
+def gen_stop_pulse(rng):
+    script = TopScript("stop_pulse")
+    table = thresholds([STOP_LEVEL] * top.CHANNELS)
+    last = STOP_FRAMES - 1
+    for round_index, offset in enumerate(STOP_OFFSETS):
+        frames = quiet(rng, STOP_FRAMES)
+        channels = rng.sample(range(top.CHANNELS), top.CHANNELS)
+        markers = [500 + 4 * round_index + p for p in range(4)]
+        for back, channel in zip((3, 2, 1), [c for c in channels if c % 8 != 0][:3]):
+            above(frames, channel, last - back, 1)
+        for p in range(4):
+            frames[last][8 * p] = markers[p]
+        for channel in [c for c in channels if c % 8 != 0][3:7]:
+            frames[last][channel] = LEVEL + 150
+        with_last = stream(frames, {0: (table, True)})
+        without_last = stream(frames[:last], {0: (table, True)})
+        assert sum(with_last.drops) > 0, "the last frame must also drop a cluster"
+        before = without_last.words
+        assert with_last.words[:len(before)] == before
+
+        script.reset(RESET_CORE)
+        config_writes(script, table)
+        script.expect(before, frame_ends(without_last))
+        for f in range(last):
+            script.frame(frames[f], gap=top.WINDOW_WORDS)
+        script.stop_sweep(frames[last], offset)
+        script.idle(60)
+        script.probe(last, markers)
+        script.expect(with_last.words[len(before):], frame_ends(with_last, len(before)), flags=VARIANT_A)
+        script.wait_stream()
+        script.read(FRAME_COUNT, STOP_FRAMES, flags=VARIANT_A)
+        script.read(FRAME_COUNT, STOP_FRAMES - 1, flags=VARIANT_B)
+        read_drops(script, with_last.drops, flags=VARIANT_A)
+        read_drops(script, without_last.drops, flags=VARIANT_B)
+        script.read(MISALIGN, 0)
+        script.read(TOP_STATUS, 0)
+    script.coverage(sweep=True)
+    print("stop_pulse: %d rounds, last frame at %d to %d cycles after the stop's apb_clk edge" %
+          (len(STOP_OFFSETS), STOP_OFFSETS[0], STOP_OFFSETS[-1]))
+    return script
+
+
+# test: top registers written and read while stopped, and their effect after each start
+
+def crowded(frames, frame, channels, level=LEVEL + 120):
+    for channel in channels:
+        frames[frame][channel] = level
+
+
+def gen_stopped_registers(rng):
+    script = TopScript("stopped_registers")
+    first_table = [LEVEL + 7 * c for c in range(top.CHANNELS)]
+    second_table = [LEVEL + 150 - 5 * c for c in range(top.CHANNELS)]
+    segments = [quiet(rng, 16), quiet(rng, 10), quiet(rng, 16)]
+
+    # first run: crowded frames whose late clusters are dropped by the window rule, a pulse that
+    # only the first thresholds see, and a frame that partitions 1 to 3 get a cycle late
+    crowded(segments[0], 4, range(0, 32, 3), level=LEVEL + 240)
+    crowded(segments[0], 9, range(1, 32, 4), level=LEVEL + 100)
+    # a pulse under the second thresholds only
+    above(segments[2], 30, 3, 2, level=second_table[30] + 10)
+    crowded(segments[2], 6, range(2, 32, 3), level=LEVEL + 200)
+    above(segments[1], 7, 3, 3, level=LEVEL + 300)
+    misaligned = 12
+    for frames in segments:
+        for codes in frames[-3:]:
+            for channel in range(top.CHANNELS):
+                codes[channel] = BASELINE
+    frames = segments[0] + segments[1] + segments[2]
+    for codes in frames[:1] + frames[len(segments[0]):len(segments[0]) + 2] + frames[-len(segments[2]):][:2]:
+        assert max(codes) < LEVEL
+
+    # partitions 1 to 3 miss the misaligned frame, so their channels count 0 in it
+    processed = [list(codes) for codes in frames]
+    for channel in range(8, top.CHANNELS):
+        processed[misaligned][channel] = 0
+    first_end = len(segments[0])
+    second_end = first_end + len(segments[1])
+    settings = {0: (first_table, True), first_end: (second_table, False), second_end: (second_table, True)}
+    result = stream(processed, settings)
+    through_first = stream(processed[:first_end], settings)
+    through_second = stream(processed[:second_end], settings)
+    for partial in (through_first, through_second):
+        assert partial.open_masks[-1] == 0, "no cluster may be open at a stop"
+    assert sum(through_first.drops) > 0 and sum(result.drops) > sum(through_second.drops)
+    assert through_second.words == through_first.words, "the second run must send nothing"
+    lost = stream(processed, {0: (first_table, True)})
+
+    config_writes(script, first_table)
+    script.expect(through_first.words[1:], frame_ends(through_first, 1))
+    for f in range(first_end):
+        script.frame(frames[f], gap=top.WINDOW_WORDS, valid=0x1E if f == misaligned else 0xF)
+
+    # stopped: counters read and cleared, thresholds and enable written and read back
+    script.write(BROADCAST | CTRL, 0)
+    read_drops(script, through_first.drops)
+    script.read(MISALIGN, 3)
+    script.read(FRAME_COUNT, first_end)
+    script.write(MISALIGN, 0xFFFFFFFF)
+    script.read(MISALIGN, 0)
+    for word in range(top.CHANNELS // 4):
+        script.write(DROP + 4 * word, 0)
+        script.read(DROP + 4 * word, 0)
+    for channel in range(top.CHANNELS // 2):
+        script.write(ZS_THRESH + 4 * channel, 0xABCD0000 | second_table[channel])
+        script.read(ZS_THRESH + 4 * channel, second_table[channel])
+    script.write(ZS_CTRL, 0xFFFFFFFE)
+    script.read(ZS_CTRL, 0)
+    script.wait_stream()
+    script.idle(IDLE_CYCLES)
+    for channel in range(top.CHANNELS // 2, top.CHANNELS):
+        script.write(ZS_THRESH + 4 * channel, second_table[channel])
+        script.read(ZS_THRESH + 4 * channel, second_table[channel])
+    script.read(TOP_ID, TOP_ID_VALUE)
+    script.read(TOP_STATUS, 0)
+    script.write(TOP_STATUS, 0, flags=FLAG_ERROR)
+    script.write(FRAME_COUNT, 0, flags=FLAG_ERROR)
+
+    # second run with suppression off
+    script.write(BROADCAST | CTRL, RUN)
+    for f in range(first_end, second_end):
+        script.frame(frames[f], gap=top.WINDOW_WORDS)
+    script.write(BROADCAST | CTRL, 0)
+    script.idle(IDLE_CYCLES)
+    read_drops(script, [0] * top.CHANNELS)
+    script.read(FRAME_COUNT, second_end)
+    script.write(ZS_CTRL, 1)
+    script.read(ZS_CTRL, 1)
+    for channel in range(top.CHANNELS):
+        script.read(ZS_THRESH + 4 * channel, second_table[channel])
+
+    # third run under the second thresholds, its drops counted from the clear
+    third = result.words[len(through_second.words):]
+    script.expect(third, frame_ends(result, len(through_second.words)))
+    script.write(BROADCAST | CTRL, RUN)
+    for f in range(second_end, len(frames)):
+        script.frame(frames[f], gap=top.WINDOW_WORDS)
+    script.write(BROADCAST | CTRL, 0)
+    script.wait_stream()
+    read_drops(script, result.drops, through_second.drops)
+    script.read(MISALIGN, 0)
+    script.read(FRAME_COUNT, len(frames))
+    print("stopped_registers: %d frames, %d words, %d and %d clusters dropped in the first and third runs" %
+          (len(frames), len(result.words), sum(through_first.drops), sum(result.drops) - sum(through_second.drops)))
+
+    # the expectation of a block that lost the writes made while stopped
+    lost_words = [(1 << 32 if i in frame_ends(lost, 1) else 0) | w for i, w in enumerate(lost.words[1:])]
+    return script, lost_words
+
+
+# test: a stop with clusters open, then a start
+
+def gen_stop_restart(rng):
+    script = TopScript("stop_restart")
+    table = thresholds([LEVEL] * top.CHANNELS)
+    before = quiet(rng, 20)
+    after = quiet(rng, 20)
+    ignored = quiet(rng, 3)
+    above(before, 3, 5, 15)        # a 16-sample cluster, continued, open at the stop
+    above(before, 10, 18, 1)       # in its post-samples at the stop
+    above(before, 20, 19, 1)       # opened by the last frame before the stop
+    above(before, 27, 10, 1)       # ended before the stop
+    above(after, 3, 8, 2)
+    above(after, 10, 6, 1)
+    above(after, 5, 3, 2)
+    above(after, 14, 4, 1)
+    above(after, 27, 4, 1)
+    for codes in ignored:
+        codes[3] = LEVEL + 200
+    for codes in after[:2]:
+        assert max(codes) < LEVEL
+
+    frames = before + after
+    result = stream(frames, {0: (table, True)})
+    through_stop = stream(before, {0: (table, True)})
+    open_mask = through_stop.open_masks[-1]
+    assert open_mask == (1 << 3) | (1 << 10) | (1 << 20), hex(open_mask)
+
+    # the interface's frame rules alone would continue the open clusters with the first frames
+    # after the start; those words are left out of the expectation
+    continuing = open_mask
+    words = list(through_stop.words)
+    tail = []
+    removed = 0
+    for word in result.words[len(words):]:
+        channel = word >> 26 & 0x1F
+        if continuing >> channel & 1 and not word >> 31:
+            removed += 1
+            if word >> 25 & 1:
+                continuing &= ~(1 << channel)
+            continue
+        tail.append(word)
+    assert continuing == 0 and removed > 0
+
+    config_writes(script, table)
+    script.expect(words[1:], frame_ends(through_stop, 1))
+    for codes in before:
+        script.frame(codes, gap=top.WINDOW_WORDS)
+    script.stop_mark(open_mask)
+    script.write(BROADCAST | CTRL, 0)
+    script.wait_stream()
+    script.idle(IDLE_CYCLES)
+    for codes in ignored:
+        script.frame(codes, gap=2 * top.WINDOW_WORDS)
+    script.idle(IDLE_CYCLES)
+    script.read(FRAME_COUNT, len(before))
+    script.restart_mark()
+    script.expect(tail)
+    script.write(BROADCAST | CTRL, RUN)
+    for codes in after:
+        script.frame(codes, gap=top.WINDOW_WORDS)
+    script.write(BROADCAST | CTRL, 0)
+    script.wait_stream()
+    script.read(FRAME_COUNT, len(frames))
+    read_drops(script, result.drops, free_channels=open_mask)
+    script.read(TOP_STATUS, 0)
+    print("stop_restart: %d frames, %d words expected, %d continuation words left out" %
+          (len(frames), len(words) + len(tail), removed))
+    return script
+
+
 PARTITION_RUNS = [("stop_sweep", gen_stop_sweep, 2101), ("wake_frame", gen_wake_frame, 2102)]
+TOP_RUNS = [("stop_pulse", gen_stop_pulse, 2103), ("stopped_registers", gen_stopped_registers, 2104),
+            ("stream_drain", gen_stream_drain, 2105), ("idle_resets", gen_idle_resets, 2106),
+            ("stop_restart", gen_stop_restart, 2107)]
 
 
 def main():
@@ -235,6 +807,17 @@ def main():
         script = generator(random.Random(seed))
         path = script.save(args.out)
         print("%s: %d ops -> %s" % (name, len(script.ops), path))
+    for name, generator, seed in TOP_RUNS:
+        made = generator(random.Random(seed))
+        if isinstance(made, tuple):
+            script, lost_words = made
+            # the failing case: the stream of a block that lost the writes made while stopped
+            write_lines(os.path.join(args.out, name + "_lost_words.mem"), ["%09x" % word for word in lost_words])
+        else:
+            script = made
+        prefix = script.save(args.out)
+        print("%s: %d ops, %d frames, %d words -> %s_*.mem" % (name, len(script.ops), len(script.adc),
+                                                               len(script.words), prefix))
 
 
 if __name__ == "__main__":

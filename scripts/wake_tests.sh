@@ -1,16 +1,19 @@
 #!/bin/bash
-# usage: scripts/wake_tests.sh [--only RUN] [--cases FILE] OUT_DIR, from the project's root
-# Builds the wake and gate benches and runs them three at a time. Without --cases every run must
-# pass; with --cases every listed run must fail and print its own message. Exit 1 when a run
-# gives the wrong verdict, 2 when the runs could not be made.
+# usage: scripts/wake_tests.sh [--only RUN] [--cases FILE] [--sims DIR] OUT_DIR, from the project's root
+# Builds the wake and gate benches into DIR (OUT_DIR by default) unless they are newer than every
+# input, and runs them three at a time. Without --cases every run must pass; with --cases every
+# listed run must fail and print its own message. Exit 1 when a run gives the wrong verdict, 2
+# when the runs could not be made.
 set -uo pipefail
 
 only=""
 cases=""
+sims=""
 while [ $# -gt 1 ]; do
     case $1 in
         --only) only=$2; shift 2 ;;
         --cases) cases=$2; shift 2 ;;
+        --sims) sims=$2; shift 2 ;;
         *) echo "wake tests: unknown option $1"; exit 2 ;;
     esac
 done
@@ -30,7 +33,7 @@ if [ -n "$cases" ]; then
     runs=$(grep -v '^#' "$cases" | grep -v '^ *$')
 fi
 if [ -n "$only" ]; then
-    runs=$(grep -F -- "$only" <<< "$runs")
+    runs=$(awk -v only="$only" '{ for (i = 1; i <= NF; i++) if ($i == only) { print; next } }' <<< "$runs")
 fi
 [ -n "$runs" ] || { echo "wake tests: no run selected"; exit 2; }
 
@@ -43,17 +46,22 @@ cant_run() {
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$out" || cant_run "cannot create $out"
+sims=${sims:-$out}
+mkdir -p "$sims" || cant_run "cannot create $sims"
 
 # build BENCH TOP DESIGN MODELS
 build() {
     local files
     files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$3") \
         || cant_run "no file list in $3"
+    if [ -x "$sims/$1/sim" ] && [ -z "$(find $files "tb/$2.sv" "$3" -newer "$sims/$1/sim")" ]; then
+        return
+    fi
     if ! verilator --binary --timing -j $jobs -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module "$2" \
-        -Mdir "$out/$1" -o sim -Itb $files $4 $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v "tb/$2.sv" \
-        > "$out/$1_build.log" 2>&1; then
-        tail -n 20 "$out/$1_build.log"
-        cant_run "the $1 bench does not build, see $out/$1_build.log"
+        -Mdir "$sims/$1" -o sim -Itb $files $4 $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v "tb/$2.sv" \
+        > "$sims/$1_build.log" 2>&1; then
+        tail -n 20 "$sims/$1_build.log"
+        cant_run "the $1 bench does not build, see $sims/$1_build.log"
     fi
 }
 
@@ -73,10 +81,10 @@ log_name() {
 index=0
 while IFS='|' read -r run pattern; do
     read -r bench plusargs <<< "$run"
-    [ -x "$out/$bench/sim" ] || cant_run "no $bench bench for $plusargs"
+    [ -x "$sims/$bench/sim" ] || cant_run "no $bench bench for $plusargs"
     index=$((index + 1))
     start=$(date +%s.%N)
-    ( timeout 900 "$out/$bench/sim" $plusargs +period_ns=7.272 > "$out/$(log_name "$bench $plusargs").log" 2>&1
+    ( timeout 900 "$sims/$bench/sim" $plusargs +period_ns=7.272 > "$out/$(log_name "$bench $plusargs").log" 2>&1
       echo "$start $(date +%s.%N)" > "$out/$(log_name "$bench $plusargs").time" ) &
     [ $((index % jobs)) -ne 0 ] || wait
 done <<< "$runs"
