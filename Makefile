@@ -347,6 +347,16 @@ reset-tests:
 reset-tests-case:
 	tests/cases/reset/run_cases.sh $(BUILD)/reset_tests/case
 
+# accesses and frames around the partition's stop and start, and the top's stop, restart, resets
+# after idle and stream drains at the ports, with their failing cases on forced port faults and a
+# wrong expectation
+.PHONY: wake-tests wake-tests-case
+wake-tests:
+	scripts/wake_tests.sh $(BUILD)/wake_tests
+
+wake-tests-case:
+	scripts/wake_tests.sh --cases tests/cases/wake/cases.txt --sims $(BUILD)/wake_tests $(BUILD)/wake_tests/case
+
 # Metal1 pin shapes on the 5 nm grid in the top's GDS, outside the kit's SRAMs
 # The kit's DRC deck reads the partitions' GDS flat at the top, so the SRAMs inside them are
 # checked there, and their own pin shapes lie off the grid. This check stands in for the
@@ -471,6 +481,8 @@ ci-function: kit
 	touch $(CI)/reset_xcheck.pass
 	$(MAKE) reset-tests reset-tests-case
 	touch $(CI)/reset_tests.pass
+	$(MAKE) wake-tests wake-tests-case
+	touch $(CI)/wake_tests.pass
 	$(MAKE) idle-check idle-check-case
 	touch $(CI)/idle_check.pass
 	$(MAKE) idle-power-case flat-timing-case clock-report-case offgrid-case handoff-case
