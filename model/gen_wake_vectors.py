@@ -17,7 +17,7 @@ import gen_partition_vectors as partition_vectors
 import tcf_partition_model as tcf
 import tcf_top_model as top
 from tcf_partition_model import (
-    ACTIVE, CHANNELS, CTRL, DET_THRESH, LMS_STEP, OVERRUN, PEDESTAL, PENDING, RUN, SECTIONS, SLOTS,
+    ACTIVE, CHANNELS, CTRL, DET_THRESH, LMS_STEP, OVERRUN, PEDESTAL, PENDING, RUN, SLOTS,
     SNAP_ADDR, SNAP_CMD, SNAP_RDATA_HI, SNAP_RDATA_LO, STATUS, SWAP_TIMEOUT,
 )
 
@@ -567,7 +567,7 @@ def gen_idle_resets(rng):
 # test: a stop with pulses in the last frames, swept against the stop
 
 STOP_FRAMES = 8
-STOP_OFFSETS = range(0, 25)
+STOP_OFFSETS = range(0, 33)
 STOP_LEVEL = 300
 
 

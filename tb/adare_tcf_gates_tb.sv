@@ -131,7 +131,7 @@ module adare_tcf_gates_tb;
   string test_name = "stream_drain";
   int errors = 0;
   real core_period_ns = 7.272;
-  real watchdog_ns = 20.0e6;
+  real watchdog_ns = 5.0e6;
   logic [31:0] random_state = 32'h2468_ace1;
 
   function automatic logic [31:0] random_word();
