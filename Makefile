@@ -481,14 +481,14 @@ ci-function: kit
 	touch $(CI)/reset_xcheck.pass
 	$(MAKE) reset-tests reset-tests-case
 	touch $(CI)/reset_tests.pass
-	$(MAKE) wake-tests wake-tests-case
-	touch $(CI)/wake_tests.pass
 	$(MAKE) idle-check idle-check-case
 	touch $(CI)/idle_check.pass
 	$(MAKE) idle-power-case flat-timing-case clock-report-case offgrid-case handoff-case
 	touch $(CI)/own_check_cases.pass
 	$(MAKE) prove-bus prove-bus-case
 	touch $(CI)/prove_bus.pass
+	$(MAKE) wake-tests wake-tests-case
+	touch $(CI)/wake_tests.pass
 
 ci-flow: kit
 	mkdir -p $(CI)
