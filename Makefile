@@ -487,7 +487,7 @@ ci-function: kit
 	touch $(CI)/own_check_cases.pass
 	$(MAKE) prove-bus prove-bus-case
 	touch $(CI)/prove_bus.pass
-	$(MAKE) wake-tests wake-tests-case
+	$(MAKE) -k wake-tests wake-tests-case
 	touch $(CI)/wake_tests.pass
 
 ci-flow: kit
