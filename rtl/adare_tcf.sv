@@ -100,6 +100,7 @@ module adare_tcf
   logic [TOTAL-1:0]                         admit_set;
   logic [TOTAL-1:0]                         admit_clear;
   logic                                     hold_clear;
+  logic                                     restarting;
   logic [TOTAL-1:0]                         drop_event;
 
   logic [31:0]                              word;
@@ -425,6 +426,7 @@ module adare_tcf
       .admit_set(admit_set[BASE +: CHANNELS]),
       .admit_clear(admit_clear[BASE +: CHANNELS]),
       .hold_clear(hold_clear),
+      .restarting(restarting),
       .plan_open_word(plan_open_word[BASE +: CHANNELS]),
       .plan_new_cluster(plan_new_cluster[BASE +: CHANNELS]),
       .item_last(item_last[BASE +: CHANNELS]),
@@ -447,6 +449,7 @@ module adare_tcf
     .column_rst_n(column_reset_n),
     .scan_mode(scan_mode),
     .busy(packer_busy),
+    .run(acquisition_run),
     .plan_strobe(plan_strobe),
     .group_strobe(head_strobe),
     .frame_number(frame_number),
@@ -464,6 +467,7 @@ module adare_tcf
     .admit_set(admit_set),
     .admit_clear(admit_clear),
     .hold_clear(hold_clear),
+    .restarting(restarting),
     .drop_event(drop_event),
     .word(word),
     .word_valid(word_valid)

@@ -10,6 +10,7 @@ module tcf_packer
   input  logic                                        scan_mode,
   output logic                                        busy,
 
+  input  logic                                        run,
   input  logic                                        plan_strobe,
   input  logic [GROUPS-1:0]                           group_strobe,
   input  logic [15:0]                                 frame_number,
@@ -29,6 +30,7 @@ module tcf_packer
   output logic [GROUPS*CHANNELS-1:0]                  admit_set,
   output logic [GROUPS*CHANNELS-1:0]                  admit_clear,
   output logic                                        hold_clear,
+  output logic                                        restarting,
   output logic [GROUPS*CHANNELS-1:0]                  drop_event,
 
   output logic [31:0]                                 word,
@@ -41,6 +43,14 @@ module tcf_packer
   localparam int SLOT_BITS = $clog2(FRAME_CYCLES + 1);
   localparam int RESERVE_WORDS = CLUSTER_MAX_SAMPLES + 1;
   localparam int ADMIT_LIMIT = FIFO_DEPTH - RESERVE_WORDS;
+  localparam logic [31:0] RESTART_WORD = 32'h8200_0000;
+
+  // The stop acts at the 63rd edge after the bridge's RUN copy falls: the partitions take a last
+  // frame up to two edges later, it leaves them at most 31 cycles after its ADC sample, and its
+  // plan and 28-cycle window follow. Until edge 34 a frame may still be inside a partition, out
+  // of the packer's sight, so the count runs on regardless; after that only while there is work.
+  localparam int STOP_CYCLES = 63;
+  localparam int STOP_FLIGHT_CYCLES = 34;
 
   // window and central state
   logic                   window_active;
@@ -58,6 +68,16 @@ module tcf_packer
   logic [2:0][15:0]       time_stamp;
   logic                   drop_pending;
   logic                   activity;
+
+  // stop
+  logic [5:0]             stop_count;
+  logic                   stop_live;
+  logic                   stop_expired;
+  logic                   start_early;
+  logic                   stop_act;
+  logic                   stop_write;
+  logic                   stopped;
+  logic                   cut;
 
   // cluster sequencer for the words after a header
   logic [1:0]             sequence_count;
@@ -128,6 +148,8 @@ module tcf_packer
   logic                    sequence_clk;
   logic                    word_enable;
   logic                    word_clk;
+  logic                    stop_enable;
+  logic                    stop_clk;
 
   // The hold copies are in the stream group, which stays open while the
   // synchronizer output differs from ready_q. The column copies load at the same
@@ -158,7 +180,7 @@ module tcf_packer
   // Every load gate below takes packer_enable into its enable, so each register
   // sees the same edges as under the packer's gate.
   assign hold_rise = hold && !hold_seen;
-  assign activity = plan_strobe || window_active || word_valid || drop_pending || (hold != hold_seen);
+  assign activity = plan_strobe || window_active || word_valid || drop_pending || (hold != hold_seen) || stop_live;
   assign packer_enable = clock_enable && activity;
   assign busy = activity || ready_change;
 
@@ -187,6 +209,48 @@ module tcf_packer
       slots_left <= slots_left - SLOT_BITS'(1);
     end
   end
+
+  // stop count, loaded while running
+  // A start before the count ends acts at once, because the first frame of the new run must find
+  // no cluster of the old one. The stop's frames have long left the packer by then.
+  assign stop_live = (stop_count != 6'd0)
+    && ((stop_count > 6'(STOP_CYCLES - STOP_FLIGHT_CYCLES)) || plan_strobe || window_active || (|admitted));
+  assign stop_expired = !run && stop_live && (stop_count == 6'd1);
+  assign start_early = run && (stop_count != 6'd0) && (stop_count != 6'(STOP_CYCLES));
+  assign stop_act = stop_expired || start_early;
+  assign stop_write = stop_act && (|admitted);
+  assign cut = hold_rise || stop_act;
+  assign stop_enable = clock_enable && ((run && (stopped || (stop_count != 6'(STOP_CYCLES)))) || stop_live);
+
+  tcf_clock_gate u_stop_gate (
+    .clk(clk),
+    .enable(stop_enable),
+    .test_enable(scan_mode),
+    .gated_clk(stop_clk)
+  );
+
+  always_ff @(posedge stop_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stop_count <= '0;
+    end else if (run) begin
+      stop_count <= 6'(STOP_CYCLES);
+    end else begin
+      stop_count <= stop_count - 6'd1;
+    end
+  end
+
+  // stopped from the fall of RUN until the first frame of the next start is planned
+  always_ff @(posedge stop_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stopped <= 1'b0;
+    end else if (!run) begin
+      stopped <= 1'b1;
+    end else if (plan_strobe) begin
+      stopped <= 1'b0;
+    end
+  end
+
+  assign restarting = stopped && run;
 
   // time stamps of a cluster with zero, one or two pre-samples
   assign time_enable = packer_enable && plan_strobe;
@@ -488,12 +552,14 @@ module tcf_packer
   assign emit_open = picked && !picked_new;
   assign sequence_emit = sequence_busy;
   assign sequence_final = sequence_count == 2'd1;
-  assign emit = sequence_emit || admit || emit_open;
+  assign emit = sequence_emit || admit || emit_open || stop_write;
 
   // The word register loads whatever is chosen, and word_valid alone says
   // whether it is written, so the admission decision drives one flop only.
   always_comb begin
-    if (sequence_emit) begin
+    if (stop_write) begin
+      word_next = RESTART_WORD;
+    end else if (sequence_emit) begin
       word_next = {1'b0, sequence_channel, sequence_final && sequence_last, 9'd0, sequence_word[0]};
     end else if (picked_new) begin
       word_next = {1'b1, picked_channel, 1'b0, 9'd0, time_stamp[picked_pre_count]};
@@ -502,7 +568,7 @@ module tcf_packer
     end
   end
 
-  assign word_enable = packer_enable && (sequence_emit || picked);
+  assign word_enable = packer_enable && (sequence_emit || picked || stop_write);
 
   tcf_clock_gate u_word_gate (
     .clk(clk),
@@ -601,9 +667,9 @@ module tcf_packer
       headroom_ok <= 1'b0;
       hold_seen <= 1'b0;
     end else begin
-      reserved <= hold_rise ? 10'd0 : reserved_current;
-      admit_pending <= admit && !hold_rise;
-      release_pending <= hold_rise ? 5'd0 : release_next;
+      reserved <= cut ? 10'd0 : reserved_current;
+      admit_pending <= admit && !cut;
+      release_pending <= cut ? 5'd0 : release_next;
       headroom_ok <= committed <= 11'(ADMIT_LIMIT);
       hold_seen <= hold;
     end
@@ -619,10 +685,10 @@ module tcf_packer
 
   assign admit_set = group_admit_set;
   assign admit_clear = group_admit_clear | sequence_clear;
-  assign hold_clear = hold_rise;
+  assign hold_clear = cut;
 
-  // drops: refusals, window leftovers, and admitted clusters lost to a link hold
-  assign drop_next = group_drop | (hold_rise ? admitted : '0);
+  // drops: refusals, window leftovers, and admitted clusters lost to a link hold or a stop
+  assign drop_next = group_drop | (cut ? admitted : '0);
 
   always_ff @(posedge packer_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -638,6 +704,7 @@ module tcf_packer
   always_ff @(posedge clk) begin
     assert (!(rst_n && plan_strobe && window_active && !window_last));
     assert (!(rst_n && window_last && sequence_count > 2'd1));
+    assert (!(rst_n && stop_act && (plan_strobe || window_active)));
   end
 
 endmodule

@@ -17,6 +17,7 @@ module tcf_zero_suppress
   input  logic [CHANNELS-1:0]                  admit_set,
   input  logic [CHANNELS-1:0]                  admit_clear,
   input  logic                                 hold_clear,
+  input  logic                                 restarting,
 
   output logic [CHANNELS-1:0]                  plan_open_word,
   output logic [CHANNELS-1:0]                  plan_new_cluster,
@@ -70,9 +71,11 @@ module tcf_zero_suppress
     logic                   free1;
     logic                   free2;
     logic                   open;
+    logic                   open_now;
     logic [COUNT_BITS-1:0]  count;
     logic [1:0]             post_left;
     logic                   continuation;
+    logic                   continuation_now;
     logic                   current_free;
     logic                   last_q;
     logic [1:0]             pre_count_q;
@@ -112,8 +115,8 @@ module tcf_zero_suppress
         above <= zs_enable && filt_present && ($signed(filt_sample) > $signed(threshold[index]));
         history1_q <= sample_q;
         history2_q <= history1_q;
-        free1 <= current_free;
-        free2 <= free1;
+        free1 <= current_free && !restarting;
+        free2 <= free1 && !restarting;
       end
     end
 
@@ -121,11 +124,16 @@ module tcf_zero_suppress
     assign history1[index] = history1_q;
     assign history2[index] = history2_q;
 
+    // The first frame of a start sees the channel as after a reset, so no cluster, continuation
+    // or pre-sample reaches back across the stop.
+    assign open_now = open && !restarting;
+    assign continuation_now = continuation && !restarting;
+
     // this frame's decision
-    assign starts = !open && (continuation || above);
-    assign takes = open || starts;
-    assign pre_count = (starts && !continuation && free1) ? (free2 ? 2'd2 : 2'd1) : 2'd0;
-    assign samples_now = open ? count + COUNT_BITS'(1) : COUNT_BITS'(pre_count) + COUNT_BITS'(1);
+    assign starts = !open_now && (continuation_now || above);
+    assign takes = open_now || starts;
+    assign pre_count = (starts && !continuation_now && free1) ? (free2 ? 2'd2 : 2'd1) : 2'd0;
+    assign samples_now = open_now ? count + COUNT_BITS'(1) : COUNT_BITS'(pre_count) + COUNT_BITS'(1);
     assign post_next = above ? 2'(ZS_POST) : post_left - 2'd1;
     assign would_continue = above || (post_next != 2'd0);
     assign full = samples_now == COUNT_BITS'(CLUSTER_MAX_SAMPLES);
@@ -156,7 +164,7 @@ module tcf_zero_suppress
       end
     end
 
-    assign plan_open_word[index] = open && admitted_q;
+    assign plan_open_word[index] = open_now && admitted_q;
     assign plan_new_cluster[index] = starts;
 
     // the packer loads its first item in the plan cycle itself
