@@ -18,6 +18,7 @@ segment lists every cluster, so that the bench can match whatever the FIFO's fre
 space admits, and its drops line is zero.
 """
 
+import argparse
 import os
 import random
 import sys
@@ -526,7 +527,9 @@ def describe(case):
 
 def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-    directory = os.path.join(root, 'tests', 'cases', 'top')
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument('--out', default=os.path.join(root, 'tests', 'cases', 'top'))
+    directory = parser.parse_args().out
     os.makedirs(directory, exist_ok=True)
     cases = [workload_case(), idle_case(), overlap_case(), backpressure_case(),
              stream_reset_case(), apb_reset_case(), min_reset_case(), drop_saturation_case(),

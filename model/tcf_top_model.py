@@ -114,6 +114,7 @@ class ChannelSuppressor:
         self.post_left = 0
         self.continue_next = False
         self.last_clustered_frame = -1
+        self.run_first_frame = 0
         self.history = {}
         self.clusters = []
 
@@ -144,7 +145,7 @@ class ChannelSuppressor:
                 self.post_left = POST_SAMPLES
                 for back in range(PRE_SAMPLES, 0, -1):
                     earlier = frame - back
-                    if earlier >= 0 and earlier > self.last_clustered_frame:
+                    if earlier >= self.run_first_frame and earlier > self.last_clustered_frame:
                         pre_frames.append(earlier)
             first_frame = pre_frames[0] if pre_frames else frame
             self.cluster = Cluster(self.channel, first_frame)
@@ -160,6 +161,18 @@ class ChannelSuppressor:
         self.history[frame] = sample
         self.history.pop(frame - PRE_SAMPLES, None)
         return result
+
+    def stop(self, next_frame):
+        """Acquisition stops before next_frame. Returns 'dropped' for an admitted cluster that had
+        not completed, 'ended' for a refused one, or None."""
+        outcome = None
+        if self.cluster is not None:
+            outcome = 'dropped' if self.cluster.admitted else 'ended'
+            self.cluster.admitted = False
+            self.cluster = None
+        self.continue_next = False
+        self.run_first_frame = next_frame
+        return outcome
 
     def is_open(self):
         return self.cluster is not None
@@ -187,13 +200,29 @@ class SegmentResult:
         self.clusters = []
 
 
-def suppress(filtered_frames, zs_thresh, zs_enable=True, settings=None):
+def stop_all(channels, result, next_frame):
+    """A stop: every admitted cluster that has not completed is dropped and counted, and the
+    restart word follows if there was one. Every other cluster and continuation simply ends."""
+    outcomes = [channel.stop(next_frame) for channel in channels]
+    for channel, outcome in enumerate(outcomes):
+        if outcome == 'dropped':
+            result.drops[channel] += 1
+    if 'dropped' in outcomes:
+        result.words.append(RESTART_WORD)
+    if any(outcomes):
+        result.all_words.append(RESTART_WORD)
+
+
+def suppress(filtered_frames, zs_thresh, zs_enable=True, settings=None, stops=()):
     """Zero suppression and window admission of all channels over frames numbered
     from 0 (the first processed frame after the core reset). settings, when given, maps a
-    frame number to the thresholds and enable written before that frame."""
+    frame number to the thresholds and enable written before that frame. stops holds the
+    frame numbers before which acquisition stops, after the frame before has been processed."""
     channels = [ChannelSuppressor(channel) for channel in range(CHANNELS)]
     result = SegmentResult()
     for frame, samples in enumerate(filtered_frames):
+        if frame in stops:
+            stop_all(channels, result, frame)
         if settings and frame in settings:
             zs_thresh, zs_enable = settings[frame]
         open_words = []
@@ -237,6 +266,8 @@ def suppress(filtered_frames, zs_thresh, zs_enable=True, settings=None):
             if channels[channel].is_admitted_open():
                 mask |= 1 << channel
         result.open_masks.append(mask)
+    if len(filtered_frames) in stops:
+        stop_all(channels, result, len(filtered_frames))
     for channel in channels:
         result.clusters += channel.clusters
     return result
