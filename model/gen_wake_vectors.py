@@ -248,7 +248,7 @@ TOP_END = 0xFF
 FLAG_ERROR = 1
 FLAG_VARIANT = 2
 FLAG_VARIANT_A = 4
-FLAG_DROP_FREE = 8
+FLAG_IMMEDIATE = 8
 FLAG_FIRST_ACCESS = 1
 
 VARIANT_A = FLAG_VARIANT | FLAG_VARIANT_A
@@ -307,8 +307,8 @@ class TopScript:
     def write(self, address, data, flags=0):
         self._op(TOP_WRITE, flags, address=address, data=data)
 
-    def read(self, address, value, mask=0xFFFFFFFF, flags=0, free=0):
-        self._op(TOP_READ, flags | (FLAG_DROP_FREE if free else 0), arg=free, address=address, data=value, mask=mask)
+    def read(self, address, value, mask=0xFFFFFFFF, flags=0):
+        self._op(TOP_READ, flags, address=address, data=value, mask=mask)
 
     def idle(self, cycles):
         self._op(TOP_IDLE, arg=cycles)
@@ -383,12 +383,12 @@ def above(frames, channel, first, length, level=LEVEL + 80):
         frames[frame][channel] = level
 
 
-def stream(frames, settings):
+def stream(frames, settings, stops=()):
     """Words of the processed frames from a core reset on, with the reset pedestals and
     coefficients, so that each filtered sample is its ADC code."""
     filtered = top.filter_frames(frames, [0] * top.CHANNELS)
     first = settings[0]
-    return top.suppress(filtered, first[0], first[1], settings)
+    return top.suppress(filtered, first[0], first[1], settings, stops)
 
 
 def frame_ends(result, start=0):
@@ -428,10 +428,9 @@ def drop_words(drops, base=None):
     return values
 
 
-def read_drops(script, drops, base=None, flags=0, free_channels=0):
+def read_drops(script, drops, base=None, flags=0):
     for word, value in enumerate(drop_words(drops, base)):
-        free = free_channels >> (4 * word) & 0xF
-        script.read(DROP + 4 * word, value, flags=flags, free=free)
+        script.read(DROP + 4 * word, value, flags=flags)
 
 
 # test: the stream drained to empty at every burst end
@@ -585,11 +584,13 @@ def gen_stop_pulse(rng):
             frames[last][8 * p] = markers[p]
         for channel in [c for c in channels if c % 8 != 0][3:7]:
             frames[last][channel] = LEVEL + 150
-        with_last = stream(frames, {0: (table, True)})
-        without_last = stream(frames[:last], {0: (table, True)})
-        assert sum(with_last.drops) > 0, "the last frame must also drop a cluster"
-        before = without_last.words
-        assert with_last.words[:len(before)] == before
+        # the stop drops the clusters that the last frames opened, after the last frame or before it
+        before = stream(frames[:last], {0: (table, True)}).words
+        with_last = stream(frames, {0: (table, True)}, {STOP_FRAMES})
+        without_last = stream(frames[:last], {0: (table, True)}, {last})
+        assert sum(stream(frames, {0: (table, True)}).drops) > 0, "the last frame must also drop a cluster"
+        assert with_last.words[:len(before)] == before and without_last.words[:len(before)] == before
+        assert with_last.words[-1] == top.RESTART_WORD and without_last.words[-1] == top.RESTART_WORD
 
         script.reset(RESET_CORE)
         config_writes(script, table)
@@ -600,6 +601,7 @@ def gen_stop_pulse(rng):
         script.idle(60)
         script.probe(last, markers)
         script.expect(with_last.words[len(before):], frame_ends(with_last, len(before)), flags=VARIANT_A)
+        script.expect(without_last.words[len(before):], flags=VARIANT_B)
         script.wait_stream()
         script.read(FRAME_COUNT, STOP_FRAMES, flags=VARIANT_A)
         script.read(FRAME_COUNT, STOP_FRAMES - 1, flags=VARIANT_B)
@@ -721,74 +723,105 @@ def gen_stopped_registers(rng):
     return script, lost_words
 
 
-# test: a stop with clusters open, then a start
+# test: stops with clusters open, each followed by a start
 
 def gen_stop_restart(rng):
+    """Acquisition stops with clusters open, in their post-samples, opened by the last frame and
+    with a continuation due, and starts again long after the stop; then it stops again with
+    clusters open and starts with the next write, before the stop's own count has run out.
+    Each stop drops and counts the admitted clusters that have not completed, and the restart
+    word follows their words. The first frames after each start take no pre-sample from before
+    it, and no cluster or continuation of the earlier run goes on."""
     script = TopScript("stop_restart")
     table = thresholds([LEVEL] * top.CHANNELS)
     before = quiet(rng, 20)
     after = quiet(rng, 20)
+    third = quiet(rng, 14)
     ignored = quiet(rng, 3)
     above(before, 3, 5, 15)        # a 16-sample cluster, continued, open at the stop
     above(before, 10, 18, 1)       # in its post-samples at the stop
     above(before, 20, 19, 1)       # opened by the last frame before the stop
     above(before, 27, 10, 1)       # ended before the stop
+    above(before, 25, 6, 14)       # ends at its 16th sample in the last frame, continuation due
+    above(after, 12, 0, 1)         # opens in the first frame after the start
+    above(after, 7, 1, 1)          # opens in the second frame after the start
     above(after, 3, 8, 2)
     above(after, 10, 6, 1)
     above(after, 5, 3, 2)
     above(after, 14, 4, 1)
     above(after, 27, 4, 1)
+    above(after, 16, 17, 3)        # open at the second stop
+    above(after, 30, 19, 1)
+    above(third, 16, 0, 1)
+    above(third, 30, 1, 2)
     for codes in ignored:
         codes[3] = LEVEL + 200
-    for codes in after[:2]:
+    for codes in third[-4:]:
         assert max(codes) < LEVEL
 
-    frames = before + after
-    result = stream(frames, {0: (table, True)})
-    through_stop = stream(before, {0: (table, True)})
-    open_mask = through_stop.open_masks[-1]
-    assert open_mask == (1 << 3) | (1 << 10) | (1 << 20), hex(open_mask)
+    frames = before + after + third
+    first_stop = len(before)
+    second_stop = first_stop + len(after)
+    stops = {first_stop, second_stop, len(frames)}
+    settings = {0: (table, True)}
+    filtered = top.filter_frames(frames, [0] * top.CHANNELS)
+    result = top.suppress(filtered, table, True, settings, stops)
+    through_first = top.suppress(filtered[:first_stop], table, True, settings, {first_stop})
+    through_second = top.suppress(filtered[:second_stop], table, True, settings, stops)
+    open_first = top.suppress(filtered[:first_stop], table, True, settings).open_masks[-1]
+    open_second = top.suppress(filtered[:second_stop], table, True, settings, {first_stop}).open_masks[-1]
+    assert open_first == (1 << 3) | (1 << 10) | (1 << 20), hex(open_first)
+    assert open_second == (1 << 16) | (1 << 30), hex(open_second)
+    assert through_first.words[-1] == top.RESTART_WORD
+    assert through_second.words[-1] == top.RESTART_WORD
+    assert result.words[-1] != top.RESTART_WORD, "the last stop must find every cluster closed"
+    assert sum(through_first.drops) == 3 and sum(through_second.drops) == 5
+    first_words = through_first.words
+    second_words = through_second.words[len(first_words):]
+    third_words = result.words[len(through_second.words):]
 
-    # the interface's frame rules alone would continue the open clusters with the first frames
-    # after the start; those words are left out of the expectation
-    continuing = open_mask
-    words = list(through_stop.words)
-    tail = []
-    removed = 0
-    for word in result.words[len(words):]:
-        channel = word >> 26 & 0x1F
-        if continuing >> channel & 1 and not word >> 31:
-            removed += 1
-            if word >> 25 & 1:
-                continuing &= ~(1 << channel)
-            continue
-        tail.append(word)
-    assert continuing == 0 and removed > 0
-
+    # first run, and a stop long before the start
     config_writes(script, table)
-    script.expect(words[1:], frame_ends(through_stop, 1))
+    script.expect(first_words[1:])
     for codes in before:
         script.frame(codes, gap=top.WINDOW_WORDS)
-    script.stop_mark(open_mask)
+    script.stop_mark(open_first)
     script.write(BROADCAST | CTRL, 0)
     script.wait_stream()
+    read_drops(script, through_first.drops)
     script.idle(IDLE_CYCLES)
     for codes in ignored:
         script.frame(codes, gap=2 * top.WINDOW_WORDS)
     script.idle(IDLE_CYCLES)
-    script.read(FRAME_COUNT, len(before))
+    script.read(FRAME_COUNT, first_stop)
+    read_drops(script, through_first.drops)
+
+    # second run, stopped and started again by back-to-back writes
     script.restart_mark()
-    script.expect(tail)
+    script.expect(second_words)
     script.write(BROADCAST | CTRL, RUN)
     for codes in after:
         script.frame(codes, gap=top.WINDOW_WORDS)
+    script.stop_mark(open_second)
+    script.write(BROADCAST | CTRL, 0)
+    script.write(BROADCAST | CTRL, RUN, flags=FLAG_IMMEDIATE)
+    script.wait_stream()
+    read_drops(script, through_second.drops)
+
+    # third run, stopped with every cluster closed
+    script.restart_mark()
+    script.expect(third_words)
+    for codes in third:
+        script.frame(codes, gap=top.WINDOW_WORDS)
     script.write(BROADCAST | CTRL, 0)
     script.wait_stream()
+    script.idle(IDLE_CYCLES)
     script.read(FRAME_COUNT, len(frames))
-    read_drops(script, result.drops, free_channels=open_mask)
+    read_drops(script, result.drops)
     script.read(TOP_STATUS, 0)
-    print("stop_restart: %d frames, %d words expected, %d continuation words left out" %
-          (len(frames), len(words) + len(tail), removed))
+    print("stop_restart: %d frames, %d words expected, %d and %d clusters dropped at the stops" %
+          (len(frames), len(result.words) - 1, sum(through_first.drops),
+           sum(through_second.drops) - sum(through_first.drops)))
     return script
 
 

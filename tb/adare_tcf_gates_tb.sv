@@ -40,7 +40,7 @@ module adare_tcf_gates_tb;
   localparam int FLAG_ERROR = 0;
   localparam int FLAG_VARIANT = 1;
   localparam int FLAG_VARIANT_A = 2;
-  localparam int FLAG_DROP_FREE = 3;
+  localparam int FLAG_IMMEDIATE = 3;
   localparam int FLAG_FIRST_ACCESS = 0;
 
   localparam int READY_HIGH = 0;
@@ -254,10 +254,11 @@ module adare_tcf_gates_tb;
     apb_lock = 1'b0;
   endtask
 
-  task automatic write_checked(input logic [11:0] address, input logic [31:0] data, input logic error);
+  task automatic write_checked(input logic [11:0] address, input logic [31:0] data, input logic error,
+                               input logic immediate = 1'b0);
     int status;
     logic [31:0] unused;
-    apb_access(1'b1, address, data, unused, status);
+    apb_access(1'b1, address, data, unused, status, immediate);
     if (status != (error ? APB_ERROR : APB_OK))
       fail($sformatf("write of %08h to %03h ended with status %0d, expected %0d", data, address, status,
                      error ? APB_ERROR : APB_OK));
@@ -305,14 +306,12 @@ module adare_tcf_gates_tb;
   logic [32:0] expected [$];
   int expected_pointer = 0;
   typedef struct packed {
-    logic after_start;
     logic continuation;
     logic [31:0] word;
   } received_t;
   received_t received [$];
   int received_pointer = 0;
   logic stream_broken = 1'b0;
-  int ending_words = 0;
 
   // link_ready, with patterns that end a burst exactly where link_ready falls
   int ready_mode = READY_HIGH;
@@ -487,7 +486,7 @@ module adare_tcf_gates_tb;
         end
       end
       continuation = receive(sampled_data);
-      received.push_back({started, continuation, sampled_data});
+      received.push_back({continuation, sampled_data});
     end
     fault_repeat = repeat_now;
     if (previous_valid && !previous_ready && taken_now && next_is_end(sampled_data))
@@ -502,8 +501,8 @@ module adare_tcf_gates_tb;
     previous_data = sampled_data;
   end
 
-  // received words against the expectation; a sample word of a cluster open at a stop is accepted
-  // before the start, because the interface leaves the end of such a cluster free
+  // received words against the expectation; a word that continues a cluster from before a stop has
+  // been reported by the receiver and is passed over
   task automatic compare_stream();
     received_t word;
     while (!stream_broken && received_pointer < received.size()) begin
@@ -515,12 +514,6 @@ module adare_tcf_gates_tb;
       if (expected_pointer < expected.size() && word.word == expected[expected_pointer][31:0]) begin
         received_pointer++;
         expected_pointer++;
-        continue;
-      end
-      if (!word.after_start && !word.word[31] && ending_mask[word.word[30:26]]) begin
-        $display("channel %0d: word %08h ends its cluster at the stop", word.word[30:26], word.word);
-        ending_words++;
-        received_pointer++;
         continue;
       end
       if (expected_pointer < expected.size())
@@ -585,13 +578,6 @@ module adare_tcf_gates_tb;
     if (status != APB_OK) begin
       fail($sformatf("read of %03h ended with status %0d", address, status));
       return;
-    end
-    if (op[112 + FLAG_DROP_FREE]) begin
-      // the drop count of a channel whose cluster was open at a stop may or may not include it
-      for (int lane = 0; lane < 4; lane++) begin
-        if (op[96 + lane] && data[8*lane +: 8] == expected_value[8*lane +: 8] + 8'd1)
-          expected_value[8*lane +: 8] = data[8*lane +: 8];
-      end
     end
     if ((data & mask) !== (expected_value & mask))
       fail($sformatf("read of %03h gives %08h, expected %08h under mask %08h", address, data, expected_value, mask));
@@ -798,9 +784,9 @@ module adare_tcf_gates_tb;
   endtask
 
   task automatic finish_run();
-    $display("%s: %0d frames, %0d stream words received of %0d expected, %0d bursts of which %0d drained, %0d ended with link_ready low, %0d words ended a cluster at a stop, probe outcomes %0d taken and %0d not, %0d first accesses ended with an error",
+    $display("%s: %0d frames, %0d stream words received of %0d expected, %0d bursts of which %0d drained, %0d ended with link_ready low, probe outcomes %0d taken and %0d not, %0d first accesses ended with an error",
              test_name, frames_driven, received.size(), expected.size(), bursts, bursts_drained, bursts_low_end,
-             ending_words, variant_a_rounds, variant_b_rounds, first_error_accesses);
+             variant_a_rounds, variant_b_rounds, first_error_accesses);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -846,7 +832,7 @@ module adare_tcf_gates_tb;
       op = ops[index];
       case (op[127:120])
         OP_FRAME: drive_frame(int'(op[95:64]), int'(op[111:96]), op[39:32]);
-        OP_WRITE: if (applies(op)) write_checked(op[75:64], op[63:32], op[112 + FLAG_ERROR]);
+        OP_WRITE: if (applies(op)) write_checked(op[75:64], op[63:32], op[112 + FLAG_ERROR], op[112 + FLAG_IMMEDIATE]);
         OP_READ: if (applies(op)) run_read(op);
         OP_IDLE: repeat (int'(op[111:96])) @(posedge core_clk);
         OP_READY: ready_mode = int'(op[111:96]);
