@@ -46,7 +46,7 @@ A reset of one domain alone has these outcomes.
 
 - ``core_rst_n`` alone: the filter state, coefficients, windows and all registers return to their reset values and acquisition stops (``RUN`` = 0). The FIFO is emptied, and then holds only the restart word. ``link_valid`` is low from at most three ``link_clk`` cycles after ``core_rst_n`` falls until the restart word, written in the second ``core_clk`` cycle after the write side leaves reset, has crossed to the link side. A word that ``link_valid`` presents before it falls can still move at the pins and then counts as sent. The APB side sees the core reset two ``apb_clk`` edges after the pin falls. An APB access whose bridge handshake is under way when ``core_rst_n`` falls ends with ``apb_pslverr`` = 1, unless ``apb_pready`` rises within two ``apb_clk`` cycles of the fall, and an access that starts while the APB side sees the core reset ends the same way. A read that completes without an error returns the register's value from before the reset. Whether a write that ends with an error reached its register before the reset does not matter, because the reset restores the register. Frames that arrive in the cycles after ``core_rst_n`` rises are ignored, because ``RUN`` is 0.
 - ``apb_rst_n`` alone: the APB transfer in progress is abandoned. The core side finishes an access that it has already started, so an interrupted write takes effect exactly once or not at all, and an access is never repeated. No other core-domain register changes, and frames and the stream go on. An access set up in the first ``apb_clk`` cycle after ``apb_rst_n`` rises, or later, completes normally. Its ``apb_pready`` waits until the APB side has left reset and the core side has dropped the acknowledge of an interrupted access.
-- ``link_rst_n`` alone: ``link_valid`` falls within one ``link_clk`` cycle of the pin and stays low. Both FIFO pointers are cleared, and the write side is held in reset until the core domain has seen the link reset and the link side has left it. Every open cluster is dropped and counted once in its channel's drop counter. The packer sees the hold from the third or fourth ``core_clk`` edge after the write side enters reset until three edges after it leaves, and admits no cluster in that time. The FIFO's contents are discarded, and complete clusters that were still in it are not counted. Words of an open cluster that left before the reset cannot be recalled. The restart word that follows tells the receiver to discard the unfinished cluster, as after a core reset. Apart from these resets, the stream never carries a partial cluster. The register bridge does not see the link reset, so an APB access in progress completes normally, and frames go on. A frame in the first cycle after ``link_rst_n`` rises is processed, and its new clusters are admitted only once the packer no longer sees the hold.
+- ``link_rst_n`` alone: ``link_valid`` falls within one ``link_clk`` cycle of the pin and stays low. Both FIFO pointers are cleared, and the write side is held in reset until the core domain has seen the link reset and the link side has left it. Every open cluster is dropped and counted once in its channel's drop counter. The packer sees the hold from the third or fourth ``core_clk`` edge after the write side enters reset until three edges after it leaves, and admits no cluster in that time. The FIFO's contents are discarded, and complete clusters that were still in it are not counted. Words of an open cluster that left before the reset cannot be recalled. The restart word that follows tells the receiver to discard the unfinished cluster, as after a core reset. Apart from these resets and a stop (see Zero suppression and clusters), the stream never carries a partial cluster. The register bridge does not see the link reset, so an APB access in progress completes normally, and frames go on. A frame in the first cycle after ``link_rst_n`` rises is processed, and its new clusters are admitted only once the packer no longer sees the hold.
 
 No port accepts a transfer while the logic behind it is in reset. ``adc_valid`` is ignored while the core domain is in reset. ``link_ready`` is ignored while ``link_valid`` is low. APB accesses during the APB reset are not answered (``apb_pready`` = 0), and during a core reset they end with ``apb_pslverr``.
 
@@ -336,7 +336,7 @@ Zero suppression and clusters
 
 The top numbers its channels 8p + c. For each processed frame f it compares each channel's filtered sample s(f) with that channel's ``ZS_THRESH`` (signed 16 bits). The sample is above when ``ZS_ENABLE`` = 1 and s(f) > ``ZS_THRESH``.
 
-A cluster is a header word followed by 1 to 16 sample words of one channel, the last of which has the last flag set. A restart word marks every clear of the FIFO.
+A cluster is a header word followed by 1 to 16 sample words of one channel, the last of which has the last flag set. A restart word marks every clear of the FIFO and every stop that drops a cluster.
 
 .. list-table::
    :header-rows: 1
@@ -366,11 +366,11 @@ A cluster is a header word followed by 1 to 16 sample words of one channel, the 
      - 0
      - 0
 
-After every clear of the FIFO (the core reset, the link reset, or both), the first word that the write side writes after it leaves reset is the restart word, 0x8200_0000, before any cluster. It is counted in ``FIFO_LEVEL`` until it leaves, like any other word. On a restart word the receiver discards every cluster whose last word it has not received, because the rest of such a cluster was lost with the FIFO's contents.
+After every clear of the FIFO (the core reset, the link reset, or both), the first word that the write side writes after it leaves reset is the restart word, 0x8200_0000, before any cluster. It is counted in ``FIFO_LEVEL`` until it leaves, like any other word. On a restart word the receiver discards every cluster whose last word it has not received, because the rest of such a cluster was lost with the FIFO's contents or was never sent because acquisition stopped.
 
 The frame number counts processed frames from the core reset, and ``FRAME_COUNT`` gives it.
 
-A channel opens a cluster at the first frame f at which its sample is above. The cluster begins with up to two pre-samples, s(f−2) and s(f−1), leaving out any frame that was already part of an earlier cluster of the channel, sent or dropped, and any frame before the core reset. Every following sample belongs to the cluster while it is above, and two post-samples follow the last sample that is above. A sample above during the post-samples continues the cluster. A cluster ends at its last post-sample or at its 16th sample word, whichever comes first. If a cluster ends at its 16th sample word while the channel would continue, a new cluster with its own header and no pre-samples starts at the next frame.
+A channel opens a cluster at the first frame f at which its sample is above. The cluster begins with up to two pre-samples, s(f−2) and s(f−1), leaving out any frame that was already part of an earlier cluster of the channel, sent or dropped, and any frame before the core reset or before the last start of acquisition. Every following sample belongs to the cluster while it is above, and two post-samples follow the last sample that is above. A sample above during the post-samples continues the cluster. A cluster ends at its last post-sample or at its 16th sample word, whichever comes first. If a cluster ends at its 16th sample word while the channel would continue, a new cluster with its own header and no pre-samples starts at the next frame.
 
 Clusters of different channels run at the same time, so their words interleave. The write side moves one word a cycle into the FIFO, in a window of 28 cycles that begins in the second cycle after the frame's ``filt_valid``. In each frame it writes first one sample word for every open cluster, in channel order, and then the new clusters, in channel order. A new cluster is admitted when its turn comes only if all of these hold, and is otherwise dropped whole and counted in its channel's ``DROP`` counter:
 
@@ -382,7 +382,13 @@ The write side enters reset as soon as ``link_rst_n`` or ``core_rst_n`` falls, b
 
 The zero suppression and the packer's column logic leave the core reset two cycles after the rest of the core domain, all columns at the same edge. No frame reaches them earlier, because acquisition restarts only after a write to ``RUN``, and the link hold is set throughout that time.
 
-An admitted cluster reserves 17 words, which it gives back as its words are written and at its end. An admitted cluster therefore always completes, and outside a reset the stream never carries a partial cluster. The window rule also bounds the load of later frames. Each open cluster writes one sample word a frame, and new clusters are admitted only in the cycles left after those words, each taking at least two of them, so at most 28 clusters are open at the end of a frame and every open cluster has its slot in the next frame's window. A refused cluster costs one cycle of the window, or nothing when no cycle is left, and a dropped cluster's later samples are not sent. A dropped cluster still runs through the cluster rules, so its frames are not used as pre-samples, and if it reaches its 16th sample its continuation is a new cluster. The continuation of a cluster that ended at its 16th sample word is a new cluster and is admitted by the same rule.
+An admitted cluster reserves 17 words, which it gives back as its words are written and at its end. An admitted cluster therefore completes unless a reset or a stop ends it. Outside a reset or a stop the stream never carries a partial cluster, and a stop ends any partial cluster with the restart word. The window rule also bounds the load of later frames. Each open cluster writes one sample word a frame, and new clusters are admitted only in the cycles left after those words, each taking at least two of them, so at most 28 clusters are open at the end of a frame and every open cluster has its slot in the next frame's window. A refused cluster costs one cycle of the window, or nothing when no cycle is left, and a dropped cluster's later samples are not sent. A dropped cluster still runs through the cluster rules, so its frames are not used as pre-samples, and if it reaches its 16th sample its continuation is a new cluster. The continuation of a cluster that ended at its 16th sample word is a new cluster and is admitted by the same rule.
+
+Acquisition stops when ``RUN`` is cleared in every partition. The bridge keeps a copy of each partition's ``RUN``, which changes at the edge that issues the write to the partition, two edges before the partition's own ``RUN``. The packer acts on a stop at the 63rd rising edge of ``core_clk`` after the edge at which the copy of the last running partition falls. By then the stop's last frame has passed the packer. A partition accepts it at the second edge at the latest, it leaves the partition at most 31 cycles after its ADC sample, and the top takes it through its plan cycle and its 28-cycle window by the 62nd edge. At the 63rd edge every admitted cluster that has not completed is dropped, counted once in its channel's ``DROP`` counter (which shows it from the 64th edge on), and its reserved words are given back. If at least one cluster was dropped this way, the restart word is written into the FIFO at the 64th edge, after every word of the stop's frames, and the receiver discards the words of the dropped clusters that were already sent, as after a reset. A cluster that had already been refused simply ends and is not counted again, and a cluster that the link hold has already dropped is not counted a second time. No cluster stays open across a stop.
+
+If ``RUN`` is set again before the 63rd edge, the packer acts in the same way at the first edge after the copy rises. At the specified clock frequencies two writes through the bridge are more than 63 cycles apart, so this occurs only with a slower ``core_clk``.
+
+The first frame processed after a start finds every channel as after a core reset. No cluster or continuation from before the stop goes on, and no frame from before the start is used as a pre-sample, so the first frame after a start has no pre-sample and the second has at most one. The frame number and the ``DROP`` counters carry on across a stop.
 
 The FIFO holds 512 words. The link moves one word every 12.5 ns, 16.3 words per 28-cycle frame. A load that averages at most 14 words a frame over any 64 frames and needs at most 28 words in any frame streams without loss while ``link_ready`` stays high. An example is all 32 channels each sending one cluster of 12 samples (13 words) every 30 frames.
 
@@ -524,6 +530,12 @@ The table lists the places where two requests can meet on one register, memory, 
      - The access completes normally.
    * - ``link_rst_n`` and a FIFO word in flight
      - The word moves at the pins if it was presented before ``link_valid`` fell, and is otherwise lost. Its cluster is dropped and counted under the rule for new clusters above.
+   * - A stop and an admitted cluster that has not completed
+     - The cluster is dropped and counted once at the 63rd edge after the bridge's copy of ``RUN`` falls, and the restart word follows the stop's last words. A refused cluster ends without a second count.
+   * - A stop and the link hold
+     - A cluster that both would drop is counted once. No restart word is written by the packer while it sees the hold, because the write side writes its own after the hold.
+   * - A start and a stop whose 63 cycles have not passed
+     - The packer acts on the stop at the first edge after the bridge's copy of ``RUN`` rises, before the first frame of the start arrives.
 
 Idle behaviour
 --------------
@@ -531,3 +543,5 @@ Idle behaviour
 With ``RUN`` = 0 in every partition and no recalibration or snapshot access pending, the partitions' datapath and adaptation clock gates are closed, and the top's bridge stays clocked. The datapath gate closes once the last frame has left the partition, at most 31 cycles after ``RUN`` falls. The adaptation gate stays open while a recalibration runs and for a snapshot access plus ``SNAPSHOT_READ_LATENCY`` cycles after it. Once these gates are closed and no register access is in progress, a partition's main root gate closes one cycle later, and only its reset synchronizer, the register slave's request capture and the main gate's enable stay clocked.
 
 A register access wakes a sleeping partition without delay. The edge that takes ``cfg_req`` also opens the main gate for the next edge, at which the slave decodes the request, so the access is answered in the fourth cycle after ``cfg_req``, exactly as in a running partition. The gate stays open for the five edges after the one that takes ``cfg_req`` and then closes again, unless the access started other work (a write of ``RUN`` = 1 or a snapshot access). Nothing at the partition's ports shows whether its main gate was open or closed, and the APB side sees no additional wait state.
+
+At the top, the zero suppression, the packer and the FIFO write side stay clocked after a stop until the stop's last frame has left them. The packer's stop count keeps them clocked for the first 34 cycles after the bridge's copy of ``RUN`` falls, and after that only while a frame's window runs or an admitted cluster is incomplete. A stop that finds every cluster complete therefore leaves them quiet once the last window and the last FIFO word are done, and a stop with an admitted cluster open keeps them clocked until the restart word has been written at the 64th edge.
