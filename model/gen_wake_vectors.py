@@ -728,7 +728,8 @@ def gen_stopped_registers(rng):
 def gen_stop_restart(rng):
     """Acquisition stops with clusters open, in their post-samples, opened by the last frame and
     with a continuation due, and starts again long after the stop; then it stops again with
-    clusters open and starts with the next write, before the stop's own count has run out.
+    clusters open and starts with the next write, which with a core clock period of 12 ns comes
+    before the stop's own count has run out.
     Each stop drops and counts the admitted clusters that have not completed, and the restart
     word follows their words. The first frames after each start take no pre-sample from before
     it, and no cluster or continuation of the earlier run goes on."""

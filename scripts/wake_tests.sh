@@ -2,8 +2,9 @@
 # usage: scripts/wake_tests.sh [--only RUN] [--cases FILE] [--sims DIR] OUT_DIR, from the project's root
 # Builds the wake and gate benches into DIR (OUT_DIR by default) unless they are newer than every
 # input, and runs them three at a time. Without --cases every run must pass; with --cases every
-# listed run must fail and print its own message. Exit 1 when a run gives the wrong verdict, 2
-# when the runs could not be made.
+# listed run must fail and print its own message. A case's bench written as top:NAME is built
+# from copies of the RTL with NAME.patch beside the cases file applied. Exit 1 when a run gives
+# the wrong verdict, 2 when the runs could not be made.
 set -uo pipefail
 
 only=""
@@ -27,7 +28,8 @@ top +test=stop_pulse
 top +test=stopped_registers
 top +test=stream_drain
 top +test=idle_resets
-top +test=stop_restart"
+top +test=stop_restart
+top +test=stop_restart +period_ns=12"
 if [ -n "$cases" ]; then
     [ -r "$cases" ] || { echo "wake tests: $cases not found"; exit 2; }
     runs=$(grep -v '^#' "$cases" | grep -v '^ *$')
@@ -49,13 +51,23 @@ mkdir -p "$out" || cant_run "cannot create $out"
 sims=${sims:-$out}
 mkdir -p "$sims" || cant_run "cannot create $sims"
 
-# build BENCH TOP DESIGN MODELS
+# build BENCH TOP DESIGN MODELS [PATCH]
 build() {
-    local files
+    local files patch=${5:-} copy
     files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$3") \
         || cant_run "no file list in $3"
-    if [ -x "$sims/$1/sim" ] && [ -z "$(find $files "tb/$2.sv" "$3" -newer "$sims/$1/sim")" ]; then
+    if [ -x "$sims/$1/sim" ] && [ -z "$(find $files "tb/$2.sv" "$3" $patch -newer "$sims/$1/sim")" ]; then
         return
+    fi
+    if [ -n "$patch" ]; then
+        copy=$sims/$1_rtl
+        rm -rf "$copy"
+        for file in $files; do
+            mkdir -p "$copy/$(dirname "$file")" && cp "$file" "$copy/$file" || cant_run "cannot copy $file"
+        done
+        patch -s -p1 -d "$copy" < "$patch" > "$sims/$1_patch.log" 2>&1 \
+            || cant_run "$patch does not apply, see $sims/$1_patch.log"
+        files=$(for file in $files; do echo "$copy/$file"; done)
     fi
     if ! verilator --binary --timing -j $jobs -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module "$2" \
         -Mdir "$sims/$1" -o sim -Itb $files $4 $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v "tb/$2.sv" \
@@ -73,18 +85,22 @@ fi
 if grep -q "^top " <<< "$runs"; then
     build top adare_tcf_gates_tb designs/adare_tcf.json "$snapshot_models $fifo_models"
 fi
+for bench in $(awk '$1 ~ /^top:/ { print $1 }' <<< "$runs" | sort -u); do
+    build "${bench/:/_}" adare_tcf_gates_tb designs/adare_tcf.json "$snapshot_models $fifo_models" \
+        "$(dirname "$cases")/${bench#top:}.patch"
+done
 
 log_name() {
-    echo "$1" | tr -d '+' | tr ' =/.' '_-__'
+    echo "$1" | tr -d '+' | tr ' =/.:' '_-___'
 }
 
 index=0
 while IFS='|' read -r run pattern; do
     read -r bench plusargs <<< "$run"
-    [ -x "$sims/$bench/sim" ] || cant_run "no $bench bench for $plusargs"
+    [ -x "$sims/${bench/:/_}/sim" ] || cant_run "no $bench bench for $plusargs"
     index=$((index + 1))
     start=$(date +%s.%N)
-    ( timeout 900 "$sims/$bench/sim" $plusargs +period_ns=7.272 > "$out/$(log_name "$bench $plusargs").log" 2>&1
+    ( timeout 900 "$sims/${bench/:/_}/sim" $plusargs +period_ns=7.272 > "$out/$(log_name "$bench $plusargs").log" 2>&1
       echo "$start $(date +%s.%N)" > "$out/$(log_name "$bench $plusargs").time" ) &
     [ $((index % jobs)) -ne 0 ] || wait
 done <<< "$runs"
