@@ -282,3 +282,43 @@ The first full pass (partition-29, partition-30 and top-9) changed the floorplan
      - partition bench ``FIGURE adapt_pass_cycles`` and the LMS-loop assertion in every lane
 
 The die-area goal of 10.0 mm2 leaves about 5% at the first pass's cell area. The part of the core tree that the partition and top registers do not share (about 3 ns) costs about 0.3 ns of setup and 0.1 ns of hold on paths between the levels at 5% OCV, which the port budgets reserve.
+
+Revision after the release runs
+-------------------------------
+
+The Release 1.0 and 1.1 runs signed off both levels but missed the idle power (28.4% of full load against 15%) and the clock tree's spread and leaf sizes. The clock structure was revised to a main root gate and an always-on root gate at each partition's clock pin and at the top's core, link and APB clocks, and one library cut now serves every step. The revision was reviewed by reading, against the requirements and the plan, and the five cases below were fixed before the new RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - serious
+     - At power-up, or with ``link_rst_n`` pulsed alone, the FIFO is empty and ``link_valid`` low, so a link gate enable that resets to closed leaves a reset synchronizer below it without the two edges that release it, and the stream never starts. A core reset alone reaches the link side through its copy in the same way, and the APB side's copy of the core reset stays asserted until the next access, which then ends with ``apb_pslverr``.
+     - Every reset synchronizer, the copies of other domains' resets included, is clocked on its domain's always-on branch. Every root enable resets to open and keeps its gate open while its domain's reset or a copy of another domain's reset is asserted, and for a stated number of edges after (specification, Top root gates).
+     - top gate bench ``test=idle_resets`` (each reset alone and all together at minimum length after 3,000 idle cycles, an APB access and a stream word in the first cycle after, ``make wake-tests``) and its failing case with ``link_valid`` held low; ``make reset-tests``; the root enables' reset monitors of ``make idle-check``
+   * - D2
+     - serious
+     - With one word W and ``link_ready`` high, a registered "FIFO empty and ``link_valid`` low" enable closes the link gate while W sits in the output register. The receiver takes W, the output stage gets no edge, and W is taken again when the gate reopens. A combinational enable on the same condition leaves the last word at port B.
+     - The link gate stays open while the synchronized write pointer, before its decoded register, differs from the pointer of the last word moved at the pins, and while ``link_valid`` is high.
+     - top gate bench ``test=stream_drain`` (208 bursts drained to an empty stream with ``link_ready`` high, alternating, patterned and random, every word exactly once against the model) and its failing case with a word shown twice at the pins
+   * - D3
+     - serious
+     - A frame sampled one cycle before a stop leaves a partition up to 30 cycles later and reaches a top whose gate closed two cycles after the stop, so a pulse that starts in it is neither sent nor counted. A write to a zero-suppression threshold or a drop-counter clear while stopped completes without error and changes nothing.
+     - The top's core gate is open for 35 edges after the bridge's copy of ``RUN`` falls, while a frame, cluster or FIFO word is inside the top, for every top register access, and during and after the core-domain resets.
+     - top gate bench ``test=stop_pulse`` (33 stop offsets against the last frame) and ``test=stopped_registers`` (every writable top register written and read back while stopped, and its effect after a restart), each with a failing case
+   * - D4
+     - serious
+     - A window with samples still to write at a stop, completed after the restart, would replay a tail that jumps between runs. A cluster open at a stop would continue after the restart under its old time stamp, and a new cluster could take pre-samples from before the stop.
+     - Every open window already ends when acquisition starts. At the 63rd edge after the bridge's copy of ``RUN`` falls, the packer drops and counts every admitted cluster that has not completed and writes the restart word after the stop's last words; no cluster, continuation or pre-sample reaches across a stop (interface specification, Zero suppression and clusters).
+     - partition bench ``test=restart_windows``; top gate bench ``test=stop_restart`` at the nominal period and at 12 ns, also an extra bench of the top's sign-off so that its mutants see it, with failing cases on a packer without the stop rule
+   * - D5
+     - minor
+     - With about 3 ns of unshared tree on each side, 5% OCV costs 0.3 ns for hold as for setup at the slow corner, because launch and capture are derated in opposite directions in both checks. The earlier plan reserved 0.1 ns, so a boundary path closed with 0.05 ns of hold slack inside a partition reads -0.15 ns in flat timing at slow.
+     - The partition's port budgets reserve 0.3 ns for hold as for setup: the mission-mode minimum delays of the ``adc_``, ``cfg_`` and ``filt_`` ports are -0.3 ns, and sign-off's port entries agree.
+     - flat timing across both levels at the slow and fast corners (``make flat-timing``), not yet run on the revised design

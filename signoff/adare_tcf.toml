@@ -82,6 +82,13 @@ stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports and ties scan_out low"
 
 
+# The locked bench's stops let every cluster close first, so the stop rule for open clusters and
+# pre-samples (interface specification, Zero suppression and clusters) is exercised by this run.
+[[extra_bench]]
+top = "adare_tcf_gates_tb"
+files = ["tb/adare_tcf_gates_tb.sv"]
+plusargs = ["+test=stop_restart"]
+
 [[mutants.keep]]
 module = "tcf_partition"
 reason = "the hardened partition, whose own bench and mutants are judged at its level"
