@@ -454,22 +454,22 @@ The estimates use the slow-corner Liberty with the 5% derate: a scan flop's cloc
      - Outside estimate (ns)
      - Inside estimate (ns)
    * - ``adc_data``, ``adc_valid``
-     - 4.0 / 0
+     - 4.0 / -0.3
      - the top's 3.6 ns input delay, its input buffer and about 50 um to the partition's south edge
      - 3.7
      - 0.5 (input buffer, capture flop setup)
    * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
-     - 4.5 / 0
+     - 4.5 / -0.3
      - bridge register at the west end of the strip, up to 3.5 mm to partition 3
      - 3.0
      - 1.2 (input buffer, up to 1 mm through the channel, setup)
    * - ``cfg_ack``, ``cfg_err``, ``cfg_rdata``
-     - 4.5 / 0
+     - 4.5 / -0.3
      - up to 3.5 mm back, the bridge's four-way select, setup
      - 3.5
      - 1.4 (clock-to-output, output buffer, up to 1 mm)
    * - ``filt_data``, ``filt_valid``
-     - 3.5 / 0
+     - 3.5 / -0.3
      - up to 500 um to the zero suppression above the partition, setup
      - 0.7
      - 0.6 (north-edge register, output buffer)
@@ -489,7 +489,7 @@ The estimates use the slow-corner Liberty with the 5% derate: a scan flop's cloc
      -
      -
 
-The register bus and the reset cross most of the die from the strip's west end, so the partition keeps the smaller share of their cycle. The bridge loads the bus's address, write data and write flag at least three core cycles before it raises a request, and holds them until every addressed partition has answered, so the top times the paths into ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` over two cycles. A formal proof (``make prove-bus``) on the bridge and partition 0's register slave, root enable and root gates shows the bound: the slave's always-on copy of the bus is decoded exactly one cycle after its request, only after the bus has stood for at least two cycles, and always below an open main gate, also when the request wakes the partition. ``cfg_req`` keeps its single cycle. The filtered samples travel a few hundred micrometres and their cycle is split about evenly. Minimum delays are 0, so hold at a port is checked from the mean arrival at both levels. A scan flop keeps its setup check on the scan input while ``scan_en`` is held low, so in ``func`` mode the chain ports are budgeted within the core period as static pins (3.0 ns at a partition, 0.5 ns at the top, where the chains of partition 3 cross up to 4.5 mm of the strip) and need no exception. The 10 ns budgets hold in ``shift`` mode.
+The register bus and the reset cross most of the die from the strip's west end, so the partition keeps the smaller share of their cycle. The bridge loads the bus's address, write data and write flag at least three core cycles before it raises a request, and holds them until every addressed partition has answered, so the top times the paths into ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` over two cycles. A formal proof (``make prove-bus``) on the bridge and partition 0's register slave, root enable and root gates shows the bound: the slave's always-on copy of the bus is decoded exactly one cycle after its request, only after the bus has stood for at least two cycles, and always below an open main gate, also when the request wakes the partition. ``cfg_req`` keeps its single cycle. The filtered samples travel a few hundred micrometres and their cycle is split about evenly. The minimum delays of the ADC, register-bus and filtered-sample ports are -0.3 ns, so each partition closes hold at those ports 0.3 ns earlier than the mean arrival. That reserve is the hold cost of the unshared tree between the levels at the slow corner (see Clocks and resets), which flat timing would otherwise show as a miss at a boundary path that the partition closed with a few picoseconds. The reset and scan ports keep a minimum delay of 0. A scan flop keeps its setup check on the scan input while ``scan_en`` is held low, so in ``func`` mode the chain ports are budgeted within the core period as static pins (3.0 ns at a partition, 0.5 ns at the top, where the chains of partition 3 cross up to 4.5 mm of the strip) and need no exception. The 10 ns budgets hold in ``shift`` mode.
 
 RTL freeze
 ----------
