@@ -616,13 +616,13 @@ handoff-case:
 # then its checks beside the top's layout, and two streams of the top's checks; the idle power
 # comes last. A stream beside a flow run takes CHECK_CORES threads, so that the two never exceed
 # the machine's 15 cores.
-SIGNOFF_EARLY_STEPS = reset-xcheck idle-check prove-bus
+SIGNOFF_EARLY_STEPS = reset-xcheck idle-check prove-bus reset-tests wake-tests
 SIGNOFF_PARTITION_STEPS = check-floorplan check-floorplan-case signoff-partition signoff-partition-idle \
   scan-check-routed scan-shift scan-shift-case clock-report-tree-case
 SIGNOFF_TOP_STEPS = signoff-top flat-timing handoff
 SIGNOFF_TOP_OTHER_STEPS = check-floorplan-top check-floorplan-top-case signoff-top-idle scan-shift-top clock-report \
   clock-report-top-case offgrid-check
-SIGNOFF_LAST_STEPS = idle-power
+SIGNOFF_LAST_STEPS = idle-power power-groups
 SIGNOFF_STEPS = $(SIGNOFF_EARLY_STEPS) $(SIGNOFF_PARTITION_STEPS) $(SIGNOFF_TOP_STEPS) $(SIGNOFF_TOP_OTHER_STEPS) \
   $(SIGNOFF_LAST_STEPS)
 CHECK_CORES = 7
@@ -639,7 +639,7 @@ endef
 
 .PHONY: signoff $(SIGNOFF_STEPS) signoff-early signoff-partition-layout signoff-partition-checks
 .PHONY: signoff-top-layout signoff-top-checks signoff-top-other-checks signoff-last-checks
-signoff:
+signoff: kit
 	mkdir -p $(BUILD)
 	rm -f $(SIGNOFF_FAILED)
 	status=0; $(MAKE) -j4 -k signoff-early signoff-partition-checks signoff-top-checks signoff-top-other-checks signoff-last-checks || status=1; \
