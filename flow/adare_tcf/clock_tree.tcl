@@ -1,14 +1,18 @@
-# core clock from the pin to the partitions and the top's gates
+# core clock from the pin to the partitions and the top's root gates
 # A root buffer at the pin feeds two branches: a tree of equal paths to the four partition
-# clock pins, and a delay chain followed by a tree to the top's gates. The partitions'
-# registers lie their own insertion delay (PARTITION_CLOCK_INSERTION, mean at the slow corner)
-# below their clock pins, so the chain is sized by measurement until the top's registers
-# reach the partition pins' mean arrival plus that delay. The delay is added once, at the root
-# of the top's branch, and never at its leaves.
+# clock pins, and a delay chain into the top's two root gates, which stand together where the
+# top's branch begins. Each root gate drives exactly one buffer. The main gate's buffer feeds a
+# tree to the top's gates; the always-on gate's buffer feeds a smaller tree of the same kind to
+# the always-on gates, behind buffers that bring its registers to the main branch's mean. The
+# partitions' registers lie their own insertion delay (PARTITION_CLOCK_INSERTION, mean at the
+# slow corner, their root gates included) below their clock pins, so the chain is sized by
+# measurement until the top's registers reach the partition pins' mean arrival plus that
+# delay. The delay is added once, ahead of the root gates, and never at the leaves.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tree_master [[ord::get_db] findMaster sg13g2_buf_8]
 set chain_master [[ord::get_db] findMaster sg13g2_buf_2]
+set root_gate_master [[ord::get_db] findMaster sg13g2_buf_4]
 set repeater_spacing [expr {400.0 * $dbu}]
 set partition_insertion $::env(PARTITION_CLOCK_INSERTION)
 
@@ -117,29 +121,281 @@ proc mean_arrival {pins} {
   return [expr {$sum / $count}]
 }
 
+proc box_centre {box} {
+  lassign $box x0 y0 x1 y1
+  return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# tree from a buffer's net to gate clock pins
+# Each level halves its regions across their longer side, so every path from the root to a
+# tap has the same buffers and wire lengths. Every level has a buffer at each region's centre,
+# with repeaters on the longer wires of the upper levels. A tap drives the gates of its region,
+# at most eight, and a gate over that limit goes to the nearest tap with room. Eight gates or
+# fewer hang on one buffer at their centre. Returns the tree's nets by region path ("" is the
+# net at the centre of all the gates) and the count of levels, taps and moved gates.
+proc gate_tree {block master input_net from gates spacing name} {
+  set tap_limit 8
+  set tap_mean 5
+  set levels 0
+  if {[llength $gates] > $tap_limit} {
+    set levels [expr {max(1, int(ceil(log(double([llength $gates]) / $tap_mean) / log(2))))}]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $gates {
+    lassign [pin_centre $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set tree_box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+
+  set region_box [dict create "" $tree_box]
+  set paths [list ""]
+  for {set level 0} {$level < $levels} {incr level} {
+    set next {}
+    foreach path $paths {
+      lassign [dict get $region_box $path] x0 y0 x1 y1
+      if {$x1 - $x0 >= $y1 - $y0} {
+        set middle [expr {($x0 + $x1) / 2}]
+        dict set region_box ${path}0 [list $x0 $y0 $middle $y1]
+        dict set region_box ${path}1 [list $middle $y0 $x1 $y1]
+      } else {
+        set middle [expr {($y0 + $y1) / 2}]
+        dict set region_box ${path}0 [list $x0 $y0 $x1 $middle]
+        dict set region_box ${path}1 [list $x0 $middle $x1 $y1]
+      }
+      lappend next ${path}0 ${path}1
+    }
+    set paths $next
+  }
+
+  # gates to taps
+  set tap_gates [dict create]
+  foreach path $paths {
+    dict set tap_gates $path {}
+  }
+  foreach iterm $gates {
+    lassign [pin_centre $iterm] x y
+    foreach path $paths {
+      lassign [dict get $region_box $path] x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        dict lappend tap_gates $path $iterm
+        break
+      }
+    }
+  }
+  set spilled {}
+  foreach path $paths {
+    set tap_point [box_centre [dict get $region_box $path]]
+    set entries {}
+    foreach iterm [dict get $tap_gates $path] {
+      lappend entries [list [distance [pin_centre $iterm] $tap_point] $iterm]
+    }
+    set entries [lsort -real -index 0 $entries]
+    dict set tap_gates $path {}
+    foreach entry [lrange $entries 0 [expr {$tap_limit - 1}]] {
+      dict lappend tap_gates $path [lindex $entry 1]
+    }
+    foreach entry [lrange $entries $tap_limit end] {
+      lappend spilled [lindex $entry 1]
+    }
+  }
+  foreach iterm $spilled {
+    set point [pin_centre $iterm]
+    set best ""
+    foreach path $paths {
+      if {[llength [dict get $tap_gates $path]] >= $tap_limit} {
+        continue
+      }
+      set length [distance $point [box_centre [dict get $region_box $path]]]
+      if {$best eq "" || $length < $best_length} {
+        set best $path
+        set best_length $length
+      }
+    }
+    dict lappend tap_gates $best $iterm
+  }
+
+  set tree_nets [dict create "" [buffer_line $block $master $input_net $from [box_centre $tree_box] $spacing $name]]
+  set taps_used 0
+  foreach path $paths {
+    set tap [dict get $tap_gates $path]
+    if {$tap eq {}} {
+      continue
+    }
+    incr taps_used
+    for {set level 1} {$level <= $levels} {incr level} {
+      set prefix [string range $path 0 [expr {$level - 1}]]
+      if {[dict exists $tree_nets $prefix]} {
+        continue
+      }
+      set parent [string range $prefix 0 end-1]
+      set from_point [box_centre [dict get $region_box $parent]]
+      set to_point [box_centre [dict get $region_box $prefix]]
+      dict set tree_nets $prefix [buffer_line $block $master [dict get $tree_nets $parent] $from_point $to_point \
+        $spacing ${name}_$prefix]
+    }
+    foreach iterm $tap {
+      $iterm disconnect
+      $iterm connect [dict get $tree_nets $path]
+    }
+  }
+  return [list $tree_nets $levels $taps_used [llength $spilled]]
+}
+
+# a chain cell in front of the loads of a net, which move to the cell's output
+proc chain_add {block master loads point name} {
+  set input [[lindex $loads 0] getNet]
+  set cell [odb::dbInst_create $block $master $name]
+  place_at $cell $point
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$cell findITerm A] connect $input
+  [$cell findITerm X] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $cell
+}
+
+proc chain_remove {cell loads} {
+  set output [[$cell findITerm X] getNet]
+  set input [[$cell findITerm A] getNet]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
+}
+
+# chain in front of the loads until the mean arrival at the pins reaches the target
+# One cell is measured, the rest are counted from its delay, and the count is then corrected
+# one cell at a time. Returns the cell count and the mean arrival.
+proc size_chain {block master loads point name pins target} {
+  estimate_parasitics -placement
+  set before [mean_arrival $pins]
+  if {$before >= $target} {
+    return [list 0 $before]
+  }
+  set chain [list [chain_add $block $master $loads $point ${name}0]]
+  estimate_parasitics -placement
+  set arrival [mean_arrival $pins]
+  set step [expr {max(0.02, $arrival - $before)}]
+  set more [expr {int(round(($target - $arrival) / $step))}]
+  for {set count 0} {$count < $more} {incr count} {
+    lappend chain [chain_add $block $master $loads $point $name[llength $chain]]
+  }
+  estimate_parasitics -placement
+  set arrival [mean_arrival $pins]
+  while {$arrival < $target - $step / 2} {
+    lappend chain [chain_add $block $master $loads $point $name[llength $chain]]
+    estimate_parasitics -placement
+    set arrival [mean_arrival $pins]
+  }
+  while {$arrival > $target + $step / 2 && [llength $chain] > 0} {
+    chain_remove [lindex $chain end] $loads
+    set chain [lrange $chain 0 end-1]
+    estimate_parasitics -placement
+    set arrival [mean_arrival $pins]
+  }
+  return [list [llength $chain] $arrival]
+}
+
+# the loads of a net
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# root gates on a clock pin's net: the always-on gate has its enable tied high
+proc root_gates {net} {
+  set main ""
+  set always_on ""
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if {[$inst findITerm GCLK] eq "NULL"} {
+      continue
+    }
+    set driver [[[$inst findITerm GATE] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match *tiehi* [[[$driver getInst] getMaster] getName]]} {
+      set always_on $inst
+    } else {
+      set main $inst
+    }
+  }
+  if {$main eq "" || $always_on eq ""} {
+    error "[$net getName] drives no main and always-on root gate pair"
+  }
+  return [list $main $always_on]
+}
+
+# The always-on branch is balanced by buffers at its root, behind the gate's own buffer, so
+# that its registers reach the main branch's mean; the main branch gets them instead where
+# it is the earlier one.
+proc balance_branches {block master point clock main_net always_on_net} {
+  set main_pins [register_pins $main_net]
+  set always_on_pins [register_pins $always_on_net]
+  estimate_parasitics -placement
+  set main_arrival [mean_arrival $main_pins]
+  set always_on_arrival [mean_arrival $always_on_pins]
+  if {$always_on_arrival <= $main_arrival} {
+    set loads [net_loads $always_on_net]
+    lassign [size_chain $block $master $loads $point clock_${clock}_always_on_balance $always_on_pins $main_arrival] \
+      count arrival
+    puts [format "clock branches %s: main %.3f ns (%d), always-on %.3f ns (%d) before, %d %s, always-on %.3f ns" \
+      $clock $main_arrival [llength $main_pins] $always_on_arrival [llength $always_on_pins] $count [$master getName] $arrival]
+  } else {
+    set loads [net_loads $main_net]
+    lassign [size_chain $block $master $loads $point clock_${clock}_main_balance $main_pins $always_on_arrival] \
+      count arrival
+    puts [format "clock branches %s: main %.3f ns (%d), always-on %.3f ns (%d) before, %d %s, main %.3f ns" \
+      $clock $main_arrival [llength $main_pins] $always_on_arrival [llength $always_on_pins] $count [$master getName] $arrival]
+  }
+}
+
 set clock_port [$block findBTerm [get_full_name [lindex [get_property [get_clocks core_clk] sources] 0]]]
 set port_net [$clock_port getNet]
 set pin_point [lrange [$clock_port getFirstPinLocation] 1 2]
 
-# loads of the pin
+# loads of the pin: the partition clock pins and the top's root gates
 set partition_pins {}
+foreach iterm [net_loads $port_net] {
+  if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+    lappend partition_pins $iterm
+  }
+}
+lassign [root_gates $port_net] main_gate always_on_gate
+if {[llength $partition_pins] != 4 || [llength [net_loads $port_net]] != 6} {
+  error "core_clk drives [llength $partition_pins] partition pins and [llength [net_loads $port_net]] loads in all"
+}
+
+# gates below the root gates, the derandomizer's port A gates apart
+set main_net [[$main_gate findITerm GCLK] getNet]
+set always_on_net [[$always_on_gate findITerm GCLK] getNet]
 set macro_gates {}
 set tree_gates {}
-foreach iterm [$port_net getITerms] {
-  if {![$iterm isInputSignal]} {
-    continue
-  }
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    lappend partition_pins $iterm
-  } elseif {[drives_macro $inst]} {
+foreach iterm [net_loads $main_net] {
+  if {[drives_macro [$iterm getInst]]} {
     lappend macro_gates $iterm
   } else {
     lappend tree_gates $iterm
   }
 }
-if {[llength $partition_pins] != 4 || $tree_gates eq {}} {
-  error "core_clk drives [llength $partition_pins] partition pins and [llength $tree_gates] gates"
+set always_on_gates [net_loads $always_on_net]
+if {$tree_gates eq {} || $always_on_gates eq {}} {
+  error "core root gates drive [llength $tree_gates] and [llength $always_on_gates] gates"
 }
 
 # root buffer at the pin, inside the core's edge
@@ -147,7 +403,7 @@ set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set root_point [list [lindex $pin_point 0] \
   [expr {min(max([lindex $pin_point 1], [$core yMin] + $row_height), [$core yMax] - $row_height)}]]
-foreach iterm [concat $partition_pins $macro_gates $tree_gates] {
+foreach iterm [net_loads $port_net] {
   $iterm disconnect
 }
 set root_net [new_buffer $block $tree_master clock_root $root_point $port_net]
@@ -163,198 +419,54 @@ set partition_centre [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc:
 set partition_net [buffer_line $block $tree_master $root_net $root_point $partition_centre $repeater_spacing clock_partition]
 partition_branch $block $tree_master $partition_net $partition_centre $partition_pins $tree_y $repeater_spacing clock_partition
 
-# tree to the top's gates
-# Each level halves its regions across their longer side, so every path from the root to a
-# tap has the same buffers and wire lengths. Every level has a buffer at each region's centre,
-# with repeaters on the longer wires of the upper levels. A tap drives the gates of its region,
-# at most eight, and a gate over that limit goes to the nearest tap with room.
-set tap_limit 8
-set tap_mean 5
-set levels [expr {max(1, int(ceil(log(double([llength $tree_gates]) / $tap_mean) / log(2))))}]
-set xs {}
-set ys {}
-foreach iterm $tree_gates {
-  lassign [pin_centre $iterm] x y
-  lappend xs $x
-  lappend ys $y
+# root gates beside the root buffer, each into one buffer
+set root_gate_nets {}
+foreach gate [list $main_gate $always_on_gate] name {clock_main clock_always_on} {
+  place_at $gate $root_point
+  [$gate findITerm CLK] connect $root_net
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set loads [net_loads $gate_net]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set buffer_net [new_buffer $block $root_gate_master $name $root_point $gate_net]
+  foreach iterm $loads {
+    $iterm connect $buffer_net
+  }
+  lappend root_gate_nets $buffer_net
 }
-set tree_box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
-  [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+lassign $root_gate_nets main_buffer_net always_on_buffer_net
 
-proc box_centre {box} {
-  lassign $box x0 y0 x1 y1
-  return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
-}
+# main tree to the top's gates
+lassign [gate_tree $block $tree_master $main_buffer_net $root_point $tree_gates $repeater_spacing clock_top] \
+  tree_nets levels taps_used spilled
 
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
-set region_box [dict create "" $tree_box]
-set paths [list ""]
-for {set level 0} {$level < $levels} {incr level} {
-  set next {}
-  foreach path $paths {
-    lassign [dict get $region_box $path] x0 y0 x1 y1
-    if {$x1 - $x0 >= $y1 - $y0} {
-      set middle [expr {($x0 + $x1) / 2}]
-      dict set region_box ${path}0 [list $x0 $y0 $middle $y1]
-      dict set region_box ${path}1 [list $middle $y0 $x1 $y1]
-    } else {
-      set middle [expr {($y0 + $y1) / 2}]
-      dict set region_box ${path}0 [list $x0 $y0 $x1 $middle]
-      dict set region_box ${path}1 [list $x0 $middle $x1 $y1]
-    }
-    lappend next ${path}0 ${path}1
-  }
-  set paths $next
-}
-
-# gates to taps
-set tap_gates [dict create]
-foreach path $paths {
-  dict set tap_gates $path {}
-}
-foreach iterm $tree_gates {
-  lassign [pin_centre $iterm] x y
-  foreach path $paths {
-    lassign [dict get $region_box $path] x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-      dict lappend tap_gates $path $iterm
-      break
-    }
-  }
-}
-set spilled {}
-foreach path $paths {
-  set tap_point [box_centre [dict get $region_box $path]]
-  set gates {}
-  foreach iterm [dict get $tap_gates $path] {
-    lappend gates [list [distance [pin_centre $iterm] $tap_point] $iterm]
-  }
-  set gates [lsort -real -index 0 $gates]
-  dict set tap_gates $path {}
-  foreach entry [lrange $gates 0 [expr {$tap_limit - 1}]] {
-    dict lappend tap_gates $path [lindex $entry 1]
-  }
-  foreach entry [lrange $gates $tap_limit end] {
-    lappend spilled [lindex $entry 1]
-  }
-}
-foreach iterm $spilled {
-  set point [pin_centre $iterm]
-  set best ""
-  foreach path $paths {
-    if {[llength [dict get $tap_gates $path]] >= $tap_limit} {
-      continue
-    }
-    set length [distance $point [box_centre [dict get $region_box $path]]]
-    if {$best eq "" || $length < $best_length} {
-      set best $path
-      set best_length $length
-    }
-  }
-  dict lappend tap_gates $best $iterm
-}
-
-# the branch starts on the root net; the chain goes in front of its first buffer later
-set tree_centre [box_centre $tree_box]
-set tree_nets [dict create "" [buffer_line $block $tree_master $root_net $root_point $tree_centre $repeater_spacing clock_top]]
-set first_buffer [$block findInst clock_top_1]
-set taps_used 0
-foreach path $paths {
-  set gates [dict get $tap_gates $path]
-  if {$gates eq {}} {
-    continue
-  }
-  incr taps_used
-  for {set level 1} {$level <= $levels} {incr level} {
-    set prefix [string range $path 0 [expr {$level - 1}]]
-    if {[dict exists $tree_nets $prefix]} {
-      continue
-    }
-    set parent [string range $prefix 0 end-1]
-    set from [box_centre [dict get $region_box $parent]]
-    set to [box_centre [dict get $region_box $prefix]]
-    dict set tree_nets $prefix [buffer_line $block $tree_master [dict get $tree_nets $parent] $from $to \
-      $repeater_spacing clock_top_$prefix]
-  }
-  foreach iterm $gates {
-    $iterm connect [dict get $tree_nets $path]
-  }
-}
-
-# The derandomizer's port A gates wait on the branch's root net until the macro taps
-# place them.
+# The derandomizer's port A gates wait on the tree's top net until the macro taps place them.
 foreach iterm $macro_gates {
+  $iterm disconnect
   $iterm connect [dict get $tree_nets ""]
 }
 
-# partition pins and top registers measured with the tree's wires
+# always-on tree
+lassign [gate_tree $block $tree_master $always_on_buffer_net $root_point $always_on_gates $repeater_spacing clock_always_on] \
+  always_on_nets always_on_levels always_on_taps always_on_spilled
+puts [format "clock tree: main %d levels, %d taps, %d gates moved to a neighbouring tap; always-on %d levels, %d taps, %d moved" \
+  $levels $taps_used $spilled $always_on_levels $always_on_taps $always_on_spilled]
+
+# registers measured with the tree's wires
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+balance_branches $block $chain_master $root_point core $main_buffer_net $always_on_buffer_net
+
+# delay chain in front of the root gates
 set partition_sta_pins [lmap iterm $partition_pins {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-set register_sta_pins {}
-foreach iterm $tree_gates {
-  set register_sta_pins [concat $register_sta_pins [register_pins [[[$iterm getInst] findITerm GCLK] getNet]]]
-}
+set register_sta_pins [concat [register_pins $main_net] [register_pins $always_on_net]]
+estimate_parasitics -placement
 set partition_arrival [mean_arrival $partition_sta_pins]
 set target [expr {$partition_arrival + $partition_insertion}]
 set register_arrival [mean_arrival $register_sta_pins]
-puts [format "clock tree: %d levels, %d taps, %d gates moved to a neighbouring tap, partition pins %.3f ns, top registers %.3f ns (%d) before the chain, target %.3f ns" \
-  $levels $taps_used [llength $spilled] $partition_arrival $register_arrival [llength $register_sta_pins] $target]
-
-# delay chain in front of the branch's first buffer
-# One cell is measured, the rest are counted from its delay, and the count is then corrected
-# one cell at a time.
-set chain {}
-set chain_input [$first_buffer findITerm A]
-proc chain_add {block master root_net chain_input point} {
-  upvar chain chain
-  set input [expr {$chain eq {} ? $root_net : [[[lindex $chain end] findITerm X] getNet]}]
-  set cell [odb::dbInst_create $block $master "clock_chain[llength $chain]"]
-  place_at $cell $point
-  set net [odb::dbNet_create $block "clock_chain[llength $chain]_net"]
-  $net setSigType CLOCK
-  [$cell findITerm A] connect $input
-  [$cell findITerm X] connect $net
-  $chain_input disconnect
-  $chain_input connect $net
-  lappend chain $cell
-}
-proc chain_remove {chain_input} {
-  upvar chain chain
-  set cell [lindex $chain end]
-  set chain [lrange $chain 0 end-1]
-  set output [[$cell findITerm X] getNet]
-  set input [[$cell findITerm A] getNet]
-  $chain_input disconnect
-  $chain_input connect $input
-  odb::dbInst_destroy $cell
-  odb::dbNet_destroy $output
-}
-if {$register_arrival < $target} {
-  chain_add $block $chain_master $root_net $chain_input $root_point
-  estimate_parasitics -placement
-  set arrival [mean_arrival $register_sta_pins]
-  set step [expr {max(0.02, $arrival - $register_arrival)}]
-  set more [expr {int(round(($target - $arrival) / $step))}]
-  for {set count 0} {$count < $more} {incr count} {
-    chain_add $block $chain_master $root_net $chain_input $root_point
-  }
-  estimate_parasitics -placement
-  set arrival [mean_arrival $register_sta_pins]
-  while {$arrival < $target - $step / 2} {
-    chain_add $block $chain_master $root_net $chain_input $root_point
-    estimate_parasitics -placement
-    set arrival [mean_arrival $register_sta_pins]
-  }
-  while {$arrival > $target + $step / 2 && [llength $chain] > 0} {
-    chain_remove $chain_input
-    estimate_parasitics -placement
-    set arrival [mean_arrival $register_sta_pins]
-  }
-  set register_arrival $arrival
-}
+puts [format "clock tree: partition pins %.3f ns, top registers %.3f ns (%d) before the chain, target %.3f ns" \
+  $partition_arrival $register_arrival [llength $register_sta_pins] $target]
+set gate_clocks [list [$main_gate findITerm CLK] [$always_on_gate findITerm CLK]]
+lassign [size_chain $block $chain_master $gate_clocks $root_point clock_chain $register_sta_pins $target] chain_count register_arrival
 puts [format "clock chain: %d %s, top registers %.3f ns against %.3f ns" \
-  [llength $chain] [$chain_master getName] $register_arrival $target]
+  $chain_count [$chain_master getName] $register_arrival $target]

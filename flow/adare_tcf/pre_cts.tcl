@@ -2,19 +2,40 @@
 set_wire_rc -clock -layers {Metal4 Metal5}
 
 # gate clones and leaf buffers, as in the partition
+# The root gates at the clock pins are taken off their loads meanwhile, because the clone
+# script would split those loads into regions behind clones and leaf buffers, and a root gate
+# must stay one cell driving one buffer.
+set block [ord::get_db_block]
+set root_outputs {}
+foreach clock [all_clocks] {
+  set clock_net [[$block findBTerm [get_full_name [lindex [get_property $clock sources] 0]]] getNet]
+  foreach iterm [$clock_net getITerms] {
+    set output [[$iterm getInst] findITerm GCLK]
+    if {[$iterm isInputSignal] && $output ne "NULL"} {
+      lappend root_outputs [list $output [$output getNet]]
+      $output disconnect
+    }
+  }
+}
 set clock_dir [file dirname [info script]]
 source [file join $clock_dir .. tcf_partition clock_gates.tcl]
+foreach entry $root_outputs {
+  lassign $entry output net
+  $output connect $net
+}
 
-# core clock tree and the derandomizer's port A clock
+# core clock tree, the link and APB trees below their root gates, and the derandomizer's
+# port A clock
 source [file join $clock_dir clock_tree.tcl]
+source [file join $clock_dir clock_domains.tcl]
 detailed_placement
 source [file join $clock_dir .. tcf_partition clock_macros.tcl]
 detailed_placement
 check_placement -verbose
 
 # The core clock's tree is complete, and its pin's net drives only the root buffer, so the
-# tree builder skips it (CTS-0041). It builds the APB and link trees from their pins to
-# their gates, whose leaf buffers stand already.
+# tree builder skips it (CTS-0041). It builds the APB and link nets from their pins to their
+# two root gates, whose trees stand already.
 set clock_nets [list [$port_net getName]]
 foreach name {apb_clk link_clk} {
   lappend clock_nets [[[$block findBTerm $name] getNet] getName]
