@@ -163,6 +163,40 @@ proc macro_registers {macro} {
   return [dict values $found]
 }
 
+# At a level with hardened blocks (block instances without a port A clock), the registers
+# are also summed up by the root gate, the first gate below the clock pin, so that the
+# always-on branches can be read against the main ones.
+set has_blocks 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK" && [$inst findITerm A_CLK] eq "NULL"} {
+    set has_blocks 1
+  }
+}
+
+proc root_gate {gate} {
+  global root_gates
+  if {[dict exists $root_gates [$gate getName]]} {
+    return [dict get $root_gates [$gate getName]]
+  }
+  set root $gate
+  set input [$gate findITerm CLK]
+  while {$input ne "NULL" && [$input getNet] ne "NULL" && [[$input getNet] getFirstOutput] ne "NULL"} {
+    set inst [[[$input getNet] getFirstOutput] getInst]
+    set kind [cell_kind [$inst getMaster]]
+    if {$kind eq "gate"} {
+      set root $inst
+      set input [$inst findITerm CLK]
+    } elseif {$kind eq "buffer"} {
+      set input [$inst findITerm A]
+    } else {
+      break
+    }
+  }
+  dict set root_gates [$gate getName] $root
+  return $root
+}
+set root_gates [dict create]
+
 set missed {}
 set clocks_seen 0
 set report_clocks [all_clocks]
@@ -337,6 +371,30 @@ foreach clock $report_clocks {
   }
   dict for {name arrival} $block_arrivals {
     puts [format "  %-56s %8.3f" $name $arrival]
+  }
+
+  # registers by root gate, each branch's mean held to the blocks' registers' mean as the
+  # clock's mean is
+  if {$has_blocks} {
+    set by_root [dict create]
+    foreach sink $sinks {
+      lassign $sink iterm gate_count gate below is_macro
+      if {$is_macro || $gate eq ""} {
+        continue
+      }
+      set arrival [get_property [pin_of $iterm] arrival_max_rise]
+      dict lappend by_root [[root_gate $gate] getName] [expr {$arrival - $source_arrival}]
+    }
+    puts "\nregisters by root gate (ns, slow)"
+    foreach name [lsort [dict keys $by_root]] {
+      set values [dict get $by_root $name]
+      puts [summary "  $name" $values]
+      set root_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      if {[dict size $block_arrivals] > 0 && abs($root_mean - $block_mean) > $spread_limit / 2} {
+        lappend missed [format "%s registers below %s: mean %.3f ns, %.3f ns from the hardened blocks' registers' mean" \
+          $clock_name $name $root_mean [expr {$root_mean - $block_mean}]]
+      }
+    }
   }
 
   # macro leads over the registers at their pins
