@@ -164,6 +164,24 @@ for {set index 1} {$index < 4} {incr index} {
   lappend channel_middle [expr {($west + $east) / 2 / $site_width * $site_width}]
 }
 lappend channel_middle [$core xMax]
+
+# The core root enable's registers join the column under the core_clk pin, beside the root
+# gates that the clock tree places at the pin. Unfenced, they went to the bridge's side of the
+# strip (x about 960 um) and drew the stream enable's last gate with them, so that the enable
+# crossed the strip three times between the bridge, the centre and packer group 0 (-1.32 ns at
+# u_packer/gen_group[0].u_head_gate after the tree, against -0.024 ns on Release 1.1's top).
+set clock_x [lindex [[$block findBTerm core_clk] getFirstPinLocation] 1]
+for {set index 0} {$index < 4} {incr index} {
+  if {$clock_x >= [lindex $channel_middle $index] && $clock_x < [lindex $channel_middle [expr {$index + 1}]]} {
+    set root_column $index
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match u_core_enable/* [$inst getName]]} {
+    lappend members(column$root_column) $inst
+  }
+}
+
 for {set index 0} {$index < 4} {incr index} {
   set left [lindex $channel_middle $index]
   set right [lindex $channel_middle [expr {$index + 1}]]
