@@ -134,16 +134,17 @@ proc distance {a b} {
 # Each level halves its regions across their longer side, so every path from the root to a
 # tap has the same buffers and wire lengths. Every level has a buffer at each region's centre,
 # with repeaters on the longer wires of the upper levels. A tap drives the gates of its region,
-# at most eight, and a gate over that limit goes to the nearest tap with room. Eight gates or
-# fewer hang on one buffer at their centre. Returns the tree's nets by region path ("" is the
-# net at the centre of all the gates) and the count of levels, taps and moved gates.
+# at most eight, and a gate over that limit goes to the nearest tap with room. The levels
+# are enough for about five gates a tap and for taps about 300 um across, so that a few gates
+# spread over the strip, as on the always-on branches, still get short wires from their tap
+# (top trial with five gates a tap alone: the bridge's always-on gates 0.4 ns behind the
+# others, six of them moved to a neighbouring tap). Returns the tree's nets by region
+# path ("" is the net at the centre of all the gates) and the count of levels, taps and moved
+# gates.
 proc gate_tree {block master input_net from gates spacing name} {
   set tap_limit 8
   set tap_mean 5
-  set levels 0
-  if {[llength $gates] > $tap_limit} {
-    set levels [expr {max(1, int(ceil(log(double([llength $gates]) / $tap_mean) / log(2))))}]
-  }
+  set tap_span [expr {300.0 * [$block getDbUnitsPerMicron]}]
   set xs {}
   set ys {}
   foreach iterm $gates {
@@ -153,6 +154,14 @@ proc gate_tree {block master input_net from gates spacing name} {
   }
   set tree_box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
     [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+  lassign $tree_box x0 y0 x1 y1
+  set span [expr {max(1.0, double($x1 - $x0) + ($y1 - $y0))}]
+  set levels 0
+  if {[llength $gates] > $tap_limit || $span > $tap_span} {
+    set by_count [expr {log(double([llength $gates]) / $tap_mean) / log(2)}]
+    set by_span [expr {log($span / $tap_span) / log(2)}]
+    set levels [expr {max(1, int(ceil(max($by_count, $by_span))))}]
+  }
 
   set region_box [dict create "" $tree_box]
   set paths [list ""]
@@ -276,18 +285,30 @@ proc chain_remove {cell loads} {
 }
 
 # chain in front of the loads until the mean arrival at the pins reaches the target
-# One cell is measured, the rest are counted from its delay, and the count is then corrected
-# one cell at a time. Returns the cell count and the mean arrival.
+# Two cells are measured, the rest are counted from the second one's delay, and the count is
+# then corrected one cell at a time. The newest cell drives the loads, so the first one's
+# delay also holds the loads' wire (0.17 ns against 0.10 ns for the second one on the core's
+# always-on branch in a top trial), and a step taken from it left the link's always-on branch
+# 0.09 ns short.
+# Returns the cell count and the mean arrival.
 proc size_chain {block master loads point name pins target} {
   estimate_parasitics -placement
-  set before [mean_arrival $pins]
-  if {$before >= $target} {
-    return [list 0 $before]
-  }
-  set chain [list [chain_add $block $master $loads $point ${name}0]]
-  estimate_parasitics -placement
   set arrival [mean_arrival $pins]
-  set step [expr {max(0.02, $arrival - $before)}]
+  if {$arrival >= $target} {
+    return [list 0 $arrival]
+  }
+  set chain {}
+  set step 0.0
+  for {set count 0} {$count < 2 && $arrival < $target} {incr count} {
+    set before $arrival
+    lappend chain [chain_add $block $master $loads $point $name[llength $chain]]
+    estimate_parasitics -placement
+    set arrival [mean_arrival $pins]
+    if {$arrival <= $before} {
+      error "$name: the arrival at [llength $pins] pins stays at $arrival ns with [llength $chain] cells"
+    }
+    set step [expr {max(0.02, $arrival - $before)}]
+  }
   set more [expr {int(round(($target - $arrival) / $step))}]
   for {set count 0} {$count < $more} {incr count} {
     lappend chain [chain_add $block $master $loads $point $name[llength $chain]]
@@ -295,9 +316,13 @@ proc size_chain {block master loads point name pins target} {
   estimate_parasitics -placement
   set arrival [mean_arrival $pins]
   while {$arrival < $target - $step / 2} {
+    set before $arrival
     lappend chain [chain_add $block $master $loads $point $name[llength $chain]]
     estimate_parasitics -placement
     set arrival [mean_arrival $pins]
+    if {$arrival <= $before} {
+      error "$name: the arrival at [llength $pins] pins stays at $arrival ns with [llength $chain] cells"
+    }
   }
   while {$arrival > $target + $step / 2 && [llength $chain] > 0} {
     chain_remove [lindex $chain end] $loads
@@ -441,10 +466,12 @@ lassign $root_gate_nets main_buffer_net always_on_buffer_net
 lassign [gate_tree $block $tree_master $main_buffer_net $root_point $tree_gates $repeater_spacing clock_top] \
   tree_nets levels taps_used spilled
 
-# The derandomizer's port A gates wait on the tree's top net until the macro taps place them.
+# The derandomizer's port A gates stay off the tree while it is balanced, since from its top
+# net they would load it with 1.3 and 2.0 mm of wire (the main branch 0.12 ns late on the first
+# top trials, and the always-on branch, balanced against it, as much behind once the macro
+# taps had taken the gates off).
 foreach iterm $macro_gates {
   $iterm disconnect
-  $iterm connect [dict get $tree_nets ""]
 }
 
 # always-on tree
@@ -470,3 +497,8 @@ set gate_clocks [list [$main_gate findITerm CLK] [$always_on_gate findITerm CLK]
 lassign [size_chain $block $chain_master $gate_clocks $root_point clock_chain $register_sta_pins $target] chain_count register_arrival
 puts [format "clock chain: %d %s, top registers %.3f ns against %.3f ns" \
   $chain_count [$chain_master getName] $register_arrival $target]
+
+# the port A gates wait on the tree's top net until the macro taps place them
+foreach iterm $macro_gates {
+  $iterm connect [dict get $tree_nets ""]
+}
