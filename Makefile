@@ -286,7 +286,8 @@ TOP_CLOCK_INSERTION = $(shell sed -n 's/^export PARTITION_CLOCK_INSERTION = //p'
 clock-report-top-cts:
 	REPORT_LIBS="$(KIT_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(DERAND_LIB)_slow_1p08V_125C.lib $(PARTITION_FINAL)/tcf_partition_slow.lib" \
 	  REPORT_TYP_LIBS="$(KIT_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(DERAND_LIB)_typ_1p20V_25C.lib $(PARTITION_FINAL)/tcf_partition_typ.lib" \
-	  REPORT_BLOCK_INSERTION=$(TOP_CLOCK_INSERTION) REPORT_DB=$(TOP_RESULTS)/4_cts.odb REPORT_SDC=constraints/adare_tcf.sdc \
+	  REPORT_CLOCKS=core_clk REPORT_BLOCK_INSERTION=$(TOP_CLOCK_INSERTION) REPORT_DB=$(TOP_RESULTS)/4_cts.odb \
+	  REPORT_SDC=constraints/adare_tcf.sdc \
 	  $(OPENROAD) scripts/clock_report.tcl
 
 # the report failing on a missing database, and on a copy of the built tree with one register
