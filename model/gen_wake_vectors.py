@@ -826,10 +826,99 @@ def gen_stop_restart(rng):
     return script
 
 
+# test: stops with the last frame still in flight, and a cluster open in every channel at a stop
+
+FLIGHT_FRAMES = 9
+FLIGHT_OFFSETS = (0, 8)
+
+
+def flight_frames(rng, channels, late):
+    """Sixteen channels open four at a time from the third frame on, each with two pre-samples,
+    and stay above to the last frame, so that all sixteen are admitted and open at the stop. The
+    late channel opens in the last frame."""
+    frames = quiet(rng, FLIGHT_FRAMES)
+    for index, channel in enumerate(rng.sample(channels, len(channels))):
+        above(frames, channel, 2 + index // 4, FLIGHT_FRAMES)
+    above(frames, late, FLIGHT_FRAMES - 1, 1)
+    return frames
+
+
+def gen_stop_flight(rng):
+    """Two stops whose last frame reaches the packer after the bridge's copy of RUN has fallen,
+    driven 0 and 8 core cycles after the stop's apb_clk edge. The packer must write that frame's
+    words for every open cluster and admit its new cluster before it drops them. The first stop
+    finds channels 0 to 15 open and the second 16 to 31, so every channel's DROP counts a
+    cluster dropped by a stop. At offset 0 the frame is taken whatever the bridge's timing,
+    because the copy falls two or more edges after the frame's adc_valid; at offset 8 the probe
+    decides."""
+    script = TopScript("stop_flight")
+    table = thresholds([LEVEL] * top.CHANNELS)
+    first = flight_frames(rng, list(range(16)), 20)
+    second = flight_frames(rng, list(range(16, 32)), 4)
+    markers = [150, 160, LEVEL + 90, LEVEL + 95]
+    for p in range(4):
+        second[-1][8 * p] = markers[p]
+    frames = first + second
+    end = len(frames)
+    first_stop = len(first)
+    settings = {0: (table, True)}
+    filtered = top.filter_frames(frames, [0] * top.CHANNELS)
+    through_first = top.suppress(filtered[:first_stop], table, True, settings, {first_stop})
+    before = top.suppress(filtered[:end - 1], table, True, settings, {first_stop})
+    with_last = top.suppress(filtered, table, True, settings, {first_stop, end})
+    without_last = top.suppress(filtered[:end - 1], table, True, settings, {first_stop, end - 1})
+    open_first = top.suppress(filtered[:first_stop], table, True, settings).open_masks[-1]
+    open_second = before.open_masks[-1]
+    assert open_first == 0xFFFF | 1 << 20, hex(open_first)
+    assert open_second == 0xFFFF0000, hex(open_second)
+    assert through_first.drops == [1] * 16 + [0] * 4 + [1] + [0] * 11, through_first.drops
+    assert with_last.drops == [1] * 4 + [2] + [1] * 15 + [2] + [1] * 11, with_last.drops
+    assert through_first.words[-1] == top.RESTART_WORD and with_last.words[-1] == top.RESTART_WORD
+    assert without_last.words[-1] == top.RESTART_WORD
+    start = len(through_first.words)
+    middle = len(before.words)
+    assert with_last.words[:middle] == before.words and without_last.words[:middle] == before.words
+
+    # first run, its last frame driven with the stop's write
+    config_writes(script, table)
+    script.expect(through_first.words[1:], frame_ends(through_first, 1))
+    for codes in first[:-1]:
+        script.frame(codes, gap=top.WINDOW_WORDS)
+    script.stop_mark(open_first)
+    script.stop_sweep(first[-1], FLIGHT_OFFSETS[0])
+    script.wait_stream()
+    script.read(FRAME_COUNT, first_stop)
+    read_drops(script, through_first.drops)
+
+    # second run, with the last frame later in the write
+    script.restart_mark()
+    script.expect(before.words[start:], frame_ends(before, start))
+    script.write(BROADCAST | CTRL, RUN)
+    for codes in second[:-1]:
+        script.frame(codes, gap=top.WINDOW_WORDS)
+    script.stop_mark(open_second)
+    script.stop_sweep(second[-1], FLIGHT_OFFSETS[1])
+    script.idle(60)
+    script.probe(end - 1, markers)
+    script.expect(with_last.words[middle:], frame_ends(with_last, middle), flags=VARIANT_A)
+    script.expect(without_last.words[middle:], flags=VARIANT_B)
+    script.wait_stream()
+    script.read(FRAME_COUNT, end, flags=VARIANT_A)
+    script.read(FRAME_COUNT, end - 1, flags=VARIANT_B)
+    read_drops(script, with_last.drops, flags=VARIANT_A)
+    read_drops(script, without_last.drops, flags=VARIANT_B)
+    script.read(MISALIGN, 0)
+    script.read(TOP_STATUS, 0)
+    print("stop_flight: %d frames, %d and %d clusters dropped at the stops" %
+          (end, sum(through_first.drops), sum(with_last.drops) - sum(through_first.drops)))
+    return script
+
+
 PARTITION_RUNS = [("stop_sweep", gen_stop_sweep, 2101), ("wake_frame", gen_wake_frame, 2102)]
 TOP_RUNS = [("stop_pulse", gen_stop_pulse, 2103), ("stopped_registers", gen_stopped_registers, 2104),
             ("stream_drain", gen_stream_drain, 2105), ("idle_resets", gen_idle_resets, 2106),
-            ("stop_restart", gen_stop_restart, 2107)]
+            ("stop_restart", gen_stop_restart, 2107),
+            ("stop_flight", gen_stop_flight, 2108)]
 
 
 def main():

@@ -83,11 +83,13 @@ reason = "scan chains are stitched after placement; the RTL declares the ports a
 
 
 # The locked bench's stops let every cluster close first, so the stop rule for open clusters and
-# pre-samples (interface specification, Zero suppression and clusters) is exercised by this run.
+# pre-samples (interface specification, Zero suppression and clusters) is exercised by these runs.
+# In stop_flight each stop's last frame is driven with the stop's write and reaches the packer
+# after the bridge's copy of RUN has fallen, and the two stops leave every channel a dropped cluster.
 [[extra_bench]]
 top = "adare_tcf_gates_tb"
 files = ["tb/adare_tcf_gates_tb.sv"]
-plusargs = ["+test=stop_restart"]
+plusargs = ["+test=stop_restart", "+test=stop_flight"]
 
 [[mutants.keep]]
 module = "tcf_partition"
