@@ -29,7 +29,8 @@ top +test=stopped_registers
 top +test=stream_drain
 top +test=idle_resets
 top +test=stop_restart
-top +test=stop_restart +period_ns=12"
+top +test=stop_restart +period_ns=12
+top +test=stop_flight"
 if [ -n "$cases" ]; then
     [ -r "$cases" ] || { echo "wake tests: $cases not found"; exit 2; }
     runs=$(grep -v '^#' "$cases" | grep -v '^ *$')
