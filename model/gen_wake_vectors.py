@@ -849,8 +849,8 @@ def gen_stop_flight(rng):
     words for every open cluster and admit its new cluster before it drops them. The first stop
     finds channels 0 to 15 open and the second 16 to 31, so every channel's DROP counts a
     cluster dropped by a stop. At offset 0 the frame is taken whatever the bridge's timing,
-    because the copy falls two or more edges after the frame's adc_valid; at offset 8 the probe
-    decides."""
+    because the write reaches the core side through a two-flop synchronizer and each partition's
+    RUN falls two edges after the copy. At offset 8 the probe decides."""
     script = TopScript("stop_flight")
     table = thresholds([LEVEL] * top.CHANNELS)
     first = flight_frames(rng, list(range(16)), 20)
