@@ -63,7 +63,7 @@ Release 1.0 was `make signoff` on a clean clone of commit `89fdf33` (2 h 42 min)
 
 The kit's extra DRC rules are left out at the top, as in a release run of over 10,000 cells. With the partition signed off, sign-off's top-level DRC and LVS take it as a black box. `make offgrid-check` checks that the project's own Metal1 pin shapes in the top's GDS lie on the 5 nm grid, since the kit's SRAM GDS has pin shapes 1 nm off it.
 
-The top's mutant score sits at its bound. With the root gates (sign-off's function checks on commit `dc3dc73`: 26 of 30, 86.7%, and 20 of 20 control mutants) four survivors change no value at the ports in the runs that the interface specification allows, while sign-off's proof, free of those rules, finds them not equivalent: the stream enable held open, the packer's write window held open, the write-side hold synchronizer without its reset, and the link side's decoded write pointer without its reset, which reloads from its synchronizer at the first edge of a reset. The bench may not look inside the design. In the Release 1.1 run the misalignment gate's test enable held high survived in place of the last one. That gate now stands below the core root gate and no longer pulses while the top is idle, so the idle check's case holds the root gate's test enable instead. A fifth, a packer group's flag without its reset, is replaced only when sign-off's proof settles it in time: it survived on two clean clones (83.3%) and was proved equivalent on a third and in every run since `patience = 4` was set in `signoff/adare_tcf.toml`, the release run included (86.7%). The proofs' own command lines keep a CPU limit of 20 s, so whether the setting is what settles it is not shown. `make idle-check` catches each of these from inside the design, with a forced net for each in `tests/cases/mutants/cases.txt`.
+The top's mutant score sits at its bound. With the root gates and the stop rule (sign-off's function checks on the merged revision: 26 of 30, 86.7%, and 16 of 20 control mutants) four survivors change no value at the ports in the runs that the interface specification allows, while sign-off's proof, free of those rules, finds them not equivalent: the stream enable held open, the packer's write window held open (only the packer's clock keeps running, and the stop still acts at its 63rd edge), the write-side hold synchronizer without its reset, and the link side's decoded write pointer without its reset, which reloads from its synchronizer at the first edge of a reset. The bench may not look inside the design. A fifth, a packer group's pre-sample count without its reset, is replaced only when sign-off's proof settles it in time: the count is read only while its group's select bit is set, which implies a head loaded at an edge that also reloads the count, so the proof finds it equivalent when it ends, and it survived in one run under a full machine (83.3%). The locked bench's stops let every cluster close first, so the stop rule is exercised by two runs of the top gate bench (`+test=stop_restart` and `+test=stop_flight`, under 5 s together) that sign-off runs as an extra bench for its coverage and mutants. Sign-off notes that the locked bench alone catches 80%, the figure that would bind under `--release`. `make idle-check` catches the power-only survivors from inside the design, with a forced net for each in `tests/cases/mutants/cases.txt`.
 
 Required tools: `signoff` (the project's sign-off command; only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), SymbiYosys with Yices, Verilator, Icarus Verilog, KLayout, Tcl with tcllib, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 
