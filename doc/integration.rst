@@ -5,6 +5,8 @@ Adare-TCF is delivered as the hard block ``adare_tcf``, which holds four copies 
 
 The figures in these notes come from the Release 1.0 run (``runs/release.rst``), which rebuilt both levels from a clean checkout: partition-39 final (``build/flow/results/ihp-sg13g2/tcf_partition/final``), the partition after its three closure rounds, and top-22 final (``build/flow/results/ihp-sg13g2/adare_tcf/final``), the top on partition-39's views after its three closure rounds. Both pass ``signoff run``. Where a table or sentence names partition-36 sized or top-21 final, the two databases signed off before the release run, its figure was not measured again; pins, outlines, supply grids, clock and reset ports and the scan chain map (8 chains a partition, 39 at the top, 862 flops at most) are built by the same scripts in both. Each table names the run or script that gave its figures. The Release 1.1 run (commit ``472e72b``: partition-41 and top-25, with the tree above the partition's gates on double spacing) was not measured again for these notes except where a table names it; its own figures stand in ``runs/release.rst``, and its clock insertion is 0.38 ns shorter inside the partition than partition-39's.
 
+These figures describe the design before the root-gate revision (specification, RTL freeze). The revised RTL keeps every port, register and outcome of the interface specification apart from the stop rule for open clusters, and adds a root gate at each partition's clock pin and at the top's three clocks, which changes the clock insertion, the port timing views and the idle power. A release run of the revised design has not yet been made, so no figure below has been measured on it.
+
 Outline
 -------
 
