@@ -4,13 +4,13 @@ Adare-TCF is the 32-channel adaptive tail-cancellation filter bank of the GEM-TP
 
 ![Top level of the Release 1.1 run, top-25, after detailed routing and its closure rounds](runs/top_routed.png)
 
-**Both levels are signed off (SIGNOFF PASS) by one `make signoff` from a clean checkout (the Release 1.1 run, commit `472e72b`), and the design is not yet complete against its specification.** After the first full pass the design was revised: each pair of adaptation lanes shares one multiplier, every register and macro lies below exactly one clock gate at one level of the tree, the snapshot macros stand along the partition's west and east edges, the derandomizer macros stand at the east end of the top strip, and the die shrinks to the 10 mm2 goal (see the specification's RTL freeze, Clocks and resets, and Floorplan sections). In the Release 1.1 run the partition (partition-41, its flow and three closure rounds) and the top (top-25, on partition-41's views, with three closure rounds) pass `signoff run` in full at every check, and flat timing across both levels passes at both corners. Two of the project's own steps fail in that run and stay open in `signoff/pending`: the idle power (28.4% of full load against 15%) and the clock report (partition spread 0.380 ns against 0.3 ns and 61 `buf_8` leaf buffers; top spread 0.532 ns). Since the Release 1.0 run, rebuffer chains that timing repair strung on one path are removed after each round (flat timing -0.052 to +0.004 ns, top setup +0.022 to +0.196 ns), and the partition's tree above its gates is routed on double spacing (insertion at most 2.591 to 2.207 ns). Commits after `472e72b` correct the clock report's top half, add the top's own clock on Metal4 and Metal5 with the same spacing (`TOP_CLOCK_SPACING = 1`; top-24 trial: spread 0.464 to 0.347 ns before the closure rounds) and an optional leaf split (`ECO_LEAF_SPLIT = 1`), both off by default since no release run has built them; with them off, `make signoff` builds what the Release 1.1 run built. Sign-off times the standard cells with the flow scripts' copy of the kit's Liberty (revision 0.1.3), while the flow, flat timing and the hand-off views use the kit's own (0.1.4; see the integration notes, Views). The figures of each level's sign-off run stand in `runs/signoff.csv`, the release runs in `runs/release.rst`, and every run in `runs/table.rst`.
+**The design in this checkout is not signed off.** The Release 1.1 run (commit `472e72b`) signed off the previous RTL at both levels (SIGNOFF PASS, flat timing passing), but missed the idle power (28.4% of full load against 15%) and the clock report's spread and leaf targets. Since then the RTL has been revised (an RTL-freeze exception, see the specification's RTL freeze): a main root gate and an always-on root gate stand at each partition's clock pin and at the top's core, link and APB clocks, so that with acquisition stopped only the clock pins, the root gates and small always-on branches toggle (specification, Clocks and resets); a stop now drops and counts every cluster it leaves open and writes the restart word (interface specification, Zero suppression and clusters); and the partition's port budgets reserve 0.3 ns for hold. Every step, sign-off included, times the cells on one cut of the kit's own Liberty (revision 0.1.4): on the Release 1.1 databases that cut reads the partition's setup at +0.004 ns and the top's at +0.089 ns, against +0.157 and +0.196 ns on the flow scripts' older copy (`runs/library.rst`). The locked benches pass unchanged at both levels, new bench runs cover the review cases D1 to D5 (`make wake-tests`), and the flow builds the new trees (`runs/root_gates.rst`). No release run of the revised design has been made, so the table below still gives the Release 1.1 figures of the previous RTL, and the open items stand in `signoff/pending`. The figures of each level's sign-off run stand in `runs/signoff.csv`, the release runs in `runs/release.rst`, and every run in `runs/table.rst`.
 
 ![Partition of the Release 1.1 run, partition-41, after detailed routing and its closure rounds](runs/partition_routed.png)
 
 ## Targets and results
 
-All figures come from the Release 1.1 run (`runs/release.rst`): `make signoff` on a clean clone of commit `472e72b`, partition-41 and top-25, except where a row names another run. Timing is sign-off's, on the layout's own extraction.
+All figures come from the Release 1.1 run (`runs/release.rst`): `make signoff` on a clean clone of commit `472e72b`, partition-41 and top-25, on the RTL before the root gates and timed by sign-off on the flow scripts' Liberty 0.1.3, except where a row names another run. Timing is sign-off's, on the layout's own extraction.
 
 | Target | Specification | Measured | Status |
 | --- | --- | --- | --- |
@@ -21,7 +21,7 @@ All figures come from the Release 1.1 run (`runs/release.rst`): `make signoff` o
 | LMS loop | at most 8 cycles | 8 (assertion in every lane) | met |
 | adaptation pass | 6,144 cycles | 6,144 (two lanes a multiplier, last product at replay cycle 6,133) | met |
 | cells | about 19,000 a partition | 41,586 after synthesis at six lanes (47,110 before the shared multipliers), `runs/cells.rst`; top 20,935 | over the estimate |
-| utilization | 52% in the partitions | 49.5% after global placement (`make check-floorplan`, Release 1.0 run; not run in `make signoff`) | met |
+| utilization | 52% in the partitions | 49.5% after global placement (`make check-floorplan`, Release 1.0 run; `make signoff` now runs the check on each level's placement) | met |
 | die | about 2.5:1, channels at most 40 um, at most 10.0 mm2 | 4,752.48 x 2,018.52 um (2.35:1, 9.59 mm2, 39.84 um channels) | met |
 | routing | partition Metal2 to Metal5, top to TopMetal1, no overflow | no overflow at either level; 0 router violations; routing, DRC and LVS pass at both levels | met |
 | antenna | ratio at most 200 | sign-off's antenna check passes at both levels | met |
