@@ -97,3 +97,32 @@ After the first full pass each pair of lanes shares one multiplier, and every re
      - 706,540
 
 A multiplier synthesizes to 1,953 cells. Six lanes now hold three instead of six, and the operand select of each pair adds 106 cells. With the gates of the new clock structure the partition falls by 5,520 cells at six lanes. A pair of lanes with its multiplier costs about 4,950 cells. The partition stays about 2.2 times over the estimate of 19,000 cells, and six lanes, the fewest that the requirements accept, remain nearest to it. ``ADAPT_LANES`` therefore stays at 6.
+
+Root gates
+----------
+
+The root-gate revision adds two root gates, their enable registers and the always-on request capture to each partition, the core, link and APB root gates with their enables to the top, and the stop rule for open clusters to the packer. The counts come from the flow's synthesis of the merged revision (``synth_stat.txt``, the partition at ``NUM_CORES=3``, the top in ``make top-synth``), before placement. Cells include the macros, and the area is the standard-cell area without them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Buffers and inverters
+     - Flops
+     - Clock gates
+     - Area (um2)
+   * - ``tcf_partition`` (six lanes)
+     - 41,652
+     - 6,089
+     - 6,899
+     - 222
+     - 648,524
+   * - ``adare_tcf``, partitions as blocks
+     - 21,728
+     - 4,317
+     - 4,372
+     - 146
+     - 358,296
+
+The same synthesis of the partition before the revision (commit ``34efc3e``) gives 41,590 cells, 6,895 flops and 217 clock gates, so the partition grows by 62 cells. The top grows from 20,935 cells in the Release 1.1 run's synthesis to 21,728, by the three pairs of root gates, their enables, the always-on copies of the APB request and the decoded link write pointer, and the packer's stop logic. Both stay near the planned 42,000 and 21,000 cells.
