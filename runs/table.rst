@@ -672,3 +672,30 @@ Timing is at the slow corner, with ideal clocks up to placement, with the tree f
      - 0
      - 506,236
      - release.rst
+   * - partition-42 (stand-in)
+     - a stand-in of the root-gate RTL through global route at 4 threads, to develop the partition's new tree; flow's report after repair at global route
+     - -0.795
+     - --
+     - +0.030
+     - 0
+     - --
+     - --
+     - root_gates.rst
+   * - partition-43
+     - the root-gate RTL through global route at 8 threads with the new tree; flow's report at global route
+     - -0.78
+     - -0.81
+     - --
+     - 0
+     - --
+     - --
+     - root_gates.rst
+   * - top-26
+     - the root-gate top on the Release 1.1 partition's views through global route at 4 threads; flow's report at global route
+     - -0.27
+     - -1.64
+     - -0.01
+     - 0
+     - --
+     - --
+     - root_gates.rst
