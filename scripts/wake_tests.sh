@@ -70,7 +70,7 @@ build() {
             || cant_run "$patch does not apply, see $sims/$1_patch.log"
         files=$(for file in $files; do echo "$copy/$file"; done)
     fi
-    if ! verilator --binary --timing -j $jobs -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module "$2" \
+    if ! verilator --binary --timing -j $jobs --output-groups 2 --output-split-cfuncs 1000 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module "$2" \
         -Mdir "$sims/$1" -o sim -Itb $files $4 $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v "tb/$2.sv" \
         > "$sims/$1_build.log" 2>&1; then
         tail -n 20 "$sims/$1_build.log"
