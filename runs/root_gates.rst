@@ -37,7 +37,7 @@ partition-42 was a trial on a stand-in of the RTL (the two root gates with an en
 
 Three macro leads are 6 to 58 ps over the 0.5 ns bound, because ``flow/tcf_partition/clock_macros.tcl`` aims at 0.45 ns and expects repair to take 0.04 ns off, while the registers here got about 0.05 ns later. Global route had no overflow. Setup was -0.795 ns after repair at global route, at the stand-in's enable register, whose terms come from across the core.
 
-partition-43 is the real RTL (``tcf_root_enable``, the request capture on the always-on branch) with the same scripts, at 8 threads. Global route had no overflow (Metal2 66.3%, Metal3 49.0%, Metal4 46.7%, 4.62 m of wire) and read WNS -0.78 ns, TNS -0.81 ns, in the asynchronous group: recovery from ``u_reset_sync/stage2``, now on the always-on branch at the clock pin, through a chain of ``buf_1`` fanout buffers with 1.0 to 1.2 ns of slew to ``u_coef_store/g_pending[43].value[10]``. The Release 1.1 run read -0.05 ns at the same stage. Its closure is recorded below.
+partition-43 is the real RTL (``tcf_root_enable``, the request capture on the always-on branch) with the same scripts, at 8 threads. Global route had no overflow (Metal2 66.3%, Metal3 49.0%, Metal4 46.7%, 4.62 m of wire) and read WNS -0.78 ns, TNS -0.81 ns, at the main root enable: from ``cfg_req`` through a ``nand3_1`` that the placer had put among the registers driving the enable's other terms, 900 um from the enable register in the always-on fence at the north centre (1.74 ns in that cell). The reset tree, whose ``buf_1`` fanout stages show 1.0 to 1.2 ns of slew under the Liberty limit of 2.5 ns, met its recovery checks (+0.27 ns). The Release 1.1 run read -0.05 ns at the same stage. The fix, and the partition's routing, closure round and sign-off, are recorded as partition-44 in the record "Partition with root gates, global route to sign-off".
 
 Top
 ---
