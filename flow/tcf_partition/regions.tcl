@@ -121,6 +121,57 @@ if {[llength $root_gates] != 2 || $always_on_members eq {}} {
   error "expected a main and an always-on root gate on core_clk, found [llength $root_gates] root gates"
 }
 set members [concat $root_gates $always_on_members]
+
+# logic that forms the always-on registers' inputs
+# The cells inside a register's own module that form its data input are placed with it.
+# Left outside the box, the main enable's last nand3_1 was placed among its other inputs
+# at the centre and drove a 900 um wire to the register at 2.2 ns of slew. The kit has no
+# stronger nand3, and repair_timing buffers no net with a single load, so this path stayed
+# at -0.78 ns at global route.
+proc module_prefix {inst} {
+  set name [$inst getName]
+  return [string range $name 0 [string last / $name]]
+}
+
+set placed_with [dict create]
+foreach member $members {
+  dict set placed_with [$member getName] 1
+}
+set pending {}
+foreach member $members {
+  if {![[$member getMaster] isSequential]} {
+    continue
+  }
+  foreach iterm [$member getITerms] {
+    if {[$iterm isInputSignal] && ![$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+      lappend pending [list [$iterm getNet] [module_prefix $member]]
+    }
+  }
+}
+set input_cells 0
+while {$pending ne {}} {
+  lassign [lindex $pending end] net module
+  set pending [lrange $pending 0 end-1]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[dict exists $placed_with [$inst getName]] || [$master isSequential] ||
+      [$master getType] ne "CORE" || [module_prefix $inst] ne $module} {
+    continue
+  }
+  dict set placed_with [$inst getName] 1
+  lappend members $inst
+  incr input_cells
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend pending [list [$iterm getNet] $module]
+    }
+  }
+}
+
 set area 0.0
 foreach member $members {
   set master [$member getMaster]
@@ -138,5 +189,5 @@ set fence [odb::dbGroup_create $region always_on]
 foreach member $members {
   $fence addInst $member
 }
-puts [format "always-on set: %d instances, %.0f um2 of cells in %.2f um by %.2f um at the clock pin" \
-  [llength $members] $area [expr {$box_sites * $site_width}] [expr {$box_rows * $row_height}]]
+puts [format "always-on set: %d instances (%d forming inputs), %.0f um2 of cells in %.2f um by %.2f um at the clock pin" \
+  [llength $members] $input_cells $area [expr {$box_sites * $site_width}] [expr {$box_rows * $row_height}]]
