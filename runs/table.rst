@@ -672,3 +672,12 @@ Timing is at the slow corner, with ideal clocks up to placement, with the tree f
      - 0
      - 506,236
      - release.rst
+   * - partition-42
+     - the partition with root gates at its clock pin, routed and one ECO round (``partition-eco``); SIGNOFF FAIL, 25 checks passing (setup, hold, capacitance, clock slew, the clock port's buffer, one antenna net)
+     - -1.225
+     - -28.17
+     - -0.028
+     - 0
+     - 0
+     - 819,810
+     - partition_root_gates.rst
