@@ -77,6 +77,11 @@ Detailed routing took 40 min 20 s to 0 violations, and its two antenna rounds le
      - -4.95
      - 6 endpoints
      - 1
+   * - ``partition-sizing``, on sign-off's extraction of the ECO result
+     - +0.23
+     - 0
+     - 7 endpoints, -0.02 ns
+     - 0
 
 Sign-off of the ECO result (``signoff run signoff/tcf_partition.toml -D partition_result=eco``) ends in SIGNOFF FAIL with 25 checks passing, DRC and LVS among them:
 
@@ -148,4 +153,6 @@ Sign-off's power of the ECO result, the partition alone, with ``make power-group
 
 Against partition-41 (5.717 of 22.44 mW, 25.5%), the stopped partition now draws 7.4% of its full-load power.
 
-Not run: the base run's GDS, ``partition-eco-final``, sign-off of a later round, and the idle sign-off beyond its power check (``--only power``, as ``make idle-power`` runs it). Not checked: the top on this partition.
+``partition-sizing`` then read -1.225 ns on sign-off's extraction of the ECO result and sized to +0.032 ns on it, and its detailed route and antenna rounds ended with 0 violations and 0 antenna nets. Its database was not judged by sign-off.
+
+Not run: the base run's GDS, ``partition-eco-final``, sign-off of the sizing round, and the idle sign-off beyond its power check (``--only power``, as ``make idle-power`` runs it). Not checked: the top on this partition.
