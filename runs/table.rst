@@ -699,3 +699,12 @@ Timing is at the slow corner, with ideal clocks up to placement, with the tree f
      - --
      - --
      - root_gates.rst
+   * - partition-44
+     - the partition with root gates at its clock pin, routed and one ECO round (``partition-eco``); SIGNOFF FAIL, 25 checks passing (setup, hold, capacitance, clock slew, the clock port's buffer, one antenna net)
+     - -1.225
+     - -28.17
+     - -0.028
+     - 0
+     - 0
+     - 819,810
+     - partition_root_gates.rst
