@@ -89,3 +89,52 @@ The Release 1.1 databases (partition-41 and top-25, commit ``472e72b``) with tha
      - 5.054 (59.3%)
 
 With four partitions the block drew 27.92 mW idle against 98.28 mW at full load in standard cells, 28.4%. In each partition the trunk and the tree above the gates switch at every edge whether or not any gate is open, and the gates themselves still toggle on their clock pins, so 4.17 of the partition's 5.72 mW idle are spent above and in the gates. The top's trunk, which also carries the branches to the four partition clock pins, takes 3.05 mW of its 5.05 mW idle. A root gate at each partition's clock pin stops the partition's trunk and gates, while the top's branch to the partition pins stays.
+
+With the root gates
+-------------------
+
+Partition-44 (the root-gate RTL, routed, after its first closure round ``partition-eco``) with sign-off's power of that database at full load and in the idle run (``signoff run ... -D partition_result=eco``, the idle run with ``--only power``). Power is at the typical corner. The database is not signed off (record "Partition with root gates, global route to sign-off").
+
+.. list-table:: Partition-44 (one partition)
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Full load (mW)
+     - Idle (mW)
+   * - root gates
+     - 2
+     - 0.012
+     - 0.007
+   * - always-on branches and their registers
+     - 75
+     - 0.480
+     - 0.466
+   * - trunk and tree above the gates
+     - 172
+     - 2.636
+     - 0.074
+   * - group gates
+     - 523
+     - 1.386
+     - 0.034
+   * - leaf buffers
+     - 1,074
+     - 2.161
+     - 0.028
+   * - flops
+     - 6,850
+     - 10.294
+     - 0.356
+   * - other cells
+     - 40,341
+     - 4.957
+     - 0.650
+   * - standard cells
+     - 49,037
+     - 21.926
+     - 1.615 (7.4%)
+
+The stopped partition draws 1.615 mW against partition-41's 5.717 mW. The trunk, the group gates and the leaf buffers fall from 4.418 to 0.136 mW, and the always-on branch (the reset synchronizer, the request capture and the root enable, with their balancing buffers) takes 0.466 mW of what is left.
+
+The top with its root gates has not been routed on the new partition, so the block's idle share has not been measured. As an estimate from two runs, the four partitions of partition-44 (6.46 mW idle of 87.70 mW) with the top's own cells still at their Release 1.1 figures (5.05 of 8.52 mW) would give 11.5 of 96.2 mW, 12.0%. The top's root gates stop its own trunk and gates as well, which that estimate leaves out.

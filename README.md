@@ -32,6 +32,20 @@ All figures come from the Release 1.1 run (`runs/release.rst`): `make signoff` o
 | idle power | at most 15% of full load | 28.4% (27.92 of 98.28 mW in standard cells, `make idle-power`); the partition alone 25.5% | open |
 | sign-off | SIGNOFF PASS at every level | tcf_partition: SIGNOFF PASS (29 checks, lock included); adare_tcf: SIGNOFF PASS (30 checks) | met |
 
+### The root-gate revision so far
+
+These figures come from trials of the revised design, none of them a release run; each row names its run.
+
+| Target | Specification | Measured on the revised design | Status |
+| --- | --- | --- | --- |
+| idle power | at most 15% of full load | partition alone 7.4% (1.615 of 21.926 mW, partition-44 after its first closure round, `runs/idle_power.rst`); the block not measured, about 12.0% estimated with the top's Release 1.1 figures | open |
+| clock tree, partition | insertion at most 2.5 ns, spread 0.3 ns, 150 ps, no `buf_8` below a gate | after the tree 2.093 to 2.363 ns, spread 0.270 ns, 123 ps, no `buf_8` (partition-44, `make clock-report-cts`); routed after one round spread 0.381 ns and 186 ps | open |
+| clock tree, top | registers at the partitions' registers' mean | 0.180 ns after it after the tree, on the Release 1.1 partition's views (top-26, `runs/root_gates.rst`) | open |
+| timing, partition | SIGNOFF PASS | routed, after one round: setup -1.225 ns, hold -0.028 ns, a buffer missing at `core_clk` (sign-off of partition-44 eco); the next round sized to +0.032 ns on that extraction, not judged by sign-off | open |
+| cells | about 42,000 a partition and 21,000 at the top | 41,652 and 21,728 after synthesis (`runs/cells.rst`) | met |
+| bench, coverage, mutants | locked benches unchanged, 90%, 85% | both levels pass lock, design, bench, coverage and mutants (partition 28 of 30, top 26 of 30 with the stop runs as an extra bench) | met |
+| one library | every step on the kit's cut | sign-off's corners read `build/kit`; the Release 1.1 databases read +0.004 ns (partition) and +0.089 ns (top) on it (`runs/library.rst`) | met |
+
 ## Releases
 
 Release 1.1 is `make signoff` on a clean clone of commit `472e72b` (3 h 26 min): SIGNOFF PASS on `tcf_partition` and on `adare_tcf`, flat timing passing, and the steps `clock-report` and `idle-power` failed and open as above. Its record is `runs/release.rst`.
