@@ -54,6 +54,9 @@ Tree
 
 ``make clock-report-cts`` passes: registers at 2.093 to 2.363 ns (mean 2.246 ns), a spread of 0.270 ns, 123 ps of clock pin slew at typical, macro leads 0.323 to 0.336 ns with the tap aimed at 0.45 ns, and no ``buf_8`` below a gate. The leads already lie near the lower bound of 0.3 ns, so the tap's aim was not lowered. The same report on the routed database after the ECO round (the partition's half of ``make clock-report``, run by hand) misses two targets: a spread of 0.381 ns and 186 ps of clock pin slew at typical. Insertion (2.050 to 2.431 ns) and macro leads (0.330 to 0.372 ns) are met.
 
+.. image:: partition44_routed.png
+   :alt: partition-44 after detailed routing and its first closure round, the flow's final picture
+
 Routing and the first round
 ---------------------------
 
