@@ -156,6 +156,19 @@ Sign-off's power of the ECO result, the partition alone, with ``make power-group
 
 Against partition-41 (5.717 of 22.44 mW, 25.5%), the stopped partition now draws 7.4% of its full-load power.
 
-``partition-sizing`` then read -1.225 ns on sign-off's extraction of the ECO result and sized to +0.032 ns on it, and its detailed route and antenna rounds ended with 0 violations and 0 antenna nets. Its database was not judged by sign-off.
+``partition-sizing`` then read -1.225 ns on sign-off's extraction of the ECO result and sized to +0.032 ns on it, and its detailed route and antenna rounds ended with 0 violations and 0 antenna nets.
 
-Not run: the base run's GDS, ``partition-eco-final``, sign-off of the sizing round, and the idle sign-off beyond its power check (``--only power``, as ``make idle-power`` runs it). Not checked: the top on this partition.
+Sign-off of the sizing round's database (``signoff run signoff/tcf_partition.toml -j 6 -D partition_result=sized``) ends in SIGNOFF FAIL with 26 checks passing, DRC (0), LVS, antenna, routing, equivalence, IR drop (0.071%) and the function checks among them:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.066203 ns (at least 0), u_part_regs/coef_pending$_DFF_PN0_/Q to u_part_regs/coef_word[1]$_DFF_PN0_/D; 2 of 14870 endpoints miss, by 0.1079 ns in all
+   fail hold/func/fast_1p32V_m40C: -0.026154 ns (at least 0), adc_data[0] to u_capture/captured_data[0]$_DFF_PN0_/D; 12 of 14870 endpoints miss, by 0.1344 ns in all
+   fail output_hold/func/fast_1p32V_m40C: -0.016744 ns (at least 0), u_output_align/filt_data[125]$_DFF_PN0_/Q to filt_data[125]; 6 of 171 endpoints miss, by 0.05345 ns in all
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_adapt/u_snapshot_ctrl/u_snapshot_a1/read_data[58]$_DFF_P_/Q 328.9 fF (at most 300)
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: core_clk
+   fail slew/func/typ_1p20V_25C: 181.55 ps (at most 150), u_coef_store/g_pending[27].value[4]$_DFF_PN0_/CLK; 37 of 6899 pins over
+
+The record check fails as well, since its figures are partition-41's. The hold misses at the ADC and filtered-sample ports come from the 0.3 ns reserve of the port budgets, and with the capacitance miss they are of the kinds that ``partition-eco-final`` mends. The clock slew miss is not: 37 register pins behind leaf buffers see 182 ps at typical once routed, and the rounds no longer size clock leaves, so the tree must meet it by design, with more leaves split when it is built. Clock latency is 2.185 ns and skew 0.395 ns. Power at full load is 22.07 mW.
+
+Not run: the base run's GDS, ``partition-eco-final``, and the idle sign-off beyond its power check (``--only power``, as ``make idle-power`` runs it). Not checked: the top on this partition.

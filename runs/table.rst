@@ -708,3 +708,12 @@ Timing is at the slow corner, with ideal clocks up to placement, with the tree f
      - 0
      - 819,810
      - partition_root_gates.rst
+   * - partition-44 sized
+     - partition-44 after ``partition-sizing``; SIGNOFF FAIL, 26 checks passing (setup at 2 endpoints, hold at the ADC and filtered-sample ports, one capacitance pin, clock slew at 37 pins, the clock port's buffer, record)
+     - -0.066
+     - -0.108
+     - -0.026
+     - 0
+     - 0
+     - 820,230
+     - partition_root_gates.rst
