@@ -39,9 +39,9 @@ These figures come from trials of the revised design, none of them a release run
 | Target | Specification | Measured on the revised design | Status |
 | --- | --- | --- | --- |
 | idle power | at most 15% of full load | partition alone 7.4% (1.615 of 21.926 mW, partition-44 after its first closure round, `runs/idle_power.rst`); the block not measured, about 12.0% estimated with the top's Release 1.1 figures | open |
-| clock tree, partition | insertion at most 2.5 ns, spread 0.3 ns, 150 ps, no `buf_8` below a gate | after the tree 2.093 to 2.363 ns, spread 0.270 ns, 123 ps, no `buf_8` (partition-44, `make clock-report-cts`); routed after one round spread 0.381 ns and 186 ps | open |
+| clock tree, partition | insertion at most 2.5 ns, spread 0.3 ns, 150 ps, no `buf_8` below a gate | after the tree 2.093 to 2.363 ns, spread 0.270 ns, 123 ps, no `buf_8` (partition-44, `make clock-report-cts`); routed after one round spread 0.381 ns and 186 ps, after two rounds sign-off's skew 0.395 ns and 182 ps | open |
 | clock tree, top | registers at the partitions' registers' mean | 0.180 ns after it after the tree, on the Release 1.1 partition's views (top-26, `runs/root_gates.rst`) | open |
-| timing, partition | SIGNOFF PASS | routed, after one round: setup -1.225 ns, hold -0.028 ns, a buffer missing at `core_clk` (sign-off of partition-44 eco); the next round sized to +0.032 ns on that extraction, not judged by sign-off | open |
+| sign-off, partition | SIGNOFF PASS | partition-44 after two of its three rounds: SIGNOFF FAIL, 26 checks passing (DRC, LVS, antenna, IR drop, equivalence among them); setup -0.066 ns at 2 endpoints, hold -0.026 ns at ADC inputs, one capacitance pin, clock slew 182 ps at 37 pins, no buffer at `core_clk` (`runs/partition_root_gates.rst`) | open |
 | cells | about 42,000 a partition and 21,000 at the top | 41,652 and 21,728 after synthesis (`runs/cells.rst`) | met |
 | bench, coverage, mutants | locked benches unchanged, 90%, 85% | both levels pass lock, design, bench, coverage and mutants (partition 28 of 30, top 26 of 30 with the stop runs as an extra bench) | met |
 | one library | every step on the kit's cut | sign-off's corners read `build/kit`; the Release 1.1 databases read +0.004 ns (partition) and +0.089 ns (top) on it (`runs/library.rst`) | met |
