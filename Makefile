@@ -365,6 +365,8 @@ reset-tests-case:
 wake-tests:
 	scripts/wake_tests.sh $(BUILD)/wake_tests
 
+# The cases reuse the benches that wake-tests built, so the two must not run side by side: two
+# builds in one folder corrupt each other's objects.
 wake-tests-case:
 	scripts/wake_tests.sh --cases tests/cases/wake/cases.txt --sims $(BUILD)/wake_tests $(BUILD)/wake_tests/case
 
@@ -514,7 +516,7 @@ ci-function: kit
 	touch $(CI)/own_check_cases.pass
 	$(MAKE) prove-bus prove-bus-case
 	touch $(CI)/prove_bus.pass
-	$(MAKE) -k wake-tests wake-tests-case
+	status=0; $(MAKE) wake-tests || status=1; $(MAKE) wake-tests-case || status=1; exit $$status
 	touch $(CI)/wake_tests.pass
 
 ci-flow: kit
