@@ -70,8 +70,9 @@ partition-sizing:
 # A last round sizes again on sign-off's extraction of the sizing round's result, buffers the slow
 # stages of paths within 0.15 ns as the top's last round does, and mends drivers over their
 # capacitance limit (partition-38's sizing round: 4 endpoints short by up to 0.049 ns, a buf_1 at
-# 333 fF and capture registers at up to 311 fF). Written as the variant final, which sign-off, the
-# views and the hand-off read.
+# 333 fF and capture registers at up to 311 fF), and repairs hold on that extraction (partition-44's
+# sizing round: ADC inputs at -0.026 ns and filtered-sample outputs at -0.017 ns). Written as the
+# variant final, which sign-off, the views and the hand-off read.
 PARTITION_SIZED_PARASITICS = $(BUILD)/signoff/tcf_partition_sized_parasitics
 .PHONY: partition-eco-final
 partition-eco-final:
@@ -79,7 +80,7 @@ partition-eco-final:
 	  --out $(PARTITION_SIZED_PARASITICS)
 	$(PARTITION_FLOW) FLOW_VARIANT=final ECO_BASE_RESULTS=$(FLOW_WORK)/results/ihp-sg13g2/tcf_partition/sized \
 	  ECO_SPEF_DIR=$(PARTITION_SIZED_PARASITICS)/parasitics ECO_SIZING_ONLY=1 SETUP_SLACK_MARGIN=0.15 \
-	  ECO_SLOW_STAGE_NS=0.8 ECO_CAP_REPAIR=1 MAX_REPAIR_ANTENNAS_ITER_DRT=4 RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl run
+	  ECO_SLOW_STAGE_NS=0.8 ECO_CAP_REPAIR=1 ECO_HOLD_REPAIR=1 MAX_REPAIR_ANTENNAS_ITER_DRT=4 RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl run
 	$(PARTITION_FLOW) FLOW_VARIANT=final do-6_report do-gds
 
 # The top's ECO reads sign-off's extraction of the routed top over global-route estimates:
@@ -146,9 +147,21 @@ place-top: abstract
 	$(TOP_FLOW) 2_1_floorplan
 	$(TOP_FLOW) $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc
 
-top-final: abstract
+# The top's core tree brings its registers to the partition clock pins' mean arrival plus the
+# partition's mean register insertion at the slow corner, which the clock report measures on the
+# routed partition whose views the top reads.
+PARTITION_INSERTION = $(PARTITION_FINAL)/clock_insertion.txt
+$(PARTITION_INSERTION): $(PARTITION_FINAL)/6_final.odb
+	status=0; REPORT_LIBS="$(VIEW_LIBS_slow)" REPORT_TYP_LIBS="$(VIEW_LIBS_typ)" REPORT_DB=$(PARTITION_FINAL)/6_final.odb \
+	  REPORT_SDC=constraints/tcf_partition.sdc REPORT_SPEF=$(PARTITION_FINAL)/6_final.spef $(OPENROAD) scripts/clock_report.tcl \
+	  > $@.report || status=$$?; \
+	test $$status -ne 2 && awk '/^all register clock pins/ {print $$7; exit}' $@.report > $@.new && test -s $@.new
+	mv $@.new $@
+	echo "partition mean register insertion at slow: $$(cat $@) ns"
+
+top-final: abstract $(PARTITION_INSERTION)
 	$(TOP_FLOW) 2_1_floorplan
-	$(TOP_FLOW) finish
+	$(TOP_FLOW) PARTITION_CLOCK_INSERTION=$$(cat $(PARTITION_INSERTION)) finish
 
 # the top's synthesis alone, with the partitions as black boxes; it needs no
 # partition views, so sign-off's early run can judge the top's constraints
@@ -281,12 +294,11 @@ clock-report-cts:
 	  REPORT_SDC=constraints/tcf_partition.sdc $(OPENROAD) scripts/clock_report.tcl
 
 # the top's tree as built, before routing, held to the partition insertion that it was built for
-TOP_CLOCK_INSERTION = $(shell sed -n 's/^export PARTITION_CLOCK_INSERTION = //p' flow/adare_tcf/config.mk)
 .PHONY: clock-report-top-cts
-clock-report-top-cts:
+clock-report-top-cts: $(PARTITION_INSERTION)
 	REPORT_LIBS="$(KIT_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(DERAND_LIB)_slow_1p08V_125C.lib $(PARTITION_FINAL)/tcf_partition_slow.lib" \
 	  REPORT_TYP_LIBS="$(KIT_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(DERAND_LIB)_typ_1p20V_25C.lib $(PARTITION_FINAL)/tcf_partition_typ.lib" \
-	  REPORT_CLOCKS=core_clk REPORT_BLOCK_INSERTION=$(TOP_CLOCK_INSERTION) REPORT_DB=$(TOP_RESULTS)/4_cts.odb \
+	  REPORT_CLOCKS=core_clk REPORT_BLOCK_INSERTION=$$(cat $(PARTITION_INSERTION)) REPORT_DB=$(TOP_RESULTS)/4_cts.odb \
 	  REPORT_SDC=constraints/adare_tcf.sdc \
 	  $(OPENROAD) scripts/clock_report.tcl
 

@@ -155,7 +155,7 @@ The three clocks are asynchronous to one another. Every crossing goes through a 
 
 ``core_clk`` enters at the north centre of the die. The top's tree drives the four partition clock pins (at the north centre of each partition), the top's registers and the FIFO's port A. The five core trees act as one: the partitions' registers and the top's registers reach the same mean arrival, and the delay that this needs at the top is inserted once, high in the top's tree.
 
-Inside a partition the clock pin drives two root gates side by side at the north centre, both ``sg13g2_slgcp_1`` with the test enable on ``scan_mode``. The main root gate (``u_root_gate``, clock ``main_clk``) feeds a buffered trunk to the middle of the core and, below it, every register and macro of the partition except the always-on set. The always-on root gate (``u_always_on_gate``, clock ``always_on_clk``) has its enable tied high and feeds a small branch beside the root gates to the few registers that decide whether the partition has work. Below the root gates every register and macro lies below exactly one group gate, so every register is exactly two gates below the clock pin. The RTL gives each group gate once and names its enable:
+Inside a partition the clock pin drives one ``sg13g2_buf_4`` at the north centre, the buffer that the port needs at sign-off, and that buffer drives only the two root gates side by side below it, both ``sg13g2_slgcp_1`` with the test enable on ``scan_mode``. The main root gate (``u_root_gate``, clock ``main_clk``) feeds a buffered trunk to the middle of the core and, below it, every register and macro of the partition except the always-on set. The always-on root gate (``u_always_on_gate``, clock ``always_on_clk``) has its enable tied high and feeds a small branch beside the root gates to the few registers that decide whether the partition has work. Below the root gates every register and macro lies below exactly one group gate, so every register is exactly two gates below the clock pin. The RTL gives each group gate once and names its enable:
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +179,7 @@ Inside a partition the clock pin drives two root gates side by side at the north
    * - held high, below the always-on root gate
      - the reset synchronizer, the register slave's request capture, and the main root enable with its reset hold
 
-A register group that loads through its own gate takes the group enable into that gate's enable rather than sitting below a third gate. After placement, the flow clones each gate once for every cluster of at most 32 registers within 400 um (half perimeter), sharing the gate's enable. Each gate stands at its cluster's centre and drives one to four leaf buffers of at most eight registers beside it, never a ``buf_8`` or register pins directly. A gate's delay at the slow corner is 0.18 ns into one ``buf_4`` and 0.53 ns into eight ``buf_8`` over 150 um, so equal loads keep the branches within the skew target. The clones of a gate get their enable through buffers of their own, one for each group of at most six clones within 400 um. A partition has about 690 gates (partition-36: 217 RTL gates and 472 clones). Below a gate the clock toggles only while the gate is open, so the number of gates sets the idle power of the tree: in partition-33, with clusters of 24 registers within 300 um and 840 gates, the gates and the 312 buffers above them took 6.0 of its 7.6 mW at idle. Clusters within 800 um with a region buffer at each gate (partition-37, a trial) gave 420 gates and 164 buffers above them, but a spread of 0.391 ns and 286 ps of clock pin slew after the tree, and were not taken further.
+A register group that loads through its own gate takes the group enable into that gate's enable rather than sitting below a third gate. After placement, the flow clones each gate once for every cluster of at most 32 registers within 400 um (half perimeter), sharing the gate's enable. Each gate stands at its cluster's centre and drives one to four leaf buffers of at most eight registers beside it, never a ``buf_8`` or register pins directly. A leaf buffer is split in two where its gate has room when its pins see more than 0.17 ns of slew at the slow corner on placement wires, or more than 0.13 ns where they spread over 200 um, since routed wires of that length kept nearly all of the estimate at the typical corner (partition-44). A gate's delay at the slow corner is 0.18 ns into one ``buf_4`` and 0.53 ns into eight ``buf_8`` over 150 um, so equal loads keep the branches within the skew target. The clones of a gate get their enable through buffers of their own, one for each group of at most six clones within 400 um. A partition has about 690 gates (partition-36: 217 RTL gates and 472 clones). Below a gate the clock toggles only while the gate is open, so the number of gates sets the idle power of the tree: in partition-33, with clusters of 24 registers within 300 um and 840 gates, the gates and the 312 buffers above them took 6.0 of its 7.6 mW at idle. Clusters within 800 um with a region buffer at each gate (partition-37, a trial) gave 420 gates and 164 buffers above them, but a spread of 0.391 ns and 286 ps of clock pin slew after the tree, and were not taken further.
 
 The main root enable is a register on the always-on branch (``u_root_enable``). It is set whenever a register below the main gate could change at the next edge, and it is formed from these terms, each as it stands before the edge that loads the enable:
 
@@ -239,7 +239,7 @@ The gate's latch samples the enable while ``core_clk`` is low, so an enable regi
 
 The trunk to the far corner alone is about 1.2 ns, which sets the 2.5 ns bound. The trunk and the tree down to the gates are routed on Metal4 and Metal5 with twice the default spacing, since with the default rule their neighbours on a Metal4 at 54% use gave them 1.3 to 2 times the wire capacitance of the estimate that the tree is balanced on (partition-39: registers 2.216 to 2.722 ns as routed against 1.894 to 2.210 ns estimated; partition-40 with the spacing: 1.833 to 2.211 ns). Each snapshot macro has its own gate on ``A_CLK``, tapped higher in the tree, so it is clocked ahead of the registers that feed it. The macro's input hold time (0.85 to 0.94 ns at the slow corner) is then met with few delay cells, its input setup time is negative and absorbs the lead, and its read path gains it. The top's FIFO port A is clocked early in the same way.
 
-The top's clock trees are built by the flow's own scripts before the tree builder runs, which then only joins the ``apb_clk`` and ``link_clk`` pins to their two root gates. A root buffer at the ``core_clk`` pin feeds two branches. The first is a tree of equal paths along the strip's bottom rows to the four partition clock pins, with ``buf_8`` repeaters at most 400 um apart. The second starts with a chain of ``buf_2`` cells at the pin, ahead of the core root gate and the core always-on gate, which stand together there and each drive one ``buf_4``. The main gate's buffer feeds a tree to the top's group gates that halves its regions at every level, and the group gates are cloned and drive leaf buffers as in the partition. The always-on gate's buffer feeds a smaller tree of the same kind to the always-on group gates, balanced to the main tree by ``buf_2`` cells at its root. The chain is sized so that the top's registers reach the mean arrival at the partition clock pins plus the partition's own mean insertion delay (``PARTITION_CLOCK_INSERTION``), which now includes the partition's root gate, so the delay that makes the five trees act as one is inserted once, at the root of the top's branch, and never at its leaves. Buffers rather than delay cells form the chain, so that it follows the partitions' buffered trees across corners. The link and APB trees below their root gates are built by the same halving script, each always-on branch balanced at its root. With ``TOP_CLOCK_SPACING = 1`` the top's clock nets route on Metal4 and Metal5, and its tree above the gates, with the branches to the partition clock pins, on the partition's double spacing; this is off until a release run has signed off a top built so (top-24 trial). The FIFO's port A gates are tapped from the top's tree so that each macro's ``A_CLK`` leads the registers at its A pins by about 0.3 to 0.5 ns.
+The top's clock trees are built by the flow's own scripts before the tree builder runs, which then only joins the ``apb_clk`` and ``link_clk`` pins to their two root gates. A root buffer at the ``core_clk`` pin feeds two branches. The first is a tree of equal paths along the strip's bottom rows to the four partition clock pins, with ``buf_8`` repeaters at most 400 um apart. The second starts with a chain of ``buf_2`` cells at the pin, ahead of the core root gate and the core always-on gate, which stand together there and each drive one ``buf_4``. The main gate's buffer feeds a tree to the top's group gates that halves its regions at every level, and the group gates are cloned and drive leaf buffers as in the partition. The always-on gate's buffer feeds a smaller tree of the same kind to the always-on group gates, balanced to the main tree by ``buf_2`` cells at its root. The chain is sized so that the top's registers reach the mean arrival at the partition clock pins plus the partition's own mean insertion delay (``PARTITION_CLOCK_INSERTION``), which now includes the partition's port buffer and root gate and which the Makefile measures with the clock report on the routed partition whose views the top reads, so the delay that makes the five trees act as one is inserted once, at the root of the top's branch, and never at its leaves. Buffers rather than delay cells form the chain, so that it follows the partitions' buffered trees across corners. The link and APB trees below their root gates are built by the same halving script, each always-on branch balanced at its root. With ``TOP_CLOCK_SPACING = 1`` the top's clock nets route on Metal4 and Metal5, and its tree above the gates, with the branches to the partition clock pins, on the partition's double spacing; this is off until a release run has signed off a top built so (top-24 trial). The FIFO's port A gates are tapped from the top's tree so that each macro's ``A_CLK`` leads the registers at its A pins by about 0.3 to 0.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +261,7 @@ The top's clock trees are built by the flow's own scripts before the tree builde
      - 0.307 and 0.399 ns
      - 0.246 and 0.328 ns
 
-When acquisition stops, the datapath gates close once the last frame has left the partition (at most 31 cycles), and the snapshot and adaptation gates close once no pass, swap or APB snapshot access is pending. The partition's main root gate closes one edge after the last of its terms ends, and the whole trunk, every group gate and every register below it then stop. The top's core, link and APB logic stop below their own root gates, described below. In a quiet partition only the clock pin, the two root gates and the always-on branch with its 49 flops then toggle, and at the top only the tree to the partition clock pins, the root gates and the always-on branches. The root gates are there to bring the idle standard-cell power under 15% of full load, which the Release 1.1 run missed (see RTL freeze). The part of the tree that partition and top registers do not share (about 3 ns) costs about 0.3 ns of setup and 0.3 ns of hold at the slow corner on every path between the levels at 5% OCV, because the launch and capture branches are derated in opposite directions in both checks. The partition's port budgets reserve both (see Partition port budgets).
+When acquisition stops, the datapath gates close once the last frame has left the partition (at most 31 cycles), and the snapshot and adaptation gates close once no pass, swap or APB snapshot access is pending. The partition's main root gate closes one edge after the last of its terms ends, and the whole trunk, every group gate and every register below it then stop. The top's core, link and APB logic stop below their own root gates, described below. In a quiet partition only the clock pin with its buffer, the two root gates and the always-on branch with its 49 flops then toggle, and at the top only the tree to the partition clock pins, the root gates and the always-on branches. The root gates are there to bring the idle standard-cell power under 15% of full load, which the Release 1.1 run missed (see RTL freeze). The part of the tree that partition and top registers do not share (about 3 ns) costs about 0.3 ns of setup and 0.3 ns of hold at the slow corner on every path between the levels at 5% OCV, because the launch and capture branches are derated in opposite directions in both checks. The partition's port budgets reserve both (see Partition port budgets).
 
 Top root gates
 ~~~~~~~~~~~~~~

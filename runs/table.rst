@@ -717,3 +717,12 @@ Timing is at the slow corner, with ideal clocks up to placement, with the tree f
      - 0
      - 820,230
      - partition_root_gates.rst
+   * - partition-45
+     - global route
+     - -0.05
+     - -0.05
+     - --
+     - 0
+     - --
+     - 812,606
+     - partition45.rst

@@ -83,14 +83,11 @@ export CAP_MARGIN = 20
 # top's two root gates that brings the top's registers to the partitions' mean register
 # arrival. The tree builder's own answer honours the views' insertion delay with chains at the
 # leaves (top-9: top registers at 6 ns). PARTITION_CLOCK_INSERTION is the partition's mean
-# insertion delay at the slow corner, its root gate included. Until the partition with its root
-# gates is routed, it is partition-41's (the Release 1.1 partition) 2.023 ns from make
-# clock-report, plus 0.48 ns for a root gate into one buffer and that buffer (sg13g2_slgcp_1
-# 0.28 ns and sg13g2_buf_8 0.20 ns at the slow corner, from the Liberty with a short wire).
+# insertion delay at the slow corner, its root gates included; the Makefile measures it with the
+# clock report on the routed partition whose views the top reads and passes it to the tree.
 # The tree below the link and APB root gates is built before the tree builder too, which then
 # joins each pin to its two root gates.
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
-export PARTITION_CLOCK_INSERTION = 2.50
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE = 100

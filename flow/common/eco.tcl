@@ -4,9 +4,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 # routed database of the base run, with its own extraction
 set base $::env(ECO_BASE_RESULTS)
 read_db $base/6_final.odb
-read_sdc $base/6_final.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 
 # extraction
 # A round on sign-off's own extraction of the base reads it one file a corner, since the
@@ -29,6 +27,18 @@ if {$extracted} {
     read_spef -corner $corner $base/6_final.spef
   }
 }
+
+# port budgets
+# The base's SDC names the register that stood nearest the mean clock arrival when the tree was
+# built, on placement wires (partition-44: u_output_align/filt_data[23] in every round), while
+# sign-off picks the register nearest the mean of the routed tree. Partition-44's first round
+# repaired port hold against the base's register, and sign-off then read the ADC inputs at
+# -0.026 ns and the filtered-sample outputs at -0.017 ns of hold. The project's SDC is read on
+# this extraction instead, so that the budgets count from the routed tree's mean.
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -130,6 +140,13 @@ if {$sizing} {
     -skip_pin_swap -skip_buffer_removal -skip_last_gasp -verbose
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
+  # Hold on sign-off's extraction: the first round's repair worked on the flow's estimates, and
+  # the sizing rounds after it change delays on the paths that they speed up.
+  if {[env_var_equals ECO_HOLD_REPAIR 1]} {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+  }
   if {[env_var_exists_and_non_empty ECO_SLOW_STAGE_NS]} {
     source [file join [file dirname [info script]] slow_stages.tcl]
   }
@@ -141,7 +158,7 @@ if {$sizing} {
     unset_case_analysis $port
   }
   repair_design_helper
-  read_sdc $base/6_final.sdc
+  read_sdc $::env(PROJECT_SDC)
   set_propagated_clock [all_clocks]
   repair_timing_helper -setup
   source [file join [file dirname [info script]] rebuffer_chains.tcl]

@@ -15,8 +15,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 # Sign-off bounds clock pin slew at 150 ps at the typical corner. Partition-33 balanced to
 # 0.22 ns at slow on placement wires, and after routing 165 register clock pins were over,
-# up to 186 ps at typical, so the limit leaves room for the routed wires.
+# up to 186 ps at typical, so the limit leaves room for the routed wires. How much room depends
+# on the net's extent: on partition-44's routed leaves, the typical slew was about 0.7 times
+# this estimate where the pins spread less than 200 um, and 0.9 to 1.2 times where they spread
+# further, and each of its 13 leaves over 140 ps spread 184 to 472 um (37 pins over 150 ps at
+# sign-off). A net whose pins spread over 200 um (half perimeter) is held to 0.13 ns.
 set ::balance_slew_limit 0.17
+set ::balance_wide_slew_limit 0.13
+set ::balance_wide_span [expr {200.0 * [$block getDbUnitsPerMicron]}]
 set leaf_buffers_max 4
 set ::balance_scenes [sta::scenes]
 
@@ -48,12 +54,27 @@ proc balance_slew {pins} {
   return $worst
 }
 
+# the slew limit of a net by the extent of its pins
+proc balance_slew_limit {pins} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {$span > $::balance_wide_span ? $::balance_wide_slew_limit : $::balance_slew_limit}]
+}
+
 # the weakest master that keeps the pins within the latest arrival and the slew limit
 proc balance_size {inst masters pins slew_pins limit} {
   set kept [$inst getMaster]
+  set slew_limit [balance_slew_limit $slew_pins]
   foreach master $masters {
     $inst swapMaster $master
-    if {[balance_latest $pins] > $limit || [balance_slew $slew_pins] > $::balance_slew_limit} {
+    if {[balance_latest $pins] > $limit || [balance_slew $slew_pins] > $slew_limit} {
       break
     }
     set kept $master
@@ -110,7 +131,7 @@ proc leaf_iterms {leaf} {
 
 set leaves_split 0
 dict for {leaf pins} $leaf_pins {
-  if {[balance_slew $pins] <= $::balance_slew_limit || [llength $pins] < 2} {
+  if {[balance_slew $pins] <= [balance_slew_limit $pins] || [llength $pins] < 2} {
     continue
   }
   set gate_net [[$leaf findITerm A] getNet]
@@ -144,11 +165,13 @@ dict for {leaf pins} $leaf_pins {
 estimate_parasitics -placement
 set leaves_over 0
 dict for {leaf pins} $leaf_pins {
-  if {[balance_slew $pins] > $::balance_slew_limit} {
+  if {[balance_slew $pins] > [balance_slew_limit $pins]} {
     incr leaves_over
   }
 }
-puts "clock leaves: $leaves_split split, $leaves_over still over [format %.2f $::balance_slew_limit] ns"
+puts [format "clock leaves: %d split, %d still over %.2f ns (%.2f ns where the pins spread over %.0f um)" \
+  $leaves_split $leaves_over $::balance_slew_limit $::balance_wide_slew_limit \
+  [expr {$::balance_wide_span / [$block getDbUnitsPerMicron]}]]
 
 set latest 0.0
 dict for {leaf pins} $leaf_pins {

@@ -1,6 +1,8 @@
-# root gates at the clock pin
-# The two root gates stand side by side in the top row below the clock pin, the main gate to
-# the west. Each drives exactly one buffer in the row below it, so that the gate's delay is
+# port buffer and root gates at the clock pin
+# The clock pin drives one buffer in the top row below it, since sign-off asks for a buffer at
+# every port that switches (partition-44 had the two root gates on the pin itself). That buffer
+# drives only the two root gates, which stand side by side in the row below it, the main gate to
+# the west. Each gate drives exactly one buffer in the row below it, so that the gate's delay is
 # fixed: the main gate's buffer is the first of the trunk, the always-on gate's buffer the
 # first of the always-on branch.
 set block [ord::get_db_block]
@@ -13,11 +15,26 @@ set pin_point [lrange [$clock_port getFirstPinLocation] 1 2]
 set top_row [expr {[$core yMax] - $row_height}]
 set pin_x [lindex $pin_point 0]
 
+set port_master [[ord::get_db] findMaster sg13g2_buf_4]
+set port_buffer [odb::dbInst_create $block $port_master clock_port_buffer]
+set port_buffer_net [odb::dbNet_create $block clock_port_net]
+$port_buffer_net setSigType CLOCK
+foreach gate $root_gates {
+  set gate_clock [$gate findITerm CLK]
+  $gate_clock disconnect
+  $gate_clock connect $port_buffer_net
+}
+[$port_buffer findITerm A] connect [$clock_port getNet]
+[$port_buffer findITerm X] connect $port_buffer_net
+$port_buffer setLocation [expr {$pin_x - [$port_master getWidth] / 2}] $top_row
+$port_buffer setPlacementStatus PLACED
+
 set main_clock_net [[$main_root findITerm GCLK] getNet]
 set always_on_net [[$always_on_root findITerm GCLK] getNet]
 set gate_width [[$main_root getMaster] getWidth]
-$main_root setLocation [expr {$pin_x - $gate_width}] $top_row
-$always_on_root setLocation $pin_x $top_row
+set gate_row [expr {$top_row - $row_height}]
+$main_root setLocation [expr {$pin_x - $gate_width}] $gate_row
+$always_on_root setLocation $pin_x $gate_row
 foreach gate $root_gates {
   $gate setPlacementStatus PLACED
 }

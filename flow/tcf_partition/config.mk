@@ -64,9 +64,12 @@ export HOLD_SLACK_MARGIN ?= 0.03
 # clock tree
 # Gate clones, leaf buffers, the trunk and the tree to the gates are built before the tree
 # builder runs, which then finds nothing left to build. The trunk's buffers stand up to
-# CTS_BUF_DISTANCE apart on Metal4 and Metal5 wire.
+# CTS_BUF_DISTANCE apart on Metal4 and Metal5 wire. At 400 um the trunk of about 830 um took three
+# buf_8 stages after the main root gate's buffer; at 450 um it takes two, which saves the 0.09 ns
+# at the slow corner that the buffer at the clock port added (partition-45's tree built at 400 and
+# at 450 um: latest register 2.461 and 2.369 ns).
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
-export CTS_BUF_DISTANCE = 400
+export CTS_BUF_DISTANCE = 450
 export CLOCK_MACRO_TCL = $(FLOW_DIR)/clock_macros.tcl
 # the port budgets follow the tree, so timing repair waits for the SDC to be read again
 export SKIP_CTS_REPAIR_TIMING = 1

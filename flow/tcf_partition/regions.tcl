@@ -34,7 +34,14 @@ foreach group {0 1} upper {a0 a1} lower {b0 b1} {
       }
     }
   }
-  set members [lsort -unique $members]
+  # in name order: the text of an instance handle holds its address, so sorting the handles
+  # ordered the fence's members anew in every run, and the placement with them (partition-44
+  # and a second build of the same netlist differed from this step on)
+  set by_name [dict create]
+  foreach member $members {
+    dict set by_name [$member getName] $member
+  }
+  set members [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
 
   if {$group == 0} {
     set left $inner_left

@@ -1,0 +1,43 @@
+Partition-45: the clock port's buffer, wide leaves, port hold and the placement order
+======================================================================================
+
+Partition-45 is the partition of the revised RTL built again from synthesis at 8 threads, to judge the changes made after partition-44's sign-off (``runs/partition_root_gates.rst``) before the Release 1.2 run. Each change answers one of that sign-off's misses or one open question of the release plan. Timing is at the slow corner.
+
+Placement order
+---------------
+
+The synthesized netlist of partition-45 is byte-identical to partition-44's (``1_2_yosys.v``), and so is the first floorplan database. The databases differ from the macro placement step on (``2_2_floorplan_macro.odb``). Written out as DEF, the two differ only in the order of the members of the fences ``register_column_0`` and ``register_column_1``; the members are the same 846 instances. ``flow/tcf_partition/regions.tcl`` sorted the members with ``lsort -unique`` on their instance handles, whose text holds a memory address, so each run listed them in a new order, and global placement follows that order. This is the cause of the HPWL differences between placements of one netlist at one thread count (3,283,105 against 3,283,182 um for partition-38 and the Release 1.0 run). The script now lists the members by instance name. Two builds from the same synthesis with the fixed script, run side by side at 8 threads, gave byte-identical databases for every step up to global placement (``2_2_floorplan_macro.odb`` to ``3_3_place_gp.odb``).
+
+The clock port's buffer
+-----------------------
+
+Sign-off's ``port_buffers`` check wants a buffer at every port that switches, and partition-44's ``core_clk`` drove the two root gates directly. ``flow/tcf_partition/clock_trunk.tcl`` now puts one ``sg13g2_buf_4`` in the top row at the clock pin, driving only the two root gates in the row below it. The clock report counts it as the one buffer between the clock pin and the root gates. The buffer adds about 0.09 ns at the slow corner: with the trunk's buffers 400 um apart, the latest register after the tree came to 2.461 ns and the clock report after the tree (``make clock-report-cts``) read 2.501 ns, over the 2.5 ns bound. The trunk from the main root gate's buffer to the centre of the gates is about 830 um; at 450 um spacing (``CTS_BUF_DISTANCE``) it takes two ``buf_8`` stages instead of three, and the same placement's tree then reads a latest register of 2.369 ns.
+
+Wide leaves
+-----------
+
+Partition-44's 37 register clock pins over 150 ps at sign-off's typical corner all lay below 13 leaf buffers whose pins spread 184 to 472 um (half perimeter), mostly the coefficient store's pending registers. On partition-44's routed leaves, read with sign-off's typical extraction against the placement estimate at the slow corner that the tree was built on, the typical slew was about 0.7 times the estimate for leaves within 200 um (median 0.68 over 1,082 leaves) and 0.9 to 1.2 times the estimate for wider ones. The tree kept every leaf within 0.17 ns on the estimate, which is about 120 ps routed for a short leaf and up to 180 ps for a wide one. The balance step (``flow/tcf_partition/clock_balance.tcl``) now holds a net whose pins spread over 200 um to 0.13 ns, both when it splits leaves and when it makes buffers smaller. Partition-45 split 208 leaves (partition-44: 37) and left 19 over their limit, on gates that already drive four leaves.
+
+Port hold on the routed tree
+----------------------------
+
+The port budgets count from the register nearest the mean clock arrival (``at_mean_arrival``). The flow chose it after the tree on placement wires and wrote it into every later SDC, so partition-44's rounds all counted from ``u_output_align/filt_data[23]``, while sign-off chose the register nearest the mean of the routed tree. The first round's hold repair therefore worked against another reference than sign-off's, and sign-off read the ADC inputs at -0.026 ns and the filtered-sample outputs at -0.017 ns of hold after the sizing round. Each round (``flow/common/eco.tcl``) now reads the project's SDC on its own extraction, so the reference is chosen on the routed tree as sign-off chooses it, and the last round also repairs hold on sign-off's extraction (``ECO_HOLD_REPAIR``).
+
+Tried on partition-44's sized database with sign-off's extraction of it, at 4 threads: the round read setup -0.066 ns and hold -0.028 ns (sign-off had read -0.066 and -0.026 ns), sized to +0.157 ns setup, found 82 endpoints within the 0.03 ns hold margin, inserted 22 hold buffers and reached +0.030 ns hold, and buffered the one driver over its capacitance limit.
+
+Partition-45 through global route
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Reading
+   * - tree (trunk at 400 um)
+     - 519 gates, 164 tree buffers, 122 taps; 208 leaves split, 19 over their limit; 109 tap and 849 leaf buffers made smaller; latest register 2.461 ns; always-on branch 12 buffers to a mean of 2.362 ns
+   * - ``make clock-report-cts``
+     - registers 2.216 to 2.501 ns (mean 2.362 ns), spread 0.285 ns, 0.123 ns clock pin slew at typical, macro leads 0.318 to 0.335 ns, 1,253 leaf buffers, none a ``buf_8``, one buffer between the pin and the root gates; missed: insertion 2.501 ns
+   * - repair after the tree
+     - 517 hold buffers
+   * - global route
+     - no overflow, 37.7% of the resources (Metal2 65.8%, Metal4 47.0%), 4.66 m; setup -0.05 ns after repair (partition-44: -0.12 ns), hold repaired at 47 endpoints, mostly ADC capture registers and filtered-sample outputs; standard-cell area 812,606 um2
