@@ -16,17 +16,19 @@ Sign-off's ``port_buffers`` check wants a buffer at every port that switches, an
 Wide leaves
 -----------
 
-Partition-44's 37 register clock pins over 150 ps at sign-off's typical corner all lay below 13 leaf buffers whose pins spread 184 to 472 um (half perimeter), mostly the coefficient store's pending registers. On partition-44's routed leaves, read with sign-off's typical extraction against the placement estimate at the slow corner that the tree was built on, the typical slew was about 0.7 times the estimate for leaves within 200 um (median 0.68 over 1,082 leaves) and 0.9 to 1.2 times the estimate for wider ones. The tree kept every leaf within 0.17 ns on the estimate, which is about 120 ps routed for a short leaf and up to 180 ps for a wide one. The balance step (``flow/tcf_partition/clock_balance.tcl``) now holds a net whose pins spread over 200 um to 0.13 ns, both when it splits leaves and when it makes buffers smaller. Partition-45 split 208 leaves (partition-44: 37) and left 19 over their limit, on gates that already drive four leaves.
+Partition-44's 37 register clock pins over 150 ps at sign-off's typical corner all lay below 13 leaf buffers whose pins spread 184 to 472 um (half perimeter), mostly the coefficient store's pending registers. On partition-44's routed leaves, read with sign-off's typical extraction against the placement estimate at the slow corner that the tree was built on, the typical slew was about 0.7 times the estimate for leaves within 200 um (median 0.68 over 1,082 leaves) and 0.9 to 1.2 times the estimate for wider ones. The same leaves set the routed spread. Register clock arrivals at the slow corner, after the tree on placement wires and routed with sign-off's extraction of partition-44's sized database, moved by +0.067 ns in the median (+0.020 to +0.139 ns for 80% of the registers), and by +0.19 to +0.22 ns below those wide leaves (``g_pending[34]``, ``[28]`` and ``[37]``), which became the latest registers (2.533 ns); the reset synchronizer's registers on the always-on branch moved by -0.080 ns and became the earliest (2.115 ns). The tree kept every leaf within 0.17 ns on the estimate, which is about 120 ps routed for a short leaf and up to 180 ps for a wide one. The balance step (``flow/tcf_partition/clock_balance.tcl``) now holds a net whose pins spread over 200 um to 0.13 ns, both when it splits leaves and when it makes buffers smaller. Partition-45 split 208 leaves (partition-44: 37) and left 19 over their limit, on gates that already drive four leaves.
 
 Port hold on the routed tree
 ----------------------------
 
 The port budgets count from the register nearest the mean clock arrival (``at_mean_arrival``). The flow chose it after the tree on placement wires and wrote it into every later SDC, so partition-44's rounds all counted from ``u_output_align/filt_data[23]``, while sign-off chose the register nearest the mean of the routed tree. The first round's hold repair therefore worked against another reference than sign-off's, and sign-off read the ADC inputs at -0.026 ns and the filtered-sample outputs at -0.017 ns of hold after the sizing round. Each round (``flow/common/eco.tcl``) now reads the project's SDC on its own extraction, so the reference is chosen on the routed tree as sign-off chooses it, and the last round also repairs hold on sign-off's extraction (``ECO_HOLD_REPAIR``).
 
-Tried on partition-44's sized database with sign-off's extraction of it, at 4 threads: the round read setup -0.066 ns and hold -0.028 ns (sign-off had read -0.066 and -0.026 ns), sized to +0.157 ns setup, found 82 endpoints within the 0.03 ns hold margin, inserted 22 hold buffers and reached +0.030 ns hold, and buffered the one driver over its capacitance limit.
+Tried on partition-44's sized database with sign-off's extraction of it, at 4 threads: the round read setup -0.066 ns and hold -0.028 ns (sign-off had read -0.066 and -0.026 ns), sized to +0.157 ns setup, found 82 endpoints within the 0.03 ns hold margin, inserted 22 hold buffers and reached +0.030 ns hold, and buffered the one driver over its capacitance limit. The round then routed 161 nets again to 0 violations. Sign-off's timing groups on that result (``--only parasitics,timing``, its own ``--out``) read setup +0.156 ns and hold +0.005 ns at 42,812 endpoints, with slew, capacitance and fanout passing; the clock slew at typical stays at 184 ps on 36 pins, since partition-44's leaves are unchanged, and the clock port's buffer is missing, as in partition-44.
 
 Partition-45 through global route
 ---------------------------------
+
+The build through global route used the trunk at 400 um; the Release 1.2 run builds it at 450 um.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +39,9 @@ Partition-45 through global route
      - 519 gates, 164 tree buffers, 122 taps; 208 leaves split, 19 over their limit; 109 tap and 849 leaf buffers made smaller; latest register 2.461 ns; always-on branch 12 buffers to a mean of 2.362 ns
    * - ``make clock-report-cts``
      - registers 2.216 to 2.501 ns (mean 2.362 ns), spread 0.285 ns, 0.123 ns clock pin slew at typical, macro leads 0.318 to 0.335 ns, 1,253 leaf buffers, none a ``buf_8``, one buffer between the pin and the root gates; missed: insertion 2.501 ns
-   * - repair after the tree
+   * - tree rebuilt at 450 um from the same placement (4 threads)
+     - trunk of 3 buffers, latest register 2.369 ns, always-on branch 12 buffers to a mean of 2.270 ns; ``make clock-report-cts`` passes: registers 2.124 to 2.409 ns (mean 2.270 ns), spread 0.285 ns, 0.123 ns at typical, macro leads 0.318 to 0.335 ns
+   * - repair after the tree (400 um)
      - 517 hold buffers
    * - global route
      - no overflow, 37.7% of the resources (Metal2 65.8%, Metal4 47.0%), 4.66 m; setup -0.05 ns after repair (partition-44: -0.12 ns), hold repaired at 47 endpoints, mostly ADC capture registers and filtered-sample outputs; standard-cell area 812,606 um2
