@@ -114,27 +114,35 @@ proc clock_input {inst} {
 }
 
 # root gates
-# The clock pin drives the main and the always-on root gate, and every other gate lies below
-# one of them. The root gates are neither cloned nor given leaf buffers, since each drives
-# exactly one buffer, which the trunk adds. The always-on gate is the one whose enable is tied
-# high.
-set clock_port [$block findBTerm [get_full_name [lindex [get_property [get_clocks core_clk] sources] 0]]]
+# A gate on a clock pin's net is a root gate. Root gates are neither cloned nor given leaf
+# buffers, since each drives exactly one buffer, which the trunk adds. In the partition the clock
+# pin drives exactly the main and the always-on root gate, and the always-on gate is the one whose
+# enable is tied high. The top's scripts build the trees below its own root gates.
 set root_gates {}
 set always_on_root ""
-foreach iterm [[$clock_port getNet] getITerms] {
-  set inst [$iterm getInst]
-  if {![$iterm isInputSignal] || ![is_clock_gate $inst]} {
+foreach clock [all_clocks] {
+  set source [lindex [get_property $clock sources] 0]
+  if {$source eq ""} {
     continue
   }
-  lappend root_gates $inst
-  set enable_driver [[[$inst findITerm GATE] getNet] getFirstOutput]
-  if {$enable_driver ne "NULL" && [string match *tiehi* [[[$enable_driver getInst] getMaster] getName]]} {
-    set always_on_root $inst
+  foreach iterm [[[$block findBTerm [get_full_name $source]] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![is_clock_gate $inst]} {
+      continue
+    }
+    lappend root_gates $inst
+    set enable_driver [[[$inst findITerm GATE] getNet] getFirstOutput]
+    if {$enable_driver ne "NULL" && [string match *tiehi* [[[$enable_driver getInst] getMaster] getName]]} {
+      set always_on_root $inst
+    }
   }
 }
-set main_root [lsearch -inline -not -exact $root_gates $always_on_root]
-if {[llength $root_gates] != 2 || $always_on_root eq "" || [llength [[$clock_port getNet] getITerms]] != 2} {
-  error "core_clk must drive exactly a main and an always-on root gate"
+if {[llength [all_clocks]] == 1} {
+  set clock_port [$block findBTerm [get_full_name [lindex [get_property [get_clocks core_clk] sources] 0]]]
+  set main_root [lsearch -inline -not -exact $root_gates $always_on_root]
+  if {[llength $root_gates] != 2 || $always_on_root eq "" || [llength [[$clock_port getNet] getITerms]] != 2} {
+    error "core_clk must drive exactly a main and an always-on root gate"
+  }
 }
 
 # a gate below another gate is split first, since its clones add loads to the gate above
