@@ -49,6 +49,6 @@ The build through global route used the trunk at 400 um; the Release 1.2 run bui
 Partition-47: wider leaves held harder (trial after the tree)
 -------------------------------------------------------------
 
-The Release 1.2 run's partition (partition-46, the same placement and tree as partition-45 at 450 um) still had 12 leaves over 150 ps at typical after its first round (sign-off's extraction of the variant ``eco``, up to 216 ps). Three were wide ``buf_4`` leaves (360 to 469 um) on gates that already drove four leaves, so the balance could not split them; eight were ``buf_2`` leaves of two or three pins spread 124 to 197 um that the balance had made smaller. Over all 2,335 leaves of partition-44 and partition-46, the routed typical slew was 0.67 to 0.79 times the placement estimate at the slow corner on average in every band of spread, but the largest ratio grew from 0.79 below 50 um to 1.03 to 1.38 from 100 um on. A global-route estimate (the release's ``5_1_grt.odb`` routed again with the flow's layer settings) predicted the routed slew no better (0.48 to 1.29 times). Every one of the 12 leaves lay among the 296 whose pins spread over 100 um with an estimate over 0.13 ns.
+The Release 1.2 run's partition (partition-46, the same placement and tree as partition-45 at 450 um) still had 12 leaves over 150 ps at typical after its first round (sign-off's extraction of the variant ``eco``, up to 216 ps). Three were wide ``buf_4`` leaves (360 to 469 um) on gates that already drove four leaves, so the balance could not split them; eight were ``buf_2`` leaves of two or three pins spread 124 to 197 um that the balance had made smaller. Over all 2,335 leaves of partition-44 and partition-46, the routed typical slew was on average 0.67 to 0.79 times the placement estimate at the slow corner in every 50 um band of spread up to 400 um and about 0.95 times beyond it (12 leaves), and the largest ratio grew from 0.79 below 50 um to 1.03 to 1.38 from 100 um on. A global-route estimate (the release's ``5_1_grt.odb`` routed again with the flow's layer settings) predicted the routed slew no better (0.48 to 1.29 times). Every one of the 12 leaves lay among the 296 whose pins spread over 100 um with an estimate over 0.13 ns.
 
 Partition-47 rebuilt the tree from partition-45's placement at 4 threads with the wide limit of 0.13 ns applied from 100 um of spread and gate regions of at most 300 um instead of 400 um. It made 615 gate instances (395 clones, against 307), 1,234 leaf buffers, split 176 leaves and left 30 over their limit, against 296 such leaves in partition-46. ``make clock-report-cts`` read registers at 2.088 to 2.371 ns (spread 0.284 ns, 0.123 ns at typical) and missed the macro leads, 0.264 to 0.288 ns against at least 0.3 ns, where partition-46 had 0.318 to 0.335 ns. Global route had no overflow and setup -0.02 ns. The change was not routed, so it is kept out of the scripts; with the macro taps aimed later it is the next tree to route.
