@@ -284,9 +284,14 @@ clock-report:
 
 # the top's half failing with the partitions' registers placed 1 ns later than measured (run in
 # sign-off, since it needs both routed levels)
+# The report must end in its list of misses with that mean among them, since a Tcl error also
+# exits with status 1.
+CLOCK_REPORT_TOP_CASE = $(BUILD)/clock_report_top_case.txt
 clock-report-top-case:
 	status=0; REPORT_BLOCK_INSERTION=$$(awk '/^all register clock pins/ {print $$7 + 1.0; exit}' $(CLOCK_REPORT_PARTITION)) \
-	  $(CLOCK_REPORT_TOP) || status=$$?; test $$status -eq 1
+	  $(CLOCK_REPORT_TOP) > $(CLOCK_REPORT_TOP_CASE) 2>&1 || status=$$?; test $$status -eq 1
+	grep -q "^CLOCK REPORT MISSED" $(CLOCK_REPORT_TOP_CASE)
+	grep -q "from the hardened blocks' registers' mean" $(CLOCK_REPORT_TOP_CASE)
 
 # the partition's tree as built, before routing
 clock-report-cts:

@@ -174,9 +174,9 @@ foreach inst [$block getInsts] {
 }
 
 proc root_gate {gate} {
-  global root_gates
-  if {[dict exists $root_gates [$gate getName]]} {
-    return [dict get $root_gates [$gate getName]]
+  global root_of_gate
+  if {[dict exists $root_of_gate [$gate getName]]} {
+    return [dict get $root_of_gate [$gate getName]]
   }
   set root $gate
   set input [$gate findITerm CLK]
@@ -192,10 +192,10 @@ proc root_gate {gate} {
       break
     }
   }
-  dict set root_gates [$gate getName] $root
+  dict set root_of_gate [$gate getName] $root
   return $root
 }
-set root_gates [dict create]
+set root_of_gate [dict create]
 
 set missed {}
 set clocks_seen 0
@@ -408,7 +408,8 @@ foreach clock $report_clocks {
   if {$has_blocks} {
     set by_root [dict create]
     foreach sink $sinks {
-      lassign $sink iterm gate_count gate below is_macro
+      lassign $sink iterm above below is_macro
+      set gate [lindex $above end]
       if {$is_macro || $gate eq ""} {
         continue
       }
