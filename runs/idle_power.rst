@@ -138,3 +138,50 @@ Partition-44 (the root-gate RTL, routed, after its first closure round ``partiti
 The stopped partition draws 1.615 mW against partition-41's 5.717 mW. The trunk, the group gates and the leaf buffers fall from 4.418 to 0.136 mW, and the always-on branch (the reset synchronizer, the request capture and the root enable, with their balancing buffers) takes 0.466 mW of what is left.
 
 The top with its root gates has not been routed on the new partition, so the block's idle share has not been measured. As an estimate from two runs, the four partitions of partition-44 (6.46 mW idle of 87.70 mW) with the top's own cells still at their Release 1.1 figures (5.05 of 8.52 mW) would give 11.5 of 96.2 mW, 12.0%. The top's root gates stop its own trunk and gates as well, which that estimate leaves out.
+
+Release 1.2 partition
+---------------------
+
+Partition-46 final, the partition of the Release 1.2 run (commit ``db4dc81``), with that run's sign-off power tables of the full-load and idle runs; ``scripts/power_groups.tcl`` was run by hand on them, since the run was stopped before its ``power-groups`` step. Power is at the typical corner. The port buffer at ``core_clk`` counts in the trunk. This partition is signed off apart from its clock pin slew (``runs/release.rst``).
+
+.. list-table:: Partition-46 (one partition)
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Full load (mW)
+     - Idle (mW)
+   * - root gates
+     - 2
+     - 0.011
+     - 0.007
+   * - always-on branches and their registers
+     - 74
+     - 0.477
+     - 0.463
+   * - trunk and tree above the gates
+     - 172
+     - 2.714
+     - 0.084
+   * - group gates
+     - 523
+     - 1.392
+     - 0.034
+   * - leaf buffers
+     - 1,245
+     - 2.181
+     - 0.028
+   * - flops
+     - 6,850
+     - 10.292
+     - 0.356
+   * - other cells
+     - 40,426
+     - 5.011
+     - 0.702
+   * - standard cells
+     - 49,292
+     - 22.079
+     - 1.674 (7.6%)
+
+``scripts/idle_power.py`` on the partition's two sign-off reports reads the same 7.58%. The block's share is still not measured, since the run built no top. With the four partitions of partition-46 (6.70 mW idle of 88.32 mW) and the top's own cells at their Release 1.1 figures (5.05 of 8.52 mW), the estimate is 11.75 of 96.84 mW, 12.1%.

@@ -1,6 +1,93 @@
 Release runs
 ============
 
+Release 1.2 run
+---------------
+
+``make signoff`` on a clean clone of commit ``db4dc81``, with an empty build folder and the locked limits beside the clone, started 08:27, at 8 threads for every flow run and 7 for the checks beside it. It was stopped at 11:18, during the top's global-route repair, and did not reach the top's layout, so only the checks before layout and the partition's half ran to the end. The partition of this run is partition-46 and the top is top-27. A first start on commit ``df045f4`` at 07:49 was stopped at 08:27, with the partition in detailed routing, once a trial of the top's flow on partition-45's views (top-28) had stopped in the tree script: the check that ``core_clk`` drives exactly two root gates, written for the partition, also ran at the top (fixed in ``db4dc81``). Against the Release 1.1 run it builds the revised RTL with the root gates and the stop rule, on one library for every step, with the buffer at the partition's clock port, the trunk's buffers 450 um apart, wide leaves held to 0.13 ns, each round's port budgets counted on its own extraction with hold repaired in the last partition round, the fences' members in name order, and the top's tree set by the partition's measured insertion.
+
+.. code-block:: text
+
+   SIGNOFF FAIL tcf_partition (not signed off): 27 passed; failed: clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+   sign-off steps not reached: the top's layout and every step that reads it
+
+``electrical`` failed only because the pending row for the clock port's buffer had nothing left under it (the buffer is in); the row is removed. ``clocks`` failed on clock pin slew: 215.7 ps at typical against 150 ps, at 32 of 6,899 register clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``runs/signoff.csv`` as this run wrote it)
+     - tcf_partition (partition-46)
+   * - setup slack, slow corner (ns)
+     - +0.128
+   * - hold slack, fast corner (ns)
+     - +0.007 (+0.032 in shift mode)
+   * - outline (um)
+     - 1,148.16 x 1,670.76
+   * - standard-cell area (um2)
+     - 822,986
+   * - wire length (m)
+     - 3.69
+   * - power at full load (mW)
+     - 22.22 (sign-off's power check, workload bench)
+   * - timed endpoints
+     - 42,812
+   * - clock latency and skew (ns), clock pin slew (ps)
+     - 2.214, 0.414, 215.7
+   * - IR drop
+     - 0.88 mV (0.07%)
+   * - cells after synthesis
+     - 41,648
+   * - mutants
+     - 28 of 30 (all), 18 of 20 (control)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Reading
+   * - partition placement
+     - byte-identical to partition-45's from synthesis through detailed placement (HPWL 2,954,114 um); utilization 49.6% after global placement (``make check-floorplan``)
+   * - partition tree
+     - trunk of 3 buffers over 833 um, 519 gates, 208 leaves split and 19 over their limit; latest register 2.369 ns after the tree
+   * - partition global and detailed route
+     - no overflow, 37.7% of the resources; setup -0.01 ns after repair at global route; detailed route 45 min to 0 violations, then 3 antenna nets mended; the base read -1.365 ns in the flow's final report
+   * - partition rounds
+     - ``partition-eco`` repaired on fresh global routes (-0.239 ns before repair, 658 cells changed, 19 hold buffers); ``partition-sizing`` read -1.174 ns on sign-off's extraction and sized to -0.118 ns; ``partition-eco-final`` read -0.105 ns and -0.038 ns of hold, sized to +0.153 ns, inserted 6 hold buffers to +0.030 ns and buffered 2 drivers over their capacitance limit. Each round counted 14 to 30 leaf buffers over 0.21 ns at the slow corner and left them as built
+   * - partition's mean register insertion at slow (clock report on the routed partition, for the top's tree)
+     - 2.266 ns
+   * - top
+     - synthesis, placement and tree done; global-route repair at -2.43 ns on 540 endpoints in the packer after 2,100 passes when the run was stopped, on paths from the bridge's RUN copy through the stop logic (below)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``reset-xcheck``, ``idle-check``, ``prove-bus``, ``reset-tests``, ``wake-tests``
+     - pass
+   * - ``check-floorplan``, ``check-floorplan-case``
+     - pass; the failing case fails
+   * - ``signoff-partition``
+     - FAIL: clock pin slew and the stale pending row (above); setup, hold, slew, capacitance, DRC, LVS, antenna, IR drop, equivalence, gate-level simulation, coverage (branches 97.9%) and mutants pass
+   * - ``signoff-partition-idle``
+     - pass (power only)
+   * - ``scan-check-routed``, ``scan-shift``, ``scan-shift-case``
+     - pass: 8 chains and 6,899 flops, longest 863; the failing cases fail
+   * - ``clock-report-tree-case``
+     - pass (the broken tree is caught)
+   * - partition half of ``make clock-report`` (run by the Makefile for the top's tree, flow extraction)
+     - registers 2.086 to 2.499 ns (insertion met), spread 0.412 ns and clock pin slew 0.216 ns at typical (both missed), macro leads 0.303 to 0.366 ns, one buffer between the pin and the root gates
+   * - partition half of ``make power-groups``, run by hand on this run's databases and sign-off's power tables
+     - 1.674 of 22.079 mW in standard cells, 7.6% (table in ``runs/idle_power.rst``); ``scripts/idle_power.py`` on the partition's two sign-off reports: IDLE POWER PASS tcf_partition, 7.58%
+   * - top's layout, ``signoff-top``, ``signoff-top-idle``, ``flat-timing``, ``handoff``, ``check-floorplan-top``, ``scan-shift-top``, ``clock-report``, ``offgrid-check``, ``idle-power``, ``power-groups``
+     - not run (stopped)
+
+The top's stop path
+~~~~~~~~~~~~~~~~~~~
+
+The stop rule for open clusters (specification, RTL freeze) added ``restarting = stopped && run`` to the packer, and every zero-suppression column gates its plan decision with it. The bridge's RUN copy at the strip's west end therefore reaches each column's plan logic and, through the columns' plan outputs, the packer's pick logic in the same cycle: a round trip packer, column, packer across the 4.7 mm strip. top-28, on partition-45's views from global route, read -10.49 ns after the tree (before repair) and stayed at -1.95 ns in repair at global route; in this run top-27 was at -2.43 ns when stopped. The top of the previous RTL (top-26, before the stop rule) read -0.27 ns at global route. The columns must read the restart flag from a register of their own; the retiming is recorded in ``runs/stop_retiming.rst``.
+
 Release 1.1 run
 ---------------
 

@@ -20,16 +20,16 @@ tcf_partition,bench_adapt_pass_cycles,6144
 tcf_partition,bench_frame_cycles,28
 tcf_partition,bench_latency_max_cycles,7
 tcf_partition,bench_latency_min_cycles,7
-tcf_partition,cell_area_um2,822780
+tcf_partition,cell_area_um2,822986
 tcf_partition,core_area_um2,1.89365e+06
 tcf_partition,die_area_um2,1.9183e+06
 tcf_partition,excepted_endpoints,0
 tcf_partition,exceptions,4
-tcf_partition,hold_slack_ns,0.0331
+tcf_partition,hold_slack_ns,0.007287
 tcf_partition,latency_spread_cycles,0
 tcf_partition,period_ns,7.272
-tcf_partition,power_mw,22.5801
-tcf_partition,setup_slack_ns,0.157125
-tcf_partition,synth_cells,41586
-tcf_partition,timed_endpoints,42938
-tcf_partition,wire_length_um,4.10402e+06
+tcf_partition,power_mw,22.2201
+tcf_partition,setup_slack_ns,0.127824
+tcf_partition,synth_cells,41648
+tcf_partition,timed_endpoints,42812
+tcf_partition,wire_length_um,3.69022e+06

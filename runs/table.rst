@@ -726,3 +726,39 @@ Timing is at the slow corner, with ideal clocks up to placement, with the tree f
      - --
      - 812,606
      - partition45.rst
+   * - partition-46
+     - sign-off (Release 1.2 run)
+     - +0.128
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 822,986
+     - release.rst
+   * - top-27
+     - global-route repair, stopped (Release 1.2 run)
+     - -2.431
+     - -147.4
+     - --
+     - --
+     - --
+     - --
+     - release.rst
+   * - top-28
+     - global-route repair, stopped (trial on partition-45's views)
+     - -1.949
+     - -75.3
+     - --
+     - --
+     - --
+     - --
+     - release.rst
+   * - partition-47
+     - global route (tree trial)
+     - -0.02
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - partition45.rst

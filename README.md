@@ -4,51 +4,40 @@ Adare-TCF is the 32-channel adaptive tail-cancellation filter bank of the GEM-TP
 
 ![Top level of the Release 1.1 run, top-25, after detailed routing and its closure rounds](runs/top_routed.png)
 
-**The design in this checkout is not signed off.** The Release 1.1 run (commit `472e72b`) signed off the previous RTL at both levels (SIGNOFF PASS, flat timing passing), but missed the idle power (28.4% of full load against 15%) and the clock report's spread and leaf targets. Since then the RTL has been revised (an RTL-freeze exception, see the specification's RTL freeze): a main root gate and an always-on root gate stand at each partition's clock pin and at the top's core, link and APB clocks, so that with acquisition stopped only the clock pins, the root gates and small always-on branches toggle (specification, Clocks and resets); a stop now drops and counts every cluster it leaves open and writes the restart word (interface specification, Zero suppression and clusters); and the partition's port budgets reserve 0.3 ns for hold. Every step, sign-off included, times the cells on one cut of the kit's own Liberty (revision 0.1.4): on the Release 1.1 databases that cut reads the partition's setup at +0.004 ns and the top's at +0.089 ns, against +0.157 and +0.196 ns on the flow scripts' older copy (`runs/library.rst`). The locked benches pass unchanged at both levels, new bench runs cover the review cases D1 to D5 (`make wake-tests`), and the flow builds the new trees (`runs/root_gates.rst`). No release run of the revised design has been made, so the table below still gives the Release 1.1 figures of the previous RTL, and the open items stand in `signoff/pending`. The figures of each level's sign-off run stand in `runs/signoff.csv`, the release runs in `runs/release.rst`, and every run in `runs/table.rst`.
+**The design in this checkout is not signed off.** The RTL has been revised since the Release 1.1 run (commit `472e72b`), which signed off the previous RTL at both levels but missed the idle power (28.4% of full load against 15%) and the clock report's spread and leaf targets. A main root gate and an always-on root gate now stand at each partition's clock pin and at the top's core, link and APB clocks, so that with acquisition stopped only the clock pins, the root gates and small always-on branches toggle (specification, Clocks and resets); a stop drops and counts every cluster it leaves open and writes the restart word (interface specification, Zero suppression and clusters); and the partition's port budgets reserve 0.3 ns for hold. Every step, sign-off included, times the cells on one cut of the kit's own Liberty (revision 0.1.4, `runs/library.rst`). The Release 1.2 run (`make signoff` on a clean clone of commit `db4dc81`, `runs/release.rst`) built and judged the revised partition: it meets every sign-off check except clock pin slew (215.7 ps at typical against 150 ps, at 32 of 6,899 register clock pins) and idles at 7.6% of its full load. The run was stopped before the top's layout, since the top's global-route repair stood at -2.43 ns on paths through the stop rule's restart flag (top-27); so the top, flat timing, the hand-off views and the block's idle power have not been measured on the revised design. The open items stand in `signoff/pending`, the figures of each level's sign-off run in `runs/signoff.csv`, the release runs in `runs/release.rst`, and every run in `runs/table.rst`.
 
-![Partition of the Release 1.1 run, partition-41, after detailed routing and its closure rounds](runs/partition_routed.png)
+![Partition of the Release 1.2 run, partition-46, after detailed routing and its three closure rounds](runs/partition46_final.png)
 
 ## Targets and results
 
-All figures come from the Release 1.1 run (`runs/release.rst`): `make signoff` on a clean clone of commit `472e72b`, partition-41 and top-25, on the RTL before the root gates and timed by sign-off on the flow scripts' Liberty 0.1.3, except where a row names another run. Timing is sign-off's, on the layout's own extraction.
+The partition's figures come from the Release 1.2 run (partition-46, commit `db4dc81`). That run built no top, so each top and block figure names the run that gave it; the Release 1.1 run (partition-41, top-25, commit `472e72b`) is the design before the root gates and the stop rule. Timing is sign-off's, on the layout's own extraction.
 
 | Target | Specification | Measured | Status |
 | --- | --- | --- | --- |
-| core clock | 137.5 MHz (7.272 ns), 5% OCV, 220 ps setup uncertainty | partition +0.157 ns, top +0.196 ns (sign-off, slow corner); flat timing across both levels +0.004 ns at slow with the kit's Liberty (`make flat-timing`) | met |
-| hold | 50 ps uncertainty, slow and fast corners | partition +0.033 ns, top +0.037 ns; flat timing +0.020 ns fast, ADC inputs +0.051 ns | met |
-| frame | 28 cycles | 28 (both benches) | met |
-| filtered latency | at most 31 cycles, equal for all channels | 7 minimum, 7 maximum | met |
+| core clock | 137.5 MHz (7.272 ns), 5% OCV, 220 ps setup uncertainty | partition +0.128 ns (sign-off, slow corner); top not built on the revised RTL: its global-route repair stood at -2.43 ns when the Release 1.2 run was stopped (top-27); Release 1.1: top +0.196 ns, flat timing +0.004 ns | open (top) |
+| hold | 50 ps uncertainty, slow and fast corners; port budgets reserve 0.3 ns | partition +0.007 ns at the fast corner, with the 0.3 ns reserve at the ADC, register-bus and filtered-sample ports | met (partition), top open |
+| frame | 28 cycles | 28 (partition bench, Release 1.2 run) | met |
+| filtered latency | at most 31 cycles, equal for all channels | 7 minimum, 7 maximum (Release 1.2 run) | met |
 | LMS loop | at most 8 cycles | 8 (assertion in every lane) | met |
-| adaptation pass | 6,144 cycles | 6,144 (two lanes a multiplier, last product at replay cycle 6,133) | met |
-| cells | about 19,000 a partition | 41,586 after synthesis at six lanes (47,110 before the shared multipliers), `runs/cells.rst`; top 20,935 | over the estimate |
-| utilization | 52% in the partitions | 49.5% after global placement (`make check-floorplan`, Release 1.0 run; `make signoff` now runs the check on each level's placement) | met |
-| die | about 2.5:1, channels at most 40 um, at most 10.0 mm2 | 4,752.48 x 2,018.52 um (2.35:1, 9.59 mm2, 39.84 um channels) | met |
-| routing | partition Metal2 to Metal5, top to TopMetal1, no overflow | no overflow at either level; 0 router violations; routing, DRC and LVS pass at both levels | met |
-| antenna | ratio at most 200 | sign-off's antenna check passes at both levels | met |
-| clock tree | insertion at most 2.5 ns, branches within 0.3 ns, clock slew at most 150 ps typical, no `buf_8` below a gate; the top's registers at the partitions' registers' mean | partition 1.827 to 2.207 ns, spread 0.380 ns, slew 127 ps, 61 `buf_8` leaf buffers (`make clock-report`); top registers 3.212 to 3.744 ns, mean 3.514 ns against the partitions' 3.590 ns, spread 0.532 ns (the report's corrected top half, by hand); sign-off's clocks check passes at both levels | open (spread, leaf size) |
-| scan | chains of at most 1,000 flops, never mixing domains | 8 chains a partition, 39 at the top, 862 flops at most; chains traced and shifted through in simulation on both routed levels (`make scan-check-routed`, `make scan-shift`, `make scan-shift-top`) | met |
-| equivalence | final netlist equal to the synthesized one and to the RTL | equiv and rtl pass at both levels | met |
-| IR drop | 2.0% partition, 1.0% top | sign-off's ir check passes at both levels | met |
-| idle power | at most 15% of full load | 28.4% (27.92 of 98.28 mW in standard cells, `make idle-power`); the partition alone 25.5% | open |
-| sign-off | SIGNOFF PASS at every level | tcf_partition: SIGNOFF PASS (29 checks, lock included); adare_tcf: SIGNOFF PASS (30 checks) | met |
-
-### The root-gate revision so far
-
-These figures come from trials of the revised design, none of them a release run; each row names its run.
-
-| Target | Specification | Measured on the revised design | Status |
-| --- | --- | --- | --- |
-| idle power | at most 15% of full load | partition alone 7.4% (1.615 of 21.926 mW, partition-44 after its first closure round, `runs/idle_power.rst`); the block not measured, about 12.0% estimated with the top's Release 1.1 figures | open |
-| clock tree, partition | insertion at most 2.5 ns, spread 0.3 ns, 150 ps, no `buf_8` below a gate | after the tree 2.093 to 2.363 ns, spread 0.270 ns, 123 ps, no `buf_8` (partition-44, `make clock-report-cts`); routed after one round spread 0.381 ns and 186 ps, after two rounds sign-off's skew 0.395 ns and 182 ps | open |
-| clock tree, top | registers at the partitions' registers' mean | 0.180 ns after it after the tree, on the Release 1.1 partition's views (top-26, `runs/root_gates.rst`) | open |
-| sign-off, partition | SIGNOFF PASS | partition-44 after two of its three rounds: SIGNOFF FAIL, 26 checks passing (DRC, LVS, antenna, IR drop, equivalence among them); setup -0.066 ns at 2 endpoints, hold -0.026 ns at ADC inputs, one capacitance pin, clock slew 182 ps at 37 pins, no buffer at `core_clk` (`runs/partition_root_gates.rst`) | open |
-| cells | about 42,000 a partition and 21,000 at the top | 41,652 and 21,728 after synthesis (`runs/cells.rst`) | met |
-| bench, coverage, mutants | locked benches unchanged, 90%, 85% | both levels pass lock, design, bench, coverage and mutants (partition 28 of 30, top 26 of 30 with the stop runs as an extra bench) | met |
-| one library | every step on the kit's cut | sign-off's corners read `build/kit`; the Release 1.1 databases read +0.004 ns (partition) and +0.089 ns (top) on it (`runs/library.rst`) | met |
+| adaptation pass | 6,144 cycles | 6,144 (Release 1.2 run) | met |
+| cells | about 42,000 a partition and 21,000 at the top after synthesis | 41,648 (Release 1.2 run); top 21,728 at its first synthesis of the revised RTL (`runs/cells.rst`) | met |
+| utilization | 52% in the partitions | 49.6% after global placement (`make check-floorplan`, Release 1.2 run) | met |
+| die | about 2.5:1, channels at most 40 um, at most 10.0 mm2 | 4,752.48 x 2,018.52 um (2.35:1, 9.59 mm2, 39.84 um channels), Release 1.1 | met (previous RTL) |
+| routing | partition Metal2 to Metal5, top to TopMetal1, no overflow | partition: no overflow, 0 router violations, routing, DRC and LVS pass (Release 1.2 run) | met (partition) |
+| antenna | ratio at most 200 | sign-off's antenna check passes on the partition (Release 1.2 run) | met (partition) |
+| clock tree | insertion at most 2.5 ns, branches within 0.3 ns, clock slew at most 150 ps typical, no `buf_8` below a gate; the top's registers at the partitions' registers' mean | partition 2.086 to 2.499 ns, spread 0.412 ns, slew 216 ps, no `buf_8` below a gate, one buffer at the clock port (partition half of `make clock-report`, Release 1.2 run); sign-off's clock slew fails at 32 pins | open (spread, slew) |
+| scan | chains of at most 1,000 flops, never mixing domains | partition: 8 chains, 6,899 flops, longest 863, traced and shifted through on the routed partition (Release 1.2 run); top: 39 chains at Release 1.1 | met (partition) |
+| equivalence | final netlist equal to the synthesized one and to the RTL | equiv and rtl pass on the partition (Release 1.2 run) | met (partition) |
+| IR drop | 2.0% partition, 1.0% top | partition 0.07% (Release 1.2 run) | met (partition) |
+| idle power | at most 15% of full load | partition 7.6% (1.674 of 22.079 mW, Release 1.2 run, `runs/idle_power.rst`); the block not measured, about 12.1% estimated with the top's Release 1.1 figures | open (block not measured) |
+| bench, coverage, mutants | locked benches unchanged, 90%, 85% | partition: bench passes, branches 97.9%, mutants 28 of 30, control 18 of 20 (Release 1.2 run); top: 26 of 30 with the stop runs as an extra bench (function checks of the revised RTL) | met |
+| sign-off | SIGNOFF PASS at every level | tcf_partition: SIGNOFF FAIL, 27 checks passing, clock slew open (Release 1.2 run); adare_tcf: not run on the revised design | open |
 
 ## Releases
 
-Release 1.1 is `make signoff` on a clean clone of commit `472e72b` (3 h 26 min): SIGNOFF PASS on `tcf_partition` and on `adare_tcf`, flat timing passing, and the steps `clock-report` and `idle-power` failed and open as above. Its record is `runs/release.rst`.
+Release 1.2 is `make signoff` on a clean clone of commit `db4dc81`, started 08:27 and stopped after 2 h 51 min, before the top's layout: `tcf_partition` SIGNOFF FAIL with 27 checks passing and clock pin slew open, every check before layout passing (reset, idle, bus proof, reset and wake tests), the partition's floorplan, scan and idle-power figures met, and no top. Its record is the first in `runs/release.rst`.
+
+Release 1.1 is `make signoff` on a clean clone of commit `472e72b` (3 h 26 min): SIGNOFF PASS on `tcf_partition` and on `adare_tcf`, flat timing passing, and the steps `clock-report` and `idle-power` failed. Its record follows 1.2's in `runs/release.rst`.
 
 Release 1.0 was `make signoff` on a clean clone of commit `89fdf33` (2 h 42 min): SIGNOFF PASS on both levels, with `clock-report`, `idle-power` and `flat-timing` failed (flat timing -0.052 ns at the slow corner through a chain of 49 rebuffer cells, the cause of the chain removal in 1.1). Its `idle-power` step read the top's report before it was written, and its figure came from the same reports read again. The record follows 1.1's in `runs/release.rst`.
 
