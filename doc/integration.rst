@@ -3,19 +3,19 @@ Integration notes
 
 Adare-TCF is delivered as the hard block ``adare_tcf``, which holds four copies of the hardened partition ``tcf_partition``. The chip integrates the top level only. Its ports, registers and reset outcomes are specified in the interface specification, and its architecture, floorplan and budgets in the specification.
 
-The figures in these notes come from the Release 1.0 run (``runs/release.rst``), which rebuilt both levels from a clean checkout: partition-39 final (``build/flow/results/ihp-sg13g2/tcf_partition/final``), the partition after its three closure rounds, and top-22 final (``build/flow/results/ihp-sg13g2/adare_tcf/final``), the top on partition-39's views after its three closure rounds. Both pass ``signoff run``. Where a table or sentence names partition-36 sized or top-21 final, the two databases signed off before the release run, its figure was not measured again; pins, outlines, supply grids, clock and reset ports and the scan chain map (8 chains a partition, 39 at the top, 862 flops at most) are built by the same scripts in both. Each table names the run or script that gave its figures. The Release 1.1 run (commit ``472e72b``: partition-41 and top-25, with the tree above the partition's gates on double spacing) was not measured again for these notes except where a table names it; its own figures stand in ``runs/release.rst``, and its clock insertion is 0.38 ns shorter inside the partition than partition-39's.
+The figures in these notes come from the Release 1.2 run, ``make signoff`` on a clean clone of commit ``db4dc81`` with an empty build folder, started at 08:27 UTC. It replaced a start on commit ``df045f4`` that was stopped at 08:27. Commit ``db4dc81`` adds one change to the tree scripts, in which the clock gate script finds the root gates on the net of every clock port, as the top's three clocks need. The run built partition-46 final (``build/flow/results/ihp-sg13g2/tcf_partition/final``), the partition after its three closure rounds, with its abstract and Liberty views. It was stopped at 11:18 UTC during the top's repair after global routing, so top-27, the top on partition-46's views, exists only up to its clock tree (``build/flow/results/ihp-sg13g2/adare_tcf/base/4_cts.odb``). No top database was routed, and the top's sign-off, flat timing, hand-off views and the block's idle power were never run. Each section names the figures that the run could not give. Figures that ``make signoff`` does not print were measured after the run on its databases, its sign-off reports and its cut of the kit, with the scripts that each table names. No figure of an earlier release run is repeated here.
 
-These figures describe the design before the root-gate revision (specification, RTL freeze). The revised RTL keeps every port, register and outcome of the interface specification apart from the stop rule for open clusters, and adds a root gate at each partition's clock pin and at the top's three clocks, which changes the clock insertion, the port timing views and the idle power. A release run of the revised design has not yet been made, so no figure below has been measured on it.
+The Release 1.2 run is the first release run of the root-gate revision (specification, RTL freeze). The revised RTL keeps every port, register and outcome of the interface specification apart from the stop rule for open clusters. In each partition the clock pin drives one ``sg13g2_buf_4``, and that buffer drives a main root gate and an always-on root gate side by side. At the top, the core, link and APB clocks each drive a root gate and an always-on gate. With acquisition stopped and no access in progress, only the clock pins, the root gates and the small always-on branches toggle at both levels.
 
 Outline
 -------
 
-The die of top-21 final is 4,752.48 x 2,018.52 um. The four partitions (1,148.16 x 1,670.76 um each, orientation R0) stand in a row along the south edge in channel order, with their lower left corners at x = 20.16, 1,208.16, 2,396.16 and 3,584.16 um and y = 22.68 um. The top's logic fills the strip above them, and the two derandomizer macros stand at the east end of the strip against the north edge (x = 3,301.92 to 4,747.58 um). The block routes signals on Metal2 to TopMetal1 and uses TopMetal2 for power only. Chip signals are not routed over it.
+The outline and pins are read from top-27's database after its clock tree. Routing does not move the macros, the partitions or the pins. The die is 4,752.48 x 2,018.52 um. The four partitions (1,148.16 x 1,670.76 um each, orientation R0) stand in a row along the south edge in channel order, with their lower left corners at x = 20.16, 1,208.16, 2,396.16 and 3,584.16 um and y = 22.68 um. The top's logic fills the strip above them, and the two derandomizer macros stand at the east end of the strip against the north edge (x = 3,301.92 to 4,747.58 um). The top's database routes signals on Metal2 to TopMetal1, and TopMetal2 carries power only. Chip signals are not routed over the block.
 
 Pins
 ----
 
-The pin positions are read from the block terms of top-21 final. Every signal pin is a 0.2 x 0.8 um shape on Metal4 (north and south edges) or a 0.8 x 0.2 um shape on Metal3 (west edge). The east edge has no pins. Positions are pin centres, measured from the die's lower left corner.
+Every signal pin of top-27 is a 0.2 x 0.8 um shape on Metal4 (north and south edges) or a 0.8 x 0.2 um shape on Metal3 (west edge). The east edge has no pins. Positions are pin centres, measured from the die's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +48,7 @@ The pin positions are read from the block terms of top-21 final. Every signal pi
 
 Channel c (0 to 31) occupies ``adc_data[10c+9:10c]``. The south pins therefore follow the analog array's channel order with channel 0 at the west end, and each ADC pin stands directly below the partition pin that it feeds. The block has 525 signal pins.
 
-The partition's own pins, in its LEF view, are on Metal4. The south edge carries ``adc_data[0]`` to ``adc_data[79]`` and ``adc_valid`` from x = 139.20 to 1,008.96 um. The north edge carries, west to east from x = 135.84 to 1,012.32 um, ``filt_data[0]`` to ``filt_data[63]``, the request side of the ``cfg_`` bus, ``core_clk`` and ``core_rst_n`` (x = 573.12 and 575.52 um), ``filt_valid``, the response side of the ``cfg_`` bus, the scan pins and ``filt_data[64]`` to ``filt_data[127]``.
+The partition's own pins, in the LEF view that the run wrote from partition-46 final, are on Metal4. The south edge carries ``adc_data[0]`` to ``adc_data[79]`` and ``adc_valid`` from x = 139.20 to 1,008.96 um. The north edge carries, west to east from x = 135.84 to 1,012.32 um, ``filt_data[0]`` to ``filt_data[63]``, the request side of the ``cfg_`` bus, ``core_clk`` and ``core_rst_n`` (x = 573.12 and 575.52 um), ``filt_valid``, the response side of the ``cfg_`` bus, the scan pins and ``filt_data[64]`` to ``filt_data[127]``.
 
 Connections
 -----------
@@ -75,6 +75,11 @@ The constraints assume an ``sg13g2_buf_4`` driving every input, clocks included,
      - ``core_clk``, ``apb_clk``, ``link_clk``
      - ``scan_mode`` and ``scan_en`` are tied low in mission mode and ``scan_in`` is held at a constant. Each ``scan_out`` is then held low inside the block. The chains are listed under Scan.
 
+Latency
+-------
+
+The partition's bench in the Release 1.2 run's sign-off of partition-46 measured a frame every 28 cycles, a filtered sample leaving its partition 7 cycles after its ADC sample for every channel (7 at least and 7 at most, so no spread between channels), and an adaptation pass of 6,144 cycles. The specification allows 31 cycles of filtered latency. The top's bench figures were not produced, because the top's sign-off was never run.
+
 Clocks
 ------
 
@@ -98,12 +103,12 @@ Clocks
      - 40 ns (25 MHz)
      - FIFO read side, stream output
 
-The three clocks are asynchronous to one another and must run while any reset is asserted.
+The three clocks are asynchronous to one another and must run while any reset is asserted. Each of them drives a root gate and an always-on gate at the top, and ``core_clk`` also drives the four partition clock pins through its own tree, never from below the top's gates.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-``make clock-insertion`` (``scripts/clock_insertion.tcl``) measures the arrival of the rising edge at every register and macro clock pin, from each clock port, on the release run's databases (top-22 final and partition-39 final). Each corner is a session of its own with that corner's Liberty (the kit's cells, the SRAM macro and, at the top, the partition's view) and sign-off's extraction of that corner from the release run's sign-off runs. The 5% OCV derate of the constraints is left out, and the figures are the extracted delays. Values are minimum, mean and maximum in ns, and the range for macro pins.
+``scripts/clock_insertion.tcl``, the script behind ``make clock-insertion``, measures the arrival of the rising edge at every register and macro clock pin from the clock port. It was run on partition-46 final, one corner a session, with that corner's Liberty (the run's cut of the kit and the SRAM macro) and sign-off's extraction of that corner from the run's sign-off of the partition, whose copy of the layout is identical to partition-46 final. The 5% OCV derate of the constraints is left out, and the figures are the extracted delays. The partition is measured from its pin with the slew of the ``buf_4`` that its constraints assume, not with the top's tree driving it. Values are minimum, mean and maximum in ns, and the range for macro pins.
 
 .. list-table::
    :header-rows: 1
@@ -114,83 +119,95 @@ Insertion delay
      - Slow (1.08 V, 125 C)
      - Typical (1.20 V, 25 C)
      - Fast (1.32 V, −40 C)
-   * - ``core_clk`` to the top's registers
-     - 4,125
-     - 3.566, 3.853, 4.051
-     - 2.188, 2.377, 2.504
-     - 1.427, 1.550, 1.634
-   * - ``core_clk`` to the partitions' registers
-     - 27,580
-     - 3.705, 3.935, 4.157
-     - 2.284, 2.436, 2.572
-     - 1.476, 1.580, 1.668
-   * - ``core_clk`` to the four partition clock pins
-     - 4
-     - 1.501, 1.528, 1.561
-     - 0.926, 0.945, 0.967
-     - 0.600, 0.615, 0.632
    * - partition ``core_clk`` pin to its registers
-     - 6,895
-     - 2.204, 2.407, 2.596
-     - 1.358, 1.491, 1.605
-     - 0.876, 0.965, 1.036
-   * - ``core_clk`` to the derandomizer ``A_CLK``
-     - 2
-     - 3.414 to 3.565
-     - 2.099 to 2.193
-     - 1.365 to 1.424
+     - 6,899
+     - 2.057, 2.240, 2.477
+     - 1.283, 1.395, 1.542
+     - 0.836, 0.908, 0.997
    * - partition ``core_clk`` pin to the snapshot ``A_CLK``
      - 4
-     - 1.950 to 2.011
-     - 1.195 to 1.237
-     - 0.767 to 0.795
-   * - ``apb_clk`` to its registers
-     - 98
-     - 0.709, 0.830, 0.864
-     - 0.438, 0.516, 0.534
-     - 0.286, 0.334, 0.346
-   * - ``link_clk`` to its registers
-     - 129
-     - 0.983, 1.164, 1.310
-     - 0.610, 0.721, 0.799
-     - 0.399, 0.466, 0.506
-   * - ``link_clk`` to the derandomizer ``B_CLK``
-     - 2
-     - 1.000 to 1.066
-     - 0.601 to 0.667
-     - 0.377 to 0.439
+     - 1.893 to 1.998
+     - 1.172 to 1.241
+     - 0.764 to 0.810
 
-The row for the partitions' registers adds the arrival at the partition clock pins to the partition's own insertion delay at the same corner. All four partitions come from one database, and the earliest and latest registers lie in the partitions with the earliest and latest clock pins. The partition's own figures are measured from its pin with the slew of the ``buf_4`` that its constraints assume, not with the top's tree driving it.
+The rows that start at the top's clock ports could not be measured, because top-27 was never routed and has no sign-off extraction. These are ``core_clk`` to the top's registers, to the four partition clock pins, to the partitions' registers and to the derandomizer ``A_CLK``, ``apb_clk`` and ``link_clk`` to their registers, and ``link_clk`` to the derandomizer ``B_CLK``.
 
-Every port budget counts from the mean arrival of its clock at the top's own registers, because the constraints take the register nearest that mean as the reference pin of each input and output delay. The chip's registers that launch or capture at the block's ports must therefore be clocked at that mean, which follows the ``core_clk`` pin by 3.853 ns at the slow corner, 2.377 ns at typical and 1.550 ns at fast (``apb_clk`` 0.830, 0.516 and 0.334 ns, ``link_clk`` 1.164, 0.721 and 0.466 ns). Any difference between the chip's clock at those registers and this mean comes out of the port's budget or out of its hold margin. Flat timing across both levels in the release run gives a worst slack of +0.057 ns at the ADC inputs at the fast corner (``make flat-timing``).
+Every port budget counts from the mean arrival of its clock at the top's own registers, because the constraints take the register nearest that mean as the reference pin of each input and output delay. The chip's registers that launch or capture at the block's ports must therefore be clocked at that mean. Any difference between the chip's clock at those registers and this mean comes out of the port's budget or out of its hold margin. The mean itself, and flat timing across both levels, come from a routed top with its extraction, so the Release 1.2 run gives neither.
 
 Partition clock latency as placed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's core clock tree brings its own registers to the mean arrival at the partition clock pins plus the partition's mean insertion delay, which the top's flow took as 2.374 ns at the slow corner for the Release 1.0 run (``PARTITION_CLOCK_INSERTION`` in ``flow/adare_tcf/config.mk``, from ``make clock-report`` on partition-36 routed, before its ECO stage and sizing round), and as 2.029 ns from partition-40 for the Release 1.1 run. The Release 1.0 run's top was built on partition-39's views with the first figure. The table compares it with partition-39 as signed off.
+The top's core clock tree brings its own registers to the mean arrival at the partition clock pins plus the partition's mean insertion delay. The Makefile measures that delay with the clock report on the routed partition whose views the top reads (``PARTITION_CLOCK_INSERTION``, written to ``clock_insertion.txt`` in partition-46 final), and in the Release 1.2 run it was 2.266 ns at the slow corner, the partition's port buffer and root gate included. The clock report reads the flow's own extraction (nominal RC) with the constraints' 5% derate. The top's half of the table comes from ``make clock-report-top-cts`` on top-27 after its clock tree, with wires estimated from the placement, since top-27 was never routed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 52 16 16 16
 
    * - Item (ns)
      - Slow
      - Typical
      - Fast
-   * - partition's mean insertion assumed by the top's tree
-     - 2.374
-     - 
-     - 
-   * - partition's mean insertion, partition-39 final (``make clock-insertion``)
-     - 2.407
-     - 1.491
-     - 0.965
-   * - mean of the top's registers less mean of the partitions' registers, top-22 final
-     - -0.082
-     - -0.059
-     - -0.030
+   * - partition's mean insertion assumed by the top's tree (``PARTITION_CLOCK_INSERTION``, clock report on partition-46 final)
+     - 2.266
+     -
+     -
+   * - partition's mean insertion, partition-46 final (``scripts/clock_insertion.tcl``)
+     - 2.240
+     - 1.395
+     - 0.908
+   * - partition clock pins, top-27 after its tree
+     - 1.436 to 1.442
+     -
+     -
+   * - partitions' registers (pin mean plus 2.266), top-27 after its tree
+     - 3.705
+     -
+     -
+   * - top's registers, top-27 after its tree (4,139 pins)
+     - 3.616 to 3.913, mean 3.804
+     -
+     -
+   * - mean of the top's registers less mean of the partitions' registers, top-27 after its tree
+     - +0.099
+     -
+     -
 
-Partition-39's tree is 0.033 ns slower at the slow corner than the figure the top's tree was built for, and the top's registers are clocked 0.030 to 0.082 ns ahead of the partitions' on average. The top's chain is built of buffers rather than delay cells to follow the partitions' buffered trees across corners. The partition's views were written with the flow's own extraction (nominal RC) at every corner.
+After its tree, top-27 clocks its own registers 0.099 ns after the partitions' on average at the slow corner, within the 0.15 ns that the clock report allows, with a spread of 0.297 ns (``CLOCK REPORT PASS``). The always-on branch (258 registers, mean 3.820 ns) and the main branch (3,881 registers, mean 3.803 ns) agree within 0.017 ns. The derandomizer ``A_CLK`` pins lead the registers at their A pins by 0.323 and 0.373 ns. The top's chain ahead of its root gates (ten ``sg13g2_buf_2`` in top-27) is built of buffers rather than delay cells to follow the partitions' buffered trees across corners. The top's tree was not measured routed, nor at the typical and fast corners.
+
+Root gates and wake-up
+~~~~~~~~~~~~~~~~~~~~~~
+
+A partition's main root gate closes when the partition has no work, and a register access wakes it. The edge that takes ``cfg_req`` into the always-on request register also opens the main gate for the next edge, at which the register slave decodes the request. An access to a sleeping partition therefore keeps the latency of an access to a running one: ``cfg_ack`` is high in the fourth cycle after ``cfg_req``, and the APB side sees no additional wait state (specification, Clocks and resets). With no other work the gate is closed again from the sixth edge after the one that took the request. The behaviour is the RTL's and does not depend on the layout. In the Release 1.2 run, ``make wake-tests`` passed its nine runs, among them the partition bench's accesses around stops, where every register access other than a snapshot command must be answered exactly four cycles after ``cfg_req``, and ``make prove-bus`` passed with partition 0's slave waking from a stopped clock.
+
+Partition port timing
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off of partition-46 in the Release 1.2 run times the partition's pins against the port budgets of its own constraints, which reserve 0.3 ns of setup and of hold for the tree that the partition and the top do not share. Slacks are in ns, at the corner that binds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Check
+     - Slack
+     - Worst path
+   * - setup, slow corner (whole partition)
+     - +0.128
+     - ``u_part_regs/coef_pending`` to ``u_part_regs/coef_word[30]``
+   * - hold, fast corner (whole partition)
+     - +0.007
+     - ``adc_data[19]`` to ``u_capture/captured_data[19]``
+   * - output setup, slow corner
+     - +0.819
+     - ``u_part_regs/cfg_rdata[17]`` to ``cfg_rdata[17]``
+   * - output hold, fast corner
+     - +0.029
+     - ``u_output_align/filt_data[97]`` to ``filt_data[97]``
+   * - clock skew at the port registers, slow corner
+     - 0.177 (at most 0.5)
+     - 303 port registers, mean arrival 2.214 ns
+
+The top's ports and the paths between the levels were not timed in this run. Sign-off of the top and ``make flat-timing`` need a routed top-27.
 
 Resets
 ------
@@ -214,12 +231,12 @@ Each domain has an active-low reset pin, asserted asynchronously and released th
      - 50 ns
      - The link side leaves reset two or three ``link_clk`` cycles after the pin rises. The FIFO's write side stays held until the core domain has seen the link reset and the link side has left it.
 
-The resets need no order between them. At power-up all three are held low together, with the three clocks running, for at least 200 ns, and are then released in any order. The outcome of each reset alone is specified in the interface specification (section Clocks and resets). ``make reset-tests`` runs each reset alone in mid-traffic and all three together, at their minimum lengths. An APB access that starts in the first cycles after ``core_rst_n`` rises either completes normally or ends with ``apb_pslverr`` and has no effect, so software retries an access that ended with an error. SRAM contents are not reset. In shift mode the synchronizers pass the reset pins straight through, and the tester controls every reset directly.
+The resets need no order between them. At power-up all three are held low together, with the three clocks running, for at least 200 ns, and are then released in any order. Every reset synchronizer is clocked from an always-on branch, and each root gate is open while its domain's reset is asserted and for a fixed number of edges after it ends, so the release cycles above hold whatever the gates were doing. The outcome of each reset alone is specified in the interface specification (section Clocks and resets). ``make reset-tests`` runs each reset alone in mid-traffic and all three together, at their minimum lengths, and all its runs passed in the Release 1.2 run. An APB access that starts in the first cycles after ``core_rst_n`` rises either completes normally or ends with ``apb_pslverr`` and has no effect, so software retries an access that ended with an error. SRAM contents are not reset. In shift mode the synchronizers pass the reset pins straight through, and the tester controls every reset directly.
 
 Scan
 ----
 
-In shift mode ``scan_mode`` and ``scan_en`` are 1, the clock gates are held open, the SRAM enables are held at 0, and each clock shifts its own chains at 25 MHz. The constraints of shift mode give every port 10 ns of outside delay. The map below comes from ``scripts/scan_chains.tcl`` run on top-21 final and on partition-36 sized. Both runs pass, with 39 chains and 4,352 scan flops at the top and 8 chains and 6,895 scan flops in a partition.
+In shift mode ``scan_mode`` and ``scan_en`` are 1, the clock gates, root gates included, are held open, the SRAM enables are held at 0, and each clock shifts its own chains at 25 MHz. The constraints of shift mode give every port 10 ns of outside delay. The map below comes from ``scripts/scan_chains.tcl`` run on top-27 after its clock tree and on partition-46 final. Both runs pass, with 39 chains and 4,372 scan flops at the top and 8 chains and 6,899 scan flops in a partition.
 
 .. list-table::
    :header-rows: 1
@@ -233,32 +250,32 @@ In shift mode ``scan_mode`` and ``scan_en`` are 1, the clock gates are held open
    * - 0 to 31
      - chain k = 8p + j runs through chain j of partition p, with no flop of the top
      - ``core_clk``
-     - 862 (861 for chains 7, 15, 23 and 31)
+     - 863 for j = 0 to 2, 862 for j = 3 to 7
      - partition core
    * - 32 to 36
      - the top's own flops
      - ``core_clk``
-     - 825 each
+     - 828 (827 for chain 36)
      - top core
    * - 37
      - the top's own flops
      - ``apb_clk``
-     - 98
+     - 101
      - APB
    * - 38
      - the top's own flops
      - ``link_clk``
-     - 129
+     - 132
      - link
 
-No chain mixes clock domains. The longest holds 862 flops, and a full load or unload takes 862 shift cycles (34.48 us at 25 MHz). ``make scan-shift-top`` shifted through all 39 chains of top-22 final with partition-39 final in simulation in the release run (``SCAN SHIFT PASS: 39 chains, 31932 flops, longest 862``). Sign-off's shift mode on top-21 final leaves +24.878 ns of setup at the slow corner and +0.053 ns of hold at the fast corner.
+No chain mixes clock domains. The longest holds 863 flops, and a full load or unload takes 863 shift cycles (34.52 us at 25 MHz). In the Release 1.2 run ``make scan-shift`` shifted through the 8 chains of partition-46 final in simulation (``SCAN SHIFT PASS: 8 chains, 6899 flops, longest 863``), and its failing cases failed. Sign-off's shift mode on partition-46 leaves +22.879 ns of setup at the slow corner and +0.032 ns of hold at the fast corner. The shift through all 39 chains of the top (``make scan-shift-top``) and the top's shift-mode timing need a routed top-27 and were not run.
 
 Stream receiver
 ---------------
 
 A cluster is a header word followed by 1 to 16 sample words of one channel, the last with its last flag set. Clusters of different channels interleave, and the receiver sorts words by the channel tag in bits 30:26. Words are defined in the interface specification (section Zero suppression and clusters).
 
-After every clear of the FIFO (a core reset, a link reset, or both), the first word that the block sends is the restart word 0x8200_0000, before any cluster. On a restart word the receiver discards every cluster whose last word it has not received, because the rest of such a cluster was lost with the FIFO's contents. The restart word is told from a header by bit 25, which is 1 in the restart word and 0 in a header. Outside these resets the stream never carries a partial cluster.
+After every clear of the FIFO (a core reset, a link reset, or both), the first word that the block sends is the restart word 0x8200_0000, before any cluster. A stop that drops an open cluster also writes a restart word after the stop's last words. On a restart word the receiver discards every cluster whose last word it has not received, because the rest of such a cluster was lost with the FIFO's contents. The restart word is told from a header by bit 25, which is 1 in the restart word and 0 in a header. Outside these resets and a stop, the stream never carries a partial cluster.
 
 A word moves at a rising edge of ``link_clk`` where ``link_valid`` and ``link_ready`` are both 1. A word that ``link_valid`` presented before a reset pulled it low can still move at the pins and then counts as sent. ``link_ready`` may fall at any time. A load that averages at most 14 words a frame over any 64 frames and needs at most 28 words in any frame streams without loss while ``link_ready`` stays high.
 
@@ -272,7 +289,7 @@ The block has one supply pair, ``VDD`` and ``VSS``. The SRAM macros' ``VDDARRAY!
    :widths: 20 80
 
    * - Level
-     - Grid and supply pins (top-21 final, partition-36 sized)
+     - Grid and supply pins (top-27 after its clock tree, partition-46 final)
    * - top pins
      - TopMetal2 straps running east to west across the whole die from x = 4.80 to 4,747.68 um, 5.0 um wide at a pitch of 75.6 um for each net, ``VDD`` and ``VSS`` 37.8 um apart. Two narrower straps lie below the regular ones (``VSS`` at y = 8.75 to 11.25 um, ``VDD`` at y = 15.27 to 17.27 um), which gives 27 ``VDD`` and 28 ``VSS`` straps.
    * - top grid
@@ -284,7 +301,7 @@ The block has one supply pair, ``VDD`` and ``VSS``. The SRAM macros' ``VDDARRAY!
    * - partition pins
      - TopMetal1 straps running north to south over the partition's full height, 2.2 um wide at a pitch of 50.4 um for each net, ``VDD`` and ``VSS`` 25.2 um apart (22 ``VDD`` and 23 ``VSS``).
    * - partition grid
-     - Metal1 rails, Metal5 straps (1.2 um wide, a pitch of 45.36 um for each net) and the TopMetal1 straps above. The snapshot macros' Metal4 supply pins join the TopMetal1 straps through via stacks of one row of cuts.
+     - Metal1 rails, Metal5 straps (1.2 um wide, a pitch of 45.36 um for each net) and the TopMetal1 straps above. The snapshot macros' Metal4 supply pins join the TopMetal1 straps through via stacks.
 
 The chip's grid joins the top's TopMetal2 straps, which end 4.8 um inside the west and east die edges. Because TopMetal2 is the kit's top metal, the chip continues the straps across the block's edges or meets their ends with a ring of its own.
 
@@ -300,26 +317,78 @@ The static IR-drop limit of 3% per rail is shared as 2.0% inside a partition and
      - Conditions
    * - partition
      - 2.0%
-     - 0.076% (0.913 mV) in the release run; partition-36 sized read ``VSS`` 0.069% (0.824 mV), ``VDD`` 0.048% (0.572 mV)
-     - ideal supplies at its TopMetal1 pins, its own workload (23.05 mW in the release run)
+     - ``VSS`` 0.073% (0.880 mV), ``VDD`` 0.047% (0.568 mV), partition-46 final
+     - ideal supplies at its TopMetal1 pins, its own workload (22.22 mW)
    * - top
      - 1.0%
-     - 0.065% (0.781 mV) in the release run; top-21 final read ``VSS`` 0.057% (0.686 mV), ``VDD`` 0.055% (0.665 mV)
-     - ideal supplies at its TopMetal2 pins, each partition loading the grid with its own workload's power
+     - not measured, because top-27 was never routed
+     - 
 
-Both analyses are static, at 1.20 V with the power of sign-off's workload run at the typical corner. The block draws 101.3 mW at full load by that run (the release run's top-22, each partition counted with its own run), of which 100.1 mW is in standard cells, and 29.85 mW in standard cells with acquisition stopped (``make idle-power``). These power figures are estimates at the typical corner only.
+Both analyses are static, at 1.20 V with the power of sign-off's workload run at the typical corner. Partition-46 draws 22.22 mW in sign-off's workload run, of which 22.08 mW is in standard cells, and 1.674 mW in standard cells in the idle run with acquisition stopped, 7.6% of full load (``scripts/idle_power.py`` on the partition's two reports). The block's full-load and idle power (``make idle-power``) need the top's two power runs, which were never made, so the block's share is not known. These power figures are estimates at the typical corner only.
+
+``scripts/power_groups.tcl`` (``make power-groups``) splits partition-46's standard-cell power by clock tree group, from sign-off's instance power tables of the two runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 18 18 20
+
+   * - Group, partition-46 final
+     - Cells
+     - Full load (mW)
+     - Idle (mW)
+     - Idle share
+   * - root gates
+     - 2
+     - 0.011
+     - 0.007
+     - 64.4%
+   * - always-on branches
+     - 74
+     - 0.477
+     - 0.463
+     - 97.1%
+   * - trunk (port buffer and the tree to the group gates)
+     - 172
+     - 2.714
+     - 0.084
+     - 3.1%
+   * - group gates
+     - 523
+     - 1.392
+     - 0.034
+     - 2.5%
+   * - leaf buffers
+     - 1,245
+     - 2.181
+     - 0.028
+     - 1.3%
+   * - flops
+     - 6,850
+     - 10.292
+     - 0.356
+     - 3.5%
+   * - other cells
+     - 40,426
+     - 5.011
+     - 0.702
+     - 14.0%
+   * - standard cells
+     -
+     - 22.079
+     - 1.674
+     - 7.6%
 
 Views
 -----
 
-``make handoff`` writes the hand-off views into ``build/handoff/tcf_partition`` and ``build/handoff/adare_tcf`` and checks every netlist of both levels (synthesis, the routed base, each closure round and the final one) against the approved cell list, with the result in ``build/handoff/census.log``. Each level gets its GDS, final netlist, LEF abstract, Liberty views for the slow, fast and typical corners (each written in a session with one corner loaded, from an SDC without a driving cell on the clock ports), SPEF for each corner, and one SDC for each mode (``func``, ``shift``) as sign-off reads it. The SPEF of each corner is sign-off's own extraction, which scales the capacitance by 1.12 at the slow and 0.88 at the fast corner; the target stops when sign-off's copy of a layout is not the final database. The partition's Liberty views come from ``make abstract`` and rest on the flow's nominal extraction at every corner, while the top's rest on sign-off's extraction of each corner. The top's GDS holds the four partitions as placed.
+``make abstract`` wrote partition-46's LEF abstract and its Liberty views for the slow, fast and typical corners in the Release 1.2 run, each in a session with one corner loaded, from the flow's own extraction (nominal RC) at every corner. These are the views that top-27 was built on. ``make handoff`` writes the hand-off views into ``build/handoff/tcf_partition`` and ``build/handoff/adare_tcf`` and checks every netlist of both levels against the approved cell list, with the result in ``build/handoff/census.log``. Each level gets its GDS, final netlist, LEF abstract, Liberty views for the slow, fast and typical corners, SPEF for each corner from sign-off's extraction, and one SDC for each mode (``func``, ``shift``) as sign-off reads it. The target needs the top's final database and sign-off, so it was not run in the Release 1.2 run, and no hand-off view of the top exists from it.
 
-Every step that times or maps cells reads the approved cut of the kit's own standard-cell Liberty (revision 0.1.4) in ``build/kit``: synthesis, the flow and its closure rounds, flat timing, the hand-off views and sign-off, whose three corners name the cut's files. The SRAM views come from the kit's ``sg13g2_sram`` folder at every step. The Release 1.0 and 1.1 runs were signed off on the flow scripts' older copy (0.1.3). On the Release 1.1 databases the cut reads the partition's setup at +0.004 ns and fast hold at +0.012 ns, and the top's at +0.089 and +0.023 ns, against +0.157, +0.033, +0.196 and +0.037 ns on the older copy (run record "One library for sign-off").
+Every step that times or maps cells reads the approved cut of the kit's own standard-cell Liberty (revision 0.1.4) in ``build/kit``: synthesis, the flow and its closure rounds, flat timing, the hand-off views and sign-off, whose three corners name the cut's files. The SRAM views come from the kit's ``sg13g2_sram`` folder at every step.
 
 Abstract and typical views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every cell and macro in the block has slow, typical and fast Liberty views, the two SRAM macros included. No timing figure rests on a typical-only SRAM view. The figures below rest on the partition's abstract or on the typical corner alone.
+Every cell and macro in the block has slow, typical and fast Liberty views, the two SRAM macros included. No timing figure rests on a typical-only SRAM view. The figures below would rest on the partition's abstract or on the typical corner alone.
 
 .. list-table::
    :header-rows: 1
@@ -327,30 +396,30 @@ Every cell and macro in the block has slow, typical and fast Liberty views, the 
 
    * - Figure
      - Rests on
-     - Cross-check or status
-   * - the top's timing in sign-off (release run, top-22 final: setup +0.022 ns slow, hold +0.043 ns fast)
-     - The partition's Liberty views, written from partition-39 final with the flow's nominal extraction at every corner.
-     - ``make flat-timing`` times both levels' netlists with sign-off's extraction. It gives setup +0.088 ns and hold +0.114 ns at the slow corner, and setup +2.746 ns and hold +0.012 ns at the fast corner. The typical corner was not timed flat.
+     - Status in the Release 1.2 run
+   * - the top's timing in sign-off
+     - The partition's Liberty views, written from partition-46 final with the flow's nominal extraction at every corner.
+     - Not measured. ``make flat-timing``, which times both levels' netlists with sign-off's extraction, was not run either.
    * - the top's placement, routing, DRC and LVS
      - The partition's abstract LEF. Sign-off's DRC and LVS of the top take the partition as a black box.
-     - The partition's own DRC and LVS pass in its sign-off run.
+     - Not measured. The partition's own DRC and LVS pass in its sign-off run.
    * - antenna ratios at the partition pins
      - The abstract carries no antenna areas, so the top places a diode beside each partition input and beside each gate that a partition output drives.
-     - Sign-off's antenna check passes at both levels.
+     - The partition's antenna check passes. The top's was not run.
    * - the top's power and IR drop
-     - Each partition counts as one instance drawing the 24.16 mW of its own run, at the typical corner.
-     - Estimate.
+     - Each partition counts as one instance drawing the power of its own run, at the typical corner.
+     - Not measured.
    * - the idle power share
      - Both levels' own idle and workload runs, at the typical corner.
-     - Estimate.
+     - Estimate for the partition alone (7.6%). The block's share was not measured.
    * - the insertion delay to the partitions' registers under Clocks
-     - The top's pin arrival is added to the partition's insertion from a pin driven by a ``buf_4``.
-     - The partitions' mean lies within 0.022 ns of the top's registers at every corner.
+     - The top's pin arrival added to the partition's insertion from a pin driven by a ``buf_4``.
+     - Not measured routed. After top-27's tree, on placement estimates, the top's registers lie 0.099 ns after the partitions' mean.
 
 Known limits
 ------------
 
-Both levels pass sign-off, and the design is not yet complete against its specification. The misses below stand in ``signoff/pending`` and in the README's table of targets.
+The design is not signed off. The Release 1.2 run leaves the misses below, and ``signoff/pending`` lists the project's open items.
 
 .. list-table::
    :header-rows: 1
@@ -360,21 +429,25 @@ Both levels pass sign-off, and the design is not yet complete against its specif
      - Specification
      - Measured
      - Source
-   * - idle standard-cell power
-     - at most 15% of full load
-     - 29.8% (29.85 of 100.1 mW), the partition alone 27.1% (6.2 of 22.9 mW). The clock gates of each partition and the tree buffers above them toggle at idle.
-     - ``make idle-power`` on the sign-off workload and idle runs of the release run
-   * - partition insertion delay, slow corner
-     - at most 2.5 ns
-     - 2.201 to 2.591 ns
-     - ``make clock-report`` on partition-39 final (release run)
+   * - top-27
+     - routed and signed off
+     - not built past its tree. At global routing the flow's repair read -3.894 ns of setup at 540 endpoints, the worst in the packer, and had reached -2.431 ns when the run was stopped. In the flow's report after the tree the worst path ran from the bridge's copy of ``RUN`` (``u_bridge/run_copy[0]``) to a packer sample register.
+     - the flow's logs and reports of top-27 in the Release 1.2 run
+   * - partition sign-off
+     - SIGNOFF PASS
+     - SIGNOFF FAIL, 27 checks passed, clocks and electrical failed. The electrical check fails only because its pending row for the clock port's buffer no longer matches a fault.
+     - ``signoff run`` on partition-46 final (Release 1.2 run)
+   * - partition clock pin slew, typical corner
+     - at most 150 ps
+     - 215.73 ps at ``u_coef_store/g_pending[34].value[2]``, 32 of 6,899 pins over
+     - sign-off's clocks check on partition-46 final
    * - partition register spread, slow corner
      - at most 0.3 ns
-     - 0.391 ns
-     - ``make clock-report`` on partition-39 final (release run)
-   * - top core clock, slow corner
-     - insertion at most 2.5 ns and spread at most 0.3 ns, as the clock report applies them
-     - top registers at 3.631 to 4.106 ns (mean 3.914 ns), spread 0.475 ns
-     - ``make clock-report`` on top-22 final (release run)
+     - 0.412 ns (2.086 to 2.499 ns, mean 2.266 ns)
+     - ``make clock-report`` on partition-46 final
+   * - idle standard-cell power
+     - at most 15% of full load
+     - partition alone 7.6% (1.674 of 22.08 mW); the block not measured
+     - ``scripts/idle_power.py`` on partition-46's sign-off reports
 
-``make clock-report`` reads the flow's own extraction (nominal RC) at the slow corner with the constraints' 5% derate. On sign-off's extraction without the derate, ``make clock-insertion`` gives 2.204 to 2.596 ns (spread 0.391 ns) inside partition-39 at the slow corner, and both reports miss the same targets. The clock report also counts 58 ``buf_8`` leaf buffers below gates in partition-39, which the ECO rounds made one size larger for clock pin slew. The clock pin slew (128 ps at typical) meets its target, and sign-off's clocks check passes at both levels.
+``make clock-report`` reads the flow's own extraction (nominal RC) at the slow corner with the constraints' 5% derate. On sign-off's extraction without the derate, ``scripts/clock_insertion.tcl`` gives 2.057 to 2.477 ns (spread 0.420 ns) inside partition-46 at the slow corner, so both readings meet the 2.5 ns insertion bound and miss the spread. The clock report finds no ``buf_8`` leaf buffer below a gate, one buffer between the clock pin and the root gates, and snapshot macro leads of 0.303 to 0.366 ns, within their 0.3 to 0.5 ns target.
