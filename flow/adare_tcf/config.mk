@@ -127,4 +127,4 @@ $(STAGE_RESULTS)/3_4_place_resized.odb: $(PRE_RESIZE_TCL) $(FLOW_DIR)/../common/
 $(STAGE_RESULTS)/4_1_cts.odb: $(POST_CTS_TCL) $(SDC_FILE) $(PRE_CTS_TCL) $(wildcard $(FLOW_DIR)/clock_*.tcl) \
   $(FLOW_DIR)/../tcf_partition/clock_gates.tcl
 $(STAGE_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(FLOW_DIR)/fastroute.tcl $(FLOW_DIR)/antenna_diodes.tcl \
-  $(FLOW_DIR)/../common/clock_tree_spacing.tcl
+  $(FLOW_DIR)/../common/clock_tree_spacing.tcl $(FLOW_DIR)/../common/allow_congestion.tcl

@@ -17,15 +17,4 @@ foreach net [[ord::get_db_block] getNets] {
 
 source [file join [file dirname [info script]] .. common clock_tree_spacing.tcl]
 
-# incremental routes keep the first route's overflow
-# The flow's incremental global routes take no -allow_congestion and stop on the overflow
-# that the first route left (GRT-0116), so every global route of this step allows it.
-if {[info commands ::grt_global_route] eq ""} {
-  rename ::global_route ::grt_global_route
-  proc ::global_route {args} {
-    if {"-allow_congestion" ni $args} {
-      lappend args -allow_congestion
-    }
-    ::grt_global_route {*}$args
-  }
-}
+source [file join [file dirname [info script]] .. common allow_congestion.tcl]
