@@ -134,6 +134,7 @@ module bridge_bus_hold (
     .top_err(top_err),
     .top_rdata(top_rdata),
     .acquisition_run(),
+    .acquisition_run_next(),
     .top_busy(top_busy),
     .apb_root_enable(apb_root_enable)
   );

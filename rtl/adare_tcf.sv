@@ -83,6 +83,7 @@ module adare_tcf
   logic [TOTAL-1:0][SAMPLE_BITS-1:0]        zs_threshold;
 
   logic                                     acquisition_run;
+  logic                                     acquisition_run_next;
   logic                                     frame_busy;
   logic                                     packer_busy;
   logic                                     write_busy;
@@ -100,7 +101,7 @@ module adare_tcf
   logic [TOTAL-1:0]                         admit_set;
   logic [TOTAL-1:0]                         admit_clear;
   logic                                     hold_clear;
-  logic                                     restarting;
+  logic                                     restart_next;
   logic [TOTAL-1:0]                         drop_event;
 
   logic [31:0]                              word;
@@ -337,6 +338,7 @@ module adare_tcf
     .top_err(top_err),
     .top_rdata(top_rdata),
     .acquisition_run(acquisition_run),
+    .acquisition_run_next(acquisition_run_next),
     .top_busy(top_busy),
     .apb_root_enable(apb_root_enable)
   );
@@ -414,6 +416,7 @@ module adare_tcf
 
     tcf_zero_suppress u_zero_suppress (
       .clk(core_main_clk),
+      .always_on_clk(core_always_on_clk),
       .clock_enable(stream_enable),
       .rst_n(column_reset_n[partition]),
       .scan_mode(scan_mode),
@@ -426,7 +429,7 @@ module adare_tcf
       .admit_set(admit_set[BASE +: CHANNELS]),
       .admit_clear(admit_clear[BASE +: CHANNELS]),
       .hold_clear(hold_clear),
-      .restarting(restarting),
+      .restart_next(restart_next),
       .plan_open_word(plan_open_word[BASE +: CHANNELS]),
       .plan_new_cluster(plan_new_cluster[BASE +: CHANNELS]),
       .item_last(item_last[BASE +: CHANNELS]),
@@ -444,12 +447,13 @@ module adare_tcf
     .GROUPS(PARTITIONS)
   ) u_packer (
     .clk(core_main_clk),
+    .always_on_clk(core_always_on_clk),
     .clock_enable(stream_enable),
     .rst_n(core_reset_n),
     .column_rst_n(column_reset_n),
     .scan_mode(scan_mode),
     .busy(packer_busy),
-    .run(acquisition_run),
+    .run_next(acquisition_run_next),
     .plan_strobe(plan_strobe),
     .group_strobe(head_strobe),
     .frame_number(frame_number),
@@ -467,7 +471,7 @@ module adare_tcf
     .admit_set(admit_set),
     .admit_clear(admit_clear),
     .hold_clear(hold_clear),
-    .restarting(restarting),
+    .restart_next(restart_next),
     .drop_event(drop_event),
     .word(word),
     .word_valid(word_valid)

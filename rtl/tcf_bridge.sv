@@ -32,6 +32,7 @@ module tcf_bridge #(
   input  logic [31:0]                top_rdata,
 
   output logic                       acquisition_run,
+  output logic                       acquisition_run_next,
   output logic                       top_busy,
   output logic                       apb_root_enable
 );
@@ -77,6 +78,7 @@ module tcf_bridge #(
   logic                  response_load;
   logic                  control_write;
   logic [PARTITIONS-1:0] run_copy;
+  logic [PARTITIONS-1:0] run_copy_next;
 
   // APB side
   tcf_apb_slave u_apb_slave (
@@ -224,6 +226,7 @@ module tcf_bridge #(
     end else begin
       cfg_req <= '0;
       top_req <= 1'b0;
+      run_copy <= run_copy_next;
       case (state)
         CORE_IDLE: begin
           check_done <= 1'b0;
@@ -250,16 +253,10 @@ module tcf_bridge #(
           end else if (to_partition) begin
             cfg_req[partition_index] <= 1'b1;
             pending[partition_index] <= 1'b1;
-            if (control_write) begin
-              run_copy[partition_index] <= cfg_wdata[0];
-            end
             state <= CORE_WAIT;
           end else if (to_broadcast && cfg_write) begin
             cfg_req <= '1;
             pending <= '1;
-            if (control_write) begin
-              run_copy <= {PARTITIONS{cfg_wdata[0]}};
-            end
             state <= CORE_WAIT;
           end else if (to_top) begin
             top_req <= 1'b1;
@@ -292,10 +289,26 @@ module tcf_bridge #(
     end
   end
 
+  // RUN copies, loaded at the edge that issues a CTRL write
+  always_comb begin
+    run_copy_next = run_copy;
+    if ((state == CORE_ISSUE) && request_seen && aligned && control_write) begin
+      if (to_partition) begin
+        run_copy_next[partition_index] = cfg_wdata[0];
+      end else if (to_broadcast) begin
+        run_copy_next = {PARTITIONS{cfg_wdata[0]}};
+      end
+    end
+  end
+
   // The copy of each partition's RUN bit changes with the edge that issues the
   // write, two cycles ahead of the partition's own, so the top's stream gates are
   // open before the first frame of a restart.
   assign acquisition_run = |run_copy;
+
+  // The packer keeps its own copy of RUN and computes the columns' restart flag
+  // from this value before the edge, so neither goes through the OR above.
+  assign acquisition_run_next = |run_copy_next;
 
   // The top registers lie below the top's core root gate, which must be open from the edge
   // after the request is issued until the edge after the answer.

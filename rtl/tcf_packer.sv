@@ -4,13 +4,14 @@ module tcf_packer
   parameter int GROUPS = 4
 ) (
   input  logic                                        clk,
+  input  logic                                        always_on_clk,
   input  logic                                        clock_enable,
   input  logic                                        rst_n,
   input  logic [GROUPS-1:0]                           column_rst_n,
   input  logic                                        scan_mode,
   output logic                                        busy,
 
-  input  logic                                        run,
+  input  logic                                        run_next,
   input  logic                                        plan_strobe,
   input  logic [GROUPS-1:0]                           group_strobe,
   input  logic [15:0]                                 frame_number,
@@ -30,7 +31,7 @@ module tcf_packer
   output logic [GROUPS*CHANNELS-1:0]                  admit_set,
   output logic [GROUPS*CHANNELS-1:0]                  admit_clear,
   output logic                                        hold_clear,
-  output logic                                        restarting,
+  output logic                                        restart_next,
   output logic [GROUPS*CHANNELS-1:0]                  drop_event,
 
   output logic [31:0]                                 word,
@@ -70,6 +71,9 @@ module tcf_packer
   logic                   activity;
 
   // stop
+  logic                   run;
+  logic                   run_change;
+  logic                   run_clk;
   logic [5:0]             stop_count;
   logic                   stop_live;
   logic                   stop_expired;
@@ -77,6 +81,8 @@ module tcf_packer
   logic                   stop_act;
   logic                   stop_write;
   logic                   stopped;
+  logic                   stopped_load;
+  logic                   stopped_next;
   logic                   cut;
 
   // cluster sequencer for the words after a header
@@ -210,6 +216,27 @@ module tcf_packer
     end
   end
 
+  // own copy of the bridge's RUN
+  // It loads on the always-on branch whenever RUN changes, because a start is written while the
+  // core root gate may still be closed, and it is kept apart from the bridge's copy.
+  assign run_change = run_next != run;
+
+  tcf_clock_gate u_run_gate (
+    .clk(always_on_clk),
+    .enable(run_change),
+    .test_enable(scan_mode),
+    .gated_clk(run_clk)
+  );
+
+  (* keep *)
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run <= 1'b0;
+    end else begin
+      run <= run_next;
+    end
+  end
+
   // stop count, loaded while running
   // A start before the count ends acts at once, because the first frame of the new run must find
   // no cluster of the old one. The stop's frames have long left the packer by then.
@@ -240,17 +267,21 @@ module tcf_packer
   end
 
   // stopped from the fall of RUN until the first frame of the next start is planned
+  assign stopped_load = !run || (stopped && !plan_strobe);
+
   always_ff @(posedge stop_clk or negedge rst_n) begin
     if (!rst_n) begin
       stopped <= 1'b0;
-    end else if (!run) begin
-      stopped <= 1'b1;
-    end else if (plan_strobe) begin
-      stopped <= 1'b0;
+    end else begin
+      stopped <= stopped_load;
     end
   end
 
-  assign restarting = stopped && run;
+  // restart flag after the edge, registered in every column
+  // The stop gate's enable tells whether stopped loads at the edge. Wherever it is set and
+  // stopped would change, RUN, the stop count or a plan holds the core root gate open as well.
+  assign stopped_next = stop_enable ? stopped_load : stopped;
+  assign restart_next = stopped_next && run_next;
 
   // time stamps of a cluster with zero, one or two pre-samples
   assign time_enable = packer_enable && plan_strobe;

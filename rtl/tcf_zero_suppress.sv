@@ -2,6 +2,7 @@ module tcf_zero_suppress
   import tcf_pkg::*;
 (
   input  logic                                 clk,
+  input  logic                                 always_on_clk,
   input  logic                                 clock_enable,
   input  logic                                 rst_n,
   input  logic                                 scan_mode,
@@ -17,7 +18,7 @@ module tcf_zero_suppress
   input  logic [CHANNELS-1:0]                  admit_set,
   input  logic [CHANNELS-1:0]                  admit_clear,
   input  logic                                 hold_clear,
-  input  logic                                 restarting,
+  input  logic                                 restart_next,
 
   output logic [CHANNELS-1:0]                  plan_open_word,
   output logic [CHANNELS-1:0]                  plan_new_cluster,
@@ -37,6 +38,9 @@ module tcf_zero_suppress
   logic plan_enable;
   logic plan_clk;
   logic admit_clk;
+  logic restart_change;
+  logic restart_clk;
+  logic restarting;
 
   // sample capture, on the frame's filt_valid
   assign capture_enable = clock_enable && frame_valid;
@@ -65,6 +69,26 @@ module tcf_zero_suppress
     .test_enable(scan_mode),
     .gated_clk(admit_clk)
   );
+
+  // The restart flag is registered here from the packer's next value, so the plan starts from a
+  // flop. It loads on the always-on branch whenever the flag changes, because a start is
+  // written while the core root gate may still be closed.
+  assign restart_change = restart_next != restarting;
+
+  tcf_clock_gate u_restart_gate (
+    .clk(always_on_clk),
+    .enable(restart_change),
+    .test_enable(scan_mode),
+    .gated_clk(restart_clk)
+  );
+
+  always_ff @(posedge restart_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restarting <= 1'b0;
+    end else begin
+      restarting <= restart_next;
+    end
+  end
 
   for (genvar index = 0; index < CHANNELS; index++) begin : gen_channel
     logic                   above;
