@@ -387,6 +387,16 @@ wake-tests:
 wake-tests-case:
 	scripts/wake_tests.sh --cases tests/cases/wake/cases.txt --sims $(BUILD)/wake_tests $(BUILD)/wake_tests/case
 
+# the retimed stop and restart logic against the top as it stood before, every output and every
+# signal between the bridge, the packer and the columns compared in every cycle, with its failing
+# cases on broken copies
+.PHONY: stop-equivalence stop-equivalence-case
+stop-equivalence:
+	scripts/stop_equivalence.sh $(BUILD)/stop_equivalence
+
+stop-equivalence-case:
+	scripts/stop_equivalence.sh --cases tests/cases/stop_retiming/cases.txt $(BUILD)/stop_equivalence/case
+
 # Metal1 pin shapes on the 5 nm grid in the top's GDS, outside the kit's SRAMs
 # The kit's DRC deck reads the partitions' GDS flat at the top, so the SRAMs inside them are
 # checked there, and their own pin shapes lie off the grid. This check stands in for the
@@ -533,6 +543,8 @@ ci-function: kit
 	touch $(CI)/own_check_cases.pass
 	$(MAKE) prove-bus prove-bus-case
 	touch $(CI)/prove_bus.pass
+	$(MAKE) stop-equivalence stop-equivalence-case
+	touch $(CI)/stop_equivalence.pass
 	status=0; $(MAKE) wake-tests || status=1; $(MAKE) wake-tests-case || status=1; exit $$status
 	touch $(CI)/wake_tests.pass
 
