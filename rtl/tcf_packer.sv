@@ -80,6 +80,7 @@ module tcf_packer
   logic                   start_early;
   logic                   stop_act;
   logic                   stop_write;
+  logic                   stop_work;
   logic                   stopped;
   logic                   stopped_load;
   logic                   stopped_next;
@@ -247,7 +248,8 @@ module tcf_packer
   assign stop_act = stop_expired || start_early;
   assign stop_write = stop_act && (|admitted);
   assign cut = hold_rise || stop_act;
-  assign stop_enable = clock_enable && ((run && (stopped || (stop_count != 6'(STOP_CYCLES)))) || stop_live);
+  assign stop_work = (run && (stopped || (stop_count != 6'(STOP_CYCLES)))) || stop_live;
+  assign stop_enable = clock_enable && stop_work;
 
   tcf_clock_gate u_stop_gate (
     .clk(clk),
@@ -278,9 +280,11 @@ module tcf_packer
   end
 
   // restart flag after the edge, registered in every column
-  // The stop gate's enable tells whether stopped loads at the edge. Wherever it is set and
-  // stopped would change, RUN, the stop count or a plan holds the core root gate open as well.
-  assign stopped_next = stop_enable ? stopped_load : stopped;
+  // stopped loads where the stop gate's enable is set. RUN and stop_live each raise the stream
+  // enable, so the stop terms alone decide it, and the stream enable's long path stays out of
+  // the flag. Wherever they are set and stopped would change, RUN, the stop count or a plan
+  // holds the core root gate open as well.
+  assign stopped_next = stop_work ? stopped_load : stopped;
   assign restart_next = stopped_next && run_next;
 
   // time stamps of a cluster with zero, one or two pre-samples
