@@ -315,8 +315,8 @@ The Release 1.0 and 1.1 runs signed off both levels but missed the idle power (2
    * - D4
      - serious
      - A window with samples still to write at a stop, completed after the restart, would replay a tail that jumps between runs. A cluster open at a stop would continue after the restart under its old time stamp, and a new cluster could take pre-samples from before the stop.
-     - Every open window already ends when acquisition starts. At the 63rd edge after the bridge's copy of ``RUN`` falls, the packer drops and counts every admitted cluster that has not completed and writes the restart word after the stop's last words; no cluster, continuation or pre-sample reaches across a stop (interface specification, Zero suppression and clusters).
-     - partition bench ``test=restart_windows``; top gate bench ``test=stop_restart`` at the nominal period and at 12 ns and ``test=stop_flight`` (two stops with their last frame in flight and sixteen clusters open at each), both also an extra bench of the top's sign-off so that its mutants see them, with failing cases on a packer without the stop rule, one that acts at the stop and one that loses a channel's drop
+     - Every open window already ends when acquisition starts. At the 63rd edge after the bridge's copy of ``RUN`` falls, the packer drops and counts every admitted cluster that has not completed and writes the restart word after the stop's last words; no cluster, continuation or pre-sample reaches across a stop (interface specification, Zero suppression and clusters). The restart flag that keeps the first frame of a start from the old run's clusters is registered in each zero-suppression column, from a value that the packer forms before the edge, and the packer keeps its own copy of ``RUN``: formed from the bridge's copies within the cycle, the flag made a path from the bridge through every column and back into the packer that missed setup by about 2 ns at the top's global route (Release 1.2 run, ``runs/release.rst``).
+     - partition bench ``test=restart_windows``; top gate bench ``test=stop_restart`` at the nominal period and at 12 ns and ``test=stop_flight`` (two stops with their last frame in flight and sixteen clusters open at each), both also an extra bench of the top's sign-off so that its mutants see them, with failing cases on a packer without the stop rule, one that acts at the stop and one that loses a channel's drop; ``make stop-equivalence`` (the registered flag and ``RUN`` copy against the logic they replace, every cycle, with failing cases)
    * - D5
      - minor
      - With about 3 ns of unshared tree on each side, 5% OCV costs 0.3 ns for hold as for setup at the slow corner, because launch and capture are derated in opposite directions in both checks. The earlier plan reserved 0.1 ns, so a boundary path closed with 0.05 ns of hold slack inside a partition reads -0.15 ns in flat timing at slow.

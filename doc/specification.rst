@@ -280,7 +280,7 @@ The top has the same two gate levels as the partition, in each of its three doma
      - zero suppression, frame counter, packer, FIFO write side with the port A gates of both FIFO macros, top registers
    * - ``u_core_always_on_gate``
      - ``core_always_on_clk``
-     - the central, column and write-side reset synchronizers, the hold synchronizer, the bridge's core side, the core root enable
+     - the central, column and write-side reset synchronizers, the hold synchronizer, the bridge's core side, the core root enable, the packer's own copy of ``RUN`` and each zero-suppression column's restart flag (each of the last two below a gate of its own that passes an edge only when its value changes)
    * - ``u_link_root_gate``
      - ``link_main_clk``
      - FIFO read side with the port B gates, sent pointer, skid and output registers
