@@ -762,3 +762,12 @@ Timing is at the slow corner, with ideal clocks up to placement, with the tree f
      - --
      - --
      - partition45.rst
+   * - top-30
+     - global route, stopped in antenna repair (GRT-0232); retimed stop logic on partition-46's views
+     - +0.018
+     - 0.0
+     - +0.004
+     - 5
+     - --
+     - 497,002
+     - release.rst

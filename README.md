@@ -46,7 +46,7 @@ Release 1.0 was `make signoff` on a clean clone of commit `89fdf33` (2 h 42 min)
 | Command | What it does |
 | --- | --- |
 | `bash .ci/run` | the test command: installs what it uses and runs `make ci` |
-| `make ci` | sign-off's lock, design, bench, coverage and mutant checks on both levels, the eight-lane partition bench, the reset tests, the four-state reset simulation, the idle clock-gate check and the own checks' failing cases, the partition flow through global placement with the floorplan and scan chain checks and their failing cases, the top's synthesis, sign-off's early run on both levels, and the census |
+| `make ci` | sign-off's lock, design, bench, coverage and mutant checks on both levels, the eight-lane partition bench, the reset tests, the four-state reset simulation, the idle clock-gate check, the retimed stop logic's cycle equivalence (`make stop-equivalence`) and the own checks' failing cases, the partition flow through global placement with the floorplan and scan chain checks and their failing cases, the top's synthesis, sign-off's early run on both levels, and the census |
 | `make kit` | cuts the approved cell subset from the installed kit into `build/kit` |
 | `make partition-final`, `make abstract`, `make top-final` | the partition to GDS, its views (one corner a session), and the top to GDS; each stage's database is kept under `build/flow` |
 | `make place-partition`, `make partition-placed`, `make place-top` | the flow up to placement |
@@ -59,6 +59,7 @@ Release 1.0 was `make signoff` on a clean clone of commit `89fdf33` (2 h 42 min)
 | `make clock-insertion` | insertion delay from each clock port to the registers at the slow, typical and fast corners on both final databases, with sign-off's extraction of each corner, and the script failing on an extraction without the clock nets |
 | `make idle-check`, `make idle-check-case` | every bench run with a monitor on each clock gate: gates that the specification closes stay quiet while acquisition is stopped; the partition's main root gate is closed whenever the partition is quiet, apart from its reset hold; the top's synchronizers, frame counters, FIFO write side, the link side's decoded write pointer, the root enables and the packer hold their reset values while a reset is asserted, and the packer's write window lasts exactly 28 cycles after a plan; the checks failing with the partition's adaptation gate enable, its adaptation activity flag and its main root enable each held high, and with each net of `tests/cases/mutants/cases.txt` held |
 | `make prove-bus` | the formal proof behind the register bus's two-cycle paths at the top, with partition 0's slave waking from a stopped clock and the APB side's root gate, and `make prove-bus-case` its failure on a bridge without the second checking cycle, on a root enable woken one edge late, on a slave that decodes one cycle early and on a slave whose bus copy sits below the main root gate |
+| `make stop-equivalence`, `make stop-equivalence-case` | the packer's own `RUN` copy and the columns' registered restart flags against the logic they replace (the top as it stood at commit `db4dc81`, in `tests/cases/stop_retiming/reference`), every output and every signal between the bridge, the packer and the columns compared in every cycle over random stops, restarts and resets; and the same runs failing on four broken copies |
 | `make reset-tests`, `make reset-tests-case` | each reset alone in traffic with an access in the first cycle after it, each at its minimum length from a random state, and each swept cycle by cycle over the bridge handshake and a FIFO pointer crossing, on both benches; and the same runs failing on wrong expectations and forced faults |
 | `make reset-xcheck`, `make flat-timing`, `make idle-power` | the four-state reset simulation, flat timing across both levels, and the idle power share with the four partitions' own cells |
 | `make offgrid-check`, `make offgrid-case` | Metal1 pin shapes on the 5 nm grid in the top's GDS outside the kit's SRAMs, and the check failing on a layout with one off-grid shape of its own |
