@@ -86,7 +86,7 @@ Release 1.2 run
 The top's stop path
 ~~~~~~~~~~~~~~~~~~~
 
-The stop rule for open clusters (specification, RTL freeze) added ``restarting = stopped && run`` to the packer, and every zero-suppression column gates its plan decision with it. The bridge's RUN copy at the strip's west end therefore reaches each column's plan logic and, through the columns' plan outputs, the packer's pick logic in the same cycle: a round trip packer, column, packer across the 4.7 mm strip. top-28, on partition-45's views from global route, read -10.49 ns after the tree (before repair) and stayed at -1.95 ns in repair at global route; in this run top-27 was at -2.43 ns when stopped. The top of the previous RTL (top-26, before the stop rule) read -0.27 ns at global route. The columns must read the restart flag from a register of their own. After the run, each column registers the flag from a value that the packer forms before the edge, and the packer keeps its own copy of ``RUN``, with every cycle unchanged (``make stop-equivalence``: four runs of 400,000 cycles with random stops, restarts and resets, no mismatch against the logic it replaces; four broken copies fail). Top-30, that RTL on partition-46's views (commit ``3323129`` of the retiming, 8 threads, ``PARTITION_CLOCK_INSERTION`` 2.266 ns), read -0.720 ns on 100 endpoints before repair at global route and +0.018 ns after it, with hold repaired to +0.004 ns. Its first global route left 5 units of overflow (Metal3 and Metal5); the incremental route after ``repair_design`` stopped on it (GRT-0232) until every global route of the step was allowed its overflow (``flow/common/allow_congestion.tcl``), and the run then stopped on it again in the antenna repair's own incremental route, so top-30 has no database after global route. The release run's own top-27 did not reach that step.
+The stop rule for open clusters (specification, RTL freeze) added ``restarting = stopped && run`` to the packer, and every zero-suppression column gates its plan decision with it. The bridge's RUN copy at the strip's west end therefore reaches each column's plan logic and, through the columns' plan outputs, the packer's pick logic in the same cycle: a round trip packer, column, packer across the 4.7 mm strip. top-28, on partition-45's views from global route, read -10.49 ns after the tree (before repair) and stayed at -1.95 ns in repair at global route; in this run top-27 was at -2.43 ns when stopped. The top of the previous RTL (top-26, before the stop rule) read -0.27 ns at global route. The columns must read the restart flag from a register of their own. After the run, each column registers the flag from a value that the packer forms before the edge, and the packer keeps its own copy of ``RUN``, with every cycle unchanged (``make stop-equivalence``: four runs of 400,000 cycles with random stops, restarts and resets, no mismatch against the logic it replaces; four broken copies fail). Top-30, that RTL on partition-46's views (commit ``1a34e2e``, 8 threads, ``PARTITION_CLOCK_INSERTION`` 2.266 ns), read -0.720 ns on 100 endpoints before repair at global route and +0.018 ns after it, with hold repaired to +0.004 ns. Its first global route left 5 units of overflow (Metal3 and Metal5); the incremental route after ``repair_design`` stopped on it (GRT-0232) until every global route of the step was allowed its overflow (``flow/common/allow_congestion.tcl``), and the run then stopped on it again in the antenna repair's own incremental route, so top-30 has no database after global route. The release run's own top-27 did not reach that step.
 
 Release 1.1 run
 ---------------

@@ -4,7 +4,7 @@ Adare-TCF is the 32-channel adaptive tail-cancellation filter bank of the GEM-TP
 
 ![Top level of the Release 1.1 run, top-25, after detailed routing and its closure rounds](runs/top_routed.png)
 
-**The design in this checkout is not signed off.** The RTL has been revised since the Release 1.1 run (commit `472e72b`), which signed off the previous RTL at both levels but missed the idle power (28.4% of full load against 15%) and the clock report's spread and leaf targets. A main root gate and an always-on root gate now stand at each partition's clock pin and at the top's core, link and APB clocks, so that with acquisition stopped only the clock pins, the root gates and small always-on branches toggle (specification, Clocks and resets); a stop drops and counts every cluster it leaves open and writes the restart word (interface specification, Zero suppression and clusters); and the partition's port budgets reserve 0.3 ns for hold. Every step, sign-off included, times the cells on one cut of the kit's own Liberty (revision 0.1.4, `runs/library.rst`). The Release 1.2 run (`make signoff` on a clean clone of commit `db4dc81`, `runs/release.rst`) built and judged the revised partition: it meets every sign-off check except clock pin slew (215.7 ps at typical against 150 ps, at 32 of 6,899 register clock pins) and idles at 7.6% of its full load. The run was stopped before the top's layout, since the top's global-route repair stood at -2.43 ns on paths through the stop rule's restart flag (top-27); so the top, flat timing, the hand-off views and the block's idle power have not been measured on the revised design. The open items stand in `signoff/pending`, the figures of each level's sign-off run in `runs/signoff.csv`, the release runs in `runs/release.rst`, and every run in `runs/table.rst`.
+**The design in this checkout is not signed off.** The RTL has been revised since the Release 1.1 run (commit `472e72b`), which signed off the previous RTL at both levels but missed the idle power (28.4% of full load against 15%) and the clock report's spread and leaf targets. A main root gate and an always-on root gate now stand at each partition's clock pin and at the top's core, link and APB clocks, so that with acquisition stopped only the clock pins, the root gates and small always-on branches toggle (specification, Clocks and resets); a stop drops and counts every cluster it leaves open and writes the restart word (interface specification, Zero suppression and clusters); and the partition's port budgets reserve 0.3 ns for hold. Every step, sign-off included, times the cells on one cut of the kit's own Liberty (revision 0.1.4, `runs/library.rst`). The Release 1.2 run (`make signoff` on a clean clone of commit `db4dc81`, `runs/release.rst`) built and judged the revised partition: it meets every sign-off check except clock pin slew (215.7 ps at typical against 150 ps, at 32 of 6,899 register clock pins) and idles at 7.6% of its full load. The run was stopped before the top's layout, since the top's global-route repair stood at -2.43 ns on paths through the stop rule's restart flag (top-27); so the top, flat timing, the hand-off views and the block's idle power have not been measured on the revised design. That path has since been retimed with every cycle unchanged (`make stop-equivalence`), and a trial of the top on the release's partition (top-30) then repairs to +0.018 ns at global route; it stopped in the antenna repair on 5 units of global-route overflow, so no top has been routed on the revised RTL. The open items stand in `signoff/pending`, the figures of each level's sign-off run in `runs/signoff.csv`, the release runs in `runs/release.rst`, and every run in `runs/table.rst`.
 
 ![Partition of the Release 1.2 run, partition-46, after detailed routing and its three closure rounds](runs/partition46_final.png)
 
@@ -14,7 +14,7 @@ The partition's figures come from the Release 1.2 run (partition-46, commit `db4
 
 | Target | Specification | Measured | Status |
 | --- | --- | --- | --- |
-| core clock | 137.5 MHz (7.272 ns), 5% OCV, 220 ps setup uncertainty | partition +0.128 ns (sign-off, slow corner); top not built on the revised RTL: its global-route repair stood at -2.43 ns when the Release 1.2 run was stopped (top-27); Release 1.1: top +0.196 ns, flat timing +0.004 ns | open (top) |
+| core clock | 137.5 MHz (7.272 ns), 5% OCV, 220 ps setup uncertainty | partition +0.128 ns (sign-off, slow corner); top not built on the revised RTL: its global-route repair stood at -2.43 ns when the Release 1.2 run was stopped (top-27), and +0.018 ns at global route with the stop logic retimed since (top-30, trial); Release 1.1: top +0.196 ns, flat timing +0.004 ns | open (top) |
 | hold | 50 ps uncertainty, slow and fast corners; port budgets reserve 0.3 ns | partition +0.007 ns at the fast corner, with the 0.3 ns reserve at the ADC, register-bus and filtered-sample ports | met (partition), top open |
 | frame | 28 cycles | 28 (partition bench, Release 1.2 run) | met |
 | filtered latency | at most 31 cycles, equal for all channels | 7 minimum, 7 maximum (Release 1.2 run) | met |
