@@ -757,6 +757,10 @@ Timing is at the slow corner, with ideal clocks up to placement, with the tree f
      - global route (tree trial)
      - -0.02
      - --
+   * - top-29
+     - the top with the stop logic retimed (commit 044f160) on partition-45's views, through global route at 3 threads; flow's report at global route
+     - -0.01
+     - -0.01
      - --
      - 0
      - --
@@ -771,3 +775,13 @@ Timing is at the slow corner, with ideal clocks up to placement, with the tree f
      - --
      - 497,002
      - release.rst
+     - stop_retiming.rst
+   * - top-29b
+     - commit 3323129 on the same views; stopped in global route (GRT-0232 after the resizer's design repair); timing on the global routes before repair
+     - -0.74
+     - -30.60
+     - --
+     - 7
+     - --
+     - --
+     - stop_retiming.rst
