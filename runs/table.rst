@@ -757,6 +757,11 @@ Timing is at the slow corner, with ideal clocks up to placement, with the tree f
      - global route (tree trial)
      - -0.02
      - --
+     - --
+     - 0
+     - --
+     - --
+     - partition45.rst
    * - top-29
      - the top with the stop logic retimed (commit 044f160) on partition-45's views, through global route at 3 threads; flow's report at global route
      - -0.01
@@ -765,7 +770,7 @@ Timing is at the slow corner, with ideal clocks up to placement, with the tree f
      - 0
      - --
      - --
-     - partition45.rst
+     - stop_retiming.rst
    * - top-30
      - global route, stopped in antenna repair (GRT-0232); retimed stop logic on partition-46's views
      - +0.018
@@ -775,7 +780,6 @@ Timing is at the slow corner, with ideal clocks up to placement, with the tree f
      - --
      - 497,002
      - release.rst
-     - stop_retiming.rst
    * - top-29b
      - commit 3323129 on the same views; stopped in global route (GRT-0232 after the resizer's design repair); timing on the global routes before repair
      - -0.74
