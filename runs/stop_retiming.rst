@@ -105,7 +105,7 @@ Six more runs of 1,000,000 cycles each (seeds 5 to 10, APB periods of 9 to 50 ns
 Timing
 ------
 
-The retimed RTL was built twice through global route on partition-45's views (``PARTITION_CLOCK_INSERTION`` = 2.27 ns), each from synthesis at 3 threads. Top-29 is commit 044f160, top-29b commit 3323129, which differs from it only in how the packer forms the next value of ``stopped`` (see Retiming).
+The retimed RTL was built twice through global route on partition-45's views (``PARTITION_CLOCK_INSERTION`` = 2.27 ns), each from synthesis at 3 threads. Top-29 is commit 7d6b84d, top-29b commit 1a34e2e, which differs from it only in how the packer forms the next value of ``stopped`` (see Retiming).
 
 .. list-table:: slow corner
    :header-rows: 1
@@ -163,9 +163,9 @@ Its worst path after the tree runs from column 1's restart register through the 
 Checks
 ------
 
-Sign-off's function groups (``signoff run signoff/adare_tcf.toml -j 3 --only lock,design,bench,coverage,mutants``) pass on commit 3323129, as they did on commit 044f160. The mutant draw is that of the RTL before the retiming, with the same survivors, and the stop rule's own mutant (the packer's RUN copy stuck at 1 in ``start_early``) is caught by the stop_flight run of the gate bench.
+Sign-off's function groups (``signoff run signoff/adare_tcf.toml -j 3 --only lock,design,bench,coverage,mutants``) pass on commit 1a34e2e, as they did on commit 7d6b84d. The mutant draw is that of the RTL before the retiming, with the same survivors, and the stop rule's own mutant (the packer's RUN copy stuck at 1 in ``start_early``) is caught by the stop_flight run of the gate bench.
 
-.. list-table:: commit 3323129
+.. list-table:: commit 1a34e2e
    :header-rows: 1
 
    * - Check

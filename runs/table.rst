@@ -763,7 +763,7 @@ Timing is at the slow corner, with ideal clocks up to placement, with the tree f
      - --
      - partition45.rst
    * - top-29
-     - the top with the stop logic retimed (commit 044f160) on partition-45's views, through global route at 3 threads; flow's report at global route
+     - the top with the stop logic retimed (commit 7d6b84d) on partition-45's views, through global route at 3 threads; flow's report at global route
      - -0.01
      - -0.01
      - --
@@ -781,7 +781,7 @@ Timing is at the slow corner, with ideal clocks up to placement, with the tree f
      - 497,002
      - release.rst
    * - top-29b
-     - commit 3323129 on the same views; stopped in global route (GRT-0232 after the resizer's design repair); timing on the global routes before repair
+     - commit 1a34e2e on the same views; stopped in global route (GRT-0232 after the resizer's design repair); timing on the global routes before repair
      - -0.74
      - -30.60
      - --
