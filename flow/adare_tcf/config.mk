@@ -104,6 +104,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 # (fastroute.tcl): tried on top-24's routed base only, so off by default
 export TOP_CLOCK_SPACING ?= 0
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
+# Antenna repair at global route reroutes the nets that its diodes touch and stops on any
+# overflow left by the first route (GRT-0232), which the allowance above does not reach:
+# top-30 stopped there on 5 units of overflow on Metal3 and Metal5. As in the partition,
+# antennas are repaired after detailed routing, on the router's own wires, in at most two
+# rounds; the diodes beside the partitions' pins (antenna_diodes.tcl) stay before global route.
+export SKIP_ANTENNA_REPAIR = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export USE_FILL = 1
 
