@@ -88,7 +88,17 @@ proc cell_kind {master} {
   if {![dict exists $cell_kinds $name]} {
     set kind sink
     set cell [lindex [get_lib_cells -quiet */$name] 0]
-    if {[$master findMTerm GCLK] ne "NULL"} {
+    set outputs 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getIoType] in {OUTPUT INOUT} && [$mterm getSigType] eq "SIGNAL"} {
+        incr outputs
+      }
+    }
+    if {$outputs == 0 && [$master getType] ne "BLOCK"} {
+      # an antenna diode on a clock net is neither a sink nor part of the tree (partition-46
+      # had two on leaf nets, counted as register clock pins until they were left out)
+      set kind none
+    } elseif {[$master findMTerm GCLK] ne "NULL"} {
       set kind gate
     } elseif {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
       set kind buffer
@@ -236,6 +246,9 @@ foreach clock $report_clocks {
       set inst [$iterm getInst]
       set master [$inst getMaster]
       set kind [cell_kind $master]
+      if {$kind eq "none"} {
+        continue
+      }
       if {$kind eq "sink" || [$master getType] eq "BLOCK"} {
         lappend sinks [list $iterm $above $below [expr {[$master getType] eq "BLOCK"}]]
         continue
