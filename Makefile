@@ -100,7 +100,7 @@ define top_round
 	$(TOP_FLOW) FLOW_VARIANT=$(2) $(3) do-6_report do-gds
 endef
 
-.PHONY: top-sizing top-eco-final
+.PHONY: top-sizing top-resizing top-eco-final
 top-eco:
 	$(call top_round,base,eco,$(TOP_ECO_MARGINS))
 
@@ -108,14 +108,24 @@ top-eco:
 # top-21 at +0.092 ns where sign-off then read -0.726 ns. A sizing round on sign-off's
 # extraction of the ECO result follows, as in the partition; it left one endpoint at
 # -0.056 ns behind an a21oi_2 and a nand2_2 driving 210 to 252 fF, which only buffers mend.
+# The top of the retimed stop logic (top-31) left 178 endpoints under 0.1 ns after the ECO,
+# the worst at -1.232 ns, each path with a stage of 1.2 to 1.8 ns where a small cell drives a
+# wire between a column and the packer's centre; sizing alone gained 0.11 ns. Each sizing
+# round therefore also buffers the slow stages of its failing paths, and a second one times
+# those buffers on their own extraction before the last round.
+TOP_SIZING = ECO_SIZING_ONLY=1 SETUP_SLACK_MARGIN=0.05 ECO_SLOW_STAGE_NS=0.8
 top-sizing:
-	$(call top_round,eco,sized,ECO_SIZING_ONLY=1 SETUP_SLACK_MARGIN=0.05)
+	$(call top_round,eco,sized,$(TOP_SIZING))
+
+top-resizing:
+	$(call top_round,sized,resized,$(TOP_SIZING))
 
 # A last round sizes again and buffers the slow stages of paths within 0.15 ns (a round with
 # buffers from repair_timing stopped in global routing, RSZ-0074, as the partition's second
-# round had).
+# round had). On top-31, with only this round buffering, sign-off read -0.346 ns on 10
+# endpoints, each behind a stage that the round had not reached.
 top-eco-final:
-	$(call top_round,sized,final,ECO_SIZING_ONLY=1 SETUP_SLACK_MARGIN=0.15 ECO_SLOW_STAGE_NS=0.8)
+	$(call top_round,resized,final,ECO_SIZING_ONLY=1 SETUP_SLACK_MARGIN=0.15 ECO_SLOW_STAGE_NS=0.8)
 
 # one corner a session, or every view gets the slow clock-to-output
 SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -599,7 +609,8 @@ HANDOFF_NETLISTS = $(PARTITION_RESULTS)/1_2_yosys.v $(PARTITION_RESULTS)/6_final
   $(FLOW_WORK)/results/ihp-sg13g2/tcf_partition/eco/6_final.v $(FLOW_WORK)/results/ihp-sg13g2/tcf_partition/sized/6_final.v \
   $(PARTITION_FINAL)/6_final.v \
   $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/6_final.v $(FLOW_WORK)/results/ihp-sg13g2/adare_tcf/eco/6_final.v \
-  $(FLOW_WORK)/results/ihp-sg13g2/adare_tcf/sized/6_final.v $(TOP_FINAL)/6_final.v
+  $(FLOW_WORK)/results/ihp-sg13g2/adare_tcf/sized/6_final.v $(FLOW_WORK)/results/ihp-sg13g2/adare_tcf/resized/6_final.v \
+  $(TOP_FINAL)/6_final.v
 
 HANDOFF_INPUTS = $(addprefix $(PARTITION_FINAL)/6_final.,odb gds v) $(PARTITION_VIEWS) $(PARTITION_SPEFS) \
   $(addprefix $(TOP_FINAL)/6_final.,odb gds v) $(TOP_SPEFS) $(HANDOFF_NETLISTS) \
@@ -704,6 +715,7 @@ signoff-top-layout: signoff-partition-layout
 	$(MAKE) -j1 top-final
 	$(MAKE) -j1 top-eco
 	$(MAKE) -j1 top-sizing
+	$(MAKE) -j1 top-resizing
 	$(MAKE) -j1 top-eco-final
 
 # flat timing and the hand-off read both levels' sign-off extractions

@@ -6,8 +6,8 @@ design = "designs/adare_tcf.json"
 # times as long on this netlist of about 21,000 cells and four hardened blocks.
 patience = 4
 
-# the top's closure ends in an ECO, a sizing round and a last ECO, each on sign-off's extraction of the
-# result before it, read with -D top_result=base, eco and sized
+# the top's closure ends in an ECO, two sizing rounds and a last ECO, each on sign-off's extraction of
+# the result before it, read with -D top_result=base, eco, sized and resized
 [vars]
 partition_result = "final"
 top_result = "final"
