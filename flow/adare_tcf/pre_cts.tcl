@@ -24,6 +24,20 @@ foreach entry $root_outputs {
   $output connect $net
 }
 
+# constant enables of cloned gates
+# The clones of a gate share its enable net, and where that enable is a constant, the net runs
+# from one tie cell to every clone. On top-31 the top registers' free-running gate had twelve
+# clones along the strip on one tiehi net of about 4 mm; the antenna repair after detailed
+# routing hung 28 diodes on it, and sign-off read 2.86 ns of slew there against 2.507 ns. Each
+# load of a tie net gets a tie cell of its own beside it, as the flow gives every load at the
+# floorplan, before the clones exist. The partition's only shared constant enable (two pins of
+# u_part_regs/u_request_gate, side by side) is left as it is.
+foreach tie {{sg13g2_tiehi L_HI} {sg13g2_tielo L_LO}} {
+  lassign $tie cell_name port
+  set lib_name [get_name [get_property [lindex [get_lib_cell $cell_name] 0] library]]
+  repair_tie_fanout -separation 0 $lib_name/$cell_name/$port
+}
+
 # core clock tree, the link and APB trees below their root gates, and the derandomizer's
 # port A clock
 source [file join $clock_dir clock_tree.tcl]
