@@ -52,3 +52,32 @@ Partition-47: wider leaves held harder (trial after the tree)
 The Release 1.2 run's partition (partition-46, the same placement and tree as partition-45 at 450 um) still had 12 leaves over 150 ps at typical after its first round (sign-off's extraction of the variant ``eco``, up to 216 ps). Three were wide ``buf_4`` leaves (360 to 469 um) on gates that already drove four leaves, so the balance could not split them; eight were ``buf_2`` leaves of two or three pins spread 124 to 197 um that the balance had made smaller. Over all 2,335 leaves of partition-44 and partition-46, the routed typical slew was on average 0.67 to 0.79 times the placement estimate at the slow corner in every 50 um band of spread up to 400 um and about 0.95 times beyond it (12 leaves), and the largest ratio grew from 0.79 below 50 um to 1.03 to 1.38 from 100 um on. A global-route estimate (the release's ``5_1_grt.odb`` routed again with the flow's layer settings) predicted the routed slew no better (0.48 to 1.29 times). Every one of the 12 leaves lay among the 296 whose pins spread over 100 um with an estimate over 0.13 ns.
 
 Partition-47 rebuilt the tree from partition-45's placement at 4 threads with the wide limit of 0.13 ns applied from 100 um of spread and gate regions of at most 300 um instead of 400 um. It made 615 gate instances (395 clones, against 307), 1,234 leaf buffers, split 176 leaves and left 30 over their limit, against 296 such leaves in partition-46. ``make clock-report-cts`` read registers at 2.088 to 2.371 ns (spread 0.284 ns, 0.123 ns at typical) and missed the macro leads, 0.264 to 0.288 ns against at least 0.3 ns, where partition-46 had 0.318 to 0.335 ns. Global route had no overflow and setup -0.02 ns. The change was not routed, so it is kept out of the scripts; with the macro taps aimed later it is the next tree to route.
+
+Partition-48: partition-47's tree with the macro taps in reach, routed
+----------------------------------------------------------------------
+
+Partition-47's taps missed the macro leads because the tree nets of the right arrival (1.44 ns, four loads) lay 408 to 446 um from the snapshot macros' gates, outside the tap script's reach of 400 um, so each tap fell on a later net. Partition-48 is partition-47's tree with that reach at 500 um (``flow/tcf_partition/clock_macros.tcl``), built from partition-45's placement at 4 threads in a work tree of its own, through detailed routing; the closure rounds were started and then stopped, to give the machine to the release run. Every figure below is from the clock report (``scripts/clock_report.tcl``) on the stated database, on the flow's own extraction for the routed base; the same script on partition-46's routed base (the Release 1.2 run's) stands beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Partition-48
+     - Partition-46 (Release 1.2 run)
+   * - after the tree (``make clock-report-cts``)
+     - CLOCK REPORT PASS: registers 2.113 to 2.387 ns, spread 0.274 ns, 0.123 ns at typical, macro leads 0.452 to 0.469 ns (each gate on a net at 1.18 ns through a ``buf_1``), 615 gate instances, 1,234 leaf buffers, 176 leaves split and 30 over their limit
+     - registers 2.124 to 2.409 ns, spread 0.285 ns, 0.123 ns at typical, macro leads 0.318 to 0.335 ns (partition-45's tree, the same)
+   * - global route
+     - setup 0.000 ns and hold +0.030 ns after repair
+     - setup -0.01 ns after repair
+   * - detailed route
+     - 1 h 14 min at 4 threads beside three other runs, to 0 violations
+     - 45 min at 8 threads
+   * - routed base, flow's final report
+     - WNS -1.20 ns, TNS -43.07 ns
+     - WNS -1.36 ns, TNS -44.38 ns
+   * - routed base, clock report
+     - registers 2.071 to 2.506 ns, spread 0.435 ns, clock pin slew 0.188 ns at typical, macro leads 0.334 to 0.438 ns; misses insertion, spread and slew
+     - registers 2.091 to 2.502 ns, spread 0.411 ns, clock pin slew 0.215 ns at typical, macro leads 0.305 to 0.363 ns; misses insertion, spread and slew
+
+The wider limit and the smaller regions lower the routed clock pin slew from 0.215 to 0.188 ns at typical, still over 150 ps, and the spread grows from 0.411 to 0.435 ns: the tree that met every target on placement wires (0.123 ns of slew) missed them once routed, as partition-44's and partition-46's had. The placement estimate of a leaf, however it is held, does not bound its routed slew here, so another way of holding the leaves at build time (a lower limit still, or a rule for the leaf nets as the tree above the gates has) is the next step, and the partition's rounds, sign-off and idle power were not measured on this tree. The macro taps now land within the specification's 0.3 to 0.5 ns, and that change (the reach) stands on its own; neither change is in the scripts, since the tree did not meet the slew it was built for.

@@ -789,3 +789,39 @@ Timing is at the slow corner, with ideal clocks up to placement, with the tree f
      - --
      - --
      - stop_retiming.rst
+   * - partition-48
+     - detailed route (tree trial: partition-47's tree with the macro taps' reach at 500 um, 4 threads); flow's final report on the routed base
+     - -1.20
+     - -43.07
+     - --
+     - 0
+     - --
+     - --
+     - partition45.rst
+   * - top-31
+     - sign-off (trial, commit 1a34e2e with antenna repair after detailed routing, partition-46's views); rounds as of then
+     - -0.346
+     - -1.235
+     - --
+     - 5
+     - --
+     - --
+     - top31.rst
+   * - top-31, two sizing rounds
+     - sign-off slack of the rounds of commit d0fcfeb on top-31's ECO result
+     - -0.268
+     - -1.095
+     - +0.030
+     - --
+     - --
+     - --
+     - top31.rst
+   * - top-32
+     - clock tree (trial of the tie cells after the clones on top-31's placement); repair after the tree
+     - -0.505
+     - -3.9
+     - --
+     - --
+     - --
+     - --
+     - top31.rst

@@ -1,0 +1,92 @@
+Top-31: the retimed stop logic routed and closed
+================================================
+
+Top-31 is the first top of the revised RTL (root gates, the stop rule and its retiming) taken through detailed routing, the closure rounds and sign-off. It starts from top-30's database after the tree (commit ``1a34e2e``, 8 threads, partition-46's views from the Release 1.2 run's first start, ``PARTITION_CLOCK_INSERTION`` 2.266 ns), with the partition-46 GDS and views of that run beside it, and was built by hand with the flow's own make calls in a work tree of its own.
+
+Global and detailed route
+-------------------------
+
+Top-30 had stopped in the antenna repair at global route: that repair reroutes the nets its diodes touch with the first route's overflow still in place (5 units on Metal3 and Metal5), and stops on it (GRT-0232); the overflow allowance of the main route does not reach it. The top now skips antenna repair at global route and repairs antennas after detailed routing, on the router's own wires, as the partition does (``SKIP_ANTENNA_REPAIR = 1``, ``MAX_REPAIR_ANTENNAS_ITER_DRT = 2`` in ``flow/adare_tcf/config.mk``, commit ``0d8ece1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Reading (top-31)
+   * - global route
+     - 4 min; 5 units of overflow left by the first route (Metal3 2, Metal5 3, at 32.1% use), allowed; setup +0.018 ns after repair and hold +0.004 ns on the flow's estimates, as top-30
+   * - detailed route
+     - 20 min 21 s at 8 threads to 0 violations; the antenna check after it found 0 net and 0 pin violations
+   * - routed base, flow's own extraction
+     - WNS -1.58 ns, TNS -70.69 ns
+
+Closure rounds as they stood (``top-eco``, ``top-sizing``, ``top-eco-final``)
+------------------------------------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Reading
+   * - ``top-eco``
+     - sign-off's extraction of the base read -2.219 ns; ``repair_design`` and ``repair_timing`` on fresh global routes stopped at -1.095 ns on their own estimate after 1,617 passes (264 buffers inserted, 394 cells resized)
+   * - ``top-sizing``
+     - read -1.232 ns on sign-off's extraction of the ECO result, sized to -1.124 ns
+   * - ``top-eco-final``
+     - read -1.108 ns, sized to -1.106 ns, then buffered 42 slow stages (``buf_8`` beside each driver whose stage took over 0.8 ns)
+   * - sign-off of the last round (``signoff run``, own output folder)
+     - setup -0.346 ns at the slow corner, 10 of 9,587 endpoints, 1.235 ns in all; hold and every other timing check passed. ``electrical`` failed on slew: 21 pins over 2.507 ns, all on one tie net (below). ``lvs`` gave an error only because this trial's build folder held no sign-off record of the partition
+
+After the ECO, 178 endpoints were under 0.1 ns on sign-off's extraction, 97 from the zero-suppression columns' ``restarting`` registers, 74 inside the packer and 7 from the frame counter, all ending in the packer's group heads or the gate enables of the packer and the columns. Each path had one stage of 1.2 to 1.8 ns in which a small cell drives a long wire: a column's ``nor2b_2`` driving 240 fF to the packer's centre (1.17 ns), a ``mask_open`` register driving 212 fF (1.25 ns), a ``nand3_1`` driving 164 fF to a group head's D pin (1.82 ns). The packer's groups stand beside their columns (``flow/adare_tcf/regions.tcl``) and its central part west of the derandomizer, so these paths cross the strip from a column to the centre and back in one cycle. The first round's repair worked on global-route estimates and left those stages; the sizing rounds cannot mend a stage whose cell is already at its largest size.
+
+The worst path at sign-off (-0.346 ns) ran from ``gen_suppress[1].u_zero_suppress/restarting`` through the column's ``nor2b_2`` (240 fF, 1.17 ns) into the packer and to ``u_packer/gen_group[1].history1_q[7]``: that stage had not been on the worst path of any endpoint when the last round chose its stages.
+
+The tie net
+-----------
+
+The 21 slew misses lay on one ``sg13g2_tiehi`` net: the top registers' free-running gate has a constant enable, and its twelve clones along the strip (``flow/tcf_partition/clock_gates.tcl``) shared the tie cell's net, about 4 mm long. The antenna repair after detailed routing hung 28 diodes on it, and sign-off read 2.861 ns of slew at the slow corner against 2.507 ns. The top's tree script now runs ``repair_tie_fanout`` again once the clones exist, so that each load of a tie net gets a tie cell of its own beside it (``flow/adare_tcf/pre_cts.tcl``, commit ``990434e``), as the flow does at the floorplan. Top-32 ran the tree step with it on top-31's placement: every tie net at a gate enable has one load (35 nets), 118 ``tiehi`` and 453 ``tielo`` cells were placed anew, and the repair after the tree ended exactly where top-31's did (setup -0.505 ns on 46 endpoints, 56 hold buffers). The partition's one shared constant enable (two pins of ``u_part_regs/u_request_gate``) is left as it is; partition-46 passed ``electrical``.
+
+Two sizing rounds
+-----------------
+
+Since sizing alone gained 0.11 ns, each sizing round now also buffers the slow stages of its failing paths, and a second sizing round (variant ``resized``) times those buffers on their own extraction before the last round (``Makefile``, commit ``d0fcfeb``). Rerun on top-31's ECO result (same base, same ECO):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Reading
+   * - ``top-sizing``
+     - read -1.232 ns, sized to -1.124 ns, buffered 42 slow stages
+   * - ``top-resizing``
+     - read -0.351 ns on sign-off's extraction, sized to -0.266 ns, buffered 1 slow stage
+   * - ``top-eco-final``
+     - read -0.270 ns, sizing gained nothing, buffered 1 slow stage (the column's ``nor2b_2`` above, 1.144 ns)
+   * - sign-off slack (``signoff run --only slack``)
+     - setup -0.268 ns, 9 of 9,587 endpoints, 1.095 ns in all; hold +0.030 ns
+
+After ``top-resizing``, 9 endpoints were under 0 ns on sign-off's extraction: the column path above (-0.232 ns) and 7 paths of packer group 0 from ``mask_open[1]``, whose register drives 225 fF (0.89 ns) into a ``buf_8`` driving 313 fF, then a chain of stages of 0.3 to 0.78 ns, each under the 0.8 ns at which a stage is buffered. Sign-off's worst path after the last round is the first of those (-0.268 ns).
+
+The register's own stage was never buffered: a path's points begin at the launching register's output, so ``flow/common/slow_stages.tcl`` had no arrival before it and skipped it. The script now counts that stage from the arrival at the register's clock pin (standard cells only: a partition's or macro's output carries its own clock-to-output, 3.5 ns at ``u_partition0/filt_valid``), and it reads every path's points before it asks any pin for its arrival, since such a question may time the design again and free the path ends (OpenROAD stopped with signal 11 in ``PathExpanded::expand`` until it did). Run on ``top-resizing``'s result and its extraction without inserting anything, it chose ``mask_open[1]``'s output (0.892 ns) and the column's ``nor2b_2`` (1.144 ns).
+
+With the launching register's stage counted (commit ``980f5eb``), the same three rounds rerun on top-31's ECO result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Reading
+   * - ``top-sizing``
+     - read -1.232 ns, sized to -1.124 ns, buffered 43 slow stages
+   * - ``top-resizing``
+     - read -0.363 ns, sized to -0.250 ns, buffered 2 slow stages
+   * - ``top-eco-final``
+     - read the next extraction, sized, buffered 1 slow stage
+   * - sign-off slack (``signoff run --only slack``)
+     - setup -0.184 ns, 6 of 9,587 endpoints, 0.512 ns in all; hold +0.031 ns
+
+The worst path now runs from ``gen_suppress[0].u_zero_suppress/restarting`` at the strip's west end through three ``buf_8`` repeaters to the packer's centre (0.77 ns of wire), through the packer's pick logic, back through two more repeaters (0.68 ns), and ends in a ``nand3_1`` that drives 68 fF into ``u_packer/gen_group[0].history2_q[2]`` in 0.78 ns, just under the 0.8 ns at which a stage is buffered. The launch register sits on the core always-on branch (3.751 ns) and the capture register on a group gate of the main branch (3.621 ns, one cycle earlier).
+
+A last trial ran ``top-eco-final`` again on the same ``resized`` result with stages buffered from 0.7 ns instead of 0.8 ns (by hand, not in the Makefile): sign-off slack read -0.149 ns on 5 endpoints (0.330 ns in all), the worst from ``gen_suppress[0].u_zero_suppress/restarting`` to ``u_packer/gen_group[0].sample_q[7]``. Each round buys less; the paths are long because they cross the strip twice in one cycle, from a column to the packer's centre and back to the column's group, which the rounds cannot shorten. The threshold stays at 0.8 ns. Shortening that round trip is a placement or RTL matter: the packer's pick logic for a group beside its group, or the centre fence between the columns rather than west of the derandomizer, was not tried.
+
+Figures in this record come from runs in work trees of their own, outside ``make signoff``; they are not a release's.
