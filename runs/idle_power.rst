@@ -185,3 +185,50 @@ Partition-46 final, the partition of the Release 1.2 run (commit ``db4dc81``), w
      - 1.674 (7.6%)
 
 ``scripts/idle_power.py`` on the partition's two sign-off reports reads the same 7.58%. The block's share is still not measured, since the run built no top. With the four partitions of partition-46 (6.70 mW idle of 88.32 mW) and the top's own cells at their Release 1.1 figures (5.05 of 8.52 mW), the estimate is 11.75 of 96.84 mW, 12.1%.
+
+Top-31 with partition-46
+------------------------
+
+Top-31 is the first top with its root gates routed and closed through its rounds (``runs/top31.rst``; the database after its last trial round, which misses setup by 0.149 ns and is not signed off). Sign-off's power was run on it by hand at full load and in the idle run (``signoff run signoff/adare_tcf.toml --only power`` and ``signoff run signoff/adare_tcf_idle.toml --only power``, each with its own output folder), and ``scripts/power_groups.tcl`` on their instance tables. Power is at the typical corner. The branches from the top's tree to the four partition clock pins count in the trunk, and the always-on branches of the core, link and APB clocks with their registers (reset synchronizers, root enables, the bridge's request capture, each column's restart flag) in the always-on group.
+
+.. list-table:: Top-31 (top's own cells)
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Full load (mW)
+     - Idle (mW)
+   * - root gates
+     - 6
+     - 0.016
+     - 0.012
+   * - always-on branches and their registers
+     - 500
+     - 1.428
+     - 1.418
+   * - trunk and tree above the gates
+     - 164
+     - 2.573
+     - 0.578
+   * - group gates
+     - 209
+     - 0.489
+     - 0.008
+   * - leaf buffers
+     - 541
+     - 0.825
+     - 0.009
+   * - flops
+     - 4,024
+     - 2.695
+     - 0.029
+   * - other cells
+     - 22,317
+     - 0.791
+     - 0.020
+   * - standard cells
+     - 27,761
+     - 8.817
+     - 2.076 (23.5%)
+
+``scripts/idle_power.py`` on top-31's two reports and partition-46's two (the Release 1.2 run's first start) reads 8.774 mW idle of 97.13 mW at full load in standard cells, 9.03% (``IDLE POWER PASS``, at most 15%). Before the root gates the top's own cells idled at 5.05 of 8.52 mW (Release 1.1); with them, 2.076 of 8.817 mW. Of what the stopped top still draws, 1.418 mW is the always-on branches, which run at every edge by design, and 0.578 mW the trunk, most of it the branches to the partition clock pins, which the plan keeps running so that a partition can wake. This figure comes from trial databases built outside ``make signoff``; the release run's own figure is in ``runs/release.rst``.
