@@ -87,6 +87,6 @@ With the launching register's stage counted (commit ``980f5eb``), the same three
 
 The worst path now runs from ``gen_suppress[0].u_zero_suppress/restarting`` at the strip's west end through three ``buf_8`` repeaters to the packer's centre (0.77 ns of wire), through the packer's pick logic, back through two more repeaters (0.68 ns), and ends in a ``nand3_1`` that drives 68 fF into ``u_packer/gen_group[0].history2_q[2]`` in 0.78 ns, just under the 0.8 ns at which a stage is buffered. The launch register sits on the core always-on branch (3.751 ns) and the capture register on a group gate of the main branch (3.621 ns, one cycle earlier).
 
-A last trial ran ``top-eco-final`` again on the same ``resized`` result with stages buffered from 0.7 ns instead of 0.8 ns (by hand, not in the Makefile): sign-off slack read -0.149 ns on 5 endpoints (0.330 ns in all), the worst from ``gen_suppress[0].u_zero_suppress/restarting`` to ``u_packer/gen_group[0].sample_q[7]``. Each round buys less; the paths are long because they cross the strip twice in one cycle, from a column to the packer's centre and back to the column's group, which the rounds cannot shorten. The threshold stays at 0.8 ns. Shortening that round trip is a placement or RTL matter: the packer's pick logic for a group beside its group, or the centre fence between the columns rather than west of the derandomizer, was not tried.
+A last trial ran ``top-eco-final`` again on the same ``resized`` result with stages buffered from 0.7 ns instead of 0.8 ns (by hand, not in the Makefile): sign-off slack read -0.149 ns on 5 endpoints (0.330 ns in all), the worst from ``gen_suppress[0].u_zero_suppress/restarting`` to ``u_packer/gen_group[0].sample_q[7]``. Each round buys less; the paths are long because they cross the strip twice in one cycle, from a column to the packer's centre and back to the column's group, which the rounds cannot shorten. The threshold stays at 0.8 ns. Shortening that round trip is a placement or RTL matter, and neither was tried. The placement log of top-31 gives the fences: the centre fence (2,202 cells: the packer's shared logic, the FIFO write side and the frame counter) is 214 um wide, directly west of the derandomizer halo (x about 3,076 to 3,290 um), while the packer's groups sit in the column fences, whose centres lie near x = 600, 1,780, 2,720 and 3,880 um. Group 0's paths thus run about 2.6 mm to the centre and 2.6 mm back, and every failing path above is group 0's or group 1's. A packer centre at about x = 2,240 um, with the FIFO write side left beside the derandomizer, would bring the farthest group within about 1.6 mm, about 2 mm less per round trip.
 
 Figures in this record come from runs in work trees of their own, outside ``make signoff``; they are not a release's.
