@@ -98,7 +98,7 @@ foreach inst [$block getInsts] {
 # strip cells by place: a column above each partition, the packer's central part
 # and the FIFO write side under the derandomizer, the bridge and the top
 # registers' central part at the west end
-foreach name {column0 column1 column2 column3 centre west} {
+foreach name {column0 column1 column2 column3 centre fifo west} {
   set members($name) {}
 }
 foreach inst [$block getInsts] {
@@ -116,7 +116,9 @@ foreach inst [$block getInsts] {
   }
   if {$column ne {}} {
     lappend members(column$column) $inst
-  } elseif {[regexp {^(u_packer|u_fifo_write|u_frame_counter|u_hold_sync|u_write_reset_sync)/} $name]} {
+  } elseif {[regexp {^(u_fifo_write|u_hold_sync|u_write_reset_sync)/} $name]} {
+    lappend members(fifo) $inst
+  } elseif {[regexp {^(u_packer|u_frame_counter)/} $name]} {
     lappend members(centre) $inst
   } elseif {[regexp {^(u_bridge|u_top_regs)/} $name]} {
     lappend members(west) $inst
@@ -142,9 +144,17 @@ foreach inst [$block getInsts] {
     set span_left [expr {min($span_left, [[$inst getBBox] xMin])}]
   }
 }
+# The FIFO write side stands beside the derandomizer's macros. The packer's shared part stands
+# at the strip's middle, so that no group's round trip through it (from its column's plan to
+# the pick logic and back to its own head registers, in one cycle) crosses more than half the
+# strip: west of the derandomizer, top-31's group 0 ran about 2.6 mm each way.
+set fifo_sites [expr {int(ceil([cell_area $members(fifo)] / 0.5 / ([$core yMax] - $strip_bottom) / $site_width))}]
+set fifo_right [expr {$span_left - $derand_halo}]
+set fifo_left [expr {$fifo_right - $fifo_sites * $site_width}]
+fence $block fifo [list $fifo_left $strip_bottom $fifo_right [$core yMax]] $members(fifo)
 set centre_sites [expr {int(ceil([cell_area $members(centre)] / 0.5 / ([$core yMax] - $strip_bottom) / $site_width))}]
-set centre_right [expr {$span_left - $derand_halo}]
-set centre_left [expr {$centre_right - $centre_sites * $site_width}]
+set centre_left [expr {(([$core xMin] + [$core xMax]) / 2 - $centre_sites * $site_width / 2) / $site_width * $site_width}]
+set centre_right [expr {$centre_left + $centre_sites * $site_width}]
 fence $block centre [list $centre_left $strip_bottom $centre_right [$core yMax]] $members(centre)
 
 # register bridge, APB slave and the top registers' central part at the west end of
@@ -185,9 +195,12 @@ foreach inst [$block getInsts] {
 for {set index 0} {$index < 4} {incr index} {
   set left [lindex $channel_middle $index]
   set right [lindex $channel_middle [expr {$index + 1}]]
-  if {$left >= $centre_left && $left < $centre_right} { set left $centre_right }
-  if {$right > $centre_left && $right <= $centre_right} { set right $centre_left }
-  if {$centre_left > $left && $centre_left < $right} { set right $centre_left }
+  foreach cut [list [list $centre_left $centre_right] [list $fifo_left $fifo_right]] {
+    lassign $cut cut_left cut_right
+    if {$left >= $cut_left && $left < $cut_right} { set left $cut_right }
+    if {$right > $cut_left && $right <= $cut_right} { set right $cut_left }
+    if {$cut_left > $left && $cut_left < $right} { set right $cut_left }
+  }
   set top $band_top
   if {$right <= $span_left - $derand_halo && $left >= $core_xmin_west} { set top [$core yMax] }
   fence $block column$index [list $left $strip_bottom $right $top] $members(column$index)
