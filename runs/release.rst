@@ -1,8 +1,41 @@
 Release runs
 ============
 
-Release 1.2 run
----------------
+Release 1.2 run on commit 990434e
+---------------------------------
+
+``make signoff`` on a clean clone of commit ``990434e``, with an empty build folder and the locked limits beside the clone, started 16:30 and ended 19:44 (3 h 15 min), at 8 threads for every flow run and 7 for the checks beside it; for most of its partition half, trials at 4 to 8 threads shared the machine. Against the stopped run on ``db4dc81`` below, it adds the retimed stop logic, antenna repair after detailed routing at the top, the top's tree with a tie cell for each load of a tie net after the gate clones, and the top's rounds with slow stages buffered in each sizing round and a second sizing round (``top-resizing``). Two earlier starts the same afternoon were stopped by hand, one on ``0d8ece1`` (14:40 to 16:13) and one on ``d0fcfeb`` (16:13 to 16:30), each still in its partition half, when a trial of the top (top-31, ``runs/top31.rst``) showed that its rounds as they stood would miss setup by 0.35 ns and that one tie net missed the slew limit.
+
+The command failed in the top's first round. ``top-eco`` repaired the routed base from -2.766 ns on sign-off's extraction to -0.884 ns on its own estimate (382 buffers inserted, 424 cells resized, 64 chained rebuffers removed), and then its incremental global route stopped:
+
+.. code-block:: text
+
+   eco: 677 new or resized cells
+   eco: 1155 nets routed again
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (108, 249) usage=65535 limit=3400
+   SIGNOFF OPEN tcf_partition (not signed off): 28 passed; open: clocks; not applicable: frozen, rebuilt, levels, faults, record
+
+A usage of 65535 is an edge count that went below zero in the router's incremental update, a kind of fault the router's project has mended before (OpenROAD pull requests 2640 and 4864); its cause here was not traced. Top-31's and top-33's first rounds, with the same script, passed that step (4 and 0 chained rebuffers removed, against 64 here); whether the removals are the cause was not tried. No step after the top's first round ran: the top's sign-off and idle run, flat timing, the hand-off views, the top's floorplan and scan checks, the clock report, the off-grid check, the block's idle power and the power groups.
+
+The partition half ran to the end and gave partition-46 again, byte for byte in every figure that ``runs/signoff.csv`` holds (the file this run wrote equals the one of the run on ``db4dc81``), with the same rounds (-1.365 ns at the base, -0.239, -1.174, -0.118, -0.105 and +0.153 ns, 19 and 6 hold buffers) and the partition's mean register insertion of 2.266 ns. ``tcf_partition`` is SIGNOFF OPEN with 28 checks passing: ``clocks`` is open on clock pin slew (215.73 ps at typical at 32 of 6,899 pins, the pending row), and ``electrical`` now passes. Every check before layout passed (``reset-xcheck`` at both levels, ``idle-check`` with 0 failed, ``prove-bus``, ``reset-tests`` 11 of 11, ``wake-tests`` 9 of 9), as did the partition's floorplan check and its case, the scan trace and shift (8 chains, 6,899 flops, longest 863) and its cases, the clock report's tree case and the partition's idle power run (1.677 mW with its macros).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Reading
+   * - top placement and tree
+     - fences as in top-31; 118 ``tiehi`` and 453 ``tielo`` cells placed again after the clones
+   * - top global route
+     - 3 units of overflow left by the first route and allowed; setup +0.003 ns and hold -0.022 ns after repair on the flow's estimates
+   * - top detailed route
+     - 15 min to 0 violations; the routed base read -2.05 ns in the flow's final report
+   * - ``top-eco``
+     - -2.766 ns on sign-off's extraction of the base, -0.884 ns after repair on its own estimate, then GRT-0228 (above)
+
+
+Release 1.2 run on commit db4dc81 (stopped)
+-------------------------------------------
 
 ``make signoff`` on a clean clone of commit ``db4dc81``, with an empty build folder and the locked limits beside the clone, started 08:27, at 8 threads for every flow run and 7 for the checks beside it. It was stopped at 11:18, during the top's global-route repair, and did not reach the top's layout, so only the checks before layout and the partition's half ran to the end. The partition of this run is partition-46 and the top is top-27. A first start on commit ``df045f4`` at 07:49 was stopped at 08:27, with the partition in detailed routing, once a trial of the top's flow on partition-45's views (top-28) had stopped in the tree script: the check that ``core_clk`` drives exactly two root gates, written for the partition, also ran at the top (fixed in ``db4dc81``). Against the Release 1.1 run it builds the revised RTL with the root gates and the stop rule, on one library for every step, with the buffer at the partition's clock port, the trunk's buffers 450 um apart, wide leaves held to 0.13 ns, each round's port budgets counted on its own extraction with hold repaired in the last partition round, the fences' members in name order, and the top's tree set by the partition's measured insertion.
 

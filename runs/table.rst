@@ -825,3 +825,30 @@ Timing is at the slow corner, with ideal clocks up to placement, with the tree f
      - --
      - --
      - top31.rst
+   * - top-33
+     - sign-off (trial: the packer's shared logic at the strip's middle, commit 9a0607f, partition-46's views, 4 threads, the Makefile's four rounds)
+     - +0.075
+     - 0.0
+     - +0.024
+     - 0
+     - --
+     - --
+     - top31.rst
+   * - partition-46 (Release 1.2 run on 990434e)
+     - sign-off, the same figures as the run on db4dc81
+     - +0.128
+     - 0.0
+     - +0.007
+     - 0
+     - pass
+     - 822,986
+     - release.rst
+   * - top (Release 1.2 run on 990434e)
+     - first closure round, stopped (GRT-0228 in its incremental global route); -2.766 ns on sign-off's extraction of the routed base
+     - -0.884
+     - --
+     - -0.022
+     - 3
+     - --
+     - --
+     - release.rst

@@ -90,3 +90,44 @@ The worst path now runs from ``gen_suppress[0].u_zero_suppress/restarting`` at t
 A last trial ran ``top-eco-final`` again on the same ``resized`` result with stages buffered from 0.7 ns instead of 0.8 ns (by hand, not in the Makefile): sign-off slack read -0.149 ns on 5 endpoints (0.330 ns in all), the worst from ``gen_suppress[0].u_zero_suppress/restarting`` to ``u_packer/gen_group[0].sample_q[7]``. Each round buys less; the paths are long because they cross the strip twice in one cycle, from a column to the packer's centre and back to the column's group, which the rounds cannot shorten. The threshold stays at 0.8 ns. Shortening that round trip is a placement or RTL matter, and neither was tried. The placement log of top-31 gives the fences: the centre fence (2,202 cells: the packer's shared logic, the FIFO write side and the frame counter) is 214 um wide, directly west of the derandomizer halo (x about 3,076 to 3,290 um), while the packer's groups sit in the column fences, whose centres lie near x = 600, 1,780, 2,720 and 3,880 um. Group 0's paths thus run about 2.6 mm to the centre and 2.6 mm back, and every failing path above is group 0's or group 1's. A packer centre at about x = 2,240 um, with the FIFO write side left beside the derandomizer, would bring the farthest group within about 1.6 mm, about 2 mm less per round trip.
 
 Figures in this record come from runs in work trees of their own, outside ``make signoff``; they are not a release's.
+
+Top-33: the packer's centre at the strip's middle
+-------------------------------------------------
+
+Top-33 tries that placement. ``flow/adare_tcf/regions.tcl`` splits the centre fence in two: the FIFO write side with its two synchronizers (244 cells, a fence 33.12 um wide) stays directly west of the derandomizer halo, and the packer's shared logic with the frame counter (1,958 cells, 180.96 x 321.30 um at 49.9%) stands at the middle of the core's width, between partitions 1 and 2; the columns beside each fence are cut back to it as before. It was built from top-31's synthesis and floorplan (commit ``f613de9`` with the fence change, partition-46's views, ``PARTITION_CLOCK_INSERTION`` 2.266 ns) at 4 threads, with the Makefile's own rounds, in a work tree of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Top-33
+     - Top-31
+   * - repair after the tree, flow's estimate
+     - +0.003 ns, 0 endpoints
+     - -0.505 ns, 46 endpoints
+   * - global route
+     - no overflow, 30.3% of the resources, 3.85 m of wire; +0.005 ns after repair
+     - 5 units of overflow, 32.1%, 4.08 m; +0.018 ns after repair
+   * - detailed route
+     - 25 min at 4 threads to 0 violations
+     - 20 min at 8 threads
+   * - routed base, flow's final report
+     - WNS -0.79 ns
+     - WNS -1.58 ns
+   * - ``top-eco``
+     - -1.270 ns on sign-off's extraction of the base, +0.102 ns after repair on its own estimate (67 buffers, 36 hold buffers, no chained rebuffers)
+     - -2.219 ns, -1.095 ns
+   * - ``top-sizing``
+     - read -0.401 ns, sized to -0.064 ns, 5 slow stages buffered
+     - (first rerun) -1.232 ns, -1.124 ns, 43 stages
+   * - ``top-resizing``
+     - read +0.009 ns, sized to +0.028 ns, 1 slow stage buffered
+     - -0.363 ns, -0.250 ns, 2 stages
+   * - ``top-eco-final``
+     - read +0.013 ns, 3 slow stages buffered
+     - 1 stage
+   * - sign-off slack (``signoff run --only slack``)
+     - PASS: setup +0.075 ns, hold +0.024 ns, 39 of 39 items
+     - setup -0.184 ns on 6 endpoints, hold +0.031 ns
+
+With the packer's centre in the middle, the top meets setup at sign-off on the revised RTL. The fence change is in the scripts from commit ``9a0607f`` on; no release run has built it yet.

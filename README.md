@@ -4,18 +4,24 @@ Adare-TCF is the 32-channel adaptive tail-cancellation filter bank of the GEM-TP
 
 ![Top level of the Release 1.1 run, top-25, after detailed routing and its closure rounds](runs/top_routed.png)
 
-**The design in this checkout is not signed off.** The RTL has been revised since the Release 1.1 run (commit `472e72b`), which signed off the previous RTL at both levels but missed the idle power (28.4% of full load against 15%) and the clock report's spread and leaf targets. A main root gate and an always-on root gate now stand at each partition's clock pin and at the top's core, link and APB clocks, so that with acquisition stopped only the clock pins, the root gates and small always-on branches toggle (specification, Clocks and resets); a stop drops and counts every cluster it leaves open and writes the restart word (interface specification, Zero suppression and clusters); and the partition's port budgets reserve 0.3 ns for hold. Every step, sign-off included, times the cells on one cut of the kit's own Liberty (revision 0.1.4, `runs/library.rst`). The Release 1.2 run (`make signoff` on a clean clone of commit `db4dc81`, `runs/release.rst`) built and judged the revised partition: it meets every sign-off check except clock pin slew (215.7 ps at typical against 150 ps, at 32 of 6,899 register clock pins) and idles at 7.6% of its full load. The run was stopped before the top's layout, since the top's global-route repair stood at -2.43 ns on paths through the stop rule's restart flag (top-27); so the top, flat timing, the hand-off views and the block's idle power have not been measured on the revised design. That path has since been retimed with every cycle unchanged (`make stop-equivalence`), and a trial of the top on the release's partition (top-30) then repairs to +0.018 ns at global route; it stopped in the antenna repair on 5 units of global-route overflow, so no top has been routed on the revised RTL. The open items stand in `signoff/pending`, the figures of each level's sign-off run in `runs/signoff.csv`, the release runs in `runs/release.rst`, and every run in `runs/table.rst`.
+**The design in this checkout is not signed off.** The RTL has been revised since the Release 1.1 run (commit `472e72b`), which signed off the previous RTL at both levels but missed the idle power (28.4% of full load against 15%) and the clock report's spread and leaf targets. A main root gate and an always-on root gate now stand at each partition's clock pin and at the top's core, link and APB clocks, so that with acquisition stopped only the clock pins, the root gates and small always-on branches toggle (specification, Clocks and resets); a stop drops and counts every cluster it leaves open and writes the restart word (interface specification, Zero suppression and clusters), with the restart flag retimed into each column with every cycle unchanged (`make stop-equivalence`); and the partition's port budgets reserve 0.3 ns for hold. Every step, sign-off included, times the cells on one cut of the kit's own Liberty (revision 0.1.4, `runs/library.rst`).
+
+The Release 1.2 run on commit `990434e` (`make signoff` on a clean clone, 3 h 15 min, `runs/release.rst`) built the partition to the same figures as the stopped run on `db4dc81` before it: `tcf_partition` is SIGNOFF OPEN with 28 checks passing and only clock pin slew open (215.7 ps at typical against 150 ps, at 32 of 6,899 register clock pins, a pending row), and every check before layout passed. The top's first closure round then stopped in the router's incremental global route (GRT-0228, an edge usage of 65535), so no release run has signed off, or even finished, a top of the revised RTL, and flat timing, the hand-off views and the block's idle power come from no release.
+
+Trials outside `make signoff` give the top's state (`runs/top31.rst`): top-31, the first top of the revised RTL routed and taken through its rounds, missed setup at sign-off by 0.346 ns and, with better rounds, by 0.149 ns, every failing path crossing the strip twice in one cycle between a column and the packer's shared logic west of the derandomizer. With that logic moved to the strip's middle (commit `9a0607f`), top-33 passes sign-off's timing check (setup +0.075 ns, hold +0.024 ns); it is in the scripts but no release has built it. On top-31 with partition-46, the block idles at 9.03% of its full load (`runs/idle_power.rst`). The open items stand in `signoff/pending`, the figures of each level's sign-off run in `runs/signoff.csv`, the release runs in `runs/release.rst`, and every run in `runs/table.rst`.
+
+![Top-33 after detailed routing and its four closure rounds: the packer's shared logic at the strip's middle (trial, runs/top31.rst)](runs/top33_final.png)
 
 ![Partition of the Release 1.2 run, partition-46, after detailed routing and its three closure rounds](runs/partition46_final.png)
 
 ## Targets and results
 
-The partition's figures come from the Release 1.2 run (partition-46, commit `db4dc81`). That run built no top, so each top and block figure names the run that gave it; the Release 1.1 run (partition-41, top-25, commit `472e72b`) is the design before the root gates and the stop rule. Timing is sign-off's, on the layout's own extraction.
+The partition's figures come from the Release 1.2 runs (partition-46, commits `db4dc81` and `990434e`, which built it to the same figures). Neither run built a top to sign-off, so each top and block figure names the run that gave it; the Release 1.1 run (partition-41, top-25, commit `472e72b`) is the design before the root gates and the stop rule. Timing is sign-off's, on the layout's own extraction.
 
 | Target | Specification | Measured | Status |
 | --- | --- | --- | --- |
-| core clock | 137.5 MHz (7.272 ns), 5% OCV, 220 ps setup uncertainty | partition +0.128 ns (sign-off, slow corner); top not built on the revised RTL: its global-route repair stood at -2.43 ns when the Release 1.2 run was stopped (top-27), and +0.018 ns at global route with the stop logic retimed since (top-30, trial); Release 1.1: top +0.196 ns, flat timing +0.004 ns | open (top) |
-| hold | 50 ps uncertainty, slow and fast corners; port budgets reserve 0.3 ns | partition +0.007 ns at the fast corner, with the 0.3 ns reserve at the ADC, register-bus and filtered-sample ports | met (partition), top open |
+| core clock | 137.5 MHz (7.272 ns), 5% OCV, 220 ps setup uncertainty | partition +0.128 ns (sign-off, slow corner); top: no release run reached its sign-off (the run on `990434e` stopped in the top's first round); trials: top-31 -0.346 to -0.149 ns as the rounds improved, top-33 with the packer's shared logic at the strip's middle +0.075 ns (sign-off's timing check, `runs/top31.rst`); Release 1.1: top +0.196 ns, flat timing +0.004 ns | open (top in a release) |
+| hold | 50 ps uncertainty, slow and fast corners; port budgets reserve 0.3 ns | partition +0.007 ns at the fast corner, with the 0.3 ns reserve at the ADC, register-bus and filtered-sample ports; top-33 +0.024 ns (trial) | met (partition), top open |
 | frame | 28 cycles | 28 (partition bench, Release 1.2 run) | met |
 | filtered latency | at most 31 cycles, equal for all channels | 7 minimum, 7 maximum (Release 1.2 run) | met |
 | LMS loop | at most 8 cycles | 8 (assertion in every lane) | met |
@@ -25,17 +31,17 @@ The partition's figures come from the Release 1.2 run (partition-46, commit `db4
 | die | about 2.5:1, channels at most 40 um, at most 10.0 mm2 | 4,752.48 x 2,018.52 um (2.35:1, 9.59 mm2, 39.84 um channels), Release 1.1 | met (previous RTL) |
 | routing | partition Metal2 to Metal5, top to TopMetal1, no overflow | partition: no overflow, 0 router violations, routing, DRC and LVS pass (Release 1.2 run) | met (partition) |
 | antenna | ratio at most 200 | sign-off's antenna check passes on the partition (Release 1.2 run) | met (partition) |
-| clock tree | insertion at most 2.5 ns, branches within 0.3 ns, clock slew at most 150 ps typical, no `buf_8` below a gate; the top's registers at the partitions' registers' mean | partition 2.086 to 2.499 ns, spread 0.412 ns, slew 216 ps, no `buf_8` below a gate, one buffer at the clock port (partition half of `make clock-report`, Release 1.2 run); sign-off's clock slew fails at 32 pins | open (spread, slew) |
+| clock tree | insertion at most 2.5 ns, branches within 0.3 ns, clock slew at most 150 ps typical, no `buf_8` below a gate; the top's registers at the partitions' registers' mean | partition 2.086 to 2.499 ns, spread 0.412 ns, slew 216 ps, no `buf_8` below a gate, one buffer at the clock port (partition half of `make clock-report`, Release 1.2 run); sign-off's clock slew fails at 32 pins; partition-48's tree (trial, routed base) 188 ps and 0.435 ns (`runs/partition45.rst`) | open (spread, slew) |
 | scan | chains of at most 1,000 flops, never mixing domains | partition: 8 chains, 6,899 flops, longest 863, traced and shifted through on the routed partition (Release 1.2 run); top: 39 chains at Release 1.1 | met (partition) |
 | equivalence | final netlist equal to the synthesized one and to the RTL | equiv and rtl pass on the partition (Release 1.2 run) | met (partition) |
 | IR drop | 2.0% partition, 1.0% top | partition 0.07% (Release 1.2 run) | met (partition) |
-| idle power | at most 15% of full load | partition 7.6% (1.674 of 22.079 mW, Release 1.2 run, `runs/idle_power.rst`); the block not measured, about 12.1% estimated with the top's Release 1.1 figures | open (block not measured) |
+| idle power | at most 15% of full load | partition 7.6% (1.674 of 22.079 mW, Release 1.2 run, `runs/idle_power.rst`); the block 9.03% on top-31 with partition-46 (8.774 of 97.13 mW, `scripts/idle_power.py` by hand on trial databases) | met in a trial, not in a release |
 | bench, coverage, mutants | locked benches unchanged, 90%, 85% | partition: bench passes, branches 97.9%, mutants 28 of 30, control 18 of 20 (Release 1.2 run); top: 26 of 30 with the stop runs as an extra bench (function checks of the revised RTL) | met |
-| sign-off | SIGNOFF PASS at every level | tcf_partition: SIGNOFF FAIL, 27 checks passing, clock slew open (Release 1.2 run); adare_tcf: not run on the revised design | open |
+| sign-off | SIGNOFF PASS at every level | tcf_partition: SIGNOFF OPEN, 28 checks passing, clock slew open (Release 1.2 run on `990434e`); adare_tcf: no release run reached it on the revised design; top-33 (trial, by hand): sign-off's timing check passes (`runs/top31.rst`) | open |
 
 ## Releases
 
-Release 1.2 is `make signoff` on a clean clone of commit `db4dc81`, started 08:27 and stopped after 2 h 51 min, before the top's layout: `tcf_partition` SIGNOFF FAIL with 27 checks passing and clock pin slew open, every check before layout passing (reset, idle, bus proof, reset and wake tests), the partition's floorplan, scan and idle-power figures met, and no top. Its record is the first in `runs/release.rst`.
+Release 1.2 is `make signoff` on a clean clone of commit `990434e`, started 16:30 and ended 19:44 (3 h 15 min), with the top's first closure round stopped by the router (GRT-0228): `tcf_partition` SIGNOFF OPEN with 28 checks passing and clock pin slew open, every check before layout passing, and no top sign-off, flat timing, hand-off or block idle power. Its record is the first in `runs/release.rst`; the first start of Release 1.2, on commit `db4dc81` (stopped after 2 h 51 min in the top's global-route repair, with the same partition), follows it.
 
 Release 1.1 is `make signoff` on a clean clone of commit `472e72b` (3 h 26 min): SIGNOFF PASS on `tcf_partition` and on `adare_tcf`, flat timing passing, and the steps `clock-report` and `idle-power` failed. Its record follows 1.2's in `runs/release.rst`.
 
