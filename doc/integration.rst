@@ -3,7 +3,7 @@ Integration notes
 
 Adare-TCF is delivered as the hard block ``adare_tcf``, which holds four copies of the hardened partition ``tcf_partition``. The chip integrates the top level only. Its ports, registers and reset outcomes are specified in the interface specification, and its architecture, floorplan and budgets in the specification.
 
-The figures in these notes come from the Release 1.2 run, ``make signoff`` on a clean clone of commit ``db4dc81`` with an empty build folder, started at 08:27 UTC. It replaced a start on commit ``df045f4`` that was stopped at 08:27. Commit ``db4dc81`` adds one change to the tree scripts, in which the clock gate script finds the root gates on the net of every clock port, as the top's three clocks need. The run built partition-46 final (``build/flow/results/ihp-sg13g2/tcf_partition/final``), the partition after its three closure rounds, with its abstract and Liberty views. It was stopped at 11:18 UTC during the top's repair after global routing, so top-27, the top on partition-46's views, exists only up to its clock tree (``build/flow/results/ihp-sg13g2/adare_tcf/base/4_cts.odb``). No top database was routed, and the top's sign-off, flat timing, hand-off views and the block's idle power were never run. Each section names the figures that the run could not give. Figures that ``make signoff`` does not print were measured after the run on its databases, its sign-off reports and its cut of the kit, with the scripts that each table names. No figure of an earlier release run is repeated here.
+The figures in these notes come from the Release 1.2 run, ``make signoff`` on a clean clone of commit ``db4dc81`` with an empty build folder, started at 08:27 UTC. It replaced a start on commit ``df045f4`` that was stopped at 08:27. Commit ``db4dc81`` adds one change to the tree scripts, in which the clock gate script finds the root gates on the net of every clock port, as the top's three clocks need. The run built partition-46 final (``build/flow/results/ihp-sg13g2/tcf_partition/final``), the partition after its three closure rounds, with its abstract and Liberty views. It was stopped at 11:18 UTC during the top's repair after global routing, so top-27, the top on partition-46's views, exists only up to its clock tree (``build/flow/results/ihp-sg13g2/adare_tcf/base/4_cts.odb``). No top database was routed, and the top's sign-off, flat timing, hand-off views and the block's idle power were never run. Each section names the figures that the run could not give. A later Release 1.2 run on commit ``990434e`` built the same partition to the same figures and stopped in the top's first closure round (GRT-0228 in the router's incremental global route), so it adds no top figure either; trials of the top outside a release are recorded in the run records, not here. Figures that ``make signoff`` does not print were measured after the run on its databases, its sign-off reports and its cut of the kit, with the scripts that each table names. No figure of an earlier release run is repeated here.
 
 The Release 1.2 run is the first release run of the root-gate revision (specification, RTL freeze). The revised RTL keeps every port, register and outcome of the interface specification apart from the stop rule for open clusters. In each partition the clock pin drives one ``sg13g2_buf_4``, and that buffer drives a main root gate and an always-on root gate side by side. At the top, the core, link and APB clocks each drive a root gate and an always-on gate. With acquisition stopped and no access in progress, only the clock pins, the root gates and the small always-on branches toggle at both levels.
 
