@@ -131,3 +131,16 @@ Top-33 tries that placement. ``flow/adare_tcf/regions.tcl`` splits the centre fe
      - setup -0.184 ns on 6 endpoints, hold +0.031 ns
 
 With the packer's centre in the middle, the top meets setup at sign-off on the revised RTL. The fence change is in the scripts from commit ``9a0607f`` on; no release run has built it yet.
+
+Top-33's own sign-off and flat timing were then run by hand in its work tree (``make signoff-top`` and ``make flat-timing``, with partition-46's sign-off outputs of the run on ``db4dc81`` beside it):
+
+.. code-block:: text
+
+   SIGNOFF FAIL adare_tcf (not signed off): 29 passed; failed: levels; not applicable: frozen, rebuilt, faults, record
+   fail tcf_partition: build/signoff/tcf_partition/report.json says FAIL
+   figures: synth_cells=21921 die_area_um2=9.593e+06 cell_area_um2=5.0877e+05 wire_length_um=3.2523e+06 power_mw=98.124
+            period_ns=7.272 setup_slack_ns=0.075045 hold_slack_ns=0.024105 timed_endpoints=28008
+   FLAT TIMING PASS: no negative slack at the slow corner   (setup +0.026 ns at the filtered-sample paths, hold +0.100 ns)
+   FLAT TIMING PASS: no negative slack at the fast corner   (setup +2.336 ns, hold +0.024 ns)
+
+Every check of the top's own passes, DRC, LVS, mutants (80.0% by the locked bench alone, the extra stop bench counted as in CI), coverage and gate-level simulation among them. ``levels`` fails because the partition report beside it is that of the run on ``db4dc81``, which failed on the clock slew and on a stale pending row; pointed at the run on ``990434e``'s partition report instead (SIGNOFF OPEN), the check reads that no run of the partition's own has judged the GDS that top-33 holds, since top-33 was built on the earlier run's copy. A release run builds and judges both in one folder.
