@@ -232,3 +232,5 @@ Top-31 is the first top with its root gates routed and closed through its rounds
      - 2.076 (23.5%)
 
 ``scripts/idle_power.py`` on top-31's two reports and partition-46's two (the Release 1.2 run's first start) reads 8.774 mW idle of 97.13 mW at full load in standard cells, 9.03% (``IDLE POWER PASS``, at most 15%). Before the root gates the top's own cells idled at 5.05 of 8.52 mW (Release 1.1); with them, 2.076 of 8.817 mW. Of what the stopped top still draws, 1.418 mW is the always-on branches, which run at every edge by design, and 0.578 mW the trunk, most of it the branches to the partition clock pins, which the plan keeps running so that a partition can wake. This figure comes from trial databases built outside ``make signoff``; the release run's own figure is in ``runs/release.rst``.
+
+``make idle-power`` was also run by hand in top-33's work tree, on top-33's own sign-off power and idle run with partition-46's two reports beside them: the top's own cells at 2.074 of 8.712 mW, the block at 8.772 of 97.03 mW in standard cells, 9.04% (``IDLE POWER PASS``). Top-33 differs from top-31 in its floorplan (``runs/top31.rst``), not in its clock structure.

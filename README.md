@@ -35,7 +35,7 @@ The partition's figures come from the Release 1.2 runs (partition-46, commits `d
 | scan | chains of at most 1,000 flops, never mixing domains | partition: 8 chains, 6,899 flops, longest 863, traced and shifted through on the routed partition (Release 1.2 run); top: 39 chains at Release 1.1 | met (partition) |
 | equivalence | final netlist equal to the synthesized one and to the RTL | equiv and rtl pass on the partition (Release 1.2 run) | met (partition) |
 | IR drop | 2.0% partition, 1.0% top | partition 0.07% (Release 1.2 run) | met (partition) |
-| idle power | at most 15% of full load | partition 7.6% (1.674 of 22.079 mW, Release 1.2 run, `runs/idle_power.rst`); the block 9.03% on top-31 with partition-46 (8.774 of 97.13 mW, `scripts/idle_power.py` by hand on trial databases) | met in a trial, not in a release |
+| idle power | at most 15% of full load | partition 7.6% (1.674 of 22.079 mW, Release 1.2 run, `runs/idle_power.rst`); the block 9.03% on top-31 and 9.04% on top-33, each with partition-46 (8.772 of 97.03 mW on top-33, `make idle-power` by hand on trial databases) | met in a trial, not in a release |
 | bench, coverage, mutants | locked benches unchanged, 90%, 85% | partition: bench passes, branches 97.9%, mutants 28 of 30, control 18 of 20 (Release 1.2 run); top: 26 of 30 with the stop runs as an extra bench (function checks of the revised RTL) | met |
 | sign-off | SIGNOFF PASS at every level | tcf_partition: SIGNOFF OPEN, 28 checks passing, clock slew open (Release 1.2 run on `990434e`); adare_tcf: no release run reached it on the revised design; top-33 (trial, by hand): 29 checks pass and only `levels` fails, on the partition report of the earlier run beside it; flat timing passes at both corners (slow setup +0.026 ns, fast hold +0.024 ns) (`runs/top31.rst`) | open |
 
