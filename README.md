@@ -8,7 +8,7 @@ Adare-TCF is the 32-channel adaptive tail-cancellation filter bank of the GEM-TP
 
 The Release 1.2 run on commit `990434e` (`make signoff` on a clean clone, 3 h 15 min, `runs/release.rst`) built the partition to the same figures as the stopped run on `db4dc81` before it: `tcf_partition` is SIGNOFF OPEN with 28 checks passing and only clock pin slew open (215.7 ps at typical against 150 ps, at 32 of 6,899 register clock pins, a pending row), and every check before layout passed. The top's first closure round then stopped in the router's incremental global route (GRT-0228, an edge usage of 65535), so no release run has signed off, or even finished, a top of the revised RTL, and flat timing, the hand-off views and the block's idle power come from no release.
 
-Trials outside `make signoff` give the top's state (`runs/top31.rst`): top-31, the first top of the revised RTL routed and taken through its rounds, missed setup at sign-off by 0.346 ns and, with better rounds, by 0.149 ns, every failing path crossing the strip twice in one cycle between a column and the packer's shared logic west of the derandomizer. With that logic moved to the strip's middle (commit `9a0607f`), top-33 passes sign-off's timing check (setup +0.075 ns, hold +0.024 ns); it is in the scripts but no release has built it. On top-31 with partition-46, the block idles at 9.03% of its full load (`runs/idle_power.rst`). The open items stand in `signoff/pending`, the figures of each level's sign-off run in `runs/signoff.csv`, the release runs in `runs/release.rst`, and every run in `runs/table.rst`.
+Trials outside `make signoff` give the top's state (`runs/top31.rst`): top-31, the first top of the revised RTL routed and taken through its rounds, missed setup at sign-off by 0.346 ns, by 0.184 ns with the rounds now in the scripts and by 0.149 ns with a lower stage threshold tried by hand, every failing path crossing the strip twice in one cycle between a column and the packer's shared logic west of the derandomizer. With that logic moved to the strip's middle (commit `9a0607f`), top-33 passes sign-off's timing check (setup +0.075 ns, hold +0.024 ns) and every other check of the top's own, with `levels` failing only on the earlier partition report beside it; flat timing passes at both corners, and the block idles at 9.04% of its full load (`runs/idle_power.rst`). The fence change is in the scripts, but no release has built it, so these are trial figures. The open items stand in `signoff/pending`, the figures of each level's sign-off run in `runs/signoff.csv`, the release runs in `runs/release.rst`, and every run in `runs/table.rst`.
 
 ![Top-33 after detailed routing and its four closure rounds: the packer's shared logic at the strip's middle (trial, runs/top31.rst)](runs/top33_final.png)
 
