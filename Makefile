@@ -96,7 +96,7 @@ define top_round
 	signoff run signoff/adare_tcf.toml -j $(NUM_CORES) -D top_result=$(1) --only parasitics --out $(BUILD)/signoff/adare_tcf_$(1)_parasitics
 	$(TOP_FLOW) FLOW_VARIANT=$(2) ECO_BASE_RESULTS=$(FLOW_WORK)/results/ihp-sg13g2/adare_tcf/$(1) \
 	  ECO_SPEF_DIR=$(BUILD)/signoff/adare_tcf_$(1)_parasitics/parasitics MAX_REPAIR_ANTENNAS_ITER_DRT=4 \
-	  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/adare_tcf/fastroute.tcl $(3) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl run
+	  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/adare_tcf/fastroute.tcl ECO_ROUTE_EACH_STEP=1 $(3) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl run
 	$(TOP_FLOW) FLOW_VARIANT=$(2) $(3) do-6_report do-gds
 endef
 

@@ -130,6 +130,23 @@ if {!$sizing} {
 }
 global_route -start_incremental
 
+# global routes after each repair step
+# On the Release 1.2 run's top (990434e), the first round's repair held every step's new nets
+# in one incremental global route, which ended in GRT-0228: a horizontal edge at a usage of
+# 65535, a count run below zero. Run again on that database it failed the same way at the same
+# edge, as run (8 and 4 threads), without the chain removal (4 threads) and with the four
+# clock nets' non-default rules taken off (2 threads). With the session closed and opened again
+# after repair_design, setup repair, the chain removal and hold repair (4 threads), it routed
+# through. The router's fault itself was not traced. The top's rounds set ECO_ROUTE_EACH_STEP;
+# the partition's rounds have not met the fault and keep one session.
+proc route_step {step} {
+  if {[env_var_equals ECO_ROUTE_EACH_STEP 1]} {
+    global_route -end_incremental -allow_congestion
+    puts "eco: nets of $step routed globally"
+    global_route -start_incremental
+  }
+}
+
 # repair
 # The base's SDC holds scan_mode low, and repair_design skips a constant net, so the case
 # analysis is lifted for this repair, as after the tree (partition-36's ECO left 33 test-enable
@@ -158,11 +175,15 @@ if {$sizing} {
     unset_case_analysis $port
   }
   repair_design_helper
+  route_step repair_design
   read_sdc $::env(PROJECT_SDC)
   set_propagated_clock [all_clocks]
   repair_timing_helper -setup
+  route_step setup_repair
   source [file join [file dirname [info script]] rebuffer_chains.tcl]
+  route_step chain_removal
   repair_timing_helper -hold
+  route_step hold_repair
 }
 
 # fixed registers keep their cells
