@@ -275,7 +275,8 @@ scan-shift-case:
 
 # insertion delay and skew per clock branch and at the port registers, on each level's
 # routed database and extraction, and the report failing on a missing database
-.PHONY: clock-report clock-report-cts clock-report-case clock-report-tree-case clock-report-top-case
+.PHONY: clock-report clock-report-cts clock-report-case clock-report-tree-case clock-report-top-case \
+  clock-report-diode-case
 # The top's half holds its registers to the partitions' registers, whose mean insertion delay it
 # takes from the partition's half.
 CLOCK_REPORT_PARTITION = $(BUILD)/clock_report_partition.txt
@@ -330,6 +331,31 @@ clock-report-tree-case:
 	status=0; REPORT_LIBS="$(VIEW_LIBS_slow)" REPORT_TYP_LIBS="$(VIEW_LIBS_typ)" \
 	  REPORT_DB=$(FLOW_WORK)/cases/clock_register_ungated.odb REPORT_SDC=constraints/tcf_partition.sdc \
 	  $(OPENROAD) scripts/clock_report.tcl || status=$$?; test $$status -eq 1
+
+# The report must count the same register clock pins on a copy of the built tree with an antenna
+# diode on one register's leaf net as on the tree itself, and must count one more with its
+# exclusion of diodes taken out of a copy of the script (that case needs the tree, so it runs in
+# sign-off, not in CI).
+CLOCK_DIODE_CASE = $(BUILD)/cases/clock_diode
+CLOCK_REPORT_CTS = REPORT_LIBS="$(VIEW_LIBS_slow)" REPORT_TYP_LIBS="$(VIEW_LIBS_typ)" REPORT_SDC=constraints/tcf_partition.sdc
+clock-report-diode-case:
+	mkdir -p $(CLOCK_DIODE_CASE)
+	REPORT_DB=$(PARTITION_RESULTS)/4_cts.odb BAD_DB=$(CLOCK_DIODE_CASE)/diode.odb $(OPENROAD) tests/cases/clock_diode_on_leaf.tcl
+	sed 's/set kind none/set kind sink/' scripts/clock_report.tcl > $(CLOCK_DIODE_CASE)/clock_report_counting_diodes.tcl
+	! cmp -s scripts/clock_report.tcl $(CLOCK_DIODE_CASE)/clock_report_counting_diodes.tcl
+	$(CLOCK_REPORT_CTS) REPORT_DB=$(PARTITION_RESULTS)/4_cts.odb $(OPENROAD) scripts/clock_report.tcl \
+	  > $(CLOCK_DIODE_CASE)/tree.txt || true
+	$(CLOCK_REPORT_CTS) REPORT_DB=$(CLOCK_DIODE_CASE)/diode.odb $(OPENROAD) scripts/clock_report.tcl \
+	  > $(CLOCK_DIODE_CASE)/diode.txt || true
+	$(CLOCK_REPORT_CTS) REPORT_DB=$(CLOCK_DIODE_CASE)/diode.odb $(OPENROAD) $(CLOCK_DIODE_CASE)/clock_report_counting_diodes.tcl \
+	  > $(CLOCK_DIODE_CASE)/counting.txt || true
+	for f in tree diode counting; do \
+	  awk '/^all register clock pins/ {print $$5}' $(CLOCK_DIODE_CASE)/$$f.txt > $(CLOCK_DIODE_CASE)/$$f.count; \
+	  test -s $(CLOCK_DIODE_CASE)/$$f.count || { echo "$$f: no register pin count"; exit 1; }; \
+	done
+	test $$(cat $(CLOCK_DIODE_CASE)/diode.count) -eq $$(cat $(CLOCK_DIODE_CASE)/tree.count)
+	test $$(cat $(CLOCK_DIODE_CASE)/counting.count) -eq $$(( $$(cat $(CLOCK_DIODE_CASE)/tree.count) + 1 ))
+	echo "clock report diode case: $$(cat $(CLOCK_DIODE_CASE)/tree.count) register pins with and without the diode"
 
 # insertion delay from each clock port at the slow, typical and fast corners, on both final
 # databases with sign-off's extraction of each corner, one corner a session; first seen failing
@@ -670,7 +696,7 @@ handoff-case:
 # the machine's 15 cores.
 SIGNOFF_EARLY_STEPS = reset-xcheck idle-check prove-bus reset-tests wake-tests
 SIGNOFF_PARTITION_STEPS = check-floorplan check-floorplan-case signoff-partition signoff-partition-idle \
-  scan-check-routed scan-shift scan-shift-case clock-report-tree-case
+  scan-check-routed scan-shift scan-shift-case clock-report-tree-case clock-report-diode-case
 SIGNOFF_TOP_STEPS = signoff-top flat-timing handoff
 SIGNOFF_TOP_OTHER_STEPS = check-floorplan-top check-floorplan-top-case signoff-top-idle scan-shift-top clock-report \
   clock-report-top-case offgrid-check

@@ -61,7 +61,7 @@ Release 1.0 was `make signoff` on a clean clone of commit `89fdf33` (2 h 42 min)
 | `make top-eco`, `make top-sizing`, `make top-resizing`, `make top-eco-final` | the top's closure: repair on sign-off's extraction over global-route estimates (`eco`), then two rounds of larger cells and a buffer at each stage over 0.8 ns on the failing paths, each on the extraction of the round before (`sized`, `resized`), then larger cells and such buffers on paths within 0.15 ns (`final`, which sign-off reads); a stage is counted from the launching register's clock pin on |
 | `make handoff` | the hand-off views of each level under `build/handoff` (listed under Contents) from its final database, and the census of every netlist of both levels. It stops on a missing input and on a sign-off extraction of another database; `make handoff-case` (in CI) shows both stops on stand-in inputs |
 | `make scan-check`, `make scan-shift`, `make scan-shift-top`, `make scan-shift-case` | the chains traced on a database, shifted through in simulation, and the simulation failing on three broken copies |
-| `make clock-report`, `make clock-report-cts` | insertion delay and spread per gate branch, macro leads (from the registers at each macro's port A), gate loads and clock slew against the specification's clock tree targets, on each level's routed database, or on the partition's tree before routing; the top's registers are held to the partitions' registers' mean taken from the partition's half, and `make clock-report-top-case` (in `make signoff`) fails that half with the mean moved 1 ns |
+| `make clock-report`, `make clock-report-cts` | insertion delay and spread per gate branch, macro leads (from the registers at each macro's port A), gate loads and clock slew against the specification's clock tree targets, on each level's routed database, or on the partition's tree before routing; the top's registers are held to the partitions' registers' mean taken from the partition's half, and `make clock-report-top-case` (in `make signoff`) fails that half with the mean moved 1 ns; `make clock-report-diode-case` (in `make signoff` after commit `9e48197`) counts the same register clock pins on the partition's tree with an antenna diode added on a leaf net, and one more with a copy of the report that counts diodes |
 | `make clock-insertion` | insertion delay from each clock port to the registers at the slow, typical and fast corners on both final databases, with sign-off's extraction of each corner, and the script failing on an extraction without the clock nets |
 | `make idle-check`, `make idle-check-case` | every bench run with a monitor on each clock gate: gates that the specification closes stay quiet while acquisition is stopped; the partition's main root gate is closed whenever the partition is quiet, apart from its reset hold; the top's synchronizers, frame counters, FIFO write side, the link side's decoded write pointer, the root enables and the packer hold their reset values while a reset is asserted, and the packer's write window lasts exactly 28 cycles after a plan; the checks failing with the partition's adaptation gate enable, its adaptation activity flag and its main root enable each held high, and with each net of `tests/cases/mutants/cases.txt` held |
 | `make prove-bus` | the formal proof behind the register bus's two-cycle paths at the top, with partition 0's slave waking from a stopped clock and the APB side's root gate, and `make prove-bus-case` its failure on a bridge without the second checking cycle, on a root enable woken one edge late, on a slave that decodes one cycle early and on a slave whose bus copy sits below the main root gate |
