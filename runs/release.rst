@@ -15,7 +15,28 @@ The command failed in the top's first round. ``top-eco`` repaired the routed bas
    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (108, 249) usage=65535 limit=3400
    SIGNOFF OPEN tcf_partition (not signed off): 28 passed; open: clocks; not applicable: frozen, rebuilt, levels, faults, record
 
-A usage of 65535 is an edge count that went below zero in the router's incremental update, a kind of fault the router's project has mended before (OpenROAD pull requests 2640 and 4864); its cause here was not traced. Top-31's and top-33's first rounds, with the same script, passed that step (4 and 0 chained rebuffers removed, against 64 here); whether the removals are the cause was not tried. No step after the top's first round ran: the top's sign-off and idle run, flat timing, the hand-off views, the top's floorplan and scan checks, the clock report, the off-grid check, the block's idle power and the power groups.
+A usage of 65535 is an edge count that went below zero in the router's incremental update, a kind of fault the router's project has mended before (OpenROAD pull requests 2640 and 4864); its cause here was not traced. Top-31's and top-33's first rounds, with the same script, passed that step (4 and 0 chained rebuffers removed, against 64 here); whether the removals are the cause was not tried at the time. The round was run again by hand on this run's databases (its routed base and sign-off's extraction of it), with the script as it stood and three changes, one at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round on this run's top base
+     - Threads
+     - Result
+   * - as in the run
+     - 4
+     - GRT-0228 at the same edge (108, 249), after the same repair (382 buffers, 64 chained rebuffers removed)
+   * - chained rebuffers left in
+     - 4
+     - GRT-0228 at the same edge
+   * - the four clock nets' non-default rules (``CTS_NDR_0`` and ``CTS_NDR_1`` on ``apb_clk``, ``link_clk`` and their first tree nets) taken off before the global route
+     - 2
+     - GRT-0228 at the same edge
+   * - the incremental global route closed and opened again after ``repair_design``, setup repair, the chain removal and hold repair
+     - 4
+     - routed through: -0.882 ns after setup repair on the round's estimate, 667 new or resized cells, 1,131 nets routed again, detailed route to 0 violations, 7 antenna nets mended in two passes to 0
+
+On this database the fault goes with keeping every repair step's nets in one incremental session, and not with the chain removal or the tree's rules; which step's nets bring the count below zero was not traced. The top's rounds now route globally after each repair step (``ECO_ROUTE_EACH_STEP``, commit ``9e48197``), and the partition's rounds, which have not met the fault, keep one session. No step after the top's first round ran: the top's sign-off and idle run, flat timing, the hand-off views, the top's floorplan and scan checks, the clock report, the off-grid check, the block's idle power and the power groups.
 
 The partition half ran to the end and gave partition-46 again, byte for byte in every figure that ``runs/signoff.csv`` holds (the file this run wrote equals the one of the run on ``db4dc81``), with the same rounds (-1.365 ns at the base, -0.239, -1.174, -0.118, -0.105 and +0.153 ns, 19 and 6 hold buffers) and the partition's mean register insertion of 2.266 ns. ``tcf_partition`` is SIGNOFF OPEN with 28 checks passing: ``clocks`` is open on clock pin slew (215.73 ps at typical at 32 of 6,899 pins, the pending row), and ``electrical`` now passes. Every check before layout passed (``reset-xcheck`` at both levels, ``idle-check`` with 0 failed, ``prove-bus``, ``reset-tests`` 11 of 11, ``wake-tests`` 9 of 9), as did the partition's floorplan check and its case, the scan trace and shift (8 chains, 6,899 flops, longest 863) and its cases, the clock report's tree case and the partition's idle power run (1.677 mW with its macros).
 
