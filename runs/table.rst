@@ -834,6 +834,15 @@ Timing is at the slow corner, with ideal clocks up to placement, with the tree f
      - --
      - --
      - top31.rst
+   * - top-34
+     - sign-off (trial: top-33 with the clock on Metal4 and Metal5 and double spacing above the gates, TOP_CLOCK_SPACING = 1, 4 threads, the Makefile's four rounds as of 9e48197)
+     - +0.150
+     - 0.0
+     - +0.030
+     - 0
+     - --
+     - 508,550
+     - top31.rst
    * - partition-46 (Release 1.2 run on 990434e)
      - sign-off, the same figures as the run on db4dc81
      - +0.128

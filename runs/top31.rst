@@ -144,3 +144,53 @@ Top-33's own sign-off and flat timing were then run by hand in its work tree (``
    FLAT TIMING PASS: no negative slack at the fast corner   (setup +2.336 ns, hold +0.024 ns)
 
 Every check of the top's own passes, DRC, LVS, mutants (80.0% by the locked bench alone, the extra stop bench counted as in CI), coverage and gate-level simulation among them. ``levels`` fails because the partition report beside it is that of the run on ``db4dc81``, which failed on the clock slew and on a stale pending row; pointed at the run on ``990434e``'s partition report instead (SIGNOFF OPEN), the check reads that no run of the partition's own has judged the GDS that top-33 holds, since top-33 was built on the earlier run's copy. A release run builds and judges both in one folder.
+
+Top-34: the top's clock on Metal4 and Metal5
+--------------------------------------------
+
+Top-34 judges ``TOP_CLOCK_SPACING = 1``: the top's clock nets route on Metal4 and Metal5, the layers that its tree is estimated on, and every clock net above the gates takes double spacing (``flow/adare_tcf/fastroute.tcl``, ``flow/common/clock_tree_spacing.tcl``). It starts from top-33's synthesis and floorplan (commit ``a519208`` with the variable set, the same RTL and scripts as top-33; partition-46's views and GDS of the run on ``990434e``, ``PARTITION_CLOCK_INSERTION`` 2.266 ns) at 4 threads, with the Makefile's four rounds as of commit ``9e48197`` (global routes after each repair step), in a work tree of its own. Its own sign-off and flat timing were run by hand with the same run's partition sign-off outputs beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Top-34 (clock on Metal4 and Metal5, spaced)
+     - Top-33
+   * - repair after the tree, flow's estimate
+     - +0.003 ns, 126 buffers, 377 cells resized
+     - +0.003 ns
+   * - global route
+     - no overflow, 31.0% of the resources, 3.89 m of wire, 199 clock nets on double spacing; +0.041 ns after repair
+     - no overflow, 30.3%, 3.85 m; +0.005 ns
+   * - detailed route
+     - 34 min at 4 threads to 0 violations
+     - 25 min at 4 threads
+   * - routed base, flow's final report
+     - WNS -0.88 ns
+     - WNS -0.79 ns
+   * - ``top-eco``
+     - -1.477 ns on sign-off's extraction of the base, -0.074 ns after setup repair on its own estimate (100 buffers, 12 hold buffers, 1 chained rebuffer)
+     - -1.270 ns, +0.102 ns
+   * - ``top-sizing``
+     - read -0.560 ns, sized to -0.494 ns, 9 slow stages buffered
+     - -0.401 ns, -0.064 ns, 5 stages
+   * - ``top-resizing``
+     - read -0.040 ns, sized to +0.047 ns, 2 slow stages buffered
+     - +0.009 ns, +0.028 ns, 1 stage
+   * - ``top-eco-final``
+     - read +0.056 ns, sized to +0.093 ns, 3 slow stages buffered
+     - +0.013 ns, 3 stages
+   * - sign-off (``make signoff-top``)
+     - SIGNOFF OPEN, 29 passed, open: ``levels`` (the partition's report beside it is OPEN on its clock slew); setup +0.150 ns, hold +0.030 ns, 97.70 mW, 3.29 m of wire
+     - 29 passed, ``levels`` failed on an earlier partition report; setup +0.075 ns, hold +0.024 ns, 98.12 mW, 3.25 m
+   * - flat timing (``make flat-timing``)
+     - PASS; slow: setup +0.069 ns, hold +0.141 ns; fast: setup +2.357 ns, hold +0.030 ns
+     - PASS; slow +0.026 ns, +0.100 ns; fast +2.336 ns, +0.024 ns
+   * - top half of ``make clock-report`` (routed, flow's extraction, slow)
+     - 4,144 register pins 3.412 to 3.767 ns, mean 3.653 ns, spread 0.355 ns; 0.079 ns after the partitions' registers' mean (3.574 ns); always-on branch 263 pins, spread 0.267 ns; main branch 3,881 pins, spread 0.288 ns; derandomizer leads 0.297 and 0.404 ns; clock pin slew 109 ps at typical
+     - 3.660 to 4.156 ns, mean 4.028 ns, spread 0.497 ns; 0.172 ns after the partitions' mean (3.856 ns); insertion 4.156 ns over its bound of 4.133 ns; leads 0.213 and 0.324 ns; 104 ps
+   * - misses of the top half
+     - spread 0.355 ns against 0.3 ns; ``u_derand_lo`` lead 0.297 ns against 0.3 to 0.5 ns
+     - spread, register mean, main branch mean, insertion, ``u_derand_lo`` lead
+
+The clock on its own layers with double spacing brings the top's registers 0.375 ns earlier and 0.142 ns closer together, to within 0.08 ns of the partitions' registers, and every timing figure improves: sign-off setup by 0.075 ns, flat timing's slow setup by 0.043 ns. The top's half of the clock report still misses its spread (0.355 ns) and one derandomizer lead by 3 ps. The variable is on by default from the commit after this record; the Release 1.2 run on ``9e48197`` was started before top-34 ended and builds the top with it off.

@@ -101,8 +101,10 @@ export PROJECT_SDC = $(SDC_FILE)
 export ROUTING_LAYER_ADJUSTMENT = 0
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 # the top's clock on Metal4 and Metal5 with the tree above the gates on double spacing
-# (fastroute.tcl): tried on top-24's routed base only, so off by default
-export TOP_CLOCK_SPACING ?= 0
+# (fastroute.tcl). Top-34, built so through its rounds and sign-off beside top-33 built
+# without it: register spread 0.355 against 0.497 ns, register mean 0.079 against 0.172 ns
+# after the partitions' mean, sign-off setup +0.150 against +0.075 ns (runs/top31.rst).
+export TOP_CLOCK_SPACING ?= 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
 # Antenna repair at global route reroutes the nets that its diodes touch and stops on any
 # overflow left by the first route (GRT-0232), which the allowance above does not reach:

@@ -1,8 +1,8 @@
 # With TOP_CLOCK_SPACING = 1, clock nets route on Metal4 and Metal5, the layers that the tree is
 # estimated on (pre_cts.tcl), as in the partition, whose tree sets them at the clock tree stage;
 # the global-route hook sources this file again, so the range holds from global routing on. It
-# is off until a release run has taken a top built so through its closure rounds and sign-off
-# (top-24 routed: register spread 0.464 to 0.347 ns, runs/clock_trees_routed.rst).
+# is on by default since top-34 took a top built so through its closure rounds and sign-off
+# (register spread 0.497 to 0.355 ns against top-33, runs/top31.rst).
 if {[env_var_equals TOP_CLOCK_SPACING 1]} {
   set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
 } else {
