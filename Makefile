@@ -197,7 +197,8 @@ check-floorplan-case:
 # the top's check must fail on copies of the placed top, each breaking one of its rules
 TOP_FLOORPLAN_CASES = floorplan_top_tall_strip floorplan_top_suppress_moved floorplan_top_adc_shifted \
   floorplan_top_scan_low floorplan_top_stream_far floorplan_top_logic_in_channel floorplan_top_group_moved \
-  floorplan_top_register_column_moved floorplan_top_fifo_write_moved floorplan_top_macros_centred
+  floorplan_top_register_column_moved floorplan_top_fifo_write_moved floorplan_top_packer_centre_moved \
+  floorplan_top_macros_centred
 .PHONY: check-floorplan-top-case
 check-floorplan-top-case:
 	mkdir -p $(FLOW_WORK)/cases

@@ -408,7 +408,7 @@ Top
      - 2,018.52
      - partitions, five rows of ADC buffers below them, and the strip; 2.35:1, 9.59 mm2
 
-The two derandomizer macros (702.83 x 136.97 um each) stand side by side at the east end of the strip against the north edge, with their pins facing south, and the stream pins stand west of them on the north edge. The packer's central part and the FIFO's write side fill a full-height fence directly west of the macros. Each partition has a column in the strip along its north edge that holds its zero suppression, its packer group, its register column and its frame-strobe copies, so that only the group's head and the register traffic leave the column. The columns above partitions 1 and 2 take the strip's full height, and those above partitions 0 and 3 the rows below the bridge and below the macros. The APB slave, the register bridge and the top registers' central part sit at the west end of the strip, and the APB and scan pins on the west edge beside it. ``core_clk`` and ``core_rst_n`` enter at the north centre. The rows in the channels between partitions and in the side margins are removed, so that top logic stays in the strip. ADC pins lie on the south edge below each partition's own ADC pins, channel 0 at the west end. The global router's layer adjustments apply at global routing only, so that the placer does not inflate the strip's cells.
+The two derandomizer macros (702.83 x 136.97 um each) stand side by side at the east end of the strip against the north edge, with their pins facing south, and the stream pins stand west of them on the north edge. The FIFO's write side fills a narrow full-height fence directly west of the macros, and the packer's central part, with the frame counter, a full-height fence at the middle of the strip, between the columns above partitions 1 and 2. The packer's paths run from a column to its central part and back to a packer group in one cycle; with the central part beside the macros those from the western groups crossed about 2.6 mm of strip each way and missed setup by 0.35 ns, and at the middle no group lies more than about 1.6 mm from it (the top-31 and top-33 trials in the run records). Each partition has a column in the strip along its north edge that holds its zero suppression, its packer group, its register column and its frame-strobe copies, so that only the group's head and the register traffic leave the column. The columns above partitions 1 and 2 take the strip's full height, and those above partitions 0 and 3 the rows below the bridge and below the macros. The APB slave, the register bridge and the top registers' central part sit at the west end of the strip, and the APB and scan pins on the west edge beside it. ``core_clk`` and ``core_rst_n`` enter at the north centre. The rows in the channels between partitions and in the side margins are removed, so that top logic stays in the strip. ADC pins lie on the south edge below each partition's own ADC pins, channel 0 at the west end. The global router's layer adjustments apply at global routing only, so that the placer does not inflate the strip's cells.
 
 The Adare-TCF architecture (section "Floorplan") puts the macros at the centre of the strip. There, only the rows below them carry the east-west wiring between the west and east halves: on a strip of 68 rows 520 to 780 nets crossed the macros' span against about 610 tracks and global routing overflowed by 58,694, and on 85 rows with the columns fenced 630 to 690 nets crossed against about 850 tracks and it overflowed by 19,310. At the east end only 210 to 460 nets pass under the macros, where the traffic from the west-end bridge and the packer groups is lightest, and the busiest cuts keep the strip's full height; global routing then overflowed by 35 (measured on the partition's provisional views). The requirements ask only that the stream pins lie on the north edge. The first pass's die (5,808.96 x 2,323.58 um) had a strip 868 um tall that its logic filled to 11.7%, because the wide partition fixed the die's height.
 

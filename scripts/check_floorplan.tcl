@@ -476,29 +476,39 @@ switch [$block getName] {
       verdict "unit $prefix" [expr {$count > 0 && $outside == 0}] "$count cells, $outside outside the strip $where"
     }
 
-    # the packer's central registers and the FIFO write side in the strip within 300 um west
-    # of the derandomizer macros
-    set count 0
-    set outside {}
+    # the FIFO write side in the strip within 300 um west of the derandomizer macros, and the
+    # packer's central registers in the strip within 300 um of the core's middle
+    set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
+    set fifo_count 0
+    set fifo_outside {}
+    set centre_count 0
+    set centre_outside {}
     foreach inst [$block getInsts] {
       set name [$inst getName]
       set master [$inst getMaster]
       if {[$master getType] ne "CORE" || [string match sg13g2_buf_* [$master getName]]} {
         continue
       }
-      if {[string first u_fifo_write/ $name] == 0 ||
-          ([string first u_packer/ $name] == 0 && [string first u_packer/gen_group $name] != 0 && [$master isSequential])} {
-        incr count
-        set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[string first u_fifo_write/ $name] == 0} {
+        incr fifo_count
         if {$x > $left || [um [expr {$left - $x}]] > 300.0 || $y < $strip_bottom} {
-          lappend outside $name
+          lappend fifo_outside $name
+        }
+      } elseif {[string first u_packer/ $name] == 0 && [string first u_packer/gen_group $name] != 0 &&
+                [$master isSequential]} {
+        incr centre_count
+        if {abs([um [expr {$x - $core_middle}]]) > 300.0 || $y < $strip_bottom} {
+          lappend centre_outside $name
         }
       }
     }
-    verdict "packer centre and FIFO write side" [expr {$count > 0 && $outside eq {}}] \
-      "$count cells, [llength $outside] away from the strip within 300 um west of the derandomizer [lrange $outside 0 2]"
+    verdict "FIFO write side" [expr {$fifo_count > 0 && $fifo_outside eq {}}] \
+      "$fifo_count cells, [llength $fifo_outside] away from the strip within 300 um west of the derandomizer [lrange $fifo_outside 0 2]"
+    verdict "packer centre" [expr {$centre_count > 0 && $centre_outside eq {}}] \
+      "$centre_count registers, [llength $centre_outside] away from the strip within 300 um of the core's middle [lrange $centre_outside 0 2]"
 
     # pins
     check_edges {adc_data* adc_valid*} south
