@@ -1,6 +1,82 @@
 Release runs
 ============
 
+Release 1.2 run on commit 9e48197
+---------------------------------
+
+``make signoff`` on a clean clone of commit ``9e48197``, with an empty build folder and the locked limits beside the clone, started 23:29 and ended 03:12 (3 h 44 min), at 8 threads for every flow run and 7 for the checks beside it; trials at 2 to 4 threads shared the machine for most of the run. Against the run on ``990434e`` below it adds the packer's shared logic and the frame counter in a fence at the strip's middle (``9a0607f``), the launching register's own stage counted among the slow stages (``980f5eb``), and the top's first round routing globally after each repair step (``9e48197``). A start on ``a519208`` at 23:13 was stopped by hand at 23:29, in the partition's global route, once the top's GRT-0228 had been reproduced and avoided on the run on ``990434e``'s databases (see that run below). The top of this run is top-35; its partition is partition-46 again.
+
+.. code-block:: text
+
+   SIGNOFF OPEN tcf_partition (not signed off): 28 passed; open: clocks; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN adare_tcf (not signed off): 29 passed; open: levels; not applicable: frozen, rebuilt, faults, record
+   FLAT TIMING FAIL: negative slack at the slow corner
+   FLAT TIMING PASS: no negative slack at the fast corner
+   IDLE POWER PASS adare_tcf: idle standard-cell power is 9.04 % of full load, at most 15 %
+   sign-off steps failed: check-floorplan-top clock-report flat-timing
+
+Both levels finished, and every check of sign-off passed at both levels apart from the partition's clock pin slew (215.73 ps at typical at 32 of 6,899 pins, its pending row); the top's ``levels`` is open only because the partition is. Three of the project's own steps failed:
+
+- ``check-floorplan-top``: its rule for the packer's centre still held the earlier plan (within 300 um west of the derandomizer), and 208 of the packer's 439 central cells stood at the strip's middle, where the fence of ``9a0607f`` puts them. The check and the specification's floorplan now hold the FIFO write side beside the macros and the packer's central registers within 300 um of the core's middle (commit ``6ac1ab1``); run on this run's placed top afterwards, every rule passes, and each of the eleven top cases, among them a new one with the packer's centre moved 1,000 um east, fails.
+- ``flat-timing``: -0.009 ns of setup at the slow corner, from ``u_partition0/u_output_align/filt_valid`` to ``gen_suppress[0].u_zero_suppress/gen_channel[5].above`` in the column above it (the ``filt`` group); every other group and the fast corner pass (slow hold +0.098 ns; fast setup and hold pass). Top-33, the same top placement with the first round in one incremental session, read +0.026 ns there, and top-34 with the clock on its own layers +0.069 ns.
+- ``clock-report``: the partition's half misses spread (0.412 ns) and clock pin slew (0.216 ns), as before. The top's half misses five targets: its registers' mean 4.027 ns is 0.172 ns after the partitions' registers' mean (3.856 ns), the latest register at 4.156 ns is over the latest partition pin plus 2.5 ns (4.131 ns), the spread is 0.497 ns, the main branch's mean is 0.183 ns after the partitions', and ``u_derand_lo``'s lead is 0.213 ns. Top-34 (``runs/top31.rst``) met the first, second and fourth of these with the clock on Metal4 and Metal5 and double spacing, which is on by default from commit ``a18bcd7``, after this run started.
+
+Every other step passed: ``reset-xcheck`` at both levels, ``idle-check`` (0 failed), ``prove-bus``, ``reset-tests`` 11 of 11, ``wake-tests`` 9 of 9, the partition's floorplan check and its case, the scan trace and shift of the partition (8 chains, 6,899 flops, longest 863) and of the top (39 chains, 31,973 flops, longest 863, 1,758 cycles) with their cases, the clock report's tree case and its top case, the top's floorplan cases, both idle runs, the off-grid check, the hand-off views with the census of all eleven netlists, ``idle-power`` and ``power-groups``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``runs/signoff.csv`` as this run wrote it)
+     - tcf_partition (partition-46)
+     - adare_tcf (top-35)
+   * - setup slack, slow corner (ns)
+     - +0.128
+     - +0.155
+   * - hold slack, fast corner (ns)
+     - +0.007
+     - +0.023
+   * - cells after synthesis
+     - 41,648
+     - 21,921
+   * - standard-cell area (um2)
+     - 822,986
+     - 508,751
+   * - wire length (m)
+     - 3.69
+     - 3.25
+   * - power at full load (mW, sign-off's workload run, typical)
+     - 22.22
+     - 98.12 (each partition counted at 22.22)
+   * - idle run (mW)
+     - 1.677
+     - 90.955 with each partition at its full-load figure; ``make idle-power``: 8.772 of 97.02 mW in standard cells, 9.04%
+   * - IR drop
+     - 0.88 mV (0.07%)
+     - 0.81 mV on ``VDD`` (0.068%), 0.53 mV on ``VSS``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Reading
+   * - partition
+     - partition-46 again, with the same rounds and figures as the runs on ``db4dc81`` and ``990434e`` (setup +0.12782 ns, hold +0.007287 ns in ``runs/signoff.csv``); mean register insertion 2.266 ns at slow
+   * - top placement and tree
+     - the packer's centre fence at the strip's middle; +0.003 ns after the repair after the tree (126 buffers, 377 cells resized)
+   * - top global route
+     - no overflow, 30.3% of the resources; +0.005 ns after repair
+   * - top detailed route
+     - 14 min to 0 violations; the routed base read -0.79 ns in the flow's final report
+   * - ``top-eco``
+     - -1.270 ns on sign-off's extraction of the base, as top-33's; 67 buffers, no chained rebuffers, 36 hold buffers, with the global route closed after each of the four repair steps; 269 new or resized cells
+   * - ``top-sizing``
+     - read -0.391 ns, sized to -0.060 ns, 5 slow stages buffered
+   * - ``top-resizing``
+     - read +0.019 ns, sized to +0.062 ns, no stage to buffer
+   * - ``top-eco-final``
+     - read +0.040 ns, 3 slow stages buffered; sign-off then read +0.155 ns
+
+
 Release 1.2 run on commit 990434e
 ---------------------------------
 

@@ -2,20 +2,20 @@ name,figure,value
 adare_tcf,bench_frame_cycles,28
 adare_tcf,bench_load_end_ns,161403
 adare_tcf,bench_load_start_ns,39239
-adare_tcf,cell_area_um2,506236
+adare_tcf,cell_area_um2,508751
 adare_tcf,core_area_um2,9.53774e+06
 adare_tcf,die_area_um2,9.59298e+06
-adare_tcf,excepted_endpoints,9828
+adare_tcf,excepted_endpoints,9870
 adare_tcf,exceptions,16
-adare_tcf,hold_slack_ns,0.036924
+adare_tcf,hold_slack_ns,0.023449
 adare_tcf,max_delays_ns,47.272
 adare_tcf,multicycles,3
 adare_tcf,period_ns,7.272
-adare_tcf,power_mw,99.4905
-adare_tcf,setup_slack_ns,0.195787
-adare_tcf,synth_cells,20935
-adare_tcf,timed_endpoints,27844
-adare_tcf,wire_length_um,3.32542e+06
+adare_tcf,power_mw,98.1219
+adare_tcf,setup_slack_ns,0.155218
+adare_tcf,synth_cells,21921
+adare_tcf,timed_endpoints,28008
+adare_tcf,wire_length_um,3.25249e+06
 tcf_partition,bench_adapt_pass_cycles,6144
 tcf_partition,bench_frame_cycles,28
 tcf_partition,bench_latency_max_cycles,7
