@@ -522,7 +522,7 @@ The revision after the release runs changes the partition's RTL once more, as an
    * - Change
      - Reason
    * - a main root gate and an always-on root gate at the partition's clock pin, with the main root enable as a register on the always-on branch (``tcf_root_enable``), the register slave's request capture moved to the always-on branch and its address decode loaded only with a captured request
-     - the idle standard-cell power of the Release 1.1 run, 28.4% of full load against 15% (27.92 mW against 98.28 mW from ``make idle-power`` on partition-41 and top-25, the ``idle_power`` row of ``signoff/pending``), with the partition alone at 5.717 of 22.44 mW (25.5%). Below a one-level tree the trunk, the tree down to the group gates and the gates switch at every edge whatever the gates' enables, and the Release 1.0 and 1.1 runs of that tree (29.8% and 28.4%) showed that no placement of the gates brings it near 15%
+     - the idle standard-cell power of the Release 1.1 run, 28.4% of full load against 15% (27.92 mW against 98.28 mW from ``make idle-power`` on partition-41 and top-25, the ``idle_power`` row that ``signoff/pending`` held until the Release 1.2 run on commit ``9e48197`` measured 9.04%), with the partition alone at 5.717 of 22.44 mW (25.5%). Below a one-level tree the trunk, the tree down to the group gates and the gates switch at every edge whatever the gates' enables, and the Release 1.0 and 1.1 runs of that tree (29.8% and 28.4%) showed that no placement of the gates brings it near 15%
    * - the packer drops and counts every admitted cluster still open at the 63rd edge after the bridge's copy of ``RUN`` falls, writes the restart word after them, and the first frame after a start takes no cluster, continuation or pre-sample from before it
      - design review case D4 and the top gate bench's ``test=stop_restart``, which found a cluster open at a stop continuing after the restart under its old time stamp (5 errors on the RTL before the change)
 
