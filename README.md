@@ -2,46 +2,44 @@
 
 Adare-TCF is the 32-channel adaptive tail-cancellation filter bank of the GEM-TPC front-end ASIC, on IHP SG13G2 at 137.5 MHz. It takes 32 ADC channels at 10 bits and 4.9 MS/s, subtracts pedestals, cancels the detector's pulse tails with three pole-zero sections per channel, adapts the poles and zeros by sign-error LMS on frozen pulse windows, suppresses baseline samples and streams time-stamped clusters on a 32-bit valid/ready link. It is built in two levels: the top `adare_tcf` and four copies of the hardened partition `tcf_partition`, with 18 SRAM macros, on the approved subset of the kit's standard cells.
 
-![Top level of the Release 1.1 run, top-25, after detailed routing and its closure rounds](runs/top_routed.png)
+![Top level of the Release 1.2 run, top-35, after detailed routing and its four closure rounds](runs/release12_top_final.png)
 
 **The design in this checkout is not signed off.** The RTL has been revised since the Release 1.1 run (commit `472e72b`), which signed off the previous RTL at both levels but missed the idle power (28.4% of full load against 15%) and the clock report's spread and leaf targets. A main root gate and an always-on root gate now stand at each partition's clock pin and at the top's core, link and APB clocks, so that with acquisition stopped only the clock pins, the root gates and small always-on branches toggle (specification, Clocks and resets); a stop drops and counts every cluster it leaves open and writes the restart word (interface specification, Zero suppression and clusters), with the restart flag retimed into each column with every cycle unchanged (`make stop-equivalence`); and the partition's port budgets reserve 0.3 ns for hold. Every step, sign-off included, times the cells on one cut of the kit's own Liberty (revision 0.1.4, `runs/library.rst`).
 
-The Release 1.2 run on commit `990434e` (`make signoff` on a clean clone, 3 h 15 min, `runs/release.rst`) built the partition to the same figures as the stopped run on `db4dc81` before it: `tcf_partition` is SIGNOFF OPEN with 28 checks passing and only clock pin slew open (215.7 ps at typical against 150 ps, at 32 of 6,899 register clock pins, a pending row), and every check before layout passed. The top's first closure round then stopped in the router's incremental global route (GRT-0228, an edge usage of 65535), so no release run has signed off, or even finished, a top of the revised RTL, and flat timing, the hand-off views and the block's idle power come from no release.
+The Release 1.2 run is `make signoff` on a clean clone of commit `9e48197` (3 h 44 min, `runs/release.rst`). It built both levels to GDS and ran every step. `tcf_partition` is SIGNOFF OPEN with 28 checks passing and only clock pin slew open (215.7 ps at typical against 150 ps, at 32 of 6,899 register clock pins, a pending row), and `adare_tcf` is SIGNOFF OPEN with 29 checks passing and only `levels` open, on the partition's open item (setup +0.155 ns, hold +0.023 ns). The block idles at 9.04% of its full load (`make idle-power`, target 15%). Three of the project's own steps failed: flat timing misses setup by 0.009 ns at the slow corner on one path from a partition's `filt_valid` into the column above it; the clock report misses its spread and slew in the partition and five targets in the top, whose clock was routed on every layer; and the top's floorplan check failed on a rule that still held the packer's centre beside the derandomizer, which the check and the specification now place at the strip's middle, as the flow has since commit `9a0607f` (commit `6ac1ab1`; every rule passes on the run's placed top).
 
-Trials outside `make signoff` give the top's state (`runs/top31.rst`): top-31, the first top of the revised RTL routed and taken through its rounds, missed setup at sign-off by 0.346 ns, by 0.184 ns with the rounds now in the scripts and by 0.149 ns with a lower stage threshold tried by hand, every failing path crossing the strip twice in one cycle between a column and the packer's shared logic west of the derandomizer. With that logic moved to the strip's middle (commit `9a0607f`), top-33 passes sign-off's timing check (setup +0.075 ns, hold +0.024 ns) and every other check of the top's own, with `levels` failing only on the earlier partition report beside it; flat timing passes at both corners, and the block idles at 9.04% of its full load (`runs/idle_power.rst`). The fence change is in the scripts, but no release has built it, so these are trial figures. The open items stand in `signoff/pending`, the figures of each level's sign-off run in `runs/signoff.csv`, the release runs in `runs/release.rst`, and every run in `runs/table.rst`.
-
-![Top-33 after detailed routing and its four closure rounds: the packer's shared logic at the strip's middle (trial, runs/top31.rst)](runs/top33_final.png)
+After the run, top-34 (a trial on the same RTL and scripts, `runs/top31.rst`) routed the top's clock on Metal4 and Metal5 with double spacing above the gates and took it through the rounds and its own sign-off: setup +0.150 ns, flat timing +0.069 ns at the slow corner, the top's registers 0.079 ns after the partitions' mean with a spread of 0.355 ns. That setting is on by default from commit `a18bcd7`, and no release has built it. The open items stand in `signoff/pending`, the figures of each level's sign-off run in `runs/signoff.csv`, the release runs in `runs/release.rst`, and every run in `runs/table.rst`.
 
 ![Partition of the Release 1.2 run, partition-46, after detailed routing and its three closure rounds](runs/partition46_final.png)
 
 ## Targets and results
 
-The partition's figures come from the Release 1.2 runs (partition-46, commits `db4dc81` and `990434e`, which built it to the same figures). Neither run built a top to sign-off, so each top and block figure names the run that gave it; the Release 1.1 run (partition-41, top-25, commit `472e72b`) is the design before the root gates and the stop rule. Timing is sign-off's, on the layout's own extraction.
+Every figure comes from the Release 1.2 run on commit `9e48197` (partition-46 and top-35) unless it names another run; trials are marked as such. Timing is sign-off's, on the layout's own extraction.
 
 | Target | Specification | Measured | Status |
 | --- | --- | --- | --- |
-| core clock | 137.5 MHz (7.272 ns), 5% OCV, 220 ps setup uncertainty | partition +0.128 ns (sign-off, slow corner); top: no release run reached its sign-off (the run on `990434e` stopped in the top's first round); trials: top-31 -0.346 to -0.149 ns as the rounds improved, top-33 with the packer's shared logic at the strip's middle +0.075 ns (sign-off's timing check, `runs/top31.rst`); Release 1.1: top +0.196 ns, flat timing +0.004 ns | open (top in a release) |
-| hold | 50 ps uncertainty, slow and fast corners; port budgets reserve 0.3 ns | partition +0.007 ns at the fast corner, with the 0.3 ns reserve at the ADC, register-bus and filtered-sample ports; top-33 +0.024 ns (trial) | met (partition), top open |
-| frame | 28 cycles | 28 (partition bench, Release 1.2 run) | met |
-| filtered latency | at most 31 cycles, equal for all channels | 7 minimum, 7 maximum (Release 1.2 run) | met |
+| core clock | 137.5 MHz (7.272 ns), 5% OCV, 220 ps setup uncertainty | partition +0.128 ns, top +0.155 ns (sign-off, slow corner); flat timing across both levels -0.009 ns at the slow corner (`u_partition0/u_output_align/filt_valid` into the column above it); top-34 (trial, clock on Metal4 and Metal5): top +0.150 ns, flat timing +0.069 ns | open (flat timing) |
+| hold | 50 ps uncertainty, slow and fast corners; port budgets reserve 0.3 ns | partition +0.007 ns, top +0.023 ns at the fast corner; flat timing passes at the fast corner and has +0.098 ns at the slow one | met |
+| frame | 28 cycles | 28 (both levels' benches) | met |
+| filtered latency | at most 31 cycles, equal for all channels | 7 minimum, 7 maximum (partition bench) | met |
 | LMS loop | at most 8 cycles | 8 (assertion in every lane) | met |
-| adaptation pass | 6,144 cycles | 6,144 (Release 1.2 run) | met |
-| cells | about 42,000 a partition and 21,000 at the top after synthesis | 41,648 (Release 1.2 run); top 21,728 at its first synthesis of the revised RTL (`runs/cells.rst`) | met |
-| utilization | 52% in the partitions | 49.6% after global placement (`make check-floorplan`, Release 1.2 run) | met |
-| die | about 2.5:1, channels at most 40 um, at most 10.0 mm2 | 4,752.48 x 2,018.52 um (2.35:1, 9.59 mm2, 39.84 um channels), Release 1.1 | met (previous RTL) |
-| routing | partition Metal2 to Metal5, top to TopMetal1, no overflow | partition: no overflow, 0 router violations, routing, DRC and LVS pass (Release 1.2 run) | met (partition) |
-| antenna | ratio at most 200 | sign-off's antenna check passes on the partition (Release 1.2 run) | met (partition) |
-| clock tree | insertion at most 2.5 ns, branches within 0.3 ns, clock slew at most 150 ps typical, no `buf_8` below a gate; the top's registers at the partitions' registers' mean | partition 2.086 to 2.499 ns, spread 0.412 ns, slew 216 ps, no `buf_8` below a gate, one buffer at the clock port (partition half of `make clock-report`, Release 1.2 run); sign-off's clock slew fails at 32 pins; partition-48's tree (trial, routed base) 188 ps and 0.435 ns (`runs/partition45.rst`) | open (spread, slew) |
-| scan | chains of at most 1,000 flops, never mixing domains | partition: 8 chains, 6,899 flops, longest 863, traced and shifted through on the routed partition (Release 1.2 run); top: 39 chains at Release 1.1 | met (partition) |
-| equivalence | final netlist equal to the synthesized one and to the RTL | equiv and rtl pass on the partition (Release 1.2 run) | met (partition) |
-| IR drop | 2.0% partition, 1.0% top | partition 0.07% (Release 1.2 run) | met (partition) |
-| idle power | at most 15% of full load | partition 7.6% (1.674 of 22.079 mW, Release 1.2 run, `runs/idle_power.rst`); the block 9.03% on top-31 and 9.04% on top-33, each with partition-46 (8.772 of 97.03 mW on top-33, `make idle-power` by hand on trial databases) | met in a trial, not in a release |
-| bench, coverage, mutants | locked benches unchanged, 90%, 85% | partition: bench passes, branches 97.9%, mutants 28 of 30, control 18 of 20 (Release 1.2 run); top: 26 of 30 with the stop runs as an extra bench (function checks of the revised RTL) | met |
-| sign-off | SIGNOFF PASS at every level | tcf_partition: SIGNOFF OPEN, 28 checks passing, clock slew open (Release 1.2 run on `990434e`); adare_tcf: no release run reached it on the revised design; top-33 (trial, by hand): 29 checks pass and only `levels` fails, on the partition report of the earlier run beside it; flat timing passes at both corners (slow setup +0.026 ns, fast hold +0.024 ns) (`runs/top31.rst`) | open |
+| adaptation pass | 6,144 cycles | 6,144 | met |
+| cells | about 42,000 a partition and 21,000 at the top after synthesis | 41,648 and 21,921 (sign-off's count of each synthesized netlist) | met |
+| utilization | 52% in the partitions | 49.6% after global placement (`make check-floorplan`) | met |
+| die | about 2.5:1, channels at most 40 um, at most 10.0 mm2 | 4,752.48 x 2,018.52 um (2.35:1, 9.59 mm2, 39.84 um channels) | met |
+| routing | partition Metal2 to Metal5, top to TopMetal1, no overflow | no overflow at either level, 0 router violations; routing, DRC and LVS pass at both levels | met |
+| antenna | ratio at most 200 | sign-off's antenna check passes at both levels | met |
+| clock tree | insertion at most 2.5 ns, branches within 0.3 ns, clock slew at most 150 ps typical, no `buf_8` below a gate; the top's registers at the partitions' registers' mean | partition 2.086 to 2.499 ns, spread 0.412 ns, slew 216 ps, no `buf_8` below a gate; top 0.172 ns after the partitions' mean, spread 0.497 ns, slew 104 ps (`make clock-report`); top-34 (trial): 0.079 ns after, spread 0.355 ns; partition-48 (trial, routed base): 188 ps and 0.435 ns (`runs/partition45.rst`) | open (spread, slew, top mean) |
+| scan | chains of at most 1,000 flops, never mixing domains | partition 8 chains, 6,899 flops; block 39 chains, 31,973 flops, longest 863, traced and shifted through on the routed databases | met |
+| equivalence | final netlist equal to the synthesized one and to the RTL | equiv and rtl pass at both levels | met |
+| IR drop | 2.0% partition, 1.0% top | partition 0.07%, top 0.07% | met |
+| idle power | at most 15% of full load | 9.04% (8.772 of 97.02 mW in standard cells, `make idle-power`); partition alone 7.6% | met |
+| bench, coverage, mutants | locked benches unchanged, 90%, 85% | partition: branches 97.9%, mutants 28 of 30, control 18 of 20; top: branches 97.2%, mutants 26 of 30 with the stop runs as an extra bench, control 16 of 20 | met |
+| sign-off | SIGNOFF PASS at every level | tcf_partition: SIGNOFF OPEN, 28 checks passing, clock slew open; adare_tcf: SIGNOFF OPEN, 29 checks passing, `levels` open on the partition's item | open |
 
 ## Releases
 
-Release 1.2 is `make signoff` on a clean clone of commit `990434e`, started 16:30 and ended 19:44 (3 h 15 min), with the top's first closure round stopped by the router (GRT-0228): `tcf_partition` SIGNOFF OPEN with 28 checks passing and clock pin slew open, every check before layout passing, and no top sign-off, flat timing, hand-off or block idle power. Its record is the first in `runs/release.rst`; the first start of Release 1.2, on commit `db4dc81` (stopped after 2 h 51 min in the top's global-route repair, with the same partition), follows it.
+Release 1.2 is `make signoff` on a clean clone of commit `9e48197`, started 23:29 and ended 03:12 (3 h 44 min): `tcf_partition` SIGNOFF OPEN with 28 checks passing and clock pin slew open, `adare_tcf` SIGNOFF OPEN with 29 checks passing and `levels` open on the partition's item, the idle power at 9.04%, and the steps `check-floorplan-top` (a stale rule, mended after the run), `clock-report` and `flat-timing` (-0.009 ns) failed. Its record is the first in `runs/release.rst`. Two earlier runs of Release 1.2 follow it there: one on `990434e` that built the same partition and stopped in the top's first round (GRT-0228, the router's incremental global route), and one on `db4dc81` stopped by hand in the top's global-route repair. `make clock-report-diode-case` came after the run and ran on its databases by hand (6,899 register pins with and without the diode, 6,900 with the copy that counts diodes).
 
 Release 1.1 is `make signoff` on a clean clone of commit `472e72b` (3 h 26 min): SIGNOFF PASS on `tcf_partition` and on `adare_tcf`, flat timing passing, and the steps `clock-report` and `idle-power` failed. Its record follows 1.2's in `runs/release.rst`.
 
