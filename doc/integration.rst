@@ -3,19 +3,19 @@ Integration notes
 
 Adare-TCF is delivered as the hard block ``adare_tcf``, which holds four copies of the hardened partition ``tcf_partition``. The chip integrates the top level only. Its ports, registers and reset outcomes are specified in the interface specification, and its architecture, floorplan and budgets in the specification.
 
-The figures in these notes come from the Release 1.2 run, ``make signoff`` on a clean clone of commit ``db4dc81`` with an empty build folder, started at 08:27 UTC. It replaced a start on commit ``df045f4`` that was stopped at 08:27. Commit ``db4dc81`` adds one change to the tree scripts, in which the clock gate script finds the root gates on the net of every clock port, as the top's three clocks need. The run built partition-46 final (``build/flow/results/ihp-sg13g2/tcf_partition/final``), the partition after its three closure rounds, with its abstract and Liberty views. It was stopped at 11:18 UTC during the top's repair after global routing, so top-27, the top on partition-46's views, exists only up to its clock tree (``build/flow/results/ihp-sg13g2/adare_tcf/base/4_cts.odb``). No top database was routed, and the top's sign-off, flat timing, hand-off views and the block's idle power were never run. Each section names the figures that the run could not give. A later Release 1.2 run on commit ``990434e`` built the same partition to the same figures and stopped in the top's first closure round (GRT-0228 in the router's incremental global route), so it adds no top figure either; trials of the top outside a release are recorded in the run records, not here. Figures that ``make signoff`` does not print were measured after the run on its databases, its sign-off reports and its cut of the kit, with the scripts that each table names. No figure of an earlier release run is repeated here.
+The figures in these notes come from the Release 1.2 run, ``make signoff`` on a clean clone of commit ``9e48197`` with an empty build folder, started at 23:29 UTC and ended at 03:12 UTC. It built partition-46 final (``build/flow/results/ihp-sg13g2/tcf_partition/final``), the partition after its three closure rounds, with its abstract and Liberty views, and top-35 final (``build/flow/results/ihp-sg13g2/adare_tcf/final``), the top after its four closure rounds, and it wrote the hand-off views from both. Two earlier Release 1.2 runs, on commits ``db4dc81`` and ``990434e``, built the same partition and no top; no figure of theirs or of an earlier release is repeated here. Figures that ``make signoff`` does not print were measured after the run on its databases, its sign-off reports and its cut of the kit, with the scripts that each table names. Trials of the top outside a release, among them top-34 with the clock on its own layers, are recorded in the run records, not here.
 
-The Release 1.2 run is the first release run of the root-gate revision (specification, RTL freeze). The revised RTL keeps every port, register and outcome of the interface specification apart from the stop rule for open clusters. In each partition the clock pin drives one ``sg13g2_buf_4``, and that buffer drives a main root gate and an always-on root gate side by side. At the top, the core, link and APB clocks each drive a root gate and an always-on gate. With acquisition stopped and no access in progress, only the clock pins, the root gates and the small always-on branches toggle at both levels.
+The Release 1.2 run is the first release of the root-gate revision (specification, RTL freeze). The revised RTL keeps every port, register and outcome of the interface specification apart from the stop rule for open clusters. In each partition the clock pin drives one ``sg13g2_buf_4``, and that buffer drives a main root gate and an always-on root gate side by side. At the top, the core, link and APB clocks each drive a root gate and an always-on gate. With acquisition stopped and no access in progress, only the clock pins, the root gates and the small always-on branches toggle at both levels.
 
 Outline
 -------
 
-The outline and pins are read from top-27's database after its clock tree. Routing does not move the macros, the partitions or the pins. The die is 4,752.48 x 2,018.52 um. The four partitions (1,148.16 x 1,670.76 um each, orientation R0) stand in a row along the south edge in channel order, with their lower left corners at x = 20.16, 1,208.16, 2,396.16 and 3,584.16 um and y = 22.68 um. The top's logic fills the strip above them, and the two derandomizer macros stand at the east end of the strip against the north edge (x = 3,301.92 to 4,747.58 um). The top's database routes signals on Metal2 to TopMetal1, and TopMetal2 carries power only. Chip signals are not routed over the block.
+The outline and pins are read from top-35 final. Routing does not move the macros, the partitions or the pins. The die is 4,752.48 x 2,018.52 um. The four partitions (1,148.16 x 1,670.76 um each, orientation R0) stand in a row along the south edge in channel order, with their lower left corners at x = 20.16, 1,208.16, 2,396.16 and 3,584.16 um and y = 22.68 um. The top's logic fills the strip above them, and the two derandomizer macros stand at the east end of the strip against the north edge (x = 3,301.92 to 4,747.58 um). The top's database routes signals on Metal2 to TopMetal1, and TopMetal2 carries power only. Chip signals are not routed over the block.
 
 Pins
 ----
 
-Every signal pin of top-27 is a 0.2 x 0.8 um shape on Metal4 (north and south edges) or a 0.8 x 0.2 um shape on Metal3 (west edge). The east edge has no pins. Positions are pin centres, measured from the die's lower left corner.
+Every signal pin of top-35 is a 0.2 x 0.8 um shape on Metal4 (north and south edges) or a 0.8 x 0.2 um shape on Metal3 (west edge). The east edge has no pins. Positions are pin centres, measured from the die's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +78,7 @@ The constraints assume an ``sg13g2_buf_4`` driving every input, clocks included,
 Latency
 -------
 
-The partition's bench in the Release 1.2 run's sign-off of partition-46 measured a frame every 28 cycles, a filtered sample leaving its partition 7 cycles after its ADC sample for every channel (7 at least and 7 at most, so no spread between channels), and an adaptation pass of 6,144 cycles. The specification allows 31 cycles of filtered latency. The top's bench figures were not produced, because the top's sign-off was never run.
+The partition's bench in the Release 1.2 run's sign-off of partition-46 measured a frame every 28 cycles, a filtered sample leaving its partition 7 cycles after its ADC sample for every channel (7 at least and 7 at most, so no spread between channels), and an adaptation pass of 6,144 cycles. The specification allows 31 cycles of filtered latency. The top's bench in the sign-off of top-35 measured a frame every 28 cycles; sign-off's function checks of the top, the locked bench with its stream and register expectations among them, pass.
 
 Clocks
 ------
@@ -108,7 +108,7 @@ The three clocks are asynchronous to one another and must run while any reset is
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-``scripts/clock_insertion.tcl``, the script behind ``make clock-insertion``, measures the arrival of the rising edge at every register and macro clock pin from the clock port. It was run on partition-46 final, one corner a session, with that corner's Liberty (the run's cut of the kit and the SRAM macro) and sign-off's extraction of that corner from the run's sign-off of the partition, whose copy of the layout is identical to partition-46 final. The 5% OCV derate of the constraints is left out, and the figures are the extracted delays. The partition is measured from its pin with the slew of the ``buf_4`` that its constraints assume, not with the top's tree driving it. Values are minimum, mean and maximum in ns, and the range for macro pins.
+``scripts/clock_insertion.tcl``, the script behind ``make clock-insertion``, measures the arrival of the rising edge at every register and macro clock pin from the clock port. It was run after the Release 1.2 run on partition-46 final and top-35 final, one corner a session, with that corner's Liberty (the run's cut of the kit, the SRAM macros and, at the top, the partition's view of that corner) and sign-off's extraction of that corner from the run's sign-off of each level. The 5% OCV derate of the constraints is left out, and the figures are the extracted delays. The partition is measured from its pin with the slew of the ``buf_4`` that its constraints assume. The rows for the partitions' registers at the top add the partition's own figures to the arrival at its clock pin, so they rest on that assumed slew too. Values are minimum, mean and maximum in ns, and the range for macro pins.
 
 .. list-table::
    :header-rows: 1
@@ -129,50 +129,71 @@ Insertion delay
      - 1.893 to 1.998
      - 1.172 to 1.241
      - 0.764 to 0.810
+   * - ``core_clk`` to the four partition clock pins
+     - 4
+     - 1.559, 1.594, 1.636
+     - 0.958, 0.980, 1.009
+     - 0.623, 0.635, 0.652
+   * - ``core_clk`` to the partitions' registers (pin plus partition)
+     - 27,596
+     - 3.616, 3.834, 4.113
+     - 2.241, 2.375, 2.551
+     - 1.459, 1.543, 1.649
+   * - ``core_clk`` to the top's registers
+     - 4,144
+     - 3.588, 3.962, 4.094
+     - 2.210, 2.441, 2.523
+     - 1.450, 1.591, 1.639
+   * - ``core_clk`` to the derandomizer ``A_CLK``
+     - 2
+     - 3.531 to 3.640
+     - 2.163 to 2.235
+     - 1.400 to 1.452
+   * - ``apb_clk`` to its registers
+     - 101
+     - 0.976, 1.088, 1.125
+     - 0.611, 0.684, 0.707
+     - 0.409, 0.456, 0.469
+   * - ``link_clk`` to its registers
+     - 132
+     - 1.508, 1.790, 1.905
+     - 0.938, 1.112, 1.184
+     - 0.622, 0.726, 0.770
+   * - ``link_clk`` to the derandomizer ``B_CLK``
+     - 2
+     - 1.469 to 1.515
+     - 0.909 to 0.937
+     - 0.594 to 0.612
 
-The rows that start at the top's clock ports could not be measured, because top-27 was never routed and has no sign-off extraction. These are ``core_clk`` to the top's registers, to the four partition clock pins, to the partitions' registers and to the derandomizer ``A_CLK``, ``apb_clk`` and ``link_clk`` to their registers, and ``link_clk`` to the derandomizer ``B_CLK``.
+Every port budget counts from the mean arrival of its clock at the top's own registers, because the constraints take the register nearest that mean as the reference pin of each input and output delay. The chip's registers that launch or capture at the block's ports must therefore be clocked at that mean: 3.962 ns after ``core_clk`` at the slow corner, 1.088 ns after ``apb_clk`` and 1.790 ns after ``link_clk`` (2.441, 0.684 and 1.112 ns at typical, 1.591, 0.456 and 0.726 ns at fast). Any difference between the chip's clock at those registers and this mean comes out of the port's budget or out of its hold margin. In top-35 the top's registers are clocked 0.128 ns after the partitions' registers on average at the slow corner (0.066 ns at typical, 0.048 ns at fast).
 
-Every port budget counts from the mean arrival of its clock at the top's own registers, because the constraints take the register nearest that mean as the reference pin of each input and output delay. The chip's registers that launch or capture at the block's ports must therefore be clocked at that mean. Any difference between the chip's clock at those registers and this mean comes out of the port's budget or out of its hold margin. The mean itself, and flat timing across both levels, come from a routed top with its extraction, so the Release 1.2 run gives neither.
+Clock latency between the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Partition clock latency as placed
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The top's core clock tree brings its own registers to the mean arrival at the partition clock pins plus the partition's mean insertion delay. The Makefile measures that delay with the clock report on the routed partition whose views the top reads (``PARTITION_CLOCK_INSERTION``, written to ``clock_insertion.txt`` in partition-46 final), and in the Release 1.2 run it was 2.266 ns at the slow corner, the partition's port buffer and root gate included. The clock report reads the flow's own extraction (nominal RC) with the constraints' 5% derate. The top's half of the table comes from ``make clock-report-top-cts`` on top-27 after its clock tree, with wires estimated from the placement, since top-27 was never routed.
+The top's core clock tree brings its own registers to the mean arrival at the partition clock pins plus the partition's mean insertion delay. The Makefile measures that delay with the clock report on the routed partition whose views the top reads (``PARTITION_CLOCK_INSERTION``, written to ``clock_insertion.txt`` in partition-46 final), and in the Release 1.2 run it was 2.266 ns at the slow corner, the partition's port buffer and root gate included. The clock report reads the flow's own extraction (nominal RC) with the constraints' 5% derate. The rows below come from the run's ``make clock-report`` on partition-46 final and top-35 final.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 16 16 16
+   :widths: 64 36
 
-   * - Item (ns)
-     - Slow
-     - Typical
-     - Fast
-   * - partition's mean insertion assumed by the top's tree (``PARTITION_CLOCK_INSERTION``, clock report on partition-46 final)
+   * - Item, slow corner (ns)
+     - Release 1.2 run
+   * - partition's mean insertion assumed by the top's tree (``PARTITION_CLOCK_INSERTION``)
      - 2.266
-     -
-     -
-   * - partition's mean insertion, partition-46 final (``scripts/clock_insertion.tcl``)
-     - 2.240
-     - 1.395
-     - 0.908
-   * - partition clock pins, top-27 after its tree
-     - 1.436 to 1.442
-     -
-     -
-   * - partitions' registers (pin mean plus 2.266), top-27 after its tree
-     - 3.705
-     -
-     -
-   * - top's registers, top-27 after its tree (4,139 pins)
-     - 3.616 to 3.913, mean 3.804
-     -
-     -
-   * - mean of the top's registers less mean of the partitions' registers, top-27 after its tree
-     - +0.099
-     -
-     -
+   * - partition's registers, partition-46 final (6,899 pins)
+     - 2.086 to 2.499, mean 2.266, spread 0.412
+   * - partition clock pins, top-35 final
+     - 1.556 to 1.631
+   * - partitions' registers (pin mean plus 2.266)
+     - 3.856
+   * - top's registers, top-35 final (4,144 pins)
+     - 3.659 to 4.156, mean 4.027, spread 0.497
+   * - always-on branch (263 registers) and main branch (3,881 registers), means
+     - 3.852 and 4.039
+   * - mean of the top's registers less mean of the partitions' registers
+     - +0.172
 
-After its tree, top-27 clocks its own registers 0.099 ns after the partitions' on average at the slow corner, within the 0.15 ns that the clock report allows, with a spread of 0.297 ns (``CLOCK REPORT PASS``). The always-on branch (258 registers, mean 3.820 ns) and the main branch (3,881 registers, mean 3.803 ns) agree within 0.017 ns. The derandomizer ``A_CLK`` pins lead the registers at their A pins by 0.323 and 0.373 ns. The top's chain ahead of its root gates (ten ``sg13g2_buf_2`` in top-27) is built of buffers rather than delay cells to follow the partitions' buffered trees across corners. The top's tree was not measured routed, nor at the typical and fast corners.
+On the routed top, the clock report reads the top's registers 0.172 ns after the partitions' on average, against the 0.15 ns that it allows, and their spread at 0.497 ns against 0.3 ns (``CLOCK REPORT MISSED``, ``signoff/pending``). The top's core tree was routed on every layer from Metal2 to TopMetal1; with the clock on Metal4 and Metal5 and double spacing above the gates, as the scripts now build it, a trial top on the same placement read 0.079 ns and 0.355 ns (top-34, in the run records). The derandomizer ``A_CLK`` pins lead the registers at their A pins by 0.213 and 0.326 ns, against a target of 0.3 to 0.5 ns. The top's chain ahead of its root gates (30 buffers in top-35) is built of buffers rather than delay cells to follow the partitions' buffered trees across corners. The clock pin slew at the top is 104 ps at typical.
 
 Root gates and wake-up
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -207,7 +228,7 @@ Sign-off of partition-46 in the Release 1.2 run times the partition's pins again
      - 0.177 (at most 0.5)
      - 303 port registers, mean arrival 2.214 ns
 
-The top's ports and the paths between the levels were not timed in this run. Sign-off of the top and ``make flat-timing`` need a routed top-27.
+Sign-off of top-35 passes at both corners, with +0.155 ns of setup at the slow corner (``gen_suppress[3].u_zero_suppress/restarting`` to ``u_packer/gen_group[3].sample_q[4]``), +0.023 ns of hold at the fast corner, and the skew at its port registers within its limits (``core_clk`` 0.086 ns over 5 port registers, ``apb_clk`` 0.110 ns over 84, ``link_clk`` 0.111 ns). ``make flat-timing``, which times both levels' netlists together with sign-off's extraction of each, passes at the fast corner and misses setup at the slow corner by 0.009 ns on one path, from ``u_partition0/u_output_align/filt_valid`` to ``gen_suppress[0].u_zero_suppress/gen_channel[5].above`` in the column above that partition; every other group of paths between the levels passes (the ADC inputs with +0.382 ns of setup, the register bus with +1.736 ns or more, hold +0.098 ns at the slow corner).
 
 Resets
 ------
@@ -231,12 +252,12 @@ Each domain has an active-low reset pin, asserted asynchronously and released th
      - 50 ns
      - The link side leaves reset two or three ``link_clk`` cycles after the pin rises. The FIFO's write side stays held until the core domain has seen the link reset and the link side has left it.
 
-The resets need no order between them. At power-up all three are held low together, with the three clocks running, for at least 200 ns, and are then released in any order. Every reset synchronizer is clocked from an always-on branch, and each root gate is open while its domain's reset is asserted and for a fixed number of edges after it ends, so the release cycles above hold whatever the gates were doing. The outcome of each reset alone is specified in the interface specification (section Clocks and resets). ``make reset-tests`` runs each reset alone in mid-traffic and all three together, at their minimum lengths, and all its runs passed in the Release 1.2 run. An APB access that starts in the first cycles after ``core_rst_n`` rises either completes normally or ends with ``apb_pslverr`` and has no effect, so software retries an access that ended with an error. SRAM contents are not reset. In shift mode the synchronizers pass the reset pins straight through, and the tester controls every reset directly.
+The resets need no order between them. At power-up all three are held low together, with the three clocks running, for at least 200 ns, and are then released in any order. Every reset synchronizer is clocked from an always-on branch, and each root gate is open while its domain's reset is asserted and for a fixed number of edges after it ends, so the release cycles above hold whatever the gates were doing. The outcome of each reset alone is specified in the interface specification (section Clocks and resets). ``make reset-tests`` runs each reset alone in mid-traffic and all three together, at their minimum lengths, and all its runs passed in the Release 1.2 run (11 of 11). An APB access that starts in the first cycles after ``core_rst_n`` rises either completes normally or ends with ``apb_pslverr`` and has no effect, so software retries an access that ended with an error. SRAM contents are not reset. In shift mode the synchronizers pass the reset pins straight through, and the tester controls every reset directly.
 
 Scan
 ----
 
-In shift mode ``scan_mode`` and ``scan_en`` are 1, the clock gates, root gates included, are held open, the SRAM enables are held at 0, and each clock shifts its own chains at 25 MHz. The constraints of shift mode give every port 10 ns of outside delay. The map below comes from ``scripts/scan_chains.tcl`` run on top-27 after its clock tree and on partition-46 final. Both runs pass, with 39 chains and 4,372 scan flops at the top and 8 chains and 6,899 scan flops in a partition.
+In shift mode ``scan_mode`` and ``scan_en`` are 1, the clock gates, root gates included, are held open, the SRAM enables are held at 0, and each clock shifts its own chains at 25 MHz. The constraints of shift mode give every port 10 ns of outside delay. The map below comes from ``scripts/scan_chains.tcl`` in the Release 1.2 run, on partition-46 final (8 chains, 6,899 scan flops) and on top-35 (39 chains, whose 4,377 flops of the top's own join the partitions' chains).
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +289,7 @@ In shift mode ``scan_mode`` and ``scan_en`` are 1, the clock gates, root gates i
      - 132
      - link
 
-No chain mixes clock domains. The longest holds 863 flops, and a full load or unload takes 863 shift cycles (34.52 us at 25 MHz). In the Release 1.2 run ``make scan-shift`` shifted through the 8 chains of partition-46 final in simulation (``SCAN SHIFT PASS: 8 chains, 6899 flops, longest 863``), and its failing cases failed. Sign-off's shift mode on partition-46 leaves +22.879 ns of setup at the slow corner and +0.032 ns of hold at the fast corner. The shift through all 39 chains of the top (``make scan-shift-top``) and the top's shift-mode timing need a routed top-27 and were not run.
+No chain mixes clock domains. The longest holds 863 flops, and a full load or unload takes 863 shift cycles (34.52 us at 25 MHz). In the Release 1.2 run ``make scan-shift`` shifted through the 8 chains of partition-46 final in simulation (``SCAN SHIFT PASS: 8 chains, 6899 flops, longest 863``), and its failing cases failed. Sign-off's shift mode on partition-46 leaves +22.879 ns of setup at the slow corner and +0.032 ns of hold at the fast corner. ``make scan-shift-top`` shifted through all 39 chains of top-35 final with the partitions' netlists in (``SCAN SHIFT PASS: 39 chains, 31973 flops, longest 863, 1758 cycles``), and sign-off's shift mode on top-35 passes.
 
 Stream receiver
 ---------------
@@ -289,7 +310,7 @@ The block has one supply pair, ``VDD`` and ``VSS``. The SRAM macros' ``VDDARRAY!
    :widths: 20 80
 
    * - Level
-     - Grid and supply pins (top-27 after its clock tree, partition-46 final)
+     - Grid and supply pins (top-35 final, partition-46 final)
    * - top pins
      - TopMetal2 straps running east to west across the whole die from x = 4.80 to 4,747.68 um, 5.0 um wide at a pitch of 75.6 um for each net, ``VDD`` and ``VSS`` 37.8 um apart. Two narrower straps lie below the regular ones (``VSS`` at y = 8.75 to 11.25 um, ``VDD`` at y = 15.27 to 17.27 um), which gives 27 ``VDD`` and 28 ``VSS`` straps.
    * - top grid
@@ -321,10 +342,10 @@ The static IR-drop limit of 3% per rail is shared as 2.0% inside a partition and
      - ideal supplies at its TopMetal1 pins, its own workload (22.22 mW)
    * - top
      - 1.0%
-     - not measured, because top-27 was never routed
-     - 
+     - ``VDD`` 0.068% (0.81 mV), ``VSS`` 0.044% (0.526 mV), top-35 final
+     - ideal supplies at its TopMetal2 pins, each partition drawing the power of its own run (98.12 mW in all)
 
-Both analyses are static, at 1.20 V with the power of sign-off's workload run at the typical corner. Partition-46 draws 22.22 mW in sign-off's workload run, of which 22.08 mW is in standard cells, and 1.674 mW in standard cells in the idle run with acquisition stopped, 7.6% of full load (``scripts/idle_power.py`` on the partition's two reports). The block's full-load and idle power (``make idle-power``) need the top's two power runs, which were never made, so the block's share is not known. These power figures are estimates at the typical corner only.
+Both analyses are static, at 1.20 V with the power of sign-off's workload run at the typical corner. Partition-46 draws 22.22 mW in sign-off's workload run, of which 22.08 mW is in standard cells, and 1.674 mW in standard cells in the idle run with acquisition stopped, 7.6% of full load (``scripts/idle_power.py`` on the partition's two reports). The block draws 97.02 mW in standard cells at full load, the four partitions' and the top's own, and 8.772 mW idle, 9.04% of full load (``make idle-power``, ``IDLE POWER PASS``); the top's own cells draw 8.709 and 2.074 mW. These power figures are estimates at the typical corner only.
 
 ``scripts/power_groups.tcl`` (``make power-groups``) splits partition-46's standard-cell power by clock tree group, from sign-off's instance power tables of the two runs.
 
@@ -378,10 +399,64 @@ Both analyses are static, at 1.20 V with the power of sign-off's workload run at
      - 1.674
      - 7.6%
 
+The same script splits top-35's own standard-cell power (the partitions excluded) by group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 18 18 20
+
+   * - Group, top-35 final
+     - Cells
+     - Full load (mW)
+     - Idle (mW)
+     - Idle share
+   * - root gates
+     - 6
+     - 0.016
+     - 0.012
+     - 77.1%
+   * - always-on branches
+     - 498
+     - 1.418
+     - 1.410
+     - 99.4%
+   * - trunk (port buffers and the tree to the group gates)
+     - 158
+     - 2.524
+     - 0.585
+     - 23.2%
+   * - group gates
+     - 209
+     - 0.482
+     - 0.008
+     - 1.7%
+   * - leaf buffers
+     - 538
+     - 0.799
+     - 0.009
+     - 1.1%
+   * - flops
+     - 4,024
+     - 2.751
+     - 0.029
+     - 1.1%
+   * - other cells
+     - 21,858
+     - 0.720
+     - 0.020
+     - 2.8%
+   * - standard cells
+     -
+     - 8.709
+     - 2.074
+     - 23.8%
+
+The top's trunk keeps 0.585 mW when idle: it holds the chain of buffers between ``core_clk`` and the top's root gates and the branches to the four partition clock pins, which stand above every gate. With the partitions' 1.674 mW each, the block idles at 9.04% of full load.
+
 Views
 -----
 
-``make abstract`` wrote partition-46's LEF abstract and its Liberty views for the slow, fast and typical corners in the Release 1.2 run, each in a session with one corner loaded, from the flow's own extraction (nominal RC) at every corner. These are the views that top-27 was built on. ``make handoff`` writes the hand-off views into ``build/handoff/tcf_partition`` and ``build/handoff/adare_tcf`` and checks every netlist of both levels against the approved cell list, with the result in ``build/handoff/census.log``. Each level gets its GDS, final netlist, LEF abstract, Liberty views for the slow, fast and typical corners, SPEF for each corner from sign-off's extraction, and one SDC for each mode (``func``, ``shift``) as sign-off reads it. The target needs the top's final database and sign-off, so it was not run in the Release 1.2 run, and no hand-off view of the top exists from it.
+``make abstract`` wrote partition-46's LEF abstract and its Liberty views for the slow, fast and typical corners in the Release 1.2 run, each in a session with one corner loaded, from the flow's own extraction (nominal RC) at every corner. These are the views that top-35 was built on. ``make handoff`` writes the hand-off views into ``build/handoff/tcf_partition`` and ``build/handoff/adare_tcf`` and checks every netlist of both levels against the approved cell list, with the result in ``build/handoff/census.log``. Each level gets its GDS, final netlist, LEF abstract, Liberty views for the slow, fast and typical corners, SPEF for each corner from sign-off's extraction, and one SDC for each mode (``func``, ``shift``) as sign-off reads it. The Release 1.2 run wrote them from partition-46 final and top-35 final, and the census passed on all eleven netlists of both levels (synthesized, routed and each closure round).
 
 Every step that times or maps cells reads the approved cut of the kit's own standard-cell Liberty (revision 0.1.4) in ``build/kit``: synthesis, the flow and its closure rounds, flat timing, the hand-off views and sign-off, whose three corners name the cut's files. The SRAM views come from the kit's ``sg13g2_sram`` folder at every step.
 
@@ -399,22 +474,22 @@ Every cell and macro in the block has slow, typical and fast Liberty views, the 
      - Status in the Release 1.2 run
    * - the top's timing in sign-off
      - The partition's Liberty views, written from partition-46 final with the flow's nominal extraction at every corner.
-     - Not measured. ``make flat-timing``, which times both levels' netlists with sign-off's extraction, was not run either.
+     - Sign-off passes (setup +0.155 ns, hold +0.023 ns). ``make flat-timing``, which times both levels' netlists with sign-off's extraction, misses setup by 0.009 ns at the slow corner on one path from a partition's ``filt_valid``.
    * - the top's placement, routing, DRC and LVS
      - The partition's abstract LEF. Sign-off's DRC and LVS of the top take the partition as a black box.
-     - Not measured. The partition's own DRC and LVS pass in its sign-off run.
+     - Pass at the top; the partition's own DRC and LVS pass in its sign-off run.
    * - antenna ratios at the partition pins
      - The abstract carries no antenna areas, so the top places a diode beside each partition input and beside each gate that a partition output drives.
-     - The partition's antenna check passes. The top's was not run.
+     - Sign-off's antenna check passes at both levels. The kit's stricter reading across the partition edge was not run.
    * - the top's power and IR drop
      - Each partition counts as one instance drawing the power of its own run, at the typical corner.
-     - Not measured.
+     - 98.12 mW; drop 0.068% at the top.
    * - the idle power share
      - Both levels' own idle and workload runs, at the typical corner.
-     - Estimate for the partition alone (7.6%). The block's share was not measured.
+     - 9.04% for the block.
    * - the insertion delay to the partitions' registers under Clocks
      - The top's pin arrival added to the partition's insertion from a pin driven by a ``buf_4``.
-     - Not measured routed. After top-27's tree, on placement estimates, the top's registers lie 0.099 ns after the partitions' mean.
+     - Measured on sign-off's extraction as the sum; the partition's pins see the top's tree instead of a ``buf_4``.
 
 Known limits
 ------------
@@ -429,14 +504,14 @@ The design is not signed off. The Release 1.2 run leaves the misses below, and `
      - Specification
      - Measured
      - Source
-   * - top-27
-     - routed and signed off
-     - not built past its tree. At global routing the flow's repair read -3.894 ns of setup at 540 endpoints, the worst in the packer, and had reached -2.431 ns when the run was stopped. In the flow's report after the tree the worst path ran from the bridge's copy of ``RUN`` (``u_bridge/run_copy[0]``) to a packer sample register.
-     - the flow's logs and reports of top-27 in the Release 1.2 run
-   * - partition sign-off
+   * - sign-off of both levels
      - SIGNOFF PASS
-     - SIGNOFF FAIL, 27 checks passed, clocks and electrical failed. The electrical check fails only because its pending row for the clock port's buffer no longer matches a fault.
-     - ``signoff run`` on partition-46 final (Release 1.2 run)
+     - ``tcf_partition`` SIGNOFF OPEN, 28 checks passed, clocks open on clock pin slew; ``adare_tcf`` SIGNOFF OPEN, 29 checks passed, ``levels`` open on the partition's item
+     - ``signoff run`` on partition-46 final and top-35 final
+   * - flat timing across both levels, slow corner
+     - no negative slack
+     - -0.009 ns of setup from ``u_partition0/u_output_align/filt_valid`` to ``gen_suppress[0].u_zero_suppress/gen_channel[5].above``; hold +0.098 ns; the fast corner passes
+     - ``make flat-timing``
    * - partition clock pin slew, typical corner
      - at most 150 ps
      - 215.73 ps at ``u_coef_store/g_pending[34].value[2]``, 32 of 6,899 pins over
@@ -445,9 +520,9 @@ The design is not signed off. The Release 1.2 run leaves the misses below, and `
      - at most 0.3 ns
      - 0.412 ns (2.086 to 2.499 ns, mean 2.266 ns)
      - ``make clock-report`` on partition-46 final
-   * - idle standard-cell power
-     - at most 15% of full load
-     - partition alone 7.6% (1.674 of 22.08 mW); the block not measured
-     - ``scripts/idle_power.py`` on partition-46's sign-off reports
+   * - top registers against the partitions' registers, slow corner
+     - mean within 0.15 ns, spread at most 0.3 ns, latest at most 2.5 ns after the latest partition pin
+     - 0.172 ns after, spread 0.497 ns, latest 4.156 ns against 4.131 ns; derandomizer ``u_derand_lo`` lead 0.213 ns against 0.3 to 0.5 ns
+     - ``make clock-report`` on top-35 final
 
 ``make clock-report`` reads the flow's own extraction (nominal RC) at the slow corner with the constraints' 5% derate. On sign-off's extraction without the derate, ``scripts/clock_insertion.tcl`` gives 2.057 to 2.477 ns (spread 0.420 ns) inside partition-46 at the slow corner, so both readings meet the 2.5 ns insertion bound and miss the spread. The clock report finds no ``buf_8`` leaf buffer below a gate, one buffer between the clock pin and the root gates, and snapshot macro leads of 0.303 to 0.366 ns, within their 0.3 to 0.5 ns target.
