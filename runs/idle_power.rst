@@ -234,3 +234,18 @@ Top-31 is the first top with its root gates routed and closed through its rounds
 ``scripts/idle_power.py`` on top-31's two reports and partition-46's two (the Release 1.2 run's first start) reads 8.774 mW idle of 97.13 mW at full load in standard cells, 9.03% (``IDLE POWER PASS``, at most 15%). Before the root gates the top's own cells idled at 5.05 of 8.52 mW (Release 1.1); with them, 2.076 of 8.817 mW. Of what the stopped top still draws, 1.418 mW is the always-on branches, which run at every edge by design, and 0.578 mW the trunk, most of it the branches to the partition clock pins, which the plan keeps running so that a partition can wake. This figure comes from trial databases built outside ``make signoff``; the release run's own figure is in ``runs/release.rst``.
 
 ``make idle-power`` was also run by hand in top-33's work tree, on top-33's own sign-off power and idle run with partition-46's two reports beside them: the top's own cells at 2.074 of 8.712 mW, the block at 8.772 of 97.03 mW in standard cells, 9.04% (``IDLE POWER PASS``). Top-33 differs from top-31 in its floorplan (``runs/top31.rst``), not in its clock structure.
+
+Release 1.2 run on commit 9e48197
+---------------------------------
+
+The release run's ``make idle-power`` on top-35's and partition-46's sign-off reports (workload and idle runs, typical corner):
+
+.. code-block:: text
+
+   adare_tcf: 8.709 mW at full load (test=workload), 2.074 mW idle (test=idle)
+   tcf_partition: 22.08 mW at full load (test=workload), 1.674 mW idle (test=idle)
+   tcf_partition: 4 instances
+   standard cells in all: 97.02 mW at full load, 8.772 mW idle
+   IDLE POWER PASS adare_tcf: idle standard-cell power is 9.04 % of full load, at most 15 %
+
+Its ``make power-groups`` gave the partition's table of partition-46 unchanged and, for top-35's own cells: root gates 6 cells, 0.016 and 0.012 mW; always-on branches 498, 1.418 and 1.410 mW; trunk 158, 2.524 and 0.585 mW; group gates 209, 0.482 and 0.008 mW; leaf buffers 538, 0.799 and 0.009 mW; flops 4,024, 2.751 and 0.029 mW; other cells 21,858, 0.720 and 0.020 mW; standard cells 8.709 and 2.074 mW (23.8%), at full load and idle. Against the Release 1.1 run (28.4%, one gate level) the block's idle share falls to 9.04%, within the specification's 15%.
