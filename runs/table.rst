@@ -861,3 +861,21 @@ Timing is at the slow corner, with ideal clocks up to placement, with the tree f
      - --
      - --
      - release.rst
+   * - partition-46 (Release 1.2 run on 9e48197)
+     - sign-off, the same figures as the runs on db4dc81 and 990434e
+     - +0.128
+     - 0.0
+     - +0.007
+     - 0
+     - pass
+     - 822,986
+     - release.rst
+   * - top-35 (Release 1.2 run on 9e48197)
+     - sign-off (SIGNOFF OPEN, levels open on the partition's item); flat timing -0.009 ns at the slow corner
+     - +0.155
+     - 0.0
+     - +0.023
+     - 0
+     - pass
+     - 508,751
+     - release.rst
