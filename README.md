@@ -56,7 +56,7 @@ Release 1.0 was `make signoff` on a clean clone of commit `89fdf33` (2 h 42 min)
 | `make place-partition`, `make partition-placed`, `make place-top` | the flow up to placement |
 | `make signoff` | the whole sign-off: both levels rebuilt to GDS, `signoff run` on each level (recorded in `runs/signoff.csv`) and in the idle workload, and every script below; the checks without layout, the partition's checks and the top's layout run side by side (at most 15 threads); every step runs, and it fails if any step fails (listed in `build/signoff_failed.txt`) |
 | `make partition-eco`, `make partition-sizing`, `make partition-eco-final` | the partition's closure: repair timed on fresh global routes (variant `eco`), then larger cells only on sign-off's own extraction of that result (variant `sized`), then larger cells, a buffer at each stage over 0.8 ns on paths within 0.15 ns and at each driver over its capacitance limit, on the next extraction (variant `final`, which sign-off, the views and the hand-off read) |
-| `make top-eco`, `make top-sizing`, `make top-resizing`, `make top-eco-final` | the top's closure: repair on sign-off's extraction over global-route estimates (`eco`), then two rounds of larger cells and a buffer at each stage over 0.8 ns on the failing paths, each on the extraction of the round before (`sized`, `resized`), then larger cells and such buffers on paths within 0.15 ns (`final`, which sign-off reads); a stage is counted from the launching register's clock pin on |
+| `make top-eco`, `make top-sizing`, `make top-resizing`, `make top-eco-final` | the top's closure: repair on sign-off's extraction over global-route estimates, with each repair step's nets routed globally before the next (`eco`), then two rounds of larger cells and a buffer at each stage over 0.8 ns on the failing paths, each on the extraction of the round before (`sized`, `resized`), then larger cells and such buffers on paths within 0.15 ns (`final`, which sign-off reads); a stage is counted from the launching register's clock pin on |
 | `make handoff` | the hand-off views of each level under `build/handoff` (listed under Contents) from its final database, and the census of every netlist of both levels. It stops on a missing input and on a sign-off extraction of another database; `make handoff-case` (in CI) shows both stops on stand-in inputs |
 | `make scan-check`, `make scan-shift`, `make scan-shift-top`, `make scan-shift-case` | the chains traced on a database, shifted through in simulation, and the simulation failing on three broken copies |
 | `make clock-report`, `make clock-report-cts` | insertion delay and spread per gate branch, macro leads (from the registers at each macro's port A), gate loads and clock slew against the specification's clock tree targets, on each level's routed database, or on the partition's tree before routing; the top's registers are held to the partitions' registers' mean taken from the partition's half, and `make clock-report-top-case` (in `make signoff`) fails that half with the mean moved 1 ns; `make clock-report-diode-case` (in `make signoff` after commit `9e48197`) counts the same register clock pins on the partition's tree with an antenna diode added on a leaf net, and one more with a copy of the report that counts diodes |
