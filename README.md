@@ -71,7 +71,7 @@ Release 1.0 was `make signoff` on a clean clone of commit `89fdf33` (2 h 42 min)
 
 The kit's extra DRC rules are left out at the top, as in a release run of over 10,000 cells. With the partition signed off, sign-off's top-level DRC and LVS take it as a black box. `make offgrid-check` checks that the project's own Metal1 pin shapes in the top's GDS lie on the 5 nm grid, since the kit's SRAM GDS has pin shapes 1 nm off it.
 
-The top's mutant score sits at its bound. With the root gates and the stop rule (sign-off's function checks on the merged revision: 26 of 30, 86.7%, and 16 of 20 control mutants) four survivors change no value at the ports in the runs that the interface specification allows, while sign-off's proof, free of those rules, finds them not equivalent: the stream enable held open, the packer's write window held open (only the packer's clock keeps running, and the stop still acts at its 63rd edge), the write-side hold synchronizer without its reset, and the link side's decoded write pointer without its reset, which reloads from its synchronizer at the first edge of a reset. The bench may not look inside the design. A fifth, a packer group's pre-sample count without its reset, is replaced only when sign-off's proof settles it in time: the count is read only while its group's select bit is set, which implies a head loaded at an edge that also reloads the count, so the proof finds it equivalent when it ends, and it survived in one run under a full machine (83.3%). The locked bench's stops let every cluster close first, so the stop rule is exercised by two runs of the top gate bench (`+test=stop_restart` and `+test=stop_flight`, under 5 s together) that sign-off runs as an extra bench for its coverage and mutants. Sign-off notes that the locked bench alone catches 80%, the figure that would bind under `--release`. `make idle-check` catches the power-only survivors from inside the design, with a forced net for each in `tests/cases/mutants/cases.txt`.
+The top's mutant score sits at its bound. With the root gates and the stop rule (sign-off's function checks on the merged revision: 26 of 30, 86.7%, and 16 of 20 control mutants) four survivors change no value at the ports in the runs that the interface specification allows, while sign-off's proof, free of those rules, finds them not equivalent: the stream enable held open, the packer's write window held open (only the packer's clock keeps running, and the stop still acts at its 63rd edge), the write-side hold synchronizer without its reset, and the link side's decoded write pointer without its reset, which reloads from its synchronizer at the first edge of a reset. The bench may not look inside the design. A fifth, a packer group's pre-sample count without its reset, is replaced only when sign-off's proof settles it in time: the count is read only while its group's select bit is set, which implies a head loaded at an edge that also reloads the count, so the proof finds it equivalent when it ends, and it survived in one run under a full machine (83.3%). On a clean clone of commit `cbc6a1c` it survived twice more with the machine otherwise idle (`u_packer.gen_group[2].new_q` never reset, 25 of 30, 83.3%), once with the toml's `patience` at 8 instead of 4, which left the proof's CPU limit at 20 s; the Release 1.2 run's full sign-off of the same RTL proved it equivalent (26 of 30). The CI's top function step therefore fails on some runs without any change to the design or its tests; this stands as a known miss, not yet mended. The locked bench's stops let every cluster close first, so the stop rule is exercised by two runs of the top gate bench (`+test=stop_restart` and `+test=stop_flight`, under 5 s together) that sign-off runs as an extra bench for its coverage and mutants. Sign-off notes that the locked bench alone catches 80%, the figure that would bind under `--release`. `make idle-check` catches the power-only survivors from inside the design, with a forced net for each in `tests/cases/mutants/cases.txt`.
 
 Required tools: `signoff` (the project's sign-off command; only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), SymbiYosys with Yices, Verilator, Icarus Verilog, KLayout, Tcl with tcllib, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 
