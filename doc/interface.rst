@@ -152,6 +152,8 @@ Coefficient sets
 
 Each channel-section has an active set (p, z), used by the filter, and a pending set. Writing 1 to bit c of ``SWAP_REQ`` requests that channel c's pending set of all three sections replaces its active set. The replacement takes place at the edge that accepts the next frame, which is the second clock edge after the cycle in which ``adc_valid`` is high. If that frame is m, its output y(m) still uses the old set, and y(m+1) is the first output whose history term uses the new set. The request bit clears at that edge, unless a new request for the same channel takes effect at the same edge, in which case the bit stays set for the next frame.
 
+A replacement never splits a set. The adaptation's load reads a channel's six words from its active set, and its store writes them into its pending set, at six consecutive edges (see Adaptation). If the edge that accepts a frame is one of the first five edges of a load of channel c, or one of the last five edges of a store into channel c, channel c's replacement waits for the next accepted frame, and its ``SWAP_REQ`` bit stays set until then. A lane therefore always loads a whole set, and the filter always takes a whole set.
+
 The replacement copies the pending value from before the accepting edge. A ``PENDING`` or ``SWAP_REQ`` write is therefore part of a replacement only if its ``cfg_req`` is at least two cycles before the cycle in which ``adc_valid`` is high. Writes to ``PENDING`` are refused with an error while ``PASS_BUSY`` = 1, so a write never meets the adaptation's transfer into the pending set.
 
 Pulse detector and snapshot banks
@@ -490,6 +492,8 @@ The table lists the places where two requests can meet on one register, memory, 
      - The bit stays set for the next frame.
    * - ``SWAP_REQ`` write and a store that sets the same bit with ``AUTO_LOAD`` = 1
      - The bit is set. The order is free.
+   * - Replacement of a channel's set and the load from it or the store into it
+     - The replacement waits for the next accepted frame if the accepting edge is one of the first five edges of the load or one of the last five edges of the store, and the ``SWAP_REQ`` bit stays set until then (see Coefficient sets).
    * - ``PENDING`` write and a recalibration
      - The write is refused with an error while ``PASS_BUSY`` = 1, so it never meets the store.
    * - ``PENDING`` read and the store of its channel's pass

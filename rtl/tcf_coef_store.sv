@@ -33,6 +33,7 @@ module tcf_coef_store
   logic [WORDS-1:0]           pending_load;
   logic [WORDS-1:0]           pending_clk;
   logic [CHANNELS-1:0]        active_load;
+  logic [CHANNELS-1:0]        transfer_open;
   logic [CHANNELS-1:0]        active_clk;
   logic                       read_clk;
   logic [COEF_BITS-1:0]       read_select;
@@ -45,12 +46,24 @@ module tcf_coef_store
     .gated_clk(free_running_clk)
   );
 
-  // swap requests, a new request wins over the clear at the swap edge
+  // A channel's set is part moved while the load has read words 0 to 4 of it from the active
+  // set, or the store has written words 1 to 5 of it into the pending set; a replacement at the
+  // end of such a cycle would split the set. Each word moves at the end of the cycle in which
+  // the path names it, and the adaptation names a channel's six words in consecutive cycles.
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      transfer_open[c] = (coef_read_enable && coef_index >= 6'(6 * c) && coef_index <= 6'(6 * c + 4))
+        || (coef_write_enable && coef_index >= 6'(6 * c + 1) && coef_index <= 6'(6 * c + 5));
+    end
+  end
+
+  // swap requests, a new request wins over the clear at the swap edge, and a request whose
+  // channel's set is part moved stays for the next accepted frame
   always_ff @(posedge free_running_clk or negedge rst_n) begin
     if (!rst_n) begin
       swap_request <= '0;
     end else if (frame_accept) begin
-      swap_request <= swap_set;
+      swap_request <= swap_set | (swap_request & transfer_open);
     end else begin
       swap_request <= swap_request | swap_set;
     end
@@ -89,9 +102,10 @@ module tcf_coef_store
     assign pending_set[w*COEF_BITS +: COEF_BITS] = value;
   end
 
-  // active set, replaced per channel at the edge that accepts a frame
+  // active set, replaced per channel at the edge that accepts a frame, unless a transfer of
+  // that channel's set is part way
   for (genvar c = 0; c < CHANNELS; c++) begin : g_active
-    assign active_load[c] = frame_accept && swap_request[c];
+    assign active_load[c] = frame_accept && swap_request[c] && !transfer_open[c];
 
     tcf_clock_gate u_active_gate (
       .clk(clk),
