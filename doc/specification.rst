@@ -399,14 +399,14 @@ Top
      - 4 x 1,148.16 + 3 x 39.84 = 4,712.16
      - in a row along the south edge in channel order, channels of 83 sites so that every partition stays on the site grid
    * - die width
-     - 4,752.48
-     - partitions and 20.16 um margins
+     - 4,872.48
+     - partitions and 80.16 um margins (167 sites), which bring the die to within 0.1 of 2.5:1
    * - strip
      - 321.3 (85 rows)
      - the top's east-west wiring, which only the strip's Metal3 and Metal5 can carry above the partitions, and each partition's column of top logic below the derandomizer macros
    * - die height
      - 2,018.52
-     - partitions, five rows of ADC buffers below them, and the strip; 2.35:1, 9.59 mm2
+     - partitions, five rows of ADC buffers below them, and the strip; 2.41:1, 9.84 mm2
 
 The two derandomizer macros (702.83 x 136.97 um each) stand side by side at the east end of the strip against the north edge, with their pins facing south, and the stream pins stand west of them on the north edge. The FIFO's write side fills a narrow full-height fence directly west of the macros, and the packer's central part, with the frame counter, a full-height fence at the middle of the strip, between the columns above partitions 1 and 2. The packer's paths run from a column to its central part and back to a packer group in one cycle; with the central part beside the macros those from the western groups crossed about 2.6 mm of strip each way and missed setup by 0.35 ns, and at the middle no group lies more than about 1.6 mm from it (the top-31 and top-33 trials in the run records). Each partition has a column in the strip along its north edge that holds its zero suppression, its packer group, its register column and its frame-strobe copies, so that only the group's head and the register traffic leave the column. The columns above partitions 1 and 2 take the strip's full height, and those above partitions 0 and 3 the rows below the bridge and below the macros. The APB slave, the register bridge and the top registers' central part sit at the west end of the strip, and the APB and scan pins on the west edge beside it. ``core_clk`` and ``core_rst_n`` enter at the north centre. The rows in the channels between partitions and in the side margins are removed, so that top logic stays in the strip. ADC pins lie on the south edge below each partition's own ADC pins, channel 0 at the west end. The global router's layer adjustments apply at global routing only, so that the placer does not inflate the strip's cells.
 

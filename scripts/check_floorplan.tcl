@@ -340,7 +340,7 @@ switch [$block getName] {
 
   adare_tcf {
     set aspect [expr {$die_width / $die_height}]
-    verdict "aspect ratio" [expr {$aspect >= 2.35 && $aspect <= 2.6}] "[format %.3f $aspect]:1, plan about 2.5:1 and not below 2.35:1"
+    verdict "aspect ratio" [expr {abs($aspect - 2.5) <= 0.1}] "[format %.3f $aspect]:1, plan 2.5:1 within 0.1"
 
     # partitions in a row along the south edge, in channel order
     set partitions {}

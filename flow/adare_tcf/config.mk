@@ -39,16 +39,17 @@ export CORNERS ?= slow fast
 
 # floorplan, about 2.5:1
 # Four partitions of 1,148.16 um with three channels of 83 sites (39.84 um) and margins of
-# 42 sites (20.16 um) make the die 4,752.48 um wide. Above the partitions and the five rows
+# 167 sites (80.16 um) make the die 4,872.48 um wide. Above the partitions and the five rows
 # of ADC buffers under them lies a strip of 85 rows (321.3 um), which sets the die's height
-# to 2,018.52 um (2.35:1, 9.59 mm2). Only Metal3 and Metal5 run east to west there, and
-# the partitions block both, so the strip alone carries the top's east-west wiring. The
-# derandomizer macros stand at the strip's east end, and the packer's central part and the
-# FIFO write side in a fence of the strip's full height west of them, so that no wire has to
-# pass the macros. With the macros in the centre, 630 to 690 nets crossed under them
-# against about 850 tracks.
-export DIE_AREA = 0 0 4752.48 2018.52
-export CORE_AREA = 4.8 3.78 4747.68 2014.74
+# to 2,018.52 um. The margins bring the die to 2.41:1 (9.84 mm2), within 0.1 of the 2.5:1
+# that the requirements ask for and within the die-area goal of 10.0 mm2. Only Metal3 and
+# Metal5 run east to west in the strip, and the partitions block both, so the strip alone
+# carries the top's east-west wiring. The derandomizer macros stand at the strip's east end,
+# and the packer's central part and the FIFO write side in a fence of the strip's full height
+# west of them, so that no wire has to pass the macros. With the macros in the centre, 630 to
+# 690 nets crossed under them against about 850 tracks.
+export DIE_AREA = 0 0 4872.48 2018.52
+export CORE_AREA = 4.8 3.78 4867.68 2014.74
 export MAKE_TRACKS = $(FLOW_DIR)/../common/tracks.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl

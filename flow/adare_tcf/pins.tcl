@@ -24,8 +24,8 @@ set stream [concat link_clk link_rst_n link_ready link_valid [bus_bits $block li
 set stream_left [expr {[[[lindex $derand_insts 0] getBBox] xMin] / double($dbu) - $derand_halo - 1.2 * [llength $stream]}]
 place_pin_row $stream Metal4 north $stream_left [expr {$stream_left + 1.2 * [llength $stream]}] 0.48
 
-# west: scan in the strip's lower half, APB above it; beside the partitions only a 15 um
-# margin is left, too narrow for the scan wires
+# west: scan in the strip's lower half, APB above it, beside the logic that they serve; the
+# margin beside the partitions has no rows
 set strip_bottom [expr {$row_bottom + $partition_height}]
 set strip_middle [expr {($strip_bottom + $core_top) / 2}]
 set scan [concat scan_mode scan_en [bus_bits $block scan_in] [bus_bits $block scan_out]]
