@@ -103,7 +103,7 @@ Clocks
      - 40 ns (25 MHz)
      - FIFO read side, stream output
 
-The three clocks are asynchronous to one another and must run while any reset is asserted. Each of them drives a root gate and an always-on gate at the top, and ``core_clk`` also drives the four partition clock pins through its own tree, never from below the top's gates.
+The three clocks are asynchronous to one another and must run while any reset is asserted. Outside resets ``link_clk`` may stop at any time and ``apb_clk`` between transfers. ``core_clk`` runs without pause. Each of them drives a root gate and an always-on gate at the top, and ``core_clk`` also drives the four partition clock pins through its own tree, never from below the top's gates.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -298,7 +298,7 @@ A cluster is a header word followed by 1 to 16 sample words of one channel, the 
 
 After every clear of the FIFO (a core reset, a link reset, or both), the first word that the block sends is the restart word 0x8200_0000, before any cluster. A stop that drops an open cluster also writes a restart word after the stop's last words. On a restart word the receiver discards every cluster whose last word it has not received, because the rest of such a cluster was lost with the FIFO's contents. The restart word is told from a header by bit 25, which is 1 in the restart word and 0 in a header. Outside these resets and a stop, the stream never carries a partial cluster.
 
-A word moves at a rising edge of ``link_clk`` where ``link_valid`` and ``link_ready`` are both 1. A word that ``link_valid`` presented before a reset pulled it low can still move at the pins and then counts as sent. ``link_ready`` may fall at any time. A load that averages at most 14 words a frame over any 64 frames and needs at most 28 words in any frame streams without loss while ``link_ready`` stays high.
+A word moves at a rising edge of ``link_clk`` where ``link_valid`` and ``link_ready`` are both 1. A word that ``link_valid`` presented before a reset pulled it low can still move at the pins and then counts as sent. ``link_ready`` may fall at any time. While ``link_ready`` stays high, no cluster is dropped for space if no frame needs more than 28 words, any k consecutive frames need at most 16k + E words, and at most N clusters write words in any two consecutive frames, with E + 17N ≤ 480 (specification, Top). A new cluster of 12 samples on one channel in every frame, each channel in turn, meets it with E = 0 and N = 11.
 
 Power
 -----

@@ -48,7 +48,7 @@ A reset of one domain alone has these outcomes.
 
 - ``core_rst_n`` alone: the filter state, coefficients, windows and all registers return to their reset values and acquisition stops (``RUN`` = 0). The FIFO is emptied, and then holds only the restart word. ``link_valid`` is low from at most three ``link_clk`` cycles after ``core_rst_n`` falls until the restart word, written in the second ``core_clk`` cycle after the write side leaves reset, has crossed to the link side. A word that ``link_valid`` presents before it falls can still move at the pins and then counts as sent. The APB side sees the core reset two ``apb_clk`` edges after the pin falls. An APB access whose bridge handshake is under way when ``core_rst_n`` falls ends with ``apb_pslverr`` = 1, unless ``apb_pready`` rises within two ``apb_clk`` cycles of the fall, and an access that starts while the APB side sees the core reset ends the same way. A read that completes without an error returns the register's value from before the reset. Whether a write that ends with an error reached its register before the reset does not matter, because the reset restores the register. Frames that arrive in the cycles after ``core_rst_n`` rises are ignored, because ``RUN`` is 0.
 - ``apb_rst_n`` alone: the APB transfer in progress is abandoned. The core side finishes an access that it has already started, so an interrupted write takes effect exactly once or not at all, and an access is never repeated. No other core-domain register changes, and frames and the stream go on. An access set up in the first ``apb_clk`` cycle after ``apb_rst_n`` rises, or later, completes normally. Its ``apb_pready`` waits until the APB side has left reset and the core side has dropped the acknowledge of an interrupted access.
-- ``link_rst_n`` alone: ``link_valid`` falls within one ``link_clk`` cycle of the pin and stays low. Both FIFO pointers are cleared, and the write side is held in reset until the core domain has seen the link reset and the link side has left it. Every open cluster is dropped and counted once in its channel's drop counter. The packer sees the hold from the third or fourth ``core_clk`` edge after the write side enters reset until three edges after it leaves, and admits no cluster in that time. The FIFO's contents are discarded, and complete clusters that were still in it are not counted. Words of an open cluster that left before the reset cannot be recalled. The restart word that follows tells the receiver to discard the unfinished cluster, as after a core reset. Apart from these resets and a stop (see Zero suppression and clusters), the stream never carries a partial cluster. The register bridge does not see the link reset, so an APB access in progress completes normally, and frames go on. A frame in the first cycle after ``link_rst_n`` rises is processed, and its new clusters are admitted only once the packer no longer sees the hold.
+- ``link_rst_n`` alone: ``link_valid`` falls within one ``link_clk`` cycle of the pin and stays low. Both FIFO pointers are cleared, and the write side is held in reset until the core domain has seen the link reset and the link side has left it. The write side leaves reset at the second ``core_clk`` edge after the link side. Every open cluster is dropped and counted once in its channel's drop counter. The packer sees the hold from the third or fourth ``core_clk`` edge after the write side enters reset until three edges after it leaves, and admits no cluster in that time. The FIFO's contents are discarded, and complete clusters that were still in it are not counted. Words of an open cluster that left before the reset cannot be recalled. The restart word that follows tells the receiver to discard the unfinished cluster, as after a core reset. Apart from these resets and a stop (see Zero suppression and clusters), the stream never carries a partial cluster. The register bridge does not see the link reset, so an APB access in progress completes normally, and frames go on. A frame in the first cycle after ``link_rst_n`` rises is processed, and its new clusters are admitted only once the packer no longer sees the hold.
 
 No port accepts a transfer while the logic behind it is in reset. ``adc_valid`` is ignored while the core domain is in reset. ``link_ready`` is ignored while ``link_valid`` is low. APB accesses during the APB reset are not answered (``apb_pready`` = 0), and during a core reset they end with ``apb_pslverr``.
 
@@ -126,9 +126,9 @@ The ``cfg_`` bus carries one access at a time. The top raises ``cfg_req`` for on
 Acquisition and frames
 ----------------------
 
-A partition accepts a frame in the cycle in which ``adc_valid`` is 1, provided that ``RUN`` = 1 and at least 28 cycles have passed since the previous accepted frame. A frame that arrives fewer than 28 cycles after the previous accepted one is dropped and counted in ``OVERRUN``. With ``RUN`` = 0, ``adc_valid`` is ignored and not counted. Frames may be further apart than 28 cycles without limit.
+A partition accepts a frame in the cycle in which ``adc_valid`` is 1, provided that ``RUN`` = 1 and at least 28 cycles have passed since the previous accepted frame. ``RUN`` and the 28-cycle spacing are judged in the cycle in which ``adc_valid`` is 1, and a coefficient replacement takes place at the second edge after that cycle. A frame that arrives fewer than 28 cycles after the previous accepted one is dropped and counted in ``OVERRUN``. With ``RUN`` = 0, ``adc_valid`` is ignored and not counted. Frames may be further apart than 28 cycles without limit.
 
-The top expects the four ``adc_valid`` bits in the same cycle. It processes a frame when partition 0 delivers one, and takes partition p's samples only when its ``filt_valid`` is high in the same cycle as partition 0's. A ``filt_valid`` of partition 1 to 3 that does not coincide with partition 0's is counted in ``MISALIGN`` and its samples are ignored. In a processed frame without partition p's ``filt_valid``, each of p's channels takes the sample value 0, which is never above a threshold of 0 or more and can serve as a pre-sample.
+The top expects the four ``adc_valid`` bits in the same cycle. It processes a frame when partition 0 delivers one, and takes partition p's samples only when its ``filt_valid`` is high in the same cycle as partition 0's. A ``filt_valid`` of partition 1 to 3 that does not coincide with partition 0's is counted in ``MISALIGN`` and its samples are ignored. In a processed frame without partition p's ``filt_valid``, each of p's channels takes the sample value 0 and is not above, whatever its threshold; the 0 can serve as a pre-sample.
 
 Filter
 ------
@@ -161,14 +161,14 @@ Pulse detector and snapshot banks
 
 Each partition has two snapshot banks, A and B. A bank is two 256 x 64 single-port macros: group 0 (A0, B0) holds channels 0 to 3 and group 1 (A1, B1) channels 4 to 7. Word a of a macro holds one sample of four channels, channel 4g+j in bits 16j+15 to 16j, as x1 sign-extended to 16 bits. At any time one bank is the write bank and the other is the replay bank.
 
-For each accepted frame m, x1(m) of channel c is written at address m mod 256 of the write bank, unless channel c's field is frozen. The frame number m counts accepted frames from reset, modulo 256.
+For each accepted frame m, x1(m) of channel c is written at address m mod 256 of the write bank, unless channel c's field is frozen. The frame number m counts accepted frames from reset, modulo 256. The first accepted frame after reset is frame 0, written at word 0.
 
 The detector of channel c works on x1 and the threshold ``DET_THRESH`` (signed 11 bits):
 
-- A rising edge at frame m is x1(m) > ``DET_THRESH`` with x1(m−1) ≤ ``DET_THRESH``. The quiet count is the number of frames since the channel's previous rising edge, saturating at 255 (0 after reset). Both the previous sample and the quiet count are kept across a stop and count accepted frames only.
+- A rising edge at frame m is x1(m) > ``DET_THRESH`` with x1(m−1) ≤ ``DET_THRESH``. The previous sample x1(m−1) is 0 after reset. At a rising edge at frame m the quiet count is m − m0, where m0 is the frame of the channel's previous rising edge, or m + 1 if it has had none since reset, saturating at 255. Both the previous sample and the quiet count are kept across a stop and count accepted frames only.
 - The bank count is the number of frames written to the write bank since it became the write bank, this frame included, saturating at 256.
 - A rising edge opens a window when the quiet count is at least 32 and the bank count is at least 17. The window is the 256 samples from frame m−16 to frame m+239, and its start address is (m−16) mod 256.
-- A rising edge inside an open window closes it. The same edge opens a new window if it meets the rule above.
+- A rising edge inside an open window closes it. The same edge opens a new window if it meets the rule above. A rising edge at frame m+239 closes the window, which is then not frozen.
 - After frame m+239 is written, channel c's field is frozen. It is not written again until the banks swap, and the channel's window is valid.
 
 Acquisition is started only with ``FRAME_BUSY`` = 0. When acquisition starts (a write to ``RUN`` that sets it from 0 to 1), the write bank is treated as newly assigned: every open window is closed, no channel is frozen, and the bank count and the frames counted toward ``SWAP_TIMEOUT`` restart at zero. The replay bank keeps its valid flags and start addresses. A window therefore never joins samples from before and after a stop, and a frozen window is never kept across a stop, in which a snapshot write can have changed it.
@@ -195,7 +195,7 @@ In a lane, sample i (0 to 255) of the window is read from address (start + i) mo
 - P_k ← P_k − s · (y_k(i−1) >>> ``LMS_STEP``)
 - Z_k ← Z_k + s · (x_k(i−1) >>> ``LMS_STEP``)
 
-where >>> is an arithmetic right shift and y_k(i−1), x_k(i−1) are the regressors of h_k(i). A result below 0 is set to 0 and a result above 32704 is set to 32704, and either case marks the channel as bound for this pass. A result of exactly 0 or exactly 32704 is in range and marks nothing. The updated coefficients are used for sample i+1. Only update results are clamped, so a coefficient that was loaded outside 0 to 32704 and that no update of the pass changed is stored as it was loaded, and the channel is not bound.
+where >>> is an arithmetic right shift and y_k(i−1), x_k(i−1) are the regressors of h_k(i). A result below 0 is set to 0 and a result above 32704 is set to 32704, and either case marks the channel as bound for this pass. A result of exactly 0 or exactly 32704 is in range and marks nothing. The updated coefficients are used for sample i+1. Every update clamps all six results, also those that its step leaves unchanged. A coefficient loaded outside 0 to 32704 is stored as loaded only when the pass made no update.
 
 After the store, a bound channel sets its bit in ``BOUND`` and keeps both its active and pending sets. For each channel that was stored, its ``SWAP_REQ`` bit is set when ``AUTO_LOAD`` = 1. ``PASS_COUNT`` increments at the end of every pass, so a recalibration adds 2.
 
@@ -372,7 +372,7 @@ A cluster is a header word followed by 1 to 16 sample words of one channel, the 
 
 After every clear of the FIFO (the core reset, the link reset, or both), the first word that the write side writes after it leaves reset is the restart word, 0x8200_0000, before any cluster. It is counted in ``FIFO_LEVEL`` until it leaves, like any other word. On a restart word the receiver discards every cluster whose last word it has not received, because the rest of such a cluster was lost with the FIFO's contents or was never sent because acquisition stopped.
 
-The frame number counts processed frames from the core reset, and ``FRAME_COUNT`` gives it.
+The first processed frame after the core reset is frame 0. ``FRAME_COUNT`` reads the number of frames processed, which is the number of the next frame.
 
 A channel opens a cluster at the first frame f at which its sample is above. The cluster begins with up to two pre-samples, s(f−2) and s(f−1), leaving out any frame that was already part of an earlier cluster of the channel, sent or dropped, and any frame before the core reset or before the last start of acquisition. Every following sample belongs to the cluster while it is above, and two post-samples follow the last sample that is above. A sample above during the post-samples continues the cluster. A cluster ends at its last post-sample or at its 16th sample word, whichever comes first. If a cluster ends at its 16th sample word while the channel would continue, a new cluster with its own header and no pre-samples starts at the next frame.
 
@@ -382,7 +382,9 @@ Clusters of different channels run at the same time, so their words interleave. 
 - the FIFO's free space less the space reserved by open clusters is at least 17 words, and
 - the write side is not held in reset by the link domain.
 
-The write side enters reset as soon as ``link_rst_n`` or ``core_rst_n`` falls, but the packer sees this through a two-flop synchronizer and one more register in each column, so the third condition takes effect late. New clusters are refused from the cycle after the third or fourth rising edge of ``core_clk`` after the write side enters reset, and are admitted again from the cycle after the third rising edge after it leaves reset. Before the refusals start, clusters can still be admitted, and their words go to the FIFO while it is in reset, which discards them. When the packer sees the hold, every admitted cluster that has not completed is dropped and counted once in ``DROP``. A cluster that was admitted and completed before the packer saw the hold is lost with the FIFO's contents and is not counted.
+At a cluster's turn the check uses the FIFO level and the reservations as they were registered in the cycle before the turn, which reflect the words written and the clusters admitted up to two cycles before it. A cluster whose turn comes right after another cluster's last word therefore does not yet see that cluster's words given back and can be refused.
+
+The write side enters reset as soon as ``link_rst_n`` or ``core_rst_n`` falls, but the packer sees this through a two-flop synchronizer and one more register in each column, so the third condition takes effect late. New clusters are refused from the cycle after the third or fourth rising edge of ``core_clk`` after the write side enters reset, and are admitted again from the cycle after the third rising edge after it leaves reset. Before the refusals start, clusters can still be admitted, and their words go to the FIFO while it is in reset, which discards them. In those cycles the check sees the FIFO level from before the reset or the cleared level. Which one is free. When the packer sees the hold, every admitted cluster that has not completed is dropped and counted once in ``DROP``. A dropped cluster gives up its remaining cycles of the frame's window from the cycle after the packer sees the hold, and the cycle in which it sees the hold is spent. A cluster that was admitted and completed before the packer saw the hold is lost with the FIFO's contents and is not counted.
 
 The zero suppression and the packer's column logic leave the core reset two cycles after the rest of the core domain, all columns at the same edge. No frame reaches them earlier, because acquisition restarts only after a write to ``RUN``, and the link hold is set throughout that time.
 
@@ -394,7 +396,7 @@ If ``RUN`` is set again before the 63rd edge, the packer acts in the same way at
 
 The first frame processed after a start finds every channel as after a core reset. No cluster or continuation from before the stop goes on, and no frame from before the start is used as a pre-sample, so the first frame after a start has no pre-sample and the second has at most one. The frame number and the ``DROP`` counters carry on across a stop.
 
-The FIFO holds 512 words. The link moves one word every 12.5 ns, 16.3 words per 28-cycle frame. A load that averages at most 14 words a frame over any 64 frames and needs at most 28 words in any frame streams without loss while ``link_ready`` stays high. An example is all 32 channels each sending one cluster of 12 samples (13 words) every 30 frames.
+The FIFO holds 512 words. The link moves one word every 12.5 ns, 16.3 words per 28-cycle frame. While ``link_ready`` stays high, no cluster is dropped for space or for window cycles if the load meets three conditions: no frame needs more than 28 words; any k consecutive frames need at most 16k + E words, restart words included; and at most N clusters write words in any two consecutive frames, with E + 17N ≤ 480 (specification, Top). An example is a new cluster of 12 samples (13 words, open for ten frames) on one channel in every frame, each channel in turn: every frame needs 13 words, so E = 0 and N = 11.
 
 Stream output
 -------------
@@ -408,7 +410,7 @@ Register bridge
 
 The APB slave takes each access, holds it in a register and passes it to the core domain by a four-phase level handshake: the APB side raises a request, the core side performs the access and raises an acknowledge, the APB side completes the transfer and drops the request, and the core side drops the acknowledge. ``apb_pready`` rises when the acknowledge has been seen. The next access waits until the acknowledge has fallen. After the response is taken, the APB side checks for three more ``apb_clk`` cycles that the acknowledge is still seen and the core is not in reset, so that a core reset which cleared the response just before it was taken ends the access with an error instead of returning corrupted data. The three cycles cover the core reset's two-flop synchronizer, including a first stage that resolves one cycle late.
 
-The command and the answers are registered on their way along the top-level strip. The top registers answer in the fourth cycle after their request, and a partition's answer is registered once before the bridge uses it. The core side therefore raises the acknowledge 9 cycles after the cycle in which it takes the command for a top register, and 10 cycles after for a partition register, whether the partition's clock was running or stopped. A register access takes 7 or 8 ``apb_clk`` cycles including the setup phase, depending on the phase of the two clocks, and a snapshot access up to 9. The same holds for an access whose setup phase finds the APB side stopped, because the request is taken at the setup edge on a branch that no gate stops.
+The command and the answers are registered on their way along the top-level strip. The top registers answer in the fourth cycle after their request, and a partition's answer is registered once before the bridge uses it. The core side therefore raises the acknowledge 9 cycles after the cycle in which it takes the command for a top register, and 10 cycles after for a partition register, whether the partition's clock was running or stopped. At the specified clock periods a register access takes 9 ``apb_clk`` cycles including the setup phase when its setup phase starts two or more cycles after the previous transfer ended, 10 when it starts one cycle after, and 11 when it follows the previous transfer directly, because the APB side first waits for the previous acknowledge to fall. This holds for reads and writes of top and partition registers and for broadcast writes. A ``SNAP_CMD`` write takes one cycle more (10 to 12), and an access that the bridge refuses for its address (misaligned, unmapped or a broadcast read) one cycle fewer (8 to 10). A synchronizer stage that resolves late can add one cycle. The same holds for an access whose setup phase finds the APB side stopped, because the request is taken at the setup edge on a branch that no gate stops.
 
 .. list-table::
    :header-rows: 1
@@ -429,7 +431,7 @@ An access with ``apb_paddr[1:0]`` other than 0 ends with an error. The APB3 port
 Top registers
 -------------
 
-A write to a read-only register ends with an error. Where a clearing write and a new event meet in one cycle, the event is counted after the clear.
+A write to a read-only register ends with an error. An access to any other address in 0xC00 to 0xCFF ends with an error. Where a clearing write and a new event meet in one cycle, the event is counted after the clear.
 
 .. list-table::
    :header-rows: 1
@@ -507,7 +509,7 @@ The table lists the places where two requests can meet on one register, memory, 
    * - ``LMS_STEP`` write and a recalibration in progress
      - The recalibration uses the old or the new step from any sample of either pass on. The order is free, so the step is changed while ``PASS_BUSY`` = 0.
    * - Writes of ``PEDESTAL``, ``DET_THRESH``, ``SWAP_TIMEOUT``, ``ZS_THRESH`` or ``ZS_CTRL`` and a frame in progress
-     - The frame uses the old or the new value. The order is free.
+     - A write of a partition register can reach a frame while ``FRAME_BUSY`` = 1 for that frame, and a write of a top register up to the cycle in which the frame's samples are compared. The frame then uses the old or the new value. The order is free.
    * - ``SNAP_CMD`` write and the frame writer, a bank swap or the lanes
      - The access is refused with an error unless ``RUN`` = 0, ``FRAME_BUSY`` = 0 and ``PASS_BUSY`` = 0, so it never meets them on a bank.
    * - Snapshot access and any other register access
@@ -552,4 +554,4 @@ A register access wakes a sleeping partition without delay. The edge that takes 
 
 At the top, the zero suppression, frame counter, packer, FIFO write side and top registers stop once all of these hold: the bridge's copy of every partition's ``RUN`` bit has been 0 for 35 cycles, no frame, cluster or FIFO word is inside the top (a word counts until the write side has seen it move at the link pins), no admitted cluster is left open by a stop (the packer keeps the gate open until it has dropped such a cluster and written the restart word at the 64th edge after the copy falls), no top register access is in progress, and the core domain's resets have been released for five cycles. The FIFO read side and the stream output stop at the ``link_clk`` edge after the last written word has moved at the pins. The APB slave's access logic stops at the ``apb_clk`` edge at which a handshake returns to idle. The bridge's core side, the reset synchronizers, the hold synchronizer, the write-pointer synchronizer and the APB request capture stay clocked.
 
-Nothing at the ports depends on these gates. A start, a frame still inside a partition after a stop, a register access, an APB setup phase, a written word and every reset find the logic behind them clocked at the edge that needs it, so every figure in the other sections (the restart word, the link hold, ``apb_pready`` after 7 or 8 ``apb_clk`` cycles, ``link_valid``) is the same with the gates open or closed. Registers below a stopped gate keep their values. A word that waits at the pins with ``link_ready`` low keeps the FIFO read side clocked, and through the write side's copy of the read pointer the core gate as well, until the receiver takes it.
+Nothing at the ports depends on these gates. A start, a frame still inside a partition after a stop, a register access, an APB setup phase, a written word and every reset find the logic behind them clocked at the edge that needs it, so every figure in the other sections (the restart word, the link hold, ``apb_pready`` after 8 to 12 ``apb_clk`` cycles, ``link_valid``) is the same with the gates open or closed. Registers below a stopped gate keep their values. A word that waits at the pins with ``link_ready`` low keeps the FIFO read side clocked, and through the write side's copy of the read pointer the core gate as well, until the receiver takes it.

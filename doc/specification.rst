@@ -24,7 +24,7 @@ Targets
    * - filtered latency
      - at most 31 cycles, equal for all channels (7 cycles in this design)
    * - LMS loop
-     - at most 8 cycles from the last shadow product of a sample to the readable coefficient
+     - at most 8 cycles from the cycle in which the last shadow product of a sample is valid, two cycles after it issues, to the cycle in which the updated coefficient is readable (10 cycles from the product's issue)
    * - adaptation pass
      - 6,144 cycles of replay, two passes a recalibration
    * - frame
@@ -101,7 +101,7 @@ Frame timing, counted from the cycle in which ``adc_valid`` is high:
 
 Each snapshot word holds one sample of four channels as four 16-bit fields. The write bank is written at address (frame number mod 256), one field enable per channel, and a channel's field stops being written when its window is complete. The rules for windows, bank swaps and timeouts are in the interface specification. A recalibration replays the frozen bank through the lanes in two passes. Lanes 0 to 3 read group 0 (A0 or B0) and lanes 4 and 5 group 1. Pass 0 replays channels 0 to 5, and pass 1 replays channels 6 and 7 on lanes 4 and 5. The banks swap only when no recalibration is in progress, so the replay bank stays frozen until pass 1 has ended. Because every channel's window starts at its own address, each macro is read once for each lane of its group in every 24-cycle sample period.
 
-A lane replays 256 samples at 24 cycles a sample, so the replay takes 6,144 cycles. Lanes 0 and 1, 2 and 3, and 4 and 5 (and 6 and 7 where built) share one multiplier. The even lane of a pair issues the six products of a sample in six consecutive cycles of the 24-cycle sample period and the odd lane in the six cycles after them, so each lane has 18 cycles between its last product of one sample and its first product of the next. Lanes 0 to 3 read the same macro, so the pair of lanes 2 and 3 starts one cycle after the pair of lanes 0 and 1 (read slots 0 and 6, then 1 and 7). The last product of a pass issues at replay cycle 6,133, its update is written in cycle 6,142 and is readable in cycle 6,143, inside the 6,144-cycle pass. A check cycle follows the replay, in which the last update's bound flag is read before the results are stored. Four lanes on one multiplier would fill all 24 slots, and the last lane's last update would be readable only after cycle 6,144. The error is the sign of the third section's output in the tail region (samples 48 to 255 of the window). Each coefficient moves by its regressor shifted right by ``LMS_STEP``, added or subtracted by the sign of the error, and is clamped to 0 to 32704. The update from sample n is written within 8 cycles of the last product of sample n and so acts on sample n+1. Coefficients move between the store and the lanes over one 16-bit path, 48 cycles each way, which keeps the transfer to 17 wires.
+A lane replays 256 samples at 24 cycles a sample, so the replay takes 6,144 cycles. Lanes 0 and 1, 2 and 3, and 4 and 5 (and 6 and 7 where built) share one multiplier. The even lane of a pair issues the six products of a sample in six consecutive cycles of the 24-cycle sample period and the odd lane in the six cycles after them, so each lane has 18 cycles between its last product of one sample and its first product of the next. Lanes 0 to 3 read the same macro, so the pair of lanes 2 and 3 starts one cycle after the pair of lanes 0 and 1 (read slots 0 and 6, then 1 and 7). The last product of a pass issues at replay cycle 6,133, its update is written in cycle 6,142 and is readable in cycle 6,143, inside the 6,144-cycle pass. A check cycle follows the replay, in which the last update's bound flag is read before the results are stored. Four lanes on one multiplier would fill all 24 slots, and the last lane's last update would be readable only after cycle 6,144. The error is the sign of the third section's output in the tail region (samples 48 to 255 of the window). Each coefficient moves by its regressor shifted right by ``LMS_STEP``, added or subtracted by the sign of the error, and is clamped to 0 to 32704. The last product of sample n is valid two cycles after it issues, and the updated coefficients are readable 8 cycles after that, 10 cycles after the issue, so the update from sample n acts on sample n+1. Coefficients move between the store and the lanes over one 16-bit path, 48 cycles each way, which keeps the transfer to 17 wires.
 
 Top
 ---
@@ -126,7 +126,9 @@ Top
    * - link output
      - registered ``link_data`` and ``link_valid``
 
-Clusters of different channels run at the same time, so their words interleave and the receiver sorts them by the channel tag. A cluster is admitted at its header only if the FIFO's free space, less what open clusters have reserved, covers its full capped length of 17 words, and only if the frame's remaining write cycles cover its first words. An admitted cluster therefore always completes. At 80 MHz the link moves 16.3 words per frame, so the sustained load that streams without loss is 14 words a frame on average.
+Clusters of different channels run at the same time, so their words interleave and the receiver sorts them by the channel tag. A cluster is admitted at its header only if the FIFO's free space, less what open clusters have reserved, covers its full capped length of 17 words, and only if the frame's remaining write cycles cover its first words. An admitted cluster therefore always completes.
+
+The load that streams without loss follows from the 512 words, the 17-word reservation and the link rate. At 80 MHz the link moves 16.3 words in a 28-cycle frame. If any k consecutive frames need at most 16k + E words, the words written stay at most E + 16 ahead of the link at any time: E from the frames before, and up to 16 from the frame in progress, whose words are written before the link has moved its share. The write side counts a word until it has seen the word move at the pins, and the link starts on a new word a few cycles after it was written. Both lags together stay under 16 words, so the level that the write side sees stays at most E + 32. An open cluster holds at most 17 words between its reservation and its words still in the FIFO. With at most N clusters writing words in any two consecutive frames, which covers every reservation that the check can still see, a new cluster finds a level plus reservations of at most E + 32 + 17(N − 1), and it is admitted if that is at most 512 − 17 = 495. The condition is therefore E + 17N ≤ 480, and no frame may need more than the window's 28 words.
 
 Clocks and resets
 -----------------
@@ -434,7 +436,7 @@ Budgets
    * - filtered latency
      - 7 cycles of the 31 allowed
    * - LMS loop
-     - at most 8 cycles
+     - 8 cycles from the last product's valid cycle to the readable coefficient, 10 from its issue
    * - IR drop
      - 2.0% partition, 1.0% top, per rail
 
