@@ -540,6 +540,15 @@ bench-lanes8:
 	    echo "lanes8 $$test: pass"; else echo "lanes8 $$test: FAIL"; status=1; fi; \
 	done; exit $$status
 
+# replacements of a coefficient set racing the adaptation's load and store, frame by frame over
+# each transfer, and the bench failing with a split set on a copy with the hold taken out
+.PHONY: swap-race swap-race-case
+swap-race:
+	scripts/swap_race.sh $(BUILD)/swap_race
+
+swap-race-case:
+	tests/cases/swap_race/run_case.sh $(BUILD)/swap_race/case
+
 # continuous integration: sign-off's function checks on both levels, the partition flow through
 # global placement with its own checks, the floorplan checks and sign-off's early run on each level
 CI = $(BUILD)/ci
@@ -570,6 +579,8 @@ ci-function: kit
 	mkdir -p $(CI)
 	$(MAKE) bench-lanes8
 	touch $(CI)/bench_lanes8.pass
+	$(MAKE) swap-race swap-race-case
+	touch $(CI)/swap_race.pass
 	$(MAKE) reset-xcheck reset-xcheck-case
 	touch $(CI)/reset_xcheck.pass
 	$(MAKE) reset-tests reset-tests-case
@@ -695,7 +706,7 @@ handoff-case:
 # then its checks beside the top's layout, and two streams of the top's checks; the idle power
 # comes last. A stream beside a flow run takes CHECK_CORES threads, so that the two never exceed
 # the machine's 15 cores.
-SIGNOFF_EARLY_STEPS = reset-xcheck idle-check prove-bus reset-tests wake-tests
+SIGNOFF_EARLY_STEPS = reset-xcheck idle-check prove-bus reset-tests wake-tests swap-race swap-race-case
 SIGNOFF_PARTITION_STEPS = check-floorplan check-floorplan-case signoff-partition signoff-partition-idle \
   scan-check-routed scan-shift scan-shift-case clock-report-tree-case clock-report-diode-case
 SIGNOFF_TOP_STEPS = signoff-top flat-timing handoff
