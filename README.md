@@ -22,7 +22,7 @@ Every figure comes from the Release 1.2 run on commit `9e48197` (partition-46 an
 | hold | 50 ps uncertainty, slow and fast corners; port budgets reserve 0.3 ns | partition +0.007 ns, top +0.023 ns at the fast corner; flat timing passes at the fast corner and has +0.098 ns at the slow one | met |
 | frame | 28 cycles | 28 (both levels' benches) | met |
 | filtered latency | at most 31 cycles, equal for all channels | 7 minimum, 7 maximum (partition bench) | met |
-| LMS loop | at most 8 cycles | 8 (assertion in every lane) | met |
+| LMS loop | at most 8 cycles from the cycle in which a sample's last shadow product is valid (two cycles after its issue) to the readable coefficient | 8, which is 10 from the product's issue (assertion in every lane) | met |
 | adaptation pass | 6,144 cycles | 6,144 | met |
 | cells | about 42,000 a partition and 21,000 at the top after synthesis | 41,648 and 21,921 (sign-off's count of each synthesized netlist) | met |
 | utilization | 52% in the partitions | 49.6% after global placement (`make check-floorplan`) | met |
@@ -50,7 +50,7 @@ Release 1.0 was `make signoff` on a clean clone of commit `89fdf33` (2 h 42 min)
 | Command | What it does |
 | --- | --- |
 | `bash .ci/run` | the test command: installs what it uses and runs `make ci` |
-| `make ci` | sign-off's lock, design, bench, coverage and mutant checks on both levels, the eight-lane partition bench, the reset tests, the four-state reset simulation, the idle clock-gate check, the retimed stop logic's cycle equivalence (`make stop-equivalence`) and the own checks' failing cases, the partition flow through global placement with the floorplan and scan chain checks and their failing cases, the top's synthesis, sign-off's early run on both levels, and the census |
+| `make ci` | sign-off's lock, design, bench, coverage and mutant checks on both levels, the eight-lane partition bench, the coefficient replacement races (`make swap-race`) with their failing case, the reset tests, the four-state reset simulation, the idle clock-gate check, the retimed stop logic's cycle equivalence (`make stop-equivalence`) and the own checks' failing cases, the partition flow through global placement with the floorplan and scan chain checks and their failing cases, the top's synthesis, sign-off's early run on both levels, and the census |
 | `make kit` | cuts the approved cell subset from the installed kit into `build/kit` |
 | `make partition-final`, `make abstract`, `make top-final` | the partition to GDS, its views (one corner a session), and the top to GDS; each stage's database is kept under `build/flow` |
 | `make place-partition`, `make partition-placed`, `make place-top` | the flow up to placement |
@@ -65,6 +65,7 @@ Release 1.0 was `make signoff` on a clean clone of commit `89fdf33` (2 h 42 min)
 | `make prove-bus` | the formal proof behind the register bus's two-cycle paths at the top, with partition 0's slave waking from a stopped clock and the APB side's root gate, and `make prove-bus-case` its failure on a bridge without the second checking cycle, on a root enable woken one edge late, on a slave that decodes one cycle early and on a slave whose bus copy sits below the main root gate |
 | `make stop-equivalence`, `make stop-equivalence-case` | the packer's own `RUN` copy and the columns' registered restart flags against the logic they replace (the top as it stood at commit `db4dc81`, in `tests/cases/stop_retiming/reference`), every output and every signal between the bridge, the packer and the columns compared in every cycle over random stops, restarts and resets; and the same runs failing on four broken copies |
 | `make reset-tests`, `make reset-tests-case` | each reset alone in traffic with an access in the first cycle after it, each at its minimum length from a random state, and each swept cycle by cycle over the bridge handshake and a FIFO pointer crossing, on both benches; and the same runs failing on wrong expectations and forced faults |
+| `make swap-race`, `make swap-race-case` | coefficient replacements aimed at every edge of the adaptation's loads and stores that a frame can reach, each channel's set in `PENDING` and `ACTIVE` required to be one whole set, with references from the same bench; and the bench failing with split sets on a copy without the hold (`tests/cases/swap_race/unheld.patch`). The bench reads the coefficient store's transfer signals only to report which edge each frame met. Pass 0's loads of channels 0 to 2 and the first three load edges of channel 3 come before any frame can follow the swapping one, so they are not reached; replacements are always requested for all eight channels, with one pulse shape, `AUTO_LOAD` = 0 and no bound channel |
 | `make reset-xcheck`, `make flat-timing`, `make idle-power` | the four-state reset simulation, flat timing across both levels, and the idle power share with the four partitions' own cells |
 | `make offgrid-check`, `make offgrid-case` | Metal1 pin shapes on the 5 nm grid in the top's GDS outside the kit's SRAMs, and the check failing on a layout with one off-grid shape of its own |
 | `make census` | checks every netlist against the approved cell list |
