@@ -1,6 +1,104 @@
 Release runs
 ============
 
+Release 1.3 run on commit 8624dba
+---------------------------------
+
+``make signoff`` on a clean clone of commit ``8624dba``, with an empty build folder and the locked limits beside the clone, started 15:20 and ended 19:00 (3 h 40 min), at 8 threads for every flow run and 7 for the checks beside it; sign-off's function checks of both levels at 4 threads and a local CI run shared the machine for part of its partition half. Against the run on ``9e48197`` below it adds the coefficient store's hold of a replacement while its channel's set is part moved (``7de66ab``), the partition's closure rounds keeping the database's clock layers (``a43b10e``), the top built with its clock on Metal4 and Metal5 and double spacing (``TOP_CLOCK_SPACING`` = 1, on by default from ``a18bcd7``), and the top's die widened to 4,872.48 um by 80.16 um side margins (``8624dba``). Its partition is partition-49 and its top top-36.
+
+.. code-block:: text
+
+   SIGNOFF FAIL tcf_partition (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
+   FAIL  pending/slew/*: nothing fails under the pending row tcf_partition:clocks:slew/*: remove the row
+   SIGNOFF FAIL adare_tcf (not signed off): 29 passed; failed: levels; not applicable: frozen, rebuilt, faults, record
+   FLAT TIMING PASS: no negative slack at the slow corner
+   FLAT TIMING FAIL: negative slack at the fast corner
+   IDLE POWER PASS adare_tcf: idle standard-cell power is 8.84 % of full load, at most 15 %
+   sign-off steps failed: signoff-partition clock-report signoff-top flat-timing
+
+The partition's clock pin slew, open since the Release 1.1 run, now reads 129.94 ps at typical with no pin over 150 ps. Clock nets that a round routes again stay on Metal4 and Metal5, where the tree was built and balanced, instead of dropping to the crowded lower layers; partition-46 read 215.73 ps there. Sign-off failed the partition's ``clocks`` check only on its pending row, which had nothing left to cover, and the top's ``levels`` only because the partition's run was not a pass. The row was removed (commit ``bfa0ad6``) and sign-off was run again on the same databases in the run's clone (below).
+
+Two of the project's own steps failed:
+
+- ``flat-timing``: the slow corner passes (setup +0.091 ns in the ``filt`` group, hold +0.153 ns), and the fast corner misses hold by 0.005 ns from ``scan_in[32]`` to ``gen_suppress[0].u_zero_suppress/gen_channel[2].sample_q[4]/SCD``, a path inside the top whose scan input is timed in mission mode against a 0.5 ns budget. Sign-off of the top alone reads +0.030 ns of hold at the fast corner. The constraints take a port's budget from the register nearest the mean clock arrival. Sign-off of the top picks a top register; the flat run picks one nearest the mean over both levels' 31,740 registers, which the partitions' registers set, and the top's registers arrive 0.154 ns after that mean at the slow corner (the clock report below), so top-only port paths read tighter flat. Every path between the levels passes at both corners.
+- ``clock-report``: the partition's half misses only the spread, 0.368 ns against 0.3 ns (registers 2.057 to 2.425 ns, slew 0.130 ns). The top's half misses the registers' mean, 3.706 ns against the partitions' registers' 3.552 ns (0.154 ns after, at most 0.15), the core root gate's branch (0.157 ns after) and the spread, 0.347 ns against 0.3 ns. The latest register, both derandomizer leads (0.320 and 0.393 ns) and the slew (0.108 ns) are met. The top's tree is sized to the partition's measured insertion (2.240 ns), and with the clock on Metal4 and Metal5 it lands 4 ps over the mean's bound.
+
+Every other step passed: ``reset-xcheck`` at both levels, ``idle-check`` (0 failed), ``prove-bus``, ``reset-tests`` 11 of 11, ``wake-tests`` 9 of 9, the partition's floorplan check and its case, the top's floorplan check (aspect ratio 2.414:1 against 2.5 within 0.1) and its eleven cases, the scan trace and shift of the partition (8 chains, 6,899 flops, longest 863) and of the top (39 chains, 31,973 flops, longest 863, 1,758 cycles) with their cases, the clock report's tree, diode and top cases, both idle runs, the off-grid check, the hand-off views with the census of all eleven netlists, ``idle-power`` and ``power-groups``. ``make swap-race`` and its case came after the commit that the run built; they ran on the same RTL in the local CI run on ``5547430`` and passed.
+
+Sign-off again on the run's databases, in its clone at commit ``bfa0ad6`` (the pending row removed; RTL, scripts and databases as built), ``make signoff-partition`` and then ``make signoff-top`` at 12 jobs, 19:01 to 19:33:
+
+.. code-block:: text
+
+   SIGNOFF PASS tcf_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS adare_tcf: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+``runs/signoff.csv`` as this second sign-off wrote it is the same, line for line, as the file that the run itself wrote.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``runs/signoff.csv`` as the second sign-off wrote it)
+     - tcf_partition (partition-49)
+     - adare_tcf (top-36)
+   * - setup slack, slow corner (ns)
+     - +0.104
+     - +0.113
+   * - hold slack, fast corner (ns)
+     - +0.030
+     - +0.030
+   * - cells after synthesis
+     - 41,435
+     - 21,921
+   * - placed standard cells (sign-off's count)
+     - 50,426
+     - 29,759
+   * - standard-cell area (um2)
+     - 832,403
+     - 509,393
+   * - wire length (m)
+     - 4.18
+     - 3.33
+   * - power at full load (mW, sign-off's workload run, typical)
+     - 23.14
+     - 101.41 (each partition counted at its own figure)
+   * - idle (``make idle-power``)
+     - 1.752 of 23 mW
+     - 8.872 of 100.3 mW in standard cells, 8.84%
+   * - IR drop
+     - 1.116 mV (0.093%)
+     - 1.338 mV (0.112%)
+   * - clock pin slew, typical
+     - 129.94 ps
+     - 108 ps (``make clock-report``)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Reading
+   * - partition placement to global route
+     - no overflow, 42.4% of the resources; -0.09 ns after repair at global route
+   * - partition detailed route
+     - 32 min to 0 violations; the routed base read -0.75 ns in the flow's final report (partition-46: -1.365 ns)
+   * - partition rounds
+     - ``partition-eco`` -0.751 ns read, -0.54 ns in its final report, 31 hold buffers; ``partition-sizing`` read -1.135 ns on sign-off's extraction, sized to -0.236 ns; ``partition-eco-final`` read -0.223 ns, sized to +0.050 ns with 5 slow stages and 6 overloaded drivers buffered, 18 hold buffers; sign-off then read +0.104 ns
+   * - top placement and tree
+     - the floorplan check passes every rule on the placed top, the packer's centre and the FIFO write side included
+   * - top global route
+     - no overflow, 27.1% of the resources; -0.04 ns after repair
+   * - top detailed route
+     - 18 min to 0 violations; the routed base read -0.87 ns in the flow's final report
+   * - ``top-eco``
+     - -1.337 ns on sign-off's extraction of the base (top-35: -1.270 ns); 23 buffers, 9 chained rebuffers removed, 13 hold buffers, the global route closed after each repair step; 430 new or resized cells
+   * - ``top-sizing``
+     - read -0.596 ns, sized to -0.426 ns, 6 slow stages buffered
+   * - ``top-resizing``
+     - read +0.039 ns, sized to +0.046 ns, 1 slow stage buffered
+   * - ``top-eco-final``
+     - read +0.053 ns, 3 slow stages buffered; sign-off then read +0.113 ns
+
+The coefficient store's hold adds a compare of the coefficient path's index to each channel's active-set gate enable. The partition's last round buffered five slow stages on that path (``u_coef_store`` gates and ``u_adapt/u_lane_control/coef_index[2]``), and sign-off reads it with slack. No earlier layout needs a metal or ECO patch of its own: this is a new run from the RTL.
+
 Release 1.2 run on commit 9e48197
 ---------------------------------
 

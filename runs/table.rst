@@ -879,3 +879,21 @@ Timing is at the slow corner, with ideal clocks up to placement, with the tree f
      - pass
      - 508,751
      - release.rst
+   * - partition-49 (Release 1.3 run on 8624dba)
+     - sign-off; SIGNOFF PASS once its spent pending row was removed (clock pin slew 129.94 ps)
+     - +0.104
+     - 0.0
+     - +0.030
+     - 0
+     - pass
+     - 832,403
+     - release.rst
+   * - top-36 (Release 1.3 run on 8624dba)
+     - sign-off, clock on Metal4 and Metal5, die 4,872.48 um wide; SIGNOFF PASS on the second sign-off; flat timing +0.091 ns at the slow corner, -0.005 ns of hold at the fast corner
+     - +0.113
+     - 0.0
+     - +0.030
+     - 0
+     - pass
+     - 509,393
+     - release.rst

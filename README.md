@@ -2,44 +2,46 @@
 
 Adare-TCF is the 32-channel adaptive tail-cancellation filter bank of the GEM-TPC front-end ASIC, on IHP SG13G2 at 137.5 MHz. It takes 32 ADC channels at 10 bits and 4.9 MS/s, subtracts pedestals, cancels the detector's pulse tails with three pole-zero sections per channel, adapts the poles and zeros by sign-error LMS on frozen pulse windows, suppresses baseline samples and streams time-stamped clusters on a 32-bit valid/ready link. It is built in two levels: the top `adare_tcf` and four copies of the hardened partition `tcf_partition`, with 18 SRAM macros, on the approved subset of the kit's standard cells.
 
-![Top level of the Release 1.2 run, top-35, after detailed routing and its four closure rounds](runs/release12_top_final.png)
+![Top level of the Release 1.3 run, top-36, after detailed routing and its four closure rounds](runs/release13_top_final.png)
 
-**The design in this checkout is not signed off.** The RTL has been revised since the Release 1.1 run (commit `472e72b`), which signed off the previous RTL at both levels but missed the idle power (28.4% of full load against 15%) and the clock report's spread and leaf targets. A main root gate and an always-on root gate now stand at each partition's clock pin and at the top's core, link and APB clocks, so that with acquisition stopped only the clock pins, the root gates and small always-on branches toggle (specification, Clocks and resets); a stop drops and counts every cluster it leaves open and writes the restart word (interface specification, Zero suppression and clusters), with the restart flag retimed into each column with every cycle unchanged (`make stop-equivalence`); and the partition's port budgets reserve 0.3 ns for hold. Every step, sign-off included, times the cells on one cut of the kit's own Liberty (revision 0.1.4, `runs/library.rst`).
+**Both levels are signed off on the Release 1.3 layout; two of the project's own steps still fail.** The Release 1.3 run is `make signoff` on a clean clone of commit `8624dba` (3 h 40 min, `runs/release.rst`). It built both levels to GDS from the current RTL and ran every step. Its sign-off of the partition failed only on a pending row that had nothing left to cover, since the partition's clock pin slew now passes (129.94 ps at typical against 150 ps), and the top's `levels` check failed only for that reason. With the row removed, sign-off run again on the same databases reads SIGNOFF PASS on `tcf_partition` (setup +0.104 ns, hold +0.030 ns) and on `adare_tcf` (setup +0.113 ns, hold +0.030 ns). The block idles at 8.84% of its full load (`make idle-power`, target 15%).
 
-The Release 1.2 run is `make signoff` on a clean clone of commit `9e48197` (3 h 44 min, `runs/release.rst`). It built both levels to GDS and ran every step. `tcf_partition` is SIGNOFF OPEN with 28 checks passing and only clock pin slew open (215.7 ps at typical against 150 ps, at 32 of 6,899 register clock pins, a pending row), and `adare_tcf` is SIGNOFF OPEN with 29 checks passing and only `levels` open, on the partition's open item (setup +0.155 ns, hold +0.023 ns). The block idles at 9.04% of its full load (`make idle-power`, target 15%). Three of the project's own steps failed: flat timing misses setup by 0.009 ns at the slow corner on one path from a partition's `filt_valid` into the column above it; the clock report misses its spread and slew in the partition and five targets in the top, whose clock was routed on every layer; and the top's floorplan check failed on a rule that still held the packer's centre beside the derandomizer, which the check and the specification now place at the strip's middle, as the flow has since commit `9a0607f` (commit `6ac1ab1`; every rule passes on the run's placed top).
+The two failing steps are listed in `signoff/pending`. `make flat-timing` passes at the slow corner (+0.091 ns) and misses hold at the fast corner by 0.005 ns on `scan_in[32]` into a register of the top, a path inside the top that sign-off of the top alone reads at +0.030 ns; the flat run takes the scan port's budget from the mean clock arrival over both levels' registers, and the top's registers arrive 0.154 ns after the partitions' (slow corner). `make clock-report` misses the register spread at both levels (0.368 ns in the partition, 0.347 ns at the top, against 0.3 ns) and the top's registers' mean by 4 ps (0.154 ns after the partitions' mean, at most 0.15 ns).
 
-After the run, top-34 (a trial on the same RTL and scripts, `runs/top31.rst`) routed the top's clock on Metal4 and Metal5 with double spacing above the gates and took it through the rounds and its own sign-off: setup +0.150 ns, flat timing +0.069 ns at the slow corner, the top's registers 0.079 ns after the partitions' mean with a spread of 0.355 ns. That setting is on by default from commit `a18bcd7`, and no release has built it. The open items stand in `signoff/pending`, the figures of each level's sign-off run in `runs/signoff.csv`, the release runs in `runs/release.rst`, and every run in `runs/table.rst`.
+This layout is the first with the coefficient store's hold, which keeps a replacement of a channel's set from meeting the adaptation's load or store of that set (interface specification, Coefficient sets; `make swap-race`), the partition's closure rounds keeping its clock nets on Metal4 and Metal5, the top built with `TOP_CLOCK_SPACING` = 1 (its clock on Metal4 and Metal5, double spacing above the gates), and a die of 4,872.48 x 2,018.52 um (2.414:1). The figures of each level's sign-off run are in `runs/signoff.csv`, the release runs in `runs/release.rst`, and every run in `runs/table.rst`.
 
-![Partition of the Release 1.2 run, partition-46, after detailed routing and its three closure rounds](runs/partition46_final.png)
+![Partition of the Release 1.3 run, partition-49, after detailed routing and its three closure rounds](runs/partition49_final.png)
 
 ## Targets and results
 
-Every figure comes from the Release 1.2 run on commit `9e48197` (partition-46 and top-35) unless it names another run; trials are marked as such. Timing is sign-off's, on the layout's own extraction.
+Every figure comes from the Release 1.3 run on commit `8624dba` (partition-49 and top-36) and its second sign-off unless it names another run. Timing is sign-off's, on the layout's own extraction.
 
 | Target | Specification | Measured | Status |
 | --- | --- | --- | --- |
-| core clock | 137.5 MHz (7.272 ns), 5% OCV, 220 ps setup uncertainty | partition +0.128 ns, top +0.155 ns (sign-off, slow corner); flat timing across both levels -0.009 ns at the slow corner (`u_partition0/u_output_align/filt_valid` into the column above it); top-34 (trial, clock on Metal4 and Metal5): top +0.150 ns, flat timing +0.069 ns | open (flat timing) |
-| hold | 50 ps uncertainty, slow and fast corners; port budgets reserve 0.3 ns | partition +0.007 ns, top +0.023 ns at the fast corner; flat timing passes at the fast corner and has +0.098 ns at the slow one | met |
+| core clock | 137.5 MHz (7.272 ns), 5% OCV, 220 ps setup uncertainty | partition +0.104 ns, top +0.113 ns (sign-off, slow corner); flat timing across both levels +0.091 ns at the slow corner | met |
+| hold | 50 ps uncertainty, slow and fast corners; port budgets reserve 0.3 ns | partition +0.030 ns, top +0.030 ns at the fast corner (sign-off); flat timing +0.153 ns at the slow corner and -0.005 ns at the fast corner on `scan_in[32]` into `gen_suppress[0].u_zero_suppress/gen_channel[2].sample_q[4]`, a path inside the top that the flat run times against the mean over both levels' registers | open (flat timing, fast corner) |
 | frame | 28 cycles | 28 (both levels' benches) | met |
 | filtered latency | at most 31 cycles, equal for all channels | 7 minimum, 7 maximum (partition bench) | met |
 | LMS loop | at most 8 cycles from the cycle in which a sample's last shadow product is valid (two cycles after its issue) to the readable coefficient | 8, which is 10 from the product's issue (assertion in every lane) | met |
 | adaptation pass | 6,144 cycles | 6,144 | met |
-| cells | about 42,000 a partition and 21,000 at the top after synthesis | 41,648 and 21,921 (sign-off's count of each synthesized netlist) | met |
-| utilization | 52% in the partitions | 49.6% after global placement (`make check-floorplan`) | met |
-| die | about 2.5:1, channels at most 40 um, at most 10.0 mm2 | 4,752.48 x 2,018.52 um (2.35:1, 9.59 mm2, 39.84 um channels) | met |
+| cells | about 89,000 standard cells placed in all (estimates of 19,000 a partition and 13,000 at the top) | 231,463 placed in all (50,426 a partition and 29,759 at the top; 41,435 and 21,921 after synthesis), 2.6 times the requirements' figure. The registers that the function needs set the count (6,899 a partition, among them the coefficient sets, the cascade and lane state, and 4,144 at the top), with the lanes' shared multipliers; scan, the clock trees and timing repair add about a fifth after synthesis. No function is cut for size | differs (2.6 times) |
+| utilization | 52% in the partitions | 49.5% after global placement (`make check-floorplan`) | met |
+| die | about 2.5:1 (held as 2.5 within 0.1), channels at most 40 um, at most 10.0 mm2 | 4,872.48 x 2,018.52 um (2.414:1, 9.84 mm2, 39.84 um channels, 80.16 um side margins; `make check-floorplan-top`) | met |
 | routing | partition Metal2 to Metal5, top to TopMetal1, no overflow | no overflow at either level, 0 router violations; routing, DRC and LVS pass at both levels | met |
 | antenna | ratio at most 200 | sign-off's antenna check passes at both levels | met |
-| clock tree | insertion at most 2.5 ns, branches within 0.3 ns, clock slew at most 150 ps typical, no `buf_8` below a gate; the top's registers at the partitions' registers' mean | partition 2.086 to 2.499 ns, spread 0.412 ns, slew 216 ps, no `buf_8` below a gate; top 0.172 ns after the partitions' mean, spread 0.497 ns, slew 104 ps (`make clock-report`); top-34 (trial): 0.079 ns after, spread 0.355 ns; partition-48 (trial, routed base): 188 ps and 0.435 ns (`runs/partition45.rst`) | open (spread, slew, top mean) |
+| clock tree | insertion at most 2.5 ns, branches within 0.3 ns, clock slew at most 150 ps typical, no `buf_8` below a gate; the top's registers at the partitions' registers' mean | partition 2.057 to 2.425 ns, spread 0.368 ns, slew 130 ps (sign-off 129.94 ps), no `buf_8` below a gate; top 0.154 ns after the partitions' mean, spread 0.347 ns, slew 108 ps, derandomizer leads 0.320 and 0.393 ns (`make clock-report`) | open (spread at both levels, top mean by 4 ps) |
 | scan | chains of at most 1,000 flops, never mixing domains | partition 8 chains, 6,899 flops; block 39 chains, 31,973 flops, longest 863, traced and shifted through on the routed databases | met |
 | equivalence | final netlist equal to the synthesized one and to the RTL | equiv and rtl pass at both levels | met |
-| IR drop | 2.0% partition, 1.0% top | partition 0.07%, top 0.07% | met |
-| idle power | at most 15% of full load | 9.04% (8.772 of 97.02 mW in standard cells, `make idle-power`); partition alone 7.6% | met |
+| IR drop | 2.0% partition, 1.0% top | partition 0.09%, top 0.11% | met |
+| idle power | at most 15% of full load | 8.84% (8.872 of 100.3 mW in standard cells, `make idle-power`); partition alone 7.6% (1.752 of 23 mW) | met |
 | bench, coverage, mutants | locked benches unchanged, 90%, 85% | partition: branches 97.9%, mutants 28 of 30, control 18 of 20; top: branches 97.2%, mutants 26 of 30 with the stop runs as an extra bench, control 16 of 20 | met |
-| sign-off | SIGNOFF PASS at every level | tcf_partition: SIGNOFF OPEN, 28 checks passing, clock slew open; adare_tcf: SIGNOFF OPEN, 29 checks passing, `levels` open on the partition's item | open |
+| sign-off | SIGNOFF PASS at every level | tcf_partition: SIGNOFF PASS, adare_tcf: SIGNOFF PASS (second sign-off on the run's databases, with the partition's spent pending row removed); in the run itself the partition failed only on that row and the top's `levels` only on the partition | met |
 
 ## Releases
 
-Release 1.2 is `make signoff` on a clean clone of commit `9e48197`, started 23:29 and ended 03:12 (3 h 44 min): `tcf_partition` SIGNOFF OPEN with 28 checks passing and clock pin slew open, `adare_tcf` SIGNOFF OPEN with 29 checks passing and `levels` open on the partition's item, the idle power at 9.04%, and the steps `check-floorplan-top` (a stale rule, mended after the run), `clock-report` and `flat-timing` (-0.009 ns) failed. Its record is the first in `runs/release.rst`. Two earlier runs of Release 1.2 follow it there: one on `990434e` that built the same partition and stopped in the top's first round (GRT-0228, the router's incremental global route), and one on `db4dc81` stopped by hand in the top's global-route repair. `make clock-report-diode-case` came after the run and ran on its databases by hand (6,899 register pins with and without the diode, 6,900 with the copy that counts diodes).
+Release 1.3 is `make signoff` on a clean clone of commit `8624dba`, started 15:20 and ended 19:00 (3 h 40 min): every check of sign-off passed at both levels apart from the partition's `clocks`, which failed only on a pending row that nothing failed under, and the top's `levels`, which failed on the partition's verdict. Sign-off run again on its databases with the row removed (commit `bfa0ad6`) reads SIGNOFF PASS at both levels. The steps `flat-timing` (-0.005 ns of hold at the fast corner on a scan input of the top) and `clock-report` (spread at both levels, the top's mean by 4 ps) failed. Its record is the first in `runs/release.rst`.
+
+Release 1.2 is `make signoff` on a clean clone of commit `9e48197`, started 23:29 and ended 03:12 (3 h 44 min): `tcf_partition` SIGNOFF OPEN with 28 checks passing and clock pin slew open, `adare_tcf` SIGNOFF OPEN with 29 checks passing and `levels` open on the partition's item, the idle power at 9.04%, and the steps `check-floorplan-top` (a stale rule, mended after the run), `clock-report` and `flat-timing` (-0.009 ns) failed. Its record follows 1.3's in `runs/release.rst`. Two earlier runs of Release 1.2 follow it there: one on `990434e` that built the same partition and stopped in the top's first round (GRT-0228, the router's incremental global route), and one on `db4dc81` stopped by hand in the top's global-route repair. `make clock-report-diode-case` came after the run and ran on its databases by hand (6,899 register pins with and without the diode, 6,900 with the copy that counts diodes).
 
 Release 1.1 is `make signoff` on a clean clone of commit `472e72b` (3 h 26 min): SIGNOFF PASS on `tcf_partition` and on `adare_tcf`, flat timing passing, and the steps `clock-report` and `idle-power` failed. Its record follows 1.2's in `runs/release.rst`.
 
@@ -72,7 +74,7 @@ Release 1.0 was `make signoff` on a clean clone of commit `89fdf33` (2 h 42 min)
 
 The kit's extra DRC rules are left out at the top, as in a release run of over 10,000 cells. With the partition signed off, sign-off's top-level DRC and LVS take it as a black box. `make offgrid-check` checks that the project's own Metal1 pin shapes in the top's GDS lie on the 5 nm grid, since the kit's SRAM GDS has pin shapes 1 nm off it.
 
-The top's mutant score sits at its bound. With the root gates and the stop rule (sign-off's function checks on the merged revision: 26 of 30, 86.7%, and 16 of 20 control mutants) four survivors change no value at the ports in the runs that the interface specification allows, while sign-off's proof, free of those rules, finds them not equivalent: the stream enable held open, the packer's write window held open (only the packer's clock keeps running, and the stop still acts at its 63rd edge), the write-side hold synchronizer without its reset, and the link side's decoded write pointer without its reset, which reloads from its synchronizer at the first edge of a reset. The bench may not look inside the design. A fifth, a packer group's pre-sample count without its reset, is replaced only when sign-off's proof settles it in time: the count is read only while its group's select bit is set, which implies a head loaded at an edge that also reloads the count, so the proof finds it equivalent when it ends, and it survived in one run under a full machine (83.3%). On a clean clone of commit `cbc6a1c` it survived twice more with the machine otherwise idle (`u_packer.gen_group[2].new_q` never reset, 25 of 30, 83.3%), once with the toml's `patience` at 8 instead of 4, which left the proof's CPU limit at 20 s; the Release 1.2 run's full sign-off of the same RTL proved it equivalent (26 of 30). The CI's top function step therefore fails on some runs without any change to the design or its tests; this stands as a known miss, not yet mended. The locked bench's stops let every cluster close first, so the stop rule is exercised by two runs of the top gate bench (`+test=stop_restart` and `+test=stop_flight`, under 5 s together) that sign-off runs as an extra bench for its coverage and mutants. Sign-off notes that the locked bench alone catches 80%, the figure that would bind under `--release`. `make idle-check` catches the power-only survivors from inside the design, with a forced net for each in `tests/cases/mutants/cases.txt`.
+The top's mutant score sits at its bound. With the root gates and the stop rule (sign-off's function checks on the merged revision: 26 of 30, 86.7%, and 16 of 20 control mutants) four survivors change no value at the ports in the runs that the interface specification allows, while sign-off's proof, free of those rules, finds them not equivalent: the stream enable held open, the packer's write window held open (only the packer's clock keeps running, and the stop still acts at its 63rd edge), the write-side hold synchronizer without its reset, and the link side's decoded write pointer without its reset, which reloads from its synchronizer at the first edge of a reset. The bench may not look inside the design. A fifth, a packer group's pre-sample count without its reset, is replaced only when sign-off's proof settles it in time: the count is read only while its group's select bit is set, which implies a head loaded at an edge that also reloads the count, so the proof finds it equivalent when it ends, and it survived in one run under a full machine (83.3%). On a clean clone of commit `cbc6a1c` it survived twice more with the machine otherwise idle (`u_packer.gen_group[2].new_q` never reset, 25 of 30, 83.3%), once with the toml's `patience` at 8 instead of 4, which left the proof's CPU limit at 20 s; the Release 1.2 run's full sign-off of the same RTL proved it equivalent (26 of 30). The Release 1.3 run's sign-off proved it equivalent again (26 of 30), as did a local CI run on a clean clone of commit `5547430` beside that run. The CI's top function step can therefore fail on some runs without any change to the design or its tests; this stands as a known miss, not yet mended. The locked bench's stops let every cluster close first, so the stop rule is exercised by two runs of the top gate bench (`+test=stop_restart` and `+test=stop_flight`, under 5 s together) that sign-off runs as an extra bench for its coverage and mutants. Sign-off notes that the locked bench alone catches 80%, the figure that would bind under `--release`. `make idle-check` catches the power-only survivors from inside the design, with a forced net for each in `tests/cases/mutants/cases.txt`.
 
 Required tools: `signoff` (the project's sign-off command; only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), SymbiYosys with Yices, Verilator, Icarus Verilog, KLayout, Tcl with tcllib, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 
