@@ -16,7 +16,7 @@ Release 1.3 run on commit 8624dba
    IDLE POWER PASS adare_tcf: idle standard-cell power is 8.84 % of full load, at most 15 %
    sign-off steps failed: signoff-partition clock-report signoff-top flat-timing
 
-The partition's clock pin slew, open since the Release 1.1 run, now reads 129.94 ps at typical with no pin over 150 ps. Clock nets that a round routes again stay on Metal4 and Metal5, where the tree was built and balanced, instead of dropping to the crowded lower layers; partition-46 read 215.73 ps there. Sign-off failed the partition's ``clocks`` check only on its pending row, which had nothing left to cover, and the top's ``levels`` only because the partition's run was not a pass. The row was removed (commit ``bfa0ad6``) and sign-off was run again on the same databases in the run's clone (below).
+The partition's clock pin slew, open since the Release 1.1 run, now reads 129.94 ps at typical with no pin over 150 ps; partition-46 read 215.73 ps there. Two things changed under the tree at once: clock nets above the leaf buffers that a round routes again now stay on Metal4 and Metal5, and the coefficient store's new logic moved the placement. Which of them brought the slew down was not isolated. Sign-off failed the partition's ``clocks`` check only on its pending row, which had nothing left to cover, and the top's ``levels`` only because the partition's run was not a pass. The row was removed (commit ``bfa0ad6``) and sign-off was run again on the same databases in the run's clone (below).
 
 Two of the project's own steps failed:
 
