@@ -8,7 +8,7 @@ Adare-TCF is the 32-channel adaptive tail-cancellation filter bank of the GEM-TP
 
 The two failing steps are listed in `signoff/pending`. `make flat-timing` passes at the slow corner (+0.091 ns) and misses hold at the fast corner by 0.005 ns on `scan_in[32]` into a register of the top, a path inside the top that sign-off of the top alone reads at +0.030 ns; the flat run takes the scan port's budget from the mean clock arrival over both levels' registers, and the top's registers arrive 0.154 ns after the partitions' (slow corner). `make clock-report` misses the register spread at both levels (0.368 ns in the partition, 0.347 ns at the top, against 0.3 ns) and the top's registers' mean by 4 ps (0.154 ns after the partitions' mean, at most 0.15 ns).
 
-This layout is the first with the coefficient store's hold, which keeps a replacement of a channel's set from meeting the adaptation's load or store of that set (interface specification, Coefficient sets; `make swap-race`), the partition's closure rounds keeping its clock nets on Metal4 and Metal5, the top built with `TOP_CLOCK_SPACING` = 1 (its clock on Metal4 and Metal5, double spacing above the gates), and a die of 4,872.48 x 2,018.52 um (2.414:1). The figures of each level's sign-off run are in `runs/signoff.csv`, the release runs in `runs/release.rst`, and every run in `runs/table.rst`.
+This layout is the first with the coefficient store's hold, which keeps a replacement of a channel's set from meeting the adaptation's load or store of that set (interface specification, Coefficient sets; `make swap-race`), the partition's closure rounds keeping its clock nets above the leaf buffers on Metal4 and Metal5, the top built with `TOP_CLOCK_SPACING` = 1 (its clock above the leaf buffers on Metal4 and Metal5, double spacing above the gates), and a die of 4,872.48 x 2,018.52 um (2.414:1). The figures of each level's sign-off run are in `runs/signoff.csv`, the release runs in `runs/release.rst`, and every run in `runs/table.rst`.
 
 ![Partition of the Release 1.3 run, partition-49, after detailed routing and its three closure rounds](runs/partition49_final.png)
 
