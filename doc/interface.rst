@@ -410,7 +410,7 @@ Register bridge
 
 The APB slave takes each access, holds it in a register and passes it to the core domain by a four-phase level handshake: the APB side raises a request, the core side performs the access and raises an acknowledge, the APB side completes the transfer and drops the request, and the core side drops the acknowledge. ``apb_pready`` rises when the acknowledge has been seen. The next access waits until the acknowledge has fallen. After the response is taken, the APB side checks for three more ``apb_clk`` cycles that the acknowledge is still seen and the core is not in reset, so that a core reset which cleared the response just before it was taken ends the access with an error instead of returning corrupted data. The three cycles cover the core reset's two-flop synchronizer, including a first stage that resolves one cycle late.
 
-The command and the answers are registered on their way along the top-level strip. The top registers answer in the fourth cycle after their request, and a partition's answer is registered once before the bridge uses it. The core side therefore raises the acknowledge 9 cycles after the cycle in which it takes the command for a top register, and 10 cycles after for a partition register, whether the partition's clock was running or stopped. At the specified clock periods a register access takes 9 ``apb_clk`` cycles including the setup phase when its setup phase starts two or more cycles after the previous transfer ended, 10 when it starts one cycle after, and 11 when it follows the previous transfer directly, because the APB side first waits for the previous acknowledge to fall. This holds for reads and writes of top and partition registers and for broadcast writes. A ``SNAP_CMD`` write takes one cycle more (10 to 12), and an access that the bridge refuses for its address (misaligned, unmapped or a broadcast read) one cycle fewer (8 to 10). A synchronizer stage that resolves late can add one cycle. The same holds for an access whose setup phase finds the APB side stopped, because the request is taken at the setup edge on a branch that no gate stops.
+The command and the answers are registered on their way along the top-level strip. The top registers answer in the fourth cycle after their request, and a partition's answer is registered once before the bridge uses it. The core side therefore raises the acknowledge 9 cycles after the cycle in which it takes the command for a top register, and 10 cycles after for a partition register, whether the partition's clock was running or stopped. At the specified clock periods a register access takes 9 ``apb_clk`` cycles including the setup phase when its setup phase starts two or more cycles after the previous transfer ended, 10 when it starts one cycle after, and 11 when it follows the previous transfer directly, because the APB side first waits for the previous acknowledge to fall. This holds for reads and writes of top and partition registers and for broadcast writes. A ``SNAP_CMD`` write that performs its macro access takes one cycle more (10 to 12); one that the partition refuses takes the time of a register access. An access that the bridge refuses for its address (misaligned, unmapped or a broadcast read) takes one cycle fewer (8 to 10). A synchronizer stage that resolves late can add one cycle. The same holds for an access whose setup phase finds the APB side stopped, because the request is taken at the setup edge on a branch that no gate stops.
 
 .. list-table::
    :header-rows: 1
