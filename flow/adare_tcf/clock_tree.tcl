@@ -7,14 +7,22 @@
 # partitions' registers lie their own insertion delay (PARTITION_CLOCK_INSERTION, mean at the
 # slow corner, their root gates included) below their clock pins, so the chain is sized by
 # measurement until the top's registers reach the partition pins' mean arrival plus that
-# delay. The delay is added once, ahead of the root gates, and never at the leaves.
+# delay. The delay is added once, ahead of the root gates, and never at the leaves. The chain
+# is sized in clock_chain.tcl, once the other trees, the macro taps and legalization stand,
+# and on legalized cells: sized here, ahead of them and unlegalized, it left the top's
+# registers 0.145 ns later at the end of the tree stage than it had measured (top-36: 3.391 ns
+# at sizing, 3.536 ns on 4_cts.odb, with the partition pins at 1.152 and 1.153 ns), and
+# routing then moved both by about the same amount (0.17 and 0.16 ns), so sign-off read the
+# top's registers 0.154 ns after the partitions'.
+# Group gates whose registers lie well ahead of the top's mean get one buffer in front of
+# their clock pin (see pad_early_gates).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tree_master [[ord::get_db] findMaster sg13g2_buf_8]
 set chain_master [[ord::get_db] findMaster sg13g2_buf_2]
 set root_gate_master [[ord::get_db] findMaster sg13g2_buf_4]
 set repeater_spacing [expr {400.0 * $dbu}]
-set partition_insertion $::env(PARTITION_CLOCK_INSERTION)
+set early_limit 0.10
 
 proc drives_macro {inst} {
   set output [$inst findITerm GCLK]
@@ -284,15 +292,25 @@ proc chain_remove {cell loads} {
   odb::dbNet_destroy $output
 }
 
+# legalized placement and the estimate on it
+proc chain_measure {} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # chain in front of the loads until the mean arrival at the pins reaches the target
 # Two cells are measured, the rest are counted from the second one's delay, and the count is
 # then corrected one cell at a time. The newest cell drives the loads, so the first one's
 # delay also holds the loads' wire (0.17 ns against 0.10 ns for the second one on the core's
 # always-on branch in a top trial), and a step taken from it left the link's always-on branch
 # 0.09 ns short.
+# Each measurement follows a legalization, since cells that share one point have no wire
+# between them: top-37's chain, measured so, read the top's registers at 3.437 ns,
+# and the same database legalized read 3.509 ns (0.1 ns a cell unlegalized, about 0.11 ns
+# legalized and routed).
 # Returns the cell count and the mean arrival.
 proc size_chain {block master loads point name pins target} {
-  estimate_parasitics -placement
+  chain_measure
   set arrival [mean_arrival $pins]
   if {$arrival >= $target} {
     return [list 0 $arrival]
@@ -302,7 +320,7 @@ proc size_chain {block master loads point name pins target} {
   for {set count 0} {$count < 2 && $arrival < $target} {incr count} {
     set before $arrival
     lappend chain [chain_add $block $master $loads $point $name[llength $chain]]
-    estimate_parasitics -placement
+    chain_measure
     set arrival [mean_arrival $pins]
     if {$arrival <= $before} {
       error "$name: the arrival at [llength $pins] pins stays at $arrival ns with [llength $chain] cells"
@@ -313,12 +331,12 @@ proc size_chain {block master loads point name pins target} {
   for {set count 0} {$count < $more} {incr count} {
     lappend chain [chain_add $block $master $loads $point $name[llength $chain]]
   }
-  estimate_parasitics -placement
+  chain_measure
   set arrival [mean_arrival $pins]
   while {$arrival < $target - $step / 2} {
     set before $arrival
     lappend chain [chain_add $block $master $loads $point $name[llength $chain]]
-    estimate_parasitics -placement
+    chain_measure
     set arrival [mean_arrival $pins]
     if {$arrival <= $before} {
       error "$name: the arrival at [llength $pins] pins stays at $arrival ns with [llength $chain] cells"
@@ -327,10 +345,63 @@ proc size_chain {block master loads point name pins target} {
   while {$arrival > $target + $step / 2 && [llength $chain] > 0} {
     chain_remove [lindex $chain end] $loads
     set chain [lrange $chain 0 end-1]
-    estimate_parasitics -placement
+    chain_measure
     set arrival [mean_arrival $pins]
   }
   return [list [llength $chain] $arrival]
+}
+
+# group gates below a net, through buffers
+proc gates_below {net} {
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master findMTerm GCLK] ne "NULL"} {
+      lappend gates $inst
+    } elseif {[$master getType] eq "CORE" && ![$master isSequential]} {
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        set gates [concat $gates [gates_below [$output getNet]]]
+      }
+    }
+  }
+  return $gates
+}
+
+# One buffer in front of the clock pin of each group gate (or clone) whose registers' mean
+# lies more than the limit ahead of the mean over all registers below the root gates' nets.
+# Such gates drive one to eight registers through one leaf buffer and so come early: on
+# top-36 the restart, run and reset synchronizer gates of one or two registers were 0.19 to
+# 0.23 ns ahead of the mean after routing, which set the register spread of 0.347 ns. The
+# buffer adds about 0.1 ns. Gates that clock a macro keep their place, since their lead is
+# set by the macro taps. Returns the count of buffers and the mean they were measured against.
+proc pad_early_gates {block master nets limit} {
+  estimate_parasitics -placement
+  set pins {}
+  set gates {}
+  foreach net $nets {
+    set pins [concat $pins [register_pins $net]]
+    set gates [concat $gates [gates_below $net]]
+  }
+  set mean [mean_arrival $pins]
+  set padded 0
+  foreach gate $gates {
+    if {[drives_macro $gate]} {
+      continue
+    }
+    set gate_pins [register_pins [[$gate findITerm GCLK] getNet]]
+    if {$gate_pins eq {} || [mean_arrival $gate_pins] >= $mean - $limit} {
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    chain_add $block $master [list $clock_pin] [pin_centre $clock_pin] clock_pad$padded
+    incr padded
+  }
+  return [list $padded $mean]
 }
 
 # the loads of a net
@@ -484,19 +555,10 @@ puts [format "clock tree: main %d levels, %d taps, %d gates moved to a neighbour
 set_propagated_clock [all_clocks]
 balance_branches $block $chain_master $root_point core $main_buffer_net $always_on_buffer_net
 
-# delay chain in front of the root gates
-set partition_sta_pins [lmap iterm $partition_pins {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-set register_sta_pins [concat [register_pins $main_net] [register_pins $always_on_net]]
-estimate_parasitics -placement
-set partition_arrival [mean_arrival $partition_sta_pins]
-set target [expr {$partition_arrival + $partition_insertion}]
-set register_arrival [mean_arrival $register_sta_pins]
-puts [format "clock tree: partition pins %.3f ns, top registers %.3f ns (%d) before the chain, target %.3f ns" \
-  $partition_arrival $register_arrival [llength $register_sta_pins] $target]
-set gate_clocks [list [$main_gate findITerm CLK] [$always_on_gate findITerm CLK]]
-lassign [size_chain $block $chain_master $gate_clocks $root_point clock_chain $register_sta_pins $target] chain_count register_arrival
-puts [format "clock chain: %d %s, top registers %.3f ns against %.3f ns" \
-  $chain_count [$chain_master getName] $register_arrival $target]
+# early group gates padded, before the macro taps measure the registers at the macro pins
+lassign [pad_early_gates $block $chain_master [list $main_net $always_on_net] $early_limit] padded pad_mean
+puts [format "clock pads: %d %s in front of group gates more than %.2f ns ahead of the top registers' mean %.3f ns" \
+  $padded [$chain_master getName] $early_limit $pad_mean]
 
 # the port A gates wait on the tree's top net until the macro taps place them
 foreach iterm $macro_gates {

@@ -38,12 +38,14 @@ foreach tie {{sg13g2_tiehi L_HI} {sg13g2_tielo L_LO}} {
   repair_tie_fanout -separation 0 $lib_name/$cell_name/$port
 }
 
-# core clock tree, the link and APB trees below their root gates, and the derandomizer's
-# port A clock
+# core clock tree, the link and APB trees below their root gates, the derandomizer's port A
+# clock, and last the chain ahead of the core root gates
 source [file join $clock_dir clock_tree.tcl]
 source [file join $clock_dir clock_domains.tcl]
 detailed_placement
 source [file join $clock_dir .. tcf_partition clock_macros.tcl]
+detailed_placement
+source [file join $clock_dir clock_chain.tcl]
 detailed_placement
 check_placement -verbose
 
