@@ -3,19 +3,19 @@ Integration notes
 
 Adare-TCF is delivered as the hard block ``adare_tcf``, which holds four copies of the hardened partition ``tcf_partition``. The chip integrates the top level only. Its ports, registers and reset outcomes are specified in the interface specification, and its architecture, floorplan and budgets in the specification.
 
-The figures in these notes come from the Release 1.3 run, ``make signoff`` on a clean clone of commit ``8624dba`` with an empty build folder, started at 15:20 UTC and ended at 19:00 UTC on 2026-12-27. It built partition-49 final (``build/flow/results/ihp-sg13g2/tcf_partition/final``), the partition after its three closure rounds, with its abstract and Liberty views, and top-36 final (``build/flow/results/ihp-sg13g2/adare_tcf/final``), the top after its four closure rounds, and it wrote the hand-off views from both. No figure of an earlier release is repeated here. Figures that ``make signoff`` does not print were measured after the run on its databases, its sign-off reports and its cut of the kit, with the scripts that each table names. Trials of the top outside a release are recorded in the run records, not here.
+The figures in these notes come from the Release 1.4 run, ``make signoff`` on a clean clone of commit ``768ad18`` with an empty build folder, started at 00:10 UTC and ended at 04:33 UTC on 2026-12-28. It built partition-50 final (``build/flow/results/ihp-sg13g2/tcf_partition/final``), the partition after its three closure rounds, with its abstract and Liberty views, and top-38 final (``build/flow/results/ihp-sg13g2/adare_tcf/final``), the top after its four closure rounds, and it wrote the hand-off views from both. Partition-50 repeats partition-49 of the Release 1.3 run byte for byte, its final netlist and views included, so every figure of the partition alone equals that run's. Figures that ``make signoff`` does not print were measured after the run on its databases, its sign-off reports and its cut of the kit, with the scripts that each table names. Trials of the top outside a release are recorded in the run records, not here.
 
-The Release 1.3 run builds the root-gate revision (specification, RTL freeze). The revised RTL keeps every port, register and outcome of the interface specification apart from the stop rule for open clusters. In addition, a channel's coefficient replacement now waits for the next accepted frame while the adaptation's load or store of that channel's set is part way (interface specification, Coefficient sets). In each partition the clock pin drives one ``sg13g2_buf_4``, and that buffer drives a main root gate and an always-on root gate side by side. At the top, the core, link and APB clocks each drive a root gate and an always-on gate. With acquisition stopped and no access in progress, only the clock pins, the root gates and the small always-on branches toggle at both levels.
+The Release 1.4 run builds the root-gate revision (specification, RTL freeze). The revised RTL keeps every port, register and outcome of the interface specification apart from the stop rule for open clusters. In addition, a channel's coefficient replacement now waits for the next accepted frame while the adaptation's load or store of that channel's set is part way (interface specification, Coefficient sets). In each partition the clock pin drives one ``sg13g2_buf_4``, and that buffer drives a main root gate and an always-on root gate side by side. At the top, the core, link and APB clocks each drive a root gate and an always-on gate. With acquisition stopped and no access in progress, only the clock pins, the root gates and the small always-on branches toggle at both levels.
 
 Outline
 -------
 
-The outline and pins are read from top-36 final. Routing does not move the macros, the partitions or the pins. The die is 4,872.48 x 2,018.52 um (2.414:1, 9.84 mm2). The four partitions (1,148.16 x 1,670.76 um each, orientation R0) stand in a row along the south edge in channel order, with their lower left corners at x = 80.16, 1,268.16, 2,456.16 and 3,644.16 um and y = 22.68 um, which leaves side margins of 80.16 um. The top's logic fills the strip above them, and the two derandomizer macros stand at the east end of the strip against the north edge (x = 3,421.92 to 4,867.58 um). The top's database routes signals on Metal2 to TopMetal1, and TopMetal2 carries power only. The clock tree above the gates, with the branches to the partition clock pins, is routed at double spacing and almost entirely on Metal4 and Metal5 (``TOP_CLOCK_SPACING = 1``), while the leaf nets below the gates run mainly on Metal2 and Metal3. Chip signals are not routed over the block.
+The outline and pins are read from top-38 final. Routing does not move the macros, the partitions or the pins. The die is 4,872.48 x 2,018.52 um (2.414:1, 9.84 mm2). The four partitions (1,148.16 x 1,670.76 um each, orientation R0) stand in a row along the south edge in channel order, with their lower left corners at x = 80.16, 1,268.16, 2,456.16 and 3,644.16 um and y = 22.68 um, which leaves side margins of 80.16 um. The top's logic fills the strip above them, and the two derandomizer macros stand at the east end of the strip against the north edge (x = 3,421.92 to 4,867.58 um). The top's database routes signals on Metal2 to TopMetal1, and TopMetal2 carries power only. The clock tree above the gates, with the branches to the partition clock pins, is routed at double spacing and almost entirely on Metal4 and Metal5 (``TOP_CLOCK_SPACING = 1``), while the leaf nets below the gates run mainly on Metal2 and Metal3. Chip signals are not routed over the block.
 
 Pins
 ----
 
-Every signal pin of top-36 is a 0.2 x 0.8 um shape on Metal4 (north and south edges) or a 0.8 x 0.2 um shape on Metal3 (west edge). The east edge has no pins. Positions are pin centres, measured from the die's lower left corner.
+Every signal pin of top-38 is a 0.2 x 0.8 um shape on Metal4 (north and south edges) or a 0.8 x 0.2 um shape on Metal3 (west edge). The east edge has no pins. Positions are pin centres, measured from the die's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +48,7 @@ Every signal pin of top-36 is a 0.2 x 0.8 um shape on Metal4 (north and south ed
 
 Channel c (0 to 31) occupies ``adc_data[10c+9:10c]``. The south pins therefore follow the analog array's channel order with channel 0 at the west end, and each ADC pin stands directly below the partition pin that it feeds. The block has 525 signal pins.
 
-The partition's own pins, in the LEF view that the run wrote from partition-49 final, are on Metal4. The south edge carries ``adc_data[0]`` to ``adc_data[79]`` and ``adc_valid`` from x = 139.20 to 1,008.96 um. The north edge carries, west to east from x = 135.84 to 1,012.32 um, ``filt_data[0]`` to ``filt_data[63]``, the request side of the ``cfg_`` bus, ``core_clk`` and ``core_rst_n`` (x = 573.12 and 575.52 um), ``filt_valid``, the response side of the ``cfg_`` bus, the scan pins and ``filt_data[64]`` to ``filt_data[127]``.
+The partition's own pins, in the LEF view that the run wrote from partition-50 final, are on Metal4. The south edge carries ``adc_data[0]`` to ``adc_data[79]`` and ``adc_valid`` from x = 139.20 to 1,008.96 um. The north edge carries, west to east from x = 135.84 to 1,012.32 um, ``filt_data[0]`` to ``filt_data[63]``, the request side of the ``cfg_`` bus, ``core_clk`` and ``core_rst_n`` (x = 573.12 and 575.52 um), ``filt_valid``, the response side of the ``cfg_`` bus, the scan pins and ``filt_data[64]`` to ``filt_data[127]``.
 
 Connections
 -----------
@@ -78,7 +78,7 @@ The constraints assume an ``sg13g2_buf_4`` driving every input, clocks included,
 Latency
 -------
 
-The partition's bench in the Release 1.3 run's sign-off of partition-49 measured a frame every 28 cycles, a filtered sample leaving its partition 7 cycles after its ADC sample for every channel (7 at least and 7 at most, so no spread between channels), and an adaptation pass of 6,144 cycles. The specification allows 31 cycles of filtered latency. The top's bench in the sign-off of top-36 measured a frame every 28 cycles, and sign-off's function checks of the top, the locked bench with its stream and register expectations among them, pass.
+The partition's bench in the Release 1.4 run's sign-off of partition-50 measured a frame every 28 cycles, a filtered sample leaving its partition 7 cycles after its ADC sample for every channel (7 at least and 7 at most, so no spread between channels), and an adaptation pass of 6,144 cycles. The specification allows 31 cycles of filtered latency. The top's bench in the sign-off of top-38 measured a frame every 28 cycles, and the locked bench with its stream and register expectations passes, as do the simulations of the synthesized and final netlists. The mutation check of the top misses its bound (see Known limits).
 
 Clocks
 ------
@@ -108,7 +108,7 @@ The three clocks are asynchronous to one another and must run while any reset is
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-``scripts/clock_insertion.tcl``, the script behind ``make clock-insertion``, measures the arrival of the rising edge at every register and macro clock pin from the clock port. It was run after the Release 1.3 run on partition-49 final and top-36 final, one corner a session, with that corner's Liberty (the run's cut of the kit, the SRAM macros and, at the top, the partition's view of that corner) and sign-off's extraction of that corner. That extraction comes from the second sign-off of each level on the run's databases and matches the run's own, apart from its date line. The 5% OCV derate of the constraints is left out, and the figures are the extracted delays. The partition is measured from its pin with the slew of the ``buf_4`` that its constraints assume. The rows for the partitions' registers at the top add the partition's own figures to the arrival at its clock pin, so they rest on that assumed slew too. Values are minimum, mean and maximum in ns, and the range for macro pins.
+``scripts/clock_insertion.tcl``, the script behind ``make clock-insertion``, measures the arrival of the rising edge at every register and macro clock pin from the clock port. It was run after the Release 1.4 run on byte-identical copies of partition-50 final and top-38 final, with their sign-off extractions, one corner a session, with that corner's Liberty (the run's cut of the kit, the SRAM macros and, at the top, the partition's view of that corner) and sign-off's extraction of that corner. The 5% OCV derate of the constraints is left out, and the figures are the extracted delays. The partition is measured from its pin with the slew of the ``buf_4`` that its constraints assume. The rows for the partitions' registers at the top add the partition's own figures to the arrival at its clock pin, so they rest on that assumed slew too. Values are minimum, mean and maximum in ns, and the range for macro pins.
 
 .. list-table::
    :header-rows: 1
@@ -131,79 +131,79 @@ Insertion delay
      - 0.702 to 0.732
    * - ``core_clk`` to the four partition clock pins
      - 4
-     - 1.283, 1.301, 1.331
-     - 0.793, 0.804, 0.823
-     - 0.521, 0.527, 0.539
+     - 1.277, 1.300, 1.312
+     - 0.790, 0.803, 0.810
+     - 0.519, 0.527, 0.530
    * - ``core_clk`` to the partitions' registers (pin plus partition)
      - 27,596
-     - 3.308, 3.511, 3.716
-     - 2.049, 2.178, 2.308
-     - 1.341, 1.420, 1.516
+     - 3.302, 3.510, 3.697
+     - 2.046, 2.177, 2.295
+     - 1.339, 1.420, 1.507
    * - ``core_clk`` to the top's registers
      - 4,144
-     - 3.397, 3.624, 3.746
-     - 2.106, 2.249, 2.325
-     - 1.397, 1.489, 1.534
+     - 3.319, 3.452, 3.570
+     - 2.062, 2.147, 2.219
+     - 1.373, 1.425, 1.468
    * - ``core_clk`` to the derandomizer ``A_CLK``
      - 2
-     - 3.161 to 3.229
-     - 1.951 to 1.996
-     - 1.286 to 1.319
+     - 2.983 to 3.056
+     - 1.845 to 1.893
+     - 1.219 to 1.253
    * - ``apb_clk`` to its registers
      - 101
-     - 0.953, 1.057, 1.100
-     - 0.600, 0.667, 0.695
-     - 0.404, 0.448, 0.465
+     - 0.955, 1.056, 1.101
+     - 0.601, 0.667, 0.696
+     - 0.405, 0.447, 0.466
    * - ``link_clk`` to its registers
      - 132
-     - 1.598, 1.773, 1.866
-     - 0.995, 1.107, 1.165
-     - 0.663, 0.732, 0.768
+     - 1.597, 1.786, 1.881
+     - 0.996, 1.114, 1.174
+     - 0.664, 0.737, 0.774
    * - ``link_clk`` to the derandomizer ``B_CLK``
      - 2
-     - 1.440 to 1.473
-     - 0.896 to 0.916
-     - 0.596 to 0.608
+     - 1.446 to 1.484
+     - 0.900 to 0.922
+     - 0.598 to 0.611
 
-Every port budget counts from the mean arrival of its clock at the top's own registers, because the constraints take the register nearest that mean as the reference pin of each input and output delay. The chip's registers that launch or capture at the block's ports must therefore be clocked at that mean: 3.624 ns after ``core_clk`` at the slow corner, 1.057 ns after ``apb_clk`` and 1.773 ns after ``link_clk`` (2.249, 0.667 and 1.107 ns at typical, 1.489, 0.448 and 0.732 ns at fast). Any difference between the chip's clock at those registers and this mean comes out of the port's budget or out of its hold margin. In top-36 the top's registers are clocked 0.113 ns after the partitions' registers on average at the slow corner (0.071 ns at typical, 0.069 ns at fast).
+Every port budget counts from the mean arrival of its clock at the top's own registers, because the constraints take the register nearest that mean as the reference pin of each input and output delay. The chip's registers that launch or capture at the block's ports must therefore be clocked at that mean: 3.452 ns after ``core_clk`` at the slow corner, 1.056 ns after ``apb_clk`` and 1.786 ns after ``link_clk`` (2.147, 0.667 and 1.114 ns at typical, 1.425, 0.447 and 0.737 ns at fast). Any difference between the chip's clock at those registers and this mean comes out of the port's budget or out of its hold margin. In top-38 the top's registers are clocked 0.058 ns before the partitions' registers on average at the slow corner and 0.030 ns before them at typical, and 0.005 ns after them at fast.
 
 Clock latency between the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's core clock tree brings its own registers to the mean arrival at the partition clock pins plus the partition's mean insertion delay. The Makefile measures that delay with the clock report on the routed partition whose views the top reads (``PARTITION_CLOCK_INSERTION``, written to ``clock_insertion.txt`` in partition-49 final), and in the Release 1.3 run it was 2.240 ns at the slow corner, the partition's port buffer and root gate included. The clock report reads the flow's own extraction (nominal RC) with the constraints' 5% derate. The rows below come from the run's ``make clock-report`` on partition-49 final and top-36 final.
+The top's core clock tree brings its own registers to the mean arrival at the partition clock pins plus the partition's mean insertion delay. The Makefile measures that delay with the clock report on the routed partition whose views the top reads (``PARTITION_CLOCK_INSERTION``, written to ``clock_insertion.txt`` in partition-50 final), and in the Release 1.4 run it was 2.240 ns at the slow corner, the partition's port buffer and root gate included. The clock report reads the flow's own extraction (nominal RC) with the constraints' 5% derate. The rows below come from the run's ``make clock-report`` on partition-50 final and top-38 final.
 
 .. list-table::
    :header-rows: 1
    :widths: 64 36
 
    * - Item, slow corner (ns)
-     - Release 1.3 run
+     - Release 1.4 run
    * - partition's mean insertion assumed by the top's tree (``PARTITION_CLOCK_INSERTION``)
      - 2.240
-   * - partition's registers, partition-49 final (6,899 pins)
+   * - partition's registers, partition-50 final (6,899 pins)
      - 2.057 to 2.425, mean 2.240, spread 0.368
-   * - partition clock pins, top-36 final
-     - 1.295 to 1.341
+   * - partition clock pins, top-38 final
+     - 1.289 to 1.322
    * - partitions' registers (pin mean plus 2.240)
-     - 3.552
-   * - top's registers, top-36 final (4,144 pins)
-     - 3.479 to 3.826, mean 3.706, spread 0.347
+     - 3.550
+   * - top's registers, top-38 final (4,144 pins)
+     - 3.404 to 3.651, mean 3.536, spread 0.246
    * - always-on branch (263 registers) and main branch (3,881 registers), means
-     - 3.661 and 3.709
+     - 3.486 and 3.539
    * - mean of the top's registers less mean of the partitions' registers
-     - +0.154
+     - −0.014
 
-On the routed top, the clock report reads the top's registers 0.154 ns after the partitions' on average and the main branch 0.157 ns after, against the 0.15 ns that it allows, and their spread at 0.347 ns against 0.3 ns (``CLOCK REPORT MISSED``, ``signoff/pending``). The latest register, at 3.826 ns, stays within 2.5 ns of the latest partition clock pin. Top-36 is the first release top built with ``TOP_CLOCK_SPACING = 1``, so its tree above the gates is routed on Metal4 and Metal5 at double spacing. The derandomizer ``A_CLK`` pins lead the registers at their A pins by 0.320 ns (``u_derand_lo``) and 0.393 ns (``u_derand_hi``), within their target of 0.3 to 0.5 ns. The top's chain ahead of its root gates (30 buffers in top-36) is built of buffers rather than delay cells to follow the partitions' buffered trees across corners. The clock pin slew at the top is 108 ps at typical.
+On the routed top, the clock report reads the top's registers 0.014 ns before the partitions' on average and the main branch 0.011 ns before, within the 0.15 ns that it allows, and their spread at 0.246 ns, within 0.3 ns, so the top's half of the report passes (``CLOCK REPORT PASS``). The latest register, at 3.651 ns, stays within 2.5 ns of the latest partition clock pin (1.322 ns). In top-38 every group gate or clone whose registers lie more than 0.1 ns ahead of the mean of the top's registers has one ``sg13g2_buf_2`` in front of its clock pin (41 such buffers), and the chain ahead of the core root gates is sized last in the tree stage, on legalized cells. Top-38 is built with ``TOP_CLOCK_SPACING = 1``, so its tree above the gates is routed on Metal4 and Metal5 at double spacing. The derandomizer ``A_CLK`` pins lead the registers at their A pins by 0.313 ns (``u_derand_lo``) and 0.390 ns (``u_derand_hi``), within their target of 0.3 to 0.5 ns. The clock report counts 29 buffers in the ``core_clk`` tree above every gate, among them the chain of 9 ``buf_2`` cells ahead of the root gates, and no delay cell on a clock net. The chain is built of buffers rather than delay cells to follow the partitions' buffered trees across corners. The worst clock pin slew at the top is 111 ps at typical.
 
 Root gates and wake-up
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A partition's main root gate closes when the partition has no work, and a register access wakes it. The edge that takes ``cfg_req`` into the always-on request register also opens the main gate for the next edge, at which the register slave decodes the request. An access to a sleeping partition therefore keeps the latency of an access to a running one: ``cfg_ack`` is high in the fourth cycle after ``cfg_req``, and the APB side sees no additional wait state (specification, Clocks and resets). With no other work the gate is closed again from the sixth edge after the one that took the request. The behaviour is the RTL's and does not depend on the layout. In the Release 1.3 run, ``make wake-tests`` passed its nine runs, among them the partition bench's accesses around stops, where every register access other than a snapshot command must be answered exactly four cycles after ``cfg_req``, and ``make prove-bus`` passed with partition 0's slave waking from a stopped clock.
+A partition's main root gate closes when the partition has no work, and a register access wakes it. The edge that takes ``cfg_req`` into the always-on request register also opens the main gate for the next edge, at which the register slave decodes the request. An access to a sleeping partition therefore keeps the latency of an access to a running one: ``cfg_ack`` is high in the fourth cycle after ``cfg_req``, and the APB side sees no additional wait state (specification, Clocks and resets). With no other work the gate is closed again from the sixth edge after the one that took the request. The behaviour is the RTL's and does not depend on the layout. In the Release 1.4 run, ``make wake-tests`` passed its nine runs, among them the partition bench's accesses around stops, where every register access other than a snapshot command must be answered exactly four cycles after ``cfg_req``, and ``make prove-bus`` passed with partition 0's slave waking from a stopped clock.
 
 Partition port timing
 ~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off of partition-49 times the partition's pins against the port budgets of its own constraints, which reserve 0.3 ns of setup and of hold for the tree that the partition and the top do not share. The worst paths below come from the second sign-off on the run's databases (see Known limits), which reads the same slacks as the run's own. Slacks are in ns, at the corner that binds.
+Sign-off of partition-50 times the partition's pins against the port budgets of its own constraints, which reserve 0.3 ns of setup and of hold for the tree that the partition and the top do not share. The worst paths below come from the Release 1.4 run's sign-off of partition-50. Slacks are in ns, at the corner that binds.
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +228,7 @@ Sign-off of partition-49 times the partition's pins against the port budgets of 
      - 0.140 (at most 0.5)
      - 303 port registers, mean arrival 2.185 ns
 
-Sign-off of top-36 passes at both corners, with +0.113 ns of setup at the slow corner (``gen_suppress[3].u_zero_suppress/restarting`` to ``u_packer/gen_group[3].history2_q[11]``), +0.030 ns of hold at the fast corner (``scan_in[37]`` to the scan input of ``u_bridge/u_apb_slave/request_data[2]``), and the skew at its port registers within its limits (``core_clk`` 0.085 ns over 5 port registers, ``apb_clk`` 0.101 ns over 84, ``link_clk`` 0.111 ns over 36). ``make flat-timing``, which times both levels' netlists together with sign-off's extraction of each, passes at the slow corner, with +0.091 ns of setup from ``u_partition0/u_output_align/filt_valid`` to ``gen_suppress[0].u_zero_suppress/gen_channel[6].above`` in the column above that partition and +0.153 ns of hold. At the fast corner it misses hold by 0.005 ns from ``scan_in[32]`` to the scan input of ``gen_suppress[0].u_zero_suppress/gen_channel[2].sample_q[4]``, a path inside the top from a pin that is held at a constant in mission mode (see Connections). The flat run takes the reference of each port budget from the register nearest the mean clock arrival over both levels' registers, which the partitions' registers set. At the fast corner that reference is 1.32 ns after ``core_clk`` against 1.471 ns for the top's own registers, so a port path of the top alone reads tighter flat than in the top's sign-off. Every group of paths between the levels passes at both corners: the ADC inputs with +0.214 ns of setup, the register bus with +1.986 ns or more, the filtered samples with +0.091 ns and the resets with +3.473 ns at the slow corner, and hold of +0.198 ns or more at the fast corner.
+Sign-off of top-38 passes timing at both corners, with +0.134 ns of setup at the slow corner (``gen_suppress[0].u_zero_suppress/restarting`` to ``u_packer/gen_group[0].release_q[0]``), +0.030 ns of hold at the fast corner (``scan_in[37]`` to the scan input of ``u_bridge/u_apb_slave/request_data[2]``), and the skew at its port registers within its limits (``core_clk`` 0.078 ns over 5 port registers, ``apb_clk`` 0.098 ns over 84, ``link_clk`` 0.108 ns over 36). ``make flat-timing``, which times both levels' netlists together with sign-off's extraction of each, passes at both corners. At the slow corner it reads +0.048 ns of setup, from ``u_partition0/u_output_align/filt_valid`` to ``gen_suppress[0].u_zero_suppress/gen_channel[5].above`` in the column above that partition, and +0.153 ns of hold. At the fast corner it reads +2.282 ns of setup and +0.026 ns of hold, the latter from ``scan_in[32]`` to the scan input of ``gen_suppress[0].u_zero_suppress/gen_channel[2].sample_q[4]``, a path inside the top from a pin that is held at a constant in mission mode (see Connections). The flat run takes the reference of each port budget from the register nearest the mean clock arrival over both levels' registers, which the partitions' registers set. At the fast corner that reference is 1.31 ns after ``core_clk`` against 1.407 ns for the top's own registers in its sign-off, so a port path of the top alone reads tighter flat than in the top's sign-off. Every group of paths between the levels passes at both corners: the ADC inputs with +0.232 ns of setup, the register bus with +1.882 ns or more, the filtered samples with +0.048 ns and the resets with +3.555 ns at the slow corner, and hold of +0.272 ns or more at the fast corner.
 
 Resets
 ------
@@ -252,12 +252,12 @@ Each domain has an active-low reset pin, asserted asynchronously and released th
      - 50 ns
      - The link side leaves reset two or three ``link_clk`` cycles after the pin rises. The FIFO's write side stays held until the core domain has seen the link reset and the link side has left it.
 
-The resets need no order between them. At power-up all three are held low together, with the three clocks running, for at least 200 ns, and are then released in any order. Every reset synchronizer is clocked from an always-on branch, and each root gate is open while its domain's reset is asserted and for a fixed number of edges after it ends, so the release cycles above hold whatever the gates were doing. The outcome of each reset alone is specified in the interface specification (section Clocks and resets). ``make reset-tests`` runs each reset alone in mid-traffic and all three together, at their minimum lengths, and all its runs passed in the Release 1.3 run (11 of 11). An APB access that starts in the first cycles after ``core_rst_n`` rises either completes normally or ends with ``apb_pslverr`` and has no effect, so software retries an access that ended with an error. SRAM contents are not reset. In shift mode the synchronizers pass the reset pins straight through, and the tester controls every reset directly.
+The resets need no order between them. At power-up all three are held low together, with the three clocks running, for at least 200 ns, and are then released in any order. Every reset synchronizer is clocked from an always-on branch, and each root gate is open while its domain's reset is asserted and for a fixed number of edges after it ends, so the release cycles above hold whatever the gates were doing. The outcome of each reset alone is specified in the interface specification (section Clocks and resets). ``make reset-tests`` runs each reset alone in mid-traffic and all three together, at their minimum lengths, and all its runs passed in the Release 1.4 run (11 of 11). An APB access that starts in the first cycles after ``core_rst_n`` rises either completes normally or ends with ``apb_pslverr`` and has no effect, so software retries an access that ended with an error. SRAM contents are not reset. In shift mode the synchronizers pass the reset pins straight through, and the tester controls every reset directly.
 
 Scan
 ----
 
-In shift mode ``scan_mode`` and ``scan_en`` are 1, the clock gates, root gates included, are held open, the SRAM enables are held at 0, and each clock shifts its own chains at 25 MHz. The constraints of shift mode give every port 10 ns of outside delay. The map below comes from ``scripts/scan_chains.tcl`` in the Release 1.3 run, on partition-49 final (8 chains, 6,899 scan flops) and on top-36 final (39 chains, whose 4,377 flops of the top's own join the partitions' chains), the latter as ``make scan-shift-top`` traced it.
+In shift mode ``scan_mode`` and ``scan_en`` are 1, the clock gates, root gates included, are held open, the SRAM enables are held at 0, and each clock shifts its own chains at 25 MHz. The constraints of shift mode give every port 10 ns of outside delay. The map below comes from ``scripts/scan_chains.tcl`` in the Release 1.4 run, on partition-50 final (8 chains, 6,899 scan flops) and on top-38 final (39 chains, whose 4,377 flops of the top's own join the partitions' chains), the latter as ``make scan-shift-top`` traced it.
 
 .. list-table::
    :header-rows: 1
@@ -289,7 +289,7 @@ In shift mode ``scan_mode`` and ``scan_en`` are 1, the clock gates, root gates i
      - 132
      - link
 
-No chain mixes clock domains. The longest holds 863 flops, and a full load or unload takes 863 shift cycles (34.52 us at 25 MHz). In the Release 1.3 run ``make scan-shift`` shifted through the 8 chains of partition-49 final in simulation (``SCAN SHIFT PASS: 8 chains, 6899 flops, longest 863, 1758 cycles``), and its failing cases failed. Sign-off's shift mode on partition-49 leaves +27.282 ns of setup at the slow corner and +0.032 ns of hold at the fast corner. ``make scan-shift-top`` shifted through all 39 chains of top-36 final with the partitions' netlists in (``SCAN SHIFT PASS: 39 chains, 31973 flops, longest 863, 1758 cycles``), and sign-off's shift mode on top-36 passes with +25.016 ns of setup at the slow corner and +0.030 ns of hold at the fast corner.
+No chain mixes clock domains. The longest holds 863 flops, and a full load or unload takes 863 shift cycles (34.52 us at 25 MHz). In the Release 1.4 run ``make scan-shift`` shifted through the 8 chains of partition-50 final in simulation (``SCAN SHIFT PASS: 8 chains, 6899 flops, longest 863, 1758 cycles``), and its failing cases failed. Sign-off's shift mode on partition-50 leaves +27.282 ns of setup at the slow corner and +0.032 ns of hold at the fast corner. ``make scan-shift-top`` shifted through all 39 chains of top-38 final with the partitions' netlists in (``SCAN SHIFT PASS: 39 chains, 31973 flops, longest 863, 1758 cycles``), and sign-off's shift mode on top-38 passes with +25.202 ns of setup at the slow corner and +0.030 ns of hold at the fast corner.
 
 Stream receiver
 ---------------
@@ -310,7 +310,7 @@ The block has one supply pair, ``VDD`` and ``VSS``. The SRAM macros' ``VDDARRAY!
    :widths: 20 80
 
    * - Level
-     - Grid and supply pins (top-36 final, partition-49 final)
+     - Grid and supply pins (top-38 final, partition-50 final)
    * - top pins
      - TopMetal2 straps running east to west across the whole die from x = 4.80 to 4,867.68 um, 5.0 um wide at a pitch of 75.6 um for each net, ``VDD`` and ``VSS`` 37.8 um apart. Two narrower straps lie below the regular ones (``VSS`` at y = 8.75 to 11.25 um, ``VDD`` at y = 15.27 to 17.27 um), which gives 27 ``VDD`` and 28 ``VSS`` straps.
    * - top grid
@@ -338,22 +338,22 @@ The static IR-drop limit of 3% per rail is shared as 2.0% inside a partition and
      - Conditions
    * - partition
      - 2.0%
-     - ``VSS`` 0.093% (1.116 mV), ``VDD`` 0.044% (0.523 mV), partition-49 final
+     - ``VSS`` 0.093% (1.116 mV), ``VDD`` 0.044% (0.523 mV), partition-50 final
      - ideal supplies at its TopMetal1 pins, its own workload (23.14 mW)
    * - top
      - 1.0%
-     - ``VDD`` 0.112% (1.338 mV), ``VSS`` 0.043% (0.515 mV), top-36 final
-     - ideal supplies at its TopMetal2 pins, each partition drawing the power of its own run (101.41 mW in all)
+     - ``VDD`` 0.112% (1.347 mV), ``VSS`` 0.043% (0.513 mV), top-38 final
+     - ideal supplies at its TopMetal2 pins, each partition drawing the power of its own run (101.52 mW in all)
 
-Both analyses are static, at 1.20 V with the power of sign-off's workload run at the typical corner. Partition-49 draws 23.14 mW in sign-off's workload run, of which 23.00 mW is in standard cells, and 1.752 mW in standard cells in the idle run with acquisition stopped, 7.6% of full load (``scripts/idle_power.py`` on the partition's two reports). The block draws 100.3 mW in standard cells at full load, the four partitions' and the top's own, and 8.872 mW idle, 8.84% of full load (``make idle-power``, ``IDLE POWER PASS``). The top's own cells draw 8.303 and 1.864 mW. These power figures are estimates at the typical corner only.
+Both analyses are static, at 1.20 V with the power of sign-off's workload run at the typical corner. Partition-50 draws 23.14 mW in sign-off's workload run, of which 23.00 mW is in standard cells, and 1.752 mW in standard cells in the idle run with acquisition stopped, 7.6% of full load (``scripts/idle_power.py`` on the partition's two reports). The block draws 100.4 mW in standard cells at full load, the four partitions' and the top's own, and 8.91 mW idle, 8.87% of full load (``make idle-power``, ``IDLE POWER PASS``). The top's own cells draw 8.412 and 1.902 mW. These power figures are estimates at the typical corner only.
 
-``scripts/power_groups.tcl`` (``make power-groups``) splits partition-49's standard-cell power by clock tree group, from sign-off's instance power tables of the two runs.
+``scripts/power_groups.tcl`` (``make power-groups``) splits partition-50's standard-cell power by clock tree group, from sign-off's instance power tables of the two runs.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 14 18 18 20
 
-   * - Group, partition-49 final
+   * - Group, partition-50 final
      - Cells
      - Full load (mW)
      - Idle (mW)
@@ -399,13 +399,13 @@ Both analyses are static, at 1.20 V with the power of sign-off's workload run at
      - 1.752
      - 7.6%
 
-The same script splits top-36's own standard-cell power (the partitions excluded) by group.
+The same script splits top-38's own standard-cell power (the partitions excluded) by group.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 14 18 18 20
 
-   * - Group, top-36 final
+   * - Group, top-38 final
      - Cells
      - Full load (mW)
      - Idle (mW)
@@ -414,49 +414,49 @@ The same script splits top-36's own standard-cell power (the partitions excluded
      - 6
      - 0.016
      - 0.013
-     - 76.7%
+     - 77.2%
    * - always-on branches
-     - 496
-     - 1.303
-     - 1.295
+     - 510
+     - 1.347
+     - 1.339
      - 99.4%
    * - trunk (port buffers and the tree to the group gates)
-     - 159
-     - 2.215
-     - 0.488
-     - 22.0%
+     - 185
+     - 2.281
+     - 0.483
+     - 21.2%
    * - group gates
      - 209
-     - 0.486
+     - 0.487
      - 0.008
      - 1.7%
    * - leaf buffers
      - 539
-     - 0.809
+     - 0.803
      - 0.009
      - 1.1%
    * - flops
      - 4,024
-     - 2.751
+     - 2.750
      - 0.029
      - 1.1%
    * - other cells
-     - 21,907
-     - 0.723
+     - 21,925
+     - 0.728
      - 0.021
      - 2.9%
    * - standard cells
      -
-     - 8.303
-     - 1.864
-     - 22.4%
+     - 8.412
+     - 1.902
+     - 22.6%
 
-The top's trunk keeps 0.488 mW when idle, because it holds the chain of buffers between ``core_clk`` and the top's root gates and the branches to the four partition clock pins, which stand above every gate. With the partitions' 1.752 mW each, the block idles at 8.84% of full load.
+The top's trunk keeps 0.483 mW when idle, because it holds the chain of buffers between ``core_clk`` and the top's root gates and the branches to the four partition clock pins, which stand above every gate. With the partitions' 1.752 mW each, the block idles at 8.87% of full load.
 
 Views
 -----
 
-``make abstract`` wrote partition-49's LEF abstract and its Liberty views for the slow, fast and typical corners in the Release 1.3 run, each in a session with one corner loaded, from the flow's own extraction (nominal RC) at every corner. These are the views that top-36 was built on. ``make handoff`` writes the hand-off views into ``build/handoff/tcf_partition`` and ``build/handoff/adare_tcf`` and checks every netlist of both levels against the approved cell list, with the result in ``build/handoff/census.log``. Each level gets its GDS, final netlist, LEF abstract, Liberty views for the slow, fast and typical corners, SPEF for each corner from sign-off's extraction, and one SDC for each mode (``func``, ``shift``) as sign-off reads it. The Release 1.3 run wrote them from partition-49 final and top-36 final, and the census passed on all eleven netlists of both levels (synthesized, routed and each closure round).
+``make abstract`` wrote partition-50's LEF abstract and its Liberty views for the slow, fast and typical corners in the Release 1.4 run, each in a session with one corner loaded, from the flow's own extraction (nominal RC) at every corner. These are the views that top-38 was built on. ``make handoff`` writes the hand-off views into ``build/handoff/tcf_partition`` and ``build/handoff/adare_tcf`` and checks every netlist of both levels against the approved cell list, with the result in ``build/handoff/census.log``. Each level gets its GDS, final netlist, LEF abstract, Liberty views for the slow, fast and typical corners, SPEF for each corner from sign-off's extraction, and one SDC for each mode (``func``, ``shift``) as sign-off reads it. The Release 1.4 run wrote them from partition-50 final and top-38 final, and the census passed on all eleven netlists of both levels (synthesized, routed and each closure round).
 
 Every step that times or maps cells reads the approved cut of the kit's own standard-cell Liberty (revision 0.1.4) in ``build/kit``: synthesis, the flow and its closure rounds, flat timing, the hand-off views and sign-off, whose three corners name the cut's files. The SRAM views come from the kit's ``sg13g2_sram`` folder at every step.
 
@@ -471,10 +471,10 @@ Every cell and macro in the block has slow, typical and fast Liberty views, the 
 
    * - Figure
      - Rests on
-     - Status in the Release 1.3 run
+     - Status in the Release 1.4 run
    * - the top's timing in sign-off
-     - The partition's Liberty views, written from partition-49 final with the flow's nominal extraction at every corner.
-     - Sign-off passes (setup +0.113 ns, hold +0.030 ns). ``make flat-timing``, which times both levels' netlists with sign-off's extraction, passes at the slow corner and misses hold by 0.005 ns at the fast corner on one path of the top alone, from ``scan_in[32]``.
+     - The partition's Liberty views, written from partition-50 final with the flow's nominal extraction at every corner.
+     - Sign-off's timing passes (setup +0.134 ns, hold +0.030 ns). ``make flat-timing``, which times both levels' netlists with sign-off's extraction, passes at both corners (setup +0.048 ns at the slow corner, hold +0.026 ns at the fast corner).
    * - the top's placement, routing, DRC and LVS
      - The partition's abstract LEF. Sign-off's DRC and LVS of the top take the partition as a black box.
      - Pass at the top; the partition's own DRC and LVS pass in its sign-off run.
@@ -483,10 +483,10 @@ Every cell and macro in the block has slow, typical and fast Liberty views, the 
      - Sign-off's antenna check passes at both levels. The kit's stricter reading across the partition edge was not run.
    * - the top's power and IR drop
      - Each partition counts as one instance drawing the power of its own run, at the typical corner.
-     - 101.41 mW, drop 0.112% at the top.
+     - 101.52 mW, drop 0.112% at the top.
    * - the idle power share
      - Both levels' own idle and workload runs, at the typical corner.
-     - 8.84% for the block.
+     - 8.87% for the block.
    * - the insertion delay to the partitions' registers under Clocks
      - The top's pin arrival added to the partition's insertion from a pin driven by a ``buf_4``.
      - Measured on sign-off's extraction as the sum; the partition's pins see the top's tree instead of a ``buf_4``.
@@ -494,7 +494,7 @@ Every cell and macro in the block has slow, typical and fast Liberty views, the 
 Known limits
 ------------
 
-Both levels are signed off on the Release 1.3 layout: sign-off run a second time on the run's databases, with a pending row that nothing failed under removed, reads SIGNOFF PASS on each. Two of the project's own steps, ``make flat-timing`` and ``make clock-report``, fail. The table lists the misses, and ``signoff/pending`` lists the project's open items.
+Partition-50 is signed off in the Release 1.4 run (SIGNOFF PASS). Sign-off of top-38 passes every check but the mutation check, so it reads SIGNOFF FAIL. ``make flat-timing`` passes at both corners, and ``make clock-report`` misses only the partition's register spread. The table lists the misses, and ``signoff/pending`` lists the project's open items.
 
 .. list-table::
    :header-rows: 1
@@ -504,21 +504,13 @@ Both levels are signed off on the Release 1.3 layout: sign-off run a second time
      - Specification
      - Measured
      - Source
-   * - sign-off of both levels, in the run itself
+   * - sign-off of both levels
      - SIGNOFF PASS
-     - ``tcf_partition`` SIGNOFF FAIL, 28 checks passed, ``clocks`` failed only on a pending row with nothing left under it (clock pin slew 129.94 ps at typical, 0 of 6,899 pins over 150 ps). ``adare_tcf`` SIGNOFF FAIL, 29 checks passed, ``levels`` failed only on the partition's verdict. With that row removed (commit ``bfa0ad6``), sign-off run a second time on the same databases reads SIGNOFF PASS on ``tcf_partition`` (29 checks passed) and on ``adare_tcf`` (30 checks passed), with the same slacks.
-     - ``signoff run`` on partition-49 final and top-36 final, in the run and again after it
-   * - flat timing across both levels, fast corner
-     - no negative slack
-     - -0.005 ns of hold from ``scan_in[32]`` to the scan input of ``gen_suppress[0].u_zero_suppress/gen_channel[2].sample_q[4]``, a path of the top alone. The slow corner passes (setup +0.091 ns, hold +0.153 ns).
-     - ``make flat-timing``
+     - ``tcf_partition`` SIGNOFF PASS, 29 checks passed. ``adare_tcf`` SIGNOFF FAIL, 29 checks passed, ``mutants`` failed with 83.333% of the mutants caught against at least 85% (25 of 30, 2 others proved equivalent). Two of the five survivors leave ``u_packer.gen_group[2].new_q`` and ``u_packer.gen_group[1].pre_count_q`` without a reset, and the proof of equivalence of each reached its frame limit without a result.
+     - ``signoff run`` on partition-50 final and top-38 final
    * - partition register spread, slow corner
      - at most 0.3 ns
      - 0.368 ns (2.057 to 2.425 ns, mean 2.240 ns)
-     - ``make clock-report`` on partition-49 final
-   * - top registers against the partitions' registers, slow corner
-     - mean within 0.15 ns, spread at most 0.3 ns, latest at most 2.5 ns after the latest partition pin
-     - mean 0.154 ns after (main branch 0.157 ns), spread 0.347 ns, latest 3.826 ns against 3.841 ns. The derandomizer leads, 0.320 and 0.393 ns, are within 0.3 to 0.5 ns.
-     - ``make clock-report`` on top-36 final
+     - ``make clock-report`` on partition-50 final
 
-``make clock-report`` reads the flow's own extraction (nominal RC) at the slow corner with the constraints' 5% derate. On sign-off's extraction without the derate, ``scripts/clock_insertion.tcl`` gives 2.025 to 2.385 ns (spread 0.360 ns) inside partition-49 at the slow corner, so both readings meet the 2.5 ns insertion bound and miss the spread. The clock report finds no ``buf_8`` leaf buffer below a gate, one buffer between the clock pin and the root gates, snapshot macro leads of 0.356 to 0.402 ns, within their 0.3 to 0.5 ns target, and a worst clock pin slew of 0.130 ns at typical.
+``make clock-report`` reads the flow's own extraction (nominal RC) at the slow corner with the constraints' 5% derate. On sign-off's extraction without the derate, ``scripts/clock_insertion.tcl`` gives 2.025 to 2.385 ns (spread 0.360 ns) inside partition-50 at the slow corner, so both readings meet the 2.5 ns insertion bound and miss the spread. The clock report finds no ``buf_8`` leaf buffer below a gate, one buffer between the clock pin and the root gates, snapshot macro leads of 0.356 to 0.402 ns, within their 0.3 to 0.5 ns target, and a worst clock pin slew of 0.130 ns at typical.

@@ -241,7 +241,7 @@ The gate's latch samples the enable while ``core_clk`` is low, so an enable regi
 
 The trunk to the far corner alone is about 1.2 ns, which sets the 2.5 ns bound. The trunk and the tree down to the gates are routed on Metal4 and Metal5 with twice the default spacing, and the closure rounds keep the clock nets above the leaf buffers that they route again on those layers (on partition-49 and top-36 the leaf nets, from the leaf buffers to the registers, run mainly on Metal2 and Metal3), since with the default rule their neighbours on a Metal4 at 54% use gave them 1.3 to 2 times the wire capacitance of the estimate that the tree is balanced on (partition-39: registers 2.216 to 2.722 ns as routed against 1.894 to 2.210 ns estimated; partition-40 with the spacing: 1.833 to 2.211 ns). Each snapshot macro has its own gate on ``A_CLK``, tapped higher in the tree, so it is clocked ahead of the registers that feed it. The macro's input hold time (0.85 to 0.94 ns at the slow corner) is then met with few delay cells, its input setup time is negative and absorbs the lead, and its read path gains it. The top's FIFO port A is clocked early in the same way.
 
-The top's clock trees are built by the flow's own scripts before the tree builder runs, which then only joins the ``apb_clk`` and ``link_clk`` pins to their two root gates. A root buffer at the ``core_clk`` pin feeds two branches. The first is a tree of equal paths along the strip's bottom rows to the four partition clock pins, with ``buf_8`` repeaters at most 400 um apart. The second starts with a chain of ``buf_2`` cells at the pin, ahead of the core root gate and the core always-on gate, which stand together there and each drive one ``buf_4``. The main gate's buffer feeds a tree to the top's group gates that halves its regions at every level, and the group gates are cloned and drive leaf buffers as in the partition. The always-on gate's buffer feeds a smaller tree of the same kind to the always-on group gates, balanced to the main tree by ``buf_2`` cells at its root. A group gate, or clone, whose registers lie more than 0.1 ns ahead of the mean of the top's registers gets one ``buf_2`` in front of its clock pin: such gates clock one to eight registers through one light leaf buffer and set the register spread otherwise. The chain is sized last in the tree stage, after the link and APB trees, these buffers, the macro taps and legalization, and each of its measurements follows a legalization, so that it measures the tree that routing takes. It is sized so that the top's registers reach the mean arrival at the partition clock pins plus the partition's own mean insertion delay (``PARTITION_CLOCK_INSERTION``), which now includes the partition's port buffer and root gate and which the Makefile measures with the clock report on the routed partition whose views the top reads, so the delay that makes the five trees act as one is inserted once, at the root of the top's branch, and never at its leaves. Buffers rather than delay cells form the chain, so that it follows the partitions' buffered trees across corners. The link and APB trees below their root gates are built by the same halving script, each always-on branch balanced at its root. The top's configuration sets ``TOP_CLOCK_SPACING = 1``, with which the top's clock nets above the leaf buffers route on Metal4 and Metal5 from the tree stage through the closure rounds, and its tree above the gates, with the branches to the partition clock pins, on the partition's double spacing. The Release 1.3 run built the top so. The FIFO's port A gates are tapped from the top's tree so that each macro's ``A_CLK`` leads the registers at its A pins by about 0.3 to 0.5 ns.
+The top's clock trees are built by the flow's own scripts before the tree builder runs, which then only joins the ``apb_clk`` and ``link_clk`` pins to their two root gates. A root buffer at the ``core_clk`` pin feeds two branches. The first is a tree of equal paths along the strip's bottom rows to the four partition clock pins, with ``buf_8`` repeaters at most 400 um apart. The second starts with a chain of ``buf_2`` cells at the pin, ahead of the core root gate and the core always-on gate, which stand together there and each drive one ``buf_4``. The main gate's buffer feeds a tree to the top's group gates that halves its regions at every level, and the group gates are cloned and drive leaf buffers as in the partition. The always-on gate's buffer feeds a smaller tree of the same kind to the always-on group gates, balanced to the main tree by ``buf_2`` cells at its root. A group gate, or clone, whose registers lie more than 0.1 ns ahead of the mean of the top's registers gets one ``buf_2`` in front of its clock pin: such gates clock one to eight registers through one light leaf buffer and set the register spread otherwise. The chain is sized last in the tree stage, after the link and APB trees, these buffers, the macro taps and legalization, and each of its measurements follows a legalization, so that it measures the tree that routing takes. It is sized so that the top's registers reach the mean arrival at the partition clock pins plus the partition's own mean insertion delay (``PARTITION_CLOCK_INSERTION``), which now includes the partition's port buffer and root gate and which the Makefile measures with the clock report on the routed partition whose views the top reads, so the delay that makes the five trees act as one is inserted once, at the root of the top's branch, and never at its leaves. Buffers rather than delay cells form the chain, so that it follows the partitions' buffered trees across corners. The link and APB trees below their root gates are built by the same halving script, each always-on branch balanced at its root. The top's configuration sets ``TOP_CLOCK_SPACING = 1``, with which the top's clock nets above the leaf buffers route on Metal4 and Metal5 from the tree stage through the closure rounds, and its tree above the gates, with the branches to the partition clock pins, on the partition's double spacing. The Release 1.3 and 1.4 runs built the top so. The FIFO's port A gates are tapped from the top's tree so that each macro's ``A_CLK`` leads the registers at its A pins by about 0.3 to 0.5 ns.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,120 @@
 Release runs
 ============
 
+Release 1.4 run on commit 768ad18
+---------------------------------
+
+``make signoff`` on a clean clone of commit ``768ad18``, with an empty build folder and the locked limits beside the clone, started 00:10 and ended 04:33 (4 h 23 min), at 8 threads for every flow run and 7 for the checks beside it; trials at 4 to 8 threads shared the machine for most of the run. Against the run on ``8624dba`` below it changes only the top's core clock tree (``768ad18``): group gates whose registers lie more than 0.1 ns ahead of the top's mean get one ``buf_2`` in front of their clock pin, and the chain ahead of the root gates is sized last in the tree stage, each measurement after a legalization. Its partition is partition-50, which repeats partition-49 byte for byte (the same final netlist, Liberty views and measured insertion of 2.240 ns), and its top is top-38.
+
+.. code-block:: text
+
+   SIGNOFF PASS tcf_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL adare_tcf (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, faults, record
+   FAIL  mutants      2 of 3 items passed, 1540 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+   FLAT TIMING PASS: no negative slack at the slow corner
+   FLAT TIMING PASS: no negative slack at the fast corner
+   IDLE POWER PASS adare_tcf: idle standard-cell power is 8.87 % of full load, at most 15 %
+   sign-off steps failed: clock-report signoff-top
+
+Sign-off of the top failed only on its mutant score, which sits at its bound (README, Use). The RTL and the benches are those of the Release 1.3 run, whose sign-off read 26 of 30. Here the proofs of equivalence of two mutants, ``u_packer.gen_group[2].new_q`` and ``u_packer.gen_group[1].pre_count_q`` left without a reset, each ended at their limit of 8 time frames without a result, so both count as survivors, while the mutant that survived in the Release 1.3 run (``u_fifo_read.write_binary`` without its reset) was decided. The proofs run under a CPU-time limit, and here they shared the machine with the other check stream and with a trial's sign-off of the same database, which failed the same way.
+
+``clock-report`` failed on the partition's spread alone, 0.368 ns against 0.3 ns, as in the Release 1.3 run. Its top half passes for the first time. ``flat-timing`` passes at both corners: the slow corner with +0.048 ns of setup in the ``filt`` group and +0.153 ns of hold, the fast corner with +0.026 ns of hold. Every other step passed, as in the Release 1.3 run, with ``make swap-race`` and its case now inside the run.
+
+The cause of the top's late registers in top-36 was read on its databases. The chain had been sized to 3.391 ns on the placement estimate before the link and APB trees, the macro taps and the final legalization, with its ten cells stacked on one point, and 4_cts.odb read 3.536 ns on the same estimate. Routing then moved the top's registers and the partition clock pins by about the same amount (0.17 and 0.16 ns). In the first tree stage of top-37, with the chain sized last but still on stacked cells, the chain read 3.437 ns and the same database legalized read 3.509 ns, so each measurement now follows a legalization. Top-37's second tree stage, built as top-38 is, sized the chain to 3.386 ns against a target of 3.402 ns, and 4_cts.odb reads 3.387 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top's core clock, slow corner (ns)
+     - top-36 (Release 1.3)
+     - top-38 (Release 1.4)
+   * - chain ahead of the root gates
+     - 10 ``buf_2``
+     - 9 ``buf_2``
+   * - early gates with a ``buf_2`` ahead
+     - --
+     - 41
+   * - top's registers at the chain's sizing
+     - 3.391
+     - 3.386
+   * - top's registers on 4_cts.odb (placement estimate)
+     - 3.536
+     - 3.387
+   * - top's registers, final (clock report)
+     - 3.479 to 3.826, mean 3.706
+     - 3.404 to 3.651, mean 3.536
+   * - partitions' registers (pin mean plus 2.240)
+     - 3.552
+     - 3.550
+   * - top's mean less the partitions'
+     - +0.154
+     - -0.014
+   * - spread of the top's registers
+     - 0.347
+     - 0.246
+   * - derandomizer leads (``u_derand_lo``, ``u_derand_hi``)
+     - 0.320, 0.393
+     - 0.313, 0.390
+   * - clock pin slew, typical
+     - 0.108
+     - 0.111
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``runs/signoff.csv`` as the run wrote it)
+     - tcf_partition (partition-50)
+     - adare_tcf (top-38)
+   * - setup slack, slow corner (ns)
+     - +0.104
+     - +0.134
+   * - hold slack, fast corner (ns)
+     - +0.030
+     - +0.030
+   * - cells after synthesis
+     - 41,435
+     - 21,921
+   * - standard-cell area (um2)
+     - 832,403
+     - 509,972
+   * - wire length (m)
+     - 4.18
+     - 3.33
+   * - power at full load (mW, sign-off's workload run, typical)
+     - 23.14
+     - 101.52 (each partition counted at its own figure)
+   * - idle (``make idle-power``)
+     - 1.752 of 23 mW
+     - 8.91 of 100.4 mW in standard cells, 8.87%
+   * - clock pin slew, typical
+     - 129.94 ps
+     - 111 ps (``make clock-report``)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Reading
+   * - partition
+     - every stage as in the Release 1.3 run below, with the same netlists after each round
+   * - top tree stage
+     - 41 early gates padded; chain of 9 ``buf_2``, top's registers 3.386 ns against 3.402 ns
+   * - top global route
+     - no overflow, 27.1% of the resources
+   * - top detailed route
+     - 0 violations; the routed base read -0.88 ns in the flow's final report
+   * - ``top-eco``
+     - -1.462 ns on sign-off's extraction of the base (top-36: -1.337 ns); 9 chained rebuffers removed, 10 hold buffers, 418 new or resized cells, -0.541 ns in its final report
+   * - ``top-sizing``
+     - read -0.881 ns, sized to -0.664 ns, 15 slow stages buffered, 58 new or resized cells
+   * - ``top-resizing``
+     - read +0.055 ns, no change
+   * - ``top-eco-final``
+     - read +0.055 ns, sized to +0.107 ns with 4 slow stages buffered, 24 new or resized cells; sign-off then read +0.134 ns
+
+Partition-51, a trial outside the flow on partition-49's placement, put one ``buf_2`` ahead of the 26 partition group gates whose registers lay more than 0.1 ns ahead of the mean, as the top now does. On its routed base the clock report reads a register spread of 0.299 ns and 139 ps of clock pin slew at typical, against 0.353 ns and 126 ps on partition-49's routed base, and partition-49's closure rounds had taken that spread to 0.368 ns. The trial ran no closure round and no sign-off, and the step is not in the partition's flow.
+
 Release 1.3 run on commit 8624dba
 ---------------------------------
 

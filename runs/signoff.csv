@@ -2,19 +2,19 @@ name,figure,value
 adare_tcf,bench_frame_cycles,28
 adare_tcf,bench_load_end_ns,161403
 adare_tcf,bench_load_start_ns,39239
-adare_tcf,cell_area_um2,509393
+adare_tcf,cell_area_um2,509972
 adare_tcf,core_area_um2,9.77906e+06
 adare_tcf,die_area_um2,9.8352e+06
-adare_tcf,excepted_endpoints,9876
+adare_tcf,excepted_endpoints,9872
 adare_tcf,exceptions,16
-adare_tcf,hold_slack_ns,0.030419
+adare_tcf,hold_slack_ns,0.029708
 adare_tcf,max_delays_ns,47.272
 adare_tcf,multicycles,3
 adare_tcf,period_ns,7.272
-adare_tcf,power_mw,101.411
-adare_tcf,setup_slack_ns,0.112935
+adare_tcf,power_mw,101.52
+adare_tcf,setup_slack_ns,0.134317
 adare_tcf,synth_cells,21921
-adare_tcf,timed_endpoints,28005
+adare_tcf,timed_endpoints,28003
 adare_tcf,wire_length_um,3.32544e+06
 tcf_partition,bench_adapt_pass_cycles,6144
 tcf_partition,bench_frame_cycles,28

@@ -897,3 +897,39 @@ Timing is at the slow corner, with ideal clocks up to placement, with the tree f
      - pass
      - 509,393
      - release.rst
+   * - top-37 (on partition-49's views, commit 768ad18's top tree)
+     - the four closure rounds; 41 early gates padded, chain of 9 ``buf_2`` sized last on legalized cells; its first tree stage, with the chain sized on cells that shared one point, was stopped in global routing; the clock report's top half passes (mean 3.536 ns against the partitions' 3.550 ns, spread 0.246 ns); byte-for-byte the same final database as top-38
+     - +0.43 (flow)
+     - 0.0
+     - --
+     - 0
+     - --
+     - 509,972
+     - release.rst
+   * - partition-51 (trial on partition-49's placement, not in the flow)
+     - detailed route of the base; one ``buf_2`` ahead of the 26 group gates more than 0.1 ns ahead of the mean; the clock report on the flow's extraction reads a spread of 0.299 ns and 139 ps of slew, against 0.353 ns and 126 ps on partition-49's base; no closure round
+     - -0.93 (flow)
+     - -56.77
+     - --
+     - 0
+     - --
+     - 821,524
+     - release.rst
+   * - partition-50 (Release 1.4 run on 768ad18)
+     - sign-off, SIGNOFF PASS; the same final netlist, views and insertion as partition-49, byte for byte
+     - +0.104
+     - 0.0
+     - +0.030
+     - 0
+     - pass
+     - 832,403
+     - release.rst
+   * - top-38 (Release 1.4 run on 768ad18)
+     - sign-off (SIGNOFF FAIL on mutants alone); the top's clock report passes; flat timing +0.048 ns at the slow corner, +0.026 ns of hold at the fast corner; byte-for-byte the same final database as top-37
+     - +0.134
+     - 0.0
+     - +0.030
+     - 0
+     - pass
+     - 509,972
+     - release.rst

@@ -305,9 +305,9 @@ proc chain_measure {} {
 # always-on branch in a top trial), and a step taken from it left the link's always-on branch
 # 0.09 ns short.
 # Each measurement follows a legalization, since cells that share one point have no wire
-# between them: top-37's chain, measured so, read the top's registers at 3.437 ns,
-# and the same database legalized read 3.509 ns (0.1 ns a cell unlegalized, about 0.11 ns
-# legalized and routed).
+# between them: top-37's first tree stage sized its chain so and read the top's registers at
+# 3.437 ns, and the same database legalized read 3.509 ns (0.1 ns a cell unlegalized, about
+# 0.11 ns legalized and routed).
 # Returns the cell count and the mean arrival.
 proc size_chain {block master loads point name pins target} {
   chain_measure

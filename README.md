@@ -2,24 +2,24 @@
 
 Adare-TCF is the 32-channel adaptive tail-cancellation filter bank of the GEM-TPC front-end ASIC, on IHP SG13G2 at 137.5 MHz. It takes 32 ADC channels at 10 bits and 4.9 MS/s, subtracts pedestals, cancels the detector's pulse tails with three pole-zero sections per channel, adapts the poles and zeros by sign-error LMS on frozen pulse windows, suppresses baseline samples and streams time-stamped clusters on a 32-bit valid/ready link. It is built in two levels: the top `adare_tcf` and four copies of the hardened partition `tcf_partition`, with 18 SRAM macros, on the approved subset of the kit's standard cells.
 
-![Top level of the Release 1.3 run, top-36, after detailed routing and its four closure rounds](runs/release13_top_final.png)
+![Top level of the Release 1.4 run, top-38, after detailed routing and its four closure rounds](runs/release14_top_final.png)
 
-**Both levels are signed off on the Release 1.3 layout; two of the project's own steps still fail.** The Release 1.3 run is `make signoff` on a clean clone of commit `8624dba` (3 h 40 min, `runs/release.rst`). It built both levels to GDS from the current RTL and ran every step. Its sign-off of the partition failed only on a pending row that had nothing left to cover, since the partition's clock pin slew now passes (129.94 ps at typical against 150 ps), and the top's `levels` check failed only for that reason. With the row removed, sign-off run again on the same databases reads SIGNOFF PASS on `tcf_partition` (setup +0.104 ns, hold +0.030 ns) and on `adare_tcf` (setup +0.113 ns, hold +0.030 ns). The block idles at 8.84% of its full load (`make idle-power`, target 15%).
+**The partition is signed off on the Release 1.4 layout; the top's sign-off failed in the run only on its mutant score, and one of the project's own steps still fails.** The Release 1.4 run is `make signoff` on a clean clone of commit `768ad18` (4 h 23 min, `runs/release.rst`). It built both levels to GDS from the current RTL and ran every step. Sign-off reads SIGNOFF PASS on `tcf_partition` (setup +0.104 ns, hold +0.030 ns) and SIGNOFF FAIL on `adare_tcf` with 29 checks passing (setup +0.134 ns, hold +0.030 ns) and `mutants` at 25 of 30 against 26 needed: two mutants that the Release 1.3 run proved equivalent on the same RTL ended their proofs undecided. Flat timing across both levels now passes at both corners (+0.048 ns of setup at the slow corner, +0.026 ns of hold at the fast corner). The block idles at 8.87% of its full load (`make idle-power`, target 15%).
 
-The two failing steps are listed in `signoff/pending`. `make flat-timing` passes at the slow corner (+0.091 ns) and misses hold at the fast corner by 0.005 ns on `scan_in[32]` into a register of the top, a path inside the top that sign-off of the top alone reads at +0.030 ns; the flat run takes the scan port's budget from the mean clock arrival over both levels' registers, and the top's registers arrive 0.154 ns after the partitions' (slow corner). `make clock-report` misses the register spread at both levels (0.368 ns in the partition, 0.347 ns at the top, against 0.3 ns) and the top's registers' mean by 4 ps (0.154 ns after the partitions' mean, at most 0.15 ns).
+The failing step is listed in `signoff/pending`. `make clock-report` passes at the top for the first time (the top's registers 0.014 ns ahead of the partitions' mean, spread 0.246 ns) and misses the partition's register spread, 0.368 ns against 0.3 ns.
 
-This layout is the first with the coefficient store's hold, which keeps a replacement of a channel's set from meeting the adaptation's load or store of that set (interface specification, Coefficient sets; `make swap-race`), the partition's closure rounds keeping its clock nets above the leaf buffers on Metal4 and Metal5, the top built with `TOP_CLOCK_SPACING` = 1 (its clock above the leaf buffers on Metal4 and Metal5, double spacing above the gates), and a die of 4,872.48 x 2,018.52 um (2.414:1). The figures of each level's sign-off run are in `runs/signoff.csv`, the release runs in `runs/release.rst`, and every run in `runs/table.rst`.
+This layout changes the top's core clock tree alone against Release 1.3. Group gates whose registers lie more than 0.1 ns ahead of the top's mean get one `buf_2` in front of their clock pin, and the chain ahead of the root gates is sized last in the tree stage on legalized cells, so that it measures the tree that routing takes (specification, Clocks and resets). The partition, partition-50, repeats partition-49 of the Release 1.3 run byte for byte. The figures of each level's sign-off run are in `runs/signoff.csv`, the release runs in `runs/release.rst`, and every run in `runs/table.rst`.
 
-![Partition of the Release 1.3 run, partition-49, after detailed routing and its three closure rounds](runs/partition49_final.png)
+![Partition of the Release 1.3 run, partition-49, after detailed routing and its three closure rounds; the Release 1.4 run's partition-50 is the same layout](runs/partition49_final.png)
 
 ## Targets and results
 
-Every figure comes from the Release 1.3 run on commit `8624dba` (partition-49 and top-36) and its second sign-off unless it names another run. Timing is sign-off's, on the layout's own extraction.
+Every figure comes from the Release 1.4 run on commit `768ad18` (partition-50 and top-38) unless it names another run. Timing is sign-off's, on the layout's own extraction.
 
 | Target | Specification | Measured | Status |
 | --- | --- | --- | --- |
-| core clock | 137.5 MHz (7.272 ns), 5% OCV, 220 ps setup uncertainty | partition +0.104 ns, top +0.113 ns (sign-off, slow corner); flat timing across both levels +0.091 ns at the slow corner | met |
-| hold | 50 ps uncertainty, slow and fast corners; port budgets reserve 0.3 ns | partition +0.030 ns, top +0.030 ns at the fast corner (sign-off); flat timing +0.153 ns at the slow corner and -0.005 ns at the fast corner on `scan_in[32]` into `gen_suppress[0].u_zero_suppress/gen_channel[2].sample_q[4]`, a path inside the top that the flat run times against the mean over both levels' registers | open (flat timing, fast corner) |
+| core clock | 137.5 MHz (7.272 ns), 5% OCV, 220 ps setup uncertainty | partition +0.104 ns, top +0.134 ns (sign-off, slow corner); flat timing across both levels +0.048 ns at the slow corner | met |
+| hold | 50 ps uncertainty, slow and fast corners; port budgets reserve 0.3 ns | partition +0.030 ns, top +0.030 ns at the fast corner (sign-off); flat timing +0.153 ns at the slow corner and +0.026 ns at the fast corner | met |
 | frame | 28 cycles | 28 (both levels' benches) | met |
 | filtered latency | at most 31 cycles, equal for all channels | 7 minimum, 7 maximum (partition bench) | met |
 | LMS loop | at most 8 cycles from the cycle in which a sample's last shadow product is valid (two cycles after its issue) to the readable coefficient | 8, which is 10 from the product's issue (assertion in every lane) | met |
@@ -29,17 +29,19 @@ Every figure comes from the Release 1.3 run on commit `8624dba` (partition-49 an
 | die | about 2.5:1 (held as 2.5 within 0.1), channels at most 40 um, at most 10.0 mm2 | 4,872.48 x 2,018.52 um (2.414:1, 9.84 mm2, 39.84 um channels, 80.16 um side margins; `make check-floorplan-top`) | met |
 | routing | partition Metal2 to Metal5, top to TopMetal1, no overflow | no overflow at either level, 0 router violations; routing, DRC and LVS pass at both levels | met |
 | antenna | ratio at most 200 | sign-off's antenna check passes at both levels | met |
-| clock tree | insertion at most 2.5 ns, branches within 0.3 ns, clock slew at most 150 ps typical, no `buf_8` below a gate; the top's registers at the partitions' registers' mean | partition 2.057 to 2.425 ns, spread 0.368 ns, slew 130 ps (sign-off 129.94 ps), no `buf_8` below a gate; top 0.154 ns after the partitions' mean, spread 0.347 ns, slew 108 ps, derandomizer leads 0.320 and 0.393 ns (`make clock-report`) | open (spread at both levels, top mean by 4 ps) |
+| clock tree | insertion at most 2.5 ns, branches within 0.3 ns, clock slew at most 150 ps typical, no `buf_8` below a gate; the top's registers at the partitions' registers' mean | partition 2.057 to 2.425 ns, spread 0.368 ns, slew 130 ps (sign-off 129.94 ps), no `buf_8` below a gate; top 3.404 to 3.651 ns, 0.014 ns ahead of the partitions' mean, spread 0.246 ns, slew 111 ps, derandomizer leads 0.313 and 0.390 ns (`make clock-report`) | open (partition spread) |
 | scan | chains of at most 1,000 flops, never mixing domains | partition 8 chains, 6,899 flops; block 39 chains, 31,973 flops, longest 863, traced and shifted through on the routed databases | met |
 | equivalence | final netlist equal to the synthesized one and to the RTL | equiv and rtl pass at both levels | met |
-| IR drop | 2.0% partition, 1.0% top | partition 0.09%, top 0.11% | met |
-| idle power | at most 15% of full load | 8.84% (8.872 of 100.3 mW in standard cells, `make idle-power`); partition alone 7.6% (1.752 of 23 mW) | met |
-| bench, coverage, mutants | locked benches unchanged, 90%, 85% | partition: branches 97.9%, mutants 28 of 30, control 18 of 20; top: branches 97.2%, mutants 26 of 30 with the stop runs as an extra bench, control 16 of 20 | met |
-| sign-off | SIGNOFF PASS at every level | tcf_partition: SIGNOFF PASS, adare_tcf: SIGNOFF PASS (second sign-off on the run's databases, with the partition's spent pending row removed); in the run itself the partition failed only on that row and the top's `levels` only on the partition | met |
+| IR drop | 2.0% partition, 1.0% top | partition 0.09%, top 0.11% (1.347 mV) | met |
+| idle power | at most 15% of full load | 8.87% (8.91 of 100.4 mW in standard cells, `make idle-power`); partition alone 7.6% (1.752 of 23 mW) | met |
+| bench, coverage, mutants | locked benches unchanged, 90%, 85% | partition: branches 97.9%, mutants 28 of 30, control 18 of 20; top: mutants 25 of 30 caught and 2 proved equivalent (83.3%) in the run, against 26 of 30 in the Release 1.3 run on the same RTL, with the stop runs as an extra bench | open (top mutant score) |
+| sign-off | SIGNOFF PASS at every level | tcf_partition: SIGNOFF PASS; adare_tcf: SIGNOFF FAIL on `mutants` alone (29 checks passed) | open (top) |
 
 ## Releases
 
-Release 1.3 is `make signoff` on a clean clone of commit `8624dba`, started 15:20 and ended 19:00 (3 h 40 min): every check of sign-off passed at both levels apart from the partition's `clocks`, which failed only on a pending row that nothing failed under, and the top's `levels`, which failed on the partition's verdict. Sign-off run again on its databases with the row removed (commit `bfa0ad6`) reads SIGNOFF PASS at both levels. The steps `flat-timing` (-0.005 ns of hold at the fast corner on a scan input of the top) and `clock-report` (spread at both levels, the top's mean by 4 ps) failed. Its record is the first in `runs/release.rst`.
+Release 1.4 is `make signoff` on a clean clone of commit `768ad18`, started 00:10 and ended 04:33 (4 h 23 min): SIGNOFF PASS on `tcf_partition`, SIGNOFF FAIL on `adare_tcf` on its mutant score alone (two equivalence proofs undecided), flat timing passing at both corners, the top's clock report passing, and the step `clock-report` failed on the partition's spread. Its record is the first in `runs/release.rst`.
+
+Release 1.3 is `make signoff` on a clean clone of commit `8624dba`, started 15:20 and ended 19:00 (3 h 40 min): every check of sign-off passed at both levels apart from the partition's `clocks`, which failed only on a pending row that nothing failed under, and the top's `levels`, which failed on the partition's verdict. Sign-off run again on its databases with the row removed (commit `bfa0ad6`) reads SIGNOFF PASS at both levels. The steps `flat-timing` (-0.005 ns of hold at the fast corner on a scan input of the top) and `clock-report` (spread at both levels, the top's mean by 4 ps) failed. Its record follows 1.4's in `runs/release.rst`.
 
 Release 1.2 is `make signoff` on a clean clone of commit `9e48197`, started 23:29 and ended 03:12 (3 h 44 min): `tcf_partition` SIGNOFF OPEN with 28 checks passing and clock pin slew open, `adare_tcf` SIGNOFF OPEN with 29 checks passing and `levels` open on the partition's item, the idle power at 9.04%, and the steps `check-floorplan-top` (a stale rule, mended after the run), `clock-report` and `flat-timing` (-0.009 ns) failed. Its record follows 1.3's in `runs/release.rst`. Two earlier runs of Release 1.2 follow it there: one on `990434e` that built the same partition and stopped in the top's first round (GRT-0228, the router's incremental global route), and one on `db4dc81` stopped by hand in the top's global-route repair. `make clock-report-diode-case` came after the run and ran on its databases by hand (6,899 register pins with and without the diode, 6,900 with the copy that counts diodes).
 
