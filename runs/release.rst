@@ -21,6 +21,15 @@ Sign-off of the top failed only on its mutant score, which sits at its bound (RE
 
 ``clock-report`` failed on the partition's spread alone, 0.368 ns against 0.3 ns, as in the Release 1.3 run. Its top half passes for the first time. ``flat-timing`` passes at both corners: the slow corner with +0.048 ns of setup in the ``filt`` group and +0.153 ns of hold, the fast corner with +0.026 ns of hold. Every other step passed, as in the Release 1.3 run, with ``make swap-race`` and its case now inside the run.
 
+Sign-off of the top again on the run's databases, in its clone at commit ``768ad18`` (RTL, scripts and databases as built), ``make signoff-top`` at 8 jobs with the machine otherwise idle, 04:36 to 05:01:
+
+.. code-block:: text
+
+   PASS  mutants      3 of 3 items passed, 1493 s
+   SIGNOFF PASS adare_tcf: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its survivors are those of the Release 1.3 run (``u_hold_sync.sync_out`` and ``u_fifo_read.write_binary`` without their resets, the stream enable and the packer's write window held open), and ``runs/signoff.csv`` as it wrote it is the same, line for line, as the run's.
+
 The cause of the top's late registers in top-36 was read on its databases. The chain had been sized to 3.391 ns on the placement estimate before the link and APB trees, the macro taps and the final legalization, with its ten cells stacked on one point, and 4_cts.odb read 3.536 ns on the same estimate. Routing then moved the top's registers and the partition clock pins by about the same amount (0.17 and 0.16 ns). In the first tree stage of top-37, with the chain sized last but still on stacked cells, the chain read 3.437 ns and the same database legalized read 3.509 ns, so each measurement now follows a legalization. Top-37's second tree stage, built as top-38 is, sized the chain to 3.386 ns against a target of 3.402 ns, and 4_cts.odb reads 3.387 ns.
 
 .. list-table::

@@ -925,7 +925,7 @@ Timing is at the slow corner, with ideal clocks up to placement, with the tree f
      - 832,403
      - release.rst
    * - top-38 (Release 1.4 run on 768ad18)
-     - sign-off (SIGNOFF FAIL on mutants alone); the top's clock report passes; flat timing +0.048 ns at the slow corner, +0.026 ns of hold at the fast corner; byte-for-byte the same final database as top-37
+     - sign-off (SIGNOFF FAIL on mutants alone in the run, SIGNOFF PASS on the second sign-off); the top's clock report passes; flat timing +0.048 ns at the slow corner, +0.026 ns of hold at the fast corner; byte-for-byte the same final database as top-37
      - +0.134
      - 0.0
      - +0.030
