@@ -84,6 +84,9 @@ The cause of the top's late registers in top-36 was read on its databases. The c
    * - cells after synthesis
      - 41,435
      - 21,921
+   * - placed standard cells (sign-off's placement survey, fill and taps apart)
+     - 50,426
+     - 29,808
    * - standard-cell area (um2)
      - 832,403
      - 509,972

@@ -24,7 +24,7 @@ Every figure comes from the Release 1.4 run on commit `768ad18` (partition-50 an
 | filtered latency | at most 31 cycles, equal for all channels | 7 minimum, 7 maximum (partition bench) | met |
 | LMS loop | at most 8 cycles from the cycle in which a sample's last shadow product is valid (two cycles after its issue) to the readable coefficient | 8, which is 10 from the product's issue (assertion in every lane) | met |
 | adaptation pass | 6,144 cycles | 6,144 | met |
-| cells | about 89,000 standard cells placed in all (estimates of 19,000 a partition and 13,000 at the top) | 231,463 placed in all (50,426 a partition and 29,759 at the top; 41,435 and 21,921 after synthesis), 2.6 times the requirements' figure. The registers that the function needs set the count (6,899 a partition, among them the coefficient sets, the cascade and lane state, and 4,144 at the top), with the lanes' shared multipliers; scan, the clock trees and timing repair add about a fifth after synthesis. No function is cut for size | differs (2.6 times) |
+| cells | about 89,000 standard cells placed in all (estimates of 19,000 a partition and 13,000 at the top) | 231,512 placed in all (50,426 a partition and 29,808 at the top; 41,435 and 21,921 after synthesis), 2.6 times the requirements' figure. The registers that the function needs set the count (6,899 a partition, among them the coefficient sets, the cascade and lane state, and 4,144 at the top), with the lanes' shared multipliers; scan, the clock trees and timing repair add about a fifth after synthesis. No function is cut for size | differs (2.6 times) |
 | utilization | 52% in the partitions | 49.5% after global placement (`make check-floorplan`) | met |
 | die | about 2.5:1 (held as 2.5 within 0.1), channels at most 40 um, at most 10.0 mm2 | 4,872.48 x 2,018.52 um (2.414:1, 9.84 mm2, 39.84 um channels, 80.16 um side margins; `make check-floorplan-top`) | met |
 | routing | partition Metal2 to Metal5, top to TopMetal1, no overflow | no overflow at either level, 0 router violations; routing, DRC and LVS pass at both levels | met |
