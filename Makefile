@@ -86,8 +86,9 @@ partition-eco-final:
 # The top's ECO reads sign-off's extraction of the routed top over global-route estimates:
 # the flow's estimates read top-20 at -0.02 ns where sign-off read -2.03 ns, since the strip's
 # long nets route about a quarter longer than estimated. The top's global-route hook also
-# places the partitions' antenna diodes, which the routed database has already, so the ECO
-# takes the layer reserves alone.
+# places the antenna diodes at the partitions' and macros' edges, which the routed database has
+# already, so the ECO takes the layer reserves alone and adds, after its repair, the diodes that
+# the repaired nets need (edge_diodes.tcl).
 TOP_ECO_MARGINS = SETUP_SLACK_MARGIN=0.1 SLEW_MARGIN=30 CAP_MARGIN=20
 
 # one round on the top: sign-off's extraction of the variant $(1), the ECO script with the

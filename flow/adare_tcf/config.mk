@@ -111,7 +111,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
 # overflow left by the first route (GRT-0232), which the allowance above does not reach:
 # top-30 stopped there on 5 units of overflow on Metal3 and Metal5. As in the partition,
 # antennas are repaired after detailed routing, on the router's own wires, in at most two
-# rounds; the diodes beside the partitions' pins (antenna_diodes.tcl) stay before global route.
+# rounds; the diodes beside the partitions' and macros' pins (antenna_diodes.tcl) stay before
+# global route, and each round adds those that its repairs make necessary.
 export SKIP_ANTENNA_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
@@ -137,4 +138,5 @@ $(STAGE_RESULTS)/3_4_place_resized.odb: $(PRE_RESIZE_TCL) $(FLOW_DIR)/../common/
 $(STAGE_RESULTS)/4_1_cts.odb: $(POST_CTS_TCL) $(SDC_FILE) $(PRE_CTS_TCL) $(wildcard $(FLOW_DIR)/clock_*.tcl) \
   $(FLOW_DIR)/../tcf_partition/clock_gates.tcl
 $(STAGE_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(FLOW_DIR)/fastroute.tcl $(FLOW_DIR)/antenna_diodes.tcl \
+  $(FLOW_DIR)/../common/edge_diodes.tcl \
   $(FLOW_DIR)/../common/clock_tree_spacing.tcl $(FLOW_DIR)/../common/allow_congestion.tcl

@@ -186,6 +186,10 @@ if {$sizing} {
   route_step hold_repair
 }
 
+# antenna diodes beside the blocks' pins on the repaired nets (edge_diodes.tcl)
+source [file join [file dirname [info script]] edge_diodes.tcl]
+place_edge_diodes antenna_repaired_$::env(FLOW_VARIANT)
+
 # fixed registers keep their cells
 # The capture registers stand fixed at the snapshot macros' output pins. Resized, three of them
 # left their rows and legalization stopped (DPL-0004); marked dont_touch, they stopped repair

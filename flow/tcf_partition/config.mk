@@ -91,10 +91,11 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export USE_FILL = 1
 # Metal fill stops at TopMetal1: TopMetal2 over the partition belongs to the top, whose
-# supply straps and fill run there. Top-9's DRC found the partition's TopMetal2 fill against
-# them (TM2Fil.a1 11,520 and TM2Fil.c 13,890 markers). The flow's fill rules are copied into
-# the build folder without TopMetal2.
-export FILL_CONFIG = $(WORK_HOME)/tcf_partition_fill.json
+# supply straps and fill run there; the partition's own TopMetal2 fill, merged under the top's,
+# breaks the kit's filler width and space rules (TM2Fil.a, TM2Fil.a1, TM2Fil.b, TM2Fil.c). The
+# flow's fill rules are copied into the build folder without TopMetal2. The platform's
+# configuration, read after this file, sets FILL_CONFIG unconditionally, so this is an override.
+override export FILL_CONFIG = $(WORK_HOME)/tcf_partition_fill.json
 
 # improve_placement takes the rotated snapshot macros at their unrotated
 # outline and stops with "bad optional access"; the legalizer alone gives a
@@ -112,7 +113,8 @@ $(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/../common/checks.tcl $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
 $(STAGE_RESULTS)/3_4_place_resized.odb: $(PRE_RESIZE_TCL)
 $(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(SDC_FILE) $(wildcard $(FLOW_DIR)/clock_*.tcl)
-$(STAGE_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(FLOW_DIR)/../common/clock_tree_spacing.tcl $(FLOW_DIR)/../common/allow_congestion.tcl
+$(STAGE_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(FLOW_DIR)/../common/clock_tree_spacing.tcl $(FLOW_DIR)/../common/allow_congestion.tcl \
+  $(FLOW_DIR)/../common/edge_diodes.tcl
 $(STAGE_RESULTS)/6_1_fill.odb: $(FILL_CONFIG)
 $(FILL_CONFIG): $(FLOW_HOME)/platforms/$(PLATFORM)/fill.json $(FLOW_DIR)/config.mk
 	mkdir -p $(dir $@)
