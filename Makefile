@@ -449,6 +449,39 @@ offgrid-case:
 	status=0; klayout -b -r scripts/check_offgrid_macros.py -rd gds=$(BUILD)/cases/offgrid/offgrid_bad.gds \
 	  -rd top=case_top || status=$$?; test $$status -eq 1
 
+# The kit's full DRC with its extra rules on windows of the top's GDS, partitions and macros
+# included, since sign-off's DRC of the top takes the partition as a black box and leaves the
+# extra rules out on a die of this size; and the antenna ratios on the whole GDS with the
+# macros' metal and gates and with a diffusion counted only from the metal that joins it.
+# Each case fails on layouts that break the rules.
+KLAYOUT_PYTHON = $(or $(PYTHON_EXE),python3)
+LAYOUT_DRC_WINDOWS = flow/adare_tcf/drc_windows.txt
+.PHONY: layout-drc layout-drc-case layout-antenna layout-antenna-case
+layout-drc:
+	$(KLAYOUT_PYTHON) scripts/layout_drc.py $(TOP_FINAL)/6_final.gds adare_tcf $(LAYOUT_DRC_WINDOWS) \
+	  $(BUILD)/layout_drc $(CHECK_CORES)
+
+layout-drc-case:
+	rm -rf $(BUILD)/cases/layout_drc
+	$(KLAYOUT_PYTHON) tests/cases/layout_drc_case.py $(BUILD)/cases/layout_drc
+	$(KLAYOUT_PYTHON) scripts/layout_drc.py $(BUILD)/cases/layout_drc/layout_drc_good.gds case_top \
+	  $(BUILD)/cases/layout_drc/layout_drc_case.txt $(BUILD)/cases/layout_drc/good
+	status=0; $(KLAYOUT_PYTHON) scripts/layout_drc.py $(BUILD)/cases/layout_drc/layout_drc_bad.gds case_top \
+	  $(BUILD)/cases/layout_drc/layout_drc_case.txt $(BUILD)/cases/layout_drc/bad || status=$$?; test $$status -eq 1
+
+layout-antenna:
+	$(KLAYOUT_PYTHON) scripts/layout_antenna.py $(TOP_FINAL)/6_final.gds adare_tcf $(BUILD)/layout_antenna
+
+layout-antenna-case:
+	rm -rf $(BUILD)/cases/layout_antenna
+	$(KLAYOUT_PYTHON) tests/cases/layout_antenna_case.py $(BUILD)/cases/layout_antenna
+	$(KLAYOUT_PYTHON) scripts/layout_antenna.py $(BUILD)/cases/layout_antenna/antenna_joined.gds case_top \
+	  $(BUILD)/cases/layout_antenna/joined
+	for layout in bare high; do \
+	  status=0; $(KLAYOUT_PYTHON) scripts/layout_antenna.py $(BUILD)/cases/layout_antenna/antenna_$$layout.gds case_top \
+	    $(BUILD)/cases/layout_antenna/$$layout || status=$$?; test $$status -eq 1 || exit 1; \
+	done
+
 # idle standard-cell power against full load, from two sign-off power runs
 IDLE_FULL_REPORT ?= $(BUILD)/signoff/adare_tcf/report.json
 IDLE_REPORT ?= $(BUILD)/signoff/adare_tcf_idle/report.json
@@ -588,7 +621,8 @@ ci-function: kit
 	touch $(CI)/reset_tests.pass
 	$(MAKE) idle-check idle-check-case
 	touch $(CI)/idle_check.pass
-	$(MAKE) idle-power-case power-groups-case flat-timing-case clock-report-case offgrid-case handoff-case
+	$(MAKE) idle-power-case power-groups-case flat-timing-case clock-report-case offgrid-case handoff-case \
+	  layout-drc-case layout-antenna-case
 	touch $(CI)/own_check_cases.pass
 	$(MAKE) prove-bus prove-bus-case
 	touch $(CI)/prove_bus.pass
@@ -712,7 +746,7 @@ SIGNOFF_PARTITION_STEPS = check-floorplan check-floorplan-case signoff-partition
   scan-check-routed scan-shift scan-shift-case clock-report-tree-case clock-report-diode-case
 SIGNOFF_TOP_STEPS = signoff-top flat-timing handoff
 SIGNOFF_TOP_OTHER_STEPS = check-floorplan-top check-floorplan-top-case signoff-top-idle scan-shift-top clock-report \
-  clock-report-top-case offgrid-check
+  clock-report-top-case offgrid-check layout-drc layout-antenna
 SIGNOFF_LAST_STEPS = idle-power power-groups
 SIGNOFF_STEPS = $(SIGNOFF_EARLY_STEPS) $(SIGNOFF_PARTITION_STEPS) $(SIGNOFF_TOP_STEPS) $(SIGNOFF_TOP_OTHER_STEPS) \
   $(SIGNOFF_LAST_STEPS)
