@@ -470,7 +470,8 @@ layout-drc-case:
 	  $(BUILD)/cases/layout_drc/layout_drc_case.txt $(BUILD)/cases/layout_drc/bad || status=$$?; test $$status -eq 1
 
 layout-antenna:
-	$(KLAYOUT_PYTHON) scripts/layout_antenna.py $(TOP_FINAL)/6_final.gds adare_tcf $(BUILD)/layout_antenna
+	$(KLAYOUT_PYTHON) scripts/layout_antenna.py $(TOP_FINAL)/6_final.gds adare_tcf $(BUILD)/layout_antenna \
+	  $(CHECK_CORES)
 
 layout-antenna-case:
 	rm -rf $(BUILD)/cases/layout_antenna
@@ -746,10 +747,11 @@ SIGNOFF_PARTITION_STEPS = check-floorplan check-floorplan-case signoff-partition
   scan-check-routed scan-shift scan-shift-case clock-report-tree-case clock-report-diode-case
 SIGNOFF_TOP_STEPS = signoff-top flat-timing handoff
 SIGNOFF_TOP_OTHER_STEPS = check-floorplan-top check-floorplan-top-case signoff-top-idle scan-shift-top clock-report \
-  clock-report-top-case offgrid-check layout-drc layout-antenna
+  clock-report-top-case offgrid-check
+SIGNOFF_LAYOUT_STEPS = layout-antenna layout-drc
 SIGNOFF_LAST_STEPS = idle-power power-groups
 SIGNOFF_STEPS = $(SIGNOFF_EARLY_STEPS) $(SIGNOFF_PARTITION_STEPS) $(SIGNOFF_TOP_STEPS) $(SIGNOFF_TOP_OTHER_STEPS) \
-  $(SIGNOFF_LAST_STEPS)
+  $(SIGNOFF_LAYOUT_STEPS) $(SIGNOFF_LAST_STEPS)
 CHECK_CORES = 7
 SIGNOFF_JOBS = $(NUM_CORES)
 
@@ -763,11 +765,12 @@ define signoff_stream
 endef
 
 .PHONY: signoff $(SIGNOFF_STEPS) signoff-early signoff-partition-layout signoff-partition-checks
-.PHONY: signoff-top-layout signoff-top-checks signoff-top-other-checks signoff-last-checks
+.PHONY: signoff-top-layout signoff-top-checks signoff-top-other-checks signoff-layout-checks signoff-last-checks
 signoff: kit
 	mkdir -p $(BUILD)
 	rm -f $(SIGNOFF_FAILED)
-	status=0; $(MAKE) -j4 -k signoff-early signoff-partition-checks signoff-top-checks signoff-top-other-checks signoff-last-checks || status=1; \
+	status=0; $(MAKE) -j5 -k signoff-early signoff-partition-checks signoff-top-checks signoff-top-other-checks signoff-layout-checks \
+	  signoff-last-checks || status=1; \
 	  if test -s $(SIGNOFF_FAILED); then echo "sign-off steps failed:"; cat $(SIGNOFF_FAILED); status=1; fi; \
 	  exit $$status
 
@@ -797,6 +800,11 @@ signoff-top-checks: signoff-top-layout signoff-partition-checks
 
 signoff-top-other-checks: signoff-top-layout signoff-partition-checks
 	$(call signoff_stream,$(SIGNOFF_TOP_OTHER_STEPS),NUM_CORES=$(CHECK_CORES))
+
+# the layout checks of the top's GDS read no extraction; the antenna deck runs on one thread
+# and the DRC windows two at a time, beside sign-off of the top
+signoff-layout-checks: signoff-top-layout
+	$(call signoff_stream,$(SIGNOFF_LAYOUT_STEPS),CHECK_CORES=2)
 
 # the idle power reads the full-load and idle runs of both levels, so it waits for both streams
 signoff-last-checks: signoff-top-checks signoff-top-other-checks

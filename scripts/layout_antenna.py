@@ -2,7 +2,7 @@
 """Antenna ratios on a GDS, the macros' metal and gates included, with a diffusion counted only
 from the metal that joins it.
 
-Run with: $PYTHON_EXE scripts/layout_antenna.py GDS TOPCELL OUTDIR
+Run with: $PYTHON_EXE scripts/layout_antenna.py GDS TOPCELL OUTDIR [THREADS]
 
 The router's antenna check reads the partitions' and the SRAMs' abstracts, which carry neither
 the metal nor the gates inside them. The kit's antenna deck reads the whole GDS but counts a
@@ -58,9 +58,10 @@ def write_deck(path):
 
 
 def main():
-    if len(sys.argv) != 4:
-        fail("usage: layout_antenna.py GDS TOPCELL OUTDIR")
+    if len(sys.argv) not in (4, 5):
+        fail("usage: layout_antenna.py GDS TOPCELL OUTDIR [THREADS]")
     gds, top, out = (os.path.abspath(sys.argv[1]), sys.argv[2], os.path.abspath(sys.argv[3]))
+    threads = sys.argv[4] if len(sys.argv) == 5 else "1"
     if not os.path.isfile(gds):
         fail(f"no GDS {gds}")
     os.makedirs(out, exist_ok=True)
@@ -71,7 +72,7 @@ def main():
         os.remove(report_path)
     write_deck(deck)
     command = ["klayout", "-b", "-r", deck, "-rd", f"input={gds}", "-rd", f"topcell={top}",
-               "-rd", f"report={report_path}"]
+               "-rd", f"report={report_path}", "-rd", f"threads={threads}"]
     with open(log_path, "w") as log:
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
     log_text = open(log_path).read()

@@ -19,10 +19,13 @@ source [file join [file dirname [info script]] .. common clock_tree_spacing.tcl]
 
 source [file join [file dirname [info script]] .. common allow_congestion.tcl]
 
-# antenna diodes at the snapshot macros' edges (edge_diodes.tcl); the closure rounds add those
-# that their repairs make necessary
-source [file join [file dirname [info script]] .. common edge_diodes.tcl]
-place_edge_diodes antenna_edge_[expr {[env_var_exists_and_non_empty FLOW_VARIANT] ? $::env(FLOW_VARIANT) : "base"}]
-global_connect
-detailed_placement
-check_placement -verbose
+# antenna diodes at the snapshot macros' edges (edge_diodes.tcl), before the first global route
+# only: a closure round adds those that its repairs make necessary after the repair, where only
+# new cells move in legalization, since a legalization here would move routed cells
+if {![env_var_exists_and_non_empty ECO_BASE_RESULTS]} {
+  source [file join [file dirname [info script]] .. common edge_diodes.tcl]
+  place_edge_diodes antenna_edge_base
+  global_connect
+  detailed_placement
+  check_placement -verbose
+}

@@ -58,7 +58,7 @@ Release 1.0 was `make signoff` on a clean clone of commit `89fdf33` (2 h 42 min)
 | `make kit` | cuts the approved cell subset from the installed kit into `build/kit` |
 | `make partition-final`, `make abstract`, `make top-final` | the partition to GDS, its views (one corner a session), and the top to GDS; each stage's database is kept under `build/flow` |
 | `make place-partition`, `make partition-placed`, `make place-top` | the flow up to placement |
-| `make signoff` | the whole sign-off: both levels rebuilt to GDS, `signoff run` on each level (recorded in `runs/signoff.csv`) and in the idle workload, and every script below; the checks without layout, the partition's checks and the top's layout run side by side (at most 15 threads); every step runs, and it fails if any step fails (listed in `build/signoff_failed.txt`) |
+| `make signoff` | the whole sign-off: both levels rebuilt to GDS, `signoff run` on each level (recorded in `runs/signoff.csv`) and in the idle workload, and every script below; the checks without layout, the partition's checks and the top's layout run side by side (at most 15 threads), and the top's layout checks (`make layout-antenna`, `make layout-drc`, two threads) beside sign-off of the top; every step runs, and it fails if any step fails (listed in `build/signoff_failed.txt`) |
 | `make partition-eco`, `make partition-sizing`, `make partition-eco-final` | the partition's closure: repair timed on fresh global routes (variant `eco`), then larger cells only on sign-off's own extraction of that result (variant `sized`), then larger cells, a buffer at each stage over 0.8 ns on paths within 0.15 ns and at each driver over its capacitance limit, on the next extraction (variant `final`, which sign-off, the views and the hand-off read) |
 | `make top-eco`, `make top-sizing`, `make top-resizing`, `make top-eco-final` | the top's closure: repair on sign-off's extraction over global-route estimates, with each repair step's nets routed globally before the next (`eco`), then two rounds of larger cells and a buffer at each stage over 0.8 ns on the failing paths, each on the extraction of the round before (`sized`, `resized`), then larger cells and such buffers on paths within 0.15 ns (`final`, which sign-off reads); a stage is counted from the launching register's clock pin on |
 | `make handoff` | the hand-off views of each level under `build/handoff` (listed under Contents) from its final database, and the census of every netlist of both levels. It stops on a missing input and on a sign-off extraction of another database; `make handoff-case` (in CI) shows both stops on stand-in inputs |
@@ -72,9 +72,11 @@ Release 1.0 was `make signoff` on a clean clone of commit `89fdf33` (2 h 42 min)
 | `make swap-race`, `make swap-race-case` | coefficient replacements aimed at every edge of the adaptation's loads and stores that a frame can reach, each channel's set in `PENDING` and `ACTIVE` required to be one whole set, with references from the same bench; and the bench failing with split sets on a copy without the hold (`tests/cases/swap_race/unheld.patch`). The bench reads the coefficient store's transfer signals only to report which edge each frame met. Pass 0's loads of channels 0 to 2 and the first three load edges of channel 3 come before any frame can follow the swapping one, so they are not reached; replacements are always requested for all eight channels, with one pulse shape, `AUTO_LOAD` = 0 and no bound channel |
 | `make reset-xcheck`, `make flat-timing`, `make idle-power` | the four-state reset simulation, flat timing across both levels, and the idle power share with the four partitions' own cells |
 | `make offgrid-check`, `make offgrid-case` | Metal1 pin shapes on the 5 nm grid in the top's GDS outside the kit's SRAMs, and the check failing on a layout with one off-grid shape of its own |
+| `make layout-drc`, `make layout-drc-case` | the kit's full DRC (`run_drc.py`, main and extra rules, density left out) on the 17 windows of 200 x 200 um in `flow/adare_tcf/drc_windows.txt`, cut from the top's GDS with the partitions' and macros' content and a 15 um border whose own markers are left out; markers wholly inside the kit's SRAMs are counted apart; and the check failing on TopMetal2 filler 4 um wide, 12 um long and 2 um from another |
+| `make layout-antenna`, `make layout-antenna-case` | antenna ratios on the top's whole GDS, the metal and gates inside the partitions and macros included, with a copy of the kit's antenna deck (written into the build folder) in which a diffusion protects a gate only from the metal that joins it; any marker fails; and the check failing on a 200 um Metal2 input wire with no diode and on one whose diode only Metal3 joins |
 | `make census` | checks every netlist against the approved cell list |
 
-The kit's extra DRC rules are left out at the top, as in a release run of over 10,000 cells. With the partition signed off, sign-off's top-level DRC and LVS take it as a black box. `make offgrid-check` checks that the project's own Metal1 pin shapes in the top's GDS lie on the 5 nm grid, since the kit's SRAM GDS has pin shapes 1 nm off it.
+The kit's extra DRC rules are left out of sign-off at the top, as in a release run of over 10,000 cells. With the partition signed off, sign-off's top-level DRC and LVS take it as a black box, and the router's and sign-off's antenna checks read the partition's and the SRAMs' abstracts, which carry no antenna areas. `make layout-drc` stands in where the two levels' shapes meet, on 17 windows (0.68 of 9.84 mm2), not on the whole die; `make layout-antenna` reads the whole GDS. `make offgrid-check` checks that the project's own Metal1 pin shapes in the top's GDS lie on the 5 nm grid, since the kit's SRAM GDS has pin shapes 1 nm off it.
 
 The top's mutant score sits at its bound. With the root gates and the stop rule (sign-off's function checks on the merged revision: 26 of 30, 86.7%, and 16 of 20 control mutants) four survivors change no value at the ports in the runs that the interface specification allows, while sign-off's proof, free of those rules, finds them not equivalent: the stream enable held open, the packer's write window held open (only the packer's clock keeps running, and the stop still acts at its 63rd edge), the write-side hold synchronizer without its reset, and the link side's decoded write pointer without its reset, which reloads from its synchronizer at the first edge of a reset. The bench may not look inside the design. A fifth, a packer group's pre-sample count without its reset, is replaced only when sign-off's proof settles it in time: the count is read only while its group's select bit is set, which implies a head loaded at an edge that also reloads the count, so the proof finds it equivalent when it ends, and it survived in one run under a full machine (83.3%). On a clean clone of commit `cbc6a1c` it survived twice more with the machine otherwise idle (`u_packer.gen_group[2].new_q` never reset, 25 of 30, 83.3%), once with the toml's `patience` at 8 instead of 4, which left the proof's CPU limit at 20 s; the Release 1.2 run's full sign-off of the same RTL proved it equivalent (26 of 30). The Release 1.3 run's sign-off proved it equivalent again (26 of 30), as did a local CI run on a clean clone of commit `5547430` beside that run. The CI's top function step can therefore fail on some runs without any change to the design or its tests; this stands as a known miss, not yet mended. The locked bench's stops let every cluster close first, so the stop rule is exercised by two runs of the top gate bench (`+test=stop_restart` and `+test=stop_flight`, under 5 s together) that sign-off runs as an extra bench for its coverage and mutants. Sign-off notes that the locked bench alone catches 80%, the figure that would bind under `--release`. `make idle-check` catches the power-only survivors from inside the design, with a forced net for each in `tests/cases/mutants/cases.txt`.
 
