@@ -128,7 +128,7 @@ def main():
         options = db.SaveLayoutOptions()
         options.select_cell(clip)
         layout.write(path, options)
-        layout.delete_cell_rec(clip)
+        layout.prune_cell(clip, -1)
 
         run_dir = os.path.join(out, name)
         for old in glob.glob(os.path.join(run_dir, "*.lyrdb")):
