@@ -7,7 +7,8 @@ Sign-off's DRC of the top takes the signed-off partition as a black box and leav
 extra rules out on a die of this size, so neither the shapes where the two levels' layers meet
 nor the filler rules of the extra deck (TM1Fil.a, TM2Fil.a, ...) are checked there. This script
 cuts each window of the WINDOWS file (lines of 'name x0 y0 x1 y1' in microns; '#' starts a
-comment) out of the GDS, the partitions' and macros' content included, and runs the kit's
+comment) out of the GDS flat, every layer's polygons with the partitions' and macros' content
+and without labels, into a layout of its own, and runs the kit's
 run_drc.py on it, main and extra rules, without the density rules, which a window's edge
 makes meaningless. Each window is cut with a border of 15 um around it, and markers that do not
 reach into the window itself are left out, since the cut leaves cells and fill shapes broken at
@@ -78,6 +79,27 @@ def macro_boxes(layout, top_cell, window):
     return boxes
 
 
+def cut_flat(layout, top_cell, cut, name, path):
+    """writes the shapes of every layer inside the cut, flattened, as the top cell of a GDS of its
+    own, and returns how many polygons it holds; labels are left out"""
+    window_layout = db.Layout()
+    window_layout.dbu = layout.dbu
+    window_cell = window_layout.create_cell(name)
+    cut_region = db.Region(cut.to_itype(layout.dbu))
+    count = 0
+    for layer in layout.layer_indexes():
+        shapes = db.Region(top_cell.begin_shapes_rec_touching(layer, cut.to_itype(layout.dbu)))
+        shapes.merged_semantics = False
+        inside = shapes & cut_region
+        if inside.is_empty():
+            continue
+        target = window_layout.layer(layout.get_info(layer))
+        window_cell.shapes(target).insert(inside)
+        count += inside.count()
+    window_layout.write(path)
+    return count
+
+
 def marker_box(value):
     if value.is_box():
         return value.box()
@@ -118,17 +140,10 @@ def main():
         if inside.empty() or inside.area() < 0.5 * window.area():
             fail(f"window {name} {window} lies over half outside the layout's extent {die}")
         cut = window.enlarged(BORDER_UM, BORDER_UM)
-        clip = layout.clip(top_cell.cell_index(), cut)
-        clip_cell = layout.cell(clip)
-        clip_cell.name = name
-        if clip_cell.bbox().empty():
+        path = os.path.join(out, f"{name}.gds")
+        if cut_flat(layout, top_cell, cut, name, path) == 0:
             fail(f"window {name} holds no shape")
         boxes = macro_boxes(layout, top_cell, cut)
-        path = os.path.join(out, f"{name}.gds")
-        options = db.SaveLayoutOptions()
-        options.select_cell(clip)
-        layout.write(path, options)
-        layout.prune_cell(clip, -1)
 
         run_dir = os.path.join(out, name)
         for old in glob.glob(os.path.join(run_dir, "*.lyrdb")):
