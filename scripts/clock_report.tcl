@@ -528,6 +528,9 @@ foreach clock $report_clocks {
           if {$leaf_loads > $leaf_loads_max} {
             incr wide_leaves
           }
+        } elseif {[cell_kind $master] eq "none"} {
+          # an antenna diode beside a macro's clock pin is no clock pin
+          continue
         } else {
           incr direct_pins
         }
