@@ -476,11 +476,11 @@ Every cell and macro in the block has slow, typical and fast Liberty views, the 
      - The partition's Liberty views, written from partition-50 final with the flow's nominal extraction at every corner.
      - Sign-off's timing passes (setup +0.134 ns, hold +0.030 ns). ``make flat-timing``, which times both levels' netlists with sign-off's extraction, passes at both corners (setup +0.048 ns at the slow corner, hold +0.026 ns at the fast corner).
    * - the top's placement, routing, DRC and LVS
-     - The partition's abstract LEF. Sign-off's DRC and LVS of the top take the partition as a black box.
-     - Pass at the top; the partition's own DRC and LVS pass in its sign-off run.
+     - The partition's abstract LEF. Sign-off's DRC and LVS of the top take the partition as a black box, and its DRC leaves the kit's extra rules out. The partition's metal fill stops at TopMetal1, and the top fills TopMetal2 over the partitions. ``make layout-drc`` runs the kit's full deck with its extra rules on 17 windows of the top's GDS with the partitions' content, where the two levels' shapes meet.
+     - Pass at the top; the partition's own DRC and LVS pass in its sign-off run. The top's GDS breaks the kit's TopMetal2 filler rules (TM2Fil.a, a1, b, c) where partition-50's own TopMetal2 fill lay under the top's; partition-53 (Release 1.5 run) holds no TopMetal2 shape, and ``make layout-drc`` passes on top-39's base GDS (17 windows, run by hand with the script of commit ``ec0f93c``) and on its final GDS.
    * - antenna ratios at the partition pins
-     - The abstract carries no antenna areas, so the top places a diode beside each partition input and beside each gate that a partition output drives.
-     - Sign-off's antenna check passes at both levels. The kit's stricter reading across the partition edge was not run.
+     - Neither the partition's abstract nor the SRAMs' carry antenna areas, so each level places a diode beside each input of a partition or SRAM macro and beside each gate that one of their outputs drives, before the first global route and again after each closure round's repair. ``make layout-antenna`` reads the whole GDS with the macros' metal and gates, counting a diffusion only from the metal that joins it.
+     - Sign-off's antenna check passes at both levels. On the top's GDS one net reads 306 against 200 on Metal4 (``cfg_rdata[34]`` into ``wire5696``, a buffer of repair placed after the diodes). In the Release 1.5 run ``make layout-antenna`` passes on top-39's whole GDS (on its base GDS, before the closure rounds' diodes, two gates read 271.4 and 468.7).
    * - the top's power and IR drop
      - Each partition counts as one instance drawing the power of its own run, at the typical corner.
      - 101.52 mW, drop 0.112% at the top.

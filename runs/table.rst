@@ -933,3 +933,30 @@ Timing is at the slow corner, with ideal clocks up to placement, with the tree f
      - pass
      - 509,972
      - release.rst
+   * - partition-52 (first start of the Release 1.5 run, on 7a88c40)
+     - detailed route of the base, stopped by hand: its closure rounds would have legalized the routed design around the diodes that the global-route hook placed (44 snapshot-macro inputs without one on its 5_1_grt.odb)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - release.rst
+   * - partition-53 (Release 1.5 run on 6d6145f)
+     - sign-off, SIGNOFF FAIL on ``electrical`` alone (one register output at 302.6 fF against 300 fF); fill up to TopMetal1; 667 edge diodes before global route and 36 after the first round's repair; the strict antenna reading passes on its GDS
+     - +0.068
+     - 0.0
+     - +0.020
+     - 0
+     - pass
+     - 835,435
+     - release.rst
+   * - top-39 (Release 1.5 run on 6d6145f)
+     - sign-off, SIGNOFF FAIL on ``slack`` (one endpoint at -0.094 ns), ``electrical`` (316.9 fF with the diodes counted) and ``levels``; 1,785 edge diodes before global route and 60, 49, 44, 43 after the rounds' repairs; the strict antenna reading passes on its GDS; flat timing -0.094 ns at the slow corner
+     - -0.094
+     - -0.094
+     - +0.022
+     - 0
+     - pass
+     - 509,690
+     - release.rst

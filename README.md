@@ -2,15 +2,17 @@
 
 Adare-TCF is the 32-channel adaptive tail-cancellation filter bank of the GEM-TPC front-end ASIC, on IHP SG13G2 at 137.5 MHz. It takes 32 ADC channels at 10 bits and 4.9 MS/s, subtracts pedestals, cancels the detector's pulse tails with three pole-zero sections per channel, adapts the poles and zeros by sign-error LMS on frozen pulse windows, suppresses baseline samples and streams time-stamped clusters on a 32-bit valid/ready link. It is built in two levels: the top `adare_tcf` and four copies of the hardened partition `tcf_partition`, with 18 SRAM macros, on the approved subset of the kit's standard cells.
 
-![Top level of the Release 1.4 run, top-38, after detailed routing and its four closure rounds](runs/release14_top_final.png)
+![Top level of the Release 1.5 run, top-39, after detailed routing and its four closure rounds](runs/release15_top_final.png)
 
-**Both levels are signed off on the Release 1.4 layout; one of the project's own steps still fails.** The Release 1.4 run is `make signoff` on a clean clone of commit `768ad18` (4 h 23 min, `runs/release.rst`). It built both levels to GDS from the current RTL and ran every step. Sign-off reads SIGNOFF PASS on `tcf_partition` (setup +0.104 ns, hold +0.030 ns). On `adare_tcf` (setup +0.134 ns, hold +0.030 ns) the run's sign-off failed only on `mutants`, 25 of 30 against 26 needed, where two proofs of equivalence that the Release 1.3 run settled on the same RTL ended undecided while the machine was shared. Sign-off of the top run again on the same databases, with the machine otherwise idle, reads SIGNOFF PASS with 30 checks passing and 26 of 30 mutants. Flat timing across both levels now passes at both corners (+0.048 ns of setup at the slow corner, +0.026 ns of hold at the fast corner). The block idles at 8.87% of its full load (`make idle-power`, target 15%).
+**The current layout (Release 1.5) mends the faults of the Release 1.4 layout that sign-off does not see, and neither level is signed off on it.** The top's GDS of Release 1.4 broke the kit's TopMetal2 filler rules (TM2Fil.a, TM2Fil.a1, TM2Fil.b, TM2Fil.c), because the partition's own TopMetal2 fill lay under the top's, and one net from a partition output (`cfg_rdata[34]` into the buffer `wire5696`) read 306 against 200 on Metal4 when the metal and gates inside the partitions and macros are counted and a diffusion counts only from the metal that joins it. The flow now stops the partition's fill at TopMetal1 and places a diode beside every input of a partition or SRAM macro and beside every gate that their outputs drive, before the first global route and again after each closure round's repair; `make layout-drc` and `make layout-antenna` (Use) check both. The Release 1.5 run on commit `6d6145f` (4 h 23 min, `runs/release.rst`) built both levels: the partition's GDS holds no TopMetal2 shape, `make layout-antenna` passes on the top's whole GDS, and `make layout-drc` (commit `ec0f93c`, run by hand) passes on the top's base and final GDS. Sign-off fails on the partition on one register output at 302.6 fF against 300 fF (setup +0.068 ns, hold +0.020 ns), and on the top on one endpoint at -0.094 ns of setup, one buffer output at 316.9 fF with the diodes counted as load, and the partition's verdict (hold +0.022 ns). Flat timing misses setup at the slow corner by the same 0.094 ns, and the clock report, run again by hand once it left the diodes beside the SRAMs' clock pins out of its count of pins driven by a gate directly, misses the partition's spread (0.314 ns against 0.3 ns) and the top's `u_derand_lo` lead (0.269 ns against 0.3 to 0.5 ns). The figures of the table below are still Release 1.4's, the last layout signed off at both levels, where they name no other run.
+
+Release 1.4: both levels are signed off on its layout, and one of the project's own steps still fails. The Release 1.4 run is `make signoff` on a clean clone of commit `768ad18` (4 h 23 min, `runs/release.rst`). It built both levels to GDS from the current RTL and ran every step. Sign-off reads SIGNOFF PASS on `tcf_partition` (setup +0.104 ns, hold +0.030 ns). On `adare_tcf` (setup +0.134 ns, hold +0.030 ns) the run's sign-off failed only on `mutants`, 25 of 30 against 26 needed, where two proofs of equivalence that the Release 1.3 run settled on the same RTL ended undecided while the machine was shared. Sign-off of the top run again on the same databases, with the machine otherwise idle, reads SIGNOFF PASS with 30 checks passing and 26 of 30 mutants. Flat timing across both levels now passes at both corners (+0.048 ns of setup at the slow corner, +0.026 ns of hold at the fast corner). The block idles at 8.87% of its full load (`make idle-power`, target 15%).
 
 The failing step is listed in `signoff/pending`. `make clock-report` passes at the top for the first time (the top's registers 0.014 ns ahead of the partitions' mean, spread 0.246 ns) and misses the partition's register spread, 0.368 ns against 0.3 ns.
 
 This layout changes the top's core clock tree alone against Release 1.3. Group gates whose registers lie more than 0.1 ns ahead of the top's mean get one `buf_2` in front of their clock pin, and the chain ahead of the root gates is sized last in the tree stage on legalized cells, so that it measures the tree that routing takes (specification, Clocks and resets). The partition, partition-50, repeats partition-49 of the Release 1.3 run byte for byte. The figures of each level's sign-off run are in `runs/signoff.csv`, the release runs in `runs/release.rst`, and every run in `runs/table.rst`.
 
-![Partition of the Release 1.3 run, partition-49, after detailed routing and its three closure rounds; the Release 1.4 run's partition-50 is the same layout](runs/partition49_final.png)
+![Partition of the Release 1.5 run, partition-53, after detailed routing and its three closure rounds](runs/release15_partition_final.png)
 
 ## Targets and results
 
@@ -27,19 +29,21 @@ Every figure comes from the Release 1.4 run on commit `768ad18` (partition-50 an
 | cells | about 89,000 standard cells placed in all (estimates of 19,000 a partition and 13,000 at the top) | 231,512 placed in all (50,426 a partition and 29,808 at the top; 41,435 and 21,921 after synthesis), 2.6 times the requirements' figure. The registers that the function needs set the count (6,899 a partition, among them the coefficient sets, the cascade and lane state, and 4,144 at the top), with the lanes' shared multipliers; scan, the clock trees and timing repair add about a fifth after synthesis. No function is cut for size | differs (2.6 times) |
 | utilization | 52% in the partitions | 49.5% after global placement (`make check-floorplan`) | met |
 | die | about 2.5:1 (held as 2.5 within 0.1), channels at most 40 um, at most 10.0 mm2 | 4,872.48 x 2,018.52 um (2.414:1, 9.84 mm2, 39.84 um channels, 80.16 um side margins; `make check-floorplan-top`) | met |
-| routing | partition Metal2 to Metal5, top to TopMetal1, no overflow | no overflow at either level, 0 router violations; routing, DRC and LVS pass at both levels | met |
-| antenna | ratio at most 200 | sign-off's antenna check passes at both levels | met |
+| routing | partition Metal2 to Metal5, top to TopMetal1, no overflow | no overflow at either level, 0 router violations; sign-off's routing, DRC and LVS pass at both levels, its top DRC with the partition as a black box and without the kit's extra rules; the top's GDS breaks TM2Fil.a, a1, b and c where the partition's TopMetal2 fill lay under the top's. Partition-53 (Release 1.5 run) holds no TopMetal2 shape, and `make layout-drc` passes on top-39's base and final GDS (17 windows, run by hand) | met on Release 1.5 |
+| antenna | ratio at most 200 | sign-off's antenna check passes at both levels; with the partitions' and macros' metal and gates counted and a diffusion counted only from the metal that joins it, one top net reads 306 on Metal4 (`cfg_rdata[34]` into `wire5696`). On Release 1.5, `make layout-antenna` passes on top-39's whole GDS, partitions and macros included | met on Release 1.5 |
 | clock tree | insertion at most 2.5 ns, branches within 0.3 ns, clock slew at most 150 ps typical, no `buf_8` below a gate; the top's registers at the partitions' registers' mean | partition 2.057 to 2.425 ns, spread 0.368 ns, slew 130 ps (sign-off 129.94 ps), no `buf_8` below a gate; top 3.404 to 3.651 ns, 0.014 ns ahead of the partitions' mean, spread 0.246 ns, slew 111 ps, derandomizer leads 0.313 and 0.390 ns (`make clock-report`) | open (partition spread) |
 | scan | chains of at most 1,000 flops, never mixing domains | partition 8 chains, 6,899 flops; block 39 chains, 31,973 flops, longest 863, traced and shifted through on the routed databases | met |
 | equivalence | final netlist equal to the synthesized one and to the RTL | equiv and rtl pass at both levels | met |
 | IR drop | 2.0% partition, 1.0% top | partition 0.09%, top 0.11% (1.347 mV) | met |
 | idle power | at most 15% of full load | 8.87% (8.91 of 100.4 mW in standard cells, `make idle-power`); partition alone 7.6% (1.752 of 23 mW) | met |
 | bench, coverage, mutants | locked benches unchanged, 90%, 85% | partition: branches 97.9%, mutants 28 of 30, control 18 of 20; top: mutants 26 of 30 with the stop runs as an extra bench (second sign-off; 25 of 30 in the run itself, two proofs undecided) | met |
-| sign-off | SIGNOFF PASS at every level | tcf_partition: SIGNOFF PASS; adare_tcf: SIGNOFF PASS on the second sign-off of the run's databases (30 checks); in the run itself it failed on `mutants` alone | met |
+| sign-off | SIGNOFF PASS at every level | tcf_partition: SIGNOFF PASS; adare_tcf: SIGNOFF PASS on the second sign-off of the run's databases (30 checks); in the run itself it failed on `mutants` alone. On Release 1.5: partition-53 SIGNOFF FAIL on `electrical` alone (302.6 fF against 300 fF); top-39 SIGNOFF FAIL on `slack` (-0.094 ns, one endpoint), `electrical` (316.9 fF) and `levels` | open (Release 1.5) |
 
 ## Releases
 
-Release 1.4 is `make signoff` on a clean clone of commit `768ad18`, started 00:10 and ended 04:33 (4 h 23 min): SIGNOFF PASS on `tcf_partition`, SIGNOFF FAIL on `adare_tcf` on its mutant score alone (two equivalence proofs undecided) and SIGNOFF PASS on it when sign-off was run again on the same databases with the machine otherwise idle, flat timing passing at both corners, the top's clock report passing, and the step `clock-report` failed on the partition's spread. Its record is the first in `runs/release.rst`.
+Release 1.5 is `make signoff` on a clean clone of commit `6d6145f`, started 15:31 and ended 19:54 (4 h 23 min): SIGNOFF FAIL on `tcf_partition` (one capacitance item, 302.6 fF against 300 fF) and on `adare_tcf` (setup -0.094 ns on one endpoint, one capacitance item at 316.9 fF, and the partition's verdict), `layout-antenna` passing on the top's GDS, `flat-timing` and `clock-report` failed, and `layout-drc` stopped by hand for two faults of its script, then run by hand with the mended script. An earlier start on `7a88c40` was stopped in the partition's detailed route, since its closure rounds would have legalized a routed design. Its record is the first in `runs/release.rst`.
+
+Release 1.4 is `make signoff` on a clean clone of commit `768ad18`, started 00:10 and ended 04:33 (4 h 23 min): SIGNOFF PASS on `tcf_partition`, SIGNOFF FAIL on `adare_tcf` on its mutant score alone (two equivalence proofs undecided) and SIGNOFF PASS on it when sign-off was run again on the same databases with the machine otherwise idle, flat timing passing at both corners, the top's clock report passing, and the step `clock-report` failed on the partition's spread. Its record follows 1.5's in `runs/release.rst`.
 
 Release 1.3 is `make signoff` on a clean clone of commit `8624dba`, started 15:20 and ended 19:00 (3 h 40 min): every check of sign-off passed at both levels apart from the partition's `clocks`, which failed only on a pending row that nothing failed under, and the top's `levels`, which failed on the partition's verdict. Sign-off run again on its databases with the row removed (commit `bfa0ad6`) reads SIGNOFF PASS at both levels. The steps `flat-timing` (-0.005 ns of hold at the fast corner on a scan input of the top) and `clock-report` (spread at both levels, the top's mean by 4 ps) failed. Its record follows 1.4's in `runs/release.rst`.
 
