@@ -55,8 +55,16 @@ partition-eco:
 	$(PARTITION_FLOW) FLOW_VARIANT=eco ECO_BASE_RESULTS=$(PARTITION_RESULTS) $(ECO_MARGINS) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl run
 	$(PARTITION_FLOW) FLOW_VARIANT=eco $(ECO_MARGINS) do-6_report do-gds
 
-# A sizing round on sign-off's own extraction of the ECO result: cells are swapped, never added,
-# so that every net keeps its extracted wire. Written as the variant sized.
+# Each sizing round also mends the drivers at or within 5% of their capacitance limit
+# (cap_repair.tcl), since the antenna diodes, which sign-off counts as load, and the round's own
+# routing come after its repair: the top's fanout5725 drove 316.9 fF through all of top-39's
+# rounds, which had no such repair, and partition-53's last round left a capture register that
+# sign-off then read at 302.6 fF.
+ECO_CAP_REPAIR_ARGS = ECO_CAP_REPAIR=1 ECO_CAP_REPAIR_MARGIN=5
+
+# A sizing round on sign-off's own extraction of the ECO result: cells are swapped and drivers at
+# their capacitance limit buffered, so that every other net keeps its extracted wire. Written as
+# the variant sized.
 PARTITION_ECO_PARASITICS = $(BUILD)/signoff/tcf_partition_eco_parasitics
 .PHONY: partition-sizing
 partition-sizing:
@@ -64,7 +72,7 @@ partition-sizing:
 	  --out $(PARTITION_ECO_PARASITICS)
 	$(PARTITION_FLOW) FLOW_VARIANT=sized ECO_BASE_RESULTS=$(FLOW_WORK)/results/ihp-sg13g2/tcf_partition/eco \
 	  ECO_SPEF_DIR=$(PARTITION_ECO_PARASITICS)/parasitics ECO_SIZING_ONLY=1 SETUP_SLACK_MARGIN=0.05 MAX_REPAIR_ANTENNAS_ITER_DRT=4 \
-	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl run
+	  $(ECO_CAP_REPAIR_ARGS) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl run
 	$(PARTITION_FLOW) FLOW_VARIANT=sized do-6_report do-gds
 
 # A last round sizes again on sign-off's extraction of the sizing round's result, buffers the slow
@@ -80,7 +88,7 @@ partition-eco-final:
 	  --out $(PARTITION_SIZED_PARASITICS)
 	$(PARTITION_FLOW) FLOW_VARIANT=final ECO_BASE_RESULTS=$(FLOW_WORK)/results/ihp-sg13g2/tcf_partition/sized \
 	  ECO_SPEF_DIR=$(PARTITION_SIZED_PARASITICS)/parasitics ECO_SIZING_ONLY=1 SETUP_SLACK_MARGIN=0.15 \
-	  ECO_SLOW_STAGE_NS=0.8 ECO_CAP_REPAIR=1 ECO_HOLD_REPAIR=1 MAX_REPAIR_ANTENNAS_ITER_DRT=4 RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl run
+	  ECO_SLOW_STAGE_NS=0.8 $(ECO_CAP_REPAIR_ARGS) ECO_HOLD_REPAIR=1 MAX_REPAIR_ANTENNAS_ITER_DRT=4 RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl run
 	$(PARTITION_FLOW) FLOW_VARIANT=final do-6_report do-gds
 
 # The top's ECO reads sign-off's extraction of the routed top over global-route estimates:
@@ -113,8 +121,10 @@ top-eco:
 # the worst at -1.232 ns, each path with a stage of 1.2 to 1.8 ns where a small cell drives a
 # wire between a column and the packer's centre; sizing alone gained 0.11 ns. Each sizing
 # round therefore also buffers the slow stages of its failing paths, and a second one times
-# those buffers on their own extraction before the last round.
-TOP_SIZING = ECO_SIZING_ONLY=1 SETUP_SLACK_MARGIN=0.05 ECO_SLOW_STAGE_NS=0.8
+# those buffers on their own extraction before the last round. A stage counts as slow from
+# 0.6 ns at the top: top-39's one failing path (-0.094 ns) ended in a nand3_1, which has no
+# larger size in the kit, driving 66 fF at 0.799 ns, just under the 0.8 ns that the rounds used.
+TOP_SIZING = ECO_SIZING_ONLY=1 SETUP_SLACK_MARGIN=0.05 ECO_SLOW_STAGE_NS=0.6 $(ECO_CAP_REPAIR_ARGS)
 top-sizing:
 	$(call top_round,eco,sized,$(TOP_SIZING))
 
@@ -126,7 +136,7 @@ top-resizing:
 # round had). On top-31, with only this round buffering, sign-off read -0.346 ns on 10
 # endpoints, each behind a stage that the round had not reached.
 top-eco-final:
-	$(call top_round,resized,final,ECO_SIZING_ONLY=1 SETUP_SLACK_MARGIN=0.15 ECO_SLOW_STAGE_NS=0.8)
+	$(call top_round,resized,final,ECO_SIZING_ONLY=1 SETUP_SLACK_MARGIN=0.15 ECO_SLOW_STAGE_NS=0.6 $(ECO_CAP_REPAIR_ARGS))
 
 # one corner a session, or every view gets the slow clock-to-output
 SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -738,9 +748,9 @@ handoff-case:
 # the whole sign-off: both levels rebuilt to GDS, the floorplan check on each level's global
 # placement, the command on each level and mode, and the project's own scripts; every step
 # runs, and the target fails if any of them failed
-# Four streams run side by side: the checks that need no layout, the partition's layout and
-# then its checks beside the top's layout, and two streams of the top's checks; the idle power
-# comes last. A stream beside a flow run takes CHECK_CORES threads, so that the two never exceed
+# The streams run side by side: the checks that need no layout, the partition's layout and
+# then its checks beside the top's layout, two streams of the top's checks and one each for
+# the top's layout antenna and DRC checks; the idle power comes last. A stream beside a flow run takes CHECK_CORES threads, so that the two never exceed
 # the machine's 15 cores.
 SIGNOFF_EARLY_STEPS = reset-xcheck idle-check prove-bus reset-tests wake-tests swap-race swap-race-case
 SIGNOFF_PARTITION_STEPS = check-floorplan check-floorplan-case signoff-partition signoff-partition-idle \
@@ -748,10 +758,11 @@ SIGNOFF_PARTITION_STEPS = check-floorplan check-floorplan-case signoff-partition
 SIGNOFF_TOP_STEPS = signoff-top flat-timing handoff
 SIGNOFF_TOP_OTHER_STEPS = check-floorplan-top check-floorplan-top-case signoff-top-idle scan-shift-top clock-report \
   clock-report-top-case offgrid-check
-SIGNOFF_LAYOUT_STEPS = layout-antenna layout-drc
+SIGNOFF_LAYOUT_ANTENNA_STEPS = layout-antenna
+SIGNOFF_LAYOUT_DRC_STEPS = layout-drc
 SIGNOFF_LAST_STEPS = idle-power power-groups
 SIGNOFF_STEPS = $(SIGNOFF_EARLY_STEPS) $(SIGNOFF_PARTITION_STEPS) $(SIGNOFF_TOP_STEPS) $(SIGNOFF_TOP_OTHER_STEPS) \
-  $(SIGNOFF_LAYOUT_STEPS) $(SIGNOFF_LAST_STEPS)
+  $(SIGNOFF_LAYOUT_ANTENNA_STEPS) $(SIGNOFF_LAYOUT_DRC_STEPS) $(SIGNOFF_LAST_STEPS)
 CHECK_CORES = 7
 SIGNOFF_JOBS = $(NUM_CORES)
 
@@ -765,12 +776,13 @@ define signoff_stream
 endef
 
 .PHONY: signoff $(SIGNOFF_STEPS) signoff-early signoff-partition-layout signoff-partition-checks
-.PHONY: signoff-top-layout signoff-top-checks signoff-top-other-checks signoff-layout-checks signoff-last-checks
+.PHONY: signoff-top-layout signoff-top-checks signoff-top-other-checks signoff-layout-antenna signoff-layout-drc
+.PHONY: signoff-last-checks
 signoff: kit
 	mkdir -p $(BUILD)
 	rm -f $(SIGNOFF_FAILED)
-	status=0; $(MAKE) -j5 -k signoff-early signoff-partition-checks signoff-top-checks signoff-top-other-checks signoff-layout-checks \
-	  signoff-last-checks || status=1; \
+	status=0; $(MAKE) -j6 -k signoff-early signoff-partition-checks signoff-top-checks signoff-top-other-checks \
+	  signoff-layout-antenna signoff-layout-drc signoff-last-checks || status=1; \
 	  if test -s $(SIGNOFF_FAILED); then echo "sign-off steps failed:"; cat $(SIGNOFF_FAILED); status=1; fi; \
 	  exit $$status
 
@@ -802,9 +814,13 @@ signoff-top-other-checks: signoff-top-layout signoff-partition-checks
 	$(call signoff_stream,$(SIGNOFF_TOP_OTHER_STEPS),NUM_CORES=$(CHECK_CORES))
 
 # the layout checks of the top's GDS read no extraction; the antenna deck runs on one thread
-# and the DRC windows two at a time, beside sign-off of the top
-signoff-layout-checks: signoff-top-layout
-	$(call signoff_stream,$(SIGNOFF_LAYOUT_STEPS),CHECK_CORES=2)
+# and the DRC windows two at a time, in streams of their own beside sign-off of the top (in one
+# stream the two took 21 and about 25 minutes one after the other)
+signoff-layout-antenna: signoff-top-layout
+	$(call signoff_stream,$(SIGNOFF_LAYOUT_ANTENNA_STEPS),CHECK_CORES=1)
+
+signoff-layout-drc: signoff-top-layout
+	$(call signoff_stream,$(SIGNOFF_LAYOUT_DRC_STEPS),CHECK_CORES=2)
 
 # the idle power reads the full-load and idle runs of both levels, so it waits for both streams
 signoff-last-checks: signoff-top-checks signoff-top-other-checks

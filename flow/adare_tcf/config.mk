@@ -89,6 +89,11 @@ export CAP_MARGIN = 20
 # The tree below the link and APB root gates is built before the tree builder too, which then
 # joins each pin to its two root gates.
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+# The derandomizer macros' port A leads fall between the tap, timed on placement estimates, and
+# sign-off: on top-39 the low macro's from 0.437 ns to 0.269 ns, the high one's from 0.446 to
+# 0.322 ns, against the specification's 0.3 to 0.5 ns. The taps aim at the window's middle plus
+# that loss of 0.12 to 0.17 ns.
+export MACRO_CLOCK_LEAD = 0.55
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE = 100

@@ -5,10 +5,14 @@
 # its inputs, whose setup time is negative. A tap buffer beside the net's driver carries the
 # long wire to the gate, so the tree below that net keeps its balance, and its three sizes
 # give three leads for each net. Timing repair and legalization afterwards take about 0.04 ns
-# off the lead, so the tap aims at 0.45 ns.
+# off the lead, so the tap aims at 0.45 ns. A level whose routing takes more off the lead sets
+# its own aim in MACRO_CLOCK_LEAD.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set macro_lead 0.45
+if {[info exists ::env(MACRO_CLOCK_LEAD)] && $::env(MACRO_CLOCK_LEAD) ne ""} {
+  set macro_lead $::env(MACRO_CLOCK_LEAD)
+}
 set tap_reach [expr {400 * $dbu}]
 set tap_masters {}
 foreach name {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1} {
