@@ -960,3 +960,39 @@ Timing is at the slow corner, with ideal clocks up to placement, with the tree f
      - pass
      - 509,690
      - release.rst
+   * - partition-53 final-round trial (its ``sized`` result, commit 292ed02's scripts)
+     - the last round again with drivers within 5% of their capacitance limit buffered (13); ``signoff run --only slack,electrical``, both pass; not a sign-off
+     - +0.072
+     - --
+     - +0.021
+     - --
+     - --
+     - --
+     - release.rst
+   * - top-39 final-round trial (its ``resized`` result, commit 292ed02's scripts)
+     - the last round again with slow stages from 0.6 ns (9 buffered) and capacitance repair (``fanout5725`` one size larger); ``signoff run --only slack,electrical``, both pass; not a sign-off
+     - +0.117
+     - --
+     - +0.023
+     - --
+     - --
+     - --
+     - release.rst
+   * - partition-54 (Release 1.6 run on 292ed02)
+     - sign-off, SIGNOFF PASS; capacitance repair in both sizing rounds (14 and 1 capture registers buffered), worst capacitance 284.0 fF; 667 edge diodes before global route and 36, 1, 1 after the rounds' repairs; clock report spread 0.311 ns
+     - +0.072
+     - 0.0
+     - +0.021
+     - 0
+     - pass
+     - 835,479
+     - release.rst
+   * - top-40 (Release 1.6 run on 292ed02)
+     - sign-off, SIGNOFF PASS; slow stages from 0.6 ns (18 buffered in the sized round), macro taps aimed at 0.55 ns (leads 0.401 and 0.331 ns at the clock report); 1,782 edge diodes before global route and 68, 47, 45, 43 after the rounds' repairs; flat timing +0.058 ns at the slow corner, +0.029 ns of hold at the fast corner; layout-drc and layout-antenna pass
+     - +0.153
+     - 0.0
+     - +0.029
+     - 0
+     - pass
+     - 509,520
+     - release.rst

@@ -2,56 +2,50 @@
 
 Adare-TCF is the 32-channel adaptive tail-cancellation filter bank of the GEM-TPC front-end ASIC, on IHP SG13G2 at 137.5 MHz. It takes 32 ADC channels at 10 bits and 4.9 MS/s, subtracts pedestals, cancels the detector's pulse tails with three pole-zero sections per channel, adapts the poles and zeros by sign-error LMS on frozen pulse windows, suppresses baseline samples and streams time-stamped clusters on a 32-bit valid/ready link. It is built in two levels: the top `adare_tcf` and four copies of the hardened partition `tcf_partition`, with 18 SRAM macros, on the approved subset of the kit's standard cells.
 
-![Top level of the Release 1.5 run, top-39, after detailed routing and its four closure rounds](runs/release15_top_final.png)
+![Top level of the Release 1.6 run, top-40, after detailed routing and its four closure rounds](runs/release16_top_final.png)
 
-**The current layout (Release 1.5) mends the faults of the Release 1.4 layout that sign-off does not see, and neither level is signed off on it.** The top's GDS of Release 1.4 broke the kit's TopMetal2 filler rules (TM2Fil.a, TM2Fil.a1, TM2Fil.b, TM2Fil.c), because the partition's own TopMetal2 fill lay under the top's, and one net from a partition output (`cfg_rdata[34]` into the buffer `wire5696`) read 306 against 200 on Metal4 when the metal and gates inside the partitions and macros are counted and a diffusion counts only from the metal that joins it. The flow now stops the partition's fill at TopMetal1 and places a diode beside every input of a partition or SRAM macro and beside every gate that their outputs drive, before the first global route and again after each closure round's repair; `make layout-drc` and `make layout-antenna` (Use) check both. The Release 1.5 run on commit `6d6145f` (4 h 23 min, `runs/release.rst`) built both levels: the partition's GDS holds no TopMetal2 shape, `make layout-antenna` passes on the top's whole GDS, and `make layout-drc` (commit `ec0f93c`, run by hand) passes on the top's base and final GDS. Sign-off fails on the partition on one register output at 302.6 fF against 300 fF (setup +0.068 ns, hold +0.020 ns), and on the top on one endpoint at -0.094 ns of setup, one buffer output at 316.9 fF with the diodes counted as load, and the partition's verdict (hold +0.022 ns). Flat timing misses setup at the slow corner by the same 0.094 ns, and the clock report, run again by hand once it left the diodes beside the SRAMs' clock pins out of its count of pins driven by a gate directly, misses the partition's spread (0.314 ns against 0.3 ns) and the top's `u_derand_lo` lead (0.269 ns against 0.3 to 0.5 ns). The figures of the table below are still Release 1.4's, the last layout signed off at both levels, where they name no other run.
+**Both levels are signed off on the current layout, the Release 1.6 run.** It is `make signoff` on a clean clone of commit `292ed02` (4 h 6 min, `runs/release.rst`), which built both levels to GDS from the current RTL and ran every step. Sign-off reads SIGNOFF PASS on `tcf_partition` (partition-54, 29 checks, setup +0.072 ns, hold +0.021 ns) and on `adare_tcf` (top-40, 30 checks, setup +0.153 ns, hold +0.029 ns). Flat timing across both levels passes at both corners, `make layout-drc` and `make layout-antenna` pass on the top's GDS, and the block idles at 8.83% of its full load. The one step that failed is `make clock-report`, on the partition's register spread (0.311 ns against 0.3 ns), listed in `signoff/pending`. The figures of each level's sign-off are in `runs/signoff.csv`, the release runs in `runs/release.rst`, and every run in `runs/table.rst`.
 
-Release 1.4: both levels are signed off on its layout, and one of the project's own steps still fails. The Release 1.4 run is `make signoff` on a clean clone of commit `768ad18` (4 h 23 min, `runs/release.rst`). It built both levels to GDS from the current RTL and ran every step. Sign-off reads SIGNOFF PASS on `tcf_partition` (setup +0.104 ns, hold +0.030 ns). On `adare_tcf` (setup +0.134 ns, hold +0.030 ns) the run's sign-off failed only on `mutants`, 25 of 30 against 26 needed, where two proofs of equivalence that the Release 1.3 run settled on the same RTL ended undecided while the machine was shared. Sign-off of the top run again on the same databases, with the machine otherwise idle, reads SIGNOFF PASS with 30 checks passing and 26 of 30 mutants. Flat timing across both levels now passes at both corners (+0.048 ns of setup at the slow corner, +0.026 ns of hold at the fast corner). The block idles at 8.87% of its full load (`make idle-power`, target 15%).
-
-The failing step is listed in `signoff/pending`. `make clock-report` passes at the top for the first time (the top's registers 0.014 ns ahead of the partitions' mean, spread 0.246 ns) and misses the partition's register spread, 0.368 ns against 0.3 ns.
-
-This layout changes the top's core clock tree alone against Release 1.3. Group gates whose registers lie more than 0.1 ns ahead of the top's mean get one `buf_2` in front of their clock pin, and the chain ahead of the root gates is sized last in the tree stage on legalized cells, so that it measures the tree that routing takes (specification, Clocks and resets). The partition, partition-50, repeats partition-49 of the Release 1.3 run byte for byte. The figures of each level's sign-off run are in `runs/signoff.csv`, the release runs in `runs/release.rst`, and every run in `runs/table.rst`.
-
-![Partition of the Release 1.5 run, partition-53, after detailed routing and its three closure rounds](runs/release15_partition_final.png)
+![Partition of the Release 1.6 run, partition-54, after detailed routing and its three closure rounds](runs/release16_partition_final.png)
 
 ## Targets and results
 
-Every figure comes from the Release 1.4 run on commit `768ad18` (partition-50 and top-38) unless it names another run. Timing is sign-off's, on the layout's own extraction.
+Every figure comes from the Release 1.6 run on commit `292ed02` (partition-54 and top-40). Timing is sign-off's, on the layout's own extraction.
 
 | Target | Specification | Measured | Status |
 | --- | --- | --- | --- |
-| core clock | 137.5 MHz (7.272 ns), 5% OCV, 220 ps setup uncertainty | partition +0.104 ns, top +0.134 ns (sign-off, slow corner); flat timing across both levels +0.048 ns at the slow corner | met |
-| hold | 50 ps uncertainty, slow and fast corners; port budgets reserve 0.3 ns | partition +0.030 ns, top +0.030 ns at the fast corner (sign-off); flat timing +0.153 ns at the slow corner and +0.026 ns at the fast corner | met |
+| core clock | 137.5 MHz (7.272 ns), 5% OCV, 220 ps setup uncertainty | partition +0.072 ns, top +0.153 ns (sign-off, slow corner); flat timing across both levels +0.058 ns at the slow corner | met |
+| hold | 50 ps uncertainty, slow and fast corners; port budgets reserve 0.3 ns | partition +0.021 ns, top +0.029 ns at the fast corner (sign-off); flat timing +0.158 ns at the slow corner and +0.029 ns at the fast corner | met |
 | frame | 28 cycles | 28 (both levels' benches) | met |
 | filtered latency | at most 31 cycles, equal for all channels | 7 minimum, 7 maximum (partition bench) | met |
 | LMS loop | at most 8 cycles from the cycle in which a sample's last shadow product is valid (two cycles after its issue) to the readable coefficient | 8, which is 10 from the product's issue (assertion in every lane) | met |
 | adaptation pass | 6,144 cycles | 6,144 | met |
-| cells | about 89,000 standard cells placed in all (estimates of 19,000 a partition and 13,000 at the top) | 231,512 placed in all (50,426 a partition and 29,808 at the top; 41,435 and 21,921 after synthesis), 2.6 times the requirements' figure. The registers that the function needs set the count (6,899 a partition, among them the coefficient sets, the cascade and lane state, and 4,144 at the top), with the lanes' shared multipliers; scan, the clock trees and timing repair add about a fifth after synthesis. No function is cut for size | differs (2.6 times) |
+| cells | about 89,000 standard cells placed in all (estimates of 19,000 a partition and 13,000 at the top) | 233,689 placed in all (51,005 a partition and 29,669 at the top; 41,435 and 21,921 after synthesis), 2.6 times the requirements' figure. The registers that the function needs set the count (6,899 a partition, among them the coefficient sets, the cascade and lane state, and 4,144 at the top), with the lanes' shared multipliers; scan, the clock trees, timing repair and the antenna diodes add about a fifth after synthesis. No function is cut for size | differs (2.6 times) |
 | utilization | 52% in the partitions | 49.5% after global placement (`make check-floorplan`) | met |
 | die | about 2.5:1 (held as 2.5 within 0.1), channels at most 40 um, at most 10.0 mm2 | 4,872.48 x 2,018.52 um (2.414:1, 9.84 mm2, 39.84 um channels, 80.16 um side margins; `make check-floorplan-top`) | met |
-| routing | partition Metal2 to Metal5, top to TopMetal1, no overflow | no overflow at either level, 0 router violations; sign-off's routing, DRC and LVS pass at both levels, its top DRC with the partition as a black box and without the kit's extra rules; the top's GDS breaks TM2Fil.a, a1, b and c where the partition's TopMetal2 fill lay under the top's. Partition-53 (Release 1.5 run) holds no TopMetal2 shape, and `make layout-drc` passes on top-39's base and final GDS (17 windows, run by hand) | met on Release 1.5 |
-| antenna | ratio at most 200 | sign-off's antenna check passes at both levels; with the partitions' and macros' metal and gates counted and a diffusion counted only from the metal that joins it, one top net reads 306 on Metal4 (`cfg_rdata[34]` into `wire5696`). On Release 1.5, `make layout-antenna` passes on top-39's whole GDS, partitions and macros included | met on Release 1.5 |
-| clock tree | insertion at most 2.5 ns, branches within 0.3 ns, clock slew at most 150 ps typical, no `buf_8` below a gate; the top's registers at the partitions' registers' mean | partition 2.057 to 2.425 ns, spread 0.368 ns, slew 130 ps (sign-off 129.94 ps), no `buf_8` below a gate; top 3.404 to 3.651 ns, 0.014 ns ahead of the partitions' mean, spread 0.246 ns, slew 111 ps, derandomizer leads 0.313 and 0.390 ns (`make clock-report`) | open (partition spread) |
+| routing | partition Metal2 to Metal5, top to TopMetal1, no overflow | no overflow at either level, 0 router violations; sign-off's routing, DRC and LVS pass at both levels, its top DRC with the partition as a black box and without the kit's extra rules; `make layout-drc` passes on 17 windows of the top's GDS with the partitions' and macros' content and the kit's extra rules; the partition's fill stops at TopMetal1 | met |
+| antenna | ratio at most 200 | sign-off's antenna check passes at both levels; `make layout-antenna` passes on the top's whole GDS, with the partitions' and macros' metal and gates counted and a diffusion counted only from the metal that joins it | met |
+| clock tree | insertion at most 2.5 ns, branches within 0.3 ns, clock slew at most 150 ps typical, no `buf_8` below a gate; the top's registers at the partitions' registers' mean; FIFO macros' `A_CLK` lead 0.3 to 0.5 ns | partition 2.111 to 2.422 ns, spread 0.311 ns, slew 132 ps (sign-off 132.06 ps), no `buf_8` below a gate; top 3.439 to 3.713 ns, 0.013 ns ahead of the partitions' mean, spread 0.274 ns, slew 116 ps, derandomizer leads 0.401 and 0.331 ns (`make clock-report`) | open (partition spread) |
 | scan | chains of at most 1,000 flops, never mixing domains | partition 8 chains, 6,899 flops; block 39 chains, 31,973 flops, longest 863, traced and shifted through on the routed databases | met |
 | equivalence | final netlist equal to the synthesized one and to the RTL | equiv and rtl pass at both levels | met |
-| IR drop | 2.0% partition, 1.0% top | partition 0.09%, top 0.11% (1.347 mV) | met |
-| idle power | at most 15% of full load | 8.87% (8.91 of 100.4 mW in standard cells, `make idle-power`); partition alone 7.6% (1.752 of 23 mW) | met |
-| bench, coverage, mutants | locked benches unchanged, 90%, 85% | partition: branches 97.9%, mutants 28 of 30, control 18 of 20; top: mutants 26 of 30 with the stop runs as an extra bench (second sign-off; 25 of 30 in the run itself, two proofs undecided) | met |
-| sign-off | SIGNOFF PASS at every level | tcf_partition: SIGNOFF PASS; adare_tcf: SIGNOFF PASS on the second sign-off of the run's databases (30 checks); in the run itself it failed on `mutants` alone. On Release 1.5: partition-53 SIGNOFF FAIL on `electrical` alone (302.6 fF against 300 fF); top-39 SIGNOFF FAIL on `slack` (-0.094 ns, one endpoint), `electrical` (316.9 fF) and `levels` | open (Release 1.5) |
+| IR drop | 2.0% partition, 1.0% top | partition 0.097%, top 0.066% (0.786 mV) | met |
+| idle power | at most 15% of full load | 8.83% (8.876 of 100.5 mW in standard cells, `make idle-power`); partition alone 7.6% (1.742 of 23.01 mW) | met |
+| bench, coverage, mutants | locked benches unchanged, 90%, 85% | partition: branches 97.9%, mutants 28 of 30, control 18 of 20; top: branches 97.2%, mutants 26 of 30, control 16 of 20, with the stop runs as an extra bench | met |
+| sign-off | SIGNOFF PASS at every level | tcf_partition: SIGNOFF PASS (29 checks); adare_tcf: SIGNOFF PASS (30 checks) | met |
 
 ## Releases
 
-Release 1.5 is `make signoff` on a clean clone of commit `6d6145f`, started 15:31 and ended 19:54 (4 h 23 min): SIGNOFF FAIL on `tcf_partition` (one capacitance item, 302.6 fF against 300 fF) and on `adare_tcf` (setup -0.094 ns on one endpoint, one capacitance item at 316.9 fF, and the partition's verdict), `layout-antenna` passing on the top's GDS, `flat-timing` and `clock-report` failed, and `layout-drc` stopped by hand for two faults of its script, then run by hand with the mended script. An earlier start on `7a88c40` was stopped in the partition's detailed route, since its closure rounds would have legalized a routed design. Its record is the first in `runs/release.rst`.
+Each release is `make signoff` on a clean clone of the named commit. Their records, causes and trials are in `runs/release.rst`.
 
-Release 1.4 is `make signoff` on a clean clone of commit `768ad18`, started 00:10 and ended 04:33 (4 h 23 min): SIGNOFF PASS on `tcf_partition`, SIGNOFF FAIL on `adare_tcf` on its mutant score alone (two equivalence proofs undecided) and SIGNOFF PASS on it when sign-off was run again on the same databases with the machine otherwise idle, flat timing passing at both corners, the top's clock report passing, and the step `clock-report` failed on the partition's spread. Its record follows 1.5's in `runs/release.rst`.
-
-Release 1.3 is `make signoff` on a clean clone of commit `8624dba`, started 15:20 and ended 19:00 (3 h 40 min): every check of sign-off passed at both levels apart from the partition's `clocks`, which failed only on a pending row that nothing failed under, and the top's `levels`, which failed on the partition's verdict. Sign-off run again on its databases with the row removed (commit `bfa0ad6`) reads SIGNOFF PASS at both levels. The steps `flat-timing` (-0.005 ns of hold at the fast corner on a scan input of the top) and `clock-report` (spread at both levels, the top's mean by 4 ps) failed. Its record follows 1.4's in `runs/release.rst`.
-
-Release 1.2 is `make signoff` on a clean clone of commit `9e48197`, started 23:29 and ended 03:12 (3 h 44 min): `tcf_partition` SIGNOFF OPEN with 28 checks passing and clock pin slew open, `adare_tcf` SIGNOFF OPEN with 29 checks passing and `levels` open on the partition's item, the idle power at 9.04%, and the steps `check-floorplan-top` (a stale rule, mended after the run), `clock-report` and `flat-timing` (-0.009 ns) failed. Its record follows 1.3's in `runs/release.rst`. Two earlier runs of Release 1.2 follow it there: one on `990434e` that built the same partition and stopped in the top's first round (GRT-0228, the router's incremental global route), and one on `db4dc81` stopped by hand in the top's global-route repair. `make clock-report-diode-case` came after the run and ran on its databases by hand (6,899 register pins with and without the diode, 6,900 with the copy that counts diodes).
-
-Release 1.1 is `make signoff` on a clean clone of commit `472e72b` (3 h 26 min): SIGNOFF PASS on `tcf_partition` and on `adare_tcf`, flat timing passing, and the steps `clock-report` and `idle-power` failed. Its record follows 1.2's in `runs/release.rst`.
-
-Release 1.0 was `make signoff` on a clean clone of commit `89fdf33` (2 h 42 min): SIGNOFF PASS on both levels, with `clock-report`, `idle-power` and `flat-timing` failed (flat timing -0.052 ns at the slow corner through a chain of 49 rebuffer cells, the cause of the chain removal in 1.1). Its `idle-power` step read the top's report before it was written, and its figure came from the same reports read again. The record follows 1.1's in `runs/release.rst`.
+| Release | Commit | Duration | Result |
+| --- | --- | --- | --- |
+| 1.6 | `292ed02` | 4 h 6 min | SIGNOFF PASS at both levels; `clock-report` failed on the partition's spread |
+| 1.5 | `6d6145f` | 4 h 23 min | SIGNOFF FAIL at both levels (capacitance at both, setup at the top); `layout-drc` stopped by hand |
+| 1.4 | `768ad18` | 4 h 23 min | SIGNOFF PASS on the partition; the top failed on its mutant score in the run and passed on a second sign-off of the same databases |
+| 1.3 | `8624dba` | 3 h 40 min | SIGNOFF PASS at both levels once a spent pending row was removed; `flat-timing` and `clock-report` failed |
+| 1.2 | `9e48197` | 3 h 44 min | SIGNOFF OPEN at both levels; `check-floorplan-top`, `clock-report` and `flat-timing` failed |
+| 1.1 | `472e72b` | 3 h 26 min | SIGNOFF PASS at both levels; `clock-report` and `idle-power` failed |
+| 1.0 | `89fdf33` | 2 h 42 min | SIGNOFF PASS at both levels; `clock-report`, `idle-power` and `flat-timing` failed |
 
 ## Use
 
@@ -62,9 +56,9 @@ Release 1.0 was `make signoff` on a clean clone of commit `89fdf33` (2 h 42 min)
 | `make kit` | cuts the approved cell subset from the installed kit into `build/kit` |
 | `make partition-final`, `make abstract`, `make top-final` | the partition to GDS, its views (one corner a session), and the top to GDS; each stage's database is kept under `build/flow` |
 | `make place-partition`, `make partition-placed`, `make place-top` | the flow up to placement |
-| `make signoff` | the whole sign-off: both levels rebuilt to GDS, `signoff run` on each level (recorded in `runs/signoff.csv`) and in the idle workload, and every script below; the checks without layout, the partition's checks and the top's layout run side by side (at most 15 threads), and the top's layout checks (`make layout-antenna`, `make layout-drc`, two threads) beside sign-off of the top; every step runs, and it fails if any step fails (listed in `build/signoff_failed.txt`) |
-| `make partition-eco`, `make partition-sizing`, `make partition-eco-final` | the partition's closure: repair timed on fresh global routes (variant `eco`), then larger cells only on sign-off's own extraction of that result (variant `sized`), then larger cells, a buffer at each stage over 0.8 ns on paths within 0.15 ns and at each driver over its capacitance limit, on the next extraction (variant `final`, which sign-off, the views and the hand-off read) |
-| `make top-eco`, `make top-sizing`, `make top-resizing`, `make top-eco-final` | the top's closure: repair on sign-off's extraction over global-route estimates, with each repair step's nets routed globally before the next (`eco`), then two rounds of larger cells and a buffer at each stage over 0.8 ns on the failing paths, each on the extraction of the round before (`sized`, `resized`), then larger cells and such buffers on paths within 0.15 ns (`final`, which sign-off reads); a stage is counted from the launching register's clock pin on |
+| `make signoff` | the whole sign-off: both levels rebuilt to GDS, `signoff run` on each level (recorded in `runs/signoff.csv`) and in the idle workload, and every script below; the checks without layout, the partition's checks and the top's layout run side by side (at most 15 threads), and the top's layout checks (`make layout-antenna` on one thread and `make layout-drc` on two, each in a stream of its own) beside sign-off of the top; every step runs, and it fails if any step fails (listed in `build/signoff_failed.txt`) |
+| `make partition-eco`, `make partition-sizing`, `make partition-eco-final` | the partition's closure: repair timed on fresh global routes (variant `eco`), then larger cells on sign-off's own extraction of that result (variant `sized`), then larger cells and a buffer at each stage over 0.8 ns on paths within 0.15 ns, on the next extraction (variant `final`, which sign-off, the views and the hand-off read); both sizing rounds also mend each driver at or within 5% of its capacitance limit, by one size larger or a `buf_8` beside it |
+| `make top-eco`, `make top-sizing`, `make top-resizing`, `make top-eco-final` | the top's closure: repair on sign-off's extraction over global-route estimates, with each repair step's nets routed globally before the next (`eco`), then two rounds of larger cells and a buffer at each stage over 0.6 ns on the failing paths, each on the extraction of the round before (`sized`, `resized`), then larger cells and such buffers on paths within 0.15 ns (`final`, which sign-off reads); a stage is counted from the launching register's clock pin on; each of the three sizing rounds also mends each driver at or within 5% of its capacitance limit |
 | `make handoff` | the hand-off views of each level under `build/handoff` (listed under Contents) from its final database, and the census of every netlist of both levels. It stops on a missing input and on a sign-off extraction of another database; `make handoff-case` (in CI) shows both stops on stand-in inputs |
 | `make scan-check`, `make scan-shift`, `make scan-shift-top`, `make scan-shift-case` | the chains traced on a database, shifted through in simulation, and the simulation failing on three broken copies |
 | `make clock-report`, `make clock-report-cts` | insertion delay and spread per gate branch, macro leads (from the registers at each macro's port A), gate loads and clock slew against the specification's clock tree targets, on each level's routed database, or on the partition's tree before routing; the top's registers are held to the partitions' registers' mean taken from the partition's half, and `make clock-report-top-case` (in `make signoff`) fails that half with the mean moved 1 ns; `make clock-report-diode-case` (in `make signoff` after commit `9e48197`) counts the same register clock pins on the partition's tree with an antenna diode added on a leaf net, and one more with a copy of the report that counts diodes |
